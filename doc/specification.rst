@@ -1,0 +1,389 @@
+Pekan-SCE specification
+=======================
+
+Pekan-SCE computes one 3x3x3 submanifold sparse convolution layer at a time,
+with 16 INT8 input channels and 16 INT8 output channels, over a voxel list
+sorted by coordinate key. Voxels and configuration share one 160-bit
+valid/ready input stream. The neighbor map is generated on chip from the latest
+1,024 voxels, and one result per voxel leaves on a second 160-bit stream.
+
+The block is built in ASAP7 for a 941 ps clock (1.0625 GHz) at the slow corner.
+It is a hierarchy of two levels: the top ``pekan_sce`` and four copies
+(``u_partition0`` to ``u_partition3``) of the hardened partition
+``sce_partition``. Ports and registers seen from outside are specified in the
+interface description (doc/interface.rst). This document specifies the units,
+their pipeline and their internal interfaces.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   vox_in --> sce_ingress --> sce_voxel_ring (4 key banks, 4 feature banks)
+                  |                 |  line reads          |  feature reads
+                  | config queue    v                      v
+                  |           sce_mapgen --- matches --> sce_gather --> 4 x sce_partition
+                  +-----------------------------------------^                |
+                                    | slot allocation                        | 4 x 32 bits
+                                    v                                        v
+                               sce_result <-----------------------------------+--> res_out
+
+   tap_* --> sce_tap (tck) <--> sce_bist (clk) --> SRAM wrappers, partition engines
+
+A voxel is accepted by ``sce_ingress``, its key and features are written into
+the ring, and it becomes a center in list order. ``sce_mapgen`` finds the
+center's neighbors in the ring and issues one match per neighbor, in offset
+order. ``sce_gather`` reads each match's features and broadcasts them to the
+four partitions. Each partition multiplies them with the weights of the match's
+offset, accumulates over the voxel's matches, requantizes and returns four INT8
+channels. ``sce_result`` joins the four partitions' channels with the center's
+key and sends the result.
+
+Keys and layer arithmetic
+-------------------------
+
+Voxel key
+~~~~~~~~~
+
+==========  =====  =======================================
+bits        field  meaning
+==========  =====  =======================================
+31          --     0 for a voxel
+30:28       --     0
+27:17       x      11 bits, most significant
+16:6        y      11 bits
+5:0         z      6 bits
+==========  =====  =======================================
+
+A list must be strictly increasing in key. Key order is x first, then y, then
+z, so the 27 neighbors of a voxel appear in the list in the order of their
+offsets.
+
+Offsets
+~~~~~~~
+
+The offset of neighbor (dx, dy, dz), each in -1 to +1, is
+``k = 9 (dx + 1) + 3 (dy + 1) + (dz + 1)``, from 0 to 26. The center itself is
+offset 13. A neighbor whose coordinate leaves its field's range (x or y outside
+0 to 2047, z outside 0 to 63) does not exist; it never wraps into another field.
+A row is the pair (dx, dy); its three candidates are consecutive in key order.
+
+Layer result
+~~~~~~~~~~~~
+
+For a center with neighbor set N (pairs of offset k and neighbor voxel v), the
+accumulator of output channel o is
+
+.. code-block:: text
+
+   acc[o] = sum over (k, v) in N of  sum over i = 0..15 of  W[k][o][i] * f_v[i]
+
+with signed INT8 weights W and features f. It needs 24 bits and is held in 26.
+The requantizer then computes, with the channel's unsigned 16-bit scale S and
+6-bit shift s (0 to 40) and the layer's ReLU bit:
+
+.. code-block:: text
+
+   p = acc[o] * S                                  (signed, 42 bits)
+   q = (s == 0) ? p : (p + 2^(s-1)) >>> s          (round half up, arithmetic shift)
+   r = min(127, max(-128, q))
+   out[o] = relu ? max(0, r) : r
+
+The Python reference model (model/pekan_model.py) computes exactly this.
+
+Packets
+-------
+
+Every transfer on ``vox_in`` is 160 bits: ``{key[31:0], payload[127:0]}``. For
+a voxel the payload is feature 15 down to feature 0 (feature i in bits
+8i+7:8i). A key with bit 31 set is a configuration packet:
+
+=====  ======================  ==========================================  =======================================
+type   name                    key fields                                  payload
+=====  ======================  ==========================================  =======================================
+0      weight half-word        partition [25:24], word [13:8], half [0]    half 0: word bits 127:0, half 1: 255:128
+1      requantization setting  partition [25:24], channel [1:0]            scale [15:0], shift [21:16]
+2      layer setting           --                                          ReLU [0]
+3      end of list             --                                          --
+4      layer swap              --                                          --
+5-7    reserved                --                                          --
+=====  ======================  ==========================================  =======================================
+
+The type is key bits 30:28. Unused key and payload bits are ignored. A
+reserved type, a weight word above 53, or a voxel key with any of bits 30:28 set
+is dropped and sets the format-error status bit.
+
+Weight layout
+~~~~~~~~~~~~~
+
+Partition p owns output channels 4p to 4p+3. For offset k it holds two 256-bit
+words: word 2k holds input channels 0 to 7 and word 2k+1 input channels 8 to
+15. Byte b = 8j + m of word 2k + h (bits 8b+7:8b) is the weight
+``W[k][4p + j][8h + m]``, for local output channel j (0 to 3) and m (0 to 7).
+
+Status packet
+~~~~~~~~~~~~~
+
+After the last result of each list, ``sce_result`` sends one status packet with
+key ``32'h8000_0000`` and this payload (all other bits 0):
+
+=======  ============================================================
+bits     meaning
+=======  ============================================================
+0        order error: a voxel key did not rise and was dropped
+1        half-word error: a half 1 without its half 0 was dropped
+2        overflow: some result since the last status packet has bit 30
+3        format error: a reserved type, a word above 53 or a bad voxel key
+31:16    number of results sent with key bit 30 since the last status
+         packet, saturating at 65,535
+=======  ============================================================
+
+The bits record events since the previous status packet. They are cleared in
+the cycle in which the status packet is loaded into the output register; an
+event in that same cycle is kept for the next one.
+
+Ordering policies
+-----------------
+
+Key order
+  Within a list, a voxel whose key is not above the last accepted voxel key is
+  dropped and sets the order-error bit. An end of list starts a new list with no
+  previous key.
+
+Ring capacity and overflow
+  The ring holds 1,024 voxels. A voxel is accepted only when the slot that it
+  would overwrite has been released. A slot is released once the center, every
+  row pointer and every issued match have passed it. The center is never
+  released before its matches are issued.
+
+  A center c is finished when each row has seen a key above its last candidate,
+  or the end of its list. Let E be the index of the last voxel that c needs for
+  that. If E lies 1,024 or more voxels beyond the oldest voxel still held, and
+  the map generator is waiting for E, the oldest voxel is released anyway, one
+  at a time, until E fits. If the oldest voxel is the center itself, c is
+  finished at once with the candidates held (up to index c + 1,023), and its
+  result is flagged.
+
+  A row that had not passed a voxel when it was released records that voxel's
+  key. A result carries key bit 30 when, for some row, its candidate range
+  starts at or below the key that the row recorded, or when its center was
+  finished early. No result that lost a match goes unflagged; a result may be
+  flagged whose missing keys were not in fact neighbors. The reference model
+  applies the same rule. The scene must therefore keep the span from
+  (x-1, y-1, z-1) to (x+1, y+1, z+1) of every voxel within 1,024 voxels.
+
+Weight half-words
+  Half 0 of a word is sent first. The partition holds it in a 128-bit register
+  and writes the whole word when half 1 arrives, because the macro has no write
+  mask. A half 1 whose partition has no pending half 0 of the same word is
+  dropped and sets the half-word-error bit. A second half 0 replaces the first.
+
+Configuration and swap
+  Weight, requantization and layer settings are always written to the next
+  layer's bank. Configuration writes and the layer swap pass ``sce_gather`` in
+  one queue in arrival order. The swap leaves the queue only after every match
+  of every voxel accepted before it has been issued, so it reaches each
+  partition behind the last match of the previous list. In the partition the
+  weight banks change roles as the swap passes the weight read stage, and the
+  settings when it leaves the requantizer; the partition then pulses
+  ``part_res_swap_done``. A swap is sent between lists, after an end of list
+  and before the next voxel. A swap that arrives while a list is open is
+  dropped and sets the format-error bit, because the centers ahead of it could
+  need voxels that the held port would keep out. At most one swap is outstanding: from a swap packet
+  until all four partitions have reported, the ingress accepts no weight,
+  requantization or layer setting, nor another swap (``vox_in_ready`` stays low
+  for such a packet, while voxels are still accepted ahead of it only if they
+  came first). Packets are accepted strictly in order.
+
+BIST request
+  A BIST run is requested by the run bit of the TAP's BIST control register.
+  The request is synchronized into ``clk`` and acted on at a rising edge, which
+  is accepted only after the synchronized request has been seen low while
+  ``tap_trst_n`` (also synchronized) was high. A core reset disarms the edge
+  detector, and an asserted ``tap_trst_n`` forces the request low. If a list is
+  open when the request is accepted, the ingress accepts packets up to and
+  including that list's end of list; if none is open, it stops at once. It then
+  holds ``vox_in_ready`` low. The run starts when the ring, map generator,
+  gather queue, partitions and result buffer are empty, tests the selected
+  SRAMs with March C-, and ends by emptying the ring and leaving every tested
+  SRAM at zero. Weights must be reloaded and swapped in afterwards.
+
+A list is open from its first voxel until its end of list.
+
+Resets
+------
+
+``rst_n`` and ``tap_trst_n`` are asynchronous inputs. Each is synchronized in its
+own domain by ``sce_reset_sync`` (assertion reaches the domain within two
+edges, release after two). Every flip-flop has a synchronous reset or none.
+
+Core reset (``rst_n`` alone)
+  Empties the ring, map generator, gather queue, partitions and result buffer,
+  clears the status bits, makes weight bank 0 current and clears the current
+  and next settings (scale 0, shift 0, ReLU off). Weight SRAM contents are
+  kept but are not valid: after a core reset the host must load every weight,
+  requantization and layer setting and send a layer swap before the next list.
+  Until then every result channel is 0. The TAP and its registers keep their
+  state, and the BIST edge detector is disarmed. A BIST run in progress is
+  abandoned, and ``done`` stays low until the next run. ``vox_in_ready`` and
+  ``res_out_valid`` are low while the reset is applied.
+
+TAP reset (``tap_trst_n`` alone)
+  Returns the TAP to Test-Logic-Reset with IDCODE selected, clears the BIST
+  control register, and forces the request in ``clk`` low. The data path is
+  not disturbed. A run in progress continues to its end; its result is read
+  after a new request is made.
+
+The partitions receive a registered copy of the top's synchronized core reset
+on their ``rst_n`` port.
+
+Clock gating
+------------
+
+Every multi-bit register with a load enable is clocked through
+``sce_clock_gate``, which wraps ICGx1_ASAP7_75t_R. Its test enable is
+``scan_en`` and its enable is ORed with the domain's synchronized reset, so that
+gated registers see their reset.
+
+Map generator
+-------------
+
+The map generator holds the center and nine row units. Each row unit keeps a
+ring pointer, the line of four keys at that pointer and the last key that it
+passed. In one cycle a row compares its whole line with its candidate range (a
+28-bit compare per key), decides how far to advance and selects the next head:
+this is the one-cycle compare-and-advance loop. Keys are read a line at a time
+(one address in all four coordinate banks); every line read is offered to every
+row, so rows that need the same line share one read. When the center moves, a
+row may take over any other row's pointer whose last passed key lies below the
+new candidate range, and a row whose dx plane starts later jumps to that
+plane's first voxel, which the ingress records in a table of plane starts. The
+bank schedule, with its access budget per voxel, is given in
+``Coordinate bank schedule``.
+
+Matches of a center are issued in offset order, one every 16/C cycles, where C
+is ``IC_PER_CYCLE``, with no gap between centers. A result slot is reserved
+when a center's first match is issued.
+
+Pipeline
+--------
+
+Cycle numbers count from a match's issue at the map generator's output register
+(cycle 0):
+
+=====  ======================================================================
+cycle  stage
+=====  ======================================================================
+0      match registered in ``sce_mapgen``; feature bank address driven
+1      feature SRAM read data
+2      ``sce_gather`` broadcast register
+3      repeater register in the band, one copy per partition
+4      partition input register (the architecture allows 5)
+5      weight SRAM read data (word 2k; word 2k+1 one cycle later)
+6      weight register, feature half register
+7+     multipliers, adder trees, accumulators, requantizer
+=====  ======================================================================
+
+All four partitions have the same pipeline, so their results for one center
+reach ``sce_result`` in the same cycle.
+
+Internal interfaces
+-------------------
+
+All internal interfaces are in the ``clk`` domain and use the synchronized,
+active-low core reset ``rst_n``. Sequence numbers are 11 bits wide; the ring
+index of sequence number s is ``s[9:0]`` and its bank is ``s[1:0]``.
+
+``sce_ingress`` to ``sce_voxel_ring``
+
+==================  =====  ===================================================
+signal              width  meaning
+==================  =====  ===================================================
+key_wr_en           4      write key bank b (one bit per bank)
+key_wr_line         8      line address (ring index bits 9:2)
+key_wr_data         128    key of bank b in bits 32b+31:32b
+key_wr_ready        1      the write is performed this cycle
+feat_wr_en          1      write one feature vector
+feat_wr_index       10     ring index
+feat_wr_data        128    features
+feat_wr_ready       1      the write is performed this cycle
+==================  =====  ===================================================
+
+``sce_ingress`` to ``sce_mapgen``
+
+==================  =====  ===================================================
+seq_written         11     one past the last voxel whose key can be read
+seq_release         11     from the map generator: every sequence number below
+                           it is released
+eol_valid           1      end of list after the voxel before eol_seq
+eol_seq             11
+eol_ready           1      the map generator takes the end of list
+plane_valid         1      this voxel starts a new x plane (or a list)
+plane_seq           11
+plane_x             11
+plane_first         1      first voxel of its list
+ring_clear          1      from ``sce_bist``: return every pointer to 0
+==================  =====  ===================================================
+
+``sce_mapgen`` to ``sce_voxel_ring`` (coordinate reads)
+
+==================  =====  ===================================================
+key_rd_req          1      read one line
+key_rd_line         8
+key_rd_valid        1      one cycle after a granted request
+key_rd_line_q       8      the line that key_rd_data holds
+key_rd_data         128
+==================  =====  ===================================================
+
+A line write from the ingress that has waited one cycle wins over a read;
+otherwise reads win. A read that is not granted returns nothing and is repeated
+by the map generator.
+
+``sce_mapgen`` to ``sce_gather``
+
+==================  =====  ===================================================
+match_valid         1      one match, at most one every 16/C cycles
+match_index         10     ring index of the neighbor
+match_offset        5
+match_first         1      first match of its center
+match_last          1      last match of its center
+issued_seq          11     every center below it has issued all its matches
+==================  =====  ===================================================
+
+``sce_mapgen`` to ``sce_result``
+
+==================  =====  ===================================================
+slot_alloc          1      reserve a slot
+slot_key            32     the center's key, bit 30 set if flagged, or
+                           32'h8000_0000 for a status slot after a list
+slot_free           1      from ``sce_result``: a slot can be reserved
+result_empty        1      from ``sce_result``: no slot is reserved
+==================  =====  ===================================================
+
+``sce_gather`` to ``sce_voxel_ring`` (feature reads): ``feat_rd_en``,
+``feat_rd_index`` (10), and ``feat_rd_data`` (128) in the next cycle. Reads win
+over writes to the same bank.
+
+``sce_ingress`` to ``sce_gather`` (configuration queue): ``cfg_valid``,
+``cfg_ready``, ``cfg_key`` (32), ``cfg_data`` (128) and ``cfg_seq`` (11, the
+sequence number of the next voxel at the packet's arrival). ``swap_done`` (1)
+returns from the gather once all four partitions have reported.
+
+``sce_gather`` to each partition: the ``bcast_*`` ports of ``sce_partition``
+(interface description, partition ports).
+
+Status events to ``sce_result``: ``err_order``, ``err_half`` and
+``err_format`` pulses from the ingress.
+
+BIST: ``sce_bist`` drives the test port of every SRAM wrapper (``bist_en``,
+``bist_we``, ``bist_addr``, ``bist_wdata``, and reads ``rd_out``), and the
+partitions' ``bist_start`` and ``bist_sel``. It reads ``bist_done`` and
+``bist_fail`` from them. The select bits are listed in the interface
+description (TAP registers).
+
+Sizing parameter
+----------------
+
+``IC_PER_CYCLE`` (C) is a localparam in ``sce_pkg``, 4 or 8. A match takes
+16/C cycles in a partition. Its value is set after the first synthesis to bring
+the partition nearest 23,000 cells.
