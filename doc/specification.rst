@@ -387,3 +387,35 @@ Sizing parameter
 ``IC_PER_CYCLE`` (C) is a localparam in ``sce_pkg``, 4 or 8. A match takes
 16/C cycles in a partition. Its value is set after the first synthesis to bring
 the partition nearest 23,000 cells.
+
+Clocks and modes
+----------------
+
+=======  ==========  ===========================  ====================  =====================================
+clock    source      func and mbist               shift                 domain
+=======  ==========  ===========================  ====================  =====================================
+clk      clk         941 ps                       10 ns                 everything but the test access port
+tck      tap_tck     20 ns                        10 ns                 ``sce_tap``, BIST control and status
+=======  ==========  ===========================  ====================  =====================================
+
+The two clocks are asynchronous. The only signals that cross between them are
+the BIST run request (a level, synchronized into ``clk``), the SRAM select
+(sampled in ``clk`` only after the synchronized request is seen high, and
+changed in ``tck`` only while the request is low), BIST done (synchronized into
+``tck``), the fail bits (final one cycle before done rises, and captured in
+``tck`` only after the synchronized done) and the resets.
+
+Three modes are timed, each with its own constraint file per level
+(``constraints/<level>_<mode>.sdc``):
+
+=======  ======================================  =====================================
+mode     case analysis                           timed
+=======  ======================================  =====================================
+func     scan_en 0, scan_mode 0, BIST access off functional paths at 941 ps
+shift    scan_en 1, scan_mode 1                  scan chains at 10 ns
+mbist    scan_en 0, scan_mode 0, BIST access on  BIST engines and SRAM test muxes at 941 ps
+=======  ======================================  =====================================
+
+The functional ports keep their budgets in every mode. Setup uncertainty is
+28 ps and hold uncertainty 8 ps on both clocks, and cells and nets carry 5%
+early and late derates (10% on the SRAMs, which have only a typical view).
