@@ -36,9 +36,11 @@ Both streams follow the usual valid/ready rule: a transfer happens on a rising
 edge of ``clk`` at which valid and ready are both high. Valid does not wait for
 ready, and a source that raises valid keeps its data and valid until the
 transfer. ``vox_in_ready`` and ``res_out_valid`` come straight from flip-flops.
-``vox_in_ready`` and ``res_out_valid`` are low while ``rst_n`` is low and until
-the release has passed the reset synchronizer, at most three cycles later. A transfer offered in the first cycle in which ready is high is
-taken.
+``rst_n`` reaches the logic through a two-stage synchronizer, so
+``vox_in_ready`` and ``res_out_valid`` fall by the third rising edge of ``clk``
+after ``rst_n`` falls, and rise again no earlier than the third edge after it
+rises. No transfer is accepted while the logic behind a port is in reset. A
+transfer offered in the first cycle in which ready is high is taken.
 
 Scan chains 0 to 7 run through the partitions (chains 2p and 2p+1 through
 ``u_partitionp``), chains 8 to 10 through the top's ``clk`` registers, and

@@ -1,0 +1,93 @@
+{
+  "top": "sce_partition",
+  "files": [
+    "rtl/sce_pkg.sv",
+    "rtl/sce_clock_gate.sv",
+    "rtl/sce_sram_64x256.sv",
+    "rtl/sce_weight_store.sv",
+    "rtl/sce_mac_array.sv",
+    "rtl/sce_requant.sv",
+    "rtl/sce_partition_bist.sv",
+    "rtl/sce_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "pekan_sce_tb",
+    "files": [
+      "rtl/sce_sync.sv",
+      "rtl/sce_reset_sync.sv",
+      "rtl/sce_sram_256x32.sv",
+      "rtl/sce_sram_256x128.sv",
+      "rtl/sce_ingress_skid.sv",
+      "rtl/sce_ingress.sv",
+      "rtl/sce_voxel_ring.sv",
+      "rtl/sce_mapgen_row.sv",
+      "rtl/sce_mapgen_planes.sv",
+      "rtl/sce_mapgen.sv",
+      "rtl/sce_gather_repeater.sv",
+      "rtl/sce_gather.sv",
+      "rtl/sce_result.sv",
+      "rtl/sce_tap.sv",
+      "rtl/sce_bist_request.sv",
+      "rtl/sce_bist.sv",
+      "rtl/pekan_sce.sv",
+      "tb/sce_fault_pkg.sv",
+      "tb/pekan_sce_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=sparse",
+      "+test=backpressure",
+      "+test=swap",
+      "+test=order",
+      "+test=overflow",
+      "+test=edges",
+      "+test=core_reset",
+      "+test=tap_reset",
+      "+test=bist_traffic",
+      "+test=bist",
+      "+test=bist_fault"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_partition0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/pekan_model.py",
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/sce_partition_func.sdc",
+      "constraints/sce_partition_shift.sdc",
+      "constraints/sce_partition_mbist.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
