@@ -1,0 +1,946 @@
+#!/usr/bin/env python3
+"""Cycle model of the coordinate bank schedule of sce_mapgen.
+
+Each class keeps the registers of one RTL block; step() computes the next
+state from the current one, so the model and rtl/sce_mapgen.sv advance in
+lock step. Run it without arguments to print the bank budget table.
+"""
+
+import argparse
+import random
+import sys
+
+SEQ_MASK = 2047
+RING_DEPTH = 1024
+MATCH_CYCLES = 2
+WINDOW = 8
+RELEASE_STAGES = 4
+ROWS = 9
+TABLE_DEPTH = 8
+EOL_DEPTH = 4
+STATUS_KEY = 0x8000_0000
+
+
+def make_key(x, y, z):
+    return (x << 17) | (y << 6) | z
+
+
+def key_fields(key):
+    return (key >> 17) & 2047, (key >> 6) & 2047, key & 63
+
+
+def distance(a, b):
+    return (a - b) & SEQ_MASK
+
+
+def behind(a, b):
+    """a lies below b by less than one ring"""
+    return 0 < distance(b, a) < RING_DEPTH
+
+
+# list generators
+
+def dense_list(side=10, origin=(100, 100, 20)):
+    x0, y0, z0 = origin
+    return [make_key(x0 + x, y0 + y, z0 + z)
+            for x in range(side) for y in range(side) for z in range(side)]
+
+
+def sparse_list(count=4000, planes=400, seed=7):
+    """isolated voxels, about ten per plane, no two within one step"""
+    generator = random.Random(seed)
+    taken = set()
+    voxels = []
+    while len(voxels) < count:
+        x = generator.randrange(planes)
+        y = generator.randrange(2048)
+        z = generator.randrange(64)
+        near = any((x + i, y + j, z + k) in taken
+                   for i in (-1, 0, 1) for j in (-1, 0, 1) for k in (-1, 0, 1))
+        if near:
+            continue
+        taken.add((x, y, z))
+        voxels.append(make_key(x, y, z))
+    return sorted(voxels)
+
+
+def wall_list(ground_planes=10, after_planes=5, width=20, height=40):
+    """ground at z = 0 on both sides of one plane that holds a wall"""
+    voxels = []
+    wall_x = ground_planes
+    for x in range(ground_planes + 1 + after_planes):
+        for y in range(width):
+            top = height if x == wall_x else 1
+            for z in range(top):
+                voxels.append(make_key(x, y, z))
+    return sorted(voxels)
+
+
+def even_plane_list(planes=6, rows=400):
+    """flat ground, z = 0, y = 0, 2, ..., only even x: no neighbors"""
+    return [make_key(2 * plane, 2 * row, 0)
+            for plane in range(planes) for row in range(rows)]
+
+
+def edge_list():
+    """small blocks in the corners of the grid, where no neighbor may wrap"""
+    voxels = set()
+    for xs in ((0, 1), (2046, 2047)):
+        for ys in ((0, 1), (2046, 2047)):
+            for zs in ((0, 1), (62, 63)):
+                for x in xs:
+                    for y in ys:
+                        for z in zs:
+                            voxels.add(make_key(x, y, z))
+    for x, y, z in ((0, 1024, 63), (1, 1024, 0), (2047, 5, 63), (2047, 6, 0),
+                    (1000, 0, 63), (1000, 1, 0), (1000, 2047, 0), (1001, 0, 0)):
+        voxels.add(make_key(x, y, z))
+    return sorted(voxels)
+
+
+def overflow_list(per_plane=1500, planes=2, width=30):
+    height = per_plane // width
+    return [make_key(x, y, z)
+            for x in range(planes) for y in range(width) for z in range(height)]
+
+
+# environment: ingress, ring and result slots
+
+class Ingress:
+    """Accepts one voxel a cycle into a released slot and writes lines of four keys."""
+
+    def __init__(self, lists, idle_flush=4):
+        self.stream = []
+        for keys in lists:
+            self.stream.extend(("voxel", key) for key in keys)
+            self.stream.append(("end", 0))
+        self.position = 0
+        self.next_seq = 0
+        self.written = 0
+        self.ring = [0] * RING_DEPTH
+        self.build_line = None
+        self.build = {}
+        self.pending = None
+        self.waited = False
+        self.idle = 0
+        self.idle_flush = idle_flush
+        self.first = True
+        self.last_x = 0
+        self.eol_valid = False
+        self.eol_seq = 0
+        self.plane = None
+        self.writes = 0
+
+    def done(self):
+        return self.position >= len(self.stream)
+
+    def outputs(self):
+        return {"seq_written": self.written, "eol_valid": self.eol_valid,
+                "eol_seq": self.eol_seq, "plane": self.plane}
+
+    def step(self, release, read_request, eol_ready):
+        # bank port: a write that has waited a cycle wins over a read
+        write_now = self.pending is not None and (self.waited or not read_request)
+        granted = read_request and not write_now
+        written = self.written
+        if write_now:
+            line, slots = self.pending
+            for slot, key in slots.items():
+                self.ring[(line * 4 + slot) % RING_DEPTH] = key
+            written = (line * 4 + max(slots) + 1) & SEQ_MASK
+            self.pending = None
+            self.waited = False
+            self.writes += 1
+        elif self.pending is not None:
+            self.waited = True
+
+        # end of list handshake
+        if self.eol_valid and eol_ready:
+            self.eol_valid = False
+            self.position += 1
+
+        # accept one voxel
+        plane = None
+        accepted = False
+        head = self.stream[self.position] if self.position < len(self.stream) else None
+        if head is not None and head[0] == "voxel" and not self.eol_valid:
+            line = self.next_seq >> 2
+            room = distance(self.next_seq, release) < RING_DEPTH
+            fits = self.build_line is None or self.build_line == line
+            if room and fits:
+                key = head[1]
+                x = key_fields(key)[0]
+                if self.first or x != self.last_x:
+                    plane = (self.next_seq, x, self.first)
+                self.first = False
+                self.last_x = x
+                self.build_line = line
+                self.build[self.next_seq & 3] = key
+                self.next_seq = (self.next_seq + 1) & SEQ_MASK
+                self.position += 1
+                accepted = True
+        self.idle = 0 if accepted else min(self.idle + 1, self.idle_flush)
+
+        # hand the gathered line to the port
+        head = self.stream[self.position] if self.position < len(self.stream) else None
+        at_end = head is not None and head[0] == "end"
+        if self.build_line is not None and self.pending is None:
+            complete = (self.next_seq & 3) == 0
+            if complete or self.idle >= self.idle_flush or at_end:
+                self.pending = (self.build_line, dict(self.build))
+                self.build_line = None
+                self.build = {}
+
+        # offer the end of list once its keys are written
+        if at_end and not self.eol_valid and self.build_line is None and self.pending is None \
+                and not write_now:
+            self.eol_valid = True
+            self.eol_seq = self.next_seq
+            self.first = True
+
+        self.written = written
+        self.plane = plane
+        return granted
+
+
+# map generator
+
+def row_bounds(key, dx, dy):
+    x, y, z = key_fields(key)
+    nx = x + dx
+    ny = y + dy
+    empty = not (0 <= nx <= 2047 and 0 <= ny <= 2047)
+    if nx < 0:
+        prefix = 0
+    elif ny < 0:
+        prefix = nx << 11
+    else:
+        prefix = (nx << 11) + ny
+    low = 0 if empty else max(z - 1, 0)
+    high = min(z + 1, 63)
+    return prefix, low, high, z, empty
+
+
+class Row:
+    def __init__(self, index):
+        self.index = index
+        self.dx = index // 3 - 1
+        self.dy = index % 3 - 1
+        self.reset()
+
+    def reset(self):
+        self.slot = -1
+        self.done = True
+        self.prefix = 0
+        self.low = 0
+        self.high = 0
+        self.zc = 0
+        self.empty = True
+        self.pointer = 0
+        self.count = 0
+        self.found = False
+        self.present = 0
+        self.line = 0
+        self.keys = [0] * 4
+        self.fill = 0
+        self.recorded = 0
+        self.recorded_valid = False
+
+    def lower(self):
+        return self.prefix * 64 + self.low
+
+    def next_index(self):
+        return (self.pointer + self.count) & SEQ_MASK
+
+
+class Slot:
+    def __init__(self):
+        self.status = False
+        self.seq = 0
+        self.key = 0
+        self.first = False
+        self.done = [False] * ROWS
+        self.pointer = [0] * ROWS
+        self.present = [0] * ROWS
+        self.empty = [True] * ROWS
+        self.flag = False
+
+
+class MapGen:
+    def __init__(self, window=WINDOW, match_cycles=MATCH_CYCLES):
+        self.window = window
+        self.match_cycles = match_cycles
+        self.rows = [Row(index) for index in range(ROWS)]
+        self.reset()
+
+    def reset(self):
+        for row in self.rows:
+            row.reset()
+        self.slots = [Slot() for _ in range(self.window)]
+        self.tail = 0
+        self.finish = 0
+        self.issue = 0
+        self.fetch_seq = 0
+        self.fetch_first = True
+        self.fetch_list = 0
+        self.center_line = 0
+        self.center_keys = [0] * 4
+        self.center_fill = 0
+        self.eols = []
+        self.eol_planes = []
+        self.list_start = 0
+        self.start_ahead = False
+        self.pending_valid = False
+        self.pending_line = 0
+        self.pending_written = 0
+        self.pending_owner = "row"
+        self.release = 0
+        self.hold_stage = (0, [0] * (ROWS + 1))
+        self.release_pipe = [None] * RELEASE_STAGES
+        self.table = []
+        self.last_x = 0
+        self.lookup_row = 0
+        self.lookup_capture = None
+        self.jump_valid = False
+        self.jump_row = 0
+        self.jump_seq = 0
+        self.records = []
+        self.early = False
+        self.finished_q = False
+        self.written_q = 0
+        self.forced_read = False
+        self.forced_armed = False
+        self.rows_clear = False
+        self.pick = None
+        self.index_stage = None
+        self.issued = 0
+        self.pace = 0
+        self.started = False
+        self.out = None
+        self.out_hold = None
+        self.reads = {"row": 0, "center": 0, "forced": 0}
+
+    def slot(self, pointer):
+        return self.slots[pointer % self.window]
+
+    def hold_pointer(self):
+        if self.index_stage is not None:
+            return self.index_stage["slot"]
+        return self.pick["slot"] if self.pick is not None else self.issue
+
+    # one clock edge: everything below reads the present state only
+
+    def step(self, inputs):
+        written = inputs["seq_written"]
+        eol_known = len(self.eols) > 0
+        eol = self.eols[0] if eol_known else 0
+        # read data is compared in the cycle it arrives
+        bus = None
+        if inputs["key_rd_valid"]:
+            fill = distance(self.pending_written, (self.pending_line * 4) & SEQ_MASK)
+            bus = (self.pending_line, inputs["key_rd_data"],
+                   0 if fill > RING_DEPTH + 3 else min(fill, 4))
+        fhead = self.finish
+        head = self.slot(fhead)
+        occupied = fhead < self.tail
+
+        rows = [self.evaluate_row(row, written, eol_known, eol, bus) for row in self.rows]
+
+        # finish, counting records that reach the window at this edge
+        arriving = {(pointer % self.window, index): (value, present)
+                    for pointer, index, value, present, _, _ in self.records}
+        finished = occupied and all(head.done[index] or (fhead % self.window, index) in arriving
+                                    for index in range(ROWS))
+
+        # forced release: rows stand still while the oldest voxel's key is read; the
+        # registered row check is only trusted while the head and seq_written stay
+        ready = (occupied and not head.status and not eol_known and self.issue == fhead
+                 and self.pick is None and self.index_stage is None and self.out is None
+                 and self.out_hold is None and distance(written, self.release) == RING_DEPTH
+                 and self.rows_clear and written == self.written_q and not finished
+                 and not self.finished_q and not self.early)
+        rows_clear = True
+        for row, result in zip(self.rows, rows):
+            if row.slot < fhead or (row.slot == fhead and not row.done and not result["waiting"]):
+                rows_clear = False
+        early = ready and self.release == head.seq
+        frozen = self.forced_read
+        apply = False
+        victim_key = 0
+        if ready and self.forced_armed and not early and bus is not None:
+            line, keys, fill = bus
+            if line == self.release >> 2 and (self.release & 3) < fill:
+                apply = True
+                victim_key = keys[self.release & 3]
+
+        # window moves for rows
+        moves = [self.move_target(row) for row in self.rows]
+
+        # takeover and plane jumps
+        jumps = [None] * ROWS
+        for row, result in zip(self.rows, rows):
+            if frozen or row.done or row.found or result["done"] or result.get("found") \
+                    or result["behind"]:
+                continue
+            if row.dy < 1:
+                donor = self.rows[row.index + 1]
+                gap = distance(donor.pointer, row.pointer)
+                if donor.lower() <= row.lower() and 0 < gap < RING_DEPTH \
+                        and distance(donor.pointer, self.release) < RING_DEPTH:
+                    jumps[row.index] = donor.pointer
+                    continue
+            if self.jump_valid and self.jump_row == row.index:
+                if 0 < distance(self.jump_seq, row.pointer) < RING_DEPTH:
+                    jumps[row.index] = self.jump_seq
+        lookup = self.lookup()
+        capture = self.rows[self.lookup_row]
+        lookup_capture = (capture.index, capture.prefix >> 11, not capture.done and not capture.found)
+
+        # center fetch
+        fetch = self.evaluate_fetch(written, bus)
+
+        # read arbitration
+        requests = []
+        if ready and self.forced_read:
+            requests.append(("forced", self.release >> 2))
+        if not frozen:
+            requests += [("row", result["request"]) for row, result in zip(self.rows, rows)
+                         if result["request"] is not None and row.slot == fhead]
+            requests += [("row", result["request"]) for row, result in zip(self.rows, rows)
+                         if result["request"] is not None and row.slot != fhead]
+        if fetch["request"] is not None:
+            requests.append(("center", fetch["request"]))
+        read = None
+        for owner, line in requests:
+            if self.pending_valid and line == self.pending_line:
+                continue
+            read = (owner, line)
+            break
+
+        # issue
+        issue = self.evaluate_issue(inputs["slot_free"])
+
+        # release holds
+        holds = []
+        hold = self.hold_pointer()
+        hold_entry = self.slot(hold)
+        for row in self.rows:
+            if hold < self.tail and hold_entry.done[row.index]:
+                holds.append(hold_entry.pointer[row.index])
+            else:
+                holds.append(row.pointer)
+        holds.append(self.fetch_seq)
+        if self.out is not None and self.out["valid"]:
+            holds.append(self.out["index"])
+        if self.out_hold is not None:
+            holds.append(self.out_hold)
+
+        outputs = {
+            "seq_release": self.release,
+            "eol_ready": len(self.eols) < EOL_DEPTH,
+            "key_rd_req": read is not None,
+            "key_rd_line": (read[1] & 255) if read else 0,
+            "match": self.out,
+            "issued_seq": self.slot(hold).seq if hold < self.tail else self.fetch_seq,
+            "idle": (hold == self.tail and self.out is None and self.fetch_seq == written
+                     and not self.eols),
+        }
+
+        # commit rows
+        self.new_records = []
+        for row, result, target, jump in zip(self.rows, rows, moves, jumps):
+            self.commit_row(row, result, target, jump, frozen, apply, victim_key, self.early)
+        if apply:
+            for pointer in range(fhead, self.tail):
+                entry = self.slot(pointer)
+                for index in range(ROWS):
+                    if entry.done[index] and entry.pointer[index] == self.release \
+                            and not entry.empty[index]:
+                        entry.flag = True
+        if self.early:
+            self.slot(fhead).flag = True
+        self.write_records()
+
+        # commit lookup
+        self.jump_valid, self.jump_row, self.jump_seq = lookup
+        self.lookup_capture = lookup_capture
+        self.lookup_row = (self.lookup_row + 1) % ROWS
+
+        # commit fetch
+        self.commit_fetch(fetch)
+
+        # commit finish
+        self.start_ahead = self.start_ahead and behind(self.release, self.list_start)
+        if finished:
+            if head.status:
+                self.eols.pop(0)
+                self.eol_planes.pop(0)
+                self.fetch_list -= 1
+                self.list_start = head.seq
+                self.start_ahead = True
+            self.finish += 1
+
+        # commit issue
+        self.commit_issue(issue, fhead, finished, arriving)
+
+        # commit release: the holds of this cycle act four cycles later
+        release = self.release
+        candidate = self.release_pipe.pop(0)
+        gaps = [0 if behind(value, release) else min(distance(value, release), RING_DEPTH)
+                for value in holds]
+        self.release_pipe.append((release, min(gaps)))
+        self.hold_stage = (release, holds)
+        if apply:
+            self.release = (self.release + 1) & SEQ_MASK
+        elif candidate is not None:
+            # a candidate whose reference the release has since left by a ring is stale
+            reference, gap = candidate
+            moved = distance(release, reference)
+            if moved < RING_DEPTH and gap > moved:
+                self.release = (reference + gap) & SEQ_MASK
+
+        # commit forced state
+        self.early = early
+        self.finished_q = finished
+        self.written_q = written
+        self.forced_armed = self.forced_read and ready and not apply and not early
+        self.forced_read = ready and not apply and not early
+        self.rows_clear = rows_clear
+
+        # commit eol queue
+        if inputs["eol_valid"] and outputs["eol_ready"]:
+            self.eols.append(inputs["eol_seq"])
+            self.eol_planes.append(self.last_x)
+
+        # commit plane table
+        while self.table and distance(self.table[0][0], release) > RING_DEPTH:
+            self.table.pop(0)
+        plane = inputs["plane"]
+        if plane is not None:
+            seq, x, first = plane
+            if not first and len(self.table) < TABLE_DEPTH:
+                self.table.append((seq, x, self.last_x))
+            self.last_x = x
+
+        # commit read request
+        if inputs["key_rd_valid"]:
+            self.reads[self.pending_owner] += 1
+        self.pending_valid = read is not None
+        if read is not None:
+            self.pending_owner, self.pending_line = read
+            self.pending_written = written
+        return outputs
+
+    # rows
+
+    def evaluate_row(self, row, written, eol_known, eol, bus):
+        result = {"compare": False, "request": None, "waiting": False, "done": False,
+                  "behind": False}
+        if row.done:
+            return result
+        q = row.next_index()
+        if behind(q, self.release):
+            result["behind"] = True
+            return result
+        if eol_known and q == eol:
+            result.update({"done": True, "pointer": row.pointer if row.found else q,
+                           "present": row.present, "store": None})
+            return result
+        line = q >> 2
+        slot = q & 3
+        if row.line == line and slot < row.fill:
+            keys, fill, from_bus = row.keys, row.fill, False
+        elif bus is not None and bus[0] == line and slot < bus[2]:
+            keys, fill, from_bus = bus[1], bus[2], True
+        else:
+            if 0 < distance(written, q) <= RING_DEPTH:
+                result["request"] = line
+            else:
+                result["waiting"] = True
+            return result
+        pointer = row.pointer
+        count = row.count
+        present = row.present
+        found = row.found
+        done = False
+        for position in range(slot, 4):
+            index = (line * 4 + position) & SEQ_MASK
+            if eol_known and (eol >> 2) == line and position >= (eol & 3):
+                if not found:
+                    pointer = index
+                    found = True
+                done = True
+                break
+            if position >= fill:
+                break
+            key = keys[position]
+            prefix = key >> 6
+            z = key & 63
+            at_or_above = prefix > row.prefix or (prefix == row.prefix and z >= row.low)
+            candidate = (not row.empty) and prefix == row.prefix and row.low <= z <= row.high
+            if not found:
+                if not at_or_above:
+                    pointer = (index + 1) & SEQ_MASK
+                    continue
+                found = True
+                pointer = index
+                count = 0
+            if candidate:
+                count += 1
+                present |= 1 << (0 if z < row.zc else (1 if z == row.zc else 2))
+                continue
+            done = True
+            break
+        store = None
+        if from_bus and (pointer >> 2) == line:
+            store = (line, list(keys), fill)
+        result.update({"compare": True, "done": done, "pointer": pointer, "count": count,
+                       "present": present, "found": found, "store": store})
+        return result
+
+    def move_target(self, row):
+        target = row.slot + 1
+        if target >= self.tail:
+            return None
+        entry = self.slot(target)
+        if (entry.status or entry.first) and self.finish != target:
+            return None
+        return target
+
+    def load_center(self, row, target, pointer):
+        entry = self.slot(target)
+        row.slot = target
+        row.count = 0
+        row.present = 0
+        row.found = False
+        if entry.status:
+            row.done = True
+            self.new_records.append((target, row.index, entry.seq, 0, True, False))
+            return
+        row.done = False
+        row.prefix, row.low, row.high, row.zc, row.empty = row_bounds(entry.key, row.dx, row.dy)
+        if entry.first:
+            row.pointer = entry.seq
+            row.fill = 0
+            row.recorded_valid = False
+        else:
+            row.pointer = pointer
+
+    def record(self, row, pointer, present):
+        flag = (not row.empty) and row.recorded_valid and row.lower() <= row.recorded
+        self.new_records.append((row.slot, row.index, pointer, present, row.empty, flag))
+
+    def write_records(self):
+        """a row's record reaches the window one cycle after the row finished"""
+        for pointer, index, value, present, empty, flag in self.records:
+            entry = self.slot(pointer)
+            entry.done[index] = True
+            entry.pointer[index] = value
+            entry.present[index] = present
+            entry.empty[index] = empty
+            if flag:
+                entry.flag = True
+        self.records = self.new_records
+
+    def commit_row(self, row, result, target, jump, frozen, apply, victim_key, early):
+        if early and row.slot == self.finish and not row.done:
+            self.record(row, row.pointer, row.present)
+            row.done = True
+            row.count = 0
+            return
+        if frozen:
+            if apply:
+                gap = distance(self.hold_stage[1][row.index], self.release)
+                if gap == 0 or gap > RING_DEPTH:
+                    row.recorded = victim_key
+                    row.recorded_valid = True
+            return
+        if row.done:
+            if target is not None:
+                self.load_center(row, target, row.pointer)
+            return
+        if result["behind"]:
+            row.pointer = self.release
+            row.count = 0
+            row.present = 0
+            return
+        if result["done"]:
+            if result["store"] is not None:
+                row.line, row.keys, row.fill = result["store"]
+            self.record(row, result["pointer"], result["present"])
+            row.pointer = result["pointer"]
+            if target is not None:
+                self.load_center(row, target, result["pointer"])
+            else:
+                row.done = True
+                row.count = 0
+            return
+        if jump is not None:
+            row.pointer = jump
+            row.fill = 0
+            return
+        if result["compare"]:
+            if result["store"] is not None:
+                row.line, row.keys, row.fill = result["store"]
+            row.pointer = result["pointer"]
+            row.count = result["count"]
+            row.present = result["present"]
+            row.found = result["found"]
+
+    def lookup(self):
+        """second stage: the row and plane taken one cycle earlier"""
+        if self.lookup_capture is None:
+            return (False, 0, 0)
+        index, plane, eligible = self.lookup_capture
+        limit = distance(self.eols[0], self.release) if self.eols else RING_DEPTH + 1
+        for seq, x, previous in self.table:
+            older = self.start_ahead and behind(seq, self.list_start)
+            if previous < plane <= x and distance(seq, self.release) < limit and not older:
+                return (eligible, index, seq)
+        if self.eols and plane > self.eol_planes[0]:
+            return (eligible, index, self.eols[0])
+        return (False, index, 0)
+
+    # center fetch
+
+    def evaluate_fetch(self, written, bus):
+        result = {"insert": None, "request": None, "capture": None}
+        line = self.fetch_seq >> 2
+        slot = self.fetch_seq & 3
+        if bus is not None and bus[0] == line and (self.center_line != line
+                                                   or bus[2] > self.center_fill):
+            result["capture"] = bus
+        if self.tail - self.hold_pointer() >= self.window:
+            return result
+        if self.fetch_list < len(self.eols) and self.fetch_seq == self.eols[self.fetch_list]:
+            result["insert"] = ("status", 0)
+            return result
+        if not 0 < distance(written, self.fetch_seq) <= RING_DEPTH:
+            return result
+        if self.center_line == line and slot < self.center_fill:
+            result["insert"] = ("center", self.center_keys[slot])
+        elif result["capture"] is not None and slot < bus[2]:
+            result["insert"] = ("center", bus[1][slot])
+        else:
+            result["request"] = line
+        return result
+
+    def commit_fetch(self, fetch):
+        if fetch["capture"] is not None:
+            self.center_line, keys, self.center_fill = fetch["capture"]
+            self.center_keys = list(keys)
+        if fetch["insert"] is None:
+            return
+        kind, key = fetch["insert"]
+        entry = self.slot(self.tail)
+        entry.__init__()
+        entry.seq = self.fetch_seq
+        if kind == "status":
+            entry.status = True
+            self.fetch_list += 1
+            self.fetch_first = True
+        else:
+            entry.key = key
+            entry.first = self.fetch_first
+            self.fetch_first = False
+            self.fetch_seq = (self.fetch_seq + 1) & SEQ_MASK
+        self.tail += 1
+
+    # issue
+
+    def evaluate_issue(self, slot_free):
+        """output stage: one match or slot every match_cycles cycles"""
+        result = {"consume": False, "out": None}
+        stage = self.index_stage
+        if stage is None or self.pace != 0:
+            return result
+        entry = self.slot(stage["slot"])
+        if stage["status"]:
+            if slot_free:
+                result["consume"] = True
+                result["out"] = {"alloc": True, "key": STATUS_KEY, "valid": False}
+            return result
+        match = {"valid": True, "index": stage["index"], "offset": stage["offset"],
+                 "first": False, "last": stage["last"], "alloc": False}
+        if behind(stage["index"], self.release):
+            result["consume"] = True
+        elif not self.started:
+            if slot_free:
+                result["consume"] = True
+                match["first"] = True
+                match["alloc"] = True
+                match["key"] = entry.key | (1 << 30 if entry.flag else 0)
+                result["out"] = match
+        else:
+            result["consume"] = True
+            result["out"] = match
+        return result
+
+    def commit_issue(self, issue, fhead, finished, arriving):
+        self.out_hold = self.out["index"] if self.out is not None and self.out["valid"] else None
+        self.out = issue["out"]
+        if issue["out"] is not None:
+            if issue["out"]["valid"]:
+                self.started = not self.index_stage["last"]
+            self.pace = self.match_cycles - 1
+        elif self.pace > 0:
+            self.pace -= 1
+        if issue["consume"]:
+            self.index_stage = None
+        if self.pick is not None and self.index_stage is None:
+            pick = self.pick
+            entry = self.slot(pick["slot"])
+            stage = dict(pick)
+            if not pick["status"]:
+                stage["index"] = (entry.pointer[pick["offset"] // 3] + pick["rank"]) & SEQ_MASK
+            self.index_stage = stage
+            self.pick = None
+        ready = self.issue < fhead or (self.issue == fhead and finished)
+        if self.pick is None and ready:
+            entry = self.slot(self.issue)
+            if entry.status:
+                self.pick = {"slot": self.issue, "status": True, "last": True}
+                self.issue += 1
+            else:
+                vector = 0
+                for row in range(ROWS):
+                    present = entry.present[row]
+                    if (self.issue % self.window, row) in arriving:
+                        present = arriving[(self.issue % self.window, row)][1]
+                    vector |= present << (3 * row)
+                remaining = vector & ~self.issued
+                offset = (remaining & -remaining).bit_length() - 1
+                row = offset // 3
+                rank = bin((vector >> (3 * row)) & ((1 << (offset % 3)) - 1)).count("1")
+                last = (remaining & ~(1 << offset)) == 0
+                self.pick = {"slot": self.issue, "status": False, "offset": offset,
+                             "rank": rank, "last": last}
+                if last:
+                    self.issue += 1
+                    self.issued = 0
+                else:
+                    self.issued |= 1 << offset
+
+
+# driver
+
+def ring_line(ingress, line):
+    base = (line * 4) % RING_DEPTH
+    return [ingress.ring[base + slot] for slot in range(4)]
+
+
+def run(lists, window=WINDOW, slot_pattern=None, deny_pattern=None, limit=2_000_000, **options):
+    """Runs lists back to back; returns matches, slot allocations and bank counts."""
+    ingress = Ingress(lists)
+    mapgen = MapGen(window=window, **options)
+    matches = []
+    allocations = []
+    response = None
+    cycle = 0
+    while cycle < limit:
+        release = mapgen.release
+        inputs = dict(ingress.outputs())
+        inputs["key_rd_valid"] = response is not None
+        inputs["key_rd_data"] = response
+        inputs["slot_free"] = slot_pattern(cycle) if slot_pattern else True
+        outputs = mapgen.step(inputs)
+        match = outputs["match"]
+        if match is not None:
+            if match["alloc"]:
+                allocations.append((cycle, match["key"]))
+            if match["valid"]:
+                matches.append((cycle, match["index"], match["offset"], match["first"],
+                                match["last"]))
+        request = outputs["key_rd_req"]
+        denied = deny_pattern(cycle) if deny_pattern else False
+        granted = ingress.step(release, request and not denied, outputs["eol_ready"])
+        response = ring_line(ingress, outputs["key_rd_line"]) if granted else None
+        cycle += 1
+        statuses = sum(1 for _, key in allocations if key == STATUS_KEY)
+        if ingress.done() and statuses == len(lists) and outputs["idle"]:
+            break
+    return {"cycles": cycle, "matches": matches, "allocations": allocations,
+            "writes": ingress.writes, "reads": dict(mapgen.reads),
+            "finished": cycle < limit}
+
+
+def neighbor_counts(keys):
+    present = set(keys)
+    counts = []
+    for key in keys:
+        x, y, z = key_fields(key)
+        count = 0
+        for dx in (-1, 0, 1):
+            for dy in (-1, 0, 1):
+                for dz in (-1, 0, 1):
+                    nx, ny, nz = x + dx, y + dy, z + dz
+                    if 0 <= nx < 2048 and 0 <= ny < 2048 and 0 <= nz < 64 \
+                            and make_key(nx, ny, nz) in present:
+                        count += 1
+        counts.append(count)
+    return counts
+
+
+def summarize(name, keys, result):
+    counts = neighbor_counts(keys)
+    target = MATCH_CYCLES * sum(counts)
+    matches = result["matches"]
+    firsts = [cycle for cycle, _, _, first, _ in matches if first]
+    span = matches[-1][0] - matches[0][0] + MATCH_CYCLES if matches else 0
+    worst = (0, 0)
+    for index in range(1, len(firsts)):
+        gap = firsts[index] - firsts[index - 1] - MATCH_CYCLES * counts[index - 1]
+        if gap > worst[0]:
+            worst = (gap, index)
+    voxels = len(keys)
+    return {
+        "case": name,
+        "voxels": voxels,
+        "n": sum(counts) / voxels,
+        "cycles_per_voxel": span / voxels,
+        "target": target / voxels,
+        "ratio": span / target if target else 0,
+        "writes": result["writes"] / voxels,
+        "row_reads": result["reads"]["row"] / voxels,
+        "center_reads": result["reads"]["center"] / voxels,
+        "forced_reads": result["reads"]["forced"] / voxels,
+        "worst_gap": worst[0],
+        "worst_center": worst[1],
+        "finished": result["finished"],
+    }
+
+
+CASES = {
+    "dense": lambda: dense_list(),
+    "sparse": lambda: sparse_list(),
+    "wall": lambda: wall_list(),
+    "even_x": lambda: even_plane_list(),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--window", type=int, default=WINDOW)
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    arguments = parser.parse_args()
+    rows = []
+    for name in arguments.cases:
+        keys = CASES[name]()
+        result = run([keys], window=arguments.window)
+        rows.append(summarize(name, keys, result))
+    header = ("case", "voxels", "n", "cycles/voxel", "2n", "ratio", "writes", "row reads",
+              "center reads", "worst gap", "at center")
+    print("  ".join(f"{text:>12}" for text in header))
+    for row in rows:
+        print("  ".join(f"{value:>12}" for value in (
+            row["case"], row["voxels"], f"{row['n']:.2f}", f"{row['cycles_per_voxel']:.3f}",
+            f"{row['target']:.3f}", f"{row['ratio']:.4f}", f"{row['writes']:.3f}",
+            f"{row['row_reads']:.3f}", f"{row['center_reads']:.3f}", row["worst_gap"],
+            row["worst_center"])))
+        if not row["finished"]:
+            print(f"{row['case']}: did not finish", file=sys.stderr)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,907 @@
+module sce_mapgen
+  import sce_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // sce_ingress
+  input  logic [SEQ_BITS-1:0] seq_written,
+  output logic [SEQ_BITS-1:0] seq_release,
+  input  logic eol_valid,
+  input  logic [SEQ_BITS-1:0] eol_seq,
+  output logic eol_ready,
+  input  logic plane_valid,
+  input  logic [SEQ_BITS-1:0] plane_seq,
+  input  logic [10:0] plane_x,
+  input  logic plane_first,
+  input  logic ring_clear,
+
+  // sce_voxel_ring coordinate reads
+  output logic key_rd_req,
+  output logic [LINE_BITS-1:0] key_rd_line,
+  input  logic key_rd_valid,
+  input  logic [LINE_BITS-1:0] key_rd_line_q,
+  input  logic [4*KEY_BITS-1:0] key_rd_data,
+
+  // sce_gather
+  output logic match_valid,
+  output logic [INDEX_BITS-1:0] match_index,
+  output logic [4:0] match_offset,
+  output logic match_first,
+  output logic match_last,
+  output logic [SEQ_BITS-1:0] issued_seq,
+
+  // sce_result
+  output logic slot_alloc,
+  output logic [KEY_BITS-1:0] slot_key,
+  input  logic slot_free,
+  input  logic result_empty,
+
+  output logic mapgen_idle
+);
+
+  localparam int ROWS = 9;
+  localparam int SLOTS = 8;
+
+  logic clear;
+
+  assign clear = ring_clear;
+
+  // line read arriving this cycle
+  logic pending_valid;
+  logic [8:0] pending_line;
+  logic [SEQ_BITS-1:0] pending_written;
+  logic bus_valid;
+  logic [8:0] bus_line;
+  logic [4*COORD_BITS-1:0] bus_keys;
+  logic [2:0] bus_fill;
+  logic [SEQ_BITS-1:0] bus_gap;
+
+  assign bus_valid = key_rd_valid;
+  assign bus_line = pending_line;
+  assign bus_gap = pending_written - {pending_line, 2'b00};
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      bus_keys[COORD_BITS*s +: COORD_BITS] = key_rd_data[KEY_BITS*s +: COORD_BITS];
+    end
+    if (bus_gap == '0 || bus_gap > SEQ_BITS'(RING_DEPTH + 3)) begin
+      bus_fill = 3'd0;
+    end else if (bus_gap >= SEQ_BITS'(4)) begin
+      bus_fill = 3'd4;
+    end else begin
+      bus_fill = bus_gap[2:0];
+    end
+  end
+
+  // list ends
+  logic [SEQ_BITS-1:0] eol_queue_seq [4];
+  logic [10:0] eol_queue_plane [4];
+  logic [1:0] eol_head;
+  logic [2:0] eol_count;
+  logic eol_known;
+  logic [SEQ_BITS-1:0] eol_first;
+  logic [10:0] eol_first_plane;
+  logic eol_push;
+  logic eol_pop;
+  logic [10:0] last_x;
+
+  assign eol_known = eol_count != 3'd0;
+  assign eol_ready = eol_count != 3'd4;
+  assign eol_push = eol_valid && eol_ready;
+
+  for (genvar i = 0; i < 4; i++) begin : g_eol
+    logic eol_clock;
+
+    sce_clock_gate u_gate (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable(eol_push && (2'(eol_head + eol_count[1:0]) == 2'(i))),
+      .test_enable(scan_en),
+      .gclk(eol_clock)
+    );
+
+    logic [SEQ_BITS-1:0] seq_q;
+    logic [10:0] plane_q;
+
+    always_ff @(posedge eol_clock) begin
+      seq_q <= eol_seq;
+      plane_q <= last_x;
+    end
+
+    assign eol_queue_seq[i] = seq_q;
+    assign eol_queue_plane[i] = plane_q;
+  end
+
+  // window of centers
+  logic [3:0] tail;
+  logic [3:0] finish;
+  logic [3:0] issue;
+  logic [3:0] hold;
+  logic entry_status [SLOTS];
+  logic entry_first [SLOTS];
+  logic [SEQ_BITS-1:0] entry_seq [SLOTS];
+  logic [COORD_BITS-1:0] entry_key [SLOTS];
+  logic [ROWS-1:0] entry_done [SLOTS];
+  logic [ROWS-1:0] arriving [SLOTS];
+  logic entry_flag [SLOTS];
+  logic [SEQ_BITS-1:0] record_pointer [SLOTS][ROWS];
+  logic [2:0] record_present [SLOTS][ROWS];
+  logic [ROWS-1:0] record_empty [SLOTS];
+
+  logic pick_valid;
+  logic [3:0] pick_slot;
+  logic index_valid;
+  logic [3:0] index_slot;
+  logic [3:0] occupancy;
+  logic window_full;
+  logic [2:0] finish_index;
+  logic [2:0] hold_index;
+  logic finish_occupied;
+  logic hold_occupied;
+  logic finished;
+
+  assign hold = index_valid ? index_slot : (pick_valid ? pick_slot : issue);
+  assign occupancy = tail - hold;
+  assign window_full = occupancy == 4'd8;
+  assign finish_index = finish[2:0];
+  assign hold_index = hold[2:0];
+  assign finish_occupied = finish != tail;
+  assign hold_occupied = hold != tail;
+  assign finished = finish_occupied && ((entry_done[finish_index] | arriving[finish_index]) == '1);
+
+  // rows
+  logic [3:0] row_slot [ROWS];
+  logic [ROWS-1:0] row_done;
+  logic [ROWS-1:0] row_found;
+  logic [SEQ_BITS-1:0] row_pointer [ROWS];
+  logic [28:0] row_lower [ROWS];
+  logic [9*12-1:0] row_plane;
+  logic [ROWS-1:0] row_waiting;
+  logic [ROWS-1:0] row_request;
+  logic [8:0] row_request_line [ROWS];
+  logic [ROWS-1:0] row_record;
+  logic [SEQ_BITS-1:0] row_record_pointer [ROWS];
+  logic [2:0] row_record_present [ROWS];
+  logic [ROWS-1:0] row_record_empty;
+  logic [ROWS-1:0] row_record_flag;
+  logic [3:0] row_record_slot [ROWS];
+  logic [ROWS-1:0] row_status;
+  logic [3:0] row_status_slot [ROWS];
+
+  logic [SEQ_BITS-1:0] release_point;
+  logic early_now;
+  logic freeze;
+  logic forced_apply;
+  logic early;
+  logic [ROWS-1:0] record_victim;
+  logic [COORD_BITS-1:0] victim_key;
+  logic jump_valid;
+  logic [3:0] jump_row;
+  logic [SEQ_BITS-1:0] jump_seq;
+
+  assign seq_release = release_point;
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    logic [3:0] target;
+    logic [3:0] room;
+    logic [2:0] target_index;
+
+    assign target = row_slot[r] + 4'd1;
+    assign target_index = target[2:0];
+    assign room = tail - target;
+
+    sce_mapgen_row #(
+      .DX(r / 3 - 1),
+      .DY(r % 3 - 1)
+    ) u_row (
+      .clk(clk),
+      .rst_n(rst_n),
+      .clear(clear),
+      .scan_en(scan_en),
+      .seq_written(seq_written),
+      .seq_release(release_point),
+      .eol_known(eol_known),
+      .eol_seq(eol_first),
+      .bus_valid(bus_valid),
+      .bus_line(bus_line),
+      .bus_keys(bus_keys),
+      .bus_fill(bus_fill),
+      .next_valid((room != 4'd0) && (room <= 4'd8)),
+      .next_status(entry_status[target_index]),
+      .next_first(entry_first[target_index]),
+      .next_at_finish(finish == target),
+      .next_seq(entry_seq[target_index]),
+      .next_key(entry_key[target_index]),
+      .finish(finish),
+      .freeze(freeze),
+      .forced_apply(forced_apply),
+      .record_victim(record_victim[r]),
+      .victim_key(victim_key),
+      .early(early),
+      .donor_enable((r % 3) != 2),
+      .donor_pointer(row_pointer[(r % 3) != 2 ? r + 1 : r]),
+      .donor_lower(row_lower[(r % 3) != 2 ? r + 1 : r]),
+      .jump_hit(jump_valid && (jump_row == 4'(r))),
+      .jump_seq(jump_seq),
+      .slot(row_slot[r]),
+      .done(row_done[r]),
+      .found(row_found[r]),
+      .pointer(row_pointer[r]),
+      .lower(row_lower[r]),
+      .plane(row_plane[12*r +: 12]),
+      .waiting(row_waiting[r]),
+      .request_valid(row_request[r]),
+      .request_line(row_request_line[r]),
+      .record_valid(row_record[r]),
+      .record_slot(row_record_slot[r]),
+      .record_pointer(row_record_pointer[r]),
+      .record_present(row_record_present[r]),
+      .record_empty(row_record_empty[r]),
+      .record_flag(row_record_flag[r]),
+      .status_valid(row_status[r]),
+      .status_slot(row_status_slot[r])
+    );
+  end
+
+  // center fetch
+  logic [SEQ_BITS-1:0] fetch_seq;
+  logic fetch_first;
+  logic [2:0] fetch_list;
+  logic [8:0] center_line;
+  logic [4*COORD_BITS-1:0] center_keys;
+  logic [2:0] center_fill;
+  logic [8:0] fetch_line;
+  logic [1:0] fetch_slot;
+  logic [SEQ_BITS-1:0] fetch_gap;
+  logic capture;
+  logic insert_status;
+  logic insert_center;
+  logic fetch_request;
+  logic center_ready;
+  logic bus_center_ready;
+  logic [COORD_BITS-1:0] fetch_key;
+
+  assign fetch_line = fetch_seq[10:2];
+  assign fetch_slot = fetch_seq[1:0];
+  assign fetch_gap = seq_written - fetch_seq;
+  assign capture = bus_valid && (bus_line == fetch_line)
+                   && ((center_line != fetch_line) || (bus_fill > center_fill));
+  assign insert_status = !window_full && (fetch_list < eol_count)
+                         && (fetch_seq == eol_queue_seq[2'(eol_head + fetch_list[1:0])]);
+  assign center_ready = (center_line == fetch_line) && ({1'b0, fetch_slot} < center_fill);
+  assign bus_center_ready = capture && ({1'b0, fetch_slot} < bus_fill);
+  assign insert_center = !window_full && !insert_status && (fetch_gap != '0)
+                         && (fetch_gap <= SEQ_BITS'(RING_DEPTH)) && (center_ready || bus_center_ready);
+  assign fetch_request = !window_full && !insert_status && (fetch_gap != '0)
+                         && (fetch_gap <= SEQ_BITS'(RING_DEPTH)) && !center_ready && !bus_center_ready;
+  assign fetch_key = center_ready ? center_keys[COORD_BITS*fetch_slot +: COORD_BITS]
+                                  : bus_keys[COORD_BITS*fetch_slot +: COORD_BITS];
+
+  logic center_clock;
+
+  sce_clock_gate u_center_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(capture),
+    .test_enable(scan_en),
+    .gclk(center_clock)
+  );
+
+  always_ff @(posedge center_clock) begin
+    center_line <= bus_line;
+    center_keys <= bus_keys;
+  end
+
+  // read arbitration: overflow read, rows at the oldest center, other rows, center fetch
+  logic forced_ready;
+  logic forced_read;
+  logic read_valid;
+  logic [8:0] read_line;
+
+  localparam int ASKERS = 2 * ROWS + 2;
+
+  logic [ASKERS-1:0] asking;
+  logic [8:0] asked_line [ASKERS];
+  logic [ASKERS-1:0] grant;
+
+  // requests in priority order, each dropped if its line is already on the way
+  always_comb begin
+    asked_line[0] = release_point[10:2];
+    asking[0] = forced_ready && forced_read;
+    for (int r = 0; r < ROWS; r++) begin
+      asked_line[1 + r] = row_request_line[r];
+      asking[1 + r] = !freeze && row_request[r] && row_slot[r] == finish;
+      asked_line[1 + ROWS + r] = row_request_line[r];
+      asking[1 + ROWS + r] = !freeze && row_request[r] && row_slot[r] != finish;
+    end
+    asked_line[ASKERS - 1] = fetch_line;
+    asking[ASKERS - 1] = fetch_request;
+    for (int i = 0; i < ASKERS; i++) begin
+      if (pending_valid && pending_line == asked_line[i]) begin
+        asking[i] = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < ASKERS; i++) begin
+      grant[i] = asking[i] && !seen;
+      seen = seen || asking[i];
+    end
+    read_valid = seen;
+    read_line = '0;
+    for (int i = 0; i < ASKERS; i++) begin
+      read_line = read_line | (grant[i] ? asked_line[i] : '0);
+    end
+  end
+
+  assign key_rd_req = read_valid;
+  assign key_rd_line = read_line[LINE_BITS-1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= read_valid;
+    end
+    pending_line <= read_line;
+    pending_written <= seq_written;
+  end
+
+  // overflow: release the oldest voxel, or finish the center early
+  logic out_any;
+  logic out_hold_valid;
+  logic [ROWS-1:0] row_clear_to_force;
+  logic rows_clear;
+  logic [SEQ_BITS-1:0] written_last;
+  logic finished_last;
+  logic forced_armed;
+  logic [SEQ_BITS-1:0] fill_gap;
+  logic [SEQ_BITS-1:0] hold_value [ROWS];
+  logic [SEQ_BITS-1:0] hold_stage [ROWS + 3];
+
+  assign fill_gap = seq_written - release_point;
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      logic [3:0] lag;
+      lag = finish - row_slot[r];
+      row_clear_to_force[r] = !((lag != 4'd0) && (lag <= 4'd8))
+                              && !(row_slot[r] == finish && !row_done[r] && !row_waiting[r]);
+    end
+  end
+
+  // rows stand still while the oldest key is read, so the registered holds are current;
+  // the registered row check is trusted only while the oldest center and seq_written stay
+  assign forced_ready = finish_occupied && !entry_status[finish_index] && !eol_known
+                        && (issue == finish) && !pick_valid && !index_valid && !out_any
+                        && !out_hold_valid && (fill_gap == SEQ_BITS'(RING_DEPTH)) && rows_clear
+                        && (seq_written == written_last) && !finished && !finished_last && !early;
+  assign early_now = forced_ready && (release_point == entry_seq[finish_index]);
+  assign freeze = forced_read;
+  assign forced_apply = forced_ready && forced_armed && !early_now && bus_valid
+                        && (bus_line == release_point[10:2])
+                        && ({1'b0, release_point[1:0]} < bus_fill);
+  assign victim_key = bus_keys[COORD_BITS*release_point[1:0] +: COORD_BITS];
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      logic [SEQ_BITS-1:0] gap;
+      hold_value[r] = (hold_occupied && entry_done[hold_index][r]) ? record_pointer[hold_index][r]
+                                                                   : row_pointer[r];
+      gap = hold_stage[r] - release_point;
+      record_victim[r] = (gap == '0) || (gap > SEQ_BITS'(RING_DEPTH));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      forced_read <= 1'b0;
+      forced_armed <= 1'b0;
+      rows_clear <= 1'b0;
+      written_last <= '0;
+      finished_last <= 1'b0;
+      early <= 1'b0;
+    end else begin
+      finished_last <= finished;
+      written_last <= seq_written;
+      forced_read <= forced_ready && !forced_apply && !early_now;
+      forced_armed <= forced_read && forced_ready && !forced_apply && !early_now;
+      rows_clear <= row_clear_to_force == '1;
+      early <= early_now;
+    end
+  end
+
+  // window entries
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic insert_here;
+    logic entry_clock;
+
+    assign insert_here = (insert_status || insert_center) && (tail[2:0] == 3'(s));
+
+    sce_clock_gate u_entry_gate (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable(insert_here),
+      .test_enable(scan_en),
+      .gclk(entry_clock)
+    );
+
+    logic status_q;
+    logic first_q;
+    logic [SEQ_BITS-1:0] seq_q;
+    logic [COORD_BITS-1:0] key_q;
+
+    always_ff @(posedge entry_clock) begin
+      status_q <= insert_status;
+      first_q <= insert_center && fetch_first;
+      seq_q <= fetch_seq;
+      key_q <= fetch_key;
+    end
+
+    assign entry_status[s] = status_q;
+    assign entry_first[s] = first_q;
+    assign entry_seq[s] = seq_q;
+    assign entry_key[s] = key_q;
+
+    // done marks, records and the result flag
+    logic [ROWS-1:0] write_record;
+    logic [ROWS-1:0] write_status;
+    logic [ROWS-1:0] lost;
+
+    assign arriving[s] = write_record | write_status;
+
+    always_comb begin
+      for (int r = 0; r < ROWS; r++) begin
+        write_record[r] = row_record[r] && (row_record_slot[r][2:0] == 3'(s));
+        write_status[r] = row_status[r] && (row_status_slot[r][2:0] == 3'(s));
+        lost[r] = entry_done[s][r] && !record_empty[s][r]
+                  && (record_pointer[s][r] == release_point);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        entry_done[s] <= '0;
+        entry_flag[s] <= 1'b0;
+      end else if (insert_here) begin
+        entry_done[s] <= '0;
+        entry_flag[s] <= 1'b0;
+      end else begin
+        entry_done[s] <= entry_done[s] | write_record | write_status;
+        if ((write_record & row_record_flag) != '0) begin
+          entry_flag[s] <= 1'b1;
+        end
+        if (forced_apply && lost != '0) begin
+          entry_flag[s] <= 1'b1;
+        end
+        if (early && finish_index == 3'(s)) begin
+          entry_flag[s] <= 1'b1;
+        end
+      end
+    end
+
+    for (genvar r = 0; r < ROWS; r++) begin : g_record
+      logic record_clock;
+
+      sce_clock_gate u_record_gate (
+        .clk(clk),
+        .rst_n(rst_n),
+        .enable(write_record[r] || write_status[r]),
+        .test_enable(scan_en),
+        .gclk(record_clock)
+      );
+
+      logic [SEQ_BITS-1:0] pointer_q;
+      logic [2:0] present_q;
+      logic empty_q;
+
+      always_ff @(posedge record_clock) begin
+        if (write_status[r]) begin
+          pointer_q <= seq_q;
+          present_q <= '0;
+          empty_q <= 1'b1;
+        end else begin
+          pointer_q <= row_record_pointer[r];
+          present_q <= row_record_present[r];
+          empty_q <= row_record_empty[r];
+        end
+      end
+
+      assign record_pointer[s][r] = pointer_q;
+      assign record_present[s][r] = present_q;
+      assign record_empty[s][r] = empty_q;
+    end
+  end
+
+  // list state
+  logic [SEQ_BITS-1:0] list_start;
+  logic start_ahead;
+  logic [SEQ_BITS-1:0] start_gap;
+
+  assign eol_pop = finished && entry_status[finish_index];
+  assign start_gap = list_start - release_point;
+
+  // the current list's end, kept in a register for the rows' compares
+  logic [1:0] eol_next;
+  logic eol_first_clock;
+
+  assign eol_next = eol_head + 2'd1;
+
+  sce_clock_gate u_eol_first_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(eol_pop || eol_count == 3'd0),
+    .test_enable(scan_en),
+    .gclk(eol_first_clock)
+  );
+
+  always_ff @(posedge eol_first_clock) begin
+    if (eol_pop && eol_count != 3'd1) begin
+      eol_first <= eol_queue_seq[eol_next];
+      eol_first_plane <= eol_queue_plane[eol_next];
+    end else begin
+      eol_first <= eol_seq;
+      eol_first_plane <= last_x;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      tail <= '0;
+      finish <= '0;
+      fetch_seq <= '0;
+      fetch_first <= 1'b1;
+      fetch_list <= '0;
+      center_fill <= '0;
+      eol_head <= '0;
+      eol_count <= '0;
+      list_start <= '0;
+      start_ahead <= 1'b0;
+    end else begin
+      if (capture) begin
+        center_fill <= bus_fill;
+      end
+      if (insert_status || insert_center) begin
+        tail <= tail + 4'd1;
+      end
+      if (insert_status) begin
+        fetch_first <= 1'b1;
+      end else if (insert_center) begin
+        fetch_first <= 1'b0;
+        fetch_seq <= fetch_seq + SEQ_BITS'(1);
+      end
+      fetch_list <= fetch_list + 3'(insert_status) - 3'(eol_pop);
+      eol_count <= eol_count + 3'(eol_push) - 3'(eol_pop);
+      if (eol_pop) begin
+        eol_head <= eol_head + 2'd1;
+      end
+      start_ahead <= start_ahead && (start_gap != '0) && !start_gap[10];
+      if (finished) begin
+        finish <= finish + 4'd1;
+        if (entry_status[finish_index]) begin
+          list_start <= entry_seq[finish_index];
+          start_ahead <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // plane starts
+  sce_mapgen_planes u_planes (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(clear),
+    .scan_en(scan_en),
+    .plane_valid(plane_valid),
+    .plane_seq(plane_seq),
+    .plane_x(plane_x),
+    .plane_first(plane_first),
+    .seq_release(release_point),
+    .list_start(list_start),
+    .start_ahead(start_ahead),
+    .eol_known(eol_known),
+    .eol_seq(eol_first),
+    .eol_plane(eol_first_plane),
+    .row_plane(row_plane),
+    .row_done(row_done),
+    .row_found(row_found),
+    .last_x(last_x),
+    .jump_valid(jump_valid),
+    .jump_row(jump_row),
+    .jump_seq(jump_seq)
+  );
+
+  // issue: pick the next offset, form its index, then send it
+  logic pick_status;
+  logic [4:0] pick_offset;
+  logic [1:0] pick_rank;
+  logic pick_last;
+  logic [26:0] issued;
+  logic [1:0] pace;
+  logic started;
+  logic [3:0] pick_row;
+  logic index_status;
+  logic [4:0] index_offset;
+  logic [SEQ_BITS-1:0] index_value;
+  logic index_last;
+  logic [SEQ_BITS-1:0] index_gap;
+  logic index_skip;
+  logic consume;
+  logic advance;
+  logic emit_match;
+  logic emit_alloc;
+  logic emit_first;
+  logic [SEQ_BITS-1:0] out_index;
+  logic [SEQ_BITS-1:0] out_hold;
+
+  assign pick_row = 4'(pick_offset / 5'd3);
+  assign index_gap = release_point - index_value;
+  assign index_skip = (index_gap != '0) && !index_gap[10];
+
+  always_comb begin
+    consume = 1'b0;
+    emit_match = 1'b0;
+    emit_alloc = 1'b0;
+    emit_first = 1'b0;
+    if (index_valid && pace == 2'd0) begin
+      if (index_status) begin
+        consume = slot_free;
+        emit_alloc = slot_free;
+      end else if (index_skip) begin
+        consume = 1'b1;
+      end else if (!started) begin
+        consume = slot_free;
+        emit_match = slot_free;
+        emit_alloc = slot_free;
+        emit_first = slot_free;
+      end else begin
+        consume = 1'b1;
+        emit_match = 1'b1;
+      end
+    end
+  end
+
+  assign advance = pick_valid && (!index_valid || consume);
+
+  logic index_clock;
+
+  sce_clock_gate u_index_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(advance),
+    .test_enable(scan_en),
+    .gclk(index_clock)
+  );
+
+  always_ff @(posedge index_clock) begin
+    index_slot <= pick_slot;
+    index_status <= pick_status;
+    index_offset <= pick_offset;
+    index_value <= record_pointer[pick_slot[2:0]][pick_row] + SEQ_BITS'(pick_rank);
+    index_last <= pick_last;
+  end
+
+  logic [26:0] offered;
+  logic [26:0] remaining;
+  logic [4:0] next_offset;
+  logic [26:0] next_bit;
+  logic [2:0] next_row_present;
+  logic [1:0] next_rank;
+  logic next_last;
+  logic next_status;
+  logic pick_ready;
+  logic pick_now;
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      if (row_record[r] && row_record_slot[r][2:0] == issue[2:0]) begin
+        offered[3*r +: 3] = row_record_present[r];
+      end else begin
+        offered[3*r +: 3] = record_present[issue[2:0]][r];
+      end
+    end
+    remaining = offered & ~issued;
+    next_offset = '0;
+    for (int k = 26; k >= 0; k--) begin
+      if (remaining[k]) begin
+        next_offset = 5'(k);
+      end
+    end
+    next_bit = 27'd1 << next_offset;
+    next_status = entry_status[issue[2:0]];
+    next_last = next_status || ((remaining & ~next_bit) == '0);
+    next_row_present = offered[3*(next_offset/3) +: 3];
+    case (next_offset % 3)
+      5'd0: next_rank = 2'd0;
+      5'd1: next_rank = {1'b0, next_row_present[0]};
+      default: next_rank = 2'(next_row_present[0]) + 2'(next_row_present[1]);
+    endcase
+  end
+
+  assign pick_ready = (issue != finish) || finished;
+  assign pick_now = (!pick_valid || advance) && pick_ready;
+
+  logic pick_clock;
+
+  sce_clock_gate u_pick_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(pick_now),
+    .test_enable(scan_en),
+    .gclk(pick_clock)
+  );
+
+  always_ff @(posedge pick_clock) begin
+    pick_slot <= issue;
+    pick_status <= next_status;
+    pick_offset <= next_offset;
+    pick_rank <= next_rank;
+    pick_last <= next_last;
+  end
+
+  logic issued_clock;
+  logic issued_load;
+
+  assign issued_load = pick_now && !next_status;
+
+  sce_clock_gate u_issued_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(issued_load || clear),
+    .test_enable(scan_en),
+    .gclk(issued_clock)
+  );
+
+  always_ff @(posedge issued_clock) begin
+    if (!rst_n || clear || next_last) begin
+      issued <= '0;
+    end else begin
+      issued <= issued | next_bit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      issue <= '0;
+      pick_valid <= 1'b0;
+      index_valid <= 1'b0;
+      pace <= '0;
+      started <= 1'b0;
+      match_valid <= 1'b0;
+      slot_alloc <= 1'b0;
+      out_hold_valid <= 1'b0;
+    end else begin
+      out_hold_valid <= match_valid;
+      match_valid <= emit_match;
+      slot_alloc <= emit_alloc;
+      if (emit_match) begin
+        started <= !index_last;
+      end
+      if (emit_match || emit_alloc) begin
+        pace <= 2'(MATCH_CYCLES - 1);
+      end else if (pace != 2'd0) begin
+        pace <= pace - 2'd1;
+      end
+      index_valid <= advance || (index_valid && !consume);
+      pick_valid <= pick_now || (pick_valid && !advance);
+      if (pick_now && next_last) begin
+        issue <= issue + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_hold <= out_index;
+    out_index <= index_value;
+    match_offset <= index_offset;
+    match_first <= emit_first;
+    match_last <= index_last;
+    slot_key <= index_status ? STATUS_KEY
+                             : {1'b0, entry_flag[index_slot[2:0]], 2'b00, entry_key[index_slot[2:0]]};
+  end
+
+  assign match_index = out_index[INDEX_BITS-1:0];
+  assign out_any = match_valid || slot_alloc;
+  assign issued_seq = hold_occupied ? entry_seq[hold_index] : fetch_seq;
+  assign mapgen_idle = !hold_occupied && !out_any && (fetch_seq == seq_written) && !eol_known;
+
+  // release: every row's hold, the center fetch and the last two matches, over four stages
+  localparam int HOLDS = ROWS + 3;
+
+  logic [HOLDS-1:0] hold_stage_valid;
+  logic [SEQ_BITS-1:0] hold_reference;
+  logic [SEQ_BITS-1:0] gap_stage [HOLDS];
+  logic [SEQ_BITS-1:0] gap_reference;
+  logic [SEQ_BITS-1:0] group_stage [3];
+  logic [SEQ_BITS-1:0] group_reference;
+  logic [SEQ_BITS-1:0] candidate_reference;
+  logic [SEQ_BITS-1:0] candidate_gap;
+  logic [SEQ_BITS-1:0] moved;
+  logic [SEQ_BITS-1:0] gap [HOLDS];
+  logic [SEQ_BITS-1:0] group_min [3];
+  logic [SEQ_BITS-1:0] smallest;
+
+  always_comb begin
+    for (int i = 0; i < HOLDS; i++) begin
+      logic [SEQ_BITS-1:0] ahead;
+      logic [SEQ_BITS-1:0] back;
+      ahead = hold_stage[i] - hold_reference;
+      back = hold_reference - hold_stage[i];
+      if (!hold_stage_valid[i]) begin
+        gap[i] = SEQ_BITS'(RING_DEPTH);
+      end else if (back != '0 && !back[10]) begin
+        gap[i] = '0;
+      end else if (ahead > SEQ_BITS'(RING_DEPTH)) begin
+        gap[i] = SEQ_BITS'(RING_DEPTH);
+      end else begin
+        gap[i] = ahead;
+      end
+    end
+    for (int g = 0; g < 3; g++) begin
+      group_min[g] = gap_stage[4 * g];
+      for (int i = 4 * g + 1; i < 4 * g + 4; i++) begin
+        if (gap_stage[i] < group_min[g]) begin
+          group_min[g] = gap_stage[i];
+        end
+      end
+    end
+    smallest = group_stage[0];
+    if (group_stage[1] < smallest) begin
+      smallest = group_stage[1];
+    end
+    if (group_stage[2] < smallest) begin
+      smallest = group_stage[2];
+    end
+  end
+
+  assign moved = release_point - candidate_reference;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      release_point <= '0;
+      hold_reference <= '0;
+      hold_stage_valid <= {2'b00, {(ROWS + 1){1'b1}}};
+      gap_reference <= '0;
+      group_reference <= '0;
+      candidate_reference <= '0;
+      candidate_gap <= '0;
+      for (int i = 0; i < HOLDS; i++) begin
+        hold_stage[i] <= '0;
+        gap_stage[i] <= '0;
+      end
+      for (int g = 0; g < 3; g++) begin
+        group_stage[g] <= '0;
+      end
+    end else begin
+      if (forced_apply) begin
+        release_point <= release_point + SEQ_BITS'(1);
+      end else if (!moved[10] && candidate_gap > moved) begin
+        release_point <= candidate_reference + candidate_gap;
+      end
+      candidate_reference <= group_reference;
+      candidate_gap <= smallest;
+      group_reference <= gap_reference;
+      for (int g = 0; g < 3; g++) begin
+        group_stage[g] <= group_min[g];
+      end
+      gap_reference <= hold_reference;
+      for (int i = 0; i < HOLDS; i++) begin
+        gap_stage[i] <= gap[i];
+      end
+      hold_reference <= release_point;
+      for (int r = 0; r < ROWS; r++) begin
+        hold_stage[r] <= hold_value[r];
+      end
+      hold_stage[ROWS] <= fetch_seq;
+      hold_stage[ROWS + 1] <= out_index;
+      hold_stage[ROWS + 2] <= out_hold;
+      hold_stage_valid <= {out_hold_valid, match_valid, {(ROWS + 1){1'b1}}};
+    end
+  end
+
+endmodule

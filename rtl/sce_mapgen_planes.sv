@@ -1,0 +1,149 @@
+module sce_mapgen_planes
+  import sce_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic clear,
+  input  logic scan_en,
+
+  input  logic plane_valid,
+  input  logic [SEQ_BITS-1:0] plane_seq,
+  input  logic [10:0] plane_x,
+  input  logic plane_first,
+
+  input  logic [SEQ_BITS-1:0] seq_release,
+  input  logic [SEQ_BITS-1:0] list_start,
+  input  logic start_ahead,
+  input  logic eol_known,
+  input  logic [SEQ_BITS-1:0] eol_seq,
+  input  logic [10:0] eol_plane,
+
+  input  logic [9*12-1:0] row_plane,
+  input  logic [8:0] row_done,
+  input  logic [8:0] row_found,
+
+  output logic [10:0] last_x,
+  output logic jump_valid,
+  output logic [3:0] jump_row,
+  output logic [SEQ_BITS-1:0] jump_seq
+);
+
+  localparam int DEPTH = 8;
+
+  logic [DEPTH-1:0] entry_valid;
+  logic [SEQ_BITS-1:0] entry_seq [DEPTH];
+  logic [10:0] entry_x [DEPTH];
+  logic [10:0] entry_previous [DEPTH];
+
+  // entries that the release has passed are dropped
+  logic [DEPTH-1:0] stale;
+  logic [DEPTH-1:0] kept;
+  logic [DEPTH-1:0] free_one;
+  logic push;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      logic [SEQ_BITS-1:0] gap;
+      gap = entry_seq[i] - seq_release;
+      stale[i] = entry_valid[i] && (gap > SEQ_BITS'(RING_DEPTH));
+    end
+    kept = entry_valid & ~stale;
+    free_one = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (!kept[i]) begin
+        free_one = '0;
+        free_one[i] = 1'b1;
+      end
+    end
+  end
+
+  assign push = plane_valid && !plane_first && (kept != '1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      entry_valid <= '0;
+      last_x <= '0;
+    end else begin
+      entry_valid <= kept | (push ? free_one : '0);
+      if (plane_valid) begin
+        last_x <= plane_x;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clock;
+
+    sce_clock_gate u_gate (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable(push && free_one[i]),
+      .test_enable(scan_en),
+      .gclk(entry_clock)
+    );
+
+    logic [SEQ_BITS-1:0] seq_q;
+    logic [10:0] x_q;
+    logic [10:0] previous_q;
+
+    always_ff @(posedge entry_clock) begin
+      seq_q <= plane_seq;
+      x_q <= plane_x;
+      previous_q <= last_x;
+    end
+
+    assign entry_seq[i] = seq_q;
+    assign entry_x[i] = x_q;
+    assign entry_previous[i] = previous_q;
+  end
+
+  // one row a cycle: take its plane, then look for the first voxel at or above it
+  logic [3:0] lookup_row;
+  logic [3:0] capture_row;
+  logic [11:0] wanted;
+  logic eligible;
+  logic [SEQ_BITS-1:0] limit;
+  logic [DEPTH-1:0] hit;
+  logic [SEQ_BITS-1:0] hit_seq;
+  logic beyond_list;
+
+  assign limit = eol_known ? (eol_seq - seq_release) : SEQ_BITS'(RING_DEPTH + 1);
+
+  always_comb begin
+    hit_seq = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      logic [SEQ_BITS-1:0] gap;
+      logic [SEQ_BITS-1:0] before_start;
+      logic older;
+      gap = entry_seq[i] - seq_release;
+      before_start = list_start - entry_seq[i];
+      older = start_ahead && (before_start != '0) && !before_start[10];
+      hit[i] = entry_valid[i] && ({1'b0, entry_previous[i]} < wanted) && (wanted <= {1'b0, entry_x[i]})
+               && (gap < limit) && !older;
+      if (hit[i]) begin
+        hit_seq = hit_seq | entry_seq[i];
+      end
+    end
+  end
+
+  assign beyond_list = eol_known && (wanted > {1'b0, eol_plane});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      lookup_row <= '0;
+      capture_row <= '0;
+      wanted <= '0;
+      eligible <= 1'b0;
+      jump_valid <= 1'b0;
+    end else begin
+      lookup_row <= (lookup_row == 4'd8) ? 4'd0 : lookup_row + 4'd1;
+      capture_row <= lookup_row;
+      wanted <= row_plane[12*lookup_row +: 12];
+      eligible <= !row_done[lookup_row] && !row_found[lookup_row];
+      jump_valid <= ((hit != '0) || beyond_list) && eligible;
+    end
+    jump_row <= capture_row;
+    jump_seq <= (hit != '0) ? hit_seq : eol_seq;
+  end
+
+endmodule
