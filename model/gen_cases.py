@@ -1,6 +1,8 @@
 import math
 import random
 import shutil
+import sys
+import tempfile
 from pathlib import Path
 
 import pekan_model as pm
@@ -693,12 +695,31 @@ RUNS = [
 
 
 def main():
+    global CASES
+    check = "--check" in sys.argv[1:]
+    committed = CASES
+    if check:
+        CASES = Path(tempfile.mkdtemp())
     for build in RUNS:
         program = build()
         shutil.rmtree(CASES / program.name, ignore_errors=True)
         lines, results = program.write()
         print(f"{program.name:14s} {lines:6d} lines {results:6d} results")
+    if not check:
+        return 0
+    # committed cases must equal a fresh generation, file by file
+    differ = []
+    for build in RUNS:
+        name = build().name
+        for fresh in sorted((CASES / name).iterdir()):
+            kept = committed / name / fresh.name
+            if not kept.exists() or kept.read_bytes() != fresh.read_bytes():
+                differ.append(f"{name}/{fresh.name}")
+    shutil.rmtree(CASES, ignore_errors=True)
+    for name in differ:
+        print(f"differs from the generator: tests/cases/{name}")
+    return 1 if differ else 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

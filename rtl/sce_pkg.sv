@@ -1,7 +1,7 @@
 package sce_pkg;
 
   // sizing
-  localparam int IC_PER_CYCLE = 8;
+  localparam int IC_PER_CYCLE = 4;
   localparam int MATCH_CYCLES = 16 / IC_PER_CYCLE;
 
   // ring
