@@ -69,7 +69,8 @@ the center's key (bit 30 set if flagged) and output channel o in bits
 8o+7:8o. After the last result of each list, one status packet follows
 (specification, Status packet). Results are held while ``res_out_ready`` is low.
 With ``res_out_ready`` high, a center with n matches takes 16n/C cycles at the
-map generator, where C is 8, and results leave at that rate.
+map generator, where C is ``IC_PER_CYCLE`` (4 in this design, so 4n cycles),
+and results leave at that rate.
 
 Partition ports
 ---------------

@@ -230,7 +230,11 @@ Core reset (``rst_n`` alone)
 
 TAP reset (``tap_trst_n`` alone)
   Returns the TAP to Test-Logic-Reset with IDCODE selected, clears the BIST
-  control register, and forces the request in ``clk`` low. The data path is
+  control register, and forces the request in ``clk`` low. The TAP's registers
+  are reset synchronously in ``tck``, so ``tap_tck`` must run for at least three
+  edges while ``tap_trst_n`` is low; with ``tck`` stopped only the request in
+  ``clk`` is forced low. Five rising edges of ``tap_tck`` with ``tap_tms`` high
+  have the same effect on the TAP. The data path is
   not disturbed. A run in progress continues to its end; its result is read
   after a new request is made.
 

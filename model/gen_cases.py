@@ -30,17 +30,19 @@ OP_SPAN = 0x0E
 OP_FIGURE = 0x0F
 OP_FAULT = 0x10
 OP_WATCHDOG = 0x11
+OP_TAP_WALK = 0x12
 OP_END = 0xFF
 
 READY_RANDOM = 1
 READY_STALLS = 2
 READY_SCARCE = 3
 
-IR_IDCODE = 0b0001
-IR_BIST_CTRL = 0b0010
-IR_BIST_STATUS = 0b0011
-IR_BYPASS = 0b1111
-IDCODE = 0x05CE_1001
+IR_IDCODE = pm.IR_IDCODE
+IR_BIST_CTRL = pm.IR_BIST_CTRL
+IR_BIST_STATUS = pm.IR_BIST_STATUS
+IR_BYPASS = pm.IR_BYPASS
+IDCODE = pm.IDCODE
+WALK_STEPS = 40
 ALL_SRAMS = 0xFFFF
 WEIGHT_SRAMS = 0xFF00
 
@@ -54,7 +56,9 @@ class Program:
         self.expected = []
         self.last_send_line = 0
         self.bist_done = False
-        self.bist_ctrl = 0
+        self.tap = pm.TestPort()
+        self.tck_running = True
+        self.trst_low = False
         self.junk = False
         self.op(OP_WATCHDOG, data=watchdog)
 
@@ -136,20 +140,53 @@ class Program:
         return outcome
 
     def trst(self, level):
+        # with tck stopped the reset never passes the test port's synchronizer
         self.op(OP_TRST, level)
+        self.trst_low = not level
+        if self.trst_low and self.tck_running:
+            self.tap.reset()
+            self.tap.state = "idle"
 
     def trst_pulse(self, nanoseconds):
         self.op(OP_TRST_PULSE, nanoseconds)
-        self.bist_ctrl = 0
+        self.tap.reset()
+        self.tap.state = "idle"
 
     def tck(self, running):
         self.op(OP_TCK, int(running))
+        self.tck_running = running
+        if running and self.trst_low:
+            self.tap.reset()
+            self.tap.state = "idle"
 
     def tap_ir(self, code):
         self.op(OP_TAP_IR, data=code)
+        self.tap.instruction = code
 
     def tap_dr(self, length, shift_in, expected=0, mask=0):
         self.op(OP_TAP_DR, length, shift_in | (expected << 32) | (mask << 64))
+        if self.tap.instruction == IR_BIST_CTRL and length == pm.BIST_CTRL_BITS:
+            self.tap.ctrl = shift_in
+
+    def walk(self, steps):
+        # every step's tdo is checked, 0 outside the shift states
+        if self.tap.state != "idle":
+            raise pm.ModelError(f"{self.name}: a walk starts in Run-Test/Idle")
+        for start in range(0, len(steps), WALK_STEPS):
+            chunk = steps[start:start + WALK_STEPS]
+            tms = tdi = expected = 0
+            for i, (mode, bit) in enumerate(chunk):
+                tms |= mode << i
+                tdi |= bit << i
+                expected |= self.tap.step(mode, bit) << i
+            mask = (1 << len(chunk)) - 1
+            self.op(OP_TAP_WALK, len(chunk), tms | (tdi << 40) | (expected << 80) | (mask << 120))
+        if self.tap.state != "idle":
+            raise pm.ModelError(f"{self.name}: a walk ends in Run-Test/Idle, not {self.tap.state}")
+
+    @property
+    def bist_ctrl(self):
+        return self.tap.ctrl
 
     def read_idcode(self, select=True):
         if select:
@@ -160,7 +197,6 @@ class Program:
         value = (select << 1) | int(run)
         self.tap_ir(IR_BIST_CTRL)
         self.tap_dr(17, value, self.bist_ctrl, 0x1FFFF)
-        self.bist_ctrl = value
 
     def read_ctrl(self):
         self.tap_ir(IR_BIST_CTRL)
@@ -174,6 +210,7 @@ class Program:
         # a previous run leaves done high until the new run clears it
         self.op(OP_TAP_POLL, int(self.bist_done), fail)
         self.bist_done = True
+        self.tap.instruction = IR_BIST_STATUS
 
     def closed(self, cycles):
         self.op(OP_CLOSED, cycles, self.last_send_line)
@@ -204,6 +241,36 @@ class Program:
             for word, exact in self.expected:
                 handle.write(f"{0 if exact else 1:x}{word:040x}\n")
         return len(self.lines), len(self.expected)
+
+
+# test port walks, each from Run-Test/Idle
+
+def tms_path(bits):
+    return [(int(b), 0) for b in bits]
+
+
+def shift_bits(value, count, leave=True):
+    return [(int(leave and i == count - 1), (value >> i) & 1) for i in range(count)]
+
+
+def scan(value, pieces, pauses, enter, leave):
+    # pause between pieces: Exit1 -> Pause (n cycles) -> Exit2 -> Shift
+    steps = tms_path(enter)
+    done = 0
+    for i, count in enumerate(pieces):
+        steps += shift_bits(value >> done, count)
+        done += count
+        if i < len(pauses):
+            steps += tms_path("0" * pauses[i] + "10")
+    return steps + tms_path(leave)
+
+
+def ir_scan(code, pieces=(2, 2), pauses=(3,), leave="10"):
+    return scan(code, pieces, pauses, "1100", leave)
+
+
+def dr_scan(value, pieces, pauses=(), enter="100", leave="10"):
+    return scan(value, pieces, pauses, enter, leave)
 
 
 # layers and scenes
@@ -357,6 +424,24 @@ def run_swap():
             for word in last_pair:
                 p.send(word)
             p.swap()
+
+    # whole next layer, settings first, then a list of the current layer ahead of the swap
+    fresh = random_layer(p.rng, 12)
+    packets = fresh.config_packets(p.rng)
+    settings = packets[-pm.CHANNELS - 1:]
+    pairs = [packets[i:i + 2] for i in range(0, len(packets) - len(settings), 2)]
+    p.rng.shuffle(pairs)
+    for word in settings:
+        p.send(word)
+    # a repeated half 0 for the same word: the second one is written
+    for pair in pairs[:3] + pairs[-1:]:
+        pair.insert(0, pm.packet_word(pair[0] >> 128, p.rng.getrandbits(128)))
+    for pair in pairs:
+        for word in pair:
+            p.send(word)
+    p.send_list(block(range(70, 73), range(70, 74), range(0, 4)))
+    p.swap()
+    p.send_list(block(range(90, 94), range(90, 94), range(10, 14)))
     p.end()
     return p
 
@@ -579,6 +664,15 @@ def run_tap_reset():
     p.send_list(block(range(40, 43), range(40, 43), range(40, 46)))
     p.wait_sent(1500)
     p.read_status(True)
+
+    # five ones from Pause-IR reset the port but leave the data path
+    select = p.rng.getrandbits(16) << 1
+    p.walk(ir_scan(IR_BIST_CTRL, (1, 3), (5,)))
+    p.walk(dr_scan(select, (6, 11), (3,), leave="0110"))
+    p.walk(tms_path("1100") + shift_bits(IR_BYPASS, 2) + tms_path("00111110"))
+    p.walk(dr_scan(p.rng.getrandbits(32), (20, 12), (2,)))
+    p.read_ctrl()
+    p.send_list(block(range(50, 53), range(50, 53), range(0, 4)))
     p.end()
     return p
 
@@ -634,6 +728,34 @@ def run_bist_traffic():
 def run_bist():
     p = Program("bist", 1111, 100_000)
     p.read_idcode(select=False)
+
+    # instruction and data scans through both pause states
+    p.walk(ir_scan(IR_IDCODE, (1, 3), (4,), leave="0110"))
+    p.walk(dr_scan(p.rng.getrandbits(32), (9, 13, 10), (3, 1)))
+
+    # capture straight to update selects the captured 0101, a bypass code
+    p.walk(tms_path("110110"))
+    p.walk(dr_scan(p.rng.getrandbits(11), (5, 6), (4,)))
+    p.walk(dr_scan(p.rng.getrandbits(3), (3,), leave="11") + dr_scan(p.rng.getrandbits(4), (4,), enter="00"))
+
+    # BIST_CTRL written with pauses and read back from Select-DR-Scan
+    select = p.rng.getrandbits(16) << 1
+    p.walk(ir_scan(IR_BIST_CTRL, (3, 1), (2,)))
+    p.walk(dr_scan(select, (4, 8, 5), (2, 6), leave="11") + dr_scan(select, (17,), enter="00"))
+
+    # Capture-DR to Exit1-DR with no shift keeps the register
+    p.walk(tms_path("10110"))
+    p.walk(tms_path("10100110"))
+    select = p.rng.getrandbits(16) << 1
+    p.walk(dr_scan(select, (17,), enter="101010"))
+    p.walk(dr_scan(select, (17,), leave="0110"))
+
+    # five ones from Shift-DR reach Test-Logic-Reset
+    p.walk(ir_scan(IR_IDCODE))
+    p.walk(tms_path("100") + shift_bits(p.rng.getrandbits(7), 7, leave=False) + tms_path("111110"))
+    p.walk(dr_scan(p.rng.getrandbits(32), (32,)))
+    p.read_ctrl()
+
     p.tap_ir(IR_BYPASS)
     p.tap_dr(9, 0x0AB, 0x156, 0x1FE)
     p.tap_ir(0b0110)
@@ -653,6 +775,12 @@ def run_bist():
     p.read_status(True)
     p.write_ctrl(ALL_SRAMS, False)
     p.read_idcode()
+
+    # Select-DR-Scan and Select-IR-Scan with tms high end in Test-Logic-Reset
+    p.write_ctrl(0x5AA5, False)
+    p.walk(tms_path("0001110"))
+    p.walk(dr_scan(p.rng.getrandbits(32), (32,)))
+    p.walk(ir_scan(IR_BIST_CTRL) + dr_scan(0, (17,)))
     p.end()
     return p
 

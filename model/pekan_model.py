@@ -372,3 +372,88 @@ class PekanModel:
             outcome.match_counts.append(len(matches))
             outcome.flagged += int(flagged)
         return outcome
+
+
+# test access port
+
+IR_IDCODE = 0b0001
+IR_BIST_CTRL = 0b0010
+IR_BIST_STATUS = 0b0011
+IR_BYPASS = 0b1111
+IR_CAPTURE = 0b0101
+IDCODE = 0x05CE_1001
+BIST_CTRL_BITS = 17
+
+TAP_NEXT = {
+    "reset": ("idle", "reset"),
+    "idle": ("idle", "select_dr"),
+    "select_dr": ("capture_dr", "select_ir"),
+    "capture_dr": ("shift_dr", "exit1_dr"),
+    "shift_dr": ("shift_dr", "exit1_dr"),
+    "exit1_dr": ("pause_dr", "update_dr"),
+    "pause_dr": ("pause_dr", "exit2_dr"),
+    "exit2_dr": ("shift_dr", "update_dr"),
+    "update_dr": ("idle", "select_dr"),
+    "select_ir": ("capture_ir", "reset"),
+    "capture_ir": ("shift_ir", "exit1_ir"),
+    "shift_ir": ("shift_ir", "exit1_ir"),
+    "exit1_ir": ("pause_ir", "update_ir"),
+    "pause_ir": ("pause_ir", "exit2_ir"),
+    "exit2_ir": ("shift_ir", "update_ir"),
+    "update_ir": ("idle", "select_dr"),
+}
+
+
+class TestPort:
+    def __init__(self):
+        self.reset()
+        self.state = "idle"
+
+    def reset(self):
+        self.state = "reset"
+        self.instruction = IR_IDCODE
+        self.ctrl = 0
+        self.ir_shift = 0
+        self.dr_shift = 0
+
+    def dr_length(self):
+        if self.instruction == IR_IDCODE:
+            return 32
+        if self.instruction in (IR_BIST_CTRL, IR_BIST_STATUS):
+            return BIST_CTRL_BITS
+        return 1
+
+    def dr_capture(self):
+        if self.instruction == IR_IDCODE:
+            return IDCODE
+        if self.instruction == IR_BIST_CTRL:
+            return self.ctrl
+        if self.instruction == IR_BIST_STATUS:
+            raise ModelError("BIST_STATUS depends on the run and is not walked")
+        return 0
+
+    def step(self, tms, tdi):
+        # returns tdo as sampled at this rising edge of tck
+        if self.state == "shift_dr":
+            tdo = self.dr_shift & 1
+        elif self.state == "shift_ir":
+            tdo = self.ir_shift & 1
+        else:
+            tdo = 0
+        if self.state == "capture_dr":
+            self.dr_shift = self.dr_capture()
+        elif self.state == "shift_dr":
+            self.dr_shift = (self.dr_shift >> 1) | (tdi << (self.dr_length() - 1))
+        elif self.state == "capture_ir":
+            self.ir_shift = IR_CAPTURE
+        elif self.state == "shift_ir":
+            self.ir_shift = (self.ir_shift >> 1) | (tdi << 3)
+        self.state = TAP_NEXT[self.state][tms]
+        if self.state == "update_dr" and self.instruction == IR_BIST_CTRL:
+            self.ctrl = self.dr_shift
+        elif self.state == "update_ir":
+            self.instruction = self.ir_shift
+        elif self.state == "reset":
+            self.instruction = IR_IDCODE
+            self.ctrl = 0
+        return tdo

@@ -9,7 +9,11 @@ module pekan_sce_tb;
   localparam int MAX_ERRORS = 10;
   localparam longint STALL_LIMIT = 40000;
   localparam int POLL_LIMIT = 60;
-  localparam int SPAN_MARGIN = 200;
+  localparam int WALK_STEPS = 40;
+
+  // throughput bounds, as multiples of 16/C cycles per match
+  localparam real WORKLOAD_RATIO_LIMIT = 1.01;
+  localparam real SPARSE_RATIO_LIMIT = 1.05;
 
   // program operations, written by model/gen_cases.py
   localparam logic [7:0] OP_SEND = 8'h00;
@@ -30,6 +34,7 @@ module pekan_sce_tb;
   localparam logic [7:0] OP_FIGURE = 8'h0F;
   localparam logic [7:0] OP_FAULT = 8'h10;
   localparam logic [7:0] OP_WATCHDOG = 8'h11;
+  localparam logic [7:0] OP_TAP_WALK = 8'h12;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam int READY_HIGH = 0;
@@ -355,6 +360,17 @@ module pekan_sce_tb;
     tap_step(1'b0, 1'b0, bit_out);
   endtask
 
+  // tms, tdi, expected tdo and check mask, one bit per step
+  task automatic tap_walk(input int line, input int steps, input logic [159:0] data);
+    logic bit_out;
+    for (int i = 0; i < steps && i < WALK_STEPS; i++) begin
+      tap_step(data[i], data[40 + i], bit_out);
+      if (data[120 + i] && bit_out !== data[80 + i]) begin
+        fail($sformatf("line %0d: tdo %b at test port step %0d, expected %b", line, bit_out, i, data[80 + i]));
+      end
+    end
+  endtask
+
   task automatic poll_done(input bit see_low_first, input logic [15:0] fail_expected);
     logic [31:0] status;
     bit seen_low;
@@ -466,6 +482,9 @@ module pekan_sce_tb;
                            shifted & data[95:64], data[63:32] & data[95:64]));
           end
         end
+        OP_TAP_WALK: begin
+          tap_walk(line, int'(arg), data);
+        end
         OP_TAP_POLL: begin
           poll_done(arg[0], data[15:0]);
         end
@@ -488,21 +507,26 @@ module pekan_sce_tb;
           span = receive_edge[data[63:32]] - receive_edge[data[31:0]];
           budget = longint'(data[95:64]) * MATCH_CYCLES;
           ratio = real'(span) / real'(budget);
-          $display("RATIO list %0d: %0d cycles from first to last result against %0d (2n sum), ratio %0.4f",
+          $display("RATIO list %0d: %0d cycles from first to last result against %0d (16n/C sum), ratio %0.4f",
                    arg, span, budget, ratio);
-          if (real'(span) > real'(budget) * 1.05 + SPAN_MARGIN) begin
-            fail($sformatf("list %0d: %0d cycles exceed %0d x 1.05 + %0d", arg, span, budget, SPAN_MARGIN));
+          if (ratio > SPARSE_RATIO_LIMIT) begin
+            fail($sformatf("list %0d: ratio %0.4f of 16n/C exceeds %0.2f", arg, ratio, SPARSE_RATIO_LIMIT));
           end
         end
         OP_FIGURE: begin
           longint cycles;
           real per_match;
+          real ratio;
           wait (received > data[63:32]);
           cycles = receive_edge[data[63:32]] - accept_edge[data[31:0]];
           per_match = real'(cycles) / real'(data[95:64]);
-          $display("workload: %0d cycles for %0d matches", cycles, data[95:64]);
+          ratio = per_match * IC_PER_CYCLE / 16.0;
+          $display("workload: %0d cycles for %0d matches, ratio %0.4f of 16/C", cycles, data[95:64], ratio);
           $display("FIGURE cycles_per_match %0.5f", per_match);
           $display("FIGURE ic_per_cycle %0d", IC_PER_CYCLE);
+          if (ratio > WORKLOAD_RATIO_LIMIT) begin
+            fail($sformatf("workload: ratio %0.4f of 16/C exceeds %0.2f", ratio, WORKLOAD_RATIO_LIMIT));
+          end
         end
         OP_FAULT: begin
           sram_fault_enable = data[0];
