@@ -12,11 +12,12 @@ import sys
 
 SEQ_MASK = 2047
 RING_DEPTH = 1024
-MATCH_CYCLES = 2
-WINDOW = 8
+IC_PER_CYCLE = 4
+MATCH_CYCLES = 16 // IC_PER_CYCLE
+WINDOW = 3
 RELEASE_STAGES = 4
 ROWS = 9
-TABLE_DEPTH = 8
+TABLE_DEPTH = 4
 EOL_DEPTH = 4
 STATUS_KEY = 0x8000_0000
 
@@ -418,7 +419,7 @@ class MapGen:
             break
 
         # issue
-        issue = self.evaluate_issue(inputs["slot_free"])
+        issue = self.evaluate_issue(inputs["slot_free"], inputs.get("swap"))
 
         # release holds
         holds = []
@@ -443,7 +444,7 @@ class MapGen:
             "match": self.out,
             "issued_seq": self.slot(hold).seq if hold < self.tail else self.fetch_seq,
             "idle": (hold == self.tail and self.out is None and self.fetch_seq == written
-                     and not self.eols),
+                     and not self.eols and self.release == written),
         }
 
         # commit rows
@@ -615,6 +616,9 @@ class MapGen:
         row.found = False
         if entry.status:
             row.done = True
+            row.pointer = entry.seq
+            row.fill = 0
+            row.recorded_valid = False
             self.new_records.append((target, row.index, entry.seq, 0, True, False))
             return
         row.done = False
@@ -748,7 +752,7 @@ class MapGen:
 
     # issue
 
-    def evaluate_issue(self, slot_free):
+    def evaluate_issue(self, slot_free, swap=None):
         """output stage: one match or slot every match_cycles cycles"""
         result = {"consume": False, "out": None}
         stage = self.index_stage
@@ -765,7 +769,8 @@ class MapGen:
         if behind(stage["index"], self.release):
             result["consume"] = True
         elif not self.started:
-            if slot_free:
+            blocked = swap is not None and distance(stage["seq"], swap) < RING_DEPTH
+            if slot_free and not blocked:
                 result["consume"] = True
                 match["first"] = True
                 match["alloc"] = True
@@ -791,6 +796,7 @@ class MapGen:
             pick = self.pick
             entry = self.slot(pick["slot"])
             stage = dict(pick)
+            stage["seq"] = entry.seq
             if not pick["status"]:
                 stage["index"] = (entry.pointer[pick["offset"] // 3] + pick["rank"]) & SEQ_MASK
             self.index_stage = stage
@@ -829,10 +835,40 @@ def ring_line(ingress, line):
     return [ingress.ring[base + slot] for slot in range(4)]
 
 
-def run(lists, window=WINDOW, slot_pattern=None, deny_pattern=None, limit=2_000_000, **options):
+class Swap:
+    """A layer swap queued at every list end and broadcast swap_delay cycles after
+    issued_seq has reached it, as the gather does."""
+
+    def __init__(self, delay):
+        self.delay = delay
+        self.pending = False
+        self.seq = 0
+        self.wait = 0
+        self.issued_q = 0
+
+    def value(self):
+        return self.seq if self.pending else None
+
+    def step(self, issued_seq, eol_taken, eol_seq):
+        reached = distance(self.issued_q, self.seq) < RING_DEPTH
+        was_pending = self.pending
+        self.issued_q = issued_seq
+        if self.pending and reached:
+            if self.wait >= self.delay:
+                self.pending = False
+            self.wait += 1
+        if self.delay and eol_taken and not was_pending:
+            self.pending = True
+            self.seq = eol_seq
+            self.wait = 0
+
+
+def run(lists, window=WINDOW, slot_pattern=None, deny_pattern=None, swap_delay=0,
+        limit=2_000_000, **options):
     """Runs lists back to back; returns matches, slot allocations and bank counts."""
     ingress = Ingress(lists)
     mapgen = MapGen(window=window, **options)
+    swap = Swap(swap_delay)
     matches = []
     allocations = []
     response = None
@@ -843,7 +879,10 @@ def run(lists, window=WINDOW, slot_pattern=None, deny_pattern=None, limit=2_000_
         inputs["key_rd_valid"] = response is not None
         inputs["key_rd_data"] = response
         inputs["slot_free"] = slot_pattern(cycle) if slot_pattern else True
+        inputs["swap"] = swap.value()
         outputs = mapgen.step(inputs)
+        swap.step(outputs["issued_seq"], inputs["eol_valid"] and outputs["eol_ready"],
+                  inputs["eol_seq"])
         match = outputs["match"]
         if match is not None:
             if match["alloc"]:
@@ -928,7 +967,7 @@ def main():
         keys = CASES[name]()
         result = run([keys], window=arguments.window)
         rows.append(summarize(name, keys, result))
-    header = ("case", "voxels", "n", "cycles/voxel", "2n", "ratio", "writes", "row reads",
+    header = ("case", "voxels", "n", "cycles/voxel", f"{MATCH_CYCLES}n", "ratio", "writes", "row reads",
               "center reads", "worst gap", "at center")
     print("  ".join(f"{text:>12}" for text in header))
     for row in rows:

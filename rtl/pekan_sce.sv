@@ -155,6 +155,8 @@ module pekan_sce
   logic ingress_closed;
   logic ring_empty;
   logic mapgen_idle;
+  logic swap_pending;
+  logic [SEQ_BITS-1:0] swap_seq;
   logic gather_idle;
   logic ring_clear;
 
@@ -275,6 +277,8 @@ module pekan_sce
     .slot_key(slot_key),
     .slot_free(slot_free),
     .result_empty(result_empty),
+    .swap_pending(swap_pending),
+    .swap_seq(swap_seq),
     .mapgen_idle(mapgen_idle)
   );
 
@@ -298,6 +302,8 @@ module pekan_sce
     .cfg_seq(cfg_seq),
     .swap_done(swap_done),
     .part_res_swap_done(part_res_swap_done),
+    .swap_pending(swap_pending),
+    .swap_seq(swap_seq),
     .gather_idle(gather_idle),
     .bcast0_match_valid(bcast0_match_valid),
     .bcast0_match_offset(bcast0_match_offset),

@@ -38,11 +38,36 @@ module sce_mapgen
   input  logic slot_free,
   input  logic result_empty,
 
+  // sce_gather layer swap
+  input  logic swap_pending,
+  input  logic [SEQ_BITS-1:0] swap_seq,
+
   output logic mapgen_idle
 );
 
   localparam int ROWS = 9;
-  localparam int SLOTS = 8;
+  localparam int SLOTS = 3;
+
+  // window pointers are {wrap, index}, index 0 to SLOTS - 1
+  function automatic logic [2:0] slot_after(input logic [2:0] pointer);
+    if (pointer[1:0] == 2'(SLOTS - 1)) begin
+      return {~pointer[2], 2'd0};
+    end
+    return {pointer[2], pointer[1:0] + 2'd1};
+  endfunction
+
+  function automatic logic [2:0] slot_distance(input logic [2:0] later, input logic [2:0] earlier);
+    logic [2:0] later_count;
+    logic [2:0] earlier_count;
+    logic [2:0] difference;
+    later_count = later[2] ? {1'b0, later[1:0]} + 3'(SLOTS) : {1'b0, later[1:0]};
+    earlier_count = earlier[2] ? {1'b0, earlier[1:0]} + 3'(SLOTS) : {1'b0, earlier[1:0]};
+    difference = later_count - earlier_count;
+    if (later_count < earlier_count) begin
+      difference = difference + 3'(2 * SLOTS);
+    end
+    return difference;
+  endfunction
 
   logic clear;
 
@@ -115,10 +140,10 @@ module sce_mapgen
   end
 
   // window of centers
-  logic [3:0] tail;
-  logic [3:0] finish;
-  logic [3:0] issue;
-  logic [3:0] hold;
+  logic [2:0] tail;
+  logic [2:0] finish;
+  logic [2:0] issue;
+  logic [2:0] hold;
   logic entry_status [SLOTS];
   logic entry_first [SLOTS];
   logic [SEQ_BITS-1:0] entry_seq [SLOTS];
@@ -131,28 +156,28 @@ module sce_mapgen
   logic [ROWS-1:0] record_empty [SLOTS];
 
   logic pick_valid;
-  logic [3:0] pick_slot;
+  logic [2:0] pick_slot;
   logic index_valid;
-  logic [3:0] index_slot;
-  logic [3:0] occupancy;
+  logic [2:0] index_slot;
+  logic [2:0] occupancy;
   logic window_full;
-  logic [2:0] finish_index;
-  logic [2:0] hold_index;
+  logic [1:0] finish_index;
+  logic [1:0] hold_index;
   logic finish_occupied;
   logic hold_occupied;
   logic finished;
 
   assign hold = index_valid ? index_slot : (pick_valid ? pick_slot : issue);
-  assign occupancy = tail - hold;
-  assign window_full = occupancy == 4'd8;
-  assign finish_index = finish[2:0];
-  assign hold_index = hold[2:0];
+  assign occupancy = slot_distance(tail, hold);
+  assign window_full = occupancy == 3'(SLOTS);
+  assign finish_index = finish[1:0];
+  assign hold_index = hold[1:0];
   assign finish_occupied = finish != tail;
   assign hold_occupied = hold != tail;
   assign finished = finish_occupied && ((entry_done[finish_index] | arriving[finish_index]) == '1);
 
   // rows
-  logic [3:0] row_slot [ROWS];
+  logic [2:0] row_slot [ROWS];
   logic [ROWS-1:0] row_done;
   logic [ROWS-1:0] row_found;
   logic [SEQ_BITS-1:0] row_pointer [ROWS];
@@ -166,9 +191,9 @@ module sce_mapgen
   logic [2:0] row_record_present [ROWS];
   logic [ROWS-1:0] row_record_empty;
   logic [ROWS-1:0] row_record_flag;
-  logic [3:0] row_record_slot [ROWS];
+  logic [2:0] row_record_slot [ROWS];
   logic [ROWS-1:0] row_status;
-  logic [3:0] row_status_slot [ROWS];
+  logic [2:0] row_status_slot [ROWS];
 
   logic [SEQ_BITS-1:0] release_point;
   logic early_now;
@@ -184,13 +209,13 @@ module sce_mapgen
   assign seq_release = release_point;
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
-    logic [3:0] target;
-    logic [3:0] room;
-    logic [2:0] target_index;
+    logic [2:0] target;
+    logic [2:0] room;
+    logic [1:0] target_index;
 
-    assign target = row_slot[r] + 4'd1;
-    assign target_index = target[2:0];
-    assign room = tail - target;
+    assign target = slot_after(row_slot[r]);
+    assign target_index = target[1:0];
+    assign room = slot_distance(tail, target);
 
     sce_mapgen_row #(
       .DX(r / 3 - 1),
@@ -208,13 +233,14 @@ module sce_mapgen
       .bus_line(bus_line),
       .bus_keys(bus_keys),
       .bus_fill(bus_fill),
-      .next_valid((room != 4'd0) && (room <= 4'd8)),
+      .next_valid((room != 3'd0) && (room <= 3'(SLOTS))),
       .next_status(entry_status[target_index]),
       .next_first(entry_first[target_index]),
       .next_at_finish(finish == target),
       .next_seq(entry_seq[target_index]),
       .next_key(entry_key[target_index]),
       .finish(finish),
+      .target(target),
       .freeze(freeze),
       .forced_apply(forced_apply),
       .record_victim(record_victim[r]),
@@ -368,9 +394,9 @@ module sce_mapgen
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
-      logic [3:0] lag;
-      lag = finish - row_slot[r];
-      row_clear_to_force[r] = !((lag != 4'd0) && (lag <= 4'd8))
+      logic [2:0] lag;
+      lag = slot_distance(finish, row_slot[r]);
+      row_clear_to_force[r] = !((lag != 3'd0) && (lag <= 3'(SLOTS)))
                               && !(row_slot[r] == finish && !row_done[r] && !row_waiting[r]);
     end
   end
@@ -421,7 +447,7 @@ module sce_mapgen
     logic insert_here;
     logic entry_clock;
 
-    assign insert_here = (insert_status || insert_center) && (tail[2:0] == 3'(s));
+    assign insert_here = (insert_status || insert_center) && (tail[1:0] == 2'(s));
 
     sce_clock_gate u_entry_gate (
       .clk(clk),
@@ -457,8 +483,8 @@ module sce_mapgen
 
     always_comb begin
       for (int r = 0; r < ROWS; r++) begin
-        write_record[r] = row_record[r] && (row_record_slot[r][2:0] == 3'(s));
-        write_status[r] = row_status[r] && (row_status_slot[r][2:0] == 3'(s));
+        write_record[r] = row_record[r] && (row_record_slot[r][1:0] == 2'(s));
+        write_status[r] = row_status[r] && (row_status_slot[r][1:0] == 2'(s));
         lost[r] = entry_done[s][r] && !record_empty[s][r]
                   && (record_pointer[s][r] == release_point);
       end
@@ -479,7 +505,7 @@ module sce_mapgen
         if (forced_apply && lost != '0) begin
           entry_flag[s] <= 1'b1;
         end
-        if (early && finish_index == 3'(s)) begin
+        if (early && finish_index == 2'(s)) begin
           entry_flag[s] <= 1'b1;
         end
       end
@@ -567,7 +593,7 @@ module sce_mapgen
         center_fill <= bus_fill;
       end
       if (insert_status || insert_center) begin
-        tail <= tail + 4'd1;
+        tail <= slot_after(tail);
       end
       if (insert_status) begin
         fetch_first <= 1'b1;
@@ -582,7 +608,7 @@ module sce_mapgen
       end
       start_ahead <= start_ahead && (start_gap != '0) && !start_gap[10];
       if (finished) begin
-        finish <= finish + 4'd1;
+        finish <= slot_after(finish);
         if (entry_status[finish_index]) begin
           list_start <= entry_seq[finish_index];
           start_ahead <= 1'b1;
@@ -631,6 +657,9 @@ module sce_mapgen
   logic index_last;
   logic [SEQ_BITS-1:0] index_gap;
   logic index_skip;
+  logic [SEQ_BITS-1:0] index_seq;
+  logic [SEQ_BITS-1:0] swap_gap;
+  logic swap_block;
   logic consume;
   logic advance;
   logic emit_match;
@@ -642,6 +671,10 @@ module sce_mapgen
   assign pick_row = 4'(pick_offset / 5'd3);
   assign index_gap = release_point - index_value;
   assign index_skip = (index_gap != '0) && !index_gap[10];
+
+  // a center at or after a queued swap starts only once the swap has been broadcast
+  assign swap_gap = index_seq - swap_seq;
+  assign swap_block = swap_pending && !swap_gap[10];
 
   always_comb begin
     consume = 1'b0;
@@ -655,10 +688,10 @@ module sce_mapgen
       end else if (index_skip) begin
         consume = 1'b1;
       end else if (!started) begin
-        consume = slot_free;
-        emit_match = slot_free;
-        emit_alloc = slot_free;
-        emit_first = slot_free;
+        consume = slot_free && !swap_block;
+        emit_match = slot_free && !swap_block;
+        emit_alloc = slot_free && !swap_block;
+        emit_first = slot_free && !swap_block;
       end else begin
         consume = 1'b1;
         emit_match = 1'b1;
@@ -680,9 +713,10 @@ module sce_mapgen
 
   always_ff @(posedge index_clock) begin
     index_slot <= pick_slot;
+    index_seq <= entry_seq[pick_slot[1:0]];
     index_status <= pick_status;
     index_offset <= pick_offset;
-    index_value <= record_pointer[pick_slot[2:0]][pick_row] + SEQ_BITS'(pick_rank);
+    index_value <= record_pointer[pick_slot[1:0]][pick_row] + SEQ_BITS'(pick_rank);
     index_last <= pick_last;
   end
 
@@ -699,10 +733,10 @@ module sce_mapgen
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
-      if (row_record[r] && row_record_slot[r][2:0] == issue[2:0]) begin
+      if (row_record[r] && row_record_slot[r][1:0] == issue[1:0]) begin
         offered[3*r +: 3] = row_record_present[r];
       end else begin
-        offered[3*r +: 3] = record_present[issue[2:0]][r];
+        offered[3*r +: 3] = record_present[issue[1:0]][r];
       end
     end
     remaining = offered & ~issued;
@@ -713,7 +747,7 @@ module sce_mapgen
       end
     end
     next_bit = 27'd1 << next_offset;
-    next_status = entry_status[issue[2:0]];
+    next_status = entry_status[issue[1:0]];
     next_last = next_status || ((remaining & ~next_bit) == '0);
     next_row_present = offered[3*(next_offset/3) +: 3];
     case (next_offset % 3)
@@ -790,7 +824,7 @@ module sce_mapgen
       index_valid <= advance || (index_valid && !consume);
       pick_valid <= pick_now || (pick_valid && !advance);
       if (pick_now && next_last) begin
-        issue <= issue + 4'd1;
+        issue <= slot_after(issue);
       end
     end
   end
@@ -802,13 +836,14 @@ module sce_mapgen
     match_first <= emit_first;
     match_last <= index_last;
     slot_key <= index_status ? STATUS_KEY
-                             : {1'b0, entry_flag[index_slot[2:0]], 2'b00, entry_key[index_slot[2:0]]};
+                             : {1'b0, entry_flag[index_slot[1:0]], 2'b00, entry_key[index_slot[1:0]]};
   end
 
   assign match_index = out_index[INDEX_BITS-1:0];
   assign out_any = match_valid || slot_alloc;
   assign issued_seq = hold_occupied ? entry_seq[hold_index] : fetch_seq;
-  assign mapgen_idle = !hold_occupied && !out_any && (fetch_seq == seq_written) && !eol_known;
+  assign mapgen_idle = !hold_occupied && !out_any && (fetch_seq == seq_written) && !eol_known
+                       && (release_point == seq_written);
 
   // release: every row's hold, the center fetch and the last two matches, over four stages
   localparam int HOLDS = ROWS + 3;
@@ -827,17 +862,14 @@ module sce_mapgen
   logic [SEQ_BITS-1:0] smallest;
 
   always_comb begin
+    // a hold more than a ring ahead lies behind the reference
     for (int i = 0; i < HOLDS; i++) begin
       logic [SEQ_BITS-1:0] ahead;
-      logic [SEQ_BITS-1:0] back;
       ahead = hold_stage[i] - hold_reference;
-      back = hold_reference - hold_stage[i];
       if (!hold_stage_valid[i]) begin
         gap[i] = SEQ_BITS'(RING_DEPTH);
-      end else if (back != '0 && !back[10]) begin
-        gap[i] = '0;
       end else if (ahead > SEQ_BITS'(RING_DEPTH)) begin
-        gap[i] = SEQ_BITS'(RING_DEPTH);
+        gap[i] = '0;
       end else begin
         gap[i] = ahead;
       end

@@ -28,7 +28,7 @@ module sce_mapgen_planes
   output logic [SEQ_BITS-1:0] jump_seq
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 4;
 
   logic [DEPTH-1:0] entry_valid;
   logic [SEQ_BITS-1:0] entry_seq [DEPTH];

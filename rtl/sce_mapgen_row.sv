@@ -28,7 +28,8 @@ module sce_mapgen_row
   input  logic next_at_finish,
   input  logic [SEQ_BITS-1:0] next_seq,
   input  logic [COORD_BITS-1:0] next_key,
-  input  logic [3:0] finish,
+  input  logic [2:0] finish,
+  input  logic [2:0] target,
 
   // overflow
   input  logic freeze,
@@ -44,7 +45,7 @@ module sce_mapgen_row
   input  logic jump_hit,
   input  logic [SEQ_BITS-1:0] jump_seq,
 
-  output logic [3:0] slot,
+  output logic [2:0] slot,
   output logic done,
   output logic found,
   output logic [SEQ_BITS-1:0] pointer,
@@ -55,13 +56,13 @@ module sce_mapgen_row
   output logic [8:0] request_line,
 
   output logic record_valid,
-  output logic [3:0] record_slot,
+  output logic [2:0] record_slot,
   output logic [SEQ_BITS-1:0] record_pointer,
   output logic [2:0] record_present,
   output logic record_empty,
   output logic record_flag,
   output logic status_valid,
-  output logic [3:0] status_slot
+  output logic [2:0] status_slot
 );
 
   // bounds of the current center
@@ -260,13 +261,11 @@ module sce_mapgen_row
   logic compare_now;
   logic jump_ready;
   logic move_ok;
-  logic [3:0] target;
 
   assign early_here = early && !done && (slot == finish);
   assign end_finish = !done && !behind && at_end;
   assign compare_now = active && have_data;
   assign jump_ready = active && !found && (take_donor || take_jump);
-  assign target = slot + 4'd1;
   assign move_ok = next_valid && (!(next_status || next_first) || next_at_finish);
 
   // decisions after the compare
@@ -343,7 +342,8 @@ module sce_mapgen_row
   // state
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      slot <= 4'hf;
+      // the window entry before the first one, {wrap 1, index 2}
+      slot <= 3'b110;
       done <= 1'b1;
       found <= 1'b0;
       pointer <= '0;
@@ -364,7 +364,8 @@ module sce_mapgen_row
         present <= '0;
         found <= 1'b0;
         done <= next_status;
-        if (!next_status && next_first) begin
+        // a row parked on a list end holds its sequence number, so the release can reach the end
+        if (next_status || next_first) begin
           pointer <= next_seq;
           scan_index <= next_seq;
           own_ready <= 1'b0;
@@ -389,7 +390,7 @@ module sce_mapgen_row
         present <= '0;
         found <= 1'b0;
         done <= next_status;
-        if (!next_status && next_first) begin
+        if (next_status || next_first) begin
           pointer <= next_seq;
           scan_index <= next_seq;
           own_ready <= 1'b0;

@@ -4,7 +4,7 @@
 For each case: NAME.hex (packets: voxel keys, 32'hB000_0000 for an end of
 list, 32'hFFFF_FFFF after the last), NAME_expect.hex (slot allocations and
 matches from the definition, in issue order) and NAME_setup.hex (slot and read
-patterns, then the cycle model's figures for the same run).
+patterns, the cycle model's figures for the same run, then the swap delay).
 """
 
 import argparse
@@ -23,6 +23,9 @@ import sce_mapgen_expect as definition  # noqa: E402
 END_WORD = 0xB000_0000
 STOP_WORD = 0xFFFF_FFFF
 BANNER = "// written by tests/unit/sce_mapgen_cases.py"
+# cycles from issued_seq reaching a swap to its broadcast; the bench queues one at every list end
+SWAP_DELAY = 6
+LONG_SWAP_DELAY = {"two_lists": 40, "short_lists": 60, "random_112": 30}
 
 
 class Pattern:
@@ -89,6 +92,9 @@ CASES = {
     "even_x": ([schedule.even_plane_list()], 0, 0),
     "edge": ([schedule.edge_list()], 0, 0),
     "two_lists": ([schedule.dense_list(5), [], schedule.sparse_list(300, 30, 3)], 0, 0),
+    "block_64": ([schedule.dense_list(4)], 0, 0),
+    "short_lists": ([schedule.dense_list(4), schedule.dense_list(3, (10, 10, 10)),
+                     schedule.sparse_list(40, 4, 5), schedule.dense_list(2, (0, 0, 0))], 0x0F0F, 0),
     "overflow_1500": ([schedule.overflow_list(1500, 2, 30)], 0, 0),
     "overflow_600": ([schedule.overflow_list(600, 4, 20)], 0, 0),
     "backpressure": ([schedule.dense_list(6)], 0xACE1, 0),
@@ -133,6 +139,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     for name in arguments.cases:
         lists, slot_seed, deny_seed = CASES[name]
+        swap_delay = LONG_SWAP_DELAY.get(name, SWAP_DELAY)
         stream = []
         for keys in lists:
             stream.extend(keys)
@@ -142,11 +149,12 @@ def main():
         write_words(out / f"{name}_expect.hex", expected_words(lists), 64)
         result = schedule.run(lists,
                               slot_pattern=slot_pattern(slot_seed) if slot_seed else None,
-                              deny_pattern=deny_pattern(deny_seed) if deny_seed else None)
+                              deny_pattern=deny_pattern(deny_seed) if deny_seed else None,
+                              swap_delay=swap_delay)
         matches = result["matches"]
         first = matches[0][0] if matches else 0
         last = matches[-1][0] if matches else 0
-        setup = [slot_seed, deny_seed, result["cycles"], first, last, len(matches)]
+        setup = [slot_seed, deny_seed, result["cycles"], first, last, len(matches), swap_delay]
         write_words(out / f"{name}_setup.hex", setup, 32)
         print(f"{name}: {len(stream) - 1} packets, {len(matches)} matches, "
               f"model {result['cycles']} cycles, finished {result['finished']}")

@@ -39,6 +39,8 @@ module sce_mapgen_tb;
   logic [KEY_BITS-1:0] slot_key;
   logic slot_free;
   logic mapgen_idle;
+  logic swap_pending;
+  logic [SEQ_BITS-1:0] swap_seq;
 
   sce_mapgen u_dut (
     .clk(clk),
@@ -69,6 +71,8 @@ module sce_mapgen_tb;
     .slot_key(slot_key),
     .slot_free(slot_free),
     .result_empty(1'b0),
+    .swap_pending(swap_pending),
+    .swap_seq(swap_seq),
     .mapgen_idle(mapgen_idle)
   );
 
@@ -99,6 +103,13 @@ module sce_mapgen_tb;
   logic [10:0] last_x;
   logic eol_offer;
   logic [SEQ_BITS-1:0] eol_offer_seq;
+
+  // layer swap after every list end, released like the gather releases it
+  int swap_delay;
+  int swap_wait;
+  logic [SEQ_BITS-1:0] issued_seq_q;
+  logic swap_pending_before;
+  logic [SEQ_BITS-1:0] swap_seq_before;
 
   // patterns
   logic [15:0] slot_state;
@@ -171,6 +182,10 @@ module sce_mapgen_tb;
       gap = issued_seq - center_seq - SEQ_BITS'(match_last);
       if (gap != '0 && gap <= SEQ_BITS'(RING_DEPTH)) begin
         fail($sformatf("issued_seq %0d passed center %0d before its last match", issued_seq, center_seq));
+      end
+      gap = center_seq - swap_seq_before;
+      if (match_first && swap_pending_before && !gap[10]) begin
+        fail($sformatf("center %0d started while the swap before %0d was pending", center_seq, swap_seq_before));
       end
       check_pending = 1'b1;
       check_index = match_index;
@@ -261,6 +276,24 @@ module sce_mapgen_tb;
     end
   endtask
 
+  task automatic swap_step();
+    logic [SEQ_BITS-1:0] gap;
+    gap = issued_seq_q - swap_seq;
+    issued_seq_q = issued_seq;
+    if (swap_pending && !gap[10]) begin
+      if (swap_wait >= swap_delay) begin
+        swap_pending <= 1'b0;
+      end
+      swap_wait++;
+    end
+    // at most one swap is outstanding, as at the ingress
+    if (swap_delay != 0 && eol_offer && eol_ready && !swap_pending) begin
+      swap_pending <= 1'b1;
+      swap_seq <= eol_offer_seq;
+      swap_wait = 0;
+    end
+  endtask
+
   always @(posedge clk) begin
     logic granted;
     if (running && !finished) begin
@@ -270,6 +303,9 @@ module sce_mapgen_tb;
       check_pending = 1'b0;
       check_outputs();
       slot_free_before = slot_free;
+      swap_pending_before = swap_pending;
+      swap_seq_before = swap_seq;
+      swap_step();
       ingress_step(granted);
       key_rd_valid <= granted;
       key_rd_line_q <= key_rd_line;
@@ -282,6 +318,9 @@ module sce_mapgen_tb;
       slot_state = lfsr_step(slot_state);
       deny_state = lfsr_step(deny_state);
       slot_free <= !slot_random || (slot_state[1:0] != 2'd0);
+      if (mapgen_idle && seq_release != seq_written) begin
+        fail($sformatf("mapgen_idle with release %0d behind written %0d", seq_release, seq_written));
+      end
       cycle++;
       if (stream_end(position) && statuses == list_count && mapgen_idle) begin
         finished <= 1'b1;
@@ -325,6 +364,13 @@ module sce_mapgen_tb;
     eol_offer_seq = '0;
     slot_random = setup[0] != 0;
     deny_random = setup[1] != 0;
+    swap_delay = setup[6];
+    swap_wait = 0;
+    swap_pending = 1'b0;
+    swap_seq = '0;
+    swap_pending_before = 1'b0;
+    swap_seq_before = '0;
+    issued_seq_q = '0;
     slot_state = setup[0][15:0];
     deny_state = setup[1][15:0];
     cycle = 0;
