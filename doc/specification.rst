@@ -171,6 +171,10 @@ Ring capacity and overflow
   flagged whose missing keys were not in fact neighbors. The reference model
   applies the same rule. The scene must therefore keep the span from
   (x-1, y-1, z-1) to (x+1, y+1, z+1) of every voxel within 1,024 voxels.
+  The rule counts on the end of list following its list's last voxel at once:
+  while the end of list is held back and the ring is full, the map generator
+  cannot tell it from a voxel still to come, releases the oldest voxel, and
+  may flag results that a prompt end of list would leave unflagged.
 
 Weight half-words
   Half 0 of a word is sent first. The partition holds it in a 128-bit register
@@ -265,9 +269,16 @@ plane's first voxel, which the ingress records in a table of plane starts. The
 bank schedule, with its access budget per voxel, is given in
 ``Coordinate bank schedule``.
 
-Matches of a center are issued in offset order, one every 16/C cycles, where C
-is ``IC_PER_CYCLE``, with no gap between centers. A result slot is reserved
-when a center's first match is issued.
+Rows search ahead for a window of three centers, and a center's matches are
+issued only once all its rows have finished, so that its flag is known at its
+first match. Matches of a center are issued in offset order, one every 16/C
+cycles, where C is ``IC_PER_CYCLE``, with no gap between centers. A result slot
+is reserved when a center's first match is issued. While ``sce_gather`` holds a
+layer swap (``swap_pending``), no center at or after the swap's sequence number
+(``swap_seq``) issues its first match, so the swap reaches the partitions after
+the last match of the list before it and ahead of the first match of the list
+after it. After the last center of a list has issued, every voxel of that list
+is released.
 
 Pipeline
 --------
