@@ -434,3 +434,30 @@ mbist    scan_en 0, scan_mode 0, BIST access on  BIST engines and SRAM test muxe
 The functional ports keep their budgets in every mode. Setup uncertainty is
 28 ps and hold uncertainty 8 ps on both clocks, and cells and nets carry 5%
 early and late derates (10% on the SRAMs, which have only a typical view).
+
+Partition port budgets
+----------------------
+
+The partition's port delays follow from the top's paths and the five-cycle
+broadcast latency. They count from the mean clock arrival at the partition's
+registers and are set in the partition's constraint files and its sign-off
+configuration.
+
+===================================  ======  =======  ==================================================
+ports                                inside  outside  reason
+===================================  ======  =======  ==================================================
+bcast_* (inputs)                     565 ps  376 ps   launched at cycle 3 by a repeater register in the
+                                                      band beside the partition; caught at cycle 4 by
+                                                      the input register at the pins
+part_res_* (outputs)                 376 ps  565 ps   launched by the output register at the pins, then
+                                                      carried across the band to ``sce_result`` at the
+                                                      east end (up to about 150 um of buffered wire)
+rst_n, bist_start, bist_sel (in),    470 ps  470 ps   registered on both sides; ``sce_bist`` sits in the
+bist_done, bist_fail (out)                            middle of the band, so each side takes half
+scan_* (in and out)                  60%     40%      of the clock period, 10 ns in shift
+===================================  ======  =======  ==================================================
+
+The broadcast's own latency is fixed by registers, not by these budgets: the
+top's broadcast register at cycle 2 feeds the four repeaters (cycle 3), which
+feed the partitions' input registers (cycle 4), one cycle inside the five that
+the architecture allows.

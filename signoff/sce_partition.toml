@@ -19,6 +19,35 @@ sdc = ["constraints/sce_partition_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/sce_partition_mbist.sdc"]
 
+# port budgets, derived from the top's broadcast and result paths (specification, Partition port budgets)
+[[timing.port]]
+name = ["bcast_*"]
+modes = ["func", "shift", "mbist"]
+input_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = ["part_res_*"]
+modes = ["func", "shift", "mbist"]
+output_ns = [0.0, 0.565]
+
+[[timing.port]]
+name = ["rst_n", "bist_*"]
+modes = ["func", "shift", "mbist"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift", "mbist"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift", "mbist"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
