@@ -36,7 +36,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "sce_partition"
 lef = "build/sce_partition/sce_partition.lef"
 gds = "build/sce_partition/final.gds"
-lib = { slow = "build/sce_partition/sce_partition_ss.lib", fast = "build/sce_partition/sce_partition_ff.lib" }
+lib = { slow = "build/sce_partition/sce_partition_ss.lib", typical = "build/sce_partition/sce_partition_tt.lib", fast = "build/sce_partition/sce_partition_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -1,0 +1,35 @@
+source $::env(FLOW_DIR)/open.tcl
+
+read_libraries SS
+read_db $build/6_scan_stitch.odb
+set_parasitics
+set_dont_use $place_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# the BIST data and compare nets are constant in func, so they are repaired
+# with BIST access on first; func is read last and stays loaded
+read_sdc $root/constraints/${design}_mbist.sdc
+
+# every mode holds the scan enable constant, which would leave its tree
+# unbuffered, so it is released while the nets are repaired
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup
+report_stage 7_detail_place_mbist
+
+read_sdc $root/constraints/${design}_func.sdc
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+global_connect
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage 7_detail_place
+write_db $build/7_detail_place.odb
+write_def $build/7_detail_place.def

@@ -1,0 +1,57 @@
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+set root [file dirname $::env(FLOW_DIR)]
+source $::env(FLOW_DIR)/$design/settings.tcl
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+
+proc read_libraries {corner} {
+  global platform build vts macros blocks
+  set lib_dir $platform/lib/NLDM
+  foreach vt $vts {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]] 0]
+    }
+  }
+  foreach macro $macros {
+    read_liberty $lib_dir/$macro.lib
+  }
+  foreach block $blocks {
+    read_liberty $build/../$block/${block}_[string tolower $corner].lib
+  }
+}
+
+proc read_physical {} {
+  global platform build vts macros blocks
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $vts {
+    read_lef $platform/lef/asap7sc7p5t_28_[string map {VT {}} $vt]_1x_220121a.lef
+  }
+  foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+  }
+  foreach block $blocks {
+    read_lef $build/../$block/$block.lef
+  }
+}
+
+proc set_parasitics {} {
+  global platform layer_resistance
+  source $platform/setRC.tcl
+  foreach {layer resistance} $layer_resistance {
+    set_layer_rc -layer $layer -resistance $resistance
+  }
+}
+
+proc report_stage {name} {
+  global build
+  set report $build/reports/$name.rpt
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
+  report_checks -path_delay min -digits 1 >> $report
+  report_tns -digits 1 >> $report
+  report_wns -digits 1 >> $report
+  puts [format "%s: worst setup slack %.1f ps, total negative slack %.1f ps" $name \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  report_design_area
+}

@@ -1,0 +1,69 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup slack at the slow
+corner (SS, 0.63 V, 100 C) with ideal clocks, 28 ps uncertainty and 5% derates,
+from the flow's own report after the stage named; no run has reached clock
+tree synthesis or routing yet, so hold, overflow and DRC are not measured.
+Area is the placed standard-cell and macro area. The commit is the one whose
+RTL and scripts made the run; a run made on files not yet committed names the
+commit that first held them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - sce_partition, C = 8
+     - 2d41017
+     - detailed placement
+     - +73.6 (func), +18.8 (mbist)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,788 (51%)
+     - r01_first_synthesis.rst
+   * - r02
+     - pekan_sce, C = 8
+     - 7b26eff
+     - detailed placement
+     - -340.2 (func), -796.0 (mbist)
+     - -517,337
+     - not run
+     - not run
+     - not run
+     - 70,961 (82%)
+     - r01_first_synthesis.rst
+   * - r03
+     - sce_partition, C = 4
+     - 4f96b61
+     - detailed placement
+     - +87.6 (func)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,507 (52%)
+     - r03_partition_c4.rst
+   * - r04
+     - pekan_sce, C = 4
+     - 182d46a
+     - global placement
+     - -473.8 (func)
+     - -171,154
+     - not run
+     - not run
+     - not run
+     - 58,996 (81%)
+     - r04_top_c4.rst
