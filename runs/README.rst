@@ -59,11 +59,11 @@ commit that first held them.
    * - r04
      - pekan_sce, C = 4
      - 182d46a
-     - global placement
-     - -473.8 (func)
-     - -171,154
+     - detailed placement
+     - -295.1 (func), -285.1 (mbist); -473.8 after global placement
+     - -97,512
      - not run
      - not run
      - not run
-     - 58,996 (81%)
+     - 59,150 (81%)
      - r04_top_c4.rst

@@ -9,17 +9,41 @@ built in ASAP7 at 1.0625 GHz (941 ps) as a hierarchy: the top `pekan_sce` with
 eight SRAMs and four copies of the hardened partition `sce_partition`, each
 with two weight SRAMs.
 
-LAYOUT_PICTURE
+![pekan_sce after detailed placement (run r04): four partitions (green) around the band, with the eight SRAMs (dark) and the top's cells](runs/r04_top_place.png)
 
 Targets and results
 -------------------
 
-RESULTS_TABLE
+Figures are from the runs in runs/ and from `signoff` runs on the commit
+named. Nothing here is signed off: both levels stop at placement.
+
+| target | required | measured | run, commit |
+|---|---|---|---|
+| clock at SS, 0.63 V, 100 C | 941 ps, placed slack no worse than -47 ps | partition +87.6 ps, top -295.1 ps, after detailed placement | r03 at 4f96b61; r04 at 182d46a |
+| throughput: cycles per match times C / 16 | at most 1.01 | 1.0016 (4.0066 cycles per match, C = 4) | bench `test=workload` at 182d46a |
+| partition cells | about 23,000 (ceiling 46,000) | 20,212 at C = 4 (31,328 at C = 8) | r03 at 4f96b61; r01 |
+| top's own cells | about 16,000 (ceiling 32,000) | 44,517 logic cells, 50,718 in all | `signoff --only size` at 182d46a |
+| SLVT share | at most 25% | partition 9.0%, top 9.0% (synthesis) | r03; r04 |
+| partition outline | 53% utilization, about 1.4:1 | 123.7 x 89.6 um (1.38:1), 52% placed | r03 at 4f96b61 |
+| mutants caught | 26 of 30, and 14 of 20 in control | passed | `signoff --only mutants` at 182d46a |
+| RTL coverage | 90% of lines and branches | passed | `signoff --only coverage` at 4f96b61 |
+| static IR drop at 1.25 x power virus | 3% per rail | not run | |
+| sign-off | SIGNOFF PASS at both levels | not run: no routed database | |
+
 
 Status
 ------
 
-STATUS
+The RTL is complete at full size: four partitions, sixteen SRAMs and every
+unit, with `IC_PER_CYCLE` = 4, chosen at the first synthesis because it
+brings the partition nearest its 23,000-cell estimate. All twelve bench runs
+pass on the RTL, and the mutant and coverage bars are met. The partition meets
+941 ps after detailed placement. The top does not: its map generator is about
+twice the size of the whole top's estimate, and its row loop misses the clock
+by 295 ps after detailed placement. Neither level has a clock tree,
+routing or GDS yet. Every open item is listed, with its figure and cause, in
+signoff/pending.
+
 
 Using the repository
 --------------------
@@ -34,7 +58,20 @@ The test command, which CI runs, is
 
     bash .ci/run
 
-TARGETS_LIST
+`make` builds both levels through detailed placement and the partition's
+abstract (`make partition`, `make abstract`, `make top`). Each stage saves a
+database in build/LEVEL/ and reruns only when the content of its inputs
+changes. `THREADS` (default 4) sets the thread count of every tool.
+`python3 model/gen_cases.py` regenerates tests/cases/ for the bench, and
+`python3 model/bank_schedule.py` runs the cycle model of the coordinate banks.
+
+The project's own checks: `.ci/run` runs `signoff` on the RTL (lock, design,
+bench, mutants) and early on both levels, takes the partition through global
+placement with its constraint, macro and supply checks (`make ci-flow`), holds
+the placed partition to its floorplan and scan targets
+(scripts/check_floorplan.py) and shows that check failing on nine bad cases
+(`make check-floorplan-cases`). The scan shift simulation, the four-state reset
+simulation and flat timing across the hierarchy are not written yet.
 
 Documents
 ---------
