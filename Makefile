@@ -29,7 +29,7 @@ synth: $(PARTITION)/synth.v $(TOP)/synth.v
 
 partition: $(PARTITION)/7_detail_place.odb
 
-abstract: $(PARTITION)/sce_partition.lef $(PARTITION)/sce_partition_ss.lib $(PARTITION)/sce_partition_ff.lib
+abstract: $(PARTITION)/sce_partition.lef $(PARTITION)/sce_partition_ss.lib $(PARTITION)/sce_partition_tt.lib $(PARTITION)/sce_partition_ff.lib
 
 top: $(TOP)/7_detail_place.odb
 
@@ -97,6 +97,10 @@ $(PARTITION)/sce_partition.lef $(PARTITION)/sce_partition_ss.lib &: $(PARTITION)
 
 $(PARTITION)/sce_partition_ff.lib: $(PARTITION)/abstract.hash
 	$(call run_abstract,FF)
+
+# the typical view serves sign-off's typical corner and power
+$(PARTITION)/sce_partition_tt.lib: $(PARTITION)/abstract.hash
+	$(call run_abstract,TT)
 
 # partition through global placement, held to its constraints, macros and supplies
 ci_run = MODE=$(1) STAGE=6_scan_stitch DESIGN=sce_partition BUILD_DIR=$(CURDIR)/$(PARTITION) \

@@ -461,3 +461,43 @@ The broadcast's own latency is fixed by registers, not by these budgets: the
 top's broadcast register at cycle 2 feeds the four repeaters (cycle 3), which
 feed the partitions' input registers (cycle 4), one cycle inside the five that
 the architecture allows.
+
+Floorplan
+---------
+
+The partition's outline comes from its synthesized area at 53% utilization of
+standard cells and macros, at about 1.4:1. At C = 4 the partition has 2,523 um2
+of standard cells and two weight SRAMs of 1,556 um2 each, which gives a core of
+121.6 x 87.5 um and an outline of 123.7 x 89.6 um (1.38:1). The SRAMs sit in
+the north corners, MY on the west and R0 on the east, so that their pin edges
+face the multipliers between them. The signal pins lie on M5 along the east
+half of the south edge, the side of the band, so that the four copies take the
+broadcast near the die's vertical center line.
+
+The top places the four partitions around a horizontal band: ``u_partition0``
+R0 at the north-west, ``u_partition1`` MY at the north-east, ``u_partition2``
+MX at the south-west and ``u_partition3`` R180 at the south-east, so every copy
+turns its pin edge to the band. The vertical channels between them are 10.8 um
+wide and hold only wires and repeaters. The band is 104.2 um tall and holds the
+ingress at its west end, the SRAMs, map generator and gather in the middle and
+the result buffer at its east end; the die is 260.4 x 285.7 um. Voxel port,
+clock and reset pins are on the west edge, the result port on the east edge,
+and the test and scan ports at the south end of the lower channel. The
+partitions route on M1 to M6 with supply pins on M6; the top routes signals on
+M1 to M7 and carries power on M8 and M9 from bumps on a 50 um grid.
+
+These outlines are the first derivation; they are fixed at RTL freeze.
+
+Sizes
+-----
+
+=====================  =========  ========  ========  =============================
+level                  estimate   ceiling   measured  source
+=====================  =========  ========  ========  =============================
+sce_partition (C = 4)  23,000     46,000    20,212    synthesis, run r03
+pekan_sce own logic    16,000     32,000    44,517    logic cells at synthesis, r04
+=====================  =========  ========  ========  =============================
+
+The top is far over its estimate: the map generator alone takes 27,000 to
+33,000 cells, with nine row units of about 1,900 cells each. Sharing row
+engines between the three rows of one dx is the planned reduction.
