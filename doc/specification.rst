@@ -11,7 +11,7 @@ The block is built in ASAP7 for a 941 ps clock (1.0625 GHz) at the slow corner.
 It is a hierarchy of two levels: the top ``pekan_sce`` and four copies
 (``u_partition0`` to ``u_partition3``) of the hardened partition
 ``sce_partition``. Ports and registers seen from outside are specified in the
-interface description (doc/interface.rst). This document specifies the units,
+Pekan-SCE interface description. This document specifies the units,
 their pipeline and their internal interfaces.
 
 Data flow

@@ -33,7 +33,7 @@ commit that first held them.
      - not run
      - not run
      - 6,788 (51%)
-     - r01_first_synthesis.rst
+     - first synthesis and placement at C = 8
    * - r02
      - pekan_sce, C = 8
      - 7b26eff
@@ -44,7 +44,7 @@ commit that first held them.
      - not run
      - not run
      - 70,961 (82%)
-     - r01_first_synthesis.rst
+     - first synthesis and placement at C = 8
    * - r03
      - sce_partition, C = 4
      - 4f96b61
@@ -55,7 +55,7 @@ commit that first held them.
      - not run
      - not run
      - 5,507 (52%)
-     - r03_partition_c4.rst
+     - partition at C = 4
    * - r04
      - pekan_sce, C = 4
      - 182d46a
@@ -66,4 +66,4 @@ commit that first held them.
      - not run
      - not run
      - 59,150 (81%)
-     - r04_top_c4.rst
+     - top at C = 4
