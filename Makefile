@@ -138,3 +138,11 @@ check-floorplan-cases:
 
 clean:
 	rm -rf $(PARTITION) $(TOP)
+
+# early static IR of the top at 1.25 times the power virus, bumps on the M9 straps
+.PHONY: early-ir
+early-ir: $(TOP)/7_detail_place.odb $(PARTITION)/7_detail_place.def $(PARTITION)/sce_partition_tt.lib
+	@mkdir -p $(TOP)/ir/base
+	DESIGN=pekan_sce BUILD_DIR=$(CURDIR)/$(TOP) openroad -exit -no_init flow/pekan_sce/early_ir.tcl \
+	  > $(TOP)/ir/base/early_ir.log 2>&1 || (tail -20 $(TOP)/ir/base/early_ir.log; false)
+	@grep -E '^(Net |Worstcase IR drop|Percentage drop|VDD worst|VSS worst)' $(TOP)/ir/base/early_ir.log

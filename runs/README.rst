@@ -67,3 +67,14 @@ commit that first held them.
      - not run
      - 59,150 (81%)
      - top at C = 4
+   * - r05
+     - pekan_sce, early IR
+     - (this commit)
+     - static IR on detailed placement
+     - VDD 54.0%, VSS 61.8% at 1.25 times the estimated power virus
+     - 
+     - not run
+     - not run
+     - not run
+     - 
+     - early IR on the top floorplan

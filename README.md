@@ -27,7 +27,7 @@ named. Nothing here is signed off: both levels stop at placement.
 | partition outline | 53% utilization, about 1.4:1 | 123.7 x 89.6 um (1.38:1), 52% placed | r03 at 4f96b61 |
 | mutants caught | 26 of 30, and 14 of 20 in control | passed | `signoff --only mutants` at 182d46a |
 | RTL coverage | 90% of lines and branches | passed | `signoff --only coverage` at 4f96b61 |
-| static IR drop at 1.25 x power virus | 3% per rail | not run | |
+| static IR drop at 1.25 x power virus | 3% per rail (top 2.5%) | early estimate: top 54.0% VDD, 61.8% VSS; M8 and M9 alone 2.1% and 1.9% | r05 |
 | sign-off | SIGNOFF PASS at both levels | not run: no routed database | |
 
 
