@@ -69,7 +69,7 @@ commit that first held them.
      - top at C = 4
    * - r05
      - pekan_sce, early IR
-     - (this commit)
+     - 182d46a, script in 0bd8dc2
      - static IR on detailed placement
      - VDD 54.0%, VSS 61.8% at 1.25 times the estimated power virus
      - 
