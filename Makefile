@@ -146,3 +146,9 @@ early-ir: $(TOP)/7_detail_place.odb $(PARTITION)/7_detail_place.def $(PARTITION)
 	DESIGN=pekan_sce BUILD_DIR=$(CURDIR)/$(TOP) openroad -exit -no_init flow/pekan_sce/early_ir.tcl \
 	  > $(TOP)/ir/base/early_ir.log 2>&1 || (tail -20 $(TOP)/ir/base/early_ir.log; false)
 	@grep -E '^(Net |Worstcase IR drop|Percentage drop|VDD worst|VSS worst)' $(TOP)/ir/base/early_ir.log
+
+# four-state reset check, then the same check on a design with a reset fault
+.PHONY: check-reset
+check-reset:
+	scripts/reset_check.sh
+	scripts/reset_check.sh --bad

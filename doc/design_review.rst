@@ -84,7 +84,8 @@ Accepted findings
        holds the port closed, and keeps its old value.
      - serious
      - Each clock gate's enable is ORed with its domain's synchronized reset.
-     - Four-state reset simulation; ``core_reset`` run.
+     - Four-state reset simulation in Icarus (``make check-reset``);
+       ``core_reset`` run.
    * - D9
      - Closing the port at once for BIST leaves the last centers waiting for
        lookahead that cannot arrive; starting at a pause strands a half-filled

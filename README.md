@@ -70,8 +70,11 @@ bench, mutants) and early on both levels, takes the partition through global
 placement with its constraint, macro and supply checks (`make ci-flow`), holds
 the placed partition to its floorplan and scan targets
 (scripts/check_floorplan.py) and shows that check failing on nine bad cases
-(`make check-floorplan-cases`). The scan shift simulation, the four-state reset
-simulation and flat timing across the hierarchy are not written yet.
+(`make check-floorplan-cases`). `make check-reset` runs the four-state reset
+simulation in Icarus (no control output unknown after either reset) and shows
+it failing on a design with the ingress's ready flop left without reset. The
+scan shift simulation and flat timing across the hierarchy are not written
+yet. `make early-ir` repeats the early IR run of runs/r05.
 
 Documents
 ---------
