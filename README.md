@@ -49,7 +49,7 @@ Using the repository
 --------------------
 
 Required tools: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5,
-Icarus Verilog, Python 3 with NumPy, the ASAP7 platform of
+Icarus Verilog, Python 3 (standard library only), the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, and the `signoff`
 command, which is the project's sign-off: only its `SIGNOFF PASS` counts as
 signed off.
@@ -74,7 +74,7 @@ the placed partition to its floorplan and scan targets
 simulation in Icarus (no control output unknown after either reset) and shows
 it failing on a design with the ingress's ready flop left without reset. The
 scan shift simulation and flat timing across the hierarchy are not written
-yet. `make early-ir` repeats the early IR run of runs/r05.
+yet. `make early-ir` repeats the early IR run (r05).
 
 Documents
 ---------
