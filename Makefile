@@ -152,3 +152,9 @@ early-ir: $(TOP)/7_detail_place.odb $(PARTITION)/7_detail_place.def $(PARTITION)
 check-reset:
 	scripts/reset_check.sh
 	scripts/reset_check.sh --bad
+
+# scan shift through the placed partition, then the same with chain 1 broken
+.PHONY: check-scan
+check-scan: $(PARTITION)/7_detail_place.odb
+	scripts/scan_shift.sh
+	scripts/scan_shift.sh --bad

@@ -70,11 +70,13 @@ bench, mutants) and early on both levels, takes the partition through global
 placement with its constraint, macro and supply checks (`make ci-flow`), holds
 the placed partition to its floorplan and scan targets
 (scripts/check_floorplan.py) and shows that check failing on nine bad cases
-(`make check-floorplan-cases`). `make check-reset` runs the four-state reset
-simulation in Icarus (no control output unknown after either reset) and shows
-it failing on a design with the ingress's ready flop left without reset. The
-scan shift simulation and flat timing across the hierarchy are not written
-yet. `make early-ir` repeats the early IR run (r05).
+(`make check-floorplan-cases`). `make check-reset`, also in CI, runs the
+four-state reset simulation in Icarus (no control output unknown after either
+reset) and shows it failing on a design whose ingress ready flop has no reset.
+`make check-scan` shifts patterns through the placed partition's two scan
+chains in Icarus and rejects a netlist with a broken chain (about 4 minutes,
+outside CI). The top's chains are not simulated yet, and flat timing across
+the hierarchy is not written. `make early-ir` repeats the early IR run (r05).
 
 Documents
 ---------
