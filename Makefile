@@ -27,11 +27,11 @@ all: partition abstract top
 
 synth: $(PARTITION)/synth.v $(TOP)/synth.v
 
-partition: $(PARTITION)/7_detail_place.odb
+partition: $(PARTITION)/final.gds $(PARTITION)/reports/final.rpt
 
 abstract: $(PARTITION)/sce_partition.lef $(PARTITION)/sce_partition_ss.lib $(PARTITION)/sce_partition_tt.lib $(PARTITION)/sce_partition_ff.lib
 
-top: $(TOP)/7_detail_place.odb
+top: $(TOP)/final.gds $(TOP)/reports/final.rpt
 
 # synthesis
 build/%/synth.hash: $$(RTL_$$*) flow/synth.tcl flow/abc_speed.script flow/%/settings.tcl FORCE
@@ -85,8 +85,56 @@ build/%/7_detail_place.hash: build/%/6_scan_stitch.odb flow/open.tcl flow/detail
 build/%/7_detail_place.odb build/%/7_detail_place.def &: build/%/7_detail_place.hash
 	$(call run_openroad,flow/detail_place.tcl,7_detail_place)
 
+# clock tree, with hold repair at the fast corner
+build/%/8_clock_tree.hash: build/%/7_detail_place.odb flow/open.tcl flow/clock_tree.tcl flow/%/settings.tcl flow/%/backend.tcl $(foreach mode,$(MODES),constraints/%_$(mode).sdc) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+build/%/8_clock_tree.odb: build/%/8_clock_tree.hash
+	$(call run_openroad,flow/clock_tree.tcl,8_clock_tree)
+
+# global routing and repair on routed wires
+build/%/9_global_route.hash: build/%/8_clock_tree.odb flow/open.tcl flow/global_route.tcl flow/%/settings.tcl flow/%/backend.tcl constraints/%_func.sdc FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+build/%/9_global_route.odb: build/%/9_global_route.hash
+	$(call run_openroad,flow/global_route.tcl,9_global_route)
+
+# detailed routing
+build/%/10_detail_route.hash: build/%/9_global_route.odb flow/open.tcl flow/detail_route.tcl flow/%/settings.tcl flow/%/backend.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+build/%/10_detail_route.odb: build/%/10_detail_route.hash
+	$(call run_openroad,flow/detail_route.tcl,10_detail_route)
+
+# fill and the final database, DEF and netlists
+build/%/final.hash: build/%/10_detail_route.odb flow/open.tcl flow/finish.tcl flow/%/settings.tcl flow/%/backend.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+build/%/final.odb build/%/final.def build/%/final.v &: build/%/final.hash
+	$(call run_openroad,flow/finish.tcl,final)
+
+# routed timing, from the hand-off SPEF
+build/%/reports/final.rpt: build/%/final.odb build/%/final.spef flow/report.tcl
+	$(call run_openroad,flow/report.tcl,report)
+	@grep -E '^final: ' build/$*/logs/report.log
+
+# GDS, with the cells' layouts and the partition's merged in
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LEFS_sce_partition := $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+LEFS_pekan_sce := $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(CURDIR)/$(PARTITION)/sce_partition.lef
+GDS_sce_partition := $(CELL_GDS)
+GDS_pekan_sce := $(CURDIR)/$(PARTITION)/final.gds $(CELL_GDS)
+
+build/%/final.gds: build/%/final.def flow/gds.py $$(GDS_$$*)
+	klayout -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=$* \
+	  -rd def=$(CURDIR)/build/$*/final.def -rd out=$(CURDIR)/$@ -rd empty='fakeram.*' \
+	  -rd lefs="$(LEFS_$*)" -rd gds="$(GDS_$*)" > build/$*/logs/gds.log 2>&1 || (tail -20 build/$*/logs/gds.log; false)
+
 # partition views, one corner a session
-$(PARTITION)/abstract.hash: $(PARTITION)/7_detail_place.odb flow/open.tcl flow/abstract.tcl flow/sce_partition/settings.tcl constraints/sce_partition_func.sdc FORCE
+$(PARTITION)/abstract.hash: $(PARTITION)/final.odb flow/open.tcl flow/abstract.tcl flow/sce_partition/settings.tcl constraints/sce_partition_func.sdc FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 run_abstract = DESIGN=sce_partition BUILD_DIR=$(CURDIR)/$(PARTITION) CORNER=$(1) openroad -exit -no_init flow/abstract.tcl \
@@ -116,10 +164,10 @@ ci-flow: $(PARTITION)/6_scan_stitch.odb
 	grep -E '^(FAIL|macros)' $(PARTITION)/logs/ci_layout.log; \
 	exit $$status
 
-# floorplan and scan targets on the placed levels
-check-floorplan: $(PARTITION)/7_detail_place.def $(TOP)/7_detail_place.def
-	$(PYTHON) scripts/check_floorplan.py --settings flow/sce_partition/settings.tcl $(PARTITION)/7_detail_place.def
-	$(PYTHON) scripts/check_floorplan.py --settings flow/pekan_sce/settings.tcl --block $(PARTITION)/sce_partition.lef $(TOP)/7_detail_place.def
+# floorplan, scan and SLVT targets on the final levels
+check-floorplan: $(PARTITION)/final.def $(TOP)/final.def
+	$(PYTHON) scripts/check_floorplan.py --settings flow/sce_partition/settings.tcl $(PARTITION)/final.def
+	$(PYTHON) scripts/check_floorplan.py --settings flow/pekan_sce/settings.tcl --block $(PARTITION)/sce_partition.lef $(TOP)/final.def
 
 # each bad case must be rejected, for the reason that it was written for
 check-floorplan-cases:
@@ -158,3 +206,25 @@ check-reset:
 check-scan: $(PARTITION)/7_detail_place.odb
 	scripts/scan_shift.sh
 	scripts/scan_shift.sh --bad
+
+# flat setup and hold across the hierarchy, then the same with a clock that no design meets
+.PHONY: check-flat-timing
+check-flat-timing: $(PARTITION)/final.v $(TOP)/final.v
+	scripts/flat_timing.sh
+	@if scripts/flat_timing.sh --sdc-dir tests/cases/flat_timing > build/flat_timing/bad.log 2>&1; then \
+	  echo "flat timing passed with 600 ps more uncertainty, a failure was expected"; exit 1; \
+	else \
+	  echo "flat timing with 600 ps more uncertainty: rejected"; \
+	fi
+
+# every level from its checkout to GDS, then sign-off and the project's own checks
+.PHONY: signoff
+signoff: all
+	@status=0; \
+	for level in sce_partition pekan_sce; do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; \
+	for target in check-flat-timing check-scan check-bist check-reset check-floorplan check-floorplan-cases; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status

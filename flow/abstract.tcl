@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/open.tcl
 set corner $::env(CORNER)
 set view [string tolower $corner]
 read_libraries $corner
-read_db $build/7_detail_place.odb
+read_db $build/final.odb
 
 # write_timing_model counts a port's driving cell into every arc, so the view is
 # written from the func constraints without them; the top adds its own drivers
@@ -14,10 +14,12 @@ regsub -all -line {^set_driving_cell .*$} $text {} text
 set file [open $build/abstract_$view.sdc w]
 puts $file $text
 close $file
-read_sdc $build/abstract_$view.sdc
 
-set_parasitics
-estimate_parasitics -placement
+# the arcs include the partition's own clock tree, on extracted wires
+set ::clock_tree_built 1
+read_sdc $build/abstract_$view.sdc
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$view $build/${design}_$view.lib
 

@@ -3,22 +3,34 @@ set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 set root [file dirname $::env(FLOW_DIR)]
 source $::env(FLOW_DIR)/$design/settings.tcl
+source $::env(FLOW_DIR)/$design/backend.tcl
 set_thread_count $::env(THREADS)
 suppress_message STA 1212
 
-proc read_libraries {corner} {
+# one corner, or several as named scenes (slow SS, fast FF)
+proc read_libraries {args} {
   global platform build vts macros blocks
   set lib_dir $platform/lib/NLDM
-  foreach vt $vts {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]] 0]
+  set names [dict create SS slow FF fast TT typical]
+  if {[llength $args] > 1} {
+    define_corners {*}[lmap corner $args {dict get $names $corner}]
+  }
+  foreach corner $args {
+    set option {}
+    if {[llength $args] > 1} {
+      set option [list -corner [dict get $names $corner]]
     }
-  }
-  foreach macro $macros {
-    read_liberty $lib_dir/$macro.lib
-  }
-  foreach block $blocks {
-    read_liberty $build/../$block/${block}_[string tolower $corner].lib
+    foreach vt $vts {
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty {*}$option [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]] 0]
+      }
+    }
+    foreach macro $macros {
+      read_liberty {*}$option $lib_dir/$macro.lib
+    }
+    foreach block $blocks {
+      read_liberty {*}$option $build/../$block/${block}_[string tolower $corner].lib
+    }
   }
 }
 

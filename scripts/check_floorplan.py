@@ -42,6 +42,7 @@ TARGETS = {
 ORIENTATIONS = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PIN_CLEARANCE = 5.0
+MAX_SLVT_PCT = 25.0
 
 
 def read_settings(path):
@@ -196,10 +197,22 @@ def check(arguments):
     if not low <= utilization <= high:
         failures.append(f"utilization {utilization:.3f} outside {low} to {high}")
 
+    # SLVT share of the logic cells; fillers and taps are left out
+    logic = [component[0] for component in design["components"].values()
+             if component[0].endswith(("_ASAP7_75t_R", "_ASAP7_75t_L", "_ASAP7_75t_SL"))
+             and not component[0].startswith(("FILLER", "TAPCELL"))]
+    slvt = sum(1 for master in logic if master.endswith("_ASAP7_75t_SL"))
+    share = 100.0 * slvt / len(logic) if logic else 0.0
+    print(f"{level}: SLVT share {share:.1f}% of {len(logic)} cells (at most {MAX_SLVT_PCT}%)")
+    if not logic:
+        failures.append("no standard cells found")
+    elif share > MAX_SLVT_PCT:
+        failures.append(f"SLVT share {share:.1f}% over {MAX_SLVT_PCT}%")
+
     # keep-outs around every macro
     macro_boxes = {name: box(design, sizes, name) for name in macros}
     for name, component in design["components"].items():
-        if name in macros:
+        if name in macros or component[0].startswith("FILLER"):
             continue
         cell = box(design, sizes, name)
         for macro, outline in macro_boxes.items():

@@ -1,0 +1,31 @@
+source $::env(FLOW_DIR)/open.tcl
+
+read_libraries SS FF
+read_db $build/8_clock_tree.odb
+set_parasitics
+set_dont_use $place_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set ::clock_tree_built 1
+read_sdc $root/constraints/${design}_func.sdc
+set_propagated_clock [all_clocks]
+
+# the lower layers carry the cells' pins and rails, so they keep more spare room
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/9_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# repair on routed wires, then again on the rerouted nets
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair.rpt
+global_connect
+estimate_parasitics -global_routing
+
+report_stage 9_global_route
+write_db $build/9_global_route.odb

@@ -1,0 +1,15 @@
+source $::env(FLOW_DIR)/open.tcl
+
+# routed timing on extracted wires, setup at the slow corner and hold at the fast
+read_libraries SS FF
+read_db $build/final.odb
+set ::clock_tree_built 1
+read_sdc $root/constraints/${design}_func.sdc
+set_propagated_clock [all_clocks]
+read_spef -corner slow $build/final.spef
+read_spef -corner fast $build/final.spef
+
+report_stage final
+puts [format "final: worst hold slack %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_clock_skew -digits 1
+report_power -corner slow

@@ -1,0 +1,14 @@
+# clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set min_clock_layer M4
+set hold_margin 10
+
+# routing
+# M2 carries most pin access, so it keeps more room spare
+set route_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+
+# fill, one filler of each width in every threshold voltage
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# flat setup and hold across the hierarchy on the final netlists and SPEF,
+# every mode at the slow and fast corners
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=$root/build/flat_timing
+sdc_dir=$root/constraints
+
+case "${1:-}" in
+  "") ;;
+  --sdc-dir) sdc_dir=$(cd "$2" && pwd); build=$build/$(basename "$sdc_dir") ;;
+  *) echo "usage: $0 [--sdc-dir DIR]" >&2; exit 2 ;;
+esac
+
+fail() {
+  echo "FLAT TIMING FAIL: $1" >&2
+  exit 1
+}
+
+command -v sta > /dev/null || fail "sta not found"
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+for file in build/sce_partition/final.v build/sce_partition/final.spef build/pekan_sce/final.v build/pekan_sce/final.spef; do
+  [ -f "$root/$file" ] || fail "$file not found"
+done
+mkdir -p "$build"
+
+status=0
+for mode in func shift mbist; do
+  sdc=$sdc_dir/pekan_sce_$mode.sdc
+  [ -f "$sdc" ] || fail "$sdc not found"
+  for corner in SS FF; do
+    log=$build/${mode}_$corner.log
+    (cd "$root" && ROOT=$root MODE=$mode CORNER=$corner SDC=$sdc PLATFORM_DIR=$FLOW_HOME/platforms/asap7 \
+      timeout 1800 sta -no_init -exit "$root/scripts/flat_timing.tcl") > "$log" 2>&1
+    line=$(grep '^RESULT ' "$log")
+    if [ -z "$line" ]; then
+      echo "$mode $corner: no result, see $log"
+      status=1
+      continue
+    fi
+    read -r _ _ _ _ setup _ hold _ unannotated <<< "$line"
+    verdict=pass
+    # setup binds at the slow corner and hold at the fast one; both are read at both
+    if awk -v s="$setup" -v h="$hold" 'BEGIN { exit !(s < 0 || h < 0) }'; then
+      verdict=FAIL
+    fi
+    [ "$unannotated" -eq 0 ] || verdict=FAIL
+    echo "$mode $corner: setup $setup ps, hold $hold ps, unannotated drivers $unannotated: $verdict"
+    [ "$verdict" = pass ] || status=1
+  done
+done
+
+if [ $status -eq 0 ]; then
+  echo "FLAT TIMING PASS"
+else
+  echo "FLAT TIMING FAIL"
+fi
+exit $status
