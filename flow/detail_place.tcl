@@ -6,16 +6,17 @@ set_parasitics
 set_dont_use $place_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# the BIST data and compare nets are constant in func, so they are repaired
-# with BIST access on first; func is read last and stays loaded
-read_sdc $root/constraints/${design}_mbist.sdc
-
-# every mode holds the scan enable constant, which would leave its tree
-# unbuffered, so it is released while the nets are repaired
+# every mode holds a net constant (the scan enable, the BIST access flag) and
+# would leave it unbuffered, so the nets are repaired with the shift
+# constraints and the scan enable released
+read_sdc $root/constraints/${design}_shift.sdc
 unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# BIST paths first; func is read last and stays loaded
+read_sdc $root/constraints/${design}_mbist.sdc
+estimate_parasitics -placement
 repair_timing -setup
 report_stage 7_detail_place_mbist
 

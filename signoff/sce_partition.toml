@@ -52,6 +52,20 @@ load_ff = 10.0
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# the top's SRAMs, which the top's bench needs around the partition
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode is part of the scan interface at both levels; every partition flop has a synchronous reset and no clock mux, so nothing inside needs it"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
