@@ -201,11 +201,25 @@ check-reset:
 	scripts/reset_check.sh
 	scripts/reset_check.sh --bad
 
-# scan shift through the placed partition, then the same with chain 1 broken
+# netlist simulations read the final netlists; NETLIST_STAGE=placed writes
+# netlists from the placed databases instead
+NETLIST_STAGE ?= final
+netlist_inputs := $(if $(filter placed,$(NETLIST_STAGE)),$(PARTITION)/7_detail_place.odb $(TOP)/7_detail_place.odb)
+
+# scan shift through every chain of each level, then the same with chains broken
 .PHONY: check-scan
-check-scan: $(PARTITION)/7_detail_place.odb
-	scripts/scan_shift.sh
-	scripts/scan_shift.sh --bad
+check-scan: $(netlist_inputs)
+	scripts/scan_shift.sh --level sce_partition --stage $(NETLIST_STAGE)
+	scripts/scan_shift.sh --level sce_partition --stage $(NETLIST_STAGE) --bad
+	scripts/scan_shift.sh --level pekan_sce --stage $(NETLIST_STAGE)
+	scripts/scan_shift.sh --level pekan_sce --stage $(NETLIST_STAGE) --bad
+
+# memory BIST through the test port on the linked netlists, with and without
+# the SRAM fault, then with the fault turned on and off against the cases
+.PHONY: check-bist
+check-bist: $(netlist_inputs)
+	scripts/bist_netlist.sh --stage $(NETLIST_STAGE)
+	scripts/bist_netlist.sh --stage $(NETLIST_STAGE) --bad
 
 # flat setup and hold across the hierarchy, then the same with a clock that no design meets
 .PHONY: check-flat-timing

@@ -124,6 +124,11 @@ dict for {root flops} $domains {
       [$driver_inst findITerm A] connect $previous
     } else {
       [$block findBTerm scan_out\[$chain\]] connect $previous
+      # the tie net may hold other constant loads; it keeps them under a new
+      # name, or the netlist would give the port a second driver
+      if {[llength [$out_net getITerms]] > 0} {
+        $out_net rename scan_out_tie_$chain
+      }
     }
     puts "scan chain $chain: $root, [llength $links] flops"
   }
