@@ -435,6 +435,28 @@ The functional ports keep their budgets in every mode. Setup uncertainty is
 28 ps and hold uncertainty 8 ps on both clocks, and cells and nets carry 5%
 early and late derates (10% on the SRAMs, which have only a typical view).
 
+Scan
+----
+
+Every flop is replaced by a scan flop (SDFHx1, whose only output is QN, so
+each link inverts) after floorplanning, and the chains are stitched in
+placement order after global placement. A chain holds flops of one clock
+only and never ends on a synchronizer's first stage. ``scan_en`` selects the
+scan input of every flop and enables every clock gate; ``scan_mode`` is held
+at 1 in shift and at 0 in the functional modes.
+
+=============  ======================  ======  ======================================
+level          scan_in / scan_out      clock   flops
+=============  ======================  ======  ======================================
+sce_partition  0, 1                    clk     881 each
+pekan_sce      2p, 2p + 1              clk     the chains of ``u_partition<p>``, 881 each
+pekan_sce      8, 9, 10                clk     the top's own flops, about 2,830 each
+pekan_sce      11                      tck     the test access port's 78 flops
+=============  ======================  ======  ======================================
+
+The top's own chain lengths follow its synthesized netlist and are written to
+the stitching log (``build/pekan_sce/logs/6_scan_stitch.log``).
+
 Partition port budgets
 ----------------------
 

@@ -99,7 +99,7 @@ read_sdc $root/constraints/${design}_mbist.sdc
 repair_timing -setup -skip_last_gasp
 read_sdc $root/constraints/${design}_func.sdc
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -18,7 +18,7 @@ estimate_parasitics -global_routing
 
 # repair on routed wires, then again on the rerouted nets
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -4,7 +4,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set min_clock_layer M4
-set hold_margin 10
+# flat timing reads hold inside a block a few ps worse than the block alone
+set hold_margin 15
+set setup_margin 15
 
 # routing
 # M2 carries most pin access, so it keeps more room spare
