@@ -2,9 +2,10 @@ Runs
 ====
 
 One row for each run that decided something. Slack is setup slack at the slow
-corner (SS, 0.63 V, 100 C) with ideal clocks, 28 ps uncertainty and 5% derates,
-from the flow's own report after the stage named; no run has reached clock
-tree synthesis or routing yet, so hold, overflow and DRC are not measured.
+corner (SS, 0.63 V, 100 C) with 28 ps uncertainty and 5% derates, from the
+flow's own report after the stage named (ideal clocks before the clock tree),
+or from ``signoff`` where the row says so. Hold is the worst hold slack at the
+fast corner (FF).
 Area is the placed standard-cell and macro area. The commit is the one whose
 RTL and scripts made the run; a run made on files not yet committed names the
 commit that first held them.
@@ -78,3 +79,25 @@ commit that first held them.
      - not run
      - 
      - early IR on the top floorplan
+   * - r06
+     - pekan_sce, early IR
+     - r04's RTL; grid and SRAM row of this commit
+     - static IR on detailed placement
+     - VDD 1.28%, VSS 1.09% at 1.25 times the estimated power virus; func -275.2 after detailed placement
+     - -98,040
+     - not run
+     - not run
+     - not run
+     -
+     - top power grid and SRAM row
+   * - r07
+     - sce_partition, C = 4
+     - 55e647d
+     - GDS, whole sign-off run
+     - +13.2 (func), +0.3 (mbist), sign-off
+     - 0
+     - +7.0 ps
+     - 0
+     - 0 judged
+     - 5,585 (52.8%)
+     - partition routed to GDS

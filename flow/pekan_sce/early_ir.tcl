@@ -1,8 +1,15 @@
 source $::env(FLOW_DIR)/open.tcl
 
-read_libraries TT
+# only the partition's view is read, for the units of set_layer_rc: with the
+# cells' Liberty loaded, analyze_power_grid adds the STA's own vectorless
+# power (2.9 W here) to every figure given by set_pdnsim_inst_power
+read_liberty $build/../sce_partition/sce_partition_tt.lib
 read_db $build/7_detail_place.odb
 set_parasitics
+set sta_power [lindex [sta::design_power [sta::cmd_scene]] 3]
+if {$sta_power != 0.0} {
+  error [format "the STA sees %.3f W of its own, which would add to the load" $sta_power]
+}
 
 # straps only: the layers below M8 made ideal, to size M8 and M9 alone
 if {[info exists ::env(IR_STRAPS_ONLY)]} {
@@ -26,33 +33,15 @@ set supply_voltage 0.7
 set load_scale 1.25
 set virus_power 110.0
 set sram_power {fakeram7_64x256 4.0 fakeram_256x128 3.0 fakeram7_256x32 1.5}
-set pad_size 16.0
 set point_step 2.0
 
-# optional grid variant: M8 and M9 width, spacing and pitch in um
+# optional grid variant: straps of settings.tcl replaced, as in
+# IR_STRAPS="M7 {0.544 2.156 5.4 2.7}", and the grid of pdn.tcl built again
 if {[info exists ::env(IR_STRAPS)]} {
-  lassign $::env(IR_STRAPS) strap_width strap_spacing strap_pitch
-  set offset [expr {$strap_pitch / 4.0}]
+  set straps [dict merge $straps $::env(IR_STRAPS)]
   pdngen -ripup
-  define_pdn_grid -name core
-  add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-  add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-  add_pdn_connect -grid core -layers {M1 M2}
-  add_pdn_connect -grid core -layers {M2 M5}
-  add_pdn_connect -grid core -layers {M5 M6}
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-  add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $offset
-  add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $offset
-  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-  add_pdn_connect -grid core -layers {M7 M8}
-  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-  define_pdn_grid -name partition -macro -cells sce_partition
-  add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
-  define_pdn_grid -name sram -macro -cells $macros
-  add_pdn_connect -grid sram -layers {M4 M5}
-  pdngen
+  set grid_variant $variant
+  source $::env(FLOW_DIR)/$design/pdn.tcl
 }
 
 # standard-cell area of one partition, from its placed DEF

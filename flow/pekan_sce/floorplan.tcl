@@ -73,14 +73,16 @@ dict for {name orientation} $partition_orientations {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
 
-# band SRAMs around the die centre: feature banks in two facing pairs with the
-# gather between the pairs, coordinate banks stacked in a facing pair to the west
-set centre [expr {$die_width / 2}]
+# band SRAMs in a row across the middle: the coordinate banks in the centre,
+# stacked two high in a facing pair, and a facing pair of feature banks on
+# each side, so that the gather and its broadcast sit at the die's centre
 set sram_y [expr {$band_y + $macro_halo + 2 * $row_height}]
-set feature_width [microns [[$db findMaster fakeram_256x128] getWidth]]
-set key_width [microns [[$db findMaster fakeram7_256x32] getWidth]]
 set read_gap 14.04
-set centre_gap 10.8
+set back_gap 10.8
+# the row is set 10.8 um east of centre: centred exactly, the placer took the
+# gather's configuration entries to the ingress, and the gather's centre to
+# 82.4 um, in the band's west third
+set row_offset 10.8
 
 proc snap {value} {
   global site_width core_margin
@@ -88,24 +90,33 @@ proc snap {value} {
 }
 
 lassign [lsort -dictionary [dict get $srams fakeram_256x128]] feature0 feature1 feature2 feature3
-set x [snap [expr {$centre + $centre_gap / 2}]]
-place_macro -macro_name $feature2 -location [list $x $sram_y] -orientation MY
-set x [snap [expr {$x + $feature_width + $read_gap}]]
-place_macro -macro_name $feature3 -location [list $x $sram_y] -orientation R0
-set x [snap [expr {$centre - $centre_gap / 2 - $feature_width}]]
-place_macro -macro_name $feature1 -location [list $x $sram_y] -orientation R0
-set x [snap [expr {$x - $read_gap - $feature_width}]]
-place_macro -macro_name $feature0 -location [list $x $sram_y] -orientation MY
-set feature_west $x
-
 lassign [lsort -dictionary [dict get $srams fakeram7_256x32]] key0 key1 key2 key3
-set upper_y [expr {$sram_y + ceil(($key_height + $macro_halo) / $row_height) * $row_height}]
-set x [snap [expr {$feature_west - $centre_gap - $key_width}]]
-place_macro -macro_name $key2 -location [list $x $sram_y] -orientation R0
-place_macro -macro_name $key3 -location [list $x $upper_y] -orientation R0
-set x [snap [expr {$x - 2 * $read_gap - $key_width}]]
-place_macro -macro_name $key0 -location [list $x $sram_y] -orientation MY
-place_macro -macro_name $key1 -location [list $x $upper_y] -orientation MY
+
+# west to east: banks of a column from the bottom up, orientation, gap to the next
+set columns [list \
+  [list $feature0] MY $read_gap \
+  [list $feature1] R0 $back_gap \
+  [list $key0 $key1] MY [expr {2 * $read_gap}] \
+  [list $key2 $key3] R0 $back_gap \
+  [list $feature2] MY $read_gap \
+  [list $feature3] R0 0.0]
+
+set row_width 0.0
+foreach {banks orientation gap} $columns {
+  set master [[$block findInst [lindex $banks 0]] getMaster]
+  set row_width [expr {$row_width + [microns [$master getWidth]] + $gap}]
+}
+
+set x [expr {$die_width / 2 + $row_offset - $row_width / 2}]
+foreach {banks orientation gap} $columns {
+  set master [[$block findInst [lindex $banks 0]] getMaster]
+  set y $sram_y
+  foreach bank $banks {
+    place_macro -macro_name $bank -location [list [snap $x] $y] -orientation $orientation
+    set y [expr {$y + ceil(([microns [$master getHeight]] + $macro_halo) / $row_height) * $row_height}]
+  }
+  set x [expr {$x + [microns [$master getWidth]] + $gap}]
+}
 
 # ports: streams on the band's ends, test access at the foot of the lower channel
 set sides {west {} east {} south {}}

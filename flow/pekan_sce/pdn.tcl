@@ -1,27 +1,26 @@
-source $::env(FLOW_DIR)/open.tcl
-
-read_db $build/3_scan.odb
+# early_ir.tcl sources this file to build a variant grid on a placed database
+if {![info exists grid_variant]} {
+  source $::env(FLOW_DIR)/open.tcl
+  read_db $build/3_scan.odb
+}
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# rails and straps in the band and channels
+# rails and straps in the band and channels, M7 to M9 over the whole die;
+# every 16 um pad covers at least two straps of each net on M8 and M9
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+foreach layer {M5 M6 M7 M8 M9} {
+  lassign [dict get $straps $layer] width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-
-# M7 to M9 over the whole die, fed from the bumps; every 16 um pad covers
-# two straps of each net on M8 and M9
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 # pdngen's default cuts break the via spacing rules above M6
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
@@ -31,9 +30,35 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partition -macro -cells sce_partition
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
-# SRAMs: their M4 rails meet the M5 straps
+# SRAMs: M5 straps of their own, set from the macro's edge, because a core
+# strap across the end of the M4 rails gets no vias there and pdngen only
+# warns (PDN-0110 or PDN-0195, 110 vias on key banks 2 and 3)
 define_pdn_grid -name sram -macro -cells $macros
+lassign [dict get $straps M5] width spacing pitch
+add_pdn_stripe -grid sram -layer M5 -width $width -spacing $spacing -pitch $pitch -offset 1.5
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
-pdngen
-write_db $build/4_pdn.odb
+# pdngen writes the report only when a via fails
+set via_report $build/reports/4_pdn_failed_vias[expr {[info exists grid_variant] ? "_$grid_variant" : ""}].rpt
+file delete $via_report
+pdngen -failed_via_report $via_report
+
+# every SRAM rail and partition pin keeps its vias
+set lost 0
+if {[file exists $via_report]} {
+  set report [open $via_report]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^violation type: \w+ - (sram|partition) - \S+ - (M4 -> M5|M6 -> M7)$} $line]} {
+      incr lost
+    }
+  }
+  close $report
+}
+if {$lost > 0} {
+  error "$lost vias to SRAM rails or partition pins failed, listed in $via_report"
+}
+
+if {![info exists grid_variant]} {
+  write_db $build/4_pdn.odb
+}

@@ -32,7 +32,17 @@ set scan_chain_clocks {clk {8 9 10} tap_tck {11}}
 
 # power grid
 set supply_layers {M1 M2 M5 M6 M7 M8 M9}
+# straps of each layer in um: width, gap from the VDD to the VSS strap, pitch
+# of one net, offset of the first VDD strap from the core's corner
+set straps {
+  M5 {0.12 0.072 5.4 0.3}
+  M6 {0.288 0.096 5.4 0.513}
+  M7 {0.288 2.412 5.4 2.7}
+  M8 {1.8 1.4 6.4 1.6}
+  M9 {1.8 1.4 6.4 1.6}
+}
 set bump_pitch 50.0
+set pad_size 16.0
 set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # placement
