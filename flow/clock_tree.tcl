@@ -12,10 +12,19 @@ read_sdc $root/constraints/${design}_func.sdc
 # register leaves the partition needed 2,555 hold buffers, on the gates' 639
 set block [ord::get_db_block]
 set sram_pins {}
+set block_pins {}
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $macros [[$inst getMaster] getName]] >= 0} {
+  set master_name [[$inst getMaster] getName]
+  if {[lsearch -exact $macros $master_name] >= 0} {
     set pin [$inst findITerm clk]
     lappend sram_pins $pin [[$pin getNet] getName]
+    $pin disconnect
+  }
+  # a hardened block carries its own tree, and the tree builder would balance
+  # its pin against the clock gates while leaving the gated subtrees out
+  if {[lsearch -exact $blocks $master_name] >= 0} {
+    set pin [$inst findITerm clk]
+    lappend block_pins $pin [[$pin getNet] getName]
     $pin disconnect
   }
 }
@@ -85,6 +94,24 @@ foreach {pin root_name} $sram_pins {
   $pin connect $best
   puts [format "%s/clk on %s, %.1f um away" [[$pin getInst] getName] [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# each block joins the output of the first buffer after its clock port, so
+# that its own tree (about 220 ps at SS) brings its registers level with ours
+foreach {pin root_name} $block_pins {
+  set root_net [$block findNet $root_name]
+  set first {}
+  foreach term [$root_net getITerms] {
+    set inst [$term getInst]
+    if {[is_buffer $inst] && [string match clkbuf_0_* [$inst getName]]} {
+      set first [[$inst getFirstOutput] getNet]
+    }
+  }
+  if {$first eq {}} {
+    error "no root buffer on $root_name for [[$pin getInst] getName]"
+  }
+  $pin connect $first
+  puts "[[$pin getInst] getName]/clk on [$first getName]"
 }
 
 # port budgets count from the mean arrival once the tree exists

@@ -4,6 +4,8 @@ read_libraries SS
 read_db $build/5_global_place.odb
 
 set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_out_buffer BUFx2_ASAP7_75t_R
 set dbu [$block getDbUnitsPerMicron]
 
 # the port behind a clock pin, through buffers, inverters and clock gates
@@ -123,7 +125,15 @@ dict for {root flops} $domains {
     if {[string match BUF* [[$driver_inst getMaster] getName]]} {
       [$driver_inst findITerm A] connect $previous
     } else {
-      [$block findBTerm scan_out\[$chain\]] connect $previous
+      # the last flop's output may also feed logic, so the port gets a buffer
+      # of its own, placed at the flop and legalized with the rest
+      set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] scan_out_buffer_$chain]
+      $buffer setLocation {*}[[lindex $links end] getLocation]
+      $buffer setPlacementStatus PLACED
+      set buffer_net [odb::dbNet_create $block scan_out_net_$chain]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $buffer_net
+      [$block findBTerm scan_out\[$chain\]] connect $buffer_net
       # the tie net may hold other constant loads; it keeps them under a new
       # name, or the netlist would give the port a second driver
       if {[llength [$out_net getITerms]] > 0} {

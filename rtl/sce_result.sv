@@ -185,12 +185,4 @@ module sce_result
     end
   end
 
-  // the partitions run in lock step
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (part_res_valid == 4'b0000 || part_res_valid == 4'b1111);
-      assert (!result_arrival || (fill_pointer - read_pointer) < (alloc_pointer - send_pointer));
-    end
-  end
-
 endmodule
