@@ -178,8 +178,8 @@ def check(arguments):
     if missing:
         return failures + [f"no LEF size for {', '.join(sorted(missing))}"]
 
-    # utilization of the core, macros and taps included; at the top the
-    # partitions are left out of both sides, so the figure is the band's
+    # utilization of the core, with macros and taps but no fillers; at the
+    # top the partitions are left out of both sides, so the figure is the band's
     margin = float(settings["core_margin"][0])
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -189,7 +189,7 @@ def check(arguments):
         width, height = sizes[component[0]]
         if component[0] == "sce_partition":
             core_area -= width * height
-        else:
+        elif not component[0].startswith("FILLER"):
             used += width * height
     utilization = used / core_area
     low, high = target["utilization_band"]
