@@ -510,6 +510,49 @@ M1 to M7 and carries power on M8 and M9 from bumps on a 50 um grid.
 
 These outlines are the first derivation; they are fixed at RTL freeze.
 
+Power grid
+----------
+
+Static IR drop may reach 3% of the supply per rail at 1.25 times the
+power-virus power. The drops of the two levels add, so the top is given 2.5%
+and the partition 0.5%; sign-off measures at the power-virus load itself, where
+these become 2.0% and 0.4%.
+
+=====  ===========================  =============================================
+layer  partition                    top
+=====  ===========================  =============================================
+M1/M2  rails on every row           rails on every row in the band
+M5     0.12 um at 5.4 um            0.12 um at 5.4 um, and straps of their own
+                                    over each SRAM's M4 rails
+M6     0.288 um at 5.4 um; the      0.288 um at 5.4 um
+       partition's supply pins
+M7     --                           0.288 um at 5.4 um, onto the partitions'
+                                    M6 pins and the band's M6
+M8/M9  --                           1.8 um at 6.4 um, fed from the bumps
+=====  ===========================  =============================================
+
+Widths and pitches are those of each net. Bumps lie on a 50 um checkerboard
+centred on the die, VDD where the column and row indices sum to an even number,
+and each feeds the M9 straps of its net under its 16 um pad. Vias from M6 to M7
+use a cut pitch of 0.078 um and from M8 to M9 one of 0.114 um, because the
+default via arrays break the spacing rules above M6.
+
+Clock trees
+-----------
+
+Each level builds its own tree from its ``clk`` pin, with BUFx4 to BUFx12 in
+LVT and clock wires estimated on M5. A clock gate's registers get a subtree of
+their own below the gate. The SRAMs' clock pins are left out while the tree is
+built and then join the nearest leaf that drives clock gates, about 170 ps
+ahead of the registers; this covers the SRAMs' 50 ps input hold without hold
+buffers on their inputs (run r07). At the top, the partitions' clock pins are
+also left out and then join the output of the root buffer, so that the
+partition's own tree brings its registers level with the top's.
+
+The port budgets count from the mean arrival at each level's registers, so the
+constraint files are read again once the tree is built. Setup is repaired at
+the slow corner and hold at the fast corner, with 15 ps of margin on each.
+
 Sizes
 -----
 

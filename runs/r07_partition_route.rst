@@ -65,3 +65,40 @@ checks. It failed on two things:
 
 Not run here: IR drop and power (the bench did not build), flat timing and
 the netlist simulations.
+
+Second pass
+-----------
+
+The partition was routed again with the repair under the shift constraints,
+15 ps of setup and hold margin after the tree, and the scan stitch's tie net
+renamed (flow as of commit fabe12b). The whole sign-off run passed 23 checks
+and recorded runs/signoff.csv:
+
+==========================  ===================================================
+figure                      sign-off
+==========================  ===================================================
+setup slack                 +13.8 ps (worst mode and corner)
+hold slack                  +1.6 ps (mbist and shift, FF); +8.9 ps func FF
+clock latency and skew      239 ps mean at SS, 49 ps skew, 31.7 ps clock slew
+power at the workload       22.9 mW, of which the two SRAMs 14.3 mW (their
+                            typical Liberty only, so an estimate)
+static IR drop              VDD 2.32 mV (0.332%), VSS 2.34 mV (0.335%), limit
+                            0.4%; worst instance u_weight_store.u_bank1.u_macro
+                            on both rails
+mutants                     93.3% caught, control 90%
+utilization                 53.1%; SLVT 9.4% of 19,196 cells (final DEF)
+==========================  ===================================================
+
+.. image:: r07_partition_ir.png
+
+The map shows VDD on the left and VSS on the right, from blue (no drop) to
+red (2.34 mV), drawn by scripts/ir_picture.py from sign-off's
+``ir/NET.voltage.csv``. The drop follows the multiplier array between the
+two SRAMs, and the east SRAM, whose M4 rails meet fewer M5 straps, reads the
+worst.
+
+Still failing: ``gatesim`` (every run, from random starts, stopped on the
+lock-step assertion in ``sce_result``, which judged the partitions' valid
+flags before the reset had acted) and ``electrical`` (``scan_out[0]`` is
+joined to logic with no buffer). Both have fixes in the RTL and the scan
+stitch that are not yet signed off.

@@ -20,7 +20,8 @@ components = text.split("COMPONENTS", 1)[1].split("END COMPONENTS", 1)[0]
 blocks = {}
 for name, master, x, y in re.findall(r"- (\S+) (sce_partition|fakeram\S*) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", components):
     blocks[name.replace("\\", "")] = (master, float(x) / units, float(y) / units)
-sizes = {"sce_partition": (123.714, 89.64), "fakeram_256x128": (16.72, 84.0), "fakeram7_256x32": (8.36, 42.0)}
+sizes = {"sce_partition": (123.714, 89.64), "fakeram_256x128": (16.72, 84.0), "fakeram7_256x32": (8.36, 42.0),
+         "fakeram7_64x256": (33.25, 46.8)}
 
 scale = arguments.scale
 width = int((die[2] - die[0]) * scale)
