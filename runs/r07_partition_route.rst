@@ -94,8 +94,8 @@ utilization                 53.1%; SLVT 9.4% of 19,196 cells (final DEF)
 The map shows VDD on the left and VSS on the right, from blue (no drop) to
 red (2.34 mV), drawn by scripts/ir_picture.py from sign-off's
 ``ir/NET.voltage.csv``. The drop follows the multiplier array between the
-two SRAMs, and the east SRAM, whose M4 rails meet fewer M5 straps, reads the
-worst.
+two SRAMs, and the worst point on both rails is the east SRAM's supply pin.
+Why the east SRAM reads worse than the west one was not looked into.
 
 Still failing: ``gatesim`` (every run, from random starts, stopped on the
 lock-step assertion in ``sce_result``, which judged the partitions' valid
