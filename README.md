@@ -9,39 +9,40 @@ built in ASAP7 at 1.0625 GHz (941 ps) as a hierarchy: the top `pekan_sce` with
 eight SRAMs and four copies of the hardened partition `sce_partition`, each
 with two weight SRAMs.
 
-![pekan_sce after detailed placement (run r04): four partitions (green) around the band, with the eight SRAMs (dark) and the top's cells](runs/r04_top_place.png)
+![sce_partition after detailed routing (run r07): the two weight SRAMs in the north corners and the multipliers between them](runs/r07_partition_route.png)
 
 Targets and results
 -------------------
 
 Figures are from the runs in runs/ and from `signoff` runs on the commit
-named. Nothing here is signed off: both levels stop at placement.
+named. Nothing here is signed off.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 941 ps, placed slack no worse than -47 ps | partition +87.6 ps, top -295.1 ps, after detailed placement | r03 at 4f96b61; r04 at 182d46a |
-| throughput: cycles per match times C / 16 | at most 1.01 | 1.0016 (4.0066 cycles per match, C = 4) | bench `test=workload` at 182d46a |
-| partition cells | about 23,000 (ceiling 46,000) | 20,212 at C = 4 (31,328 at C = 8) | r03 at 4f96b61; r01 |
+| clock at SS, 0.63 V, 100 C | 941 ps; placed slack no worse than -47 ps; routed slack at least 0 | partition routed: +13.8 ps setup, +1.6 ps hold (sign-off); top placed: -295.1 ps | r07 at fabe12b; r04 at 182d46a |
+| throughput: cycles per match times C / 16 | at most 1.01 | 1.0016 (4.0066 cycles per match, C = 4) | bench `test=workload` at cac50d3 |
+| partition cells | about 23,000 (ceiling 46,000) | 20,210 at C = 4 (31,328 at C = 8) | r07; r01 |
 | top's own cells | about 16,000 (ceiling 32,000) | 44,517 logic cells, 50,718 in all | `signoff --only size` at 182d46a |
-| SLVT share | at most 25% | partition 9.0%, top 9.0% (synthesis) | r03; r04 |
-| partition outline | 53% utilization, about 1.4:1 | 123.7 x 89.6 um (1.38:1), 52% placed | r03 at 4f96b61 |
-| mutants caught | 26 of 30, and 14 of 20 in control | passed | `signoff --only mutants` at 182d46a |
-| RTL coverage | 90% of lines and branches | passed | `signoff --only coverage` at 4f96b61 |
-| static IR drop at 1.25 x power virus | 3% per rail (top 2.5%) | early estimate: top 54.0% VDD, 61.8% VSS; M8 and M9 alone 2.1% and 1.9% | r05 |
-| sign-off | SIGNOFF PASS at both levels | not run: no routed database | |
+| SLVT share | at most 25% | partition 9.4% (final DEF), top 9.0% (synthesis) | r07; r04 |
+| partition outline | 53% utilization, about 1.4:1 | 123.7 x 89.6 um (1.38:1), 53.1% routed | r07 |
+| mutants caught | 26 of 30, and 14 of 20 in control | partition run: 93.3%, control 90% | r07 at fabe12b |
+| RTL coverage | 90% of lines and branches | passed | `signoff --only coverage` in r07 |
+| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.335% (sign-off); top 1.28% VDD, 1.09% VSS at 1.25 times the estimated load (early run) | r07; r06 |
+| sign-off | SIGNOFF PASS at both levels | partition: 23 checks pass, gatesim and electrical fail (fixes made, not yet run); top: not routed | r07 |
 
 
 Status
 ------
 
 The RTL is complete at full size: four partitions, sixteen SRAMs and every
-unit, with `IC_PER_CYCLE` = 4, chosen at the first synthesis because it
-brings the partition nearest its 23,000-cell estimate. All twelve bench runs
-pass on the RTL, and the mutant and coverage bars are met. The partition meets
-941 ps after detailed placement. The top does not: its map generator is about
-twice the size of the whole top's estimate, and its row loop misses the clock
-by 295 ps after detailed placement. Neither level has a clock tree,
-routing or GDS yet. Every open item is listed, with its figure and cause, in
+unit, with `IC_PER_CYCLE` = 4. All twelve bench runs pass on the RTL, and the
+mutant and coverage bars are met. The partition is routed to GDS and has had
+a whole sign-off run (run r07): it meets timing, DRC, LVS and IR, and fails
+only the gate-level runs from random starts and one unbuffered scan output,
+both fixed since and not yet signed off. The top has a power grid that meets
+its IR budget in the early run (r06), but it does not yet meet timing after
+placement, and its clock tree has too much skew for hold repair (r08), so it
+is not routed. Every open item is listed, with its figure and cause, in
 signoff/pending.
 
 
@@ -49,7 +50,7 @@ Using the repository
 --------------------
 
 Required tools: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5,
-Icarus Verilog, Python 3 (standard library only), the ASAP7 platform of
+Icarus Verilog, KLayout (for the GDS), Python 3 (standard library only), the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, and the `signoff`
 command, which is the project's sign-off: only its `SIGNOFF PASS` counts as
 signed off.
@@ -58,25 +59,41 @@ The test command, which CI runs, is
 
     bash .ci/run
 
-`make` builds both levels through detailed placement and the partition's
-abstract (`make partition`, `make abstract`, `make top`). Each stage saves a
-database in build/LEVEL/ and reruns only when the content of its inputs
-changes. `THREADS` (default 4) sets the thread count of every tool.
+`make` builds both levels from their checkout to GDS: the partition
+(`make partition`), its abstract, one corner a session (`make abstract`), and
+the top on that abstract (`make top`). Each stage saves a database in
+build/LEVEL/ and reruns only when the content of its inputs changes; the
+final stage writes final.odb, final.def, final.v, final.spef and final.gds.
+`THREADS` (default 4) sets the thread count of every tool.
 `python3 model/gen_cases.py` regenerates tests/cases/ for the bench, and
 `python3 model/bank_schedule.py` runs the cycle model of the coordinate banks.
+`make signoff` builds everything, runs `signoff` on both levels and then the
+project's own checks.
 
-The project's own checks: `.ci/run` runs `signoff` on the RTL (lock, design,
-bench, mutants) and early on both levels, takes the partition through global
-placement with its constraint, macro and supply checks (`make ci-flow`), holds
-the placed partition to its floorplan and scan targets
-(scripts/check_floorplan.py) and shows that check failing on nine bad cases
-(`make check-floorplan-cases`). `make check-reset`, also in CI, runs the
-four-state reset simulation in Icarus (no control output unknown after either
-reset) and shows it failing on a design whose ingress ready flop has no reset.
-`make check-scan` shifts patterns through the placed partition's two scan
-chains in Icarus and rejects a netlist with a broken chain (about 4 minutes,
-outside CI). The top's chains are not simulated yet, and flat timing across
-the hierarchy is not written. `make early-ir` repeats the early IR run (r05).
+The project's own checks:
+
+- `.ci/run` runs `signoff` on the RTL (lock, design, bench, mutants) and early
+  on both levels, takes the partition through global placement with its
+  constraint, macro and supply checks (`make ci-flow`), holds the placed
+  partition to its floorplan, scan and SLVT targets
+  (scripts/check_floorplan.py) and shows that check failing on ten bad cases
+  (`make check-floorplan-cases`).
+- `make check-reset`, also in CI, runs the four-state reset simulation in
+  Icarus and shows it failing on a design whose ingress ready flop has no
+  reset.
+- `make check-scan` shifts patterns through every chain of both levels'
+  final netlists in Icarus (the top with its partitions linked in) and
+  rejects netlists with a broken chain; about 30 minutes.
+- `make check-bist` runs the memory BIST through the test port on the linked
+  final netlists, clean and with an injected SRAM fault, and rejects a run
+  whose reported result is wrong.
+- `make check-flat-timing` (scripts/flat_timing.sh) times the top with its
+  four partitions flat in sta, every mode at SS and FF, from both levels'
+  netlists and SPEF, and shows a bad case with 600 ps more uncertainty
+  failing. It has not run yet, because the top is not routed.
+- `make check-floorplan` holds both final layouts to the floorplan, scan and
+  SLVT targets.
+- `make early-ir` repeats the early IR run of the top (r06).
 
 Documents
 ---------
