@@ -50,10 +50,10 @@ Using the repository
 --------------------
 
 Required tools: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5,
-Icarus Verilog, KLayout (for the GDS), Python 3 (standard library only), the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, and the `signoff`
-command, which is the project's sign-off: only its `SIGNOFF PASS` counts as
-signed off.
+Icarus Verilog, KLayout (for the GDS), Python 3 (standard library only), the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, and
+the `signoff` command, which is the project's sign-off: only its
+`SIGNOFF PASS` counts as signed off.
 
 The test command, which CI runs, is
 
