@@ -278,7 +278,8 @@ module pekan_sce_tb;
         fail("result withdrawn or changed while res_out_ready was low");
       end
     end
-    if (res_out_valid === 1'b1 && res_out_ready) begin
+    // no transfer counts until the reset has acted and been released
+    if (!reset_guard && res_out_valid === 1'b1 && res_out_ready) begin
       check_result(res_out_data);
       last_progress = cycle;
     end
