@@ -55,8 +55,9 @@ The ingress can take one transfer every cycle. It holds ``vox_in_ready`` low:
 - while the ring has no released slot for the next voxel;
 - from a layer swap until all four partitions have reported it, when the
   waiting packet is a weight, requantization or layer setting, or another swap;
-- from an accepted BIST request, after the end of list of the list that is
-  open (or at once if none is), until the run has ended.
+- from an accepted BIST request until the run has ended, except that the
+  packets up to the end of list of an open list are still taken, at most one
+  every other cycle.
 
 Packets are taken strictly in order: a packet that has to wait holds every
 packet behind it.

@@ -200,17 +200,19 @@ Configuration and swap
   came first). Packets are accepted strictly in order.
 
 BIST request
-  A BIST run is requested by the run bit of the TAP's BIST control register.
-  The request is synchronized into ``clk`` and acted on at a rising edge, which
-  is accepted only after the synchronized request has been seen low while
+  A BIST run is requested by the run bit of the TAP's BIST control register. The
+  request is synchronized into ``clk`` and acted on at a rising edge, which is
+  accepted only after the synchronized request has been seen low while
   ``tap_trst_n`` (also synchronized) was high. A core reset disarms the edge
   detector, and an asserted ``tap_trst_n`` forces the request low. If a list is
   open when the request is accepted, the ingress accepts packets up to and
   including that list's end of list; if none is open, it stops at once. It then
-  holds ``vox_in_ready`` low. The run starts when the ring, map generator,
-  gather queue, partitions and result buffer are empty, tests the selected
-  SRAMs with March C-, and ends by emptying the ring and leaving every tested
-  SRAM at zero. Weights must be reloaded and swapped in afterwards.
+  holds ``vox_in_ready`` low. While it waits for that end of list, the ingress
+  takes at most one packet every other cycle, because it decodes each packet
+  from a register before it takes the next. The run starts when the ring, map
+  generator, gather queue, partitions and result buffer are empty, tests the
+  selected SRAMs with March C-, and ends by emptying the ring and leaving every
+  tested SRAM at zero. Weights must be reloaded and swapped in afterwards.
 
 A list is open from its first voxel until its end of list.
 
@@ -257,28 +259,44 @@ Map generator
 -------------
 
 The map generator holds the center and nine row units. Each row unit keeps a
-ring pointer, the line of four keys at that pointer and the last key that it
-passed. In one cycle a row compares its whole line with its candidate range (a
-28-bit compare per key), decides how far to advance and selects the next head:
-this is the one-cycle compare-and-advance loop. Keys are read a line at a time
-(one address in all four coordinate banks); every line read is offered to every
-row, so rows that need the same line share one read. When the center moves, a
-row may take over any other row's pointer whose last passed key lies below the
-new candidate range, and a row whose dx plane starts later jumps to that
-plane's first voxel, which the ingress records in a table of plane starts. The
-bank schedule, with its access budget per voxel, is given in
+ring pointer, a register with the line of four keys at its scan position and
+the last key that it passed. In one cycle a row compares the line in its
+register with its candidate range (a 28-bit compare per key), decides how far
+to advance and selects the next head: this is the one-cycle compare-and-advance
+loop. Everything else in the row acts on registers: a row that has finished
+takes its next center in the following cycle, and its record reaches the
+window from its state registers one cycle after the finish.
+
+Keys are read a line at a time (one address in all four coordinate banks). The
+line address is registered in front of the banks, so a read returns two cycles
+after the map generator chose it. Every row whose scan is at the returned line
+loads it and compares it in the next cycle, so rows that need the same line
+share one read. A line that holds the list end keeps only the keys before the
+end, and a row whose scan reaches the end finishes its center.
+
+A row whose next center has the same (x, y) as its last one scans again from
+its head. For another (x, y) every key that the row passed lies below the new
+range, so the row goes on from where its scan stopped. While its head is still
+unknown, a row takes over the pointer of the row one y step up when that row's
+lower bound is at or below its own. The bounds are compared a cycle ahead, so
+the pointer is checked again when it is taken. A row whose dx plane starts
+later jumps to that plane's first voxel, which the ingress records in a table
+of plane starts. A takeover or a jump replaces the row's compare in that cycle.
+The bank schedule, with its access budget per voxel, is given in
 ``Coordinate bank schedule``.
 
 Rows search ahead for a window of three centers, and a center's matches are
 issued only once all its rows have finished, so that its flag is known at its
-first match. Matches of a center are issued in offset order, one every 16/C
-cycles, where C is ``IC_PER_CYCLE``, with no gap between centers. A result slot
-is reserved when a center's first match is issued. While ``sce_gather`` holds a
-layer swap (``swap_pending``), no center at or after the swap's sequence number
-(``swap_seq``) issues its first match, so the swap reaches the partitions after
-the last match of the list before it and ahead of the first match of the list
-after it. After the last center of a list has issued, every voxel of that list
-is released.
+first match. The issue stage keeps the key and flag of the center whose match
+it is forming, so a center's window entry is free for the next center once its
+last match has been picked. Matches of a center are issued in offset order, one
+every 16/C cycles, where C is ``IC_PER_CYCLE``, with no gap between centers. A
+result slot is reserved when a center's first match is issued. While
+``sce_gather`` holds a layer swap (``swap_pending``), no center at or after the
+swap's sequence number (``swap_seq``) issues its first match, so the swap
+reaches the partitions after the last match of the list before it and ahead of
+the first match of the list after it. After the last center of a list has
+issued, every voxel of that list is released.
 
 Pipeline
 --------
@@ -343,8 +361,8 @@ ring_clear          1      from ``sce_bist``: return every pointer to 0
 ``sce_mapgen`` to ``sce_voxel_ring`` (coordinate reads)
 
 ==================  =====  ===================================================
-key_rd_req          1      read one line
-key_rd_line         8
+key_rd_req          1      read one line, from a register
+key_rd_line         8      from a register
 key_rd_valid        1      one cycle after a granted request
 key_rd_line_q       8      the line that key_rd_data holds
 key_rd_data         128

@@ -246,6 +246,7 @@ class Row:
         self.fill = 0
         self.recorded = 0
         self.recorded_valid = False
+        self.donor = None
 
     def lower(self):
         return self.prefix * 64 + self.low
@@ -260,6 +261,7 @@ class Slot:
         self.seq = 0
         self.key = 0
         self.first = False
+        self.same = False
         self.done = [False] * ROWS
         self.pointer = [0] * ROWS
         self.present = [0] * ROWS
@@ -291,6 +293,8 @@ class MapGen:
         self.eol_planes = []
         self.list_start = 0
         self.start_ahead = False
+        self.request = None
+        self.ask_first = [False] * ROWS
         self.pending_valid = False
         self.pending_line = 0
         self.pending_written = 0
@@ -302,6 +306,7 @@ class MapGen:
         self.last_x = 0
         self.lookup_row = 0
         self.lookup_capture = None
+        self.lookup_starts = None
         self.jump_valid = False
         self.jump_row = 0
         self.jump_seq = 0
@@ -325,8 +330,6 @@ class MapGen:
         return self.slots[pointer % self.window]
 
     def hold_pointer(self):
-        if self.index_stage is not None:
-            return self.index_stage["slot"]
         return self.pick["slot"] if self.pick is not None else self.issue
 
     # one clock edge: everything below reads the present state only
@@ -377,25 +380,29 @@ class MapGen:
         # window moves for rows
         moves = [self.move_target(row) for row in self.rows]
 
-        # takeover and plane jumps
+        # takeover from the row one step up in y, found a cycle ahead, and plane jumps
         jumps = [None] * ROWS
+        donors = [None] * ROWS
         for row, result in zip(self.rows, rows):
-            if frozen or row.done or row.found or result["done"] or result.get("found") \
-                    or result["behind"]:
-                continue
             if row.dy < 1:
                 donor = self.rows[row.index + 1]
-                gap = distance(donor.pointer, row.pointer)
-                if donor.lower() <= row.lower() and 0 < gap < RING_DEPTH \
-                        and distance(donor.pointer, self.release) < RING_DEPTH:
-                    jumps[row.index] = donor.pointer
-                    continue
+                if donor.lower() <= row.lower() and distance(donor.pointer, self.release) < RING_DEPTH:
+                    donors[row.index] = donor.pointer
+            at_end = result["done"] and not result["compare"]
+            if frozen or row.done or row.found or at_end or result["behind"]:
+                continue
+            if row.donor is not None and 0 < distance(row.donor, row.pointer) < RING_DEPTH:
+                jumps[row.index] = row.donor
+                continue
             if self.jump_valid and self.jump_row == row.index:
                 if 0 < distance(self.jump_seq, row.pointer) < RING_DEPTH:
                     jumps[row.index] = self.jump_seq
         lookup = self.lookup()
         capture = self.rows[self.lookup_row]
         lookup_capture = (capture.index, capture.prefix >> 11, not capture.done and not capture.found)
+        lookup_starts = None
+        if self.lookup_capture is not None:
+            lookup_starts = self.lookup_capture + (self.starts(self.lookup_capture[1]),)
 
         # center fetch
         fetch = self.evaluate_fetch(written, bus)
@@ -404,16 +411,20 @@ class MapGen:
         requests = []
         if ready and self.forced_read:
             requests.append(("forced", self.release >> 2))
+        # rows at the oldest center first, as they stood a cycle earlier
         if not frozen:
             requests += [("row", result["request"]) for row, result in zip(self.rows, rows)
-                         if result["request"] is not None and row.slot == fhead]
+                         if result["request"] is not None and self.ask_first[row.index]]
             requests += [("row", result["request"]) for row, result in zip(self.rows, rows)
-                         if result["request"] is not None and row.slot != fhead]
+                         if result["request"] is not None and not self.ask_first[row.index]]
+        ask_first = [row.slot == fhead for row in self.rows]
         if fetch["request"] is not None:
             requests.append(("center", fetch["request"]))
         read = None
         for owner, line in requests:
             if self.pending_valid and line == self.pending_line:
+                continue
+            if self.request is not None and line == self.request[1]:
                 continue
             read = (owner, line)
             break
@@ -431,6 +442,9 @@ class MapGen:
             else:
                 holds.append(row.pointer)
         holds.append(self.fetch_seq)
+        stage = self.index_stage
+        if stage is not None and not stage["status"]:
+            holds.append(stage["index"])
         if self.out is not None and self.out["valid"]:
             holds.append(self.out["index"])
         if self.out_hold is not None:
@@ -439,11 +453,13 @@ class MapGen:
         outputs = {
             "seq_release": self.release,
             "eol_ready": len(self.eols) < EOL_DEPTH,
-            "key_rd_req": read is not None,
-            "key_rd_line": (read[1] & 255) if read else 0,
+            "key_rd_req": self.request is not None,
+            "key_rd_line": (self.request[1] & 255) if self.request else 0,
             "match": self.out,
-            "issued_seq": self.slot(hold).seq if hold < self.tail else self.fetch_seq,
-            "idle": (hold == self.tail and self.out is None and self.fetch_seq == written
+            "issued_seq": (stage["seq"] if stage is not None
+                           else self.slot(hold).seq if hold < self.tail else self.fetch_seq),
+            "idle": (hold == self.tail and stage is None and self.out is None
+                     and self.fetch_seq == written
                      and not self.eols and self.release == written),
         }
 
@@ -451,6 +467,8 @@ class MapGen:
         self.new_records = []
         for row, result, target, jump in zip(self.rows, rows, moves, jumps):
             self.commit_row(row, result, target, jump, frozen, apply, victim_key, self.early)
+        for row, donor in zip(self.rows, donors):
+            row.donor = donor
         if apply:
             for pointer in range(fhead, self.tail):
                 entry = self.slot(pointer)
@@ -465,6 +483,7 @@ class MapGen:
         # commit lookup
         self.jump_valid, self.jump_row, self.jump_seq = lookup
         self.lookup_capture = lookup_capture
+        self.lookup_starts = lookup_starts
         self.lookup_row = (self.lookup_row + 1) % ROWS
 
         # commit fetch
@@ -524,41 +543,54 @@ class MapGen:
             self.last_x = x
 
         # commit read request
+        # the line address is registered in front of the banks, so a read
+        # returns two cycles after it was chosen
         if inputs["key_rd_valid"]:
             self.reads[self.pending_owner] += 1
-        self.pending_valid = read is not None
-        if read is not None:
-            self.pending_owner, self.pending_line = read
+        self.pending_valid = self.request is not None
+        if self.request is not None:
+            self.pending_owner, self.pending_line = self.request
             self.pending_written = written
+        self.request = read
+        self.ask_first = ask_first
         return outputs
 
     # rows
 
     def evaluate_row(self, row, written, eol_known, eol, bus):
         result = {"compare": False, "request": None, "waiting": False, "done": False,
-                  "behind": False}
+                  "behind": False, "store": None}
         if row.done:
             return result
         q = row.next_index()
-        if behind(q, self.release):
-            result["behind"] = True
-            return result
-        if eol_known and q == eol:
-            result.update({"done": True, "pointer": row.pointer if row.found else q,
-                           "present": row.present, "store": None})
-            return result
         line = q >> 2
         slot = q & 3
-        if row.line == line and slot < row.fill:
-            keys, fill, from_bus = row.keys, row.fill, False
-        elif bus is not None and bus[0] == line and slot < bus[2]:
-            keys, fill, from_bus = bus[1], bus[2], True
-        else:
+        # rows compare only the line in their register, which a read loads for the next cycle
+        own = row.line == line and slot < row.fill
+        if not own and bus is not None and bus[0] == line:
+            # a line that holds the list end keeps only the keys before it
+            fill = bus[2]
+            if eol_known and eol >> 2 == line:
+                fill = min(fill, eol & 3)
+            result["store"] = (line, list(bus[1]), fill)
+        # a row behind the release still asks for its line
+        at_end = eol_known and q == eol
+        if not own and not at_end:
             if 0 < distance(written, q) <= RING_DEPTH:
                 result["request"] = line
             else:
                 result["waiting"] = True
+        if behind(q, self.release):
+            result["behind"] = True
             return result
+        if at_end:
+            pointer = row.pointer if row.found else q
+            result.update({"done": True, "pointer": pointer, "count": distance(q, pointer),
+                           "present": row.present, "found": row.found})
+            return result
+        if not own:
+            return result
+        keys, fill = row.keys, row.fill
         pointer = row.pointer
         count = row.count
         present = row.present
@@ -566,12 +598,6 @@ class MapGen:
         done = False
         for position in range(slot, 4):
             index = (line * 4 + position) & SEQ_MASK
-            if eol_known and (eol >> 2) == line and position >= (eol & 3):
-                if not found:
-                    pointer = index
-                    found = True
-                done = True
-                break
             if position >= fill:
                 break
             key = keys[position]
@@ -592,11 +618,8 @@ class MapGen:
                 continue
             done = True
             break
-        store = None
-        if from_bus and (pointer >> 2) == line:
-            store = (line, list(keys), fill)
         result.update({"compare": True, "done": done, "pointer": pointer, "count": count,
-                       "present": present, "found": found, "store": store})
+                       "present": present, "found": found})
         return result
 
     def move_target(self, row):
@@ -608,8 +631,9 @@ class MapGen:
             return None
         return target
 
-    def load_center(self, row, target, pointer):
+    def load_center(self, row, target):
         entry = self.slot(target)
+        skip = row.count
         row.slot = target
         row.count = 0
         row.present = 0
@@ -623,12 +647,14 @@ class MapGen:
             return
         row.done = False
         row.prefix, row.low, row.high, row.zc, row.empty = row_bounds(entry.key, row.dx, row.dy)
+        # a row whose next center has another (x, y) has passed only keys below its
+        # new range, so it goes on from where its scan stopped instead of its head
         if entry.first:
             row.pointer = entry.seq
             row.fill = 0
             row.recorded_valid = False
-        else:
-            row.pointer = pointer
+        elif not entry.same:
+            row.pointer = (row.pointer + skip) & SEQ_MASK
 
     def record(self, row, pointer, present):
         flag = (not row.empty) and row.recorded_valid and row.lower() <= row.recorded
@@ -647,10 +673,11 @@ class MapGen:
         self.records = self.new_records
 
     def commit_row(self, row, result, target, jump, frozen, apply, victim_key, early):
+        if result["store"] is not None:
+            row.line, row.keys, row.fill = result["store"]
         if early and row.slot == self.finish and not row.done:
             self.record(row, row.pointer, row.present)
             row.done = True
-            row.count = 0
             return
         if frozen:
             if apply:
@@ -661,45 +688,46 @@ class MapGen:
             return
         if row.done:
             if target is not None:
-                self.load_center(row, target, row.pointer)
+                self.load_center(row, target)
             return
         if result["behind"]:
             row.pointer = self.release
             row.count = 0
             row.present = 0
             return
-        if result["done"]:
-            if result["store"] is not None:
-                row.line, row.keys, row.fill = result["store"]
-            self.record(row, result["pointer"], result["present"])
-            row.pointer = result["pointer"]
-            if target is not None:
-                self.load_center(row, target, result["pointer"])
-            else:
-                row.done = True
-                row.count = 0
-            return
+        # a jump replaces the compare, and the next center is taken a cycle after the finish
         if jump is not None:
             row.pointer = jump
-            row.fill = 0
+            row.count = 0
+            return
+        if result["done"]:
+            self.record(row, result["pointer"], result["present"])
+            row.pointer = result["pointer"]
+            row.count = result["count"]
+            row.present = result["present"]
+            row.found = result["found"]
+            row.done = True
             return
         if result["compare"]:
-            if result["store"] is not None:
-                row.line, row.keys, row.fill = result["store"]
             row.pointer = result["pointer"]
             row.count = result["count"]
             row.present = result["present"]
             row.found = result["found"]
 
-    def lookup(self):
-        """second stage: the row and plane taken one cycle earlier"""
-        if self.lookup_capture is None:
-            return (False, 0, 0)
-        index, plane, eligible = self.lookup_capture
+    def starts(self, plane):
+        """second stage: table entries inside the current list that start the plane"""
         limit = distance(self.eols[0], self.release) if self.eols else RING_DEPTH + 1
-        for seq, x, previous in self.table:
-            older = self.start_ahead and behind(seq, self.list_start)
-            if previous < plane <= x and distance(seq, self.release) < limit and not older:
+        return {seq for seq, x, previous in self.table
+                if previous < plane <= x and distance(seq, self.release) < limit
+                and not (self.start_ahead and behind(seq, self.list_start))}
+
+    def lookup(self):
+        """third stage: the row and plane taken two cycles earlier"""
+        if self.lookup_starts is None:
+            return (False, 0, 0)
+        index, plane, eligible, starts = self.lookup_starts
+        for seq, _, _ in self.table:
+            if seq in starts:
                 return (eligible, index, seq)
         if self.eols and plane > self.eol_planes[0]:
             return (eligible, index, self.eols[0])
@@ -736,6 +764,7 @@ class MapGen:
         if fetch["insert"] is None:
             return
         kind, key = fetch["insert"]
+        last = self.slot(self.tail - 1).key
         entry = self.slot(self.tail)
         entry.__init__()
         entry.seq = self.fetch_seq
@@ -746,6 +775,7 @@ class MapGen:
         else:
             entry.key = key
             entry.first = self.fetch_first
+            entry.same = (key >> 6) == (last >> 6)
             self.fetch_first = False
             self.fetch_seq = (self.fetch_seq + 1) & SEQ_MASK
         self.tail += 1
@@ -758,7 +788,6 @@ class MapGen:
         stage = self.index_stage
         if stage is None or self.pace != 0:
             return result
-        entry = self.slot(stage["slot"])
         if stage["status"]:
             if slot_free:
                 result["consume"] = True
@@ -774,7 +803,7 @@ class MapGen:
                 result["consume"] = True
                 match["first"] = True
                 match["alloc"] = True
-                match["key"] = entry.key | (1 << 30 if entry.flag else 0)
+                match["key"] = stage["key"] | (1 << 30 if stage["flag"] else 0)
                 result["out"] = match
         else:
             result["consume"] = True
@@ -797,6 +826,8 @@ class MapGen:
             entry = self.slot(pick["slot"])
             stage = dict(pick)
             stage["seq"] = entry.seq
+            stage["key"] = entry.key
+            stage["flag"] = entry.flag
             if not pick["status"]:
                 stage["index"] = (entry.pointer[pick["offset"] // 3] + pick["rank"]) & SEQ_MASK
             self.index_stage = stage

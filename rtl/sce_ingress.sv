@@ -53,6 +53,9 @@ module sce_ingress
   logic [127:0] head_payload;
   logic [2:0] head_type;
   logic head_above;
+  logic head_first;
+  logic [31:0] entry0_key;
+  logic [31:0] entry1_key;
 
   logic [SEQ_BITS-1:0] next_seq;
   logic [SEQ_BITS-1:0] distance_now;
@@ -73,14 +76,17 @@ module sce_ingress
   logic [5:0] half0_word [4];
 
   logic swap_outstanding;
-  logic port_push;
+  logic port_taken;
+  logic [3:0] port_type;
   logic port_voxel;
   logic port_end;
   logic port_open;
-  logic port_open_next;
+  logic port_open_now;
+  logic watching;
   logic closing;
   logic closed;
   logic closed_next;
+  logic port_hold;
   logic busy_seen;
 
   // head decode
@@ -121,12 +127,15 @@ module sce_ingress
     .in_valid(vox_in_valid),
     .in_data(vox_in_data),
     .in_ready(vox_in_ready),
-    .hold(closed_next),
+    .hold(port_hold),
     .head_valid(head_valid),
     .head_data(head_data),
     .head_pop(head_pop),
     .order_key(last_key),
-    .head_above(head_above)
+    .head_above(head_above),
+    .head_first(head_first),
+    .entry0_key(entry0_key),
+    .entry1_key(entry1_key)
   );
 
   assign head_key = head_data[159:128];
@@ -172,7 +181,12 @@ module sce_ingress
   assign weight_word = head_key[13:8];
   assign weight_half = head_key[0];
   assign word_ok = weight_word < 6'(WEIGHT_WORDS);
-  assign half_ok = ~weight_half | (half0_valid[weight_partition] & (half0_word[weight_partition] == weight_word));
+  // the half check is made on both skid entries, so that it skips the head mux
+  function automatic logic half_check(input logic [31:0] key);
+    return ~key[0] | (half0_valid[key[25:24]] & (half0_word[key[25:24]] == key[13:8]));
+  endfunction
+
+  assign half_ok = head_first ? half_check(entry0_key) : half_check(entry1_key);
 
   assign settings_hold = swap_outstanding & (is_weight | is_requant | is_layer | is_swap);
   assign config_item = (is_weight & word_ok & half_ok) | is_requant | is_layer | (is_swap & ~list_open);
@@ -357,31 +371,46 @@ module sce_ingress
     end
   end
 
-  // list state at the port
-  assign port_push = vox_in_valid & vox_in_ready;
-  assign port_voxel = vox_in_data[159:156] == 4'b0000;
-  assign port_end = vox_in_data[159:156] == {1'b1, PKT_END};
-  assign port_open_next = (port_open | (port_push & port_voxel)) & ~(port_push & port_end);
+  // list state at the port, decoded a cycle after the packet was taken so
+  // that the port pins drive only registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_taken <= 1'b0;
+    end else begin
+      port_taken <= vox_in_valid & vox_in_ready;
+    end
+    port_type <= vox_in_data[159:156];
+  end
+
+  assign port_voxel = port_type == 4'b0000;
+  assign port_end = port_type == {1'b1, PKT_END};
+  assign port_open_now = (port_open | (port_taken & port_voxel)) & ~(port_taken & port_end);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_open <= 1'b0;
     end else begin
-      port_open <= port_open_next;
+      port_open <= port_open_now;
     end
   end
 
   // bist hold
   // the port closes on the end of list as it is taken, not when it leaves the
-  // skid buffer, so that no packet of the next list slips in behind it
+  // skid buffer, so that no packet of the next list slips in behind it. While
+  // the port waits for that end, ready drops after every cycle in which a
+  // packet may have been taken, so that each packet is decoded before the next.
+  assign watching = ~closed & (bist_request | closing);
+
   always_comb begin
     closed_next = closed;
     if (closed) begin
       closed_next = ~(busy_seen & ~bist_busy);
-    end else if (bist_request | closing) begin
-      closed_next = ~port_open_next;
+    end else if (watching) begin
+      closed_next = ~vox_in_ready & ~port_open_now;
     end
   end
+
+  assign port_hold = closed_next | (watching & vox_in_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -389,7 +418,7 @@ module sce_ingress
       closed <= 1'b0;
       busy_seen <= 1'b0;
     end else begin
-      closing <= ~closed & (bist_request | closing) & port_open_next;
+      closing <= watching & ~closed_next;
       closed <= closed_next;
       busy_seen <= closed & (busy_seen | bist_busy) & closed_next;
     end

@@ -12,7 +12,10 @@ module sce_ingress_skid
   output logic [159:0] head_data,
   input  logic head_pop,
   input  logic [COORD_BITS-1:0] order_key,
-  output logic head_above
+  output logic head_above,
+  output logic head_first,
+  output logic [31:0] entry0_key,
+  output logic [31:0] entry1_key
 );
 
   logic [159:0] entry0;
@@ -24,10 +27,17 @@ module sce_ingress_skid
   logic push;
   logic entry0_clock;
   logic entry1_clock;
+  logic key_select_n;
 
+  // the key half of the head has its own, inverted copy of the read pointer, so
+  // the packet decode does not wait for the select tree of the payload mux
   assign push = in_valid & in_ready;
   assign head_valid = count != 2'd0;
-  assign head_data = read_pointer ? entry1 : entry0;
+  assign head_data[127:0] = read_pointer ? entry1[127:0] : entry0[127:0];
+  assign head_data[159:128] = key_select_n ? entry0[159:128] : entry1[159:128];
+  assign head_first = key_select_n;
+  assign entry0_key = entry0[159:128];
+  assign entry1_key = entry1[159:128];
 
   // both entries are compared so that the order check skips the wide head mux
   logic entry0_above;
@@ -35,7 +45,7 @@ module sce_ingress_skid
 
   assign entry0_above = entry0[128+COORD_BITS-1:128] > order_key;
   assign entry1_above = entry1[128+COORD_BITS-1:128] > order_key;
-  assign head_above = read_pointer ? entry1_above : entry0_above;
+  assign head_above = key_select_n ? entry0_above : entry1_above;
 
   always_comb begin
     count_next = count;
@@ -65,11 +75,21 @@ module sce_ingress_skid
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_select_n <= 1'b1;
+    end else if (head_pop) begin
+      key_select_n <= ~key_select_n;
+    end
+  end
+
   // entries
+  // the free entry loads whenever the port is ready, so that its gate does not
+  // wait for in_valid. An entry loaded without a push stays free.
   sce_clock_gate u_entry0_gate (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(push & ~write_pointer),
+    .enable(in_ready & ~write_pointer),
     .test_enable(scan_en),
     .gclk(entry0_clock)
   );
@@ -77,7 +97,7 @@ module sce_ingress_skid
   sce_clock_gate u_entry1_gate (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(push & write_pointer),
+    .enable(in_ready & write_pointer),
     .test_enable(scan_en),
     .gclk(entry1_clock)
   );

@@ -74,29 +74,23 @@ module sce_mapgen
   assign clear = ring_clear;
 
   // line read arriving this cycle
+  logic request_valid;
+  logic [8:0] request_line;
   logic pending_valid;
   logic [8:0] pending_line;
-  logic [SEQ_BITS-1:0] pending_written;
+  logic [2:0] pending_fill;
   logic bus_valid;
   logic [8:0] bus_line;
   logic [4*COORD_BITS-1:0] bus_keys;
   logic [2:0] bus_fill;
-  logic [SEQ_BITS-1:0] bus_gap;
 
   assign bus_valid = key_rd_valid;
   assign bus_line = pending_line;
-  assign bus_gap = pending_written - {pending_line, 2'b00};
+  assign bus_fill = pending_fill;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       bus_keys[COORD_BITS*s +: COORD_BITS] = key_rd_data[KEY_BITS*s +: COORD_BITS];
-    end
-    if (bus_gap == '0 || bus_gap > SEQ_BITS'(RING_DEPTH + 3)) begin
-      bus_fill = 3'd0;
-    end else if (bus_gap >= SEQ_BITS'(4)) begin
-      bus_fill = 3'd4;
-    end else begin
-      bus_fill = bus_gap[2:0];
     end
   end
 
@@ -146,6 +140,7 @@ module sce_mapgen
   logic [2:0] hold;
   logic entry_status [SLOTS];
   logic entry_first [SLOTS];
+  logic entry_same [SLOTS];
   logic [SEQ_BITS-1:0] entry_seq [SLOTS];
   logic [COORD_BITS-1:0] entry_key [SLOTS];
   logic [ROWS-1:0] entry_done [SLOTS];
@@ -158,7 +153,6 @@ module sce_mapgen
   logic pick_valid;
   logic [2:0] pick_slot;
   logic index_valid;
-  logic [2:0] index_slot;
   logic [2:0] occupancy;
   logic window_full;
   logic [1:0] finish_index;
@@ -167,7 +161,7 @@ module sce_mapgen
   logic hold_occupied;
   logic finished;
 
-  assign hold = index_valid ? index_slot : (pick_valid ? pick_slot : issue);
+  assign hold = pick_valid ? pick_slot : issue;
   assign occupancy = slot_distance(tail, hold);
   assign window_full = occupancy == 3'(SLOTS);
   assign finish_index = finish[1:0];
@@ -178,6 +172,9 @@ module sce_mapgen
 
   // rows
   logic [2:0] row_slot [ROWS];
+  logic [2:0] row_target [ROWS];
+  logic [2:0] row_target_hot [ROWS];
+  logic [2:0] row_finish_n;
   logic [ROWS-1:0] row_done;
   logic [ROWS-1:0] row_found;
   logic [SEQ_BITS-1:0] row_pointer [ROWS];
@@ -196,6 +193,7 @@ module sce_mapgen
   logic [2:0] row_status_slot [ROWS];
 
   logic [SEQ_BITS-1:0] release_point;
+  logic [SEQ_BITS-1:0] row_release_n;
   logic early_now;
   logic freeze;
   logic forced_apply;
@@ -209,13 +207,26 @@ module sce_mapgen
   assign seq_release = release_point;
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
-    logic [2:0] target;
     logic [2:0] room;
     logic [1:0] target_index;
+    logic [SEQ_BITS-1:0] target_seq;
+    logic [COORD_BITS-1:0] target_key;
 
-    assign target = slot_after(row_slot[r]);
-    assign target_index = target[1:0];
-    assign room = slot_distance(tail, target);
+    assign target_index = row_target[r][1:0];
+    assign room = slot_distance(tail, row_target[r]);
+
+    // the wide entry fields are selected by a one-hot copy of the target, which
+    // keeps the row's bounds load off the fanout of the binary target
+    always_comb begin
+      target_seq = '0;
+      target_key = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (row_target_hot[r][s]) begin
+          target_seq = target_seq | entry_seq[s];
+          target_key = target_key | entry_key[s];
+        end
+      end
+    end
 
     sce_mapgen_row #(
       .DX(r / 3 - 1),
@@ -226,7 +237,7 @@ module sce_mapgen
       .clear(clear),
       .scan_en(scan_en),
       .seq_written(seq_written),
-      .seq_release(release_point),
+      .seq_release(~row_release_n),
       .eol_known(eol_known),
       .eol_seq(eol_first),
       .bus_valid(bus_valid),
@@ -236,11 +247,12 @@ module sce_mapgen
       .next_valid((room != 3'd0) && (room <= 3'(SLOTS))),
       .next_status(entry_status[target_index]),
       .next_first(entry_first[target_index]),
-      .next_at_finish(finish == target),
-      .next_seq(entry_seq[target_index]),
-      .next_key(entry_key[target_index]),
-      .finish(finish),
-      .target(target),
+      .next_same(entry_same[target_index]),
+      .next_at_finish(~row_finish_n == row_target[r]),
+      .next_seq(target_seq),
+      .next_key(target_key),
+      .finish(~row_finish_n),
+      .target_after(slot_after(row_target[r])),
       .freeze(freeze),
       .forced_apply(forced_apply),
       .record_victim(record_victim[r]),
@@ -252,6 +264,8 @@ module sce_mapgen
       .jump_hit(jump_valid && (jump_row == 4'(r))),
       .jump_seq(jump_seq),
       .slot(row_slot[r]),
+      .target(row_target[r]),
+      .target_hot(row_target_hot[r]),
       .done(row_done[r]),
       .found(row_found[r]),
       .pointer(row_pointer[r]),
@@ -288,6 +302,8 @@ module sce_mapgen
   logic center_ready;
   logic bus_center_ready;
   logic [COORD_BITS-1:0] fetch_key;
+  logic [1:0] last_index;
+  logic fetch_same;
 
   assign fetch_line = fetch_seq[10:2];
   assign fetch_slot = fetch_seq[1:0];
@@ -304,6 +320,10 @@ module sce_mapgen
                          && (fetch_gap <= SEQ_BITS'(RING_DEPTH)) && !center_ready && !bus_center_ready;
   assign fetch_key = center_ready ? center_keys[COORD_BITS*fetch_slot +: COORD_BITS]
                                   : bus_keys[COORD_BITS*fetch_slot +: COORD_BITS];
+
+  // same (x, y) as the center inserted before, unused by a list's first center
+  assign last_index = (tail[1:0] == 2'd0) ? 2'(SLOTS - 1) : tail[1:0] - 2'd1;
+  assign fetch_same = fetch_key[X_MSB:Y_LSB] == entry_key[last_index][X_MSB:Y_LSB];
 
   logic center_clock;
 
@@ -331,6 +351,18 @@ module sce_mapgen
   logic [ASKERS-1:0] asking;
   logic [8:0] asked_line [ASKERS];
   logic [ASKERS-1:0] grant;
+  logic [ROWS-1:0] ask_first;
+
+  // the rows at the oldest center, as they stood a cycle earlier
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      ask_first <= '0;
+    end else begin
+      for (int r = 0; r < ROWS; r++) begin
+        ask_first[r] <= row_slot[r] == ~row_finish_n;
+      end
+    end
+  end
 
   // requests in priority order, each dropped if its line is already on the way
   always_comb begin
@@ -338,14 +370,14 @@ module sce_mapgen
     asking[0] = forced_ready && forced_read;
     for (int r = 0; r < ROWS; r++) begin
       asked_line[1 + r] = row_request_line[r];
-      asking[1 + r] = !freeze && row_request[r] && row_slot[r] == finish;
+      asking[1 + r] = !freeze && row_request[r] && ask_first[r];
       asked_line[1 + ROWS + r] = row_request_line[r];
-      asking[1 + ROWS + r] = !freeze && row_request[r] && row_slot[r] != finish;
+      asking[1 + ROWS + r] = !freeze && row_request[r] && !ask_first[r];
     end
     asked_line[ASKERS - 1] = fetch_line;
     asking[ASKERS - 1] = fetch_request;
     for (int i = 0; i < ASKERS; i++) begin
-      if (pending_valid && pending_line == asked_line[i]) begin
+      if ((pending_valid && pending_line == asked_line[i]) || (request_valid && request_line == asked_line[i])) begin
         asking[i] = 1'b0;
       end
     end
@@ -365,17 +397,31 @@ module sce_mapgen
     end
   end
 
-  assign key_rd_req = read_valid;
-  assign key_rd_line = read_line[LINE_BITS-1:0];
+  // the line address is registered in front of the banks; the fill is taken
+  // from seq_written in the cycle of the bank access
+  logic [SEQ_BITS-1:0] request_gap;
+
+  assign key_rd_req = request_valid;
+  assign key_rd_line = request_line[LINE_BITS-1:0];
+  assign request_gap = seq_written - {request_line, 2'b00};
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
+      request_valid <= 1'b0;
       pending_valid <= 1'b0;
     end else begin
-      pending_valid <= read_valid;
+      request_valid <= read_valid;
+      pending_valid <= request_valid;
     end
-    pending_line <= read_line;
-    pending_written <= seq_written;
+    request_line <= read_line;
+    pending_line <= request_line;
+    if (request_gap == '0 || request_gap > SEQ_BITS'(RING_DEPTH + 3)) begin
+      pending_fill <= 3'd0;
+    end else if (request_gap >= SEQ_BITS'(4)) begin
+      pending_fill <= 3'd4;
+    end else begin
+      pending_fill <= request_gap[2:0];
+    end
   end
 
   // overflow: release the oldest voxel, or finish the center early
@@ -388,7 +434,7 @@ module sce_mapgen
   logic forced_armed;
   logic [SEQ_BITS-1:0] fill_gap;
   logic [SEQ_BITS-1:0] hold_value [ROWS];
-  logic [SEQ_BITS-1:0] hold_stage [ROWS + 3];
+  logic [SEQ_BITS-1:0] hold_stage [ROWS + 4];
 
   assign fill_gap = seq_written - release_point;
 
@@ -459,18 +505,21 @@ module sce_mapgen
 
     logic status_q;
     logic first_q;
+    logic same_q;
     logic [SEQ_BITS-1:0] seq_q;
     logic [COORD_BITS-1:0] key_q;
 
     always_ff @(posedge entry_clock) begin
       status_q <= insert_status;
       first_q <= insert_center && fetch_first;
+      same_q <= fetch_same;
       seq_q <= fetch_seq;
       key_q <= fetch_key;
     end
 
     assign entry_status[s] = status_q;
     assign entry_first[s] = first_q;
+    assign entry_same[s] = same_q;
     assign entry_seq[s] = seq_q;
     assign entry_key[s] = key_q;
 
@@ -576,10 +625,25 @@ module sce_mapgen
     end
   end
 
+  // the rows take a second copy of the oldest center's slot, held inverted so
+  // that synthesis keeps both registers
+  logic [2:0] finish_next;
+
+  assign finish_next = finished ? slot_after(finish) : finish;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      finish <= '0;
+      row_finish_n <= '1;
+    end else begin
+      finish <= finish_next;
+      row_finish_n <= ~finish_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       tail <= '0;
-      finish <= '0;
       fetch_seq <= '0;
       fetch_first <= 1'b1;
       fetch_list <= '0;
@@ -608,7 +672,6 @@ module sce_mapgen
       end
       start_ahead <= start_ahead && (start_gap != '0) && !start_gap[10];
       if (finished) begin
-        finish <= slot_after(finish);
         if (entry_status[finish_index]) begin
           list_start <= entry_seq[finish_index];
           start_ahead <= 1'b1;
@@ -652,6 +715,8 @@ module sce_mapgen
   logic started;
   logic [3:0] pick_row;
   logic index_status;
+  logic index_flag;
+  logic [COORD_BITS-1:0] index_key;
   logic [4:0] index_offset;
   logic [SEQ_BITS-1:0] index_value;
   logic index_last;
@@ -711,9 +776,11 @@ module sce_mapgen
     .gclk(index_clock)
   );
 
+  // the index stage keeps the center's key and flag, so its slot is free for the next center
   always_ff @(posedge index_clock) begin
-    index_slot <= pick_slot;
     index_seq <= entry_seq[pick_slot[1:0]];
+    index_key <= entry_key[pick_slot[1:0]];
+    index_flag <= entry_flag[pick_slot[1:0]];
     index_status <= pick_status;
     index_offset <= pick_offset;
     index_value <= record_pointer[pick_slot[1:0]][pick_row] + SEQ_BITS'(pick_rank);
@@ -835,30 +902,30 @@ module sce_mapgen
     match_offset <= index_offset;
     match_first <= emit_first;
     match_last <= index_last;
-    slot_key <= index_status ? STATUS_KEY
-                             : {1'b0, entry_flag[index_slot[1:0]], 2'b00, entry_key[index_slot[1:0]]};
+    slot_key <= index_status ? STATUS_KEY : {1'b0, index_flag, 2'b00, index_key};
   end
 
   assign match_index = out_index[INDEX_BITS-1:0];
   assign out_any = match_valid || slot_alloc;
-  assign issued_seq = hold_occupied ? entry_seq[hold_index] : fetch_seq;
-  assign mapgen_idle = !hold_occupied && !out_any && (fetch_seq == seq_written) && !eol_known
+  assign issued_seq = index_valid ? index_seq : (hold_occupied ? entry_seq[hold_index] : fetch_seq);
+  assign mapgen_idle = !hold_occupied && !index_valid && !out_any && (fetch_seq == seq_written) && !eol_known
                        && (release_point == seq_written);
 
-  // release: every row's hold, the center fetch and the last two matches, over four stages
-  localparam int HOLDS = ROWS + 3;
+  // release: every row's hold, the center fetch, the index stage and the last two matches, over four stages
+  localparam int HOLDS = ROWS + 4;
+  localparam int GROUPS = (HOLDS + 3) / 4;
 
   logic [HOLDS-1:0] hold_stage_valid;
   logic [SEQ_BITS-1:0] hold_reference;
   logic [SEQ_BITS-1:0] gap_stage [HOLDS];
   logic [SEQ_BITS-1:0] gap_reference;
-  logic [SEQ_BITS-1:0] group_stage [3];
+  logic [SEQ_BITS-1:0] group_stage [GROUPS];
   logic [SEQ_BITS-1:0] group_reference;
   logic [SEQ_BITS-1:0] candidate_reference;
   logic [SEQ_BITS-1:0] candidate_gap;
   logic [SEQ_BITS-1:0] moved;
   logic [SEQ_BITS-1:0] gap [HOLDS];
-  logic [SEQ_BITS-1:0] group_min [3];
+  logic [SEQ_BITS-1:0] group_min [GROUPS];
   logic [SEQ_BITS-1:0] smallest;
 
   always_comb begin
@@ -874,30 +941,51 @@ module sce_mapgen
         gap[i] = ahead;
       end
     end
-    for (int g = 0; g < 3; g++) begin
+    for (int g = 0; g < GROUPS; g++) begin
       group_min[g] = gap_stage[4 * g];
-      for (int i = 4 * g + 1; i < 4 * g + 4; i++) begin
+      for (int i = 4 * g + 1; i < 4 * g + 4 && i < HOLDS; i++) begin
         if (gap_stage[i] < group_min[g]) begin
           group_min[g] = gap_stage[i];
         end
       end
     end
     smallest = group_stage[0];
-    if (group_stage[1] < smallest) begin
-      smallest = group_stage[1];
-    end
-    if (group_stage[2] < smallest) begin
-      smallest = group_stage[2];
+    for (int g = 1; g < GROUPS; g++) begin
+      if (group_stage[g] < smallest) begin
+        smallest = group_stage[g];
+      end
     end
   end
 
+  logic [SEQ_BITS-1:0] release_next;
+
   assign moved = release_point - candidate_reference;
 
+  always_comb begin
+    release_next = release_point;
+    if (forced_apply) begin
+      release_next = release_point + SEQ_BITS'(1);
+    end else if (!moved[10] && candidate_gap > moved) begin
+      release_next = candidate_reference + candidate_gap;
+    end
+  end
+
+  // the rows take a second copy of the release point, which halves its fanout;
+  // the copy is held inverted so that synthesis keeps both registers
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       release_point <= '0;
+      row_release_n <= '1;
+    end else begin
+      release_point <= release_next;
+      row_release_n <= ~release_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
       hold_reference <= '0;
-      hold_stage_valid <= {2'b00, {(ROWS + 1){1'b1}}};
+      hold_stage_valid <= {3'b000, {(ROWS + 1){1'b1}}};
       gap_reference <= '0;
       group_reference <= '0;
       candidate_reference <= '0;
@@ -906,19 +994,14 @@ module sce_mapgen
         hold_stage[i] <= '0;
         gap_stage[i] <= '0;
       end
-      for (int g = 0; g < 3; g++) begin
+      for (int g = 0; g < GROUPS; g++) begin
         group_stage[g] <= '0;
       end
     end else begin
-      if (forced_apply) begin
-        release_point <= release_point + SEQ_BITS'(1);
-      end else if (!moved[10] && candidate_gap > moved) begin
-        release_point <= candidate_reference + candidate_gap;
-      end
       candidate_reference <= group_reference;
       candidate_gap <= smallest;
       group_reference <= gap_reference;
-      for (int g = 0; g < 3; g++) begin
+      for (int g = 0; g < GROUPS; g++) begin
         group_stage[g] <= group_min[g];
       end
       gap_reference <= hold_reference;
@@ -930,9 +1013,10 @@ module sce_mapgen
         hold_stage[r] <= hold_value[r];
       end
       hold_stage[ROWS] <= fetch_seq;
-      hold_stage[ROWS + 1] <= out_index;
-      hold_stage[ROWS + 2] <= out_hold;
-      hold_stage_valid <= {out_hold_valid, match_valid, {(ROWS + 1){1'b1}}};
+      hold_stage[ROWS + 1] <= index_value;
+      hold_stage[ROWS + 2] <= out_index;
+      hold_stage[ROWS + 3] <= out_hold;
+      hold_stage_valid <= {out_hold_valid, match_valid, index_valid && !index_status, {(ROWS + 1){1'b1}}};
     end
   end
 

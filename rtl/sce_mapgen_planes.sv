@@ -97,20 +97,26 @@ module sce_mapgen_planes
     assign entry_previous[i] = previous_q;
   end
 
-  // one row a cycle: take its plane, then look for the first voxel at or above it
+  // one row a cycle: take its plane, find the entries inside the list that
+  // start it, then take the first voxel at or above the plane
   logic [3:0] lookup_row;
   logic [3:0] capture_row;
   logic [11:0] wanted;
   logic eligible;
+  logic [3:0] start_row;
+  logic [11:0] start_plane;
+  logic start_eligible;
   logic [SEQ_BITS-1:0] limit;
+  logic [DEPTH-1:0] starts;
+  logic [DEPTH-1:0] starts_q;
   logic [DEPTH-1:0] hit;
   logic [SEQ_BITS-1:0] hit_seq;
   logic beyond_list;
 
   assign limit = eol_known ? (eol_seq - seq_release) : SEQ_BITS'(RING_DEPTH + 1);
 
+  // an entry written at this edge has its check in the next round
   always_comb begin
-    hit_seq = '0;
     for (int i = 0; i < DEPTH; i++) begin
       logic [SEQ_BITS-1:0] gap;
       logic [SEQ_BITS-1:0] before_start;
@@ -118,15 +124,22 @@ module sce_mapgen_planes
       gap = entry_seq[i] - seq_release;
       before_start = list_start - entry_seq[i];
       older = start_ahead && (before_start != '0) && !before_start[10];
-      hit[i] = entry_valid[i] && ({1'b0, entry_previous[i]} < wanted) && (wanted <= {1'b0, entry_x[i]})
-               && (gap < limit) && !older;
+      starts[i] = ({1'b0, entry_previous[i]} < wanted) && (wanted <= {1'b0, entry_x[i]})
+                  && (gap < limit) && !older && !(push && free_one[i]);
+    end
+  end
+
+  always_comb begin
+    hit_seq = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      hit[i] = entry_valid[i] && starts_q[i];
       if (hit[i]) begin
         hit_seq = hit_seq | entry_seq[i];
       end
     end
   end
 
-  assign beyond_list = eol_known && (wanted > {1'b0, eol_plane});
+  assign beyond_list = eol_known && (start_plane > {1'b0, eol_plane});
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -134,15 +147,23 @@ module sce_mapgen_planes
       capture_row <= '0;
       wanted <= '0;
       eligible <= 1'b0;
+      start_row <= '0;
+      start_plane <= '0;
+      start_eligible <= 1'b0;
+      starts_q <= '0;
       jump_valid <= 1'b0;
     end else begin
       lookup_row <= (lookup_row == 4'd8) ? 4'd0 : lookup_row + 4'd1;
       capture_row <= lookup_row;
       wanted <= row_plane[12*lookup_row +: 12];
       eligible <= !row_done[lookup_row] && !row_found[lookup_row];
-      jump_valid <= ((hit != '0) || beyond_list) && eligible;
+      start_row <= capture_row;
+      start_plane <= wanted;
+      start_eligible <= eligible;
+      starts_q <= starts;
+      jump_valid <= ((hit != '0) || beyond_list) && start_eligible;
     end
-    jump_row <= capture_row;
+    jump_row <= start_row;
     jump_seq <= (hit != '0) ? hit_seq : eol_seq;
   end
 

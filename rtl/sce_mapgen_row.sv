@@ -25,11 +25,12 @@ module sce_mapgen_row
   input  logic next_valid,
   input  logic next_status,
   input  logic next_first,
+  input  logic next_same,
   input  logic next_at_finish,
   input  logic [SEQ_BITS-1:0] next_seq,
   input  logic [COORD_BITS-1:0] next_key,
   input  logic [2:0] finish,
-  input  logic [2:0] target,
+  input  logic [2:0] target_after,
 
   // overflow
   input  logic freeze,
@@ -46,6 +47,8 @@ module sce_mapgen_row
   input  logic [SEQ_BITS-1:0] jump_seq,
 
   output logic [2:0] slot,
+  output logic [2:0] target,
+  output logic [2:0] target_hot,
   output logic done,
   output logic found,
   output logic [SEQ_BITS-1:0] pointer,
@@ -69,21 +72,20 @@ module sce_mapgen_row
   logic [22:0] prefix;
   logic [5:0] z_low;
   logic [5:0] z_high;
-  logic [5:0] z_center;
+  logic z_clipped;
   logic empty;
+
+  assign lower = {prefix, z_low};
+  assign plane = prefix[22:11];
 
   // scan state
   logic [SEQ_BITS-1:0] scan_index;
-  logic own_ready;
   logic [2:0] present;
   logic [8:0] line_seq;
   logic [4*COORD_BITS-1:0] line_keys;
   logic [2:0] line_fill;
   logic [COORD_BITS-1:0] recorded;
   logic recorded_valid;
-
-  assign lower = {prefix, z_low};
-  assign plane = prefix[22:11];
 
   // bounds of the next center
   logic [10:0] next_x;
@@ -121,63 +123,51 @@ module sce_mapgen_row
   assign next_low = (next_empty || next_z == 6'd0) ? 6'd0 : next_z - 6'd1;
   assign next_high = (next_z == 6'd63) ? 6'd63 : next_z + 6'd1;
 
-  // next index to examine
+  // position of the scan
   logic [8:0] scan_line;
+  logic [8:0] line_after;
   logic [1:0] scan_slot;
-  logic [SEQ_BITS-1:0] release_gap;
   logic [SEQ_BITS-1:0] written_gap;
   logic behind;
   logic at_end;
-  logic bus_ready;
-  logic have_data;
+  logic own_ready;
+  logic open_row;
   logic active;
   logic written_ahead;
 
   assign scan_line = scan_index[10:2];
+  assign line_after = scan_line + 9'd1;
   assign scan_slot = scan_index[1:0];
-  assign release_gap = seq_release - scan_index;
   assign written_gap = seq_written - scan_index;
-  assign behind = (release_gap != '0) && !release_gap[10];
   assign at_end = eol_known && (scan_index == eol_seq);
-  assign bus_ready = bus_valid && (bus_line == scan_line) && ({1'b0, scan_slot} < bus_fill);
-  assign have_data = own_ready || bus_ready;
-  assign active = !done && !behind && !at_end;
+  assign own_ready = (line_seq == scan_line) && ({1'b0, scan_slot} < line_fill);
+  assign open_row = !done && !at_end;
+  assign active = open_row && !behind;
   assign written_ahead = (written_gap != '0) && (written_gap <= SEQ_BITS'(RING_DEPTH));
-  assign request_valid = active && !have_data && written_ahead;
-  assign request_line = scan_line;
-  assign waiting = active && !have_data && !written_ahead;
 
-  // compare a whole line against the bounds
-  logic [4*COORD_BITS-1:0] data_keys;
-  logic [2:0] data_fill;
+  // a row that has fallen behind the release still asks for its line, which
+  // keeps the release compare out of the read choice; it happens only after
+  // an overflow release
+  assign request_valid = open_row && !own_ready && written_ahead;
+  assign request_line = scan_line;
+  assign waiting = open_row && !own_ready && !written_ahead;
+
+  // compare the line register against the bounds
   logic [3:0] above;
   logic [3:0] candidate;
-  logic [3:0] z_below;
-  logic [3:0] z_above;
+  logic [1:0] z_offset [4];
   logic [3:0] started;
-  logic [3:0] eol_mark;
   logic [3:0] valid;
-
-  assign data_keys = own_ready ? line_keys : bus_keys;
-  assign data_fill = own_ready ? line_fill : bus_fill;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      logic [21:0] key_prefix;
-      logic [5:0] key_z;
-      logic prefix_equal;
-      logic prefix_greater;
-      key_prefix = data_keys[COORD_BITS*s+6 +: 22];
-      key_z = data_keys[COORD_BITS*s +: 6];
-      prefix_equal = {1'b0, key_prefix} == prefix;
-      prefix_greater = {1'b0, key_prefix} > prefix;
-      above[s] = prefix_greater || (prefix_equal && key_z >= z_low);
-      candidate[s] = !empty && prefix_equal && key_z >= z_low && key_z <= z_high;
-      z_below[s] = key_z < z_center;
-      z_above[s] = key_z > z_center;
+      logic [28:0] key;
+      key = {1'b0, line_keys[COORD_BITS*s +: COORD_BITS]};
+      above[s] = (key[28:6] > prefix) || ((key[28:6] == prefix) && (key[5:0] >= z_low));
+      candidate[s] = !empty && (key[28:6] == prefix) && (key[5:0] >= z_low) && (key[5:0] <= z_high);
+      z_offset[s] = key[1:0] - z_low[1:0] + 2'(z_clipped);
       started[s] = 2'(s) >= scan_slot;
-      eol_mark[s] = eol_known && (eol_seq[10:2] == scan_line) && (2'(s) >= eol_seq[1:0]);
-      valid[s] = 3'(s) < data_fill;
+      valid[s] = 3'(s) < line_fill;
     end
   end
 
@@ -191,8 +181,8 @@ module sce_mapgen_row
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      pass[s] = started[s] && !eol_mark[s] && valid[s] && !found && !above[s];
-      take[s] = started[s] && !eol_mark[s] && valid[s] && candidate[s];
+      pass[s] = started[s] && valid[s] && !found && !above[s];
+      take[s] = started[s] && valid[s] && candidate[s];
     end
     head_exists = 1'b0;
     head_slot = 2'd0;
@@ -216,141 +206,143 @@ module sce_mapgen_row
   logic [SEQ_BITS-1:0] compare_scan;
   logic [2:0] compare_present;
 
+  // every candidate lies before the stop, so the present bits need no stop position
   always_comb begin
-    compare_done = stop_exists && (eol_mark[stop_slot] || valid[stop_slot]);
-    compare_found = found || (head_exists && (valid[head_slot] || eol_mark[head_slot]));
+    compare_done = stop_exists && valid[stop_slot];
+    compare_found = found || (head_exists && valid[head_slot]);
     if (found) begin
       compare_pointer = pointer;
     end else if (head_exists) begin
       compare_pointer = {scan_line, head_slot};
     end else begin
-      compare_pointer = {scan_line + 9'd1, 2'd0};
+      compare_pointer = {line_after, 2'd0};
     end
     if (stop_exists) begin
       compare_scan = {scan_line, stop_slot};
     end else begin
-      compare_scan = {scan_line + 9'd1, 2'd0};
+      compare_scan = {line_after, 2'd0};
     end
     compare_present = present;
     for (int s = 0; s < 4; s++) begin
-      if (take[s] && (!stop_exists || 2'(s) < stop_slot)) begin
-        compare_present[z_below[s] ? 0 : (z_above[s] ? 2 : 1)] = 1'b1;
+      if (take[s]) begin
+        compare_present[z_offset[s]] = 1'b1;
       end
     end
   end
 
   // takeover and plane jumps, only while the head is still unknown
-  logic [SEQ_BITS-1:0] donor_gap;
+  // the donor row's bounds are compared a cycle ahead, so its pointer is checked
+  // again when it is taken
   logic [SEQ_BITS-1:0] donor_age;
+  logic donor_hit;
+  logic [SEQ_BITS-1:0] donor_target;
+  logic [SEQ_BITS-1:0] donor_gap;
   logic [SEQ_BITS-1:0] jump_gap;
   logic take_donor;
   logic take_jump;
   logic [SEQ_BITS-1:0] jump_target;
 
-  assign donor_gap = donor_pointer - pointer;
   assign donor_age = donor_pointer - seq_release;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      donor_hit <= 1'b0;
+    end else begin
+      donor_hit <= donor_enable && (donor_lower <= lower) && !donor_age[10];
+    end
+    donor_target <= donor_pointer;
+  end
+
+  assign donor_gap = donor_target - pointer;
   assign jump_gap = jump_seq - pointer;
-  assign take_donor = donor_enable && (donor_lower <= lower) && (donor_gap != '0)
-                      && !donor_gap[10] && !donor_age[10];
+  assign take_donor = donor_hit && (donor_gap != '0) && !donor_gap[10];
   assign take_jump = jump_hit && (jump_gap != '0) && !jump_gap[10];
-  assign jump_target = take_donor ? donor_pointer : jump_seq;
+  assign jump_target = take_donor ? donor_target : jump_seq;
 
-  // decisions known from registers
+  // every decision but the compare's own result comes from registers
   logic early_here;
-  logic end_finish;
-  logic compare_now;
-  logic jump_ready;
   logic move_ok;
-
-  assign early_here = early && !done && (slot == finish);
-  assign end_finish = !done && !behind && at_end;
-  assign compare_now = active && have_data;
-  assign jump_ready = active && !found && (take_donor || take_jump);
-  assign move_ok = next_valid && (!(next_status || next_first) || next_at_finish);
-
-  // decisions after the compare
-  logic finish_now;
-  logic jump_now;
-  logic step_now;
   logic load;
   logic load_center;
+  logic fresh;
+  logic end_finish;
+  logic jump_now;
+  logic compare_now;
   logic store;
-  logic [SEQ_BITS-1:0] finish_pointer;
-  logic [2:0] finish_present;
 
-  assign finish_now = !freeze && !early_here && (end_finish || (compare_now && compare_done));
-  assign jump_now = !freeze && !early_here && jump_ready
-                    && !(compare_now && (compare_done || compare_found));
-  assign step_now = !freeze && !early_here && compare_now && !compare_done && !jump_now;
-  assign finish_pointer = end_finish ? (found ? pointer : scan_index) : compare_pointer;
-  assign finish_present = end_finish ? present : compare_present;
-  assign load = !freeze && ((done && move_ok) || (finish_now && move_ok));
+  assign early_here = early && !done && (slot == finish);
+  assign move_ok = next_valid && (!(next_status || next_first) || next_at_finish);
+  assign load = !early_here && !freeze && done && move_ok;
   assign load_center = load && !next_status;
-  assign store = compare_now && !own_ready && (compare_pointer[10:2] == scan_line)
-                 && (finish_now || step_now);
+  assign fresh = load && (next_status || next_first);
+  assign end_finish = !early_here && !freeze && !done && !behind && at_end;
+  assign jump_now = !early_here && !freeze && active && !found && (take_donor || take_jump);
+  assign compare_now = !early_here && !freeze && active && own_ready && !jump_now;
+  assign store = !done && bus_valid && (bus_line == scan_line) && !own_ready;
 
-  // records go to the window one cycle later
+  // the record reaches the window one cycle after the finish, from the state
+  // registers, with the slot and flag registered beside them
+  assign record_pointer = pointer;
+  assign record_present = present;
+  assign record_empty = empty;
+
+  // behind the release, known a cycle ahead
+  // the release passes a scan only at an overflow release, while the rows
+  // stand still. Otherwise it stays at or below every row's pointer, so a row
+  // that compares never falls behind, and every other row's next scan index
+  // comes from registers.
+  logic [SEQ_BITS-1:0] scan_after;
+  logic [SEQ_BITS-1:0] after_gap;
+  logic behind_next;
+
+  always_comb begin
+    scan_after = scan_index;
+    if (early_here || freeze) begin
+      scan_after = scan_index;
+    end else if (done) begin
+      if (move_ok && (next_status || next_first)) begin
+        scan_after = next_seq;
+      end else if (move_ok && next_same) begin
+        scan_after = pointer;
+      end
+    end else if (behind) begin
+      scan_after = seq_release;
+    end else if (jump_now) begin
+      scan_after = jump_target;
+    end
+  end
+
+  assign after_gap = seq_release - scan_after;
+  assign behind_next = !compare_now && (((after_gap != '0) && !after_gap[10])
+                                        || (forced_apply && (after_gap == '0)));
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       record_valid <= 1'b0;
       status_valid <= 1'b0;
+      behind <= 1'b0;
     end else begin
-      record_valid <= !done && (early_here || finish_now);
+      behind <= behind_next;
+      record_valid <= early_here || end_finish || (compare_now && compare_done);
       status_valid <= load && next_status;
     end
-    record_slot <= slot;
-    record_pointer <= early_here ? pointer : finish_pointer;
-    record_present <= early_here ? present : finish_present;
-    record_empty <= empty;
-    record_flag <= !empty && recorded_valid && ({1'b0, recorded} >= lower);
     status_slot <= target;
-  end
-
-  // own line readiness for the next scan index, from line matches known early
-  logic pointer_ready;
-  logic release_ready;
-  logic line_here;
-  logic line_next;
-  logic pointer_here;
-  logic [1:0] slot_after;
-  logic after_here;
-  logic after_match;
-  logic own_after;
-
-  assign pointer_ready = (line_seq == pointer[10:2]) && ({1'b0, pointer[1:0]} < line_fill);
-  assign release_ready = (line_seq == seq_release[10:2]) && ({1'b0, seq_release[1:0]} < line_fill);
-  assign line_here = line_seq == scan_line;
-  assign line_next = line_seq == scan_line + 9'd1;
-  assign pointer_here = pointer[10:2] == scan_line;
-  assign slot_after = finish_now ? finish_pointer[1:0] : compare_scan[1:0];
-
-  always_comb begin
-    if (finish_now) begin
-      after_here = !found || pointer_here;
-      after_match = (found && !pointer_here) ? pointer_ready : line_here;
-    end else begin
-      after_here = stop_exists;
-      after_match = stop_exists ? line_here : line_next;
-    end
-    if (store) begin
-      own_after = after_here && ({1'b0, slot_after} < bus_fill);
-    end else begin
-      own_after = after_match && ({1'b0, slot_after} < line_fill);
-    end
+    record_slot <= slot;
+    record_flag <= !empty && recorded_valid && ({1'b0, recorded} >= lower);
   end
 
   // state
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      // the window entry before the first one, {wrap 1, index 2}
+      // the window entry before the first one, {wrap 1, index 2}, and the first one
       slot <= 3'b110;
+      target <= 3'b000;
+      target_hot <= 3'b001;
       done <= 1'b1;
       found <= 1'b0;
       pointer <= '0;
       scan_index <= '0;
-      own_ready <= 1'b0;
       present <= '0;
-      line_fill <= '0;
       recorded_valid <= 1'b0;
     end else if (early_here) begin
       done <= 1'b1;
@@ -361,6 +353,8 @@ module sce_mapgen_row
     end else if (done) begin
       if (move_ok) begin
         slot <= target;
+        target <= target_after;
+        target_hot <= 3'b001 << target_after[1:0];
         present <= '0;
         found <= 1'b0;
         done <= next_status;
@@ -368,63 +362,55 @@ module sce_mapgen_row
         if (next_status || next_first) begin
           pointer <= next_seq;
           scan_index <= next_seq;
-          own_ready <= 1'b0;
-          line_fill <= '0;
           recorded_valid <= 1'b0;
-        end else begin
+        end else if (next_same) begin
           scan_index <= pointer;
-          own_ready <= pointer_ready;
+        end else begin
+          // every key passed for another (x, y) lies below the new range
+          pointer <= scan_index;
         end
       end
     end else if (behind) begin
       pointer <= seq_release;
       scan_index <= seq_release;
-      own_ready <= release_ready;
       present <= '0;
-    end else if (finish_now) begin
-      if (store) begin
-        line_fill <= bus_fill;
+    end else if (at_end) begin
+      if (!found) begin
+        pointer <= scan_index;
       end
-      if (move_ok) begin
-        slot <= target;
-        present <= '0;
-        found <= 1'b0;
-        done <= next_status;
-        if (next_status || next_first) begin
-          pointer <= next_seq;
-          scan_index <= next_seq;
-          own_ready <= 1'b0;
-          line_fill <= '0;
-          recorded_valid <= 1'b0;
-        end else begin
-          pointer <= finish_pointer;
-          scan_index <= finish_pointer;
-          own_ready <= own_after;
-        end
-      end else begin
-        pointer <= finish_pointer;
-        scan_index <= finish_pointer;
-        own_ready <= own_after;
-        done <= 1'b1;
-      end
+      done <= 1'b1;
     end else if (jump_now) begin
       pointer <= jump_target;
       scan_index <= jump_target;
-      own_ready <= 1'b0;
-      line_fill <= '0;
-    end else if (step_now) begin
+    end else if (compare_now) begin
       pointer <= compare_pointer;
       scan_index <= compare_scan;
-      own_ready <= own_after;
       present <= compare_present;
       found <= compare_found;
-      if (store) begin
-        line_fill <= bus_fill;
-      end
+      done <= compare_done;
     end
   end
 
-  // line register
+  // line register, loaded from the read that brings the scan's line
+  // a line that holds the list end keeps only the keys before it, so the scan
+  // stops at the end and at_end finishes the center in the next cycle
+  logic [2:0] store_fill;
+
+  always_comb begin
+    store_fill = bus_fill;
+    if (eol_known && (eol_seq[10:2] == bus_line) && ({1'b0, eol_seq[1:0]} < bus_fill)) begin
+      store_fill = {1'b0, eol_seq[1:0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || fresh) begin
+      line_fill <= '0;
+    end else if (store) begin
+      line_fill <= store_fill;
+    end
+  end
+
   logic line_clock;
 
   sce_clock_gate u_line_gate (
@@ -436,7 +422,7 @@ module sce_mapgen_row
   );
 
   always_ff @(posedge line_clock) begin
-    line_seq <= scan_line;
+    line_seq <= bus_line;
     line_keys <= bus_keys;
   end
 
@@ -456,13 +442,13 @@ module sce_mapgen_row
       prefix <= '0;
       z_low <= '0;
       z_high <= '0;
-      z_center <= '0;
+      z_clipped <= 1'b0;
       empty <= 1'b1;
     end else begin
       prefix <= next_prefix;
       z_low <= next_low;
       z_high <= next_high;
-      z_center <= next_z;
+      z_clipped <= next_z == 6'd0;
       empty <= next_empty;
     end
   end

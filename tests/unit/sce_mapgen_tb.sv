@@ -412,6 +412,11 @@ module sce_mapgen_tb;
     if (expected[expect_at] !== 64'hFFFF_FFFF_FFFF_FFFF) begin
       fail($sformatf("%0d expected entries were not issued", EXPECT_MAX - expect_at));
     end
+    // the RTL follows the cycle model of model/bank_schedule.py exactly
+    if (setup[2] != cycle || setup[3] != first_match_cycle || setup[4] != last_match_cycle
+        || setup[5] != match_count) begin
+      fail("cycles differ from the cycle model");
+    end
     $display("RESULT case %s: %0d cycles, %0d matches, %0d slots, %0d errors",
              case_name, cycle, match_count, allocations, errors);
     if (match_count > 0) begin
