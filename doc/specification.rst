@@ -441,13 +441,13 @@ changed in ``tck`` only while the request is low), BIST done (synchronized into
 Three modes are timed, each with its own constraint file per level
 (``constraints/<level>_<mode>.sdc``):
 
-=======  ======================================  =====================================
-mode     case analysis                           timed
-=======  ======================================  =====================================
-func     scan_en 0, scan_mode 0, BIST access off functional paths at 941 ps
-shift    scan_en 1, scan_mode 1                  scan chains at 10 ns
-mbist    scan_en 0, scan_mode 0, BIST access on  BIST engines and SRAM test muxes at 941 ps
-=======  ======================================  =====================================
+=======  =======================================  ==========================================
+mode     case analysis                            timed
+=======  =======================================  ==========================================
+func     scan_en 0, scan_mode 0, BIST access off  functional paths at 941 ps
+shift    scan_en 1, scan_mode 1                   scan chains at 10 ns
+mbist    scan_en 0, scan_mode 0, BIST access on   BIST engines and SRAM test muxes at 941 ps
+=======  =======================================  ==========================================
 
 The functional ports keep their budgets in every mode. Setup uncertainty is
 28 ps and hold uncertainty 8 ps on both clocks, and cells and nets carry 5%
@@ -564,8 +564,11 @@ their own below the gate. The SRAMs' clock pins are left out while the tree is
 built and then join the nearest leaf that drives clock gates, about 170 ps
 ahead of the registers; this covers the SRAMs' 50 ps input hold without hold
 buffers on their inputs (run r07). At the top, the partitions' clock pins are
-also left out and then join the output of the root buffer, so that the
-partition's own tree brings its registers level with the top's.
+also left out and then hang on a BUFx24 of their own, placed amid their pins
+and fed from a BUFx24 at the clock port, so that the partition's own tree
+(about 220 ps at SS) brings its registers level with the top's. The top's
+tree uses BUFx12 to BUFx24 and groups its clock gates four at a time within
+40 um (run r08).
 
 The port budgets count from the mean arrival at each level's registers, so the
 constraint files are read again once the tree is built. Setup is repaired at
@@ -574,13 +577,16 @@ the slow corner and hold at the fast corner, with 15 ps of margin on each.
 Sizes
 -----
 
-=====================  =========  ========  ========  =============================
+=====================  =========  ========  ========  ==================================
 level                  estimate   ceiling   measured  source
-=====================  =========  ========  ========  =============================
-sce_partition (C = 4)  23,000     46,000    20,212    synthesis, run r03
-pekan_sce own logic    16,000     32,000    44,517    logic cells at synthesis, r04
-=====================  =========  ========  ========  =============================
+=====================  =========  ========  ========  ==================================
+sce_partition (C = 4)  23,000     46,000    20,210    synthesis, run r07
+pekan_sce own logic    16,000     32,000    41,294    logic cells at synthesis, run r09
+=====================  =========  ========  ========  ==================================
 
-The top is far over its estimate: the map generator alone takes 27,000 to
-33,000 cells, with nine row units of about 1,900 cells each. Sharing row
-engines between the three rows of one dx is the planned reduction.
+The top is far over its estimate and its ceiling. The map generator takes
+28,391 logic cells when synthesized alone: nine row units of 1,834 cells,
+10,059 cells of its own (window, issue and read arbiter) and 1,613 in the
+plane table. Sharing one compare unit between the three rows of one dx would
+save most of the rows' cells, but each center would then need 3 to 6 compare
+cycles against its budget of 4, so it has not been done.

@@ -35,9 +35,9 @@ set_wire_rc -signal -layer M3
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter {*}$clock_tree_options -repair_clock_nets
 
-# the gates' leaves, each with the clock net at the root of its tree
+# walking the tree
 proc driver_of {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
@@ -58,6 +58,94 @@ proc tree_root {net} {
     set net [[$driver findITerm A] getNet]
   }
 }
+
+# a register that fits no cluster can be left on a branch net, up to 100 um
+# from its driver and with 270 ps of clock slew: move it to the nearest leaf
+set register_leaves {}
+set strays {}
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {$driver eq {} || ![regexp {^(clkbuf|delaybuf)_} [$driver getName]]} {
+    continue
+  }
+  set branch 0
+  set registers {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![$term isInputSignal] || [string match clkload* [$inst getName]]} {
+      continue
+    }
+    if {[is_buffer $inst]} {
+      set branch 1
+    } elseif {[[$term getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend registers $term
+    }
+  }
+  if {$branch} {
+    foreach term $registers {
+      lappend strays $term [tree_root $net]
+    }
+  } elseif {[llength $registers]} {
+    lappend register_leaves $net [$driver getLocation] [tree_root $net]
+  }
+}
+foreach {term root_name} $strays {
+  lassign [[$term getInst] getLocation] x y
+  set best {}
+  foreach {net location leaf_root} $register_leaves {
+    if {$leaf_root ne $root_name} {
+      continue
+    }
+    lassign $location leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    error "no register leaf of $root_name found for [[$term getInst] getName]"
+  }
+  $term disconnect
+  $term connect $best
+  puts [format "%s/CLK on %s, %.1f um away" [[$term getInst] getName] [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# a leaf buffer can be left far from its registers (139 um, 183 ps of clock
+# slew at SS): move it amid them
+set moved 0
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {$driver eq {} || ![regexp {^(clkbuf|delaybuf)_} [$driver getName]]} {
+    continue
+  }
+  set loads {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![$term isInputSignal] || [string match clkload* [$inst getName]]} {
+      continue
+    }
+    if {[is_buffer $inst]} {
+      set loads {}
+      break
+    }
+    lappend loads $inst
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap inst $loads {lindex [$inst getLocation] 0}]] / [llength $loads]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap inst $loads {lindex [$inst getLocation] 1}]] / [llength $loads]}]
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > 20 * [$block getDbUnitsPerMicron]} {
+    $driver setLocation $x $y
+    incr moved
+  }
+}
+puts "$moved leaf buffers moved to their loads"
+
+# the gates' leaves, each with the clock net at the root of its tree
 set leaves {}
 foreach net [$block getNets] {
   set driver [driver_of $net]
@@ -96,22 +184,37 @@ foreach {pin root_name} $sram_pins {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# each block joins the output of the first buffer after its clock port, so
-# that its own tree (about 220 ps at SS) brings its registers level with ours
+# a buffer at the clock port, so that the port's driving cell sees no long
+# wire, and one amid the blocks' pins, fed beside the root: on the root's net
+# the four pins slowed every register's clock by about 30 ps at SS
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set units [$block getDbUnitsPerMicron]
+set block_loads {}
+set block_x 0
+set block_y 0
 foreach {pin root_name} $block_pins {
-  set root_net [$block findNet $root_name]
-  set first {}
-  foreach term [$root_net getITerms] {
-    set inst [$term getInst]
-    if {[is_buffer $inst] && [string match clkbuf_0_* [$inst getName]]} {
-      set first [[$inst getFirstOutput] getNet]
-    }
-  }
-  if {$first eq {}} {
-    error "no root buffer on $root_name for [[$pin getInst] getName]"
-  }
-  $pin connect $first
-  puts "[[$pin getInst] getName]/clk on [$first getName]"
+  $pin connect $clock_net
+  lappend block_loads [[$pin getInst] getName]/clk
+  set box [$pin getBBox]
+  set block_x [expr {$block_x + ([$box xMin] + [$box xMax]) / 2.0 / $units}]
+  set block_y [expr {$block_y + ([$box yMin] + [$box yMax]) / 2.0 / $units}]
+}
+set box [$clock_port getBBox]
+set port_x [expr {[[$block getCoreArea] xMin] / double($units) + 1}]
+set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+if {$clock_port_buffer ne {}} {
+  insert_buffer -net [$clock_net getName] -buffer_cell $clock_port_buffer -location [list $port_x $port_y] \
+    -buffer_name clkbuf_port -net_name clknet_port
+}
+
+# the blocks' own tree (about 220 ps at SS) brings their registers level with ours
+if {[llength $block_loads]} {
+  set count [llength $block_loads]
+  insert_buffer -load_pins [get_pins $block_loads] -buffer_cell $clock_block_buffer \
+    -location [list [expr {$block_x / $count}] [expr {$block_y / $count}]] \
+    -buffer_name clkbuf_blocks -net_name clknet_blocks
+  puts "[join $block_loads { }] on clknet_blocks"
 }
 
 # port budgets count from the mean arrival once the tree exists

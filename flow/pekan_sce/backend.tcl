@@ -1,8 +1,13 @@
 # clock tree
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
+# the tree builder takes the clock gates for macros and by default groups them
+# four at a time across the whole band (247 um), up to 80 ps on one leaf
+set clock_tree_options {-sink_clustering_buffer BUFx16f_ASAP7_75t_L -macro_clustering_size 4 -macro_clustering_max_diameter 40}
+set clock_port_buffer BUFx24_ASAP7_75t_L
+set clock_block_buffer BUFx24_ASAP7_75t_L
 set min_clock_layer M4
 # flat timing reads hold inside a block a few ps worse than the block alone
 set hold_margin 15

@@ -3,6 +3,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
+# the top's buffers, gate clustering and port buffer took this block from
+# 1,022 to 1,290 hold buffers, so it keeps the tree builder's own choices
+set clock_tree_options {}
+set clock_port_buffer {}
 set min_clock_layer M4
 # flat timing reads hold inside a block a few ps worse than the block alone
 set hold_margin 15
