@@ -581,7 +581,7 @@ Sizes
 level                  estimate   ceiling   measured  source
 =====================  =========  ========  ========  ==================================
 sce_partition (C = 4)  23,000     46,000    20,210    synthesis, run r07
-pekan_sce own logic    16,000     32,000    41,294    logic cells at synthesis, run r09
+pekan_sce own logic    16,000     32,000    41,448    logic cells at synthesis, run r09
 =====================  =========  ========  ========  ==================================
 
 The top is far over its estimate and its ceiling. The map generator takes

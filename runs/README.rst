@@ -101,3 +101,26 @@ commit that first held them.
      - 0 judged
      - 5,585 (52.8%)
      - partition routed to GDS
+   * - r08
+     - pekan_sce, clock tree
+     - r04's RTL; c20a257
+     - clock tree synthesis, trial hold repair
+     - -539.0 (func, after the tree)
+     - -202,512
+     - -99.1 ps before repair; repair stops at the buffer limit
+     - not run
+     - not run
+     -
+     - top clock tree experiments
+   * - r09
+     - pekan_sce, C = 4
+     - c1095c0 RTL, c20a257 flow
+     - detailed placement
+     - -6.7 (func), 0.0 (mbist)
+     - -15.7
+     - not run
+     - not run
+     - not run
+     - 58,545 (81%)
+     - top with the pipelined map generator
+
