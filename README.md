@@ -19,30 +19,30 @@ named. Nothing here is signed off.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 941 ps; placed slack no worse than -47 ps; routed slack at least 0 | partition routed: +13.8 ps setup, +1.6 ps hold (sign-off); top placed: -295.1 ps | r07 at fabe12b; r04 at 182d46a |
-| throughput: cycles per match times C / 16 | at most 1.01 | 1.0016 (4.0066 cycles per match, C = 4) | bench `test=workload` at cac50d3 |
+| clock at SS, 0.63 V, 100 C | 941 ps; placed slack no worse than -47 ps; routed slack at least 0 | partition routed: +10.8 ps setup, +7.6 ps hold (sign-off); top placed: -6.7 ps | r07 at c20a257; r09 at c20a257 |
+| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 (4.0067 cycles per match, C = 4) | bench `test=workload` at c20a257 |
 | partition cells | about 23,000 (ceiling 46,000) | 20,210 at C = 4 (31,328 at C = 8) | r07; r01 |
-| top's own cells | about 16,000 (ceiling 32,000) | 44,517 logic cells, 50,718 in all | `signoff --only size` at 182d46a |
-| SLVT share | at most 25% | partition 9.4% (final DEF), top 9.0% (synthesis) | r07; r04 |
+| top's own cells | about 16,000 (ceiling 32,000) | 41,448 logic cells, 47,139 in all | `signoff --only size`, r09 |
+| SLVT share | at most 25% | partition 9.4% (final DEF), top 7.6% (placed) | r07; r09 |
 | partition outline | 53% utilization, about 1.4:1 | 123.7 x 89.6 um (1.38:1), 53.1% routed | r07 |
-| mutants caught | 26 of 30, and 14 of 20 in control | partition run: 93.3%, control 90% | r07 at fabe12b |
+| mutants caught | 26 of 30, and 14 of 20 in control | top: 28 of 30, control 17 of 20; partition run: 93.3%, control 90% | c1095c0; r07 |
 | RTL coverage | 90% of lines and branches | passed | `signoff --only coverage` in r07 |
-| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.335% (sign-off); top 1.28% VDD, 1.09% VSS at 1.25 times the estimated load (early run) | r07; r06 |
-| sign-off | SIGNOFF PASS at both levels | partition: 23 checks pass, gatesim and electrical fail (fixes made, not yet run); top: not routed | r07 |
+| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.335% (sign-off); top 1.28% VDD, 1.09% VSS at 1.25 times the estimated load (early run on r04's RTL) | r07; r06 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); top: not routed | r07 at c20a257 |
 
 
 Status
 ------
 
 The RTL is complete at full size: four partitions, sixteen SRAMs and every
-unit, with `IC_PER_CYCLE` = 4. All twelve bench runs pass on the RTL, and the
-mutant and coverage bars are met. The partition is routed to GDS and has had
-a whole sign-off run (run r07): it meets timing, DRC, LVS and IR, and fails
-only the gate-level runs from random starts and one unbuffered scan output,
-both fixed since and not yet signed off. The top has a power grid that meets
-its IR budget in the early run (r06), but it does not yet meet timing after
-placement, and its clock tree has too much skew for hold repair (r08), so it
-is not routed. Every open item is listed, with its figure and cause, in
+unit, with `IC_PER_CYCLE` = 4. All twelve bench runs pass on the RTL, from
+zero, all-ones and random starts, and the mutant and coverage bars are met.
+The partition is routed to GDS and passes a whole sign-off run
+(`SIGNOFF PASS`, run r07). The top meets the placed-timing target (-6.7 ps
+against -47 ps, run r09) and its IR budget in the early run (r06), but its
+own logic is 41,448 cells against a 32,000 ceiling, and its clock tree still
+needs more hold buffers than the flow allows (r08), so it is not yet routed
+and has no GDS. Every open item is listed, with its figure and cause, in
 signoff/pending.
 
 
