@@ -38,7 +38,8 @@ Accepted findings
      - The compare-and-advance loop compares a whole line of four keys per
        cycle, and rows of one dx take over each other's pointers as the center's
        y steps.
-     - ``sparse`` run (wall sub-list); placed timing of the loop.
+     - ``sparse`` run (wall sub-list); placed timing of the loop (run r09,
+       -6.7 ps at the top).
    * - D3
      - The last match of list L reads words 2k and 2k+1 at t+4 and t+5; a swap
        token arriving at t+5 makes the second read come from the new bank, and
@@ -108,7 +109,9 @@ Accepted findings
      - serious
      - The top is given 2.5% and the partition 0.5% at 1.25 times load (2.0%
        and 0.4% at the load itself); M8 and M9 are sized from an early IR run.
-     - Early IR run on the top floorplan; sign-off IR at both levels.
+     - Early IR run on the top floorplan (r06: 1.28% VDD, 1.09% VSS at 1.25
+       times load); sign-off IR of the partition (r07: 0.335%). Sign-off IR of
+       the top is not run yet.
    * - D12
      - With ``tck`` at 20 ns in every mode, the ``tck`` chain is timed at
        50 MHz although the tester shifts at 100 MHz.

@@ -51,7 +51,11 @@ each bump has 16 points and each rail 240. The model has no package or bump
 resistance. The settings apply ``set_layer_rc`` values of 8.4e-3 to M8 and
 8.9e-3 to M9. These are resistance per um in the Liberty's kilohm units, not
 ohm per square. At the layers' 0.040 um default width the tool reads them as
-0.336 and 0.356 ohm per square, the same as the technology LEF.
+0.336 and 0.356 ohm per square. The technology LEF gives M8 and M9 no
+resistance at all.
+
+The figures below were later found to be wrong (run r06): the analysis added
+the STA's own power estimate, about 2.9 W, to the load that the script set.
 
 Results
 -------
