@@ -468,7 +468,7 @@ level          scan_in / scan_out      clock   flops
 =============  ======================  ======  ======================================
 sce_partition  0, 1                    clk     881 each
 pekan_sce      2p, 2p + 1              clk     the chains of ``u_partition<p>``, 881 each
-pekan_sce      8, 9, 10                clk     the top's own flops, about 2,830 each
+pekan_sce      8, 9, 10                clk     the top's own flops, 2,852 each (r09)
 pekan_sce      11                      tck     the test access port's 78 flops
 =============  ======================  ======  ======================================
 
