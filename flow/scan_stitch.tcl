@@ -163,4 +163,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the scan output buffers join the supplies
+global_connect
+
 write_db $build/6_scan_stitch.odb
