@@ -72,7 +72,7 @@ build/%/5_global_place.odb: build/%/5_global_place.hash
 	$(call run_openroad,flow/global_place.tcl,5_global_place)
 
 # scan chains
-build/%/6_scan_stitch.hash: build/%/5_global_place.odb flow/open.tcl flow/scan_stitch.tcl flow/%/settings.tcl FORCE
+build/%/6_scan_stitch.hash: build/%/5_global_place.odb flow/open.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/%/settings.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 build/%/6_scan_stitch.odb: build/%/6_scan_stitch.hash
@@ -86,7 +86,7 @@ build/%/7_detail_place.odb build/%/7_detail_place.def &: build/%/7_detail_place.
 	$(call run_openroad,flow/detail_place.tcl,7_detail_place)
 
 # clock tree, with hold repair at the fast corner
-build/%/8_clock_tree.hash: build/%/7_detail_place.odb flow/open.tcl flow/clock_tree.tcl flow/%/settings.tcl flow/%/backend.tcl $(foreach mode,$(MODES),constraints/%_$(mode).sdc) FORCE
+build/%/8_clock_tree.hash: build/%/7_detail_place.odb flow/open.tcl flow/clock_tree.tcl flow/scan_chains.tcl flow/%/settings.tcl flow/%/backend.tcl $(foreach mode,$(MODES),constraints/%_$(mode).sdc) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 build/%/8_clock_tree.odb: build/%/8_clock_tree.hash

@@ -458,8 +458,12 @@ Scan
 
 Every flop is replaced by a scan flop (SDFHx1, whose only output is QN, so
 each link inverts) after floorplanning, and the chains are stitched in
-placement order after global placement. A chain holds flops of one clock
-only and never ends on a synchronizer's first stage. ``scan_en`` selects the
+placement order after global placement. Once the clock tree is built, each
+clock's chains are cut again in the order of a walk through its tree, which at
+every tree node takes the nearest flop or subtree next, so that neighbours in
+a chain share as much of their clock path as they can. The 5% derates then act
+on little clock delay in a shift path. A chain holds flops of one clock only
+and never ends on a synchronizer's first stage. ``scan_en`` selects the
 scan input of every flop and enables every clock gate; ``scan_mode`` is held
 at 1 in shift and at 0 in the functional modes.
 

@@ -223,6 +223,21 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $build/reports/8_clock_skew.rpt
 
+# neighbours in a chain were chosen by placement, and 5% derates on the clock
+# paths that they don't share gave thousands of hold misses on scan links:
+# the chains are cut again in the tree's order, and the links that now run to
+# the scan ports are repaired under the shift constraints
+if {$scan_reorder} {
+  set scan_out_buffer BUFx2_ASAP7_75t_R
+  source $::env(FLOW_DIR)/scan_chains.tcl
+  reorder_chains
+  read_sdc $root/constraints/${design}_shift.sdc
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  estimate_parasitics -placement
+  repair_design
+  read_sdc $root/constraints/${design}_func.sdc
+}
+
 detailed_placement
 estimate_parasitics -placement
 read_sdc $root/constraints/${design}_mbist.sdc
@@ -230,7 +245,14 @@ repair_timing -setup -skip_last_gasp
 read_sdc $root/constraints/${design}_func.sdc
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+# the delay cells give hold more delay for their area than buffers
+if {[llength $hold_cells]} {
+  unset_dont_use [get_lib_cells $hold_cells]
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[llength $hold_cells]} {
+  set_dont_use [get_lib_cells $hold_cells]
+}
 detailed_placement
 check_placement -verbose
 global_connect

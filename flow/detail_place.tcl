@@ -6,6 +6,19 @@ set_parasitics
 set_dont_use $place_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# a level that names clock_gate_cell gives every clock gate that cell
+if {[info exists clock_gate_cell]} {
+  set master [[ord::get_db] findMaster $clock_gate_cell]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $master} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  puts "$swapped clock gates swapped to $clock_gate_cell"
+}
+
 # every mode holds a net constant (the scan enable, the BIST access flag) and
 # would leave it unbuffered, so the nets are repaired with the shift
 # constraints and the scan enable released

@@ -44,6 +44,36 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
 
+# clock-domain crossings between clk and tap_tck, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.done_reg", "u_tap.bist_run_reg"]
+reason = "BIST done (clk) and the BIST run request (tap_tck) are levels, each taken by a two-stage synchronizer in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1_reg"]
+reason = "the core reset is asserted asynchronously and released through its synchronizer in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["tap_trst_n"]
+to = ["u_tap_reset_clk_sync.stage1_reg", "u_tap_reset_sync.stage1_reg"]
+reason = "the test reset is asserted asynchronously and released through a synchronizer in each of tap_tck and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.fail[*]_reg"]
+to = ["u_tap.dr_shift[*]_reg"]
+reason = "the fail bits are final a clk cycle before done rises, and the test port captures them only after the synchronized done"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.bist_sel[*]_reg"]
+to = ["u_bist.select[*]_reg"]
+reason = "the SRAM select changes only while the run request is low, and the BIST takes it only after the synchronized request"
+
 # from scripts/bump_sources.py --settings flow/pekan_sce/settings.tcl build/pekan_sce/7_detail_place.def
 # 5 x 6 bumps at 50 um, points every 2 um on the M9 straps under each 16 um pad
 [power]

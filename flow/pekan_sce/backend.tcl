@@ -12,6 +12,10 @@ set min_clock_layer M4
 # flat timing reads hold inside a block a few ps worse than the block alone
 set hold_margin 15
 set setup_margin 15
+# delay cells that hold repair may use, which placement and timing repair don't
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# scan chains cut again in the order of the clock tree
+set scan_reorder 1
 
 # routing
 # M2 carries most pin access, so it keeps more room spare

@@ -46,6 +46,9 @@ set pad_size 16.0
 set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # placement
+# the clock gates of the RTL are RVT; in LVT, like the flops, their enable
+# setup at SS is 15 ps shorter, and the enables are the top's worst paths
+set clock_gate_cell ICGx1_ASAP7_75t_L
 # SLVT cells stay where synthesis put them, to hold their share under a quarter
 set place_dont_use [concat $dont_use {*_ASAP7_75t_SL}]
 set place_density 0.55
