@@ -522,15 +522,26 @@ The top places the four partitions around a horizontal band: ``u_partition0``
 R0 at the north-west, ``u_partition1`` MY at the north-east, ``u_partition2``
 MX at the south-west and ``u_partition3`` R180 at the south-east, so every copy
 turns its pin edge to the band. The vertical channels between them are 10.8 um
-wide and hold only wires and repeaters. The band is 104.2 um tall and holds the
-ingress at its west end, the SRAMs, map generator and gather in the middle and
-the result buffer at its east end; the die is 260.4 x 285.7 um. Voxel port,
+wide and hold only wires and repeaters. The band holds the ingress at its west end,
+the SRAMs, map generator and gather in the middle and the result buffer at its
+east end. It is sized from the top's synthesized cell area (at scan flop size)
+and its SRAMs at 43% utilization, not the partition's 53%: at 53% (a band of
+101.5 um) the band placed at 81% once scan, repair and the clock tree were in,
+and global routing did not converge (run r11). At 43% the band is 124.740 um
+tall and the die 260.388 x 306.180 um. Voxel port,
 clock and reset pins are on the west edge, the result port on the east edge,
 and the test and scan ports at the south end of the lower channel. The
 partitions route on M1 to M6 with supply pins on M6; the top routes signals on
 M1 to M7 and carries power on M8 and M9 from bumps on a 50 um grid.
 
-These outlines are the first derivation; they are fixed at RTL freeze.
+These outlines are fixed at RTL freeze:
+
+=============  ======================  ====================================
+level          outline (um)            from
+=============  ======================  ====================================
+sce_partition  123.714 x 89.640        its LEF, run r12
+pekan_sce      260.388 x 306.180       its floorplan, run r12
+=============  ======================  ====================================
 
 Power grid
 ----------
@@ -575,8 +586,13 @@ tree uses BUFx12 to BUFx24 and groups its clock gates four at a time within
 40 um (run r08).
 
 The port budgets count from the mean arrival at each level's registers, so the
-constraint files are read again once the tree is built. Setup is repaired at
-the slow corner and hold at the fast corner, with 15 ps of margin on each.
+constraint files are read again once the tree is built. The scan chains are
+then cut again in the tree's order (see Scan). Setup is repaired at the slow
+corner and hold at the fast corner, with 15 ps of margin on each; hold repair
+may use the delay cells HB1xp67 to HB4xp67, which nothing else uses (run r10).
+The top's clock gates are ICGx1 in LVT, swapped from the RTL's RVT cell at
+detailed placement, since their enables are the top's worst paths after the
+tree: a gate is clocked about 200 ps ahead of its own registers.
 
 Sizes
 -----

@@ -16,8 +16,18 @@ foreach {layer adjustment} $route_adjustments {
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/9_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# repair on routed wires, then again on the rerouted nets
-repair_design
+# repair on routed wires, then again on the rerouted nets; nets held constant
+# in every mode are repaired under the shift constraints with the scan enable
+# released, as at detailed placement (a 60-load net of the partition reached
+# 0.333 ns of slew at FF after routing); 10% of slew is kept spare for the
+# difference between global and detailed routes
+read_sdc $root/constraints/${design}_shift.sdc
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -global_routing
+repair_design -slew_margin 10
+read_sdc $root/constraints/${design}_func.sdc
+estimate_parasitics -global_routing
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -20,7 +20,7 @@ TARGETS = {
         "scan_chains": {"clk": [0, 1]},
     },
     "pekan_sce": {
-        "utilization": 0.53,
+        "utilization": 0.43,
         "utilization_band": (0.25, 0.56),
         "max_routing_layer": "M7",
         "supply_layers": {"M8", "M9"},

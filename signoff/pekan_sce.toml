@@ -79,535 +79,535 @@ reason = "the SRAM select changes only while the run request is low, and the BIS
 [power]
 # VDD: 15 bumps, 264 points
 sources.VDD = [
-  ["M9", 31.480, 10.830],
-  ["M9", 31.480, 12.830],
-  ["M9", 31.480, 14.830],
-  ["M9", 31.480, 16.830],
-  ["M9", 31.480, 18.830],
-  ["M9", 31.480, 20.830],
-  ["M9", 31.480, 22.830],
-  ["M9", 31.480, 24.830],
-  ["M9", 25.080, 10.830],
-  ["M9", 25.080, 12.830],
-  ["M9", 25.080, 14.830],
-  ["M9", 25.080, 16.830],
-  ["M9", 25.080, 18.830],
-  ["M9", 25.080, 20.830],
-  ["M9", 25.080, 22.830],
-  ["M9", 25.080, 24.830],
-  ["M9", 31.480, 110.830],
-  ["M9", 31.480, 112.830],
-  ["M9", 31.480, 114.830],
-  ["M9", 31.480, 116.830],
-  ["M9", 31.480, 118.830],
-  ["M9", 31.480, 120.830],
-  ["M9", 31.480, 122.830],
-  ["M9", 31.480, 124.830],
-  ["M9", 25.080, 110.830],
-  ["M9", 25.080, 112.830],
-  ["M9", 25.080, 114.830],
-  ["M9", 25.080, 116.830],
-  ["M9", 25.080, 118.830],
-  ["M9", 25.080, 120.830],
-  ["M9", 25.080, 122.830],
-  ["M9", 25.080, 124.830],
-  ["M9", 31.480, 210.830],
-  ["M9", 31.480, 212.830],
-  ["M9", 31.480, 214.830],
-  ["M9", 31.480, 216.830],
-  ["M9", 31.480, 218.830],
-  ["M9", 31.480, 220.830],
-  ["M9", 31.480, 222.830],
-  ["M9", 31.480, 224.830],
-  ["M9", 25.080, 210.830],
-  ["M9", 25.080, 212.830],
-  ["M9", 25.080, 214.830],
-  ["M9", 25.080, 216.830],
-  ["M9", 25.080, 218.830],
-  ["M9", 25.080, 220.830],
-  ["M9", 25.080, 222.830],
-  ["M9", 25.080, 224.830],
-  ["M9", 82.680, 60.830],
-  ["M9", 82.680, 62.830],
-  ["M9", 82.680, 64.830],
-  ["M9", 82.680, 66.830],
-  ["M9", 82.680, 68.830],
-  ["M9", 82.680, 70.830],
-  ["M9", 82.680, 72.830],
-  ["M9", 82.680, 74.830],
-  ["M9", 76.280, 60.830],
-  ["M9", 76.280, 62.830],
-  ["M9", 76.280, 64.830],
-  ["M9", 76.280, 66.830],
-  ["M9", 76.280, 68.830],
-  ["M9", 76.280, 70.830],
-  ["M9", 76.280, 72.830],
-  ["M9", 76.280, 74.830],
-  ["M9", 82.680, 160.830],
-  ["M9", 82.680, 162.830],
-  ["M9", 82.680, 164.830],
-  ["M9", 82.680, 166.830],
-  ["M9", 82.680, 168.830],
-  ["M9", 82.680, 170.830],
-  ["M9", 82.680, 172.830],
-  ["M9", 82.680, 174.830],
-  ["M9", 76.280, 160.830],
-  ["M9", 76.280, 162.830],
-  ["M9", 76.280, 164.830],
-  ["M9", 76.280, 166.830],
-  ["M9", 76.280, 168.830],
-  ["M9", 76.280, 170.830],
-  ["M9", 76.280, 172.830],
-  ["M9", 76.280, 174.830],
-  ["M9", 82.680, 260.830],
-  ["M9", 82.680, 262.830],
-  ["M9", 82.680, 264.830],
-  ["M9", 82.680, 266.830],
-  ["M9", 82.680, 268.830],
-  ["M9", 82.680, 270.830],
-  ["M9", 82.680, 272.830],
-  ["M9", 82.680, 274.830],
-  ["M9", 76.280, 260.830],
-  ["M9", 76.280, 262.830],
-  ["M9", 76.280, 264.830],
-  ["M9", 76.280, 266.830],
-  ["M9", 76.280, 268.830],
-  ["M9", 76.280, 270.830],
-  ["M9", 76.280, 272.830],
-  ["M9", 76.280, 274.830],
-  ["M9", 133.880, 10.830],
-  ["M9", 133.880, 12.830],
-  ["M9", 133.880, 14.830],
-  ["M9", 133.880, 16.830],
-  ["M9", 133.880, 18.830],
-  ["M9", 133.880, 20.830],
-  ["M9", 133.880, 22.830],
-  ["M9", 133.880, 24.830],
-  ["M9", 127.480, 10.830],
-  ["M9", 127.480, 12.830],
-  ["M9", 127.480, 14.830],
-  ["M9", 127.480, 16.830],
-  ["M9", 127.480, 18.830],
-  ["M9", 127.480, 20.830],
-  ["M9", 127.480, 22.830],
-  ["M9", 127.480, 24.830],
-  ["M9", 133.880, 110.830],
-  ["M9", 133.880, 112.830],
-  ["M9", 133.880, 114.830],
-  ["M9", 133.880, 116.830],
-  ["M9", 133.880, 118.830],
-  ["M9", 133.880, 120.830],
-  ["M9", 133.880, 122.830],
-  ["M9", 133.880, 124.830],
-  ["M9", 127.480, 110.830],
-  ["M9", 127.480, 112.830],
-  ["M9", 127.480, 114.830],
-  ["M9", 127.480, 116.830],
-  ["M9", 127.480, 118.830],
-  ["M9", 127.480, 120.830],
-  ["M9", 127.480, 122.830],
-  ["M9", 127.480, 124.830],
-  ["M9", 133.880, 210.830],
-  ["M9", 133.880, 212.830],
-  ["M9", 133.880, 214.830],
-  ["M9", 133.880, 216.830],
-  ["M9", 133.880, 218.830],
-  ["M9", 133.880, 220.830],
-  ["M9", 133.880, 222.830],
-  ["M9", 133.880, 224.830],
-  ["M9", 127.480, 210.830],
-  ["M9", 127.480, 212.830],
-  ["M9", 127.480, 214.830],
-  ["M9", 127.480, 216.830],
-  ["M9", 127.480, 218.830],
-  ["M9", 127.480, 220.830],
-  ["M9", 127.480, 222.830],
-  ["M9", 127.480, 224.830],
-  ["M9", 185.080, 60.830],
-  ["M9", 185.080, 62.830],
-  ["M9", 185.080, 64.830],
-  ["M9", 185.080, 66.830],
-  ["M9", 185.080, 68.830],
-  ["M9", 185.080, 70.830],
-  ["M9", 185.080, 72.830],
-  ["M9", 185.080, 74.830],
-  ["M9", 178.680, 60.830],
-  ["M9", 178.680, 62.830],
-  ["M9", 178.680, 64.830],
-  ["M9", 178.680, 66.830],
-  ["M9", 178.680, 68.830],
-  ["M9", 178.680, 70.830],
-  ["M9", 178.680, 72.830],
-  ["M9", 178.680, 74.830],
-  ["M9", 185.080, 160.830],
-  ["M9", 185.080, 162.830],
-  ["M9", 185.080, 164.830],
-  ["M9", 185.080, 166.830],
-  ["M9", 185.080, 168.830],
-  ["M9", 185.080, 170.830],
-  ["M9", 185.080, 172.830],
-  ["M9", 185.080, 174.830],
-  ["M9", 178.680, 160.830],
-  ["M9", 178.680, 162.830],
-  ["M9", 178.680, 164.830],
-  ["M9", 178.680, 166.830],
-  ["M9", 178.680, 168.830],
-  ["M9", 178.680, 170.830],
-  ["M9", 178.680, 172.830],
-  ["M9", 178.680, 174.830],
-  ["M9", 185.080, 260.830],
-  ["M9", 185.080, 262.830],
-  ["M9", 185.080, 264.830],
-  ["M9", 185.080, 266.830],
-  ["M9", 185.080, 268.830],
-  ["M9", 185.080, 270.830],
-  ["M9", 185.080, 272.830],
-  ["M9", 185.080, 274.830],
-  ["M9", 178.680, 260.830],
-  ["M9", 178.680, 262.830],
-  ["M9", 178.680, 264.830],
-  ["M9", 178.680, 266.830],
-  ["M9", 178.680, 268.830],
-  ["M9", 178.680, 270.830],
-  ["M9", 178.680, 272.830],
-  ["M9", 178.680, 274.830],
-  ["M9", 236.280, 10.830],
-  ["M9", 236.280, 12.830],
-  ["M9", 236.280, 14.830],
-  ["M9", 236.280, 16.830],
-  ["M9", 236.280, 18.830],
-  ["M9", 236.280, 20.830],
-  ["M9", 236.280, 22.830],
-  ["M9", 236.280, 24.830],
-  ["M9", 229.880, 10.830],
-  ["M9", 229.880, 12.830],
-  ["M9", 229.880, 14.830],
-  ["M9", 229.880, 16.830],
-  ["M9", 229.880, 18.830],
-  ["M9", 229.880, 20.830],
-  ["M9", 229.880, 22.830],
-  ["M9", 229.880, 24.830],
-  ["M9", 223.480, 10.830],
-  ["M9", 223.480, 12.830],
-  ["M9", 223.480, 14.830],
-  ["M9", 223.480, 16.830],
-  ["M9", 223.480, 18.830],
-  ["M9", 223.480, 20.830],
-  ["M9", 223.480, 22.830],
-  ["M9", 223.480, 24.830],
-  ["M9", 236.280, 110.830],
-  ["M9", 236.280, 112.830],
-  ["M9", 236.280, 114.830],
-  ["M9", 236.280, 116.830],
-  ["M9", 236.280, 118.830],
-  ["M9", 236.280, 120.830],
-  ["M9", 236.280, 122.830],
-  ["M9", 236.280, 124.830],
-  ["M9", 229.880, 110.830],
-  ["M9", 229.880, 112.830],
-  ["M9", 229.880, 114.830],
-  ["M9", 229.880, 116.830],
-  ["M9", 229.880, 118.830],
-  ["M9", 229.880, 120.830],
-  ["M9", 229.880, 122.830],
-  ["M9", 229.880, 124.830],
-  ["M9", 223.480, 110.830],
-  ["M9", 223.480, 112.830],
-  ["M9", 223.480, 114.830],
-  ["M9", 223.480, 116.830],
-  ["M9", 223.480, 118.830],
-  ["M9", 223.480, 120.830],
-  ["M9", 223.480, 122.830],
-  ["M9", 223.480, 124.830],
-  ["M9", 236.280, 210.830],
-  ["M9", 236.280, 212.830],
-  ["M9", 236.280, 214.830],
-  ["M9", 236.280, 216.830],
-  ["M9", 236.280, 218.830],
-  ["M9", 236.280, 220.830],
-  ["M9", 236.280, 222.830],
-  ["M9", 236.280, 224.830],
-  ["M9", 229.880, 210.830],
-  ["M9", 229.880, 212.830],
-  ["M9", 229.880, 214.830],
-  ["M9", 229.880, 216.830],
-  ["M9", 229.880, 218.830],
-  ["M9", 229.880, 220.830],
-  ["M9", 229.880, 222.830],
-  ["M9", 229.880, 224.830],
-  ["M9", 223.480, 210.830],
-  ["M9", 223.480, 212.830],
-  ["M9", 223.480, 214.830],
-  ["M9", 223.480, 216.830],
-  ["M9", 223.480, 218.830],
-  ["M9", 223.480, 220.830],
-  ["M9", 223.480, 222.830],
-  ["M9", 223.480, 224.830],
+  ["M9", 31.480, 21.090],
+  ["M9", 31.480, 23.090],
+  ["M9", 31.480, 25.090],
+  ["M9", 31.480, 27.090],
+  ["M9", 31.480, 29.090],
+  ["M9", 31.480, 31.090],
+  ["M9", 31.480, 33.090],
+  ["M9", 31.480, 35.090],
+  ["M9", 25.080, 21.090],
+  ["M9", 25.080, 23.090],
+  ["M9", 25.080, 25.090],
+  ["M9", 25.080, 27.090],
+  ["M9", 25.080, 29.090],
+  ["M9", 25.080, 31.090],
+  ["M9", 25.080, 33.090],
+  ["M9", 25.080, 35.090],
+  ["M9", 31.480, 121.090],
+  ["M9", 31.480, 123.090],
+  ["M9", 31.480, 125.090],
+  ["M9", 31.480, 127.090],
+  ["M9", 31.480, 129.090],
+  ["M9", 31.480, 131.090],
+  ["M9", 31.480, 133.090],
+  ["M9", 31.480, 135.090],
+  ["M9", 25.080, 121.090],
+  ["M9", 25.080, 123.090],
+  ["M9", 25.080, 125.090],
+  ["M9", 25.080, 127.090],
+  ["M9", 25.080, 129.090],
+  ["M9", 25.080, 131.090],
+  ["M9", 25.080, 133.090],
+  ["M9", 25.080, 135.090],
+  ["M9", 31.480, 221.090],
+  ["M9", 31.480, 223.090],
+  ["M9", 31.480, 225.090],
+  ["M9", 31.480, 227.090],
+  ["M9", 31.480, 229.090],
+  ["M9", 31.480, 231.090],
+  ["M9", 31.480, 233.090],
+  ["M9", 31.480, 235.090],
+  ["M9", 25.080, 221.090],
+  ["M9", 25.080, 223.090],
+  ["M9", 25.080, 225.090],
+  ["M9", 25.080, 227.090],
+  ["M9", 25.080, 229.090],
+  ["M9", 25.080, 231.090],
+  ["M9", 25.080, 233.090],
+  ["M9", 25.080, 235.090],
+  ["M9", 82.680, 71.090],
+  ["M9", 82.680, 73.090],
+  ["M9", 82.680, 75.090],
+  ["M9", 82.680, 77.090],
+  ["M9", 82.680, 79.090],
+  ["M9", 82.680, 81.090],
+  ["M9", 82.680, 83.090],
+  ["M9", 82.680, 85.090],
+  ["M9", 76.280, 71.090],
+  ["M9", 76.280, 73.090],
+  ["M9", 76.280, 75.090],
+  ["M9", 76.280, 77.090],
+  ["M9", 76.280, 79.090],
+  ["M9", 76.280, 81.090],
+  ["M9", 76.280, 83.090],
+  ["M9", 76.280, 85.090],
+  ["M9", 82.680, 171.090],
+  ["M9", 82.680, 173.090],
+  ["M9", 82.680, 175.090],
+  ["M9", 82.680, 177.090],
+  ["M9", 82.680, 179.090],
+  ["M9", 82.680, 181.090],
+  ["M9", 82.680, 183.090],
+  ["M9", 82.680, 185.090],
+  ["M9", 76.280, 171.090],
+  ["M9", 76.280, 173.090],
+  ["M9", 76.280, 175.090],
+  ["M9", 76.280, 177.090],
+  ["M9", 76.280, 179.090],
+  ["M9", 76.280, 181.090],
+  ["M9", 76.280, 183.090],
+  ["M9", 76.280, 185.090],
+  ["M9", 82.680, 271.090],
+  ["M9", 82.680, 273.090],
+  ["M9", 82.680, 275.090],
+  ["M9", 82.680, 277.090],
+  ["M9", 82.680, 279.090],
+  ["M9", 82.680, 281.090],
+  ["M9", 82.680, 283.090],
+  ["M9", 82.680, 285.090],
+  ["M9", 76.280, 271.090],
+  ["M9", 76.280, 273.090],
+  ["M9", 76.280, 275.090],
+  ["M9", 76.280, 277.090],
+  ["M9", 76.280, 279.090],
+  ["M9", 76.280, 281.090],
+  ["M9", 76.280, 283.090],
+  ["M9", 76.280, 285.090],
+  ["M9", 133.880, 21.090],
+  ["M9", 133.880, 23.090],
+  ["M9", 133.880, 25.090],
+  ["M9", 133.880, 27.090],
+  ["M9", 133.880, 29.090],
+  ["M9", 133.880, 31.090],
+  ["M9", 133.880, 33.090],
+  ["M9", 133.880, 35.090],
+  ["M9", 127.480, 21.090],
+  ["M9", 127.480, 23.090],
+  ["M9", 127.480, 25.090],
+  ["M9", 127.480, 27.090],
+  ["M9", 127.480, 29.090],
+  ["M9", 127.480, 31.090],
+  ["M9", 127.480, 33.090],
+  ["M9", 127.480, 35.090],
+  ["M9", 133.880, 121.090],
+  ["M9", 133.880, 123.090],
+  ["M9", 133.880, 125.090],
+  ["M9", 133.880, 127.090],
+  ["M9", 133.880, 129.090],
+  ["M9", 133.880, 131.090],
+  ["M9", 133.880, 133.090],
+  ["M9", 133.880, 135.090],
+  ["M9", 127.480, 121.090],
+  ["M9", 127.480, 123.090],
+  ["M9", 127.480, 125.090],
+  ["M9", 127.480, 127.090],
+  ["M9", 127.480, 129.090],
+  ["M9", 127.480, 131.090],
+  ["M9", 127.480, 133.090],
+  ["M9", 127.480, 135.090],
+  ["M9", 133.880, 221.090],
+  ["M9", 133.880, 223.090],
+  ["M9", 133.880, 225.090],
+  ["M9", 133.880, 227.090],
+  ["M9", 133.880, 229.090],
+  ["M9", 133.880, 231.090],
+  ["M9", 133.880, 233.090],
+  ["M9", 133.880, 235.090],
+  ["M9", 127.480, 221.090],
+  ["M9", 127.480, 223.090],
+  ["M9", 127.480, 225.090],
+  ["M9", 127.480, 227.090],
+  ["M9", 127.480, 229.090],
+  ["M9", 127.480, 231.090],
+  ["M9", 127.480, 233.090],
+  ["M9", 127.480, 235.090],
+  ["M9", 185.080, 71.090],
+  ["M9", 185.080, 73.090],
+  ["M9", 185.080, 75.090],
+  ["M9", 185.080, 77.090],
+  ["M9", 185.080, 79.090],
+  ["M9", 185.080, 81.090],
+  ["M9", 185.080, 83.090],
+  ["M9", 185.080, 85.090],
+  ["M9", 178.680, 71.090],
+  ["M9", 178.680, 73.090],
+  ["M9", 178.680, 75.090],
+  ["M9", 178.680, 77.090],
+  ["M9", 178.680, 79.090],
+  ["M9", 178.680, 81.090],
+  ["M9", 178.680, 83.090],
+  ["M9", 178.680, 85.090],
+  ["M9", 185.080, 171.090],
+  ["M9", 185.080, 173.090],
+  ["M9", 185.080, 175.090],
+  ["M9", 185.080, 177.090],
+  ["M9", 185.080, 179.090],
+  ["M9", 185.080, 181.090],
+  ["M9", 185.080, 183.090],
+  ["M9", 185.080, 185.090],
+  ["M9", 178.680, 171.090],
+  ["M9", 178.680, 173.090],
+  ["M9", 178.680, 175.090],
+  ["M9", 178.680, 177.090],
+  ["M9", 178.680, 179.090],
+  ["M9", 178.680, 181.090],
+  ["M9", 178.680, 183.090],
+  ["M9", 178.680, 185.090],
+  ["M9", 185.080, 271.090],
+  ["M9", 185.080, 273.090],
+  ["M9", 185.080, 275.090],
+  ["M9", 185.080, 277.090],
+  ["M9", 185.080, 279.090],
+  ["M9", 185.080, 281.090],
+  ["M9", 185.080, 283.090],
+  ["M9", 185.080, 285.090],
+  ["M9", 178.680, 271.090],
+  ["M9", 178.680, 273.090],
+  ["M9", 178.680, 275.090],
+  ["M9", 178.680, 277.090],
+  ["M9", 178.680, 279.090],
+  ["M9", 178.680, 281.090],
+  ["M9", 178.680, 283.090],
+  ["M9", 178.680, 285.090],
+  ["M9", 236.280, 21.090],
+  ["M9", 236.280, 23.090],
+  ["M9", 236.280, 25.090],
+  ["M9", 236.280, 27.090],
+  ["M9", 236.280, 29.090],
+  ["M9", 236.280, 31.090],
+  ["M9", 236.280, 33.090],
+  ["M9", 236.280, 35.090],
+  ["M9", 229.880, 21.090],
+  ["M9", 229.880, 23.090],
+  ["M9", 229.880, 25.090],
+  ["M9", 229.880, 27.090],
+  ["M9", 229.880, 29.090],
+  ["M9", 229.880, 31.090],
+  ["M9", 229.880, 33.090],
+  ["M9", 229.880, 35.090],
+  ["M9", 223.480, 21.090],
+  ["M9", 223.480, 23.090],
+  ["M9", 223.480, 25.090],
+  ["M9", 223.480, 27.090],
+  ["M9", 223.480, 29.090],
+  ["M9", 223.480, 31.090],
+  ["M9", 223.480, 33.090],
+  ["M9", 223.480, 35.090],
+  ["M9", 236.280, 121.090],
+  ["M9", 236.280, 123.090],
+  ["M9", 236.280, 125.090],
+  ["M9", 236.280, 127.090],
+  ["M9", 236.280, 129.090],
+  ["M9", 236.280, 131.090],
+  ["M9", 236.280, 133.090],
+  ["M9", 236.280, 135.090],
+  ["M9", 229.880, 121.090],
+  ["M9", 229.880, 123.090],
+  ["M9", 229.880, 125.090],
+  ["M9", 229.880, 127.090],
+  ["M9", 229.880, 129.090],
+  ["M9", 229.880, 131.090],
+  ["M9", 229.880, 133.090],
+  ["M9", 229.880, 135.090],
+  ["M9", 223.480, 121.090],
+  ["M9", 223.480, 123.090],
+  ["M9", 223.480, 125.090],
+  ["M9", 223.480, 127.090],
+  ["M9", 223.480, 129.090],
+  ["M9", 223.480, 131.090],
+  ["M9", 223.480, 133.090],
+  ["M9", 223.480, 135.090],
+  ["M9", 236.280, 221.090],
+  ["M9", 236.280, 223.090],
+  ["M9", 236.280, 225.090],
+  ["M9", 236.280, 227.090],
+  ["M9", 236.280, 229.090],
+  ["M9", 236.280, 231.090],
+  ["M9", 236.280, 233.090],
+  ["M9", 236.280, 235.090],
+  ["M9", 229.880, 221.090],
+  ["M9", 229.880, 223.090],
+  ["M9", 229.880, 225.090],
+  ["M9", 229.880, 227.090],
+  ["M9", 229.880, 229.090],
+  ["M9", 229.880, 231.090],
+  ["M9", 229.880, 233.090],
+  ["M9", 229.880, 235.090],
+  ["M9", 223.480, 221.090],
+  ["M9", 223.480, 223.090],
+  ["M9", 223.480, 225.090],
+  ["M9", 223.480, 227.090],
+  ["M9", 223.480, 229.090],
+  ["M9", 223.480, 231.090],
+  ["M9", 223.480, 233.090],
+  ["M9", 223.480, 235.090],
 ]
 # VSS: 15 bumps, 264 points
 sources.VSS = [
-  ["M9", 34.680, 60.830],
-  ["M9", 34.680, 62.830],
-  ["M9", 34.680, 64.830],
-  ["M9", 34.680, 66.830],
-  ["M9", 34.680, 68.830],
-  ["M9", 34.680, 70.830],
-  ["M9", 34.680, 72.830],
-  ["M9", 34.680, 74.830],
-  ["M9", 28.280, 60.830],
-  ["M9", 28.280, 62.830],
-  ["M9", 28.280, 64.830],
-  ["M9", 28.280, 66.830],
-  ["M9", 28.280, 68.830],
-  ["M9", 28.280, 70.830],
-  ["M9", 28.280, 72.830],
-  ["M9", 28.280, 74.830],
-  ["M9", 34.680, 160.830],
-  ["M9", 34.680, 162.830],
-  ["M9", 34.680, 164.830],
-  ["M9", 34.680, 166.830],
-  ["M9", 34.680, 168.830],
-  ["M9", 34.680, 170.830],
-  ["M9", 34.680, 172.830],
-  ["M9", 34.680, 174.830],
-  ["M9", 28.280, 160.830],
-  ["M9", 28.280, 162.830],
-  ["M9", 28.280, 164.830],
-  ["M9", 28.280, 166.830],
-  ["M9", 28.280, 168.830],
-  ["M9", 28.280, 170.830],
-  ["M9", 28.280, 172.830],
-  ["M9", 28.280, 174.830],
-  ["M9", 34.680, 260.830],
-  ["M9", 34.680, 262.830],
-  ["M9", 34.680, 264.830],
-  ["M9", 34.680, 266.830],
-  ["M9", 34.680, 268.830],
-  ["M9", 34.680, 270.830],
-  ["M9", 34.680, 272.830],
-  ["M9", 34.680, 274.830],
-  ["M9", 28.280, 260.830],
-  ["M9", 28.280, 262.830],
-  ["M9", 28.280, 264.830],
-  ["M9", 28.280, 266.830],
-  ["M9", 28.280, 268.830],
-  ["M9", 28.280, 270.830],
-  ["M9", 28.280, 272.830],
-  ["M9", 28.280, 274.830],
-  ["M9", 85.880, 10.830],
-  ["M9", 85.880, 12.830],
-  ["M9", 85.880, 14.830],
-  ["M9", 85.880, 16.830],
-  ["M9", 85.880, 18.830],
-  ["M9", 85.880, 20.830],
-  ["M9", 85.880, 22.830],
-  ["M9", 85.880, 24.830],
-  ["M9", 79.480, 10.830],
-  ["M9", 79.480, 12.830],
-  ["M9", 79.480, 14.830],
-  ["M9", 79.480, 16.830],
-  ["M9", 79.480, 18.830],
-  ["M9", 79.480, 20.830],
-  ["M9", 79.480, 22.830],
-  ["M9", 79.480, 24.830],
-  ["M9", 85.880, 110.830],
-  ["M9", 85.880, 112.830],
-  ["M9", 85.880, 114.830],
-  ["M9", 85.880, 116.830],
-  ["M9", 85.880, 118.830],
-  ["M9", 85.880, 120.830],
-  ["M9", 85.880, 122.830],
-  ["M9", 85.880, 124.830],
-  ["M9", 79.480, 110.830],
-  ["M9", 79.480, 112.830],
-  ["M9", 79.480, 114.830],
-  ["M9", 79.480, 116.830],
-  ["M9", 79.480, 118.830],
-  ["M9", 79.480, 120.830],
-  ["M9", 79.480, 122.830],
-  ["M9", 79.480, 124.830],
-  ["M9", 85.880, 210.830],
-  ["M9", 85.880, 212.830],
-  ["M9", 85.880, 214.830],
-  ["M9", 85.880, 216.830],
-  ["M9", 85.880, 218.830],
-  ["M9", 85.880, 220.830],
-  ["M9", 85.880, 222.830],
-  ["M9", 85.880, 224.830],
-  ["M9", 79.480, 210.830],
-  ["M9", 79.480, 212.830],
-  ["M9", 79.480, 214.830],
-  ["M9", 79.480, 216.830],
-  ["M9", 79.480, 218.830],
-  ["M9", 79.480, 220.830],
-  ["M9", 79.480, 222.830],
-  ["M9", 79.480, 224.830],
-  ["M9", 137.080, 60.830],
-  ["M9", 137.080, 62.830],
-  ["M9", 137.080, 64.830],
-  ["M9", 137.080, 66.830],
-  ["M9", 137.080, 68.830],
-  ["M9", 137.080, 70.830],
-  ["M9", 137.080, 72.830],
-  ["M9", 137.080, 74.830],
-  ["M9", 130.680, 60.830],
-  ["M9", 130.680, 62.830],
-  ["M9", 130.680, 64.830],
-  ["M9", 130.680, 66.830],
-  ["M9", 130.680, 68.830],
-  ["M9", 130.680, 70.830],
-  ["M9", 130.680, 72.830],
-  ["M9", 130.680, 74.830],
-  ["M9", 124.280, 60.830],
-  ["M9", 124.280, 62.830],
-  ["M9", 124.280, 64.830],
-  ["M9", 124.280, 66.830],
-  ["M9", 124.280, 68.830],
-  ["M9", 124.280, 70.830],
-  ["M9", 124.280, 72.830],
-  ["M9", 124.280, 74.830],
-  ["M9", 137.080, 160.830],
-  ["M9", 137.080, 162.830],
-  ["M9", 137.080, 164.830],
-  ["M9", 137.080, 166.830],
-  ["M9", 137.080, 168.830],
-  ["M9", 137.080, 170.830],
-  ["M9", 137.080, 172.830],
-  ["M9", 137.080, 174.830],
-  ["M9", 130.680, 160.830],
-  ["M9", 130.680, 162.830],
-  ["M9", 130.680, 164.830],
-  ["M9", 130.680, 166.830],
-  ["M9", 130.680, 168.830],
-  ["M9", 130.680, 170.830],
-  ["M9", 130.680, 172.830],
-  ["M9", 130.680, 174.830],
-  ["M9", 124.280, 160.830],
-  ["M9", 124.280, 162.830],
-  ["M9", 124.280, 164.830],
-  ["M9", 124.280, 166.830],
-  ["M9", 124.280, 168.830],
-  ["M9", 124.280, 170.830],
-  ["M9", 124.280, 172.830],
-  ["M9", 124.280, 174.830],
-  ["M9", 137.080, 260.830],
-  ["M9", 137.080, 262.830],
-  ["M9", 137.080, 264.830],
-  ["M9", 137.080, 266.830],
-  ["M9", 137.080, 268.830],
-  ["M9", 137.080, 270.830],
-  ["M9", 137.080, 272.830],
-  ["M9", 137.080, 274.830],
-  ["M9", 130.680, 260.830],
-  ["M9", 130.680, 262.830],
-  ["M9", 130.680, 264.830],
-  ["M9", 130.680, 266.830],
-  ["M9", 130.680, 268.830],
-  ["M9", 130.680, 270.830],
-  ["M9", 130.680, 272.830],
-  ["M9", 130.680, 274.830],
-  ["M9", 124.280, 260.830],
-  ["M9", 124.280, 262.830],
-  ["M9", 124.280, 264.830],
-  ["M9", 124.280, 266.830],
-  ["M9", 124.280, 268.830],
-  ["M9", 124.280, 270.830],
-  ["M9", 124.280, 272.830],
-  ["M9", 124.280, 274.830],
-  ["M9", 181.880, 10.830],
-  ["M9", 181.880, 12.830],
-  ["M9", 181.880, 14.830],
-  ["M9", 181.880, 16.830],
-  ["M9", 181.880, 18.830],
-  ["M9", 181.880, 20.830],
-  ["M9", 181.880, 22.830],
-  ["M9", 181.880, 24.830],
-  ["M9", 175.480, 10.830],
-  ["M9", 175.480, 12.830],
-  ["M9", 175.480, 14.830],
-  ["M9", 175.480, 16.830],
-  ["M9", 175.480, 18.830],
-  ["M9", 175.480, 20.830],
-  ["M9", 175.480, 22.830],
-  ["M9", 175.480, 24.830],
-  ["M9", 181.880, 110.830],
-  ["M9", 181.880, 112.830],
-  ["M9", 181.880, 114.830],
-  ["M9", 181.880, 116.830],
-  ["M9", 181.880, 118.830],
-  ["M9", 181.880, 120.830],
-  ["M9", 181.880, 122.830],
-  ["M9", 181.880, 124.830],
-  ["M9", 175.480, 110.830],
-  ["M9", 175.480, 112.830],
-  ["M9", 175.480, 114.830],
-  ["M9", 175.480, 116.830],
-  ["M9", 175.480, 118.830],
-  ["M9", 175.480, 120.830],
-  ["M9", 175.480, 122.830],
-  ["M9", 175.480, 124.830],
-  ["M9", 181.880, 210.830],
-  ["M9", 181.880, 212.830],
-  ["M9", 181.880, 214.830],
-  ["M9", 181.880, 216.830],
-  ["M9", 181.880, 218.830],
-  ["M9", 181.880, 220.830],
-  ["M9", 181.880, 222.830],
-  ["M9", 181.880, 224.830],
-  ["M9", 175.480, 210.830],
-  ["M9", 175.480, 212.830],
-  ["M9", 175.480, 214.830],
-  ["M9", 175.480, 216.830],
-  ["M9", 175.480, 218.830],
-  ["M9", 175.480, 220.830],
-  ["M9", 175.480, 222.830],
-  ["M9", 175.480, 224.830],
-  ["M9", 233.080, 60.830],
-  ["M9", 233.080, 62.830],
-  ["M9", 233.080, 64.830],
-  ["M9", 233.080, 66.830],
-  ["M9", 233.080, 68.830],
-  ["M9", 233.080, 70.830],
-  ["M9", 233.080, 72.830],
-  ["M9", 233.080, 74.830],
-  ["M9", 226.680, 60.830],
-  ["M9", 226.680, 62.830],
-  ["M9", 226.680, 64.830],
-  ["M9", 226.680, 66.830],
-  ["M9", 226.680, 68.830],
-  ["M9", 226.680, 70.830],
-  ["M9", 226.680, 72.830],
-  ["M9", 226.680, 74.830],
-  ["M9", 233.080, 160.830],
-  ["M9", 233.080, 162.830],
-  ["M9", 233.080, 164.830],
-  ["M9", 233.080, 166.830],
-  ["M9", 233.080, 168.830],
-  ["M9", 233.080, 170.830],
-  ["M9", 233.080, 172.830],
-  ["M9", 233.080, 174.830],
-  ["M9", 226.680, 160.830],
-  ["M9", 226.680, 162.830],
-  ["M9", 226.680, 164.830],
-  ["M9", 226.680, 166.830],
-  ["M9", 226.680, 168.830],
-  ["M9", 226.680, 170.830],
-  ["M9", 226.680, 172.830],
-  ["M9", 226.680, 174.830],
-  ["M9", 233.080, 260.830],
-  ["M9", 233.080, 262.830],
-  ["M9", 233.080, 264.830],
-  ["M9", 233.080, 266.830],
-  ["M9", 233.080, 268.830],
-  ["M9", 233.080, 270.830],
-  ["M9", 233.080, 272.830],
-  ["M9", 233.080, 274.830],
-  ["M9", 226.680, 260.830],
-  ["M9", 226.680, 262.830],
-  ["M9", 226.680, 264.830],
-  ["M9", 226.680, 266.830],
-  ["M9", 226.680, 268.830],
-  ["M9", 226.680, 270.830],
-  ["M9", 226.680, 272.830],
-  ["M9", 226.680, 274.830],
+  ["M9", 34.680, 71.090],
+  ["M9", 34.680, 73.090],
+  ["M9", 34.680, 75.090],
+  ["M9", 34.680, 77.090],
+  ["M9", 34.680, 79.090],
+  ["M9", 34.680, 81.090],
+  ["M9", 34.680, 83.090],
+  ["M9", 34.680, 85.090],
+  ["M9", 28.280, 71.090],
+  ["M9", 28.280, 73.090],
+  ["M9", 28.280, 75.090],
+  ["M9", 28.280, 77.090],
+  ["M9", 28.280, 79.090],
+  ["M9", 28.280, 81.090],
+  ["M9", 28.280, 83.090],
+  ["M9", 28.280, 85.090],
+  ["M9", 34.680, 171.090],
+  ["M9", 34.680, 173.090],
+  ["M9", 34.680, 175.090],
+  ["M9", 34.680, 177.090],
+  ["M9", 34.680, 179.090],
+  ["M9", 34.680, 181.090],
+  ["M9", 34.680, 183.090],
+  ["M9", 34.680, 185.090],
+  ["M9", 28.280, 171.090],
+  ["M9", 28.280, 173.090],
+  ["M9", 28.280, 175.090],
+  ["M9", 28.280, 177.090],
+  ["M9", 28.280, 179.090],
+  ["M9", 28.280, 181.090],
+  ["M9", 28.280, 183.090],
+  ["M9", 28.280, 185.090],
+  ["M9", 34.680, 271.090],
+  ["M9", 34.680, 273.090],
+  ["M9", 34.680, 275.090],
+  ["M9", 34.680, 277.090],
+  ["M9", 34.680, 279.090],
+  ["M9", 34.680, 281.090],
+  ["M9", 34.680, 283.090],
+  ["M9", 34.680, 285.090],
+  ["M9", 28.280, 271.090],
+  ["M9", 28.280, 273.090],
+  ["M9", 28.280, 275.090],
+  ["M9", 28.280, 277.090],
+  ["M9", 28.280, 279.090],
+  ["M9", 28.280, 281.090],
+  ["M9", 28.280, 283.090],
+  ["M9", 28.280, 285.090],
+  ["M9", 85.880, 21.090],
+  ["M9", 85.880, 23.090],
+  ["M9", 85.880, 25.090],
+  ["M9", 85.880, 27.090],
+  ["M9", 85.880, 29.090],
+  ["M9", 85.880, 31.090],
+  ["M9", 85.880, 33.090],
+  ["M9", 85.880, 35.090],
+  ["M9", 79.480, 21.090],
+  ["M9", 79.480, 23.090],
+  ["M9", 79.480, 25.090],
+  ["M9", 79.480, 27.090],
+  ["M9", 79.480, 29.090],
+  ["M9", 79.480, 31.090],
+  ["M9", 79.480, 33.090],
+  ["M9", 79.480, 35.090],
+  ["M9", 85.880, 121.090],
+  ["M9", 85.880, 123.090],
+  ["M9", 85.880, 125.090],
+  ["M9", 85.880, 127.090],
+  ["M9", 85.880, 129.090],
+  ["M9", 85.880, 131.090],
+  ["M9", 85.880, 133.090],
+  ["M9", 85.880, 135.090],
+  ["M9", 79.480, 121.090],
+  ["M9", 79.480, 123.090],
+  ["M9", 79.480, 125.090],
+  ["M9", 79.480, 127.090],
+  ["M9", 79.480, 129.090],
+  ["M9", 79.480, 131.090],
+  ["M9", 79.480, 133.090],
+  ["M9", 79.480, 135.090],
+  ["M9", 85.880, 221.090],
+  ["M9", 85.880, 223.090],
+  ["M9", 85.880, 225.090],
+  ["M9", 85.880, 227.090],
+  ["M9", 85.880, 229.090],
+  ["M9", 85.880, 231.090],
+  ["M9", 85.880, 233.090],
+  ["M9", 85.880, 235.090],
+  ["M9", 79.480, 221.090],
+  ["M9", 79.480, 223.090],
+  ["M9", 79.480, 225.090],
+  ["M9", 79.480, 227.090],
+  ["M9", 79.480, 229.090],
+  ["M9", 79.480, 231.090],
+  ["M9", 79.480, 233.090],
+  ["M9", 79.480, 235.090],
+  ["M9", 137.080, 71.090],
+  ["M9", 137.080, 73.090],
+  ["M9", 137.080, 75.090],
+  ["M9", 137.080, 77.090],
+  ["M9", 137.080, 79.090],
+  ["M9", 137.080, 81.090],
+  ["M9", 137.080, 83.090],
+  ["M9", 137.080, 85.090],
+  ["M9", 130.680, 71.090],
+  ["M9", 130.680, 73.090],
+  ["M9", 130.680, 75.090],
+  ["M9", 130.680, 77.090],
+  ["M9", 130.680, 79.090],
+  ["M9", 130.680, 81.090],
+  ["M9", 130.680, 83.090],
+  ["M9", 130.680, 85.090],
+  ["M9", 124.280, 71.090],
+  ["M9", 124.280, 73.090],
+  ["M9", 124.280, 75.090],
+  ["M9", 124.280, 77.090],
+  ["M9", 124.280, 79.090],
+  ["M9", 124.280, 81.090],
+  ["M9", 124.280, 83.090],
+  ["M9", 124.280, 85.090],
+  ["M9", 137.080, 171.090],
+  ["M9", 137.080, 173.090],
+  ["M9", 137.080, 175.090],
+  ["M9", 137.080, 177.090],
+  ["M9", 137.080, 179.090],
+  ["M9", 137.080, 181.090],
+  ["M9", 137.080, 183.090],
+  ["M9", 137.080, 185.090],
+  ["M9", 130.680, 171.090],
+  ["M9", 130.680, 173.090],
+  ["M9", 130.680, 175.090],
+  ["M9", 130.680, 177.090],
+  ["M9", 130.680, 179.090],
+  ["M9", 130.680, 181.090],
+  ["M9", 130.680, 183.090],
+  ["M9", 130.680, 185.090],
+  ["M9", 124.280, 171.090],
+  ["M9", 124.280, 173.090],
+  ["M9", 124.280, 175.090],
+  ["M9", 124.280, 177.090],
+  ["M9", 124.280, 179.090],
+  ["M9", 124.280, 181.090],
+  ["M9", 124.280, 183.090],
+  ["M9", 124.280, 185.090],
+  ["M9", 137.080, 271.090],
+  ["M9", 137.080, 273.090],
+  ["M9", 137.080, 275.090],
+  ["M9", 137.080, 277.090],
+  ["M9", 137.080, 279.090],
+  ["M9", 137.080, 281.090],
+  ["M9", 137.080, 283.090],
+  ["M9", 137.080, 285.090],
+  ["M9", 130.680, 271.090],
+  ["M9", 130.680, 273.090],
+  ["M9", 130.680, 275.090],
+  ["M9", 130.680, 277.090],
+  ["M9", 130.680, 279.090],
+  ["M9", 130.680, 281.090],
+  ["M9", 130.680, 283.090],
+  ["M9", 130.680, 285.090],
+  ["M9", 124.280, 271.090],
+  ["M9", 124.280, 273.090],
+  ["M9", 124.280, 275.090],
+  ["M9", 124.280, 277.090],
+  ["M9", 124.280, 279.090],
+  ["M9", 124.280, 281.090],
+  ["M9", 124.280, 283.090],
+  ["M9", 124.280, 285.090],
+  ["M9", 181.880, 21.090],
+  ["M9", 181.880, 23.090],
+  ["M9", 181.880, 25.090],
+  ["M9", 181.880, 27.090],
+  ["M9", 181.880, 29.090],
+  ["M9", 181.880, 31.090],
+  ["M9", 181.880, 33.090],
+  ["M9", 181.880, 35.090],
+  ["M9", 175.480, 21.090],
+  ["M9", 175.480, 23.090],
+  ["M9", 175.480, 25.090],
+  ["M9", 175.480, 27.090],
+  ["M9", 175.480, 29.090],
+  ["M9", 175.480, 31.090],
+  ["M9", 175.480, 33.090],
+  ["M9", 175.480, 35.090],
+  ["M9", 181.880, 121.090],
+  ["M9", 181.880, 123.090],
+  ["M9", 181.880, 125.090],
+  ["M9", 181.880, 127.090],
+  ["M9", 181.880, 129.090],
+  ["M9", 181.880, 131.090],
+  ["M9", 181.880, 133.090],
+  ["M9", 181.880, 135.090],
+  ["M9", 175.480, 121.090],
+  ["M9", 175.480, 123.090],
+  ["M9", 175.480, 125.090],
+  ["M9", 175.480, 127.090],
+  ["M9", 175.480, 129.090],
+  ["M9", 175.480, 131.090],
+  ["M9", 175.480, 133.090],
+  ["M9", 175.480, 135.090],
+  ["M9", 181.880, 221.090],
+  ["M9", 181.880, 223.090],
+  ["M9", 181.880, 225.090],
+  ["M9", 181.880, 227.090],
+  ["M9", 181.880, 229.090],
+  ["M9", 181.880, 231.090],
+  ["M9", 181.880, 233.090],
+  ["M9", 181.880, 235.090],
+  ["M9", 175.480, 221.090],
+  ["M9", 175.480, 223.090],
+  ["M9", 175.480, 225.090],
+  ["M9", 175.480, 227.090],
+  ["M9", 175.480, 229.090],
+  ["M9", 175.480, 231.090],
+  ["M9", 175.480, 233.090],
+  ["M9", 175.480, 235.090],
+  ["M9", 233.080, 71.090],
+  ["M9", 233.080, 73.090],
+  ["M9", 233.080, 75.090],
+  ["M9", 233.080, 77.090],
+  ["M9", 233.080, 79.090],
+  ["M9", 233.080, 81.090],
+  ["M9", 233.080, 83.090],
+  ["M9", 233.080, 85.090],
+  ["M9", 226.680, 71.090],
+  ["M9", 226.680, 73.090],
+  ["M9", 226.680, 75.090],
+  ["M9", 226.680, 77.090],
+  ["M9", 226.680, 79.090],
+  ["M9", 226.680, 81.090],
+  ["M9", 226.680, 83.090],
+  ["M9", 226.680, 85.090],
+  ["M9", 233.080, 171.090],
+  ["M9", 233.080, 173.090],
+  ["M9", 233.080, 175.090],
+  ["M9", 233.080, 177.090],
+  ["M9", 233.080, 179.090],
+  ["M9", 233.080, 181.090],
+  ["M9", 233.080, 183.090],
+  ["M9", 233.080, 185.090],
+  ["M9", 226.680, 171.090],
+  ["M9", 226.680, 173.090],
+  ["M9", 226.680, 175.090],
+  ["M9", 226.680, 177.090],
+  ["M9", 226.680, 179.090],
+  ["M9", 226.680, 181.090],
+  ["M9", 226.680, 183.090],
+  ["M9", 226.680, 185.090],
+  ["M9", 233.080, 271.090],
+  ["M9", 233.080, 273.090],
+  ["M9", 233.080, 275.090],
+  ["M9", 233.080, 277.090],
+  ["M9", 233.080, 279.090],
+  ["M9", 233.080, 281.090],
+  ["M9", 233.080, 283.090],
+  ["M9", 233.080, 285.090],
+  ["M9", 226.680, 271.090],
+  ["M9", 226.680, 273.090],
+  ["M9", 226.680, 275.090],
+  ["M9", 226.680, 277.090],
+  ["M9", 226.680, 279.090],
+  ["M9", 226.680, 281.090],
+  ["M9", 226.680, 283.090],
+  ["M9", 226.680, 285.090],
 ]
