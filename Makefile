@@ -1,4 +1,4 @@
-THREADS ?= 4
+THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 
@@ -79,14 +79,14 @@ build/%/6_scan_stitch.odb: build/%/6_scan_stitch.hash
 	$(call run_openroad,flow/scan_stitch.tcl,6_scan_stitch)
 
 # repair and detailed placement
-build/%/7_detail_place.hash: build/%/6_scan_stitch.odb flow/open.tcl flow/detail_place.tcl flow/%/settings.tcl $(foreach mode,$(MODES),constraints/%_$(mode).sdc) FORCE
+build/%/7_detail_place.hash: build/%/6_scan_stitch.odb flow/open.tcl flow/detail_place.tcl flow/block_pins.tcl flow/%/settings.tcl $(foreach mode,$(MODES),constraints/%_$(mode).sdc) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 build/%/7_detail_place.odb build/%/7_detail_place.def &: build/%/7_detail_place.hash
 	$(call run_openroad,flow/detail_place.tcl,7_detail_place)
 
 # clock tree, with hold repair at the fast corner
-build/%/8_clock_tree.hash: build/%/7_detail_place.odb flow/open.tcl flow/clock_tree.tcl flow/scan_chains.tcl flow/%/settings.tcl flow/%/backend.tcl $(foreach mode,$(MODES),constraints/%_$(mode).sdc) FORCE
+build/%/8_clock_tree.hash: build/%/7_detail_place.odb flow/open.tcl flow/clock_tree.tcl flow/scan_chains.tcl flow/block_pins.tcl flow/port_registers.tcl flow/%/settings.tcl flow/%/backend.tcl $(foreach mode,$(MODES),constraints/%_$(mode).sdc) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 build/%/8_clock_tree.odb: build/%/8_clock_tree.hash

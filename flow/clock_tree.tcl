@@ -186,7 +186,8 @@ foreach {pin root_name} $sram_pins {
 
 # a buffer at the clock port, so that the port's driving cell sees no long
 # wire, and one amid the blocks' pins, fed beside the root: on the root's net
-# the four pins slowed every register's clock by about 30 ps at SS
+# the four pins slowed every register's clock by about 30 ps at SS, and their
+# wires from the port drew a repair buffer that slowed it by 130 ps (run r12)
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set units [$block getDbUnitsPerMicron]
@@ -208,13 +209,23 @@ if {$clock_port_buffer ne {}} {
     -buffer_name clkbuf_port -net_name clknet_port
 }
 
-# the blocks' own tree (about 220 ps at SS) brings their registers level with ours
+# the blocks' own tree (about 220 ps at SS) brings their registers level with
+# ours; each block pin then gets a buffer of its own beside it, so that no
+# clock wire runs along the blocks' pin rows
 if {[llength $block_loads]} {
   set count [llength $block_loads]
   insert_buffer -load_pins [get_pins $block_loads] -buffer_cell $clock_block_buffer \
     -location [list [expr {$block_x / $count}] [expr {$block_y / $count}]] \
     -buffer_name clkbuf_blocks -net_name clknet_blocks
-  puts "[join $block_loads { }] on clknet_blocks"
+  source $::env(FLOW_DIR)/block_pins.tcl
+  set number 0
+  foreach load $block_loads {
+    set iterm [sta::sta_to_db_pin [get_pins $load]]
+    insert_buffer -load_pins [get_pins $load] -buffer_cell $clock_block_buffer \
+      -location [outside_pin $iterm 1.0] -buffer_name clkbuf_block_$number -net_name clknet_block_$number
+    puts "$load on clknet_block_$number"
+    incr number
+  }
 }
 
 # port budgets count from the mean arrival once the tree exists
@@ -236,6 +247,14 @@ if {$scan_reorder} {
   estimate_parasitics -placement
   repair_design
   read_sdc $root/constraints/${design}_func.sdc
+}
+
+# a level that sets port_register_skew moves its port registers that far or
+# further from the mean arrival to a nearby leaf nearer it
+if {[info exists port_register_skew]} {
+  source $::env(FLOW_DIR)/port_registers.tcl
+  estimate_parasitics -placement
+  balance_port_registers clk $port_register_skew 30 {clk tap_tck rst_n tap_trst_n scan_en scan_mode}
 }
 
 detailed_placement

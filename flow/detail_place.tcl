@@ -19,6 +19,12 @@ if {[info exists clock_gate_cell]} {
   puts "$swapped clock gates swapped to $clock_gate_cell"
 }
 
+# block inputs shared between blocks get a buffer each, beside the pin
+if {[llength $blocks]} {
+  source $::env(FLOW_DIR)/block_pins.tcl
+  buffer_block_inputs $blocks BUFx4_ASAP7_75t_R {clk}
+}
+
 # every mode holds a net constant (the scan enable, the BIST access flag) and
 # would leave it unbuffered, so the nets are repaired with the shift
 # constraints and the scan enable released

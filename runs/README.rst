@@ -124,3 +124,25 @@ commit that first held them.
      - 58,545 (81%)
      - top with the pipelined map generator
 
+   * - r10
+     - pekan_sce, clock tree
+     - r09's placement; 94087a8
+     - clock tree stage with repair, scratch folders
+     - -10.7 (func, after the tree, LVT clock gates); -27.0 with RVT gates
+     - -147.7
+     - +4.9 ps after 11 hold buffers; 3,572 misses before repair with placement-order chains
+     - not run
+     - not run
+     -
+     - chains cut in tree order, delay cells for hold, LVT clock gates
+   * - r11
+     - pekan_sce, C = 4
+     - c1095c0 RTL, 94087a8 flow
+     - global route, stopped
+     - -33.3 (func, after the tree)
+     - -1,089.4
+     - 18 hold buffers
+     - overflow left after the first routing; 26 of 100 extra iterations in 30 minutes, then stopped
+     - not run
+     -
+     - band at 53% does not route

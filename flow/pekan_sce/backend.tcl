@@ -16,10 +16,15 @@ set setup_margin 15
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # scan chains cut again in the order of the clock tree
 set scan_reorder 1
+# port registers further than this from the mean arrival at either corner (ps)
+# move to a leaf nearer it
+set port_register_skew 10
 
 # routing
-# M2 carries most pin access, so it keeps more room spare
-set route_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# M2 carries most pin access, so it keeps more room spare; M4 and M6 keep
+# less, since the map generator's overflow lies on M4 (run r12: total overflow
+# 4,243 with 0.25 on every layer, 826 with 0.1 on M4 and M6)
+set route_adjustments {M2 0.35 M3 0.25 M4 0.1 M5 0.25 M6 0.1 M7 0.25}
 
 # fill, one filler of each width in every threshold voltage
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -66,7 +66,8 @@ def expand(pin, connection):
 
 
 def is_repeater(master):
-    return master.startswith(("BUF", "INV", "assign"))
+    # HB cells are the delay buffers that hold repair puts on scan links
+    return master.startswith(("BUF", "HB", "INV", "assign"))
 
 
 def next_link(netlist, blocks, net, depth=0):

@@ -46,6 +46,18 @@ and has no GDS. Every open item is listed, with its figure and cause, in
 signoff/pending.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit c1095c0: rtl/ as it stands there made every run
+from r09 on, and no run since has called for an RTL change. From here on an
+RTL change needs a reason from a report, a review or a failing test, named in
+its commit message. The outlines are fixed with it (specification,
+Floorplan): `sce_partition` 123.714 x 89.640 um and `pekan_sce` 260.388 x
+306.180 um. The top's own logic stays over its ceiling (41,448 logic cells
+against 32,000), an overrun that the freeze accepts and signoff/pending lists.
+
+
 Using the repository
 --------------------
 
@@ -64,7 +76,9 @@ The test command, which CI runs, is
 the top on that abstract (`make top`). Each stage saves a database in
 build/LEVEL/ and reruns only when the content of its inputs changes; the
 final stage writes final.odb, final.def, final.v, final.spef and final.gds.
-`THREADS` (default 4) sets the thread count of every tool.
+`THREADS` (default 8) sets the thread count of every tool; the partition's
+clock tree, global route and detailed route gave the same databases with 6
+and 8 threads.
 `python3 model/gen_cases.py` regenerates tests/cases/ for the bench, and
 `python3 model/bank_schedule.py` runs the cycle model of the coordinate banks.
 `make signoff` builds everything, runs `signoff` on both levels and then the
