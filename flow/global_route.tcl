@@ -13,7 +13,15 @@ set_propagated_clock [all_clocks]
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 100 -congestion_report_file $build/reports/9_congestion.rpt -verbose
+# a level may set congestion_iterations (100 otherwise) and route_options
+if {![info exists congestion_iterations]} {
+  set congestion_iterations 100
+}
+if {![info exists route_options]} {
+  set route_options {}
+}
+global_route -congestion_iterations $congestion_iterations {*}$route_options \
+  -congestion_report_file $build/reports/9_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # repair on routed wires, then again on the rerouted nets; nets held constant

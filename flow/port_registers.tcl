@@ -132,6 +132,7 @@ proc balance_port_registers {clock skew distance skip} {
   }
 
   set moved 0
+  set added {}
   dict for {name inst} $registers {
     if {![dict exists $latency $name]} {
       continue
@@ -162,12 +163,17 @@ proc balance_port_registers {clock skew distance skip} {
         set best_off $leaf_distance
       }
     }
-    if {$best eq {} || $best_off >= $off || $best eq [$term getNet]} {
+    # a leaf takes a few more registers at most, and only for a real gain:
+    # the ingress registers, all on late leaves, once crowded one leaf to 99 ps
+    # of clock slew
+    if {$best eq {} || $best_off > $off - 5e-12 || $best eq [$term getNet]
+        || ([dict exists $added [$best getName]] && [dict get $added [$best getName]] >= 4)} {
       puts [format "%s: %.1f ps from the mean, no nearer leaf within %g um" $name [expr {$off * 1e12}] $distance]
       continue
     }
     $term disconnect
     $term connect $best
+    dict incr added [$best getName]
     puts [format "%s: %.1f ps from the mean, moved to %s (%.1f ps)" $name [expr {$off * 1e12}] \
       [$best getName] [expr {$best_off * 1e12}]]
     incr moved

@@ -335,7 +335,8 @@ def check_scan(design, target, settings):
         return None
 
     def follow(net):
-        """The scan flop or partition input that a net reaches, through buffer trees."""
+        """The scan flop or partition input that a net reaches, through buffer trees
+        and the HB delay cells of hold repair."""
         queue = [net]
         for net in queue:
             hops = [(owner, pin) for owner, pin in design["nets"].get(net, []) if owner != "PIN"]
@@ -344,7 +345,7 @@ def check_scan(design, target, settings):
                 if pin == "SI" or (master == "sce_partition" and pin.startswith("scan_in")):
                     return (owner, pin)
             for owner, pin in hops:
-                if pin == "A" and components.get(owner, ("",))[0].startswith("BUF") and len(queue) < 64:
+                if pin == "A" and components.get(owner, ("",))[0].startswith(("BUF", "HB")) and len(queue) < 64:
                     queue.append(net_of.get((owner, "Y")))
         return None
 
@@ -355,7 +356,7 @@ def check_scan(design, target, settings):
                 if owner == "PIN" and pin.startswith("scan_out"):
                     return pin
             for owner, pin in design["nets"].get(net, []):
-                if pin == "A" and components.get(owner, ("",))[0].startswith("BUF") and len(queue) < 64:
+                if pin == "A" and components.get(owner, ("",))[0].startswith(("BUF", "HB")) and len(queue) < 64:
                     queue.append(net_of.get((owner, "Y")))
         return None
 

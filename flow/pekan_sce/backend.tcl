@@ -21,6 +21,11 @@ set scan_reorder 1
 set port_register_skew 10
 
 # routing
+# the map generator leaves some overflow on M4 that the router's extra
+# iterations did not clear in 30 minutes (runs r11, r12): ten are run, and
+# detailed routing takes the rest
+set congestion_iterations 10
+set route_options {-allow_congestion}
 # M2 carries most pin access, so it keeps more room spare; M4 and M6 keep
 # less, since the map generator's overflow lies on M4 (run r12: total overflow
 # 4,243 with 0.25 on every layer, 826 with 0.1 on M4 and M6)
