@@ -146,3 +146,25 @@ commit that first held them.
      - not run
      -
      - band at 53% does not route
+   * - r12
+     - sce_partition, C = 4
+     - 29d450b
+     - GDS, whole sign-off run
+     - +15.0 (func), sign-off
+     - 0
+     - +1.6 ps
+     - 0
+     - 0 judged
+     - 5,594 (53%)
+     - partition with chains in tree order; SIGNOFF PASS
+   * - r12
+     - pekan_sce, C = 4
+     - c1095c0 RTL, f87ddfb flow
+     - detailed routing (not finished when recorded)
+     - -18.4 (func, placed); -1.0 after the tree; -38.5 after global route
+     - -259.0 (global route)
+     - +11.5 ps after 395 hold buffers at global route
+     - 0 after extra iterations
+     - 16,389 after the first iteration of detailed routing
+     -
+     - first top pass on the 43% band

@@ -49,3 +49,52 @@ then flush, and the floorplan check passes on its final DEF.
 
 The same databases came out of the partition's clock tree, global route and
 detailed route with 6 and with 8 threads.
+
+Top
+---
+
+Flow of commit f87ddfb (``make top THREADS=8``), on the partition's abstract
+above, with the band sized at 43% (r11): die 260.388 x 306.180 um, band
+124.740 um. Detailed placement gave -18.4 ps (func, SS, ideal clocks; TNS
+-67.8 ps) and 0.1 ps in mbist.
+
+Global route at 43%, first try: with the flow of 29d450b the route still
+overflowed, and its extra iterations did not converge. A route of the tree
+stage's database with no extra iterations, read from its congestion report:
+
+- Three nets made most of it: the block clock net (320 routing cells, each
+  200 over), ``bcast0_match_valid`` (316) and ``scan_mode`` (214). Each joins
+  the pins of two partitions on the same row, and the router laid a segment
+  along that row, just inside the partitions, where there is no horizontal
+  track. Each partition clock pin and each block input shared between
+  partitions now gets a buffer of its own just outside the pin
+  (flow/block_pins.tcl).
+- The rest lay on M4 in the map generator (x 60 to 120 um, y 120 to
+  160 um). With 0.25 reserved on every layer the first route left 4,243 of
+  overflow, with 0.1 on M4 and M6 826. The top now reserves 0.1 on M4 and M6,
+  runs ten extra iterations and leaves any rest to detailed routing.
+
+Clock tree stage: register latency moved while the block clock buffers were
+tried. Fed straight from the port's net, the four pin buffers drew a
+repair buffer onto the root's wire, which put the mean at 523.3 ps (SS) and
+the partitions' pins 55 to 90 ps ahead of the top's registers; they are now
+fed from the one buffer amid the pins, as before. Port registers more than
+10 ps from the mean move to a nearby leaf of their own tree for a gain of
+5 ps at least, four to a leaf: 12 of 517 moved. Without those limits 279
+moved, one ingress leaf took about a hundred registers, and 238 register
+clock pins went over 60 ps of slew.
+
+=====================================  ==========================
+figure                                 top, r12
+=====================================  ==========================
+setup after the tree stage (SS)        -1.0 ps (TNS -1.0 ps)
+hold buffers at the tree stage         18; hold at the ingress
+                                       ports left at -18.3 ps
+global route overflow                  0 after the extra
+                                       iterations
+setup after global route and repair    -38.5 ps (TNS -259.0 ps),
+                                       ``u_mapgen.g_row[2].u_row.behind_reg/D``
+hold buffers at global route           395; worst hold then
+                                       +11.5 ps
+detailed route, first iteration        16,389 violations, 25 min
+=====================================  ==========================

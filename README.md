@@ -9,7 +9,7 @@ built in ASAP7 at 1.0625 GHz (941 ps) as a hierarchy: the top `pekan_sce` with
 eight SRAMs and four copies of the hardened partition `sce_partition`, each
 with two weight SRAMs.
 
-![sce_partition after detailed routing (run r07): the two weight SRAMs in the north corners and the multipliers between them](runs/r07_partition_route.png)
+![sce_partition after detailed routing (run r12): the two weight SRAMs in the north corners and the multipliers between them](runs/r12_partition_route.png)
 
 Targets and results
 -------------------
@@ -19,30 +19,32 @@ named. Nothing here is signed off.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 941 ps; placed slack no worse than -47 ps; routed slack at least 0 | partition routed: +10.8 ps setup, +7.6 ps hold (sign-off); top placed: -6.7 ps | r07 at c20a257; r09 at c20a257 |
-| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 (4.0067 cycles per match, C = 4) | bench `test=workload` at c20a257 |
+| clock at SS, 0.63 V, 100 C | 941 ps; placed slack no worse than -47 ps; routed slack at least 0 | partition routed: +15.0 ps setup, +1.6 ps hold (sign-off); top placed: -18.4 ps, after global route and repair: -38.5 ps | r12 at 29d450b; r12 at f87ddfb |
+| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 (4.0067 cycles per match, C = 4) | bench `test=workload`, r12 |
 | partition cells | about 23,000 (ceiling 46,000) | 20,210 at C = 4 (31,328 at C = 8) | r07; r01 |
 | top's own cells | about 16,000 (ceiling 32,000) | 41,448 logic cells, 47,139 in all | `signoff --only size`, r09 |
-| SLVT share | at most 25% | partition 9.4% (final DEF), top 7.6% (placed) | r07; r09 |
-| partition outline | 53% utilization, about 1.4:1 | 123.7 x 89.6 um (1.38:1), 53.1% routed | r07 |
-| mutants caught | 26 of 30, and 14 of 20 in control | top: 28 of 30, control 17 of 20; partition run: 93.3%, control 90% | c1095c0; r07 |
-| RTL coverage | 90% of lines and branches | passed | `signoff --only coverage` in r07 |
-| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.335% (sign-off); top 1.28% VDD, 1.09% VSS at 1.25 times the estimated load (early run on r04's RTL) | r07; r06 |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); top: not routed | r07 at c20a257 |
+| SLVT share | at most 25% | partition 9.9% (final DEF), top 7.6% (placed) | r12; r09 |
+| partition outline | 53% utilization, about 1.4:1 | 123.714 x 89.640 um (1.38:1), 52.6% routed | r12 |
+| die | a 2x2 array of partitions around the band | 260.388 x 306.180 um, the band at 43% of its synthesized area | r12 |
+| mutants caught | 26 of 30, and 14 of 20 in control | top: 28 of 30, control 17 of 20; partition run: 93.3%, control 90% | c1095c0; r12 |
+| RTL coverage | 90% of lines and branches | passed | partition sign-off run, r12 |
+| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.332% VDD, 0.335% VSS (sign-off, bench workload); top 1.28% VDD, 1.09% VSS at 1.25 times the estimated load (early run on r04's RTL and floorplan) | r12; r06 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (27 checks); top: not yet routed | r12 at 29d450b |
 
 
 Status
 ------
 
 The RTL is complete at full size: four partitions, sixteen SRAMs and every
-unit, with `IC_PER_CYCLE` = 4. All twelve bench runs pass on the RTL, from
-zero, all-ones and random starts, and the mutant and coverage bars are met.
-The partition is routed to GDS and passes a whole sign-off run
-(`SIGNOFF PASS`, run r07). The top meets the placed-timing target (-6.7 ps
-against -47 ps, run r09) and its IR budget in the early run (r06), but its
-own logic is 41,448 cells against a 32,000 ceiling, and its clock tree still
-needs more hold buffers than the flow allows (r08), so it is not yet routed
-and has no GDS. Every open item is listed, with its figure and cause, in
+unit, with `IC_PER_CYCLE` = 4, and frozen (below). All twelve bench runs pass
+on the RTL, from zero, all-ones and random starts, and the mutant and coverage
+bars are met. The partition is routed to GDS and passes a whole sign-off run
+(`SIGNOFF PASS`, run r12), recorded in runs/signoff.csv. The top's clock tree
+now closes hold with few buffers, since the scan chains are cut again in the
+tree's order (r10), and its global route has no overflow on a band sized at
+43% (r11, r12); it was in detailed routing when this was written, so it has no
+GDS or whole sign-off run yet. Its own logic is 41,448 cells against a 32,000
+ceiling. Every open item is listed, with its figure and cause, in
 signoff/pending.
 
 
@@ -56,6 +58,29 @@ its commit message. The outlines are fixed with it (specification,
 Floorplan): `sce_partition` 123.714 x 89.640 um and `pekan_sce` 260.388 x
 306.180 um. The top's own logic stays over its ceiling (41,448 logic cells
 against 32,000), an overrun that the freeze accepts and signoff/pending lists.
+
+
+Known weaknesses
+----------------
+
+- Mutants that no bench run catches, in the partition's sign-off run of r12:
+  22 and 30 of all, 90 and 102 of control (bist `second` and `ending`, a
+  requantizer setting bit, the weight store's `half0_pending`).
+- A map generator row's registered `behind` flag is computed a cycle ahead
+  and is correct only if the release passes a row's scan only at an overflow
+  release, while the rows stand still, and otherwise stays at or below every
+  row's pointer (rtl/sce_mapgen_row.sv). A temporary assertion held over the
+  bench runs; no proof was made.
+- Registers that synthesis would merge are duplicated and stored inverted to
+  keep them apart.
+- scripts/scan_shift.sh and scripts/bist_netlist.sh share about 35 lines of
+  netlist and model set-up.
+- Power is measured on the bench's `workload` run, the densest traffic in the
+  bench; there is no separate power-virus pattern.
+- The scan chain tracers (tests/scan/scan_chains.py and the floorplan check)
+  follow buffers, inverters and HB delay cells only; another repeater type
+  on a scan link would end a chain early, which the checks report as a
+  failure.
 
 
 Using the repository
