@@ -97,4 +97,34 @@ setup after global route and repair    -38.5 ps (TNS -259.0 ps),
 hold buffers at global route           395; worst hold then
                                        +11.5 ps
 detailed route, first iteration        16,389 violations, 25 min
+optimization iterations 1 and 2        2,242 (27 min) and 1,392
+                                       violations (18 min)
 =====================================  ==========================
+
+.. image:: r12_top_global_route.png
+
+The picture of the global-route database shows the logic packed above and
+between the SRAM row, around the map generator, while the strip of the band
+below the SRAMs and its east and west ends stay sparse. Neither the placement
+density target (0.55) nor the SRAM row's height in the band has been varied
+yet; they are the first things to try for detailed routing.
+
+Detailed routing was in its third optimization iteration when this record was
+written, about 75 minutes in, so the top has no routed database, GDS, final
+netlist or SPEF from this run, and no sign-off run. The violations fall slowly;
+their kinds and places are written only at the end of the stage, so they have
+not been read.
+
+Own checks on the top's global-route database (its netlist written by
+flow/write_netlist.tcl, with the partition's final netlist linked in):
+
+- Scan shift (``scripts/scan_shift.sh --level pekan_sce --stage placed``
+  with that database as the placed one): all 12 chains flush, chains 8 to 10
+  of 2,852 flops and chain 11 of 78 in tree order, and the copy with broken
+  chains is rejected.
+- Memory BIST through the test port (``scripts/bist_netlist.sh``): the clean
+  SRAMs read as passing and the injected fault as failing; both bad cases
+  are rejected.
+
+Detailed routing and fill add no logic, but these are not the final netlist,
+and flat timing needs the top's SPEF, so it has not run.
