@@ -110,7 +110,7 @@ build/%/10_detail_route.odb: build/%/10_detail_route.hash
 build/%/final.hash: build/%/10_detail_route.odb flow/open.tcl flow/finish.tcl flow/%/settings.tcl flow/%/backend.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-build/%/final.odb build/%/final.def build/%/final.v &: build/%/final.hash
+build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef &: build/%/final.hash
 	$(call run_openroad,flow/finish.tcl,final)
 
 # routed timing, from the hand-off SPEF

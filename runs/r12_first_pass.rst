@@ -97,23 +97,75 @@ setup after global route and repair    -38.5 ps (TNS -259.0 ps),
 hold buffers at global route           395; worst hold then
                                        +11.5 ps
 detailed route, first iteration        16,389 violations, 25 min
-optimization iterations 1 and 2        2,242 (27 min) and 1,392
-                                       violations (18 min)
+optimization iterations 1 to 6        2,242 (34 min), 1,392
+                                       (18 min), 36 (11 min), 3, 3
+                                       and 0 violations
 =====================================  ==========================
 
-.. image:: r12_top_global_route.png
+.. image:: r12_top_route.png
 
-The picture of the global-route database shows the logic packed above and
+The picture of the routed database shows the logic packed above and
 between the SRAM row, around the map generator, while the strip of the band
 below the SRAMs and its east and west ends stay sparse. Neither the placement
 density target (0.55) nor the SRAM row's height in the band has been varied
 yet; they are the first things to try for detailed routing.
 
-Detailed routing was in its third optimization iteration when this record was
-written, about 75 minutes in, so the top has no routed database, GDS, final
-netlist or SPEF from this run, and no sign-off run. The violations fall slowly;
-their kinds and places are written only at the end of the stage, so they have
-not been read.
+Detailed routing reached 0 violations after 1 h 32 min in all, most of it
+in the first two iterations. Fill, the final
+netlists, SPEF and the GDS with the partition's merged in followed.
+
+Routed top
+----------
+
+The flow's own report on the extracted top (flow/report.tcl): setup -45.8 ps
+(TNS -298.6 ps) at SS, hold +2.5 ps at FF.
+
+The whole sign-off run of the top (``signoff run signoff/pekan_sce.toml -j 12
+--record``) is listed in signoff/pending item by item. In short:
+
+- Passed on their own figures: lock, size, design, bench, coverage, mutants,
+  equiv, gatesim, crossings (with the five entries), placement, macros, grid,
+  routing, antenna, parasitics, corners, power, lvs, sdc, constrained,
+  exceptions and ir. Several of these failed the run only because
+  signoff/pending still held rows for them from before routing.
+- Static IR drop: 1.54% on VDD and 1.37% on VSS against 2.0%; the worst
+  instances (leaving out fill and taps) are ``u_partition2`` on VDD and
+  ``u_partition3`` on VSS, each counted with its own run's 22.81 mW.
+- Missed: setup -45.8 ps in func (11 endpoints) and -97.6 ps in mbist (96
+  endpoints, BIST data into a feature SRAM); two pins over the 0.32 ns slew
+  limit; ``scan_in[11]`` meets logic with no port buffer; six register clock
+  pins over 60 ps of slew at TT (106.3 ps at ``u_tap.tdo_reg``); two constant
+  outputs, ``res_out_data[156]`` and ``[157]``.
+
+.. image:: r12_top_ir.png
+
+Own checks on the final netlists and SPEF:
+
+- Flat timing across the hierarchy in sta (scripts/flat_timing.sh): func at SS
+  misses setup by 139.6 ps from ``u_partition0/data[115]_reg``, the last flop
+  of the partition's chain 0, to ``scan_out[0]``, and mbist at SS by the same
+  path; func at FF and shift at SS and FF pass, with hold at least 5.2 ps.
+  The partitions' clock reaches their pins through the buffer amid the pins
+  (78.6 ps at SS) and the one beside each pin (74.7 ps). Its first try
+  failed on every mode with "the annotation report cannot be read":
+  report_parasitic_annotation prints its report, so the script read an empty
+  string. It now captures the report, and counts the 956 outputs of the
+  partitions' tree dummy loads, which drive no net, apart.
+- Scan shift: all 12 chains of the top's final netlist flush, with the
+  partition's final netlist linked in.
+- Memory BIST through the test port: the clean SRAMs read as passing and the
+  injected fault as failing; both bad cases are rejected.
+- Floorplan check on the top's final DEF: passes, with an SLVT share of 8.3%
+  of 50,077 cells, channels of 10.788 um and chains 8 to 10 of 2,852 flops.
+
+The first ``make top`` stopped before the routed report, with "No rule to make
+target 'build/pekan_sce/reports/final.rpt'": the fill stage wrote final.spef,
+but the Makefile did not name it among that stage's products. It now does.
+A second ``make top`` then reran the fill stage, and
+stopping it let make delete final.odb, final.def and final.v; the stage was
+run again by hand from the same routed database and gave files of the same
+sizes, and the GDS was streamed again. Why make took the stage as out of
+date has not been found.
 
 Own checks on the top's global-route database (its netlist written by
 flow/write_netlist.tcl, with the partition's final netlist linked in):

@@ -41,13 +41,35 @@ foreach partition $partitions {
   read_spef -path $partition $partition_build/final.spef
 }
 
-# every net must carry extracted wires
-set annotation [report_parasitic_annotation -report_unannotated]
+# every net must carry extracted wires; the report is printed, so it is
+# captured. The tree builder's dummy loads (clkload*) drive no net and have no
+# wires to annotate, so their outputs are counted apart.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
 puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   puts "FLAT TIMING FAIL: the annotation report cannot be read"
   exit 1
 }
+set dummies 0
+set unannotated 0
+foreach line [split [lindex [regexp -inline {Found \d+ unannotated drivers\.\n(.*?)\nFound \d+ partially} $annotation] 1] \n] {
+  set pin [string trim $line]
+  if {$pin eq {}} {
+    continue
+  }
+  if {[regexp {(^|/)clkload\d+/Y$} $pin]} {
+    incr dummies
+  } else {
+    incr unannotated
+  }
+}
+if {$dummies + $unannotated != $listed} {
+  puts "FLAT TIMING FAIL: $listed unannotated drivers reported, [expr {$dummies + $unannotated}] read"
+  exit 1
+}
+puts "unannotated drivers: $unannotated, and $dummies dummy loads of the clock trees"
 
 report_checks -path_delay max -group_path_count 3 -digits 1 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 3 -digits 1 -format full_clock_expanded

@@ -19,17 +19,17 @@ named. Nothing here is signed off.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 941 ps; placed slack no worse than -47 ps; routed slack at least 0 | partition routed: +15.0 ps setup, +1.6 ps hold (sign-off); top placed: -18.4 ps, after global route and repair: -38.5 ps | r12 at 29d450b; r12 at f87ddfb |
+| clock at SS, 0.63 V, 100 C | 941 ps; placed slack no worse than -47 ps; routed slack at least 0 | partition routed: +15.0 ps setup, +1.6 ps hold (sign-off); top placed: -18.4 ps, routed: -45.8 ps func and -97.6 ps mbist (sign-off); flat across the hierarchy: -139.6 ps func at SS | r12 at 29d450b; r12 at f87ddfb |
 | throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 (4.0067 cycles per match, C = 4) | bench `test=workload`, r12 |
 | partition cells | about 23,000 (ceiling 46,000) | 20,210 at C = 4 (31,328 at C = 8) | r07; r01 |
 | top's own cells | about 16,000 (ceiling 32,000) | 41,448 logic cells, 47,139 in all | `signoff --only size`, r09 |
-| SLVT share | at most 25% | partition 9.9% (final DEF), top 7.6% (placed) | r12; r09 |
+| SLVT share | at most 25% | partition 9.9%, top 8.3% (final DEFs) | r12 |
 | partition outline | 53% utilization, about 1.4:1 | 123.714 x 89.640 um (1.38:1), 52.6% routed | r12 |
 | die | a 2x2 array of partitions around the band | 260.388 x 306.180 um, the band at 43% of its synthesized area | r12 |
 | mutants caught | 26 of 30, and 14 of 20 in control | top: 28 of 30, control 17 of 20; partition run: 93.3%, control 90% | c1095c0; r12 |
 | RTL coverage | 90% of lines and branches | passed | partition sign-off run, r12 |
-| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.332% VDD, 0.335% VSS (sign-off, bench workload); top 1.28% VDD, 1.09% VSS at 1.25 times the estimated load (early run on r04's RTL and floorplan) | r12; r06 |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (27 checks); top: not yet routed | r12 at 29d450b |
+| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.332% VDD, 0.335% VSS; top 1.54% VDD, 1.37% VSS (sign-off, bench workload) | r12 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (27 checks); top: routed to GDS, whole run recorded with misses (signoff/pending) | r12 at 29d450b and f87ddfb |
 
 
 Status
@@ -41,10 +41,13 @@ on the RTL, from zero, all-ones and random starts, and the mutant and coverage
 bars are met. The partition is routed to GDS and passes a whole sign-off run
 (`SIGNOFF PASS`, run r12), recorded in runs/signoff.csv. The top's clock tree
 now closes hold with few buffers, since the scan chains are cut again in the
-tree's order (r10), and its global route has no overflow on a band sized at
-43% (r11, r12); it was in detailed routing when this was written, so it has no
-GDS or whole sign-off run yet. Its own logic is 41,448 cells against a 32,000
-ceiling. Every open item is listed, with its figure and cause, in
+tree's order (r10); on a band sized at 43% (r11) its global route has no
+overflow, and detailed routing ends with no violation (r12). The top is
+routed to GDS with the partitions merged in, and its whole sign-off run is
+recorded, but it is not signed off: setup misses by 45.8 ps in func and
+97.6 ps in mbist, and a few slew, clock-slew, port-buffer, constant-output
+and RTL-comparison items are open. Its own logic is 41,448 cells against a
+32,000 ceiling. Every open item is listed, with its figure and cause, in
 signoff/pending.
 
 
@@ -129,7 +132,7 @@ The project's own checks:
 - `make check-flat-timing` (scripts/flat_timing.sh) times the top with its
   four partitions flat in sta, every mode at SS and FF, from both levels'
   netlists and SPEF, and shows a bad case with 600 ps more uncertainty
-  failing. It has not run yet, because the top is not routed.
+  failing. Its first run (r12) fails func at SS by 139.6 ps.
 - `make check-floorplan` holds both final layouts to the floorplan, scan and
   SLVT targets.
 - `make early-ir` repeats the early IR run of the top (r06).
