@@ -160,11 +160,11 @@ commit that first held them.
    * - r12
      - pekan_sce, C = 4
      - c1095c0 RTL, f87ddfb flow
-     - detailed routing (not finished when recorded)
-     - -18.4 (func, placed); -1.0 after the tree; -38.5 after global route
-     - -259.0 (global route)
-     - +11.5 ps after 395 hold buffers at global route
+     - GDS, whole sign-off run (SIGNOFF FAIL, recorded)
+     - -45.8 (func), -97.6 (mbist), sign-off; -139.6 flat (func, SS)
+     - -298.6 (func, flow report)
+     - +5.2 ps (sign-off)
      - 0 after extra iterations
-     - 16,389 after the first iteration of detailed routing
-     -
-     - first top pass on the 43% band
+     - 0 (detailed route); deck passed
+     - 7,771.5 of cells (sign-off), die 79,726
+     - first top pass on the 43% band, routed to GDS

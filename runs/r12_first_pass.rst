@@ -126,8 +126,14 @@ The whole sign-off run of the top (``signoff run signoff/pekan_sce.toml -j 12
 - Passed on their own figures: lock, size, design, bench, coverage, mutants,
   equiv, gatesim, crossings (with the five entries), placement, macros, grid,
   routing, antenna, parasitics, corners, power, lvs, sdc, constrained,
-  exceptions and ir. Several of these failed the run only because
-  signoff/pending still held rows for them from before routing.
+  exceptions, drc, levels and ir. Sixteen of these failed the run only
+  because signoff/pending still held rows for them from before routing; the
+  verdict was SIGNOFF FAIL, with rtl, structure, slack, clocks and electrical
+  open on their own figures. The pending rows are now those five.
+- Figures of the run: setup -97.6 ps (mbist), hold +5.2 ps, 141.7 mW on the
+  bench workload at TT (each partition counted with its own run's
+  22.81 mW), 56,673 timed endpoints. The deck ran on 168 of the die's 837
+  windows and passed.
 - Static IR drop: 1.54% on VDD and 1.37% on VSS against 2.0%; the worst
   instances (leaving out fill and taps) are ``u_partition2`` on VDD and
   ``u_partition3`` on VSS, each counted with its own run's 22.81 mW.
