@@ -156,7 +156,10 @@ Own checks on the final netlists and SPEF:
   failed on every mode with "the annotation report cannot be read":
   report_parasitic_annotation prints its report, so the script read an empty
   string. It now captures the report, and counts the 956 outputs of the
-  partitions' tree dummy loads, which drive no net, apart.
+  partitions' tree dummy loads, which drive no net, apart. The bad case with
+  600 ps more uncertainty fails every mode at SS and FF, as it should.
+- Scan shift, bad case: copies of the final netlists with chains 1, 3, 5, 7
+  and 9 broken are rejected, and the other chains flush.
 - Scan shift: all 12 chains of the top's final netlist flush, with the
   partition's final netlist linked in.
 - Memory BIST through the test port: the clean SRAMs read as passing and the
