@@ -157,7 +157,9 @@ Own checks on the final netlists and SPEF:
   report_parasitic_annotation prints its report, so the script read an empty
   string. It now captures the report, and counts the 956 outputs of the
   partitions' tree dummy loads, which drive no net, apart. The bad case with
-  600 ps more uncertainty fails every mode at SS and FF, as it should.
+  600 ps more uncertainty fails func and mbist at SS and FF (-739.6 and
+  -494.4 ps), as it should; shift passes with the same 702.6 ps as before, so its
+  worst path is not one that the added clk uncertainty reaches.
 - Scan shift, bad case: copies of the final netlists with chains 1, 3, 5, 7
   and 9 broken are rejected, and the other chains flush.
 - Scan shift: all 12 chains of the top's final netlist flush, with the
