@@ -18,7 +18,7 @@ MODES := func shift mbist
 run_yosys = DESIGN=$* BUILD_DIR=$(CURDIR)/build/$* RTL_FILES="$(RTL_$*)" yosys -c $(1) > build/$*/logs/$(2).log 2>&1 || (tail -20 build/$*/logs/$(2).log; false)
 run_openroad = DESIGN=$* BUILD_DIR=$(CURDIR)/build/$* openroad -exit -no_init $(1) > build/$*/logs/$(2).log 2>&1 || (tail -20 build/$*/logs/$(2).log; false)
 
-.PHONY: all synth partition top abstract ci-flow check-floorplan check-floorplan-cases clean FORCE
+.PHONY: all synth partition top abstract ci-flow check-floorplan check-floorplan-cases check-gds-cases clean FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
@@ -192,6 +192,26 @@ check-floorplan-cases:
 	  fi; \
 	done
 
+# the GDS writer on small DEFs: a wire stub is split off, an unread word stops it
+.PHONY: check-gds-cases
+check-gds-cases:
+	@mkdir -p build/gds_cases
+	@for case in tests/cases/gds/*.def; do \
+	  name=$$(basename $$case .def); log=build/gds_cases/$$name.log; \
+	  klayout -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=$$name \
+	    -rd def=$(CURDIR)/$$case -rd out=$(CURDIR)/build/gds_cases/$$name.gds -rd empty='' \
+	    -rd lefs="$(TECH_LEF)" -rd gds="" > $$log 2>&1; status=$$?; \
+	  if ! grep -qF "$$(cat tests/cases/gds/$$name.expected)" $$log; then \
+	    echo "$$case: exit $$status, without: $$(cat tests/cases/gds/$$name.expected)"; exit 1; \
+	  elif [ $$name = unread ] && [ $$status = 0 ]; then \
+	    echo "$$case: accepted, a failure was expected"; exit 1; \
+	  elif [ $$name != unread ] && [ $$status != 0 ]; then \
+	    echo "$$case: failed with exit $$status"; exit 1; \
+	  else \
+	    echo "$$case: $$(cat tests/cases/gds/$$name.expected)"; \
+	  fi; \
+	done
+
 clean:
 	rm -rf $(PARTITION) $(TOP)
 
@@ -246,7 +266,7 @@ signoff: all
 	for level in sce_partition pekan_sce; do \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
 	done; \
-	for target in check-flat-timing check-scan check-bist check-reset check-floorplan check-floorplan-cases; do \
+	for target in check-flat-timing check-scan check-bist check-reset check-floorplan check-floorplan-cases check-gds-cases; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
