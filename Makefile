@@ -99,16 +99,31 @@ build/%/9_global_route.hash: build/%/8_clock_tree.odb flow/open.tcl flow/global_
 build/%/9_global_route.odb: build/%/9_global_route.hash
 	$(call run_openroad,flow/global_route.tcl,9_global_route)
 
-# detailed routing; the top then repairs on extracted wires in the same session
-ROUTE_sce_partition := flow/detail_route.tcl
-ROUTE_pekan_sce := flow/route_eco.tcl
-ROUTE_SDC_pekan_sce := $(foreach mode,$(MODES),constraints/pekan_sce_$(mode).sdc)
-
-build/%/10_detail_route.hash: build/%/9_global_route.odb flow/open.tcl $$(ROUTE_$$*) flow/%/settings.tcl flow/%/backend.tcl $$(ROUTE_SDC_$$*) FORCE
+# detailed routing
+build/%/10_detail_route.hash: build/%/9_global_route.odb flow/open.tcl flow/detail_route.tcl flow/%/settings.tcl flow/%/backend.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 build/%/10_detail_route.odb: build/%/10_detail_route.hash
-	$(call run_openroad,$(ROUTE_$*),10_detail_route)
+	$(call run_openroad,flow/detail_route.tcl,10_detail_route)
+
+# the top: detailed routing and extraction, then the repair on the extracted
+# wires in a session of its own, which reads the routed database with its
+# patches
+$(TOP)/10_routed.hash: $(TOP)/9_global_route.odb flow/open.tcl flow/route_extract.tcl flow/pekan_sce/settings.tcl flow/pekan_sce/backend.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/10_routed.odb: $(TOP)/10_routed.hash
+	DESIGN=pekan_sce BUILD_DIR=$(CURDIR)/$(TOP) openroad -exit -no_init flow/route_extract.tcl \
+	  > $(TOP)/logs/10_route.log 2>&1 || (tail -20 $(TOP)/logs/10_route.log; false)
+
+$(TOP)/10_routed.spef: $(TOP)/10_routed.odb ;
+
+$(TOP)/10_detail_route.hash: $(TOP)/10_routed.odb $(TOP)/10_routed.spef flow/open.tcl flow/route_eco.tcl flow/pekan_sce/settings.tcl flow/pekan_sce/backend.tcl $(foreach mode,$(MODES),constraints/pekan_sce_$(mode).sdc) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/10_detail_route.odb: $(TOP)/10_detail_route.hash
+	DESIGN=pekan_sce BUILD_DIR=$(CURDIR)/$(TOP) openroad -exit -no_init flow/route_eco.tcl \
+	  > $(TOP)/logs/10_eco.log 2>&1 || (tail -20 $(TOP)/logs/10_eco.log; false)
 
 # fill and the final database, DEF and netlists
 build/%/final.hash: build/%/10_detail_route.odb flow/open.tcl flow/finish.tcl flow/%/settings.tcl flow/%/backend.tcl FORCE

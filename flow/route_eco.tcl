@@ -1,25 +1,17 @@
 source $::env(FLOW_DIR)/open.tcl
 
-# Detailed routing, then the last setup misses mended on the extracted wires
-# without moving a cell or a wire: cells on failing paths take a faster
-# threshold voltage of the same layout (the three libraries draw each cell with
-# the same pins), so the routed wires still reach them. Repair that adds or
-# resizes cells is left to the stages before routing: a second detailed_route,
-# in this session or a new one, routed every net again (trials on the
-# partition and on run r12's routed top).
+# The last setup misses mended on the extracted wires without moving a cell or
+# a wire: cells on failing paths take a faster threshold voltage of the same
+# layout (the three libraries draw each cell with the same pins), so the
+# routed wires still reach them. Repair that adds or resizes cells is left to
+# the stages before routing: a second detailed_route, in the routing session
+# or a new one, routed every net again (trials on the partition and on run
+# r12's routed top). The routed database is read with its patches, which
+# extraction would drop (flow/route_extract.tcl).
 read_libraries SS FF
-read_db $build/9_global_route.odb
+read_db $build/10_routed.odb
 set_dont_use $place_dont_use
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set ::clock_tree_built 1
-
-detailed_route -output_drc $build/reports/10_route_drc.rpt -output_maze $build/logs/10_maze.log -verbose 1
-# the routed database before the swaps, kept if the swaps fail
-write_db $build/10_routed.odb
-
-# extracted wires at both corners (ASAP7 has one rule set for every corner)
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/10_routed.spef
 read_spef -corner slow $build/10_routed.spef
 read_spef -corner fast $build/10_routed.spef
 
