@@ -295,6 +295,24 @@ if {[info exists clock_sink_reach]} {
   puts "$number registers far from their leaf buffers buffered"
 }
 
+# a level that sets sram_clock_buffer gives each SRAM clock pin a buffer of its
+# own just outside the macro's halo: in run r13 two feature banks shared a
+# leaf 31 and 40 um away, whose wire gave the far pin 118 ps of slew and 52 ps
+# of delay at FF, and the mbist hold of that SRAM's inputs missed by 46 ps
+if {[info exists sram_clock_buffer]} {
+  source $::env(FLOW_DIR)/block_pins.tcl
+  estimate_parasitics -placement
+  set number 0
+  foreach {pin root_name} $sram_pins {
+    set name [[$pin getInst] getName]/clk
+    insert_buffer -load_pins [get_pins $name] -buffer_cell $sram_clock_buffer \
+      -location [outside_pin $pin [expr {$macro_halo + 1.0}]] \
+      -buffer_name clkbuf_sram_$number -net_name clknet_sram_$number
+    puts "$name on clknet_sram_$number"
+    incr number
+  }
+}
+
 detailed_placement
 estimate_parasitics -placement
 read_sdc $root/constraints/${design}_mbist.sdc

@@ -27,15 +27,19 @@ estimate_parasitics -global_routing
 # repair on routed wires, then again on the rerouted nets; nets held constant
 # in every mode are repaired under the shift constraints with the scan enable
 # released, as at detailed placement (a 60-load net of the partition reached
-# 0.333 ns of slew at FF after routing); 10% of slew is kept spare for the
-# difference between global and detailed routes
+# 0.333 ns of slew at FF after routing); a share of the slew limit, 10% unless
+# the level sets route_slew_margin, is kept spare for the difference between
+# global and detailed routes
+if {![info exists route_slew_margin]} {
+  set route_slew_margin 10
+}
 read_sdc $root/constraints/${design}_shift.sdc
 unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -global_routing
-repair_design -slew_margin 10
+repair_design -slew_margin $route_slew_margin
 read_sdc $root/constraints/${design}_func.sdc
 estimate_parasitics -global_routing
-repair_design -slew_margin 10
+repair_design -slew_margin $route_slew_margin
 # the BIST's paths into the SRAMs are timed only in mbist, where the top missed
 # by 97.6 ps after routing in run r12 (its write bit reached 96 SRAM data pins
 # through a chain of eight buffers): a level that sets route_repair_mbist

@@ -17,6 +17,8 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # registers this far (um) or further from their leaf buffer get a clock buffer
 # of their own
 set clock_sink_reach 45
+# each SRAM clock pin gets a buffer of its own beside the macro
+set sram_clock_buffer BUFx16f_ASAP7_75t_L
 # scan chains cut again in the order of the clock tree
 set scan_reorder 1
 # port registers further than this from the mean arrival at either corner (ps)
@@ -30,6 +32,9 @@ set port_register_skew 10
 set congestion_iterations 10
 # setup and hold repair after global routing under mbist as well as func
 set route_repair_mbist 1
+# run r13 routed 6 pins up to 15% over the slew limit after a repair at
+# global route that kept 10% spare
+set route_slew_margin 25
 set route_options {-allow_congestion}
 # M2 carries most pin access, so it keeps more room spare; M4 and M6 keep
 # less, since the map generator's overflow lies on M4 (run r12: total overflow
