@@ -530,8 +530,10 @@ the SRAMs, map generator and gather in the middle and the result buffer at its
 east end. It is sized from the top's synthesized cell area (at scan flop size)
 and its SRAMs at 43% utilization, not the partition's 53%: at 53% (a band of
 101.5 um) the band placed at 81% once scan, repair and the clock tree were in,
-and global routing did not converge (run r11). At 43% the band is 124.740 um
-tall and the die 260.388 x 306.180 um. Voxel port,
+and global routing did not converge (run r11). At 43% the band was 124.740 um
+tall and the die 260.388 x 306.180 um (runs r11 and r12); since the
+register arrays are mapped word by word (run r13), the synthesized area gives
+a band of 125.280 um and a die of 260.388 x 306.720 um. Voxel port,
 clock and reset pins are on the west edge, the result port on the east edge,
 and the test and scan ports at the south end of the lower channel. The
 partitions route on M1 to M6 with supply pins on M6; the top routes signals on
@@ -543,8 +545,14 @@ These outlines are fixed at RTL freeze:
 level          outline (um)            from
 =============  ======================  ====================================
 sce_partition  123.714 x 89.640        its LEF, run r12
-pekan_sce      260.388 x 306.180       its floorplan, run r12
+pekan_sce      260.388 x 306.720       its floorplan, runs r13 to r15
 =============  ======================  ====================================
+
+The top's outline was declared at the freeze as 260.388 x 306.180 um, from
+run r12. The floorplan sizes the band from the synthesized cell area, and
+the word-by-word mapping of the register arrays, a flow change after the
+freeze, added two rows (0.540 um) to it. The band height is not yet pinned,
+so a later change of the synthesized area could move the outline again.
 
 Power grid
 ----------
@@ -600,14 +608,25 @@ tree: a gate is clocked about 200 ps ahead of its own registers.
 At the top, a register 45 um or more from the leaf buffer that drives it gets
 a BUFx12 of its own beside it: in run r12 such registers, 56 to 143 um from
 their leaves, reached 75 to 106 ps of clock slew at TT after routing, against
-60 ps.
+60 ps. Each of the top's SRAM clock pins then gets a BUFx16f of its own just
+outside the macro's halo: in run r13 two feature banks shared a leaf 31 and
+40 um away, the far pin saw 118 ps of slew and 52 ps of wire delay at FF, and
+the hold of that SRAM's address pins in mbist missed by 46.1 ps after
+routing. With the buffers (run r15) the SRAMs are clocked earlier, mbist
+setup into the SRAM data pins needs more repair at global route (-110.8 ps
+before it, +1.3 ps after), and no mbist hold miss remains at the SRAMs.
 
 Routing and views
 -----------------
 
 Each level is routed by the global and detailed routers. The top's repair
 before routing covers both modes that time the core clock: setup under mbist
-and then func, hold under func and then mbist, with 15 ps of margin. After
+and then func, hold under func and then mbist, with 15 ps of margin. Slew is
+repaired on the global routes with a share of the limit kept spare for
+detailed routing: 10% at the partition, 25% at the top, where 10% left 6 pins
+up to 16% over the limit after routing (runs r13 and r14). Hold in shift is
+not repaired after the tree stage; run r15 misses it by 23.4 ps at FF on the
+paths from the BIST enable flop to SRAM data pins, which only shift times. After
 detailed routing, on wires extracted from the routed database, cells on
 failing setup paths (mbist, then func) take a faster threshold voltage of the
 same layout, RVT to LVT and LVT logic to SLVT, since the three libraries draw
@@ -615,7 +634,17 @@ each cell with the same pins and the routed wires still reach them. Nothing
 that adds, moves or resizes a cell is done after routing: a second
 ``detailed_route``, in the same session or in a new one, began again from
 track assignment of every net (trials on the partition and on run r12's
-top).
+top). The swaps run in a session of their own, on the routed database as the
+router wrote it and its SPEF: ``extract_parasitics`` drops the router's
+patches from the database in memory, and run r14's first top, written after
+extraction, missed the M2 minimum area 22,315 times.
+
+The GDS is streamed from the final DEF by klayout. A routed wire may end in a
+stub shorter than half its width, after a point with the default extension;
+the database draws the segment before the stub half a width past the point,
+and klayout drew the path with the stub's end only (6 nm of M2 missing on 8
+wires of run r14's top). The writer starts each such stub as a path of its
+own, and stops on any word in a routed wire that it does not read.
 
 The partition's timing views (``sce_partition_ss.lib``, ``_tt`` and ``_ff``)
 are written by ``write_timing_model``, one corner a session, from the func
@@ -633,7 +662,7 @@ Sizes
 level                  estimate   ceiling   measured  source
 =====================  =========  ========  ========  ==================================
 sce_partition (C = 4)  23,000     46,000    20,210    synthesis, run r07
-pekan_sce own logic    16,000     32,000    41,448    logic cells at synthesis, run r09
+pekan_sce own logic    16,000     32,000    41,324    logic cells, sign-off of run r15
 =====================  =========  ========  ========  ==================================
 
 The top is far over its estimate and its ceiling. The map generator takes

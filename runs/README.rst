@@ -179,3 +179,25 @@ commit that first held them.
      - 0 (detailed route)
      - 59,337 with macros (75%) after the tree
      - true partition views, word-wise arrays, far-register clock buffers; repair after routing limited to threshold swaps
+   * - r14
+     - pekan_sce, C = 4
+     - c1095c0 RTL, 9d0327c flow (70e6e7d for its last stages)
+     - GDS, whole sign-off run (SIGNOFF OPEN)
+     - -3.0 (func and mbist, sign-off)
+     - -3.0
+     - -21.0 ps (shift, FF)
+     - 0 after extra iterations
+     - 0 (detailed route); routing and lvs pass
+     - 59,414 with macros (76%)
+     - r13's placement and tree; found the patches dropped by extraction and the GDS stubs; r14_r15_top_to_gds.rst
+   * - r15
+     - pekan_sce, C = 4
+     - c1095c0 RTL, 4066f23 flow
+     - GDS, whole sign-off run (recorded)
+     - setup met (sign-off)
+     - 0
+     - -23.4 ps (shift, FF), -0.9 ps (func and mbist, FF)
+     - 0 after extra iterations
+     - 0 (detailed route); routing and lvs pass
+     - 59,382 with macros (76%)
+     - SRAM clock pins on buffers of their own, 25% slew margin at global route; r14_r15_top_to_gds.rst

@@ -1,20 +1,20 @@
 name,figure,value
 pekan_sce,bench_cycles_per_match,4.00674
 pekan_sce,bench_ic_per_cycle,4
-pekan_sce,cell_area_um2,7771.52
-pekan_sce,core_area_um2,78506.5
-pekan_sce,die_area_um2,79725.6
-pekan_sce,excepted_endpoints,222
-pekan_sce,exceptions,35
-pekan_sce,hold_slack_ns,0.00515
+pekan_sce,cell_area_um2,7789.2
+pekan_sce,core_area_um2,78645.9
+pekan_sce,die_area_um2,79866.2
+pekan_sce,excepted_endpoints,244
+pekan_sce,exceptions,37
+pekan_sce,hold_slack_ns,-0.023397
 pekan_sce,match_interval_ratio,1.00168
 pekan_sce,max_delays_ns,10.941
 pekan_sce,period_ns,0.941
-pekan_sce,power_mw,141.741
-pekan_sce,setup_slack_ns,-0.097607
-pekan_sce,synth_cells,47139
-pekan_sce,timed_endpoints,56673
-pekan_sce,wire_length_um,526036
+pekan_sce,power_mw,141.899
+pekan_sce,setup_slack_ns,0.000829
+pekan_sce,synth_cells,47015
+pekan_sce,timed_endpoints,56651
+pekan_sce,wire_length_um,536119
 sce_partition,bench_cycles_per_match,4.00674
 sce_partition,bench_ic_per_cycle,4
 sce_partition,cell_area_um2,2451.07
