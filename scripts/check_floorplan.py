@@ -11,6 +11,7 @@ TARGETS = {
     "sce_partition": {
         "utilization": 0.53,
         "utilization_band": (0.50, 0.60),
+        "outline": (123.714, 89.640),
         "aspect_ratio": (1.3, 1.5),
         "max_routing_layer": "M6",
         "supply_layers": {"M6"},
@@ -20,6 +21,7 @@ TARGETS = {
         "scan_chains": {"clk": [0, 1]},
     },
     "pekan_sce": {
+        "outline": (260.388, 306.720),
         "utilization": 0.43,
         "utilization_band": (0.25, 0.56),
         "max_routing_layer": "M7",
@@ -162,10 +164,16 @@ def check(arguments):
     for name in ("max_routing_layer",):
         if settings.get(name, [None])[0] != target[name]:
             failures.append(f"settings: {name} {settings.get(name)} is not {target[name]}")
+    outline = tuple(round(die[index + 2] - die[index], 3) for index in (0, 1))
+    print(f"{level}: outline {outline[0]:.3f} x {outline[1]:.3f} um")
+    if outline != target["outline"]:
+        failures.append(f"outline {outline[0]:.3f} x {outline[1]:.3f} um is not the fixed {target['outline'][0]:.3f} x {target['outline'][1]:.3f} um")
+    if tuple(float(value) for value in settings.get("die_size", [])) != target["outline"]:
+        failures.append(f"settings: die_size {settings.get('die_size')} is not the fixed outline {target['outline']}")
     if "aspect_ratio" in target:
-        ratio = float(settings.get("aspect_ratio", ["0"])[0])
+        ratio = outline[0] / outline[1]
         if not target["aspect_ratio"][0] <= ratio <= target["aspect_ratio"][1]:
-            failures.append(f"settings: aspect ratio {ratio} outside {target['aspect_ratio']}")
+            failures.append(f"aspect ratio {ratio:.2f} outside {target['aspect_ratio']}")
     if "max_channel_width" in target:
         width = float(settings.get("channel_width", ["1e9"])[0])
         if width > target["max_channel_width"]:

@@ -42,18 +42,25 @@ foreach inst [$block getInsts] {
 set partition [$db findMaster sce_partition]
 set partition_width [microns [$partition getWidth]]
 set partition_height [microns [$partition getHeight]]
-set core_width [expr {2 * $partition_width + $channel_width}]
-set feature_height [microns [[$db findMaster fakeram_256x128] getHeight]]
+# the outline is fixed; content that no longer fits the band at the planned
+# utilization stops the run rather than moving the outline
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set band_height [expr {$core_height - 2 * $partition_height}]
 set band_for_area [expr {($cell_area + $sram_area) / $utilization / $core_width}]
+set feature_height [microns [[$db findMaster fakeram_256x128] getHeight]]
 set key_height [microns [[$db findMaster fakeram7_256x32] getHeight]]
 set stack_height [expr {max($feature_height, 2 * $key_height + $macro_halo)}]
 set band_for_srams [expr {$stack_height + 2 * $macro_halo + 4 * $row_height}]
-set band_height [expr {ceil(max($band_for_area, $band_for_srams) / (2 * $row_height)) * 2 * $row_height}]
-set core_height [expr {2 * $partition_height + $band_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "top cells %.0f um2, SRAMs %.0f um2, band %.3f um (area %.1f, SRAMs %.1f), die %.3f x %.3f um" \
+puts [format "top cells %.0f um2, SRAMs %.0f um2, band %.3f um (needed: area %.1f, SRAMs %.1f), die %.3f x %.3f um" \
   $cell_area $sram_area $band_height $band_for_area $band_for_srams $die_width $die_height]
+if {abs($core_width - (2 * $partition_width + $channel_width)) > 1e-6} {
+  error "two partitions of [format %.3f $partition_width] um and a [format %.3f $channel_width] um channel do not fill the fixed core width of [format %.3f $core_width] um"
+}
+if {$band_for_area > $band_height + 1e-6 || $band_for_srams > $band_height + 1e-6} {
+  error "the band needs [format %.3f [expr {max($band_for_area, $band_for_srams)}]] um at utilization $utilization, more than the fixed [format %.3f $band_height] um"
+}
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \

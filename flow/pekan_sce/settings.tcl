@@ -21,6 +21,8 @@ set partition_orientations {u_partition0 R0 u_partition1 MY u_partition2 MX u_pa
 # the band at 53% of its synthesized area placed at 81% once scan, repair and
 # the tree were in, and global routing then did not converge: it is sized at
 # 43%, for about 65% after routing
+# outline (um), fixed at RTL freeze
+set die_size {260.388 306.720}
 set utilization 0.43
 set utilization_band {0.30 0.56}
 set core_margin 1.08

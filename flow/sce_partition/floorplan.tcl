@@ -12,7 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 set site_width 0.054
 set row_height 0.270
 
-# outline from the synthesized area, counting each flop at its scan size
+# synthesized area, counting each flop at its scan size
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -27,13 +27,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+# the outline is fixed; content that no longer fits it at the planned
+# utilization stops the run rather than moving the outline
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set needed [expr {($cell_area + $macro_area) / $utilization}]
+puts [format "cells %.0f um2, macros %.0f um2, %.1f um2 needed at %.2f, core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um" \
+  $cell_area $macro_area $needed $utilization $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
+if {$needed > $core_width * $core_height + 1e-6} {
+  error "the content needs [format %.1f $needed] um2 at utilization $utilization, more than the fixed core's [format %.1f [expr {$core_width * $core_height}]] um2"
+}
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \

@@ -16,7 +16,7 @@ set vts {LVT RVT SLVT}
 set blocks {}
 set utilization 0.53
 set utilization_band {0.50 0.56}
-set aspect_ratio 1.4
+set die_size {123.714 89.640}
 set core_margin 1.08
 set macro_halo 2.16
 set macro_orientations {R0 MY}
