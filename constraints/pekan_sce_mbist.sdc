@@ -14,9 +14,8 @@ set_clock_uncertainty -hold 8 [get_clocks tap_tck]
 # mode
 # scan logic is held in its functional state
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-# BIST access on: the controller's flag drives every SRAM wrapper's test mux,
-# and the flop's QN carries its inverse
-set_case_analysis 0 [get_pins u_bist.bist_en_reg/QN]
+# the BIST access flag is left free, so its own transitions and both sources
+# of every SRAM wrapper's test mux are timed at speed
 
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -321,13 +321,7 @@ read_sdc $root/constraints/${design}_func.sdc
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 # the delay cells give hold more delay for their area than buffers
-if {[llength $hold_cells]} {
-  unset_dont_use [get_lib_cells $hold_cells]
-}
-repair_timing -hold -hold_margin $hold_margin
-if {[llength $hold_cells]} {
-  set_dont_use [get_lib_cells $hold_cells]
-}
+repair_hold_in_modes -placement $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -54,18 +54,12 @@ if {[info exists route_repair_mbist] && $route_repair_mbist} {
   estimate_parasitics -global_routing
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-# mbist hold is checked once func hold is met (run r13: -46.1 ps at FF in
-# mbist after detailed routing, with no repair under mbist before)
-if {[info exists route_repair_mbist] && $route_repair_mbist} {
-  read_sdc $root/constraints/${design}_mbist.sdc
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin $hold_margin
-  read_sdc $root/constraints/${design}_func.sdc
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
+# a level may keep a wider hold margin here than at the clock tree for what
+# detailed routing moves
+if {![info exists route_hold_margin]} {
+  set route_hold_margin $hold_margin
 }
+repair_hold_in_modes -global_routing $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

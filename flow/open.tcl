@@ -67,3 +67,40 @@ proc report_stage {name} {
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
   report_design_area
 }
+
+# hold in every mode, since a hold check does not depend on the period; func
+# is read last and stays loaded
+proc repair_hold_in_modes {parasitics margin} {
+  global root design hold_cells
+  if {[llength $hold_cells]} {
+    unset_dont_use [get_lib_cells $hold_cells]
+  }
+  foreach mode {func mbist shift func} {
+    read_sdc $root/constraints/${design}_$mode.sdc
+    set_propagated_clock [all_clocks]
+    estimate_parasitics $parasitics
+    repair_timing -hold -hold_margin $margin
+    puts [format "hold repair %s: worst hold %.1f ps, worst setup %.1f ps" $mode \
+      [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  }
+  if {[llength $hold_cells]} {
+    set_dont_use [get_lib_cells $hold_cells]
+  }
+}
+
+# SPEF without its date line, so that an extraction of the same wires gives
+# the same file
+proc write_spef_stable {file} {
+  write_spef $file.tmp
+  set in [open $file.tmp r]
+  set out [open $file w]
+  while {[gets $in line] >= 0} {
+    if {[string match {\*DATE *} $line]} {
+      set line {*DATE ""}
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  file delete $file.tmp
+}
