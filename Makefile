@@ -14,9 +14,13 @@ TOP := build/pekan_sce
 STAMP := flow/stamp.sh
 MODES := func shift mbist
 
-# $(1) script, $(2) log name; the design is the stem of the target
-run_yosys = DESIGN=$* BUILD_DIR=$(CURDIR)/build/$* RTL_FILES="$(RTL_$*)" yosys -c $(1) > build/$*/logs/$(2).log 2>&1 || (tail -20 build/$*/logs/$(2).log; false)
-run_openroad = DESIGN=$* BUILD_DIR=$(CURDIR)/build/$* openroad -exit -no_init $(1) > build/$*/logs/$(2).log 2>&1 || (tail -20 build/$*/logs/$(2).log; false)
+# $(1) script, $(2) log name; the design is the stem of the target, and each
+# log ends with the stage's wall time
+stage_time = echo "wall time $$(( $$(date +%s) - start )) s" >> $(1)
+run_yosys = start=$$(date +%s); DESIGN=$* BUILD_DIR=$(CURDIR)/build/$* RTL_FILES="$(RTL_$*)" yosys -c $(1) > build/$*/logs/$(2).log 2>&1 \
+  && $(call stage_time,build/$*/logs/$(2).log) || (tail -20 build/$*/logs/$(2).log; false)
+run_openroad = start=$$(date +%s); DESIGN=$* BUILD_DIR=$(CURDIR)/build/$* openroad -exit -no_init $(1) > build/$*/logs/$(2).log 2>&1 \
+  && $(call stage_time,build/$*/logs/$(2).log) || (tail -20 build/$*/logs/$(2).log; false)
 
 .PHONY: all synth partition top abstract ci-flow check-floorplan check-floorplan-cases check-gds-cases clean FORCE
 .SECONDARY:
@@ -99,31 +103,21 @@ build/%/9_global_route.hash: build/%/8_clock_tree.odb flow/open.tcl flow/global_
 build/%/9_global_route.odb: build/%/9_global_route.hash
 	$(call run_openroad,flow/global_route.tcl,9_global_route)
 
-# detailed routing
-build/%/10_detail_route.hash: build/%/9_global_route.odb flow/open.tcl flow/detail_route.tcl flow/%/settings.tcl flow/%/backend.tcl FORCE
+# detailed routing and extraction, then the ECO on the extracted wires in a
+# session of its own, which reads the routed database with its patches
+build/%/10_routed.hash: build/%/9_global_route.odb flow/open.tcl flow/route_extract.tcl flow/%/settings.tcl flow/%/backend.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+build/%/10_routed.odb: build/%/10_routed.hash
+	$(call run_openroad,flow/route_extract.tcl,10_route)
+
+build/%/10_routed.spef: build/%/10_routed.odb ;
+
+build/%/10_detail_route.hash: build/%/10_routed.odb build/%/10_routed.spef flow/open.tcl flow/route_eco.tcl flow/%/settings.tcl flow/%/backend.tcl $(foreach mode,$(MODES),constraints/%_$(mode).sdc) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 build/%/10_detail_route.odb: build/%/10_detail_route.hash
-	$(call run_openroad,flow/detail_route.tcl,10_detail_route)
-
-# the top: detailed routing and extraction, then the repair on the extracted
-# wires in a session of its own, which reads the routed database with its
-# patches
-$(TOP)/10_routed.hash: $(TOP)/9_global_route.odb flow/open.tcl flow/route_extract.tcl flow/pekan_sce/settings.tcl flow/pekan_sce/backend.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^)
-
-$(TOP)/10_routed.odb: $(TOP)/10_routed.hash
-	DESIGN=pekan_sce BUILD_DIR=$(CURDIR)/$(TOP) openroad -exit -no_init flow/route_extract.tcl \
-	  > $(TOP)/logs/10_route.log 2>&1 || (tail -20 $(TOP)/logs/10_route.log; false)
-
-$(TOP)/10_routed.spef: $(TOP)/10_routed.odb ;
-
-$(TOP)/10_detail_route.hash: $(TOP)/10_routed.odb $(TOP)/10_routed.spef flow/open.tcl flow/route_eco.tcl flow/pekan_sce/settings.tcl flow/pekan_sce/backend.tcl $(foreach mode,$(MODES),constraints/pekan_sce_$(mode).sdc) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^)
-
-$(TOP)/10_detail_route.odb: $(TOP)/10_detail_route.hash
-	DESIGN=pekan_sce BUILD_DIR=$(CURDIR)/$(TOP) openroad -exit -no_init flow/route_eco.tcl \
-	  > $(TOP)/logs/10_eco.log 2>&1 || (tail -20 $(TOP)/logs/10_eco.log; false)
+	$(call run_openroad,flow/route_eco.tcl,10_eco)
 
 # fill and the final database, DEF and netlists
 build/%/final.hash: build/%/10_detail_route.odb flow/open.tcl flow/finish.tcl flow/%/settings.tcl flow/%/backend.tcl FORCE
@@ -152,16 +146,18 @@ GDS_sce_partition := $(CELL_GDS)
 GDS_pekan_sce := $(CURDIR)/$(PARTITION)/final.gds $(CELL_GDS)
 
 build/%/final.gds: build/%/final.def flow/gds.py $$(GDS_$$*)
-	klayout -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=$* \
+	start=$$(date +%s); klayout -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=$* \
 	  -rd def=$(CURDIR)/build/$*/final.def -rd out=$(CURDIR)/$@ -rd empty='fakeram.*' \
-	  -rd lefs="$(LEFS_$*)" -rd gds="$(GDS_$*)" > build/$*/logs/gds.log 2>&1 || (tail -20 build/$*/logs/gds.log; false)
+	  -rd lefs="$(LEFS_$*)" -rd gds="$(GDS_$*)" > build/$*/logs/gds.log 2>&1 \
+	  && $(call stage_time,build/$*/logs/gds.log) || (tail -20 build/$*/logs/gds.log; false)
 
 # partition views, one corner a session
 $(PARTITION)/abstract.hash: $(PARTITION)/final.odb $(PARTITION)/final.spef flow/open.tcl flow/abstract.tcl flow/sce_partition/settings.tcl constraints/sce_partition_func.sdc FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-run_abstract = DESIGN=sce_partition BUILD_DIR=$(CURDIR)/$(PARTITION) CORNER=$(1) openroad -exit -no_init flow/abstract.tcl \
-  > $(PARTITION)/logs/abstract_$(1).log 2>&1 || (tail -20 $(PARTITION)/logs/abstract_$(1).log; false)
+run_abstract = start=$$(date +%s); DESIGN=sce_partition BUILD_DIR=$(CURDIR)/$(PARTITION) CORNER=$(1) openroad -exit -no_init flow/abstract.tcl \
+  > $(PARTITION)/logs/abstract_$(1).log 2>&1 && $(call stage_time,$(PARTITION)/logs/abstract_$(1).log) \
+  || (tail -20 $(PARTITION)/logs/abstract_$(1).log; false)
 
 $(PARTITION)/sce_partition.lef $(PARTITION)/sce_partition_ss.lib &: $(PARTITION)/abstract.hash
 	$(call run_abstract,SS)

@@ -15,4 +15,4 @@ write_verilog -include_pwr_gnd $build/final_pg.v
 
 # hand-off parasitics; ASAP7 has one rule set for every corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+write_spef_stable $build/final.spef

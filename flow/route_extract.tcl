@@ -16,4 +16,4 @@ write_db $build/10_routed.odb
 
 # extracted wires (ASAP7 has one rule set for every corner)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/10_routed.spef
+write_spef_stable $build/10_routed.spef
