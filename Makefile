@@ -143,12 +143,12 @@ LEFS_sce_partition := $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x2
 LEFS_pekan_sce := $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
   $(CURDIR)/$(PARTITION)/sce_partition.lef
 GDS_sce_partition := $(CELL_GDS)
-GDS_pekan_sce := $(CURDIR)/$(PARTITION)/final.gds $(CELL_GDS)
+GDS_pekan_sce := $(PARTITION)/final.gds $(CELL_GDS)
 
 build/%/final.gds: build/%/final.def flow/gds.py $$(GDS_$$*)
 	start=$$(date +%s); klayout -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=$* \
 	  -rd def=$(CURDIR)/build/$*/final.def -rd out=$(CURDIR)/$@ -rd empty='fakeram.*' \
-	  -rd lefs="$(LEFS_$*)" -rd gds="$(GDS_$*)" > build/$*/logs/gds.log 2>&1 \
+	  -rd lefs="$(LEFS_$*)" -rd gds="$(abspath $(GDS_$*))" > build/$*/logs/gds.log 2>&1 \
 	  && $(call stage_time,build/$*/logs/gds.log) || (tail -20 build/$*/logs/gds.log; false)
 
 # partition views, one corner a session
