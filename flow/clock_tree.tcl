@@ -5,7 +5,7 @@ read_db $build/7_detail_place.odb
 set_parasitics
 set_dont_use $place_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-read_sdc $root/constraints/${design}_func.sdc
+use_mode func
 
 # the SRAMs wait outside the tree and then join the clock gates' leaves, about
 # 170 ps ahead of the registers, which keeps their 50 ps input hold: on the
@@ -242,11 +242,11 @@ if {$scan_reorder} {
   set scan_out_buffer BUFx2_ASAP7_75t_R
   source $::env(FLOW_DIR)/scan_chains.tcl
   reorder_chains
-  read_sdc $root/constraints/${design}_shift.sdc
+  use_mode shift
   unset_case_analysis [get_ports {scan_en scan_mode}]
   estimate_parasitics -placement
   repair_design
-  read_sdc $root/constraints/${design}_func.sdc
+  use_mode func
 }
 
 # a level that sets port_register_skew moves its port registers that far or
@@ -315,9 +315,9 @@ if {[info exists sram_clock_buffer]} {
 
 detailed_placement
 estimate_parasitics -placement
-read_sdc $root/constraints/${design}_mbist.sdc
+use_mode mbist
 repair_timing -setup -skip_last_gasp
-read_sdc $root/constraints/${design}_func.sdc
+use_mode func
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 # the delay cells give hold more delay for their area than buffers

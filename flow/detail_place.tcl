@@ -28,18 +28,18 @@ if {[llength $blocks]} {
 # every mode holds a net constant (the scan enable, the BIST access flag) and
 # would leave it unbuffered, so the nets are repaired with the shift
 # constraints and the scan enable released
-read_sdc $root/constraints/${design}_shift.sdc
+use_mode shift
 unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design
 
 # BIST paths first; func is read last and stays loaded
-read_sdc $root/constraints/${design}_mbist.sdc
+use_mode mbist
 estimate_parasitics -placement
 repair_timing -setup
 report_stage 7_detail_place_mbist
 
-read_sdc $root/constraints/${design}_func.sdc
+use_mode func
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

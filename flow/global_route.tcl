@@ -6,8 +6,7 @@ set_parasitics
 set_dont_use $place_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set ::clock_tree_built 1
-read_sdc $root/constraints/${design}_func.sdc
-set_propagated_clock [all_clocks]
+use_mode func
 
 # the lower layers carry the cells' pins and rails, so they keep more spare room
 foreach {layer adjustment} $route_adjustments {
@@ -33,11 +32,11 @@ estimate_parasitics -global_routing
 if {![info exists route_slew_margin]} {
   set route_slew_margin 10
 }
-read_sdc $root/constraints/${design}_shift.sdc
+use_mode shift
 unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin
-read_sdc $root/constraints/${design}_func.sdc
+use_mode func
 estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin
 # the BIST's paths into the SRAMs are timed only in mbist, where the top missed
@@ -45,12 +44,10 @@ repair_design -slew_margin $route_slew_margin
 # through a chain of eight buffers): a level that sets route_repair_mbist
 # repairs them first under its constraints, then func is repaired
 if {[info exists route_repair_mbist] && $route_repair_mbist} {
-  read_sdc $root/constraints/${design}_mbist.sdc
-  set_propagated_clock [all_clocks]
+  use_mode mbist
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-  read_sdc $root/constraints/${design}_func.sdc
-  set_propagated_clock [all_clocks]
+  use_mode func
   estimate_parasitics -global_routing
 }
 repair_timing -setup -setup_margin $setup_margin

@@ -68,6 +68,21 @@ proc report_stage {name} {
   report_design_area
 }
 
+# a mode's constraints; read_sdc adds to what is loaded, so the BIST flag's
+# case analysis and the exceptions to outputs, which only some modes set, are
+# taken back first
+proc use_mode {mode} {
+  global root design
+  foreach pin [get_pins -quiet {u_bist.bist_en_reg/QN u_bist.running_reg/QN}] {
+    unset_case_analysis $pin
+  }
+  unset_path_exceptions -to [all_outputs]
+  read_sdc $root/constraints/${design}_$mode.sdc
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
 # hold in every mode, since a hold check does not depend on the period; func
 # is read last and stays loaded
 proc repair_hold_in_modes {parasitics margin} {
@@ -76,8 +91,7 @@ proc repair_hold_in_modes {parasitics margin} {
     unset_dont_use [get_lib_cells $hold_cells]
   }
   foreach mode {func mbist shift func} {
-    read_sdc $root/constraints/${design}_$mode.sdc
-    set_propagated_clock [all_clocks]
+    use_mode $mode
     estimate_parasitics $parasitics
     repair_timing -hold -hold_margin $margin
     puts [format "hold repair %s: worst hold %.1f ps, worst setup %.1f ps" $mode \
