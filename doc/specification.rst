@@ -512,8 +512,8 @@ the architecture allows.
 Floorplan
 ---------
 
-The partition's outline comes from its synthesized area at 53% utilization of
-standard cells and macros, at about 1.4:1. At C = 4 the partition has 2,523 um2
+The partition's outline was set at RTL freeze from its synthesized area at 53%
+utilization of standard cells and macros, at about 1.4:1. At C = 4 the partition has 2,523 um2
 of standard cells and two weight SRAMs of 1,556 um2 each, which gives a core of
 121.6 x 87.5 um and an outline of 123.7 x 89.6 um (1.38:1). The SRAMs sit in
 the north corners, MY on the west and R0 on the east, so that their pin edges
@@ -527,7 +527,7 @@ MX at the south-west and ``u_partition3`` R180 at the south-east, so every copy
 turns its pin edge to the band. The vertical channels between them are 10.8 um
 wide and hold only wires and repeaters. The band holds the ingress at its west end,
 the SRAMs, map generator and gather in the middle and the result buffer at its
-east end. It is sized from the top's synthesized cell area (at scan flop size)
+east end. It was sized from the top's synthesized cell area (at scan flop size)
 and its SRAMs at 43% utilization, not the partition's 53%: at 53% (a band of
 101.5 um) the band placed at 81% once scan, repair and the clock tree were in,
 and global routing did not converge (run r11). At 43% the band was 124.740 um
@@ -549,10 +549,12 @@ pekan_sce      260.388 x 306.720       its floorplan, runs r13 to r15
 =============  ======================  ====================================
 
 The top's outline was declared at the freeze as 260.388 x 306.180 um, from
-run r12. The floorplan sizes the band from the synthesized cell area, and
-the word-by-word mapping of the register arrays, a flow change after the
-freeze, added two rows (0.540 um) to it. The band height is not yet pinned,
-so a later change of the synthesized area could move the outline again.
+run r12. The word-by-word mapping of the register arrays, a flow change after
+the freeze, added two rows (0.540 um) to the band, and 306.720 um is the
+height now fixed. Both outlines are set as numbers in the levels' settings
+(``die_size``). The floorplan stage stops with an error when the synthesized
+content no longer fits the fixed core at the planned utilization, and the
+floorplan check compares each final DEF's outline with the table above.
 
 Power grid
 ----------
@@ -658,16 +660,20 @@ extracted wires.
 Sizes
 -----
 
-=====================  =========  ========  ========  ==================================
-level                  estimate   ceiling   measured  source
-=====================  =========  ========  ========  ==================================
-sce_partition (C = 4)  23,000     46,000    20,210    synthesis, run r07
-pekan_sce own logic    16,000     32,000    41,324    logic cells, sign-off of run r15
-=====================  =========  ========  ========  ==================================
+=====================  =========  ========  ==========================================
+level                  estimate   ceiling   measured
+=====================  =========  ========  ==========================================
+sce_partition (C = 4)  23,000     46,000    20,210 cells (synthesis, run r07)
+pekan_sce own logic    16,000     48,000    41,324 logic cells and 47,015 synthesized
+                                            cells (sign-off of run r15)
+=====================  =========  ========  ==========================================
 
-The top is far over its estimate and its ceiling. The map generator takes
-28,391 logic cells when synthesized alone: nine row units of 1,834 cells,
-10,059 cells of its own (window, issue and read arbiter) and 1,613 in the
-plane table. Sharing one compare unit between the three rows of one dx would
+The top's own logic is about 41,000 logic cells and 47,000 synthesized cells.
+The estimate of 16,000 in the statement of work was made before the map
+generator was designed, and the map generator's nine row units and window take
+about 28,000 of them: 28,391 logic cells when synthesized alone, nine row
+units of 1,834 cells, 10,059 cells of its own (window, issue and read arbiter)
+and 1,613 in the plane table. The ceiling is sign-off's, 1.5 times the planned
+32,000 cells. Sharing one compare unit between the three rows of one dx would
 save most of the rows' cells, but each center would then need 3 to 6 compare
 cycles against its budget of 4, so it has not been done.
