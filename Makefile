@@ -133,7 +133,7 @@ build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
 # routed timing, from the hand-off SPEF
 build/%/reports/final.rpt: build/%/final.odb build/%/final.spef flow/report.tcl
 	$(call run_openroad,flow/report.tcl,report)
-	@grep -E '^final: ' build/$*/logs/report.log
+	@grep -E '^final( \w+)?: ' build/$*/logs/report.log
 
 # GDS, with the cells' layouts and the partition's merged in
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef

@@ -24,6 +24,8 @@ for file in build/sce_partition/final.v build/sce_partition/final.spef build/pek
   [ -f "$root/$file" ] || fail "$file not found"
 done
 mkdir -p "$build"
+boundary=$build/boundary.rpt
+echo "mode corner check group direction endpoints budget top_side top_margin flat_slack" > "$boundary"
 
 status=0
 for mode in func shift mbist; do
@@ -35,10 +37,15 @@ for mode in func shift mbist; do
       timeout 1800 sta -no_init -exit "$root/scripts/flat_timing.tcl") > "$log" 2>&1
     line=$(grep '^RESULT ' "$log")
     if [ -z "$line" ]; then
-      echo "$mode $corner: no result, see $log"
+      reason=$(grep -m1 '^FLAT TIMING FAIL: ' "$log" | sed 's/^FLAT TIMING FAIL: //')
+      echo "$mode $corner: ${reason:-no result}, see $log"
       status=1
       continue
     fi
+    grep '^REFERENCE ' "$log" | while read -r _ clock pin rest; do
+      echo "$mode $corner: $clock port budgets from $pin $rest"
+    done
+    grep '^BOUNDARY ' "$log" | cut -d' ' -f2- >> "$boundary"
     read -r _ _ _ _ setup _ hold _ unannotated <<< "$line"
     verdict=pass
     # setup binds at the slow corner and hold at the fast one; both are read at both
@@ -50,6 +57,10 @@ for mode in func shift mbist; do
     [ "$verdict" = pass ] || status=1
   done
 done
+
+# paths across the partition boundary
+column -t "$boundary" > "$boundary.tmp" && mv "$boundary.tmp" "$boundary"
+cat "$boundary"
 
 if [ $status -eq 0 ]; then
   echo "FLAT TIMING PASS"
