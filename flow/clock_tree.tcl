@@ -316,7 +316,7 @@ if {[info exists sram_clock_buffer]} {
 detailed_placement
 estimate_parasitics -placement
 use_mode mbist
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 use_mode func
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -39,17 +39,14 @@ repair_design -slew_margin $route_slew_margin
 use_mode func
 estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin
-# the BIST's paths into the SRAMs are timed only in mbist, where the top missed
-# by 97.6 ps after routing in run r12 (its write bit reached 96 SRAM data pins
-# through a chain of eight buffers): a level that sets route_repair_mbist
-# repairs them first under its constraints, then func is repaired
-if {[info exists route_repair_mbist] && $route_repair_mbist} {
-  use_mode mbist
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-  use_mode func
-  estimate_parasitics -global_routing
-}
+# mbist first: the BIST's paths into the SRAMs are timed only there, and the
+# top missed by 97.6 ps after routing in run r12 (its write bit reached 96 SRAM
+# data pins through a chain of eight buffers)
+use_mode mbist
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+use_mode func
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 # a level may keep a wider hold margin here than at the clock tree for what
 # detailed routing moves

@@ -30,8 +30,6 @@ set port_register_skew 10
 # iterations did not clear in 30 minutes (runs r11, r12): ten are run, and
 # detailed routing takes the rest
 set congestion_iterations 10
-# setup and hold repair after global routing under mbist as well as func
-set route_repair_mbist 1
 # run r13 routed 6 pins up to 15% over the slew limit after a repair at
 # global route that kept 10% spare
 set route_slew_margin 25
