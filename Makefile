@@ -260,15 +260,25 @@ check-bist: $(netlist_inputs)
 	scripts/bist_netlist.sh --stage $(NETLIST_STAGE)
 	scripts/bist_netlist.sh --stage $(NETLIST_STAGE) --bad
 
-# flat setup and hold across the hierarchy, then the same with a clock that no design meets
+# flat setup and hold across the hierarchy, then the bad cases, which run
+# whatever the first verdict: a clock that no design meets, and constraints
+# read before the clock tree, which take no reference register
 .PHONY: check-flat-timing
 check-flat-timing: $(PARTITION)/final.v $(TOP)/final.v
-	scripts/flat_timing.sh
-	@if scripts/flat_timing.sh --sdc-dir tests/cases/flat_timing > build/flat_timing/bad.log 2>&1; then \
-	  echo "flat timing passed with 600 ps more uncertainty, a failure was expected"; exit 1; \
+	@status=0; scripts/flat_timing.sh || status=1; \
+	if scripts/flat_timing.sh --sdc-dir tests/cases/flat_timing > build/flat_timing/bad.log 2>&1; then \
+	  echo "flat timing passed with 600 ps more uncertainty, a failure was expected"; status=1; \
 	else \
 	  echo "flat timing with 600 ps more uncertainty: rejected"; \
-	fi
+	fi; \
+	if scripts/flat_timing.sh --sdc-dir tests/cases/flat_timing/before_tree > build/flat_timing/before_tree.log 2>&1; then \
+	  echo "flat timing passed with no reference register, a failure was expected"; status=1; \
+	elif [ $$(grep -c 'took no reference register' build/flat_timing/before_tree.log) -ne 6 ]; then \
+	  echo "flat timing with no reference register: rejected for another reason"; status=1; \
+	else \
+	  echo "flat timing with no reference register: rejected"; \
+	fi; \
+	exit $$status
 
 # every level from its checkout to GDS, then sign-off and the project's own checks
 .PHONY: signoff

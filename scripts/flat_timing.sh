@@ -33,7 +33,7 @@ for mode in func shift mbist; do
   [ -f "$sdc" ] || fail "$sdc not found"
   for corner in SS FF; do
     log=$build/${mode}_$corner.log
-    (cd "$root" && ROOT=$root MODE=$mode CORNER=$corner SDC=$sdc PLATFORM_DIR=$FLOW_HOME/platforms/asap7 \
+    (cd "$root" && ROOT=$root BUILD=$build MODE=$mode CORNER=$corner SDC=$sdc PLATFORM_DIR=$FLOW_HOME/platforms/asap7 \
       timeout 1800 sta -no_init -exit "$root/scripts/flat_timing.tcl") > "$log" 2>&1
     line=$(grep '^RESULT ' "$log")
     if [ -z "$line" ]; then

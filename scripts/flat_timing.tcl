@@ -1,5 +1,6 @@
 # flat timing of the top with its four partitions, one mode and corner a session
 set root $::env(ROOT)
+set build $::env(BUILD)
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set platform $::env(PLATFORM_DIR)
@@ -13,11 +14,35 @@ proc fail {message} {
   exit 1
 }
 
+# clock gates held open
+# the kit's clock gates have a falling arc whose condition is true once
+# scan_en holds the gate open, and a true condition turns the default arcs
+# off, so in shift no rising edge would pass a gate; the condition is taken
+# out of a copy of each sequential library
+proc mended {lib} {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  if {![regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+    return $lib
+  }
+  file mkdir $::build/liberty
+  set copy $::build/liberty/[file tail $lib]
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  return $copy
+}
+
 # libraries of the corner; the SRAMs have a typical view only
 set lib_dir $platform/lib/NLDM
 foreach vt {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]] 0]
+    set lib [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]] 0]
+    if {$group eq "SEQ"} {
+      set lib [mended $lib]
+    }
+    read_liberty $lib
   }
 }
 foreach macro $macros {
@@ -29,18 +54,17 @@ read_verilog $top_build/final.v
 link_design pekan_sce
 
 # wires
-# the wires are read before the constraints, whose port budgets start from
-# the register nearest the mean clock arrival at that moment, as in sign-off
+# read before the constraints, as in sign-off, since the port budgets start
+# from the register nearest the mean clock arrival at that moment
 read_spef $top_build/final.spef
 foreach partition $partitions {
   read_spef -path $partition $partition_build/final.spef
 }
 
 # the top's constraints
-# Sign-off averages the clock arrival over the top's own registers, with the
-# partitions and SRAMs as macros that it leaves out. Here the partitions are
-# flat, so while the constraints are read, the register list that its
-# procedure averages is cut down to the same set.
+# while they are read, the register list that sign-off's procedure averages
+# holds the top's own registers only: sign-off sees the partitions and SRAMs
+# as macros and leaves them out, and here the partitions are flat
 proc own_register {pin} {
   set instance [$pin instance]
   expr {[$instance parent] eq [sta::top_instance] && [[$instance cell] name] ni $::macros}
@@ -130,8 +154,8 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 # partition port budgets
-# The partition's constraints are read by a bare interpreter in which every
-# command but the port delays does nothing, so the budgets are the file's own.
+# the partition's constraints run in a bare interpreter where every command
+# but the port delays does nothing, so the budgets are the file's own
 proc port_budgets {file} {
   set reader [interp create]
   $reader eval {
@@ -217,11 +241,12 @@ dict for {partition mean} $partition_mean {
 }
 set period [sta::time_sta_ui [[sta::find_clock clk] period]]
 
-# Each path is split where it crosses the boundary, and the net that crosses
-# counts to the top. The top side of an input is its arrival at the
-# partition's first cell after the partition's mean clock arrival; that of an
-# output is the time to the next edge at that mean less the required time at
-# the partition's driver, uncertainty and the capture's setup included.
+# paths across the boundary
+# each path is split where it enters or leaves a partition, and the net that
+# crosses counts to the top; the top side of an input is its arrival at the
+# partition's first cell after the partition's mean clock arrival, that of an
+# output the next edge at that mean less the required time at the partition's
+# driver, so it holds the capture's setup and the uncertainty
 proc side {check direction partition arrival slack} {
   set mean [dict get $::partition_mean $partition]
   switch $check,$direction {
