@@ -280,6 +280,26 @@ check-flat-timing: $(PARTITION)/final.v $(TOP)/final.v
 	fi; \
 	exit $$status
 
+# static IR of both levels added, at 1.25 times the sign-off load, then the
+# cases: within_limit must pass, every other case must fail with its expected line
+.PHONY: check-ir-combined
+check-ir-combined:
+	$(PYTHON) scripts/ir_combined.py --top build/signoff/pekan_sce --partition build/signoff/sce_partition
+	@mkdir -p build/ir_combined
+	@for case in tests/cases/ir_combined/*/; do \
+	  name=$$(basename $$case); log=build/ir_combined/$$name.log; \
+	  $(PYTHON) scripts/ir_combined.py --top $$case/pekan_sce --partition $$case/sce_partition > $$log 2>&1; status=$$?; \
+	  if ! grep -qF "$$(cat $$case/expected)" $$log; then \
+	    echo "$$case: exit $$status, without: $$(cat $$case/expected)"; exit 1; \
+	  elif [ $$name = within_limit ] && [ $$status != 0 ]; then \
+	    echo "$$case: exit $$status, a pass was expected"; exit 1; \
+	  elif [ $$name != within_limit ] && [ $$status = 0 ]; then \
+	    echo "$$case: accepted, a failure was expected"; exit 1; \
+	  else \
+	    echo "$$case: exit $$status: $$(cat $$case/expected)"; \
+	  fi; \
+	done
+
 # every level from its checkout to GDS, then sign-off and the project's own checks
 .PHONY: signoff
 signoff: all
@@ -287,7 +307,7 @@ signoff: all
 	for level in sce_partition pekan_sce; do \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
 	done; \
-	for target in check-flat-timing check-scan check-bist check-reset check-floorplan check-floorplan-cases check-gds-cases; do \
+	for target in check-flat-timing check-ir-combined check-scan check-bist check-reset check-floorplan check-floorplan-cases check-gds-cases; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

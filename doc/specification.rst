@@ -564,6 +564,21 @@ power-virus power. The drops of the two levels add, so the top is given 2.5%
 and the partition 0.5%; sign-off measures at the power-virus load itself, where
 these become 2.0% and 0.4%.
 
+The power-virus load is the bench's ``power_virus`` run, whose list is
+written by ``scripts/power_virus_case.py``. It holds a block of 15 x 22 x 22
+voxels with random INT8 features and weights: 7,260 voxels and 176,128
+matches, or 24.26 of the 27 possible matches per voxel. A window needs
+2yz + 2z + 3 keys of the 1,024-voxel ring for a y-z cross-section of y x z,
+so 22 x 22 is the largest that fits, and 15 planes fill the bench's
+8,192-line program memory. In RTL simulation at 941 ps all four partitions
+multiply in 99.78% of the run's cycles (704,512 of 706,065), with no gap
+between the first and the last match. The ``workload`` run, a 12 x 12 x 7
+block with 21.79 matches per voxel, multiplies in 98.84% of its cycles.
+Sign-off takes its power and IR activity from ``power_virus``, and the
+project's combined check (``make check-ir-combined``) adds the top's worst
+drop at a partition's supply pins to the partition's own worst drop, scales
+the sum to 1.25 times the load and compares it with 3% on each rail.
+
 =====  ===========================  =============================================
 layer  partition                    top
 =====  ===========================  =============================================

@@ -82,6 +82,8 @@ reason = "the SRAM select changes only while the run request is low, and the BIS
 # from scripts/bump_sources.py --settings flow/pekan_sce/settings.tcl build/pekan_sce/7_detail_place.def
 # 5 x 6 bumps at 50 um, points every 2 um on the M9 straps under each 16 um pad
 [power]
+# the densest list that the window holds (specification, Power)
+workload = "+test=power_virus"
 # VDD: 15 bumps, 264 points
 sources.VDD = [
   ["M9", 31.480, 21.090],

@@ -71,3 +71,7 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
+
+[power]
+# the densest list that the window holds (specification, Power)
+workload = "+test=power_virus"
