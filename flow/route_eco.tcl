@@ -15,13 +15,6 @@ set ::clock_tree_built 1
 read_spef -corner slow $build/10_routed.spef
 read_spef -corner fast $build/10_routed.spef
 
-# a mode's constraints
-proc use_mode {mode} {
-  global root design
-  read_sdc $root/constraints/${design}_$mode.sdc
-  set_propagated_clock [all_clocks]
-}
-
 proc slacks {label} {
   foreach mode {mbist func} {
     use_mode $mode
