@@ -169,6 +169,33 @@ $(PARTITION)/sce_partition_ff.lib: $(PARTITION)/abstract.hash
 $(PARTITION)/sce_partition_tt.lib: $(PARTITION)/abstract.hash
 	$(call run_abstract,TT)
 
+# the top's views, one corner a session, its partitions on their views of the
+# same corner
+$(TOP)/abstract.hash: $(TOP)/final.odb $(TOP)/final.spef flow/open.tcl flow/abstract.tcl flow/pekan_sce/settings.tcl constraints/pekan_sce_func.sdc \
+  $(PARTITION)/sce_partition_ss.lib $(PARTITION)/sce_partition_tt.lib $(PARTITION)/sce_partition_ff.lib FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+run_top_abstract = start=$$(date +%s); DESIGN=pekan_sce BUILD_DIR=$(CURDIR)/$(TOP) CORNER=$(1) openroad -exit -no_init flow/abstract.tcl \
+  > $(TOP)/logs/abstract_$(1).log 2>&1 && $(call stage_time,$(TOP)/logs/abstract_$(1).log) \
+  || (tail -20 $(TOP)/logs/abstract_$(1).log; false)
+
+$(TOP)/pekan_sce.lef $(TOP)/pekan_sce_ss.lib &: $(TOP)/abstract.hash
+	$(call run_top_abstract,SS)
+
+$(TOP)/pekan_sce_tt.lib: $(TOP)/abstract.hash
+	$(call run_top_abstract,TT)
+
+$(TOP)/pekan_sce_ff.lib: $(TOP)/abstract.hash
+	$(call run_top_abstract,FF)
+
+# hand-off views of both levels from their final databases, in build/handoff
+VIEWS_sce_partition := $(addprefix $(PARTITION)/,final.odb final.gds final.spef sce_partition.lef sce_partition_ss.lib sce_partition_tt.lib sce_partition_ff.lib)
+VIEWS_pekan_sce := $(addprefix $(TOP)/,final.odb final.gds final.spef pekan_sce.lef pekan_sce_ss.lib pekan_sce_tt.lib pekan_sce_ff.lib)
+
+.PHONY: handoff
+handoff: $(VIEWS_sce_partition) $(VIEWS_pekan_sce)
+	scripts/handoff.sh
+
 # partition through global placement, held to its constraints, macros and supplies
 ci_run = MODE=$(1) STAGE=6_scan_stitch DESIGN=sce_partition BUILD_DIR=$(CURDIR)/$(PARTITION) \
   openroad -exit -no_init flow/$(2).tcl > $(PARTITION)/logs/$(3).log 2>&1
@@ -224,7 +251,7 @@ check-gds-cases:
 	done
 
 clean:
-	rm -rf $(PARTITION) $(TOP)
+	rm -rf $(PARTITION) $(TOP) build/handoff
 
 # early static IR of the top at 1.25 times the power virus, bumps on the M9 straps
 .PHONY: early-ir

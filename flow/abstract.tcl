@@ -1,8 +1,8 @@
 source $::env(FLOW_DIR)/open.tcl
 
-# one corner a session: with several loaded, the fast view takes the slow
-# corner's delays. A level with blocks links them to their own view of this
-# corner (read_libraries).
+# one corner a session, since with several loaded the fast view takes the slow
+# corner's delays and hides hold misses. read_libraries links a level's blocks
+# to their own view of the same corner.
 set corner $::env(CORNER)
 set view [string tolower $corner]
 read_libraries $corner
