@@ -327,6 +327,13 @@ check-ir-combined:
 	  fi; \
 	done
 
+# the map generator rows' release and behind invariant on every bench run,
+# then the same with the release moved past a row's pointer
+.PHONY: check-behind
+check-behind:
+	tb/behind_check.sh
+	tb/behind_check.sh --bad
+
 # every level from its checkout to GDS, then sign-off and the project's own checks
 .PHONY: signoff
 signoff: all
@@ -334,7 +341,7 @@ signoff: all
 	for level in sce_partition pekan_sce; do \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
 	done; \
-	for target in check-flat-timing check-ir-combined check-scan check-bist check-reset check-floorplan check-floorplan-cases check-gds-cases; do \
+	for target in check-flat-timing check-ir-combined check-behind check-scan check-bist check-reset check-floorplan check-floorplan-cases check-gds-cases; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -103,8 +103,13 @@ class Program:
         outcome, first = self.end_list(allow_flags=allow_flags)
         return lines, outcome, first
 
-    def load_layer(self, layer, junk=False):
+    def load_layer(self, layer, junk=False, unset=()):
+        # unset: channels whose requantization setting is not sent
         for word in layer.config_packets(self.rng if junk else None):
+            key = word >> 128
+            kind = (key >> 28) & 7
+            if kind == pm.PKT_REQUANT and 4 * ((key >> 24) & 3) + (key & 3) in unset:
+                continue
             self.send(word)
 
     def swap(self, idle=0):
@@ -223,8 +228,8 @@ class Program:
         last = first + len(outcome.match_counts) - 1
         self.op(OP_FIGURE, 0, first_line | (last << 32) | (outcome.matches << 64))
 
-    def fault(self, enable):
-        self.op(OP_FAULT, data=int(enable))
+    def fault(self, enable, low=False):
+        self.op(OP_FAULT, data=int(enable) | int(low) << 1)
 
     def end(self):
         self.op(OP_END, data=len(self.expected))
@@ -564,8 +569,9 @@ def run_core_reset():
     # the half 0 held before the reset is gone
     p.send(pm.weight_packet(2, 7, 1, p.rng.getrandbits(128)))
 
-    # reload, swap and check, then a second layer
-    p.load_layer(layers[3])
+    # reload, swap and check, then a second layer; local channel p of
+    # partition p keeps the setting that the reset left
+    p.load_layer(layers[3], unset=(0, 5, 10, 15))
     p.swap()
     p.send_list(block(range(40, 44), range(40, 44), range(40, 45)))
     p.load_layer(layers[4])
@@ -802,6 +808,13 @@ def run_bist_fault():
     p.write_ctrl(0x0400, True)
     p.poll_done(fail=0x0400)
     p.write_ctrl(0x0400, False)
+
+    # a bit stuck at 0 shows only in the reads of ones
+    p.fault(True, low=True)
+    p.write_ctrl(WEIGHT_SRAMS, False)
+    p.write_ctrl(WEIGHT_SRAMS, True)
+    p.poll_done(fail=WEIGHT_SRAMS)
+    p.write_ctrl(WEIGHT_SRAMS, False)
     p.end()
     return p
 

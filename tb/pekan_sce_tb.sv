@@ -3,6 +3,7 @@
 module pekan_sce_tb;
   import sce_pkg::*;
   import sce_fault_pkg::sram_fault_enable;
+  import sce_fault_pkg::sram_fault_low;
 
   localparam int PROGRAM_DEPTH = 8192;
   localparam int EXPECT_DEPTH = 8192;
@@ -171,6 +172,10 @@ module pekan_sce_tb;
   int unsigned accepted_count = 0;
   logic ready_seen = 1'b0;
 
+  // a weight half 1 reaches a partition only when the ingress's half0_valid
+  // and half0_word match it, and both sides clear on the same core reset, so
+  // half0_pending in sce_weight_store is always set when a half 1 arrives and
+  // no run can see it stuck high
   always @(posedge clk) begin : input_driver
     if (vox_in_valid && ready_seen) begin
       accept_edge[current_item[215:184]] = cycle + 1;
@@ -372,6 +377,14 @@ module pekan_sce_tb;
     end
   endtask
 
+  // two faults in the test access cannot fail any run. A key bank whose chip
+  // enable is held on while bist_en is high (u_ring.u_key_bank*.ce_mux) takes
+  // the march's accesses unselected; sce_bist masks its read data with
+  // select, and the ring is cleared after the run, so every key is written
+  // again before it is read. At a start the partition engine is idle, so the
+  // start branch of ending in sce_partition_bist differs from its shift only
+  // for an empty select, and sce_bist starts only partitions with a bank
+  // selected (part_start).
   task automatic poll_done(input bit see_low_first, input logic [15:0] fail_expected);
     logic [31:0] status;
     bit seen_low;
@@ -395,6 +408,20 @@ module pekan_sce_tb;
     end
     fail("BIST run did not finish");
   endtask
+
+`ifdef SCE_BEHIND_FAULT
+  // the rows see the release one voxel past row 4's pointer for a cycle, with
+  // no overflow release, and the row checks must fail the run
+  initial begin : behind_fault
+    logic [SEQ_BITS-1:0] ahead;
+    wait (received >= 100);
+    @(negedge clk);
+    ahead = dut.u_mapgen.g_row[4].u_row.pointer + 1'b1;
+    force dut.u_mapgen.row_release_n = ~ahead;
+    @(negedge clk);
+    release dut.u_mapgen.row_release_n;
+  end
+`endif
 
   // program
 
@@ -531,6 +558,7 @@ module pekan_sce_tb;
         end
         OP_FAULT: begin
           sram_fault_enable = data[0];
+          sram_fault_low = data[1];
         end
         OP_WATCHDOG: begin
           watchdog_limit = longint'(data[31:0]);
