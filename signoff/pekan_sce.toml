@@ -86,535 +86,535 @@ reason = "the SRAM select changes only while the run request is low, and the BIS
 workload = "+test=power_virus"
 # VDD: 15 bumps, 264 points
 sources.VDD = [
-  ["M9", 31.480, 21.090],
-  ["M9", 31.480, 23.090],
-  ["M9", 31.480, 25.090],
-  ["M9", 31.480, 27.090],
-  ["M9", 31.480, 29.090],
-  ["M9", 31.480, 31.090],
-  ["M9", 31.480, 33.090],
-  ["M9", 31.480, 35.090],
-  ["M9", 25.080, 21.090],
-  ["M9", 25.080, 23.090],
-  ["M9", 25.080, 25.090],
-  ["M9", 25.080, 27.090],
-  ["M9", 25.080, 29.090],
-  ["M9", 25.080, 31.090],
-  ["M9", 25.080, 33.090],
-  ["M9", 25.080, 35.090],
-  ["M9", 31.480, 121.090],
-  ["M9", 31.480, 123.090],
-  ["M9", 31.480, 125.090],
-  ["M9", 31.480, 127.090],
-  ["M9", 31.480, 129.090],
-  ["M9", 31.480, 131.090],
-  ["M9", 31.480, 133.090],
-  ["M9", 31.480, 135.090],
-  ["M9", 25.080, 121.090],
-  ["M9", 25.080, 123.090],
-  ["M9", 25.080, 125.090],
-  ["M9", 25.080, 127.090],
-  ["M9", 25.080, 129.090],
-  ["M9", 25.080, 131.090],
-  ["M9", 25.080, 133.090],
-  ["M9", 25.080, 135.090],
-  ["M9", 31.480, 221.090],
-  ["M9", 31.480, 223.090],
-  ["M9", 31.480, 225.090],
-  ["M9", 31.480, 227.090],
-  ["M9", 31.480, 229.090],
-  ["M9", 31.480, 231.090],
-  ["M9", 31.480, 233.090],
-  ["M9", 31.480, 235.090],
-  ["M9", 25.080, 221.090],
-  ["M9", 25.080, 223.090],
-  ["M9", 25.080, 225.090],
-  ["M9", 25.080, 227.090],
-  ["M9", 25.080, 229.090],
-  ["M9", 25.080, 231.090],
-  ["M9", 25.080, 233.090],
-  ["M9", 25.080, 235.090],
-  ["M9", 82.680, 71.090],
-  ["M9", 82.680, 73.090],
-  ["M9", 82.680, 75.090],
-  ["M9", 82.680, 77.090],
-  ["M9", 82.680, 79.090],
-  ["M9", 82.680, 81.090],
-  ["M9", 82.680, 83.090],
-  ["M9", 82.680, 85.090],
-  ["M9", 76.280, 71.090],
-  ["M9", 76.280, 73.090],
-  ["M9", 76.280, 75.090],
-  ["M9", 76.280, 77.090],
-  ["M9", 76.280, 79.090],
-  ["M9", 76.280, 81.090],
-  ["M9", 76.280, 83.090],
-  ["M9", 76.280, 85.090],
-  ["M9", 82.680, 171.090],
-  ["M9", 82.680, 173.090],
-  ["M9", 82.680, 175.090],
-  ["M9", 82.680, 177.090],
-  ["M9", 82.680, 179.090],
-  ["M9", 82.680, 181.090],
-  ["M9", 82.680, 183.090],
-  ["M9", 82.680, 185.090],
-  ["M9", 76.280, 171.090],
-  ["M9", 76.280, 173.090],
-  ["M9", 76.280, 175.090],
-  ["M9", 76.280, 177.090],
-  ["M9", 76.280, 179.090],
-  ["M9", 76.280, 181.090],
-  ["M9", 76.280, 183.090],
-  ["M9", 76.280, 185.090],
-  ["M9", 82.680, 271.090],
-  ["M9", 82.680, 273.090],
-  ["M9", 82.680, 275.090],
-  ["M9", 82.680, 277.090],
-  ["M9", 82.680, 279.090],
-  ["M9", 82.680, 281.090],
-  ["M9", 82.680, 283.090],
-  ["M9", 82.680, 285.090],
-  ["M9", 76.280, 271.090],
-  ["M9", 76.280, 273.090],
-  ["M9", 76.280, 275.090],
-  ["M9", 76.280, 277.090],
-  ["M9", 76.280, 279.090],
-  ["M9", 76.280, 281.090],
-  ["M9", 76.280, 283.090],
-  ["M9", 76.280, 285.090],
-  ["M9", 133.880, 21.090],
-  ["M9", 133.880, 23.090],
-  ["M9", 133.880, 25.090],
-  ["M9", 133.880, 27.090],
-  ["M9", 133.880, 29.090],
-  ["M9", 133.880, 31.090],
-  ["M9", 133.880, 33.090],
-  ["M9", 133.880, 35.090],
-  ["M9", 127.480, 21.090],
-  ["M9", 127.480, 23.090],
-  ["M9", 127.480, 25.090],
-  ["M9", 127.480, 27.090],
-  ["M9", 127.480, 29.090],
-  ["M9", 127.480, 31.090],
-  ["M9", 127.480, 33.090],
-  ["M9", 127.480, 35.090],
-  ["M9", 133.880, 121.090],
-  ["M9", 133.880, 123.090],
-  ["M9", 133.880, 125.090],
-  ["M9", 133.880, 127.090],
-  ["M9", 133.880, 129.090],
-  ["M9", 133.880, 131.090],
-  ["M9", 133.880, 133.090],
-  ["M9", 133.880, 135.090],
-  ["M9", 127.480, 121.090],
-  ["M9", 127.480, 123.090],
-  ["M9", 127.480, 125.090],
-  ["M9", 127.480, 127.090],
-  ["M9", 127.480, 129.090],
-  ["M9", 127.480, 131.090],
-  ["M9", 127.480, 133.090],
-  ["M9", 127.480, 135.090],
-  ["M9", 133.880, 221.090],
-  ["M9", 133.880, 223.090],
-  ["M9", 133.880, 225.090],
-  ["M9", 133.880, 227.090],
-  ["M9", 133.880, 229.090],
-  ["M9", 133.880, 231.090],
-  ["M9", 133.880, 233.090],
-  ["M9", 133.880, 235.090],
-  ["M9", 127.480, 221.090],
-  ["M9", 127.480, 223.090],
-  ["M9", 127.480, 225.090],
-  ["M9", 127.480, 227.090],
-  ["M9", 127.480, 229.090],
-  ["M9", 127.480, 231.090],
-  ["M9", 127.480, 233.090],
-  ["M9", 127.480, 235.090],
-  ["M9", 185.080, 71.090],
-  ["M9", 185.080, 73.090],
-  ["M9", 185.080, 75.090],
-  ["M9", 185.080, 77.090],
-  ["M9", 185.080, 79.090],
-  ["M9", 185.080, 81.090],
-  ["M9", 185.080, 83.090],
-  ["M9", 185.080, 85.090],
-  ["M9", 178.680, 71.090],
-  ["M9", 178.680, 73.090],
-  ["M9", 178.680, 75.090],
-  ["M9", 178.680, 77.090],
-  ["M9", 178.680, 79.090],
-  ["M9", 178.680, 81.090],
-  ["M9", 178.680, 83.090],
-  ["M9", 178.680, 85.090],
-  ["M9", 185.080, 171.090],
-  ["M9", 185.080, 173.090],
-  ["M9", 185.080, 175.090],
-  ["M9", 185.080, 177.090],
-  ["M9", 185.080, 179.090],
-  ["M9", 185.080, 181.090],
-  ["M9", 185.080, 183.090],
-  ["M9", 185.080, 185.090],
-  ["M9", 178.680, 171.090],
-  ["M9", 178.680, 173.090],
-  ["M9", 178.680, 175.090],
-  ["M9", 178.680, 177.090],
-  ["M9", 178.680, 179.090],
-  ["M9", 178.680, 181.090],
-  ["M9", 178.680, 183.090],
-  ["M9", 178.680, 185.090],
-  ["M9", 185.080, 271.090],
-  ["M9", 185.080, 273.090],
-  ["M9", 185.080, 275.090],
-  ["M9", 185.080, 277.090],
-  ["M9", 185.080, 279.090],
-  ["M9", 185.080, 281.090],
-  ["M9", 185.080, 283.090],
-  ["M9", 185.080, 285.090],
-  ["M9", 178.680, 271.090],
-  ["M9", 178.680, 273.090],
-  ["M9", 178.680, 275.090],
-  ["M9", 178.680, 277.090],
-  ["M9", 178.680, 279.090],
-  ["M9", 178.680, 281.090],
-  ["M9", 178.680, 283.090],
-  ["M9", 178.680, 285.090],
-  ["M9", 236.280, 21.090],
-  ["M9", 236.280, 23.090],
-  ["M9", 236.280, 25.090],
-  ["M9", 236.280, 27.090],
-  ["M9", 236.280, 29.090],
-  ["M9", 236.280, 31.090],
-  ["M9", 236.280, 33.090],
-  ["M9", 236.280, 35.090],
-  ["M9", 229.880, 21.090],
-  ["M9", 229.880, 23.090],
-  ["M9", 229.880, 25.090],
-  ["M9", 229.880, 27.090],
-  ["M9", 229.880, 29.090],
-  ["M9", 229.880, 31.090],
-  ["M9", 229.880, 33.090],
-  ["M9", 229.880, 35.090],
-  ["M9", 223.480, 21.090],
-  ["M9", 223.480, 23.090],
-  ["M9", 223.480, 25.090],
-  ["M9", 223.480, 27.090],
-  ["M9", 223.480, 29.090],
-  ["M9", 223.480, 31.090],
-  ["M9", 223.480, 33.090],
-  ["M9", 223.480, 35.090],
-  ["M9", 236.280, 121.090],
-  ["M9", 236.280, 123.090],
-  ["M9", 236.280, 125.090],
-  ["M9", 236.280, 127.090],
-  ["M9", 236.280, 129.090],
-  ["M9", 236.280, 131.090],
-  ["M9", 236.280, 133.090],
-  ["M9", 236.280, 135.090],
-  ["M9", 229.880, 121.090],
-  ["M9", 229.880, 123.090],
-  ["M9", 229.880, 125.090],
-  ["M9", 229.880, 127.090],
-  ["M9", 229.880, 129.090],
-  ["M9", 229.880, 131.090],
-  ["M9", 229.880, 133.090],
-  ["M9", 229.880, 135.090],
-  ["M9", 223.480, 121.090],
-  ["M9", 223.480, 123.090],
-  ["M9", 223.480, 125.090],
-  ["M9", 223.480, 127.090],
-  ["M9", 223.480, 129.090],
-  ["M9", 223.480, 131.090],
-  ["M9", 223.480, 133.090],
-  ["M9", 223.480, 135.090],
-  ["M9", 236.280, 221.090],
-  ["M9", 236.280, 223.090],
-  ["M9", 236.280, 225.090],
-  ["M9", 236.280, 227.090],
-  ["M9", 236.280, 229.090],
-  ["M9", 236.280, 231.090],
-  ["M9", 236.280, 233.090],
-  ["M9", 236.280, 235.090],
-  ["M9", 229.880, 221.090],
-  ["M9", 229.880, 223.090],
-  ["M9", 229.880, 225.090],
-  ["M9", 229.880, 227.090],
-  ["M9", 229.880, 229.090],
-  ["M9", 229.880, 231.090],
-  ["M9", 229.880, 233.090],
-  ["M9", 229.880, 235.090],
-  ["M9", 223.480, 221.090],
-  ["M9", 223.480, 223.090],
-  ["M9", 223.480, 225.090],
-  ["M9", 223.480, 227.090],
-  ["M9", 223.480, 229.090],
-  ["M9", 223.480, 231.090],
-  ["M9", 223.480, 233.090],
-  ["M9", 223.480, 235.090],
+  ["M9", 31.480, 21.360],
+  ["M9", 31.480, 23.360],
+  ["M9", 31.480, 25.360],
+  ["M9", 31.480, 27.360],
+  ["M9", 31.480, 29.360],
+  ["M9", 31.480, 31.360],
+  ["M9", 31.480, 33.360],
+  ["M9", 31.480, 35.360],
+  ["M9", 25.080, 21.360],
+  ["M9", 25.080, 23.360],
+  ["M9", 25.080, 25.360],
+  ["M9", 25.080, 27.360],
+  ["M9", 25.080, 29.360],
+  ["M9", 25.080, 31.360],
+  ["M9", 25.080, 33.360],
+  ["M9", 25.080, 35.360],
+  ["M9", 31.480, 121.360],
+  ["M9", 31.480, 123.360],
+  ["M9", 31.480, 125.360],
+  ["M9", 31.480, 127.360],
+  ["M9", 31.480, 129.360],
+  ["M9", 31.480, 131.360],
+  ["M9", 31.480, 133.360],
+  ["M9", 31.480, 135.360],
+  ["M9", 25.080, 121.360],
+  ["M9", 25.080, 123.360],
+  ["M9", 25.080, 125.360],
+  ["M9", 25.080, 127.360],
+  ["M9", 25.080, 129.360],
+  ["M9", 25.080, 131.360],
+  ["M9", 25.080, 133.360],
+  ["M9", 25.080, 135.360],
+  ["M9", 31.480, 221.360],
+  ["M9", 31.480, 223.360],
+  ["M9", 31.480, 225.360],
+  ["M9", 31.480, 227.360],
+  ["M9", 31.480, 229.360],
+  ["M9", 31.480, 231.360],
+  ["M9", 31.480, 233.360],
+  ["M9", 31.480, 235.360],
+  ["M9", 25.080, 221.360],
+  ["M9", 25.080, 223.360],
+  ["M9", 25.080, 225.360],
+  ["M9", 25.080, 227.360],
+  ["M9", 25.080, 229.360],
+  ["M9", 25.080, 231.360],
+  ["M9", 25.080, 233.360],
+  ["M9", 25.080, 235.360],
+  ["M9", 82.680, 71.360],
+  ["M9", 82.680, 73.360],
+  ["M9", 82.680, 75.360],
+  ["M9", 82.680, 77.360],
+  ["M9", 82.680, 79.360],
+  ["M9", 82.680, 81.360],
+  ["M9", 82.680, 83.360],
+  ["M9", 82.680, 85.360],
+  ["M9", 76.280, 71.360],
+  ["M9", 76.280, 73.360],
+  ["M9", 76.280, 75.360],
+  ["M9", 76.280, 77.360],
+  ["M9", 76.280, 79.360],
+  ["M9", 76.280, 81.360],
+  ["M9", 76.280, 83.360],
+  ["M9", 76.280, 85.360],
+  ["M9", 82.680, 171.360],
+  ["M9", 82.680, 173.360],
+  ["M9", 82.680, 175.360],
+  ["M9", 82.680, 177.360],
+  ["M9", 82.680, 179.360],
+  ["M9", 82.680, 181.360],
+  ["M9", 82.680, 183.360],
+  ["M9", 82.680, 185.360],
+  ["M9", 76.280, 171.360],
+  ["M9", 76.280, 173.360],
+  ["M9", 76.280, 175.360],
+  ["M9", 76.280, 177.360],
+  ["M9", 76.280, 179.360],
+  ["M9", 76.280, 181.360],
+  ["M9", 76.280, 183.360],
+  ["M9", 76.280, 185.360],
+  ["M9", 82.680, 271.360],
+  ["M9", 82.680, 273.360],
+  ["M9", 82.680, 275.360],
+  ["M9", 82.680, 277.360],
+  ["M9", 82.680, 279.360],
+  ["M9", 82.680, 281.360],
+  ["M9", 82.680, 283.360],
+  ["M9", 82.680, 285.360],
+  ["M9", 76.280, 271.360],
+  ["M9", 76.280, 273.360],
+  ["M9", 76.280, 275.360],
+  ["M9", 76.280, 277.360],
+  ["M9", 76.280, 279.360],
+  ["M9", 76.280, 281.360],
+  ["M9", 76.280, 283.360],
+  ["M9", 76.280, 285.360],
+  ["M9", 133.880, 21.360],
+  ["M9", 133.880, 23.360],
+  ["M9", 133.880, 25.360],
+  ["M9", 133.880, 27.360],
+  ["M9", 133.880, 29.360],
+  ["M9", 133.880, 31.360],
+  ["M9", 133.880, 33.360],
+  ["M9", 133.880, 35.360],
+  ["M9", 127.480, 21.360],
+  ["M9", 127.480, 23.360],
+  ["M9", 127.480, 25.360],
+  ["M9", 127.480, 27.360],
+  ["M9", 127.480, 29.360],
+  ["M9", 127.480, 31.360],
+  ["M9", 127.480, 33.360],
+  ["M9", 127.480, 35.360],
+  ["M9", 133.880, 121.360],
+  ["M9", 133.880, 123.360],
+  ["M9", 133.880, 125.360],
+  ["M9", 133.880, 127.360],
+  ["M9", 133.880, 129.360],
+  ["M9", 133.880, 131.360],
+  ["M9", 133.880, 133.360],
+  ["M9", 133.880, 135.360],
+  ["M9", 127.480, 121.360],
+  ["M9", 127.480, 123.360],
+  ["M9", 127.480, 125.360],
+  ["M9", 127.480, 127.360],
+  ["M9", 127.480, 129.360],
+  ["M9", 127.480, 131.360],
+  ["M9", 127.480, 133.360],
+  ["M9", 127.480, 135.360],
+  ["M9", 133.880, 221.360],
+  ["M9", 133.880, 223.360],
+  ["M9", 133.880, 225.360],
+  ["M9", 133.880, 227.360],
+  ["M9", 133.880, 229.360],
+  ["M9", 133.880, 231.360],
+  ["M9", 133.880, 233.360],
+  ["M9", 133.880, 235.360],
+  ["M9", 127.480, 221.360],
+  ["M9", 127.480, 223.360],
+  ["M9", 127.480, 225.360],
+  ["M9", 127.480, 227.360],
+  ["M9", 127.480, 229.360],
+  ["M9", 127.480, 231.360],
+  ["M9", 127.480, 233.360],
+  ["M9", 127.480, 235.360],
+  ["M9", 185.080, 71.360],
+  ["M9", 185.080, 73.360],
+  ["M9", 185.080, 75.360],
+  ["M9", 185.080, 77.360],
+  ["M9", 185.080, 79.360],
+  ["M9", 185.080, 81.360],
+  ["M9", 185.080, 83.360],
+  ["M9", 185.080, 85.360],
+  ["M9", 178.680, 71.360],
+  ["M9", 178.680, 73.360],
+  ["M9", 178.680, 75.360],
+  ["M9", 178.680, 77.360],
+  ["M9", 178.680, 79.360],
+  ["M9", 178.680, 81.360],
+  ["M9", 178.680, 83.360],
+  ["M9", 178.680, 85.360],
+  ["M9", 185.080, 171.360],
+  ["M9", 185.080, 173.360],
+  ["M9", 185.080, 175.360],
+  ["M9", 185.080, 177.360],
+  ["M9", 185.080, 179.360],
+  ["M9", 185.080, 181.360],
+  ["M9", 185.080, 183.360],
+  ["M9", 185.080, 185.360],
+  ["M9", 178.680, 171.360],
+  ["M9", 178.680, 173.360],
+  ["M9", 178.680, 175.360],
+  ["M9", 178.680, 177.360],
+  ["M9", 178.680, 179.360],
+  ["M9", 178.680, 181.360],
+  ["M9", 178.680, 183.360],
+  ["M9", 178.680, 185.360],
+  ["M9", 185.080, 271.360],
+  ["M9", 185.080, 273.360],
+  ["M9", 185.080, 275.360],
+  ["M9", 185.080, 277.360],
+  ["M9", 185.080, 279.360],
+  ["M9", 185.080, 281.360],
+  ["M9", 185.080, 283.360],
+  ["M9", 185.080, 285.360],
+  ["M9", 178.680, 271.360],
+  ["M9", 178.680, 273.360],
+  ["M9", 178.680, 275.360],
+  ["M9", 178.680, 277.360],
+  ["M9", 178.680, 279.360],
+  ["M9", 178.680, 281.360],
+  ["M9", 178.680, 283.360],
+  ["M9", 178.680, 285.360],
+  ["M9", 236.280, 21.360],
+  ["M9", 236.280, 23.360],
+  ["M9", 236.280, 25.360],
+  ["M9", 236.280, 27.360],
+  ["M9", 236.280, 29.360],
+  ["M9", 236.280, 31.360],
+  ["M9", 236.280, 33.360],
+  ["M9", 236.280, 35.360],
+  ["M9", 229.880, 21.360],
+  ["M9", 229.880, 23.360],
+  ["M9", 229.880, 25.360],
+  ["M9", 229.880, 27.360],
+  ["M9", 229.880, 29.360],
+  ["M9", 229.880, 31.360],
+  ["M9", 229.880, 33.360],
+  ["M9", 229.880, 35.360],
+  ["M9", 223.480, 21.360],
+  ["M9", 223.480, 23.360],
+  ["M9", 223.480, 25.360],
+  ["M9", 223.480, 27.360],
+  ["M9", 223.480, 29.360],
+  ["M9", 223.480, 31.360],
+  ["M9", 223.480, 33.360],
+  ["M9", 223.480, 35.360],
+  ["M9", 236.280, 121.360],
+  ["M9", 236.280, 123.360],
+  ["M9", 236.280, 125.360],
+  ["M9", 236.280, 127.360],
+  ["M9", 236.280, 129.360],
+  ["M9", 236.280, 131.360],
+  ["M9", 236.280, 133.360],
+  ["M9", 236.280, 135.360],
+  ["M9", 229.880, 121.360],
+  ["M9", 229.880, 123.360],
+  ["M9", 229.880, 125.360],
+  ["M9", 229.880, 127.360],
+  ["M9", 229.880, 129.360],
+  ["M9", 229.880, 131.360],
+  ["M9", 229.880, 133.360],
+  ["M9", 229.880, 135.360],
+  ["M9", 223.480, 121.360],
+  ["M9", 223.480, 123.360],
+  ["M9", 223.480, 125.360],
+  ["M9", 223.480, 127.360],
+  ["M9", 223.480, 129.360],
+  ["M9", 223.480, 131.360],
+  ["M9", 223.480, 133.360],
+  ["M9", 223.480, 135.360],
+  ["M9", 236.280, 221.360],
+  ["M9", 236.280, 223.360],
+  ["M9", 236.280, 225.360],
+  ["M9", 236.280, 227.360],
+  ["M9", 236.280, 229.360],
+  ["M9", 236.280, 231.360],
+  ["M9", 236.280, 233.360],
+  ["M9", 236.280, 235.360],
+  ["M9", 229.880, 221.360],
+  ["M9", 229.880, 223.360],
+  ["M9", 229.880, 225.360],
+  ["M9", 229.880, 227.360],
+  ["M9", 229.880, 229.360],
+  ["M9", 229.880, 231.360],
+  ["M9", 229.880, 233.360],
+  ["M9", 229.880, 235.360],
+  ["M9", 223.480, 221.360],
+  ["M9", 223.480, 223.360],
+  ["M9", 223.480, 225.360],
+  ["M9", 223.480, 227.360],
+  ["M9", 223.480, 229.360],
+  ["M9", 223.480, 231.360],
+  ["M9", 223.480, 233.360],
+  ["M9", 223.480, 235.360],
 ]
 # VSS: 15 bumps, 264 points
 sources.VSS = [
-  ["M9", 34.680, 71.090],
-  ["M9", 34.680, 73.090],
-  ["M9", 34.680, 75.090],
-  ["M9", 34.680, 77.090],
-  ["M9", 34.680, 79.090],
-  ["M9", 34.680, 81.090],
-  ["M9", 34.680, 83.090],
-  ["M9", 34.680, 85.090],
-  ["M9", 28.280, 71.090],
-  ["M9", 28.280, 73.090],
-  ["M9", 28.280, 75.090],
-  ["M9", 28.280, 77.090],
-  ["M9", 28.280, 79.090],
-  ["M9", 28.280, 81.090],
-  ["M9", 28.280, 83.090],
-  ["M9", 28.280, 85.090],
-  ["M9", 34.680, 171.090],
-  ["M9", 34.680, 173.090],
-  ["M9", 34.680, 175.090],
-  ["M9", 34.680, 177.090],
-  ["M9", 34.680, 179.090],
-  ["M9", 34.680, 181.090],
-  ["M9", 34.680, 183.090],
-  ["M9", 34.680, 185.090],
-  ["M9", 28.280, 171.090],
-  ["M9", 28.280, 173.090],
-  ["M9", 28.280, 175.090],
-  ["M9", 28.280, 177.090],
-  ["M9", 28.280, 179.090],
-  ["M9", 28.280, 181.090],
-  ["M9", 28.280, 183.090],
-  ["M9", 28.280, 185.090],
-  ["M9", 34.680, 271.090],
-  ["M9", 34.680, 273.090],
-  ["M9", 34.680, 275.090],
-  ["M9", 34.680, 277.090],
-  ["M9", 34.680, 279.090],
-  ["M9", 34.680, 281.090],
-  ["M9", 34.680, 283.090],
-  ["M9", 34.680, 285.090],
-  ["M9", 28.280, 271.090],
-  ["M9", 28.280, 273.090],
-  ["M9", 28.280, 275.090],
-  ["M9", 28.280, 277.090],
-  ["M9", 28.280, 279.090],
-  ["M9", 28.280, 281.090],
-  ["M9", 28.280, 283.090],
-  ["M9", 28.280, 285.090],
-  ["M9", 85.880, 21.090],
-  ["M9", 85.880, 23.090],
-  ["M9", 85.880, 25.090],
-  ["M9", 85.880, 27.090],
-  ["M9", 85.880, 29.090],
-  ["M9", 85.880, 31.090],
-  ["M9", 85.880, 33.090],
-  ["M9", 85.880, 35.090],
-  ["M9", 79.480, 21.090],
-  ["M9", 79.480, 23.090],
-  ["M9", 79.480, 25.090],
-  ["M9", 79.480, 27.090],
-  ["M9", 79.480, 29.090],
-  ["M9", 79.480, 31.090],
-  ["M9", 79.480, 33.090],
-  ["M9", 79.480, 35.090],
-  ["M9", 85.880, 121.090],
-  ["M9", 85.880, 123.090],
-  ["M9", 85.880, 125.090],
-  ["M9", 85.880, 127.090],
-  ["M9", 85.880, 129.090],
-  ["M9", 85.880, 131.090],
-  ["M9", 85.880, 133.090],
-  ["M9", 85.880, 135.090],
-  ["M9", 79.480, 121.090],
-  ["M9", 79.480, 123.090],
-  ["M9", 79.480, 125.090],
-  ["M9", 79.480, 127.090],
-  ["M9", 79.480, 129.090],
-  ["M9", 79.480, 131.090],
-  ["M9", 79.480, 133.090],
-  ["M9", 79.480, 135.090],
-  ["M9", 85.880, 221.090],
-  ["M9", 85.880, 223.090],
-  ["M9", 85.880, 225.090],
-  ["M9", 85.880, 227.090],
-  ["M9", 85.880, 229.090],
-  ["M9", 85.880, 231.090],
-  ["M9", 85.880, 233.090],
-  ["M9", 85.880, 235.090],
-  ["M9", 79.480, 221.090],
-  ["M9", 79.480, 223.090],
-  ["M9", 79.480, 225.090],
-  ["M9", 79.480, 227.090],
-  ["M9", 79.480, 229.090],
-  ["M9", 79.480, 231.090],
-  ["M9", 79.480, 233.090],
-  ["M9", 79.480, 235.090],
-  ["M9", 137.080, 71.090],
-  ["M9", 137.080, 73.090],
-  ["M9", 137.080, 75.090],
-  ["M9", 137.080, 77.090],
-  ["M9", 137.080, 79.090],
-  ["M9", 137.080, 81.090],
-  ["M9", 137.080, 83.090],
-  ["M9", 137.080, 85.090],
-  ["M9", 130.680, 71.090],
-  ["M9", 130.680, 73.090],
-  ["M9", 130.680, 75.090],
-  ["M9", 130.680, 77.090],
-  ["M9", 130.680, 79.090],
-  ["M9", 130.680, 81.090],
-  ["M9", 130.680, 83.090],
-  ["M9", 130.680, 85.090],
-  ["M9", 124.280, 71.090],
-  ["M9", 124.280, 73.090],
-  ["M9", 124.280, 75.090],
-  ["M9", 124.280, 77.090],
-  ["M9", 124.280, 79.090],
-  ["M9", 124.280, 81.090],
-  ["M9", 124.280, 83.090],
-  ["M9", 124.280, 85.090],
-  ["M9", 137.080, 171.090],
-  ["M9", 137.080, 173.090],
-  ["M9", 137.080, 175.090],
-  ["M9", 137.080, 177.090],
-  ["M9", 137.080, 179.090],
-  ["M9", 137.080, 181.090],
-  ["M9", 137.080, 183.090],
-  ["M9", 137.080, 185.090],
-  ["M9", 130.680, 171.090],
-  ["M9", 130.680, 173.090],
-  ["M9", 130.680, 175.090],
-  ["M9", 130.680, 177.090],
-  ["M9", 130.680, 179.090],
-  ["M9", 130.680, 181.090],
-  ["M9", 130.680, 183.090],
-  ["M9", 130.680, 185.090],
-  ["M9", 124.280, 171.090],
-  ["M9", 124.280, 173.090],
-  ["M9", 124.280, 175.090],
-  ["M9", 124.280, 177.090],
-  ["M9", 124.280, 179.090],
-  ["M9", 124.280, 181.090],
-  ["M9", 124.280, 183.090],
-  ["M9", 124.280, 185.090],
-  ["M9", 137.080, 271.090],
-  ["M9", 137.080, 273.090],
-  ["M9", 137.080, 275.090],
-  ["M9", 137.080, 277.090],
-  ["M9", 137.080, 279.090],
-  ["M9", 137.080, 281.090],
-  ["M9", 137.080, 283.090],
-  ["M9", 137.080, 285.090],
-  ["M9", 130.680, 271.090],
-  ["M9", 130.680, 273.090],
-  ["M9", 130.680, 275.090],
-  ["M9", 130.680, 277.090],
-  ["M9", 130.680, 279.090],
-  ["M9", 130.680, 281.090],
-  ["M9", 130.680, 283.090],
-  ["M9", 130.680, 285.090],
-  ["M9", 124.280, 271.090],
-  ["M9", 124.280, 273.090],
-  ["M9", 124.280, 275.090],
-  ["M9", 124.280, 277.090],
-  ["M9", 124.280, 279.090],
-  ["M9", 124.280, 281.090],
-  ["M9", 124.280, 283.090],
-  ["M9", 124.280, 285.090],
-  ["M9", 181.880, 21.090],
-  ["M9", 181.880, 23.090],
-  ["M9", 181.880, 25.090],
-  ["M9", 181.880, 27.090],
-  ["M9", 181.880, 29.090],
-  ["M9", 181.880, 31.090],
-  ["M9", 181.880, 33.090],
-  ["M9", 181.880, 35.090],
-  ["M9", 175.480, 21.090],
-  ["M9", 175.480, 23.090],
-  ["M9", 175.480, 25.090],
-  ["M9", 175.480, 27.090],
-  ["M9", 175.480, 29.090],
-  ["M9", 175.480, 31.090],
-  ["M9", 175.480, 33.090],
-  ["M9", 175.480, 35.090],
-  ["M9", 181.880, 121.090],
-  ["M9", 181.880, 123.090],
-  ["M9", 181.880, 125.090],
-  ["M9", 181.880, 127.090],
-  ["M9", 181.880, 129.090],
-  ["M9", 181.880, 131.090],
-  ["M9", 181.880, 133.090],
-  ["M9", 181.880, 135.090],
-  ["M9", 175.480, 121.090],
-  ["M9", 175.480, 123.090],
-  ["M9", 175.480, 125.090],
-  ["M9", 175.480, 127.090],
-  ["M9", 175.480, 129.090],
-  ["M9", 175.480, 131.090],
-  ["M9", 175.480, 133.090],
-  ["M9", 175.480, 135.090],
-  ["M9", 181.880, 221.090],
-  ["M9", 181.880, 223.090],
-  ["M9", 181.880, 225.090],
-  ["M9", 181.880, 227.090],
-  ["M9", 181.880, 229.090],
-  ["M9", 181.880, 231.090],
-  ["M9", 181.880, 233.090],
-  ["M9", 181.880, 235.090],
-  ["M9", 175.480, 221.090],
-  ["M9", 175.480, 223.090],
-  ["M9", 175.480, 225.090],
-  ["M9", 175.480, 227.090],
-  ["M9", 175.480, 229.090],
-  ["M9", 175.480, 231.090],
-  ["M9", 175.480, 233.090],
-  ["M9", 175.480, 235.090],
-  ["M9", 233.080, 71.090],
-  ["M9", 233.080, 73.090],
-  ["M9", 233.080, 75.090],
-  ["M9", 233.080, 77.090],
-  ["M9", 233.080, 79.090],
-  ["M9", 233.080, 81.090],
-  ["M9", 233.080, 83.090],
-  ["M9", 233.080, 85.090],
-  ["M9", 226.680, 71.090],
-  ["M9", 226.680, 73.090],
-  ["M9", 226.680, 75.090],
-  ["M9", 226.680, 77.090],
-  ["M9", 226.680, 79.090],
-  ["M9", 226.680, 81.090],
-  ["M9", 226.680, 83.090],
-  ["M9", 226.680, 85.090],
-  ["M9", 233.080, 171.090],
-  ["M9", 233.080, 173.090],
-  ["M9", 233.080, 175.090],
-  ["M9", 233.080, 177.090],
-  ["M9", 233.080, 179.090],
-  ["M9", 233.080, 181.090],
-  ["M9", 233.080, 183.090],
-  ["M9", 233.080, 185.090],
-  ["M9", 226.680, 171.090],
-  ["M9", 226.680, 173.090],
-  ["M9", 226.680, 175.090],
-  ["M9", 226.680, 177.090],
-  ["M9", 226.680, 179.090],
-  ["M9", 226.680, 181.090],
-  ["M9", 226.680, 183.090],
-  ["M9", 226.680, 185.090],
-  ["M9", 233.080, 271.090],
-  ["M9", 233.080, 273.090],
-  ["M9", 233.080, 275.090],
-  ["M9", 233.080, 277.090],
-  ["M9", 233.080, 279.090],
-  ["M9", 233.080, 281.090],
-  ["M9", 233.080, 283.090],
-  ["M9", 233.080, 285.090],
-  ["M9", 226.680, 271.090],
-  ["M9", 226.680, 273.090],
-  ["M9", 226.680, 275.090],
-  ["M9", 226.680, 277.090],
-  ["M9", 226.680, 279.090],
-  ["M9", 226.680, 281.090],
-  ["M9", 226.680, 283.090],
-  ["M9", 226.680, 285.090],
+  ["M9", 34.680, 71.360],
+  ["M9", 34.680, 73.360],
+  ["M9", 34.680, 75.360],
+  ["M9", 34.680, 77.360],
+  ["M9", 34.680, 79.360],
+  ["M9", 34.680, 81.360],
+  ["M9", 34.680, 83.360],
+  ["M9", 34.680, 85.360],
+  ["M9", 28.280, 71.360],
+  ["M9", 28.280, 73.360],
+  ["M9", 28.280, 75.360],
+  ["M9", 28.280, 77.360],
+  ["M9", 28.280, 79.360],
+  ["M9", 28.280, 81.360],
+  ["M9", 28.280, 83.360],
+  ["M9", 28.280, 85.360],
+  ["M9", 34.680, 171.360],
+  ["M9", 34.680, 173.360],
+  ["M9", 34.680, 175.360],
+  ["M9", 34.680, 177.360],
+  ["M9", 34.680, 179.360],
+  ["M9", 34.680, 181.360],
+  ["M9", 34.680, 183.360],
+  ["M9", 34.680, 185.360],
+  ["M9", 28.280, 171.360],
+  ["M9", 28.280, 173.360],
+  ["M9", 28.280, 175.360],
+  ["M9", 28.280, 177.360],
+  ["M9", 28.280, 179.360],
+  ["M9", 28.280, 181.360],
+  ["M9", 28.280, 183.360],
+  ["M9", 28.280, 185.360],
+  ["M9", 34.680, 271.360],
+  ["M9", 34.680, 273.360],
+  ["M9", 34.680, 275.360],
+  ["M9", 34.680, 277.360],
+  ["M9", 34.680, 279.360],
+  ["M9", 34.680, 281.360],
+  ["M9", 34.680, 283.360],
+  ["M9", 34.680, 285.360],
+  ["M9", 28.280, 271.360],
+  ["M9", 28.280, 273.360],
+  ["M9", 28.280, 275.360],
+  ["M9", 28.280, 277.360],
+  ["M9", 28.280, 279.360],
+  ["M9", 28.280, 281.360],
+  ["M9", 28.280, 283.360],
+  ["M9", 28.280, 285.360],
+  ["M9", 85.880, 21.360],
+  ["M9", 85.880, 23.360],
+  ["M9", 85.880, 25.360],
+  ["M9", 85.880, 27.360],
+  ["M9", 85.880, 29.360],
+  ["M9", 85.880, 31.360],
+  ["M9", 85.880, 33.360],
+  ["M9", 85.880, 35.360],
+  ["M9", 79.480, 21.360],
+  ["M9", 79.480, 23.360],
+  ["M9", 79.480, 25.360],
+  ["M9", 79.480, 27.360],
+  ["M9", 79.480, 29.360],
+  ["M9", 79.480, 31.360],
+  ["M9", 79.480, 33.360],
+  ["M9", 79.480, 35.360],
+  ["M9", 85.880, 121.360],
+  ["M9", 85.880, 123.360],
+  ["M9", 85.880, 125.360],
+  ["M9", 85.880, 127.360],
+  ["M9", 85.880, 129.360],
+  ["M9", 85.880, 131.360],
+  ["M9", 85.880, 133.360],
+  ["M9", 85.880, 135.360],
+  ["M9", 79.480, 121.360],
+  ["M9", 79.480, 123.360],
+  ["M9", 79.480, 125.360],
+  ["M9", 79.480, 127.360],
+  ["M9", 79.480, 129.360],
+  ["M9", 79.480, 131.360],
+  ["M9", 79.480, 133.360],
+  ["M9", 79.480, 135.360],
+  ["M9", 85.880, 221.360],
+  ["M9", 85.880, 223.360],
+  ["M9", 85.880, 225.360],
+  ["M9", 85.880, 227.360],
+  ["M9", 85.880, 229.360],
+  ["M9", 85.880, 231.360],
+  ["M9", 85.880, 233.360],
+  ["M9", 85.880, 235.360],
+  ["M9", 79.480, 221.360],
+  ["M9", 79.480, 223.360],
+  ["M9", 79.480, 225.360],
+  ["M9", 79.480, 227.360],
+  ["M9", 79.480, 229.360],
+  ["M9", 79.480, 231.360],
+  ["M9", 79.480, 233.360],
+  ["M9", 79.480, 235.360],
+  ["M9", 137.080, 71.360],
+  ["M9", 137.080, 73.360],
+  ["M9", 137.080, 75.360],
+  ["M9", 137.080, 77.360],
+  ["M9", 137.080, 79.360],
+  ["M9", 137.080, 81.360],
+  ["M9", 137.080, 83.360],
+  ["M9", 137.080, 85.360],
+  ["M9", 130.680, 71.360],
+  ["M9", 130.680, 73.360],
+  ["M9", 130.680, 75.360],
+  ["M9", 130.680, 77.360],
+  ["M9", 130.680, 79.360],
+  ["M9", 130.680, 81.360],
+  ["M9", 130.680, 83.360],
+  ["M9", 130.680, 85.360],
+  ["M9", 124.280, 71.360],
+  ["M9", 124.280, 73.360],
+  ["M9", 124.280, 75.360],
+  ["M9", 124.280, 77.360],
+  ["M9", 124.280, 79.360],
+  ["M9", 124.280, 81.360],
+  ["M9", 124.280, 83.360],
+  ["M9", 124.280, 85.360],
+  ["M9", 137.080, 171.360],
+  ["M9", 137.080, 173.360],
+  ["M9", 137.080, 175.360],
+  ["M9", 137.080, 177.360],
+  ["M9", 137.080, 179.360],
+  ["M9", 137.080, 181.360],
+  ["M9", 137.080, 183.360],
+  ["M9", 137.080, 185.360],
+  ["M9", 130.680, 171.360],
+  ["M9", 130.680, 173.360],
+  ["M9", 130.680, 175.360],
+  ["M9", 130.680, 177.360],
+  ["M9", 130.680, 179.360],
+  ["M9", 130.680, 181.360],
+  ["M9", 130.680, 183.360],
+  ["M9", 130.680, 185.360],
+  ["M9", 124.280, 171.360],
+  ["M9", 124.280, 173.360],
+  ["M9", 124.280, 175.360],
+  ["M9", 124.280, 177.360],
+  ["M9", 124.280, 179.360],
+  ["M9", 124.280, 181.360],
+  ["M9", 124.280, 183.360],
+  ["M9", 124.280, 185.360],
+  ["M9", 137.080, 271.360],
+  ["M9", 137.080, 273.360],
+  ["M9", 137.080, 275.360],
+  ["M9", 137.080, 277.360],
+  ["M9", 137.080, 279.360],
+  ["M9", 137.080, 281.360],
+  ["M9", 137.080, 283.360],
+  ["M9", 137.080, 285.360],
+  ["M9", 130.680, 271.360],
+  ["M9", 130.680, 273.360],
+  ["M9", 130.680, 275.360],
+  ["M9", 130.680, 277.360],
+  ["M9", 130.680, 279.360],
+  ["M9", 130.680, 281.360],
+  ["M9", 130.680, 283.360],
+  ["M9", 130.680, 285.360],
+  ["M9", 124.280, 271.360],
+  ["M9", 124.280, 273.360],
+  ["M9", 124.280, 275.360],
+  ["M9", 124.280, 277.360],
+  ["M9", 124.280, 279.360],
+  ["M9", 124.280, 281.360],
+  ["M9", 124.280, 283.360],
+  ["M9", 124.280, 285.360],
+  ["M9", 181.880, 21.360],
+  ["M9", 181.880, 23.360],
+  ["M9", 181.880, 25.360],
+  ["M9", 181.880, 27.360],
+  ["M9", 181.880, 29.360],
+  ["M9", 181.880, 31.360],
+  ["M9", 181.880, 33.360],
+  ["M9", 181.880, 35.360],
+  ["M9", 175.480, 21.360],
+  ["M9", 175.480, 23.360],
+  ["M9", 175.480, 25.360],
+  ["M9", 175.480, 27.360],
+  ["M9", 175.480, 29.360],
+  ["M9", 175.480, 31.360],
+  ["M9", 175.480, 33.360],
+  ["M9", 175.480, 35.360],
+  ["M9", 181.880, 121.360],
+  ["M9", 181.880, 123.360],
+  ["M9", 181.880, 125.360],
+  ["M9", 181.880, 127.360],
+  ["M9", 181.880, 129.360],
+  ["M9", 181.880, 131.360],
+  ["M9", 181.880, 133.360],
+  ["M9", 181.880, 135.360],
+  ["M9", 175.480, 121.360],
+  ["M9", 175.480, 123.360],
+  ["M9", 175.480, 125.360],
+  ["M9", 175.480, 127.360],
+  ["M9", 175.480, 129.360],
+  ["M9", 175.480, 131.360],
+  ["M9", 175.480, 133.360],
+  ["M9", 175.480, 135.360],
+  ["M9", 181.880, 221.360],
+  ["M9", 181.880, 223.360],
+  ["M9", 181.880, 225.360],
+  ["M9", 181.880, 227.360],
+  ["M9", 181.880, 229.360],
+  ["M9", 181.880, 231.360],
+  ["M9", 181.880, 233.360],
+  ["M9", 181.880, 235.360],
+  ["M9", 175.480, 221.360],
+  ["M9", 175.480, 223.360],
+  ["M9", 175.480, 225.360],
+  ["M9", 175.480, 227.360],
+  ["M9", 175.480, 229.360],
+  ["M9", 175.480, 231.360],
+  ["M9", 175.480, 233.360],
+  ["M9", 175.480, 235.360],
+  ["M9", 233.080, 71.360],
+  ["M9", 233.080, 73.360],
+  ["M9", 233.080, 75.360],
+  ["M9", 233.080, 77.360],
+  ["M9", 233.080, 79.360],
+  ["M9", 233.080, 81.360],
+  ["M9", 233.080, 83.360],
+  ["M9", 233.080, 85.360],
+  ["M9", 226.680, 71.360],
+  ["M9", 226.680, 73.360],
+  ["M9", 226.680, 75.360],
+  ["M9", 226.680, 77.360],
+  ["M9", 226.680, 79.360],
+  ["M9", 226.680, 81.360],
+  ["M9", 226.680, 83.360],
+  ["M9", 226.680, 85.360],
+  ["M9", 233.080, 171.360],
+  ["M9", 233.080, 173.360],
+  ["M9", 233.080, 175.360],
+  ["M9", 233.080, 177.360],
+  ["M9", 233.080, 179.360],
+  ["M9", 233.080, 181.360],
+  ["M9", 233.080, 183.360],
+  ["M9", 233.080, 185.360],
+  ["M9", 226.680, 171.360],
+  ["M9", 226.680, 173.360],
+  ["M9", 226.680, 175.360],
+  ["M9", 226.680, 177.360],
+  ["M9", 226.680, 179.360],
+  ["M9", 226.680, 181.360],
+  ["M9", 226.680, 183.360],
+  ["M9", 226.680, 185.360],
+  ["M9", 233.080, 271.360],
+  ["M9", 233.080, 273.360],
+  ["M9", 233.080, 275.360],
+  ["M9", 233.080, 277.360],
+  ["M9", 233.080, 279.360],
+  ["M9", 233.080, 281.360],
+  ["M9", 233.080, 283.360],
+  ["M9", 233.080, 285.360],
+  ["M9", 226.680, 271.360],
+  ["M9", 226.680, 273.360],
+  ["M9", 226.680, 275.360],
+  ["M9", 226.680, 277.360],
+  ["M9", 226.680, 279.360],
+  ["M9", 226.680, 281.360],
+  ["M9", 226.680, 283.360],
+  ["M9", 226.680, 285.360],
 ]
