@@ -321,7 +321,8 @@ use_mode func
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 # the delay cells give hold more delay for their area than buffers
-repair_hold_in_modes -placement $hold_margin
+source $::env(FLOW_DIR)/hold.tcl
+repair_hold -placement $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -53,7 +53,8 @@ repair_timing -setup -setup_margin $setup_margin
 if {![info exists route_hold_margin]} {
   set route_hold_margin $hold_margin
 }
-repair_hold_in_modes -global_routing $route_hold_margin
+source $::env(FLOW_DIR)/hold.tcl
+repair_hold -global_routing $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
