@@ -37,6 +37,15 @@ proc repair_hold {parasitics margin} {
     }
     estimate_parasitics $parasitics
     repair_timing -hold -hold_margin $margin
+    # the resizer takes the delay cell with the most delay for its area, whose
+    # 112 to 132 ps at SS no input path of the top can spare (run r16: 202
+    # input endpoints left at -8.9 ps after global route), so the endpoints
+    # left over get the smallest one
+    if {[llength $hold_cells] > 1} {
+      set_dont_use [get_lib_cells [lrange $hold_cells 1 end]]
+      repair_timing -hold -hold_margin $margin
+      unset_dont_use [get_lib_cells [lrange $hold_cells 1 end]]
+    }
     puts [format "hold repair %s: worst hold %.1f ps, worst setup %.1f ps" $mode \
       [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     if {$mode eq "shift"} {

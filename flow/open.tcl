@@ -108,25 +108,6 @@ proc use_mode {mode} {
   }
 }
 
-# hold in every mode, since a hold check does not depend on the period; func
-# is read last and stays loaded
-proc repair_hold_in_modes {parasitics margin} {
-  global root design hold_cells
-  if {[llength $hold_cells]} {
-    unset_dont_use [get_lib_cells $hold_cells]
-  }
-  foreach mode {func mbist shift func} {
-    use_mode $mode
-    estimate_parasitics $parasitics
-    repair_timing -hold -hold_margin $margin
-    puts [format "hold repair %s: worst hold %.1f ps, worst setup %.1f ps" $mode \
-      [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-  }
-  if {[llength $hold_cells]} {
-    set_dont_use [get_lib_cells $hold_cells]
-  }
-}
-
 # SPEF without its date line, so that an extraction of the same wires gives
 # the same file
 proc write_spef_stable {file} {

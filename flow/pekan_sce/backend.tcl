@@ -39,5 +39,10 @@ set route_options {-allow_congestion}
 # 4,243 with 0.25 on every layer, 826 with 0.1 on M4 and M6)
 set route_adjustments {M2 0.35 M3 0.25 M4 0.1 M5 0.25 M6 0.1 M7 0.25}
 
+# repair after routing
+# on extracted wires the hold margin keeps only the few ps that flat timing
+# reads worse than the block alone
+set eco_hold_margin 5
+
 # fill, one filler of each width in every threshold voltage
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
