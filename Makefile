@@ -334,14 +334,33 @@ check-behind:
 	tb/behind_check.sh
 	tb/behind_check.sh --bad
 
-# every level from its checkout to GDS, then sign-off and the project's own checks
-.PHONY: signoff
-signoff: all
+# every level from its checkout to GDS, then sign-off and the project's own
+# checks; the partition's sign-off runs beside the top's flow (make -j2), each
+# level's verdict and wall time in build/signoff/LEVEL.log; SIGNOFF_FLAGS=--record
+# writes the figures to runs/signoff.csv
+SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?=
+.PHONY: signoff signoff-levels signoff-sce_partition signoff-pekan_sce
+signoff-sce_partition: partition abstract
+signoff-pekan_sce: top
+signoff-sce_partition signoff-pekan_sce:
+	@mkdir -p build/signoff
+	@start=$$(date +%s); status=0; \
+	signoff run signoff/$(subst signoff-,,$@).toml --out build/signoff/$(subst signoff-,,$@) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  > build/signoff/$(subst signoff-,,$@).log 2>&1 || status=$$?; \
+	echo "wall time $$(( $$(date +%s) - start )) s" >> build/signoff/$(subst signoff-,,$@).log; \
+	grep -E '^SIGNOFF' build/signoff/$(subst signoff-,,$@).log || tail -5 build/signoff/$(subst signoff-,,$@).log; \
+	exit $$status
+
+signoff-levels:
+	$(MAKE) --no-print-directory -k -j2 signoff-sce_partition signoff-pekan_sce
+
+signoff:
 	@status=0; \
-	for level in sce_partition pekan_sce; do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
-	done; \
+	$(MAKE) --no-print-directory signoff-levels || status=1; \
 	for target in check-flat-timing check-ir-combined check-behind check-scan check-bist check-reset check-floorplan check-floorplan-cases check-gds-cases; do \
+	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$target || status=1; \
+	  echo "$$target: wall time $$(( $$(date +%s) - start )) s"; \
 	done; \
 	exit $$status
