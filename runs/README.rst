@@ -201,3 +201,14 @@ commit that first held them.
      - 0 (detailed route); routing and lvs pass
      - 59,382 with macros (76%)
      - SRAM clock pins on buffers of their own, 25% slew margin at global route; r14_r15_top_to_gds.rst
+   * - r16
+     - both levels, C = 4
+     - c1095c0 RTL, ef11c37 flow
+     - GDS; development run with restarts, logs lost
+     - +0.5 (top, func and mbist, final report); partition +32.7
+     - 0
+     - -10.5 ps (top, every mode, FF); partition +11.0 ps
+     - 0
+     - 0 (detailed route)
+     -
+     - SPEF read before the constraints, shift hold kept to scan pins, HB1 for leftover hold; r16_closure_trials.rst
