@@ -335,9 +335,10 @@ check-behind:
 	tb/behind_check.sh --bad
 
 # every level from its checkout to GDS, then sign-off and the project's own
-# checks; the partition's sign-off runs beside the top's flow (make -j2), each
-# level's verdict and wall time in build/signoff/LEVEL.log; SIGNOFF_FLAGS=--record
-# writes the figures to runs/signoff.csv
+# checks. The partition's sign-off runs beside the top's flow, and the top's
+# beside the own checks; each level's verdict and wall time are in
+# build/signoff/LEVEL.log. SIGNOFF_FLAGS=--record writes the figures to
+# runs/signoff.csv.
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-levels signoff-sce_partition signoff-pekan_sce
@@ -352,15 +353,25 @@ signoff-sce_partition signoff-pekan_sce:
 	grep -E '^SIGNOFF' build/signoff/$(subst signoff-,,$@).log || tail -5 build/signoff/$(subst signoff-,,$@).log; \
 	exit $$status
 
-signoff-levels:
-	$(MAKE) --no-print-directory -k -j2 signoff-sce_partition signoff-pekan_sce
-
-signoff:
+# the checks that read only the final databases run beside the top's sign-off
+OWN_CHECKS := check-flat-timing check-behind check-scan check-bist check-reset check-floorplan check-floorplan-cases check-gds-cases
+.PHONY: own-checks
+own-checks: all
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-levels || status=1; \
-	for target in check-flat-timing check-ir-combined check-behind check-scan check-bist check-reset check-floorplan check-floorplan-cases check-gds-cases; do \
+	for target in $(OWN_CHECKS); do \
 	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	  echo "$$target: wall time $$(( $$(date +%s) - start )) s"; \
 	done; \
+	exit $$status
+
+signoff-levels:
+	$(MAKE) --no-print-directory -k -j3 signoff-sce_partition signoff-pekan_sce own-checks
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-levels || status=1; \
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory check-ir-combined || status=1; \
+	echo "check-ir-combined: wall time $$(( $$(date +%s) - start )) s"; \
 	exit $$status
