@@ -446,8 +446,15 @@ mode     case analysis                            timed
 =======  =======================================  ==========================================
 func     scan_en 0, scan_mode 0, BIST access off  functional paths at 941 ps
 shift    scan_en 1, scan_mode 1                   scan chains at 10 ns
-mbist    scan_en 0, scan_mode 0, BIST access on   BIST engines and SRAM test muxes at 941 ps
+mbist    scan_en 0, scan_mode 0                   BIST engines, both sources of the SRAM
+                                                  test muxes and the BIST access flag's
+                                                  own transitions at 941 ps
 =======  =======================================  ==========================================
+
+The BIST access flag is ``u_bist.bist_en_reg`` at the top and
+``u_bist.running_reg`` in the partition. It switches every SRAM wrapper's mux
+between its functional and test sources, and it changes at speed, so mbist
+holds nothing on it.
 
 The functional ports keep their budgets in every mode. Setup uncertainty is
 28 ps and hold uncertainty 8 ps on both clocks, and cells and nets carry 5%
@@ -617,7 +624,8 @@ The port budgets count from the mean arrival at each level's registers, so the
 constraint files are read again once the tree is built. The scan chains are
 then cut again in the tree's order (see Scan). Setup is repaired at the slow
 corner and hold at the fast corner, with 15 ps of margin on each; hold repair
-may use the delay cells HB1xp67 to HB4xp67, which nothing else uses (run r10).
+may use the delay cells HB1xp67 to HB4xp67, which nothing else uses (run r10),
+and is made in every mode (see Routing and views).
 The top's clock gates are ICGx1 in LVT, swapped from the RTL's RVT cell at
 detailed placement, since their enables are the top's worst paths after the
 tree: a gate is clocked about 200 ps ahead of its own registers.
@@ -636,25 +644,56 @@ before it, +1.3 ps after), and no mbist hold miss remains at the SRAMs.
 Routing and views
 -----------------
 
-Each level is routed by the global and detailed routers. The top's repair
-before routing covers both modes that time the core clock: setup under mbist
-and then func, hold under func and then mbist, with 15 ps of margin. Slew is
-repaired on the global routes with a share of the limit kept spare for
-detailed routing: 10% at the partition, 25% at the top, where 10% left 6 pins
-up to 16% over the limit after routing (runs r13 and r14). Hold in shift is
-not repaired after the tree stage; run r15 misses it by 23.4 ps at FF on the
-paths from the BIST enable flop to SRAM data pins, which only shift times. After
-detailed routing, on wires extracted from the routed database, cells on
-failing setup paths (mbist, then func) take a faster threshold voltage of the
-same layout, RVT to LVT and LVT logic to SLVT, since the three libraries draw
-each cell with the same pins and the routed wires still reach them. Nothing
-that adds, moves or resizes a cell is done after routing: a second
-``detailed_route``, in the same session or in a new one, began again from
-track assignment of every net (trials on the partition and on run r12's
-top). The swaps run in a session of their own, on the routed database as the
-router wrote it and its SPEF: ``extract_parasitics`` drops the router's
-patches from the database in memory, and run r14's first top, written after
-extraction, missed the M2 minimum area 22,315 times.
+Each level is routed by the global and detailed routers. The repair before
+routing covers both modes that time the core clock at speed: setup under mbist
+and then func, with 15 ps of margin. Hold is repaired in every mode, because a
+hold check does not depend on the period, with 15 ps of margin after the tree
+and at global route. Shift repairs only the pins that func and mbist leave
+untimed (the scan inputs and outputs): repairing all of shift's hold paths put
+81 buffers on the top's input ports and took func setup to -125.6 ps after the
+tree (run r16). The resizer takes the delay cell with the most delay for its
+area, HB4xp67, whose 112 to 132 ps at SS no input path of the top can spare,
+so the endpoints that it leaves get HB1xp67 in a second pass. Slew is repaired
+on the global routes with a share of the limit kept spare for detailed
+routing: 10% at the partition, 25% at the top, where 10% left 6 pins up to 16%
+over the limit after routing (runs r13 and r14).
+
+Routing moves hold. Over the top's input endpoints, hold after routing differs
+from hold at global route by -11.5 ps at the first percentile, -8.3 ps at the
+fifth and -2.8 ps at the median, while setup gains 12.5 ps at the median (run
+r16). The worst input path, ``vox_in_data[44]``, became 9.6 ps faster and its
+register was clocked 2.7 ps later.
+
+Detailed routing runs in two stages. The first routes, writes the database
+and extracts the SPEF; the database is written before extraction, because
+``extract_parasitics`` drops the router's patches from the database in memory
+(run r14's first top, written after extraction, missed the M2 minimum area
+22,315 times). The second, the ECO stage, reads the routed database and its
+SPEF in a session of its own and works in this order:
+
+1. Cells on failing setup paths (mbist, then func) take a faster threshold
+   voltage of the same layout, RVT to LVT and LVT logic to SLVT. The three
+   libraries draw each cell with the same pins, so the routed wires still
+   reach them.
+2. Cells on paths short of hold by the ECO margin (5 ps) take a slower
+   threshold voltage, capture register first, as long as setup stays above its
+   margin.
+3. Under incremental global routing, setup is repaired in mbist and func, and
+   hold in every mode with HB1xp67 only. Nets whose setup slack is less than
+   the margin plus 50 ps (about the delay of HB1xp67 at SS) are kept from hold
+   repair.
+4. New and resized cells are legalized, and the global router takes the wires
+   off every net that changed. The detailed router then runs only if a net
+   has lost its wires. It keeps the wires of the others, but its first
+   iterations visit the whole die, so it takes nearly the time of a full
+   route.
+
+The stage logs the cells added, resized and swapped, the nets routed again,
+the time of each step, and the slack of every mode before and after. The
+final report and sign-off read the same extracted wires as the ECO: the SPEFs
+of the routed, ECO and final databases of run r16 give every net the same
+capacitance, and the final report reads the SPEF before the constraints, so
+that the port budgets count from registers with wires.
 
 The GDS is streamed from the final DEF by klayout. A routed wire may end in a
 stub shorter than half its width, after a point with the default extension;
