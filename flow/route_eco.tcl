@@ -272,7 +272,11 @@ timed report {
 # then routes again; it runs only when a net has lost its wires.
 if {$unrouted} {
   timed detailed_route {
-    detailed_route -output_drc $build/reports/10_eco_drc.rpt -output_maze $build/logs/10_eco_maze.log -verbose 1
+    set iterations {}
+    if {[info exists eco_route_iterations]} {
+      set iterations [list -droute_end_iter $eco_route_iterations]
+    }
+    detailed_route -output_drc $build/reports/10_eco_drc.rpt -output_maze $build/logs/10_eco_maze.log -verbose 1 {*}$iterations
   }
   puts "eco: [drt::detailed_route_num_drvs] routing violations"
 }
