@@ -7,6 +7,12 @@
 # database back to the detailed router.
 set eco_hold_margin 2
 
+# Setup is repaired to 0 for the same reason. In run r17 the repair with the
+# 15 ps of the stages before took 55 endpoints between 0 and 15 ps and
+# stopped on the first net whose global route reached one of its two pins
+# (RSZ-0074), after the threshold swaps had met setup (+1.2 ps).
+set eco_setup_margin 0
+
 # On a routed database read back, the router's own check finds a few hundred
 # markers that its route did not report and that sign-off's routing check does
 # not find (263 on r17's partition), and it works on them at every iteration
