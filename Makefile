@@ -307,6 +307,31 @@ check-flat-timing: $(PARTITION)/final.v $(TOP)/final.v
 	fi; \
 	exit $$status
 
+# clock arrivals after the pin at each level's registers, one corner a
+# session, in build/LEVEL/reports/clock_CORNER.rpt; then the partition with its
+# broadcast inputs cut off, which must be rejected for an empty group
+.PHONY: clock-report
+clock-report:
+	@status=0; \
+	for level in sce_partition pekan_sce; do \
+	  mkdir -p build/$$level/logs; \
+	  for corner in SS FF; do \
+	    log=build/$$level/logs/clock_$$corner.log; \
+	    DESIGN=$$level BUILD_DIR=$(CURDIR)/build/$$level CORNER=$$corner openroad -exit -no_init flow/clock_report.tcl > $$log 2>&1 \
+	      && cat build/$$level/reports/clock_$$corner.rpt || { echo "$$level $$corner: $$(grep -m1 -E '^(clock report failed|\[ERROR)' $$log || tail -1 $$log)"; status=1; }; \
+	  done; \
+	done; \
+	case=build/clock_report/cut_inputs; mkdir -p $$case; \
+	SOURCE_DIR=$(CURDIR)/$(PARTITION) BUILD_DIR=$(CURDIR)/$$case openroad -exit -no_init tests/cases/clock_report/cut_inputs.tcl > $$case/cut.log 2>&1; \
+	if DESIGN=sce_partition BUILD_DIR=$(CURDIR)/$$case CORNER=SS openroad -exit -no_init flow/clock_report.tcl > $$case/clock_SS.log 2>&1; then \
+	  echo "clock report with the broadcast inputs cut off: accepted, a failure was expected"; status=1; \
+	elif ! grep -qF "$$(cat tests/cases/clock_report/cut_inputs.expected)" $$case/clock_SS.log; then \
+	  echo "clock report with the broadcast inputs cut off: rejected, but not with: $$(cat tests/cases/clock_report/cut_inputs.expected)"; status=1; \
+	else \
+	  echo "clock report with the broadcast inputs cut off: rejected: $$(cat tests/cases/clock_report/cut_inputs.expected)"; \
+	fi; \
+	exit $$status
+
 # static IR of both levels added, at 1.25 times the sign-off load, then the
 # cases: within_limit must pass, every other case must fail with its expected line
 .PHONY: check-ir-combined
