@@ -281,7 +281,8 @@ check-scan: $(netlist_inputs)
 	scripts/scan_shift.sh --level pekan_sce --stage $(NETLIST_STAGE) --bad
 
 # memory BIST through the test port on the linked netlists, with and without
-# the SRAM fault, then with the fault turned on and off against the cases
+# a fault in each SRAM type, then with each fault turned on and off against
+# the cases
 .PHONY: check-bist
 check-bist: $(netlist_inputs)
 	scripts/bist_netlist.sh --stage $(NETLIST_STAGE)

@@ -108,25 +108,26 @@ Each clock is distributed by the block's own tree from its pin. The SoC
 clocks its registers at these ports at the reference edge, that is the
 arrival of its clock at the pin plus the mean insertion delay of the
 registers below. The figures are clock arrivals after the pin, midway between
-the early and late derated paths, measured on run r15's final database with
-its extracted parasitics and one corner loaded at a time. The ranges give the
-earliest and the latest register.
+the early and late derated paths, written by ``make clock-report`` on run
+r17's final database with its extracted parasitics and one corner loaded at
+a time. The ranges give the earliest and the latest register.
 
 =====================================================  =========================  =========================
 registers                                              SS                         FF
 =====================================================  =========================  =========================
-clk, all 8,556 of the top (the reference edge)         384.0 ps (340.4 to 476.4)  256.5 ps (228.1 to 324.2)
-clk, the 360 behind ``vox_in_*``, ``res_out_ready``    380.8 ps (366.4 to 391.6)  257.5 ps (243.7 to 269.7)
-clk, the 160 ahead of ``vox_in_ready``, ``res_out_*``  343.1 ps (340.4 to 380.8)  231.9 ps (229.5 to 249.8)
-tap_tck, all 78                                        222.0 ps (197.9 to 327.7)  137.7 ps (123.0 to 226.6)
-tap_tck, the 20 behind ``tap_tms``, ``tap_tdi``        206.5 ps (198.3 to 232.1)  128.8 ps (123.5 to 143.9)
-tap_tck, ``u_tap.tdo_reg`` (falling edge)              327.7 ps                   226.6 ps
+clk, all 8,556 of the top (the reference edge)         370.2 ps (318.6 to 484.2)  249.1 ps (211.4 to 343.7)
+clk, the 360 behind ``vox_in_*``, ``res_out_ready``    373.7 ps (355.9 to 384.1)  253.3 ps (233.8 to 264.3)
+clk, the 160 ahead of ``vox_in_ready``, ``res_out_*``  359.0 ps (356.3 to 361.3)  247.2 ps (234.5 to 249.4)
+tap_tck, all 78                                        224.9 ps (217.3 to 359.9)  138.4 ps (132.9 to 245.2)
+tap_tck, the 20 behind ``tap_tms``, ``tap_tdi``        220.4 ps (217.3 to 231.0)  135.8 ps (132.9 to 142.8)
+tap_tck, ``u_tap.tdo_reg`` (falling edge)              359.9 ps                   245.2 ps
 =====================================================  =========================  =========================
 
-No register at the functional ports lies more than 43.7 ps from the reference
-edge at SS and 27.0 ps at FF. The farthest are the result output registers,
-which are clocked early and so leave the SoC more time. The sign-off run of
-r15 gives the same reference edge, 384.0 ps at SS, and the same 43.7 ps.
+No register at the functional ports lies more than 14.3 ps from the reference
+edge at SS and 15.2 ps at FF. The farthest at both corners is
+``u_ingress.u_skid.count[1]_reg``, behind the inputs. The flat timing of the
+same run takes its port budgets from the same mean, 370.2 ps at SS and
+249.1 ps at FF.
 
 Resets
 ------
@@ -274,8 +275,26 @@ the run and done's synchronizer two edges of ``tap_tck`` after it. These
 cycles were measured on the bench's ``bist`` run on the RTL of c1095c0, where
 the synchronized done was seen 122 cycles of ``tap_tck`` after the run bit was
 written. The time to drain a list that is open at the request depends on the
-traffic and was not measured. On the linked final netlists of runs r15 and r12
-the BIST reads clean SRAMs as passing and an injected SRAM fault as failing.
+traffic and was not measured.
+
+The bench's ``bist_fault`` run sticks one read bit at address 0 in every SRAM
+of one type at a time. Stuck at 1, the fault is tested with all 16 SRAMs
+selected, with its type left out of the select field, where no fail bit may
+be set, and with one SRAM of its type; stuck at 0, with its type alone. Each
+run must report the faulty SRAMs that it selects and no others:
+
+================  ==============  ==================
+fault in          fail bits       one SRAM selected
+================  ==============  ==================
+coordinate banks  0 to 3 (000F)   1 (0002)
+feature banks     4 to 7 (00F0)   6 (0040)
+weight SRAMs      8 to 15 (FF00)  10 (0400)
+================  ==============  ==================
+
+On the linked final netlists of runs r15 and r12 the BIST read clean SRAMs
+as passing and the weight SRAM fault, then the only one, as failing. On the
+linked placed and final netlists of run r17 it reads clean SRAMs as passing
+and the faults of all three types as above.
 
 Views
 -----

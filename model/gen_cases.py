@@ -44,7 +44,14 @@ IR_BYPASS = pm.IR_BYPASS
 IDCODE = pm.IDCODE
 WALK_STEPS = 40
 ALL_SRAMS = 0xFFFF
+KEY_SRAMS = 0x000F
+FEATURE_SRAMS = 0x00F0
 WEIGHT_SRAMS = 0xFF00
+
+# SRAM types of the injected fault, matched by tb/sce_fault_pkg.sv
+FAULT_WEIGHT = 0
+FAULT_KEY = 1
+FAULT_FEATURE = 2
 
 
 class Program:
@@ -228,8 +235,8 @@ class Program:
         last = first + len(outcome.match_counts) - 1
         self.op(OP_FIGURE, 0, first_line | (last << 32) | (outcome.matches << 64))
 
-    def fault(self, enable, low=False):
-        self.op(OP_FAULT, data=int(enable) | int(low) << 1)
+    def fault(self, enable, low=False, kind=FAULT_WEIGHT):
+        self.op(OP_FAULT, data=int(enable) | int(low) << 1 | kind << 2)
 
     def end(self):
         self.op(OP_END, data=len(self.expected))
@@ -793,6 +800,13 @@ def run_bist():
 
 def run_bist_fault():
     p = Program("bist_fault", 1212, 100_000)
+
+    def bist(select, fail):
+        p.write_ctrl(select, False)
+        p.write_ctrl(select, True)
+        p.poll_done(fail=fail)
+        p.write_ctrl(select, False)
+
     p.fault(True)
     p.read_idcode(select=False)
     p.write_ctrl(ALL_SRAMS, False)
@@ -800,21 +814,24 @@ def run_bist_fault():
     p.poll_done(fail=WEIGHT_SRAMS)
     p.read_status(True, WEIGHT_SRAMS)
     p.write_ctrl(ALL_SRAMS, False)
-    p.write_ctrl(0x00FF, False)
-    p.write_ctrl(0x00FF, True)
-    p.poll_done(fail=0)
-    p.write_ctrl(0x00FF, False)
-    p.write_ctrl(0x0400, False)
-    p.write_ctrl(0x0400, True)
-    p.poll_done(fail=0x0400)
-    p.write_ctrl(0x0400, False)
+    bist(0x00FF, 0)
+    bist(0x0400, 0x0400)
 
     # a bit stuck at 0 shows only in the reads of ones
     p.fault(True, low=True)
-    p.write_ctrl(WEIGHT_SRAMS, False)
-    p.write_ctrl(WEIGHT_SRAMS, True)
-    p.poll_done(fail=WEIGHT_SRAMS)
-    p.write_ctrl(WEIGHT_SRAMS, False)
+    bist(WEIGHT_SRAMS, WEIGHT_SRAMS)
+    p.fault(False)
+
+    # the same in the key banks, then in the feature banks. Each fault is turned
+    # off after its runs, so that scripts/bist_netlist.sh --bad can leave one out.
+    for kind, banks, bank in ((FAULT_KEY, KEY_SRAMS, 0x0002), (FAULT_FEATURE, FEATURE_SRAMS, 0x0040)):
+        p.fault(True, kind=kind)
+        bist(ALL_SRAMS, banks)
+        bist(ALL_SRAMS & ~banks, 0)
+        bist(bank, bank)
+        p.fault(True, low=True, kind=kind)
+        bist(banks, banks)
+        p.fault(False)
     p.end()
     return p
 

@@ -80,34 +80,49 @@ for design in sce_partition pekan_sce; do
   sources+=("$build/$design.sim.v")
 done
 
-# the bench's own cases; in the bad runs the fault is turned on in the clean
-# case and left out of the fault case, so both must report the wrong status
+# fault types: last digit of OP_FAULT's data, stuck high then low, and fail bits
+types=(weight key feature)
+declare -A fault_data=([weight]=13 [key]=57 [feature]=9b)
+declare -A fault_bits=([weight]=ff00 [key]=000f [feature]=00f0)
+
+# fail bits of each run in bist_fault, a group of four for each type
+fault_reads="ff00 0000 0400 ff00 000f 0000 0002 000f 00f0 0000 0040 00f0"
+
+# the bench's own cases; in the bad runs each type's fault is turned on in the
+# clean case and left out of the fault case, so all must report the wrong status
 cases=(bist bist_fault)
 run_dir=$root
 if [ "$mode" = bad ]; then
-  cases=(bist_with_fault bist_fault_without_fault)
+  cases=()
   run_dir=$build
-  for name in "${cases[@]}"; do
-    mkdir -p "$build/tests/cases/$name"
+  for type in "${types[@]}"; do
+    with=bist_with_${type}_fault
+    without=bist_fault_without_${type}_fault
+    cases+=("$with" "$without")
+    mkdir -p "$build/tests/cases/$with" "$build/tests/cases/$without"
+    fault_on=$(printf '10%046x' "0x${fault_data[$type]:0:1}")
+    pattern="^10[0-9a-f]{45}[${fault_data[$type]}]\$"
+    sed "2a $fault_on" "$root/tests/cases/bist/stim.hex" > "$build/tests/cases/$with/stim.hex"
+    cp "$root/tests/cases/bist/expect.hex" "$build/tests/cases/$with/"
+    sed -E "/$pattern/d" "$root/tests/cases/bist_fault/stim.hex" > "$build/tests/cases/$without/stim.hex"
+    cp "$root/tests/cases/bist_fault/expect.hex" "$build/tests/cases/$without/"
+    [ "$(grep -c "^$fault_on\$" "$build/tests/cases/$with/stim.hex")" -eq 1 ] \
+      && [ "$(grep -cE "$pattern" "$root/tests/cases/bist_fault/stim.hex")" -ge 1 ] \
+      && ! grep -qE "$pattern" "$build/tests/cases/$without/stim.hex" \
+      || fail "the bad cases of the $type fault cannot be derived from tests/cases/bist and bist_fault"
   done
-  fault_on=$(printf '10%046x' 1)
-  sed "2a $fault_on" "$root/tests/cases/bist/stim.hex" > "$build/tests/cases/bist_with_fault/stim.hex"
-  cp "$root/tests/cases/bist/expect.hex" "$build/tests/cases/bist_with_fault/"
-  sed '/^10/d' "$root/tests/cases/bist_fault/stim.hex" > "$build/tests/cases/bist_fault_without_fault/stim.hex"
-  cp "$root/tests/cases/bist_fault/expect.hex" "$build/tests/cases/bist_fault_without_fault/"
-  [ "$(grep -c "^$fault_on\$" "$build/tests/cases/bist_with_fault/stim.hex")" -eq 1 ] \
-    && [ "$(grep -c '^10' "$root/tests/cases/bist_fault/stim.hex")" -ge 1 ] \
-    && ! grep -q '^10' "$build/tests/cases/bist_fault_without_fault/stim.hex" \
-    || fail "the bad cases cannot be derived from tests/cases/bist and bist_fault"
 fi
 
-# build once, run both cases side by side
+# build once, run the cases side by side, at most BIST_JOBS at a time
 iverilog -g2012 -o "$build/bench.vvp" -s pekan_sce_tb \
   "$root/rtl/sce_pkg.sv" "$root/tb/sce_fault_pkg.sv" "${models[@]}" "$root/tests/scan/scan_flop.v" \
   "${sources[@]}" "$root/tb/pekan_sce_tb.sv" > "$build/bench.build.log" 2>&1 \
   || { grep -i error "$build/bench.build.log" | head -20; fail "build failed, see $build/bench.build.log"; }
 
 for name in "${cases[@]}"; do
+  while [ "$(jobs -rp | wc -l)" -ge "${BIST_JOBS:-${#cases[@]}}" ]; do
+    wait -n
+  done
   (cd "$run_dir" && timeout "${BIST_TIMEOUT:-1200}" vvp -n "$build/bench.vvp" +test=$name > "$build/$name.log" 2>&1
    echo $? > "$build/$name.status") &
 done
@@ -130,16 +145,20 @@ if [ "$mode" = clean ]; then
   done
   [ "$(sed -n 's/^BIST run done after .*, fail bits //p' "$build/bist.log" | sort -u | xargs)" = 0000 ] \
     || fail "bist read no clean status, see $build/bist.log"
-  [ "$(sed -n 's/^BIST run done after .*, fail bits //p' "$build/bist_fault.log" | xargs)" = "ff00 0000 0400" ] \
+  [ "$(sed -n 's/^BIST run done after .*, fail bits //p' "$build/bist_fault.log" | xargs)" = "$fault_reads" ] \
     || fail "bist_fault did not read the expected fail bits, see $build/bist_fault.log"
-  echo "BIST NETLIST PASS: $verdict: clean SRAMs read as passing, the injected fault read as failing"
+  echo "BIST NETLIST PASS: $verdict: clean SRAMs read as passing, the injected faults of all three types read as failing"
   exit 0
 fi
 
-grep -q '^BENCH FAIL BIST fail bits ff00, expected 0000' "$build/bist_with_fault.log" \
-  && ! grep -qx 'BENCH PASS' "$build/bist_with_fault.log" \
-  || fail "the clean case with the fault turned on was not rejected, see $build/bist_with_fault.log"
-grep -q '^BENCH FAIL BIST fail bits 0000, expected ff00' "$build/bist_fault_without_fault.log" \
-  && ! grep -qx 'BENCH PASS' "$build/bist_fault_without_fault.log" \
-  || fail "the fault case without its fault was not rejected, see $build/bist_fault_without_fault.log"
-echo "BIST NETLIST PASS: $verdict: both wrong status reads rejected as expected"
+for type in "${types[@]}"; do
+  with=bist_with_${type}_fault
+  without=bist_fault_without_${type}_fault
+  grep -q "^BENCH FAIL BIST fail bits ${fault_bits[$type]}, expected 0000" "$build/$with.log" \
+    && ! grep -qx 'BENCH PASS' "$build/$with.log" \
+    || fail "the clean case with the $type fault turned on was not rejected, see $build/$with.log"
+  grep -q "^BENCH FAIL BIST fail bits 0000, expected ${fault_bits[$type]}" "$build/$without.log" \
+    && ! grep -qx 'BENCH PASS' "$build/$without.log" \
+    || fail "the fault case without its $type fault was not rejected, see $build/$without.log"
+done
+echo "BIST NETLIST PASS: $verdict: all six wrong status reads rejected as expected"

@@ -4,6 +4,7 @@ module pekan_sce_tb;
   import sce_pkg::*;
   import sce_fault_pkg::sram_fault_enable;
   import sce_fault_pkg::sram_fault_low;
+  import sce_fault_pkg::sram_fault_type;
 
   localparam int PROGRAM_DEPTH = 8192;
   localparam int EXPECT_DEPTH = 8192;
@@ -559,6 +560,7 @@ module pekan_sce_tb;
         OP_FAULT: begin
           sram_fault_enable = data[0];
           sram_fault_low = data[1];
+          sram_fault_type = data[3:2];
         end
         OP_WATCHDOG: begin
           watchdog_limit = longint'(data[31:0]);

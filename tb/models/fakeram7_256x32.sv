@@ -16,6 +16,10 @@ module fakeram7_256x32 (
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in];
+      if (sce_fault_pkg::sram_fault_enable && sce_fault_pkg::sram_fault_type == sce_fault_pkg::FAULT_KEY
+          && addr_in == sce_fault_pkg::sram_fault_addr[7:0]) begin
+        rd_out[sce_fault_pkg::sram_fault_bit[4:0]] <= !sce_fault_pkg::sram_fault_low;
+      end
     end else begin
       rd_out <= 'x;
     end

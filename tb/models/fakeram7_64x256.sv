@@ -12,7 +12,8 @@ module fakeram7_64x256 (
 
   always_comb begin
     read_word = mem[addr_in];
-    if (sce_fault_pkg::sram_fault_enable && addr_in == sce_fault_pkg::sram_fault_addr[5:0]) begin
+    if (sce_fault_pkg::sram_fault_enable && sce_fault_pkg::sram_fault_type == sce_fault_pkg::FAULT_WEIGHT
+        && addr_in == sce_fault_pkg::sram_fault_addr[5:0]) begin
       read_word[sce_fault_pkg::sram_fault_bit[7:0]] = !sce_fault_pkg::sram_fault_low;
     end
   end
