@@ -9,9 +9,8 @@ its supply from bumps on M9. An SoC that carries two engines places two
 instances of the same block, each with its own bumps, clock, resets and test
 connections.
 
-The figures below come from the final databases of run r15 of the top (RTL of
-c1095c0, flow of 4066f23) and run r12 of the partition (29d450b), unless
-another run is named.
+The figures below come from the final databases of run r17 (RTL of c1095c0),
+in which both levels pass sign-off, unless another run is named.
 
 Ports
 -----
@@ -178,29 +177,30 @@ the top's sign-off configuration the bump centres lie at x = 30.194 + 50 i um
 (i = 0 to 4) and y = 28.090 + 50 j um (j = 0 to 5) from the block's lower
 left corner. These points were taken from the outline of 306.180 um and lie
 0.27 um below the centre of the present outline, where the same rule gives
-y = 28.360 + 50 j um on run r15's layout.
+y = 28.360 + 50 j um.
 
 Static IR drop is budgeted at 3% of the supply per rail at 1.25 times the
 power-virus power, summed over the partition, the top and the SoC. At the
 power-virus load itself that is 2.4%. The power virus is the bench's
-workload run, the densest traffic in the bench, at 141.9 mW per engine at TT
-(run r15 sign-off, each partition counted with run r12's 22.81 mW). The IR
+``power_virus`` run (Pekan-SCE specification, Power grid), at 141.5 mW per
+engine at TT, each partition counted at 22.85 mW (run r17 sign-off). The IR
 runs hold the bump points at the ideal supply, so the SoC's own drop, from its
 supply to the block's bumps, adds to the block's.
 
-=====================  ===============  ===============  ==============  ==================
-rail                   top (r15)        partition (r12)  block           left to the SoC
-=====================  ===============  ===============  ==============  ==================
-VDD                    1.54% (10.8 mV)  0.332%           1.87%           0.53% (3.7 mV)
-VSS                    1.37% (9.6 mV)   0.335%           1.71%           0.70% (4.9 mV)
-limit                  2.0%             0.4%             2.4%
-=====================  ===============  ===============  ==============  ==================
+=====================  ================  ===============  ==============  ==================
+rail                   top (r17)         partition (r17)  block           left to the SoC
+=====================  ================  ===============  ==============  ==================
+VDD                    1.55% (10.85 mV)  0.332%           1.88%           0.52% (3.6 mV)
+VSS                    1.37% (9.58 mV)   0.335%           1.70%           0.70% (4.9 mV)
+limit                  2.0%              0.4%             2.4%
+=====================  ================  ===============  ==============  ==================
 
-The drops are the sign-off figures of the runs named, at the power-virus
-load, with millivolts at 0.70 V. The top's worst VDD drop lies at
-``u_partition2`` and its worst VSS drop at ``u_partition3``. The levels' own
-limits fill the 2.4% by themselves, so the SoC's share is what the measured
-drops leave, and it shrinks as they are updated.
+The drops are the sign-off figures at the power-virus load, with millivolts
+at 0.70 V. The top's worst VDD drop lies at ``u_partition2`` and its worst VSS
+drop at ``u_partition3``, the partition's at its east weight SRAM on both
+rails. ``make check-ir-combined`` adds the two levels at 1.25 times the load:
+2.353% on VDD and 2.129% on VSS against 3%. The SoC's share is what the
+measured drops leave, and it shrinks as they are updated.
 
 Test
 ----
@@ -218,13 +218,13 @@ inverted output.
 =========  =======  ======  =================================================  ====
 chain      clock    flops   flops of                                           run
 =========  =======  ======  =================================================  ====
-0 to 7     clk      881     ``u_partition<p>``, chains 2p and 2p + 1           r12
-8 to 10    clk      2,852   the top                                            r15
-11         tap_tck  78      the test access port, from ``u_tap.tdo_reg``       r15
+0 to 7     clk      881     ``u_partition<p>``, chains 2p and 2p + 1           r17
+8 to 10    clk      2,852   the top                                            r17
+11         tap_tck  78      the test access port, from ``u_tap.tdo_reg``       r17
 =========  =======  ======  =================================================  ====
 
 The lengths are those of the stitching. A shift simulation of the linked
-final netlists of runs r15 and r12 flushes every chain with these latencies.
+final netlists of run r17 flushes every chain with these latencies.
 No ATPG patterns were made and no fault coverage was measured.
 
 Test access port
@@ -389,36 +389,31 @@ the tree clocks the registers behind it later.
 Status
 ------
 
-The partition passes its whole sign-off run (r12). The top's whole sign-off
-run (r15) ends SIGNOFF OPEN with 28 checks passed and hold open, so the top
-and its views are not signed off.
+Both levels pass their whole sign-off runs (r17), and the views above were
+written from the signed-off databases by ``make handoff``. These items are
+estimated or open:
 
 ==============================  ==========================================================  ==========
 item                            figure and cause                                            run
 ==============================  ==========================================================  ==========
-hold at FF in shift             -23.4 ps on 8 endpoints from ``u_bist.bist_en_reg`` to      r15
-                                SRAM data pins, paths that only shift times and that no
-                                stage repairs
-hold at FF in func and mbist    -0.9 ps from ``vox_in_data[44]`` to                         r15
-                                ``u_ingress.u_skid.entry1[44]_reg``, so ``vox_in_data``
-                                reaches the pin at least 0.9 ps after the reference edge
-flat timing                     -16.2 ps of setup at SS on ``vox_in_data[76]``, since in    r15, r12
-                                the flat netlist the partitions' registers count into the
-                                mean arrival and the budgets start at 434.3 ps, not 384.0
-mbist constraints               the present ones time the BIST access flag at speed, and    r15, r12
-                                both runs were signed off with the flag held by case
-                                analysis
-outline                         the band's height follows the synthesized area and is not   r13 to r15
-                                pinned, so the outline may move by rows
-IR drop                         the power virus is the bench's workload run, with no        r15, r12
-                                pattern of its own, and the figures are to be updated
-top's own logic                 41,324 logic cells against a ceiling of 32,000              r15
-insertion delay, BIST time      measured as given above, outside any sign-off run           r15, bench
+hold at the voxel input         +1.2 ps at FF from ``vox_in_data[44]`` to                   r17
+                                ``u_ingress.u_skid.entry0[44]_reg``, so ``vox_in_data``
+                                may reach the pin as early as the reference edge, and
+                                no earlier
+SRAM timing and power           the SRAM views are typical only, and their power is what    r17
+                                their Liberty and the sign-off settings state
+IR drop                         static, with the partitions' and SRAMs' currents drawn at   r17
+                                the middle of their supply pins; a partition grid change
+                                that lowers its drop is measured and not yet built
+insertion delay, BIST time      measured as given above, outside any sign-off run           r17, bench
+timing views                    the arc table above is from the views of runs r15 and       r15, r12
+                                r12; r17's views were written and not read for it
 ==============================  ==========================================================  ==========
 
 Verification leaves these open as well. Mutants that no bench run catches
-remain in the top (2 of 30, and 3 of 20 in control, run r15) and in the
-partition (2 of 30, and 2 of 20 in control, run r12). A map generator row's
+remain in the top (2 of 30, and 3 of 20 in control) and in the partition (2 of
+20 in control), run r17, each but one with a written argument in the bench
+that no output can show it. A map generator row's
 registered ``behind`` flag is correct under a condition that held as an
 assertion over the bench runs but was not proven. The scan outputs are timed
 in shift only.

@@ -212,3 +212,14 @@ commit that first held them.
      - 0 (detailed route)
      -
      - SPEF read before the constraints, shift hold kept to scan pins, HB1 for leftover hold; r16_closure_trials.rst
+   * - r17
+     - both levels, C = 4
+     - c1095c0 RTL; 6110120 to 6224b6c (runs/r17_closing_run.rst)
+     - GDS, ``make signoff`` from an empty build/, whole sign-off runs (recorded)
+     - partition +32.7, top +1.2 (sign-off, every mode)
+     - 0
+     - partition +11.0 ps, top +1.2 ps (sign-off, FF)
+     - 0
+     - 0 (detailed route and sign-off)
+     - 7,775 of cells at the top, 2,452 in the partition (sign-off)
+     - SIGNOFF PASS at both levels, own checks pass; the closing run
