@@ -675,9 +675,12 @@ SPEF in a session of its own and works in this order:
    voltage of the same layout, RVT to LVT and LVT logic to SLVT. The three
    libraries draw each cell with the same pins, so the routed wires still
    reach them.
-2. Cells on paths short of hold by the ECO margin (5 ps) take a slower
+2. Cells on paths short of hold by the ECO's hold margin take a slower
    threshold voltage, capture register first, as long as setup stays above its
-   margin.
+   margin. The margins are 15 ps of setup and 5 ps of hold at the partition,
+   and 0 and 2 ps at the top, where the flow's slack on the extracted wires is
+   sign-off's and the hold read by flat timing and sign-off lies 1.5 ps below
+   the top's own (run r17).
 3. Under incremental global routing, setup is repaired in mbist and func, and
    hold in every mode with HB1xp67 only. Nets whose setup slack is less than
    the margin plus 50 ps (about the delay of HB1xp67 at SS) are kept from hold
@@ -686,7 +689,9 @@ SPEF in a session of its own and works in this order:
    off every net that changed. The detailed router then runs only if a net
    has lost its wires. It keeps the wires of the others, but its first
    iterations visit the whole die, so it takes nearly the time of a full
-   route.
+   route. At the top it stops after four iterations, since on a database read
+   back the router's own check finds markers that sign-off's routing check
+   does not.
 
 The stage logs the cells added, resized and swapped, the nets routed again,
 the time of each step, and the slack of every mode before and after. The
