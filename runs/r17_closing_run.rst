@@ -166,7 +166,8 @@ routing, drc, lvs           0 violations; the deck ran 258 rules on 168 of
 The flow's report and sign-off agree on setup, while sign-off reads the
 worst hold 1.5 ps below the flow (+1.2 against +2.7 ps), which the ECO's 2 ps
 margin covered. ``signoff run --release`` passed on the partition (29
-checks, lock and record compared); on the top it @@RELEASE@@
+checks, lock and record compared); on the top it passed all 30
+checks in 1382 s, record among them (the figures of the run above).
 
 Own checks
 ----------

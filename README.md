@@ -33,7 +33,7 @@ the flow and constraints those of commit 28eaab2, and the bench that of
 | static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.332% VDD, 0.335% VSS; top 1.55% VDD at `u_partition2`, 1.37% VSS at `u_partition3` | r17 sign-off |
 | combined IR drop at 1.25 times the power virus | 3% per rail | VDD 2.353%, VSS 2.129% | r17, `make check-ir-combined` |
 | power at TT on the power virus | | partition 22.85 mW; top 141.5 mW, each partition counted at 22.85 mW | r17 sign-off |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks, and 29 with `--release`); top SIGNOFF PASS (29 checks) | r17 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks, and 29 with `--release`); top SIGNOFF PASS (29 checks, and 30 with `--release`) | r17 |
 | own checks | pass, each failing on its bad cases | flat timing, scan shift on every chain, memory BIST (clean and a fault in each SRAM type), reset, behind, floorplan and outlines, GDS writer, combined IR: all pass | r17 |
 
 Status
@@ -68,7 +68,8 @@ Still open:
   a closing run, so there are no "after" maps of a signed-off layout
   (signoff/pending, runs/r17_closing_run.rst).
 - Release 1.0 is not tagged: it waits for a closing run that carries the grid
-  change. `signoff run --release` passed on r17's partition (29 checks).
+  change. `signoff run --release` passed on r17's build at both levels (29
+  checks for the partition, 30 for the top).
 - The items under Known weaknesses.
 
 RTL freeze
