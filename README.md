@@ -213,6 +213,9 @@ The project's own checks, each of which is shown failing on a bad input:
   scan and SLVT targets, and `make check-floorplan-cases` and
   `make check-gds-cases` run the bad cases of that check and of the GDS
   writer.
+- `make clock-report` writes the clock arrivals at each level's port
+  registers at SS and FF, as given in doc/integration.rst, and shows a
+  database whose broadcast inputs are cut off being rejected.
 - `make early-ir` repeats the early IR run of the top (r06).
 
 Documents
