@@ -86,7 +86,7 @@ global route               -4.9 ps (TNS -28.9 ps);      1297
                            156 hold buffers, 1 HB1;
                            hold 9.4 ps (func, mbist),
                            15.0 ps (shift)
-detailed route (14         0 violations (17,243,       3918
+detailed route (14         0 violations (17,243,        3918
 threads)                   2,352, 1,561, 28, 2, 1, 1
                            and 0 by iteration),
                            534,597 um
