@@ -1,7 +1,4 @@
 source $::env(FLOW_DIR)/open.tcl
-if {[file exists $::env(FLOW_DIR)/$design/eco.tcl]} {
-  source $::env(FLOW_DIR)/$design/eco.tcl
-}
 
 # The routed database is read with the router's patches, which extraction
 # drops from the database in memory (flow/route_extract.tcl): this session

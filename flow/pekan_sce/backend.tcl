@@ -40,9 +40,28 @@ set route_options {-allow_congestion}
 set route_adjustments {M2 0.35 M3 0.25 M4 0.1 M5 0.25 M6 0.1 M7 0.25}
 
 # repair after routing
-# on extracted wires the hold margin keeps only the few ps that flat timing
-# reads worse than the block alone
-set eco_hold_margin 5
+# The margin of 15 ps before routing (hold_margin) covers what routing took
+# from hold in runs r13 to r15: the worst register endpoint went from +12.2 to
+# +5.9 ps (r13), +12.2 to +5.3 ps (r14) and +8.6 to +5.8 ps (r15), at most
+# 6.9 ps; one input port, vox_in_data[44], lost 15.9 ps (+15.0 to -0.9 ps),
+# which this stage repairs. On extracted wires the flow's slack equals
+# sign-off's (run r17's partition: hold 11.0 ps against 10.97 ps), and flat
+# timing read the input ports' hold 1.0 ps worse than the top alone (run
+# r16), so 2 ps of hold margin is kept. A larger margin puts delay cells on
+# paths that pass and sends the routed database back to the detailed router.
+set eco_hold_margin 2
+# Setup is repaired to 0 for the same reason. In run r17 the repair with the
+# 15 ps of the stages before took 55 endpoints between 0 and 15 ps and
+# stopped on the first net whose global route reached one of its two pins
+# (RSZ-0074), after the threshold swaps had met setup (+1.2 ps).
+set eco_setup_margin 0
+# On a routed database read back, the router's own check finds a few hundred
+# markers that its route did not report and that sign-off's routing check does
+# not find (263 on r17's partition), and it works on them at every iteration
+# (163, 158, 158 and 122 in a trial on the partition, 4 to 11 min each). The
+# ECO's detailed route stops after four iterations, and sign-off's routing
+# check judges the wires.
+set eco_route_iterations 4
 
 # fill, one filler of each width in every threshold voltage
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

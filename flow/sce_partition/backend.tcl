@@ -24,6 +24,11 @@ set route_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 # on extracted wires the hold margin keeps only the few ps that flat timing
 # reads worse than the block alone
 set eco_hold_margin 5
+# a routed database read back gives the router a few hundred markers of its
+# own check that sign-off's routing check does not find (263 on run r17's
+# partition), and it works on them at every iteration: the ECO's detailed
+# route stops after four, and sign-off's routing check judges the wires
+set eco_route_iterations 4
 
 # fill, one filler of each width in every threshold voltage
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -113,9 +113,6 @@ Known weaknesses
   incremental global routing stopped in r17 on a net whose global route
   reached one of its two pins (RSZ-0074), so the top repairs setup to 0 ps
   after routing, where threshold swaps met it.
-- The top's ECO settings are in flow/pekan_sce/eco.tcl, which replaces the
-  hold margin that flow/pekan_sce/backend.tcl still sets: they were changed
-  during r17 without a new stamp for the stages before the ECO.
 - Run r17 was restarted four times from its stamps (runs/r17_closing_run.rst),
   and the top's clock tree ran again and its routing ran at 14 threads, every
   other stage at 8. The clock tree gave the same database at 8 and 14
