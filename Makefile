@@ -333,6 +333,27 @@ clock-report:
 	fi; \
 	exit $$status
 
+# rising arcs of both levels' timing views, at the load of the integration notes
+TOP_ARCS := --arc clk::max_clock_tree_path --arc res_out_valid:clk:rising_edge --arc vox_in_ready:clk:rising_edge \
+  --arc 'vox_in_data[0]:clk:setup_rising' --arc 'vox_in_data[0]:clk:hold_rising' --arc tap_tdo:tap_tck:falling_edge
+PARTITION_ARCS := --arc clk::max_clock_tree_path --arc part_res_valid:clk:rising_edge \
+  --arc 'bcast_data[0]:clk:setup_rising' --arc 'bcast_data[0]:clk:hold_rising'
+
+.PHONY: view-arcs
+view-arcs: $(PARTITION)/sce_partition_ss.lib $(PARTITION)/sce_partition_tt.lib $(PARTITION)/sce_partition_ff.lib \
+  $(TOP)/pekan_sce_ss.lib $(TOP)/pekan_sce_tt.lib $(TOP)/pekan_sce_ff.lib
+	$(PYTHON) scripts/view_arcs.py $(TOP_ARCS) $(foreach c,ss tt ff,$(c)=$(TOP)/pekan_sce_$(c).lib)
+	$(PYTHON) scripts/view_arcs.py $(PARTITION_ARCS) $(foreach c,ss tt ff,$(c)=$(PARTITION)/sce_partition_$(c).lib)
+
+# drop maps of both levels' sign-off runs on fixed scales, so that runs compare,
+# and their worst, mean and timing figures
+.PHONY: ir-maps
+ir-maps:
+	$(PYTHON) scripts/ir_picture.py $(PARTITION)/final.def build/signoff/sce_partition/ir build/signoff/sce_partition_ir.png --scale 4 --top 2.35
+	$(PYTHON) scripts/ir_picture.py $(TOP)/final.def build/signoff/pekan_sce/ir build/signoff/pekan_sce_ir.png --top 10.85
+	$(PYTHON) scripts/ir_summary.py build/signoff/sce_partition
+	$(PYTHON) scripts/ir_summary.py build/signoff/pekan_sce
+
 # static IR of both levels added, at 1.25 times the sign-off load, then the
 # cases: within_limit must pass, every other case must fail with its expected line
 .PHONY: check-ir-combined

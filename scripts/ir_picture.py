@@ -4,7 +4,7 @@ import re
 import struct
 import zlib
 
-parser = argparse.ArgumentParser(description="static IR drop map of the top, VDD left and VSS right")
+parser = argparse.ArgumentParser(description="static IR drop map of a level, VDD left and VSS right")
 parser.add_argument("def_file")
 parser.add_argument("ir_dir")
 parser.add_argument("png")
