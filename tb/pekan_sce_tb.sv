@@ -8,6 +8,7 @@ module pekan_sce_tb;
 
   localparam int PROGRAM_DEPTH = 8192;
   localparam int EXPECT_DEPTH = 8192;
+  localparam int TIMING_DEPTH = 4096;
   localparam int MAX_ERRORS = 10;
   localparam longint STALL_LIMIT = 40000;
   localparam int POLL_LIMIT = 60;
@@ -37,12 +38,17 @@ module pekan_sce_tb;
   localparam logic [7:0] OP_FAULT = 8'h10;
   localparam logic [7:0] OP_WATCHDOG = 8'h11;
   localparam logic [7:0] OP_TAP_WALK = 8'h12;
+  localparam logic [7:0] OP_TIMING = 8'h13;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_STALLS = 2;
   localparam int READY_SCARCE = 3;
+
+  // timing reference entries, written by model/gen_cases.py
+  localparam logic [3:0] TIMING_ACCEPT = 4'h1;
+  localparam logic [3:0] TIMING_RESULT = 4'h2;
 
   // queued packet: {program line, idle cycles, packet}
   typedef logic [215:0] send_item_t;
@@ -91,6 +97,8 @@ module pekan_sce_tb;
   logic [163:0] expect_memory [EXPECT_DEPTH];
   longint accept_edge [PROGRAM_DEPTH];
   longint receive_edge [EXPECT_DEPTH];
+  logic [63:0] timing_memory [TIMING_DEPTH];
+  longint release_edge = 0;
 
   longint cycle = 0;
   longint last_progress = 0;
@@ -307,6 +315,7 @@ module pekan_sce_tb;
     repeat (hold_cycles) @(negedge clk);
     expect_quiet = 1'b0;
     rst_n = 1'b1;
+    release_edge = cycle + 1;
   endtask
 
   task automatic check_release();
@@ -423,6 +432,54 @@ module pekan_sce_tb;
     release dut.u_mapgen.row_release_n;
   end
 `endif
+
+  // timing against the cycle model
+
+  // each entry holds the edges after the last release of rst_n at which a
+  // packet was taken or a result left, as model/result_timing.py predicts
+  task automatic check_timing(input int line, input string folder);
+    int checked;
+    int missed;
+    logic [63:0] entry;
+    longint seen;
+    string what;
+    for (int i = 0; i < TIMING_DEPTH; i++) begin
+      timing_memory[i] = '1;
+    end
+    $readmemh({folder, "/timing.hex"}, timing_memory);
+    checked = 0;
+    missed = 0;
+    for (int i = 0; i < TIMING_DEPTH; i++) begin
+      entry = timing_memory[i];
+      if ($isunknown(entry) || entry == '1) begin
+        break;
+      end
+      if (entry[63:60] == TIMING_ACCEPT && entry[59:32] < PROGRAM_DEPTH) begin
+        what = "packet of line";
+        seen = accept_edge[entry[59:32]] - release_edge;
+      end else if (entry[63:60] == TIMING_RESULT && entry[59:32] < EXPECT_DEPTH && entry[59:32] < received) begin
+        what = "result";
+        seen = receive_edge[entry[59:32]] - release_edge;
+      end else begin
+        fail_now($sformatf("line %0d: timing entry %0d (%h) names no packet or result of this run", line, i, entry));
+        return;
+      end
+      if (seen != longint'(entry[31:0])) begin
+        missed++;
+        fail($sformatf("line %0d: %s %0d at edge %0d after the reset release, the cycle model gives %0d", line,
+                       what, entry[59:32], seen, entry[31:0]));
+      end
+      checked++;
+      if (error_count >= MAX_ERRORS) begin
+        break;
+      end
+    end
+    if (checked == 0) begin
+      fail_now({"no timing reference in ", folder, "/timing.hex"});
+      return;
+    end
+    $display("TIMING line %0d: %0d packets and results against the cycle model, %0d off", line, checked, missed);
+  endtask
 
   // program
 
@@ -562,6 +619,9 @@ module pekan_sce_tb;
           sram_fault_low = data[1];
           sram_fault_type = data[3:2];
         end
+        OP_TIMING: begin
+          check_timing(line, {"tests/cases/", test_name});
+        end
         OP_WATCHDOG: begin
           watchdog_limit = longint'(data[31:0]);
         end
@@ -614,6 +674,7 @@ module pekan_sce_tb;
     repeat (20) @(negedge clk);
     expect_quiet = 1'b0;
     rst_n = 1'b1;
+    release_edge = cycle + 1;
     check_release();
     wait_cycles(5);
 
