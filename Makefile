@@ -381,6 +381,12 @@ check-behind:
 	tb/behind_check.sh
 	tb/behind_check.sh --bad
 
+# the same invariant by a formal proof of the map generator; fails unless the
+# proof closes, after the fault case has failed and the bounded check passed
+.PHONY: check-behind-proof
+check-behind-proof:
+	formal/behind_proof.sh
+
 # every level from its checkout to GDS, then sign-off and the project's own
 # checks. The partition's sign-off runs beside the top's flow, and the top's
 # beside the own checks; each level's verdict and wall time are in

@@ -1,0 +1,81 @@
+Behind invariant of the map generator rows
+==========================================
+
+`make check-behind-proof` runs `formal/behind_proof.sh`, which checks with
+SymbiYosys that the release passes a row's pointer only at an overflow release
+and otherwise stays at or below every row's pointer, and that each row's
+registered `behind` flag matches its scan. The target passes only on a proof.
+At present no proof closes, and the target fails after its bounded check.
+
+Model
+-----
+
+The sources are `rtl/sce_pkg.sv`, `rtl/sce_clock_gate.sv`,
+`rtl/sce_mapgen.sv`, `rtl/sce_mapgen_row.sv` and `rtl/sce_mapgen_planes.sv`,
+read unchanged at full size. `sce_mapgen_row_behind.sv` is bound into every
+row and asserts the bench's three row checks (`behind_passes`,
+`behind_moves`, `behind_flag`) with the expressions of
+`tb/sce_mapgen_row_checks.sv`.
+
+The solvers see a single clock, so `clock_gates.py` turns every flop behind an
+`ICGx1_ASAP7_75t_R` into an enable flop on the ungated clock, with the gate's
+enable. This is exact for the cell, which latches its enable while the clock
+is low.
+
+`sce_mapgen_proof.sv` is the top. Its inputs are free except for these
+constraints, each of which the ingress and the voxel ring keep:
+
+- Reset is applied in the first cycle, and `scan_en` is low as in the func
+  mode. Later resets and `ring_clear` are free.
+- `seq_written` is cleared with the map generator, only moves forward and is
+  never more than a ring past the release, since a voxel is accepted only into
+  a released slot.
+- A plane start is an accepted voxel, less than a ring past the release. The
+  first voxel of a list follows the last end of list at that end's sequence
+  number. Later plane starts of a list rise in x and in sequence number.
+- An end of list is held until it is taken. It lies after the last plane start
+  of its list, at or after `seq_written` and at most a ring past the release.
+  An empty list ends where the list before it ended.
+- A coordinate read returns data only in the cycle after a request.
+
+Key data, `slot_free`, `result_empty` and the swap inputs are free.
+
+Without the plane constraints the check fails within nine cycles: two plane
+table entries hit at once, `jump_seq` becomes the OR of their sequence
+numbers, and a row jumps more than a ring past the release. Without the room
+check on `seq_written` it fails within fifteen cycles, since the written
+pointer can then lap the release.
+
+Tasks
+-----
+
+The script first applies `tests/cases/behind_proof/fault.sed` to a copy of
+`sce_mapgen.sv` in its build folder, which sets the release one past the
+smallest hold, and requires the bounded task to fail on `behind_passes`. It
+then runs the bounded task on the RTL as it stands, and then the proof task.
+
+| task | engine | limit |
+|------|--------|-------|
+| bounded | `abc bmc3` | 14 cycles from reset |
+| prove | `abc pdr` | 20 minutes |
+
+Status
+------
+
+The bounded task passes on the clean RTL to 14 cycles from reset, and an
+exploratory run passed 15 cycles in ten minutes. The fault case first fails at
+cycle 13, and a cover run first reached an overflow release at cycle 17. The
+bound therefore reaches only the first release moves after reset and no
+overflow release.
+
+The proof does not close. `abc pdr` proved none of the 27 assertions in the
+target's 20 minutes, nor in 40 minutes of an earlier run with a looser
+constraint on `seq_written`, and stopped at frame 9 both times. Plain
+k-induction with yosys-smtbmc and yices passes its base case and fails its
+step at depths 3 and 6 on states that cannot be reached. In them the four
+release stages hold gaps that no row pointer produced, and the release moves
+past a pointer on such a candidate. Closing the induction needs helper
+invariants that tie each stage, the window's records, the plane table and the
+rows' line registers to the rows' pointers. They must hold in 11-bit sequence
+arithmetic where a row may lie up to a ring behind the release and up to a
+ring ahead of it. They were not written.
