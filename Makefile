@@ -113,7 +113,7 @@ build/%/10_routed.odb: build/%/10_routed.hash
 
 build/%/10_routed.spef: build/%/10_routed.odb ;
 
-build/%/10_detail_route.hash: build/%/10_routed.odb build/%/10_routed.spef flow/open.tcl flow/route_eco.tcl flow/hold.tcl flow/eco_hold.tcl flow/%/settings.tcl flow/%/backend.tcl $(foreach mode,$(MODES),constraints/%_$(mode).sdc) FORCE
+build/%/10_detail_route.hash: build/%/10_routed.odb build/%/10_routed.spef flow/open.tcl flow/route_eco.tcl flow/hold.tcl flow/eco_hold.tcl flow/%/settings.tcl flow/%/backend.tcl $$(wildcard flow/$$*/eco.tcl) $(foreach mode,$(MODES),constraints/%_$(mode).sdc) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 build/%/10_detail_route.odb: build/%/10_detail_route.hash

@@ -1,4 +1,7 @@
 source $::env(FLOW_DIR)/open.tcl
+if {[file exists $::env(FLOW_DIR)/$design/eco.tcl]} {
+  source $::env(FLOW_DIR)/$design/eco.tcl
+}
 
 # The routed database is read with the router's patches, which extraction
 # drops from the database in memory (flow/route_extract.tcl): this session
@@ -276,7 +279,31 @@ if {$unrouted} {
     if {[info exists eco_route_iterations]} {
       set iterations [list -droute_end_iter $eco_route_iterations]
     }
-    detailed_route -output_drc $build/reports/10_eco_drc.rpt -output_maze $build/logs/10_eco_maze.log -verbose 1 {*}$iterations
+    # On a database read back the router can stop on a pin that it finds no
+    # access point for (DRT-1231), on a net that the ECO did not touch. That
+    # net loses its wires too and the route starts again.
+    for {set attempt 1} {1} {incr attempt} {
+      utl::teeStringBegin
+      set failed [catch {
+        detailed_route -output_drc $build/reports/10_eco_drc.rpt -output_maze $build/logs/10_eco_maze.log -verbose 1 {*}$iterations
+      } message]
+      set text [utl::teeStringEnd]
+      if {!$failed} {
+        break
+      }
+      if {$attempt == 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name term_name]} {
+        error $message
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL" || [set net [[$inst findITerm $term_name] getNet]] eq "NULL" || [$net getWire] eq "NULL"} {
+        error $message
+      }
+      puts "eco: [$net getName] loses its wires after DRT-1231 at $inst_name/$term_name"
+      odb::dbWire_destroy [$net getWire]
+    }
   }
   puts "eco: [drt::detailed_route_num_drvs] routing violations"
 }

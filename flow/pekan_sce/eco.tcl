@@ -1,0 +1,9 @@
+# read by the ECO stage alone, after backend.tcl, so that the stages before it
+# keep their stamps
+
+# In run r18 the router's own check found the same 761 markers on M1 and M2 of
+# the top read back in its first two iterations, and the third stopped on
+# DRT-1231 at a pin of a net that the ECO had not touched. The changed nets
+# are routed in the first iteration, so the top's detailed route stops after
+# it, and sign-off's routing and DRC checks judge the wires.
+set eco_route_iterations 1
