@@ -80,7 +80,9 @@ def next_link(netlist, blocks, net, depth=0):
             chain = re.fullmatch(r"scan_in\[(\d+)\]", pin)
             if chain:
                 return [(master, name, pins, int(chain.group(1)))]
-    if depth > 8:
+    # timing repair can string long runs of buffers on a scan link (30 from
+    # u_ingress.seq_written[0]_reg in run r18)
+    if depth > 64:
         return None
     for master, name, pins, pin in netlist.loads.get(net, []):
         if is_repeater(master) and pin == "A":
