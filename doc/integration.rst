@@ -9,7 +9,7 @@ its supply from bumps on M9. An SoC that carries two engines places two
 instances of the same block, each with its own bumps, clock, resets and test
 connections.
 
-The figures below come from the final databases of run r17 (RTL of c1095c0),
+The figures below come from the final databases of run r18 (RTL of c1095c0),
 in which both levels pass sign-off, unless another run is named.
 
 Ports
@@ -108,25 +108,25 @@ clocks its registers at these ports at the reference edge, that is the
 arrival of its clock at the pin plus the mean insertion delay of the
 registers below. The figures are clock arrivals after the pin, midway between
 the early and late derated paths, written by ``make clock-report`` on run
-r17's final database with its extracted parasitics and one corner loaded at
+r18's final database with its extracted parasitics and one corner loaded at
 a time. The ranges give the earliest and the latest register.
 
 =====================================================  =========================  =========================
 registers                                              SS                         FF
 =====================================================  =========================  =========================
-clk, all 8,556 of the top (the reference edge)         370.2 ps (318.6 to 484.2)  249.1 ps (211.4 to 343.7)
-clk, the 360 behind ``vox_in_*``, ``res_out_ready``    373.7 ps (355.9 to 384.1)  253.3 ps (233.8 to 264.3)
-clk, the 160 ahead of ``vox_in_ready``, ``res_out_*``  359.0 ps (356.3 to 361.3)  247.2 ps (234.5 to 249.4)
-tap_tck, all 78                                        224.9 ps (217.3 to 359.9)  138.4 ps (132.9 to 245.2)
-tap_tck, the 20 behind ``tap_tms``, ``tap_tdi``        220.4 ps (217.3 to 231.0)  135.8 ps (132.9 to 142.8)
-tap_tck, ``u_tap.tdo_reg`` (falling edge)              359.9 ps                   245.2 ps
+clk, all 8,556 of the top (the reference edge)         363.0 ps (338.5 to 454.5)  243.1 ps (222.4 to 311.6)
+clk, the 360 behind ``vox_in_*``, ``res_out_ready``    351.0 ps (338.8 to 376.6)  236.8 ps (225.2 to 251.2)
+clk, the 160 ahead of ``vox_in_ready``, ``res_out_*``  346.5 ps (342.0 to 375.8)  236.8 ps (233.0 to 250.5)
+tap_tck, all 78                                        222.1 ps (194.1 to 325.5)  138.3 ps (120.4 to 225.1)
+tap_tck, the 20 behind ``tap_tms``, ``tap_tdi``        203.5 ps (194.1 to 232.9)  127.0 ps (120.4 to 144.8)
+tap_tck, ``u_tap.tdo_reg`` (falling edge)              325.5 ps                   225.1 ps
 =====================================================  =========================  =========================
 
-No register at the functional ports lies more than 14.3 ps from the reference
-edge at SS and 15.2 ps at FF. The farthest at both corners is
-``u_ingress.u_skid.count[1]_reg``, behind the inputs. The flat timing of the
-same run takes its port budgets from the same mean, 370.2 ps at SS and
-249.1 ps at FF.
+No register at the functional ports lies more than 24.2 ps from the reference
+edge at SS and 17.9 ps at FF. The farthest at both corners is
+``u_ingress.u_skid.entry0[137]_reg``, behind the inputs. The flat timing of
+the same run takes its port budgets from the same mean, 363.0 ps at SS and
+243.1 ps at FF.
 
 Resets
 ------
@@ -183,24 +183,27 @@ Static IR drop is budgeted at 3% of the supply per rail at 1.25 times the
 power-virus power, summed over the partition, the top and the SoC. At the
 power-virus load itself that is 2.4%. The power virus is the bench's
 ``power_virus`` run (Pekan-SCE specification, Power grid), at 141.5 mW per
-engine at TT, each partition counted at 22.85 mW (run r17 sign-off). The IR
+engine at TT, each partition counted at 22.87 mW (run r18 sign-off). The IR
 runs hold the bump points at the ideal supply, so the SoC's own drop, from its
 supply to the block's bumps, adds to the block's.
 
 =====================  ================  ===============  ==============  ==================
-rail                   top (r17)         partition (r17)  block           left to the SoC
+rail                   top (r18)         partition (r18)  block           left to the SoC
 =====================  ================  ===============  ==============  ==================
-VDD                    1.55% (10.85 mV)  0.332%           1.88%           0.52% (3.6 mV)
-VSS                    1.37% (9.58 mV)   0.335%           1.70%           0.70% (4.9 mV)
+VDD                    1.55% (10.86 mV)  0.198%           1.75%           0.65% (4.6 mV)
+VSS                    1.45% (10.12 mV)  0.188%           1.63%           0.77% (5.4 mV)
 limit                  2.0%              0.4%             2.4%
 =====================  ================  ===============  ==============  ==================
 
 The drops are the sign-off figures at the power-virus load, with millivolts
 at 0.70 V. The top's worst VDD drop lies at ``u_partition2`` and its worst VSS
-drop at ``u_partition3``, the partition's at its east weight SRAM on both
-rails. ``make check-ir-combined`` adds the two levels at 1.25 times the load:
-2.353% on VDD and 2.129% on VSS against 3%. The SoC's share is what the
-measured drops leave, and it shrinks as they are updated.
+drop at clock buffers in the band near (110.9, 164.2) um, the partition's at
+its east weight SRAM on both rails. The block column adds the top's and the
+partition's worst drops, which lie at different places, so it is an upper
+bound. ``make check-ir-combined`` adds the partition's drop to the top's drop
+at the partitions' pins at 1.25 times the load: 2.187% on VDD and 1.947% on
+VSS against 3%. The SoC's share is what the measured drops leave, and it
+shrinks as they are updated.
 
 Test
 ----
@@ -218,13 +221,13 @@ inverted output.
 =========  =======  ======  =================================================  ====
 chain      clock    flops   flops of                                           run
 =========  =======  ======  =================================================  ====
-0 to 7     clk      881     ``u_partition<p>``, chains 2p and 2p + 1           r17
-8 to 10    clk      2,852   the top                                            r17
-11         tap_tck  78      the test access port, from ``u_tap.tdo_reg``       r17
+0 to 7     clk      881     ``u_partition<p>``, chains 2p and 2p + 1           r18
+8 to 10    clk      2,852   the top                                            r18
+11         tap_tck  78      the test access port, from ``u_tap.tdo_reg``       r18
 =========  =======  ======  =================================================  ====
 
 The lengths are those of the stitching. A shift simulation of the linked
-final netlists of run r17 flushes every chain with these latencies.
+final netlists of run r18 flushes every chain with these latencies.
 No ATPG patterns were made and no fault coverage was measured.
 
 Test access port
@@ -293,8 +296,8 @@ weight SRAMs      8 to 15 (FF00)  10 (0400)
 
 On the linked final netlists of runs r15 and r12 the BIST read clean SRAMs
 as passing and the weight SRAM fault, then the only one, as failing. On the
-linked placed and final netlists of run r17 it reads clean SRAMs as passing
-and the faults of all three types as above.
+linked final netlists of runs r17 and r18 it reads clean SRAMs as passing and
+the faults of all three types as above.
 
 Views
 -----
@@ -345,8 +348,10 @@ the register clocked nearest the mean arrival at that corner, named as its
 reference pin, and the files need no script of the project's. The files of
 one mode differ only in that pin. Times are in ps and capacitances in fF.
 
-These checks were made on the views written from the final databases of runs
-r15 and r12:
+On the views of run r18, written from its final databases by the commands of
+``make handoff``, all six timing views read back in OpenSTA and both
+abstracts in OpenROAD. These checks were made on the views written from the
+final databases of runs r15 and r12:
 
 - All six timing views read in OpenSTA. The top's view has 361 pins (357 ports
   and four buses), the partition's 205.
@@ -362,26 +367,27 @@ r15 and r12:
 - The corners differ as expected.
 
 ======================================  =========  =========  =========
-arc of the top (r15)                    SS         TT         FF
+arc of the top (r18)                    SS         TT         FF
 ======================================  =========  =========  =========
-clk, latest tree path                   476.4 ps   380.3 ps   326.7 ps
-clk to res_out_valid at 11.52 fF        589.1 ps   439.1 ps   353.4 ps
-clk to vox_in_ready at 11.52 fF         603.9 ps   449.5 ps   361.6 ps
-vox_in_data[0] setup                    -173.5 ps  -160.3 ps  -152.2 ps
-vox_in_data[0] hold                     226.7 ps   200.8 ps   187.1 ps
-tap_tck to tap_tdo at 11.52 fF          455.6 ps   353.9 ps   294.8 ps
-======================================  =========  =========  =========
-
-======================================  =========  =========  =========
-arc of the partition (r12)              SS         TT         FF
-======================================  =========  =========  =========
-clk, latest tree path                   249.0 ps   182.7 ps   146.4 ps
-clk to part_res_valid at 11.52 fF       395.2 ps   283.5 ps   220.5 ps
-bcast_data[0] setup                     -107.7 ps  -84.4 ps   -70.1 ps
-bcast_data[0] hold                      134.4 ps   102.5 ps   84.1 ps
+clk, latest tree path                   454.6 ps   363.0 ps   314.1 ps
+clk to res_out_valid at 11.52 fF        570.7 ps   426.2 ps   343.2 ps
+clk to vox_in_ready at 11.52 fF         589.2 ps   442.3 ps   358.5 ps
+vox_in_data[0] setup                    -163.3 ps  -150.7 ps  -141.1 ps
+vox_in_data[0] hold                     209.4 ps   181.8 ps   165.8 ps
+tap_tck to tap_tdo at 11.52 fF          436.6 ps   340.8 ps   285.4 ps
 ======================================  =========  =========  =========
 
-Setup and hold are given for rising data at the pin against the rising edge
+======================================  =========  =========  =========
+arc of the partition (r18)              SS         TT         FF
+======================================  =========  =========  =========
+clk, latest tree path                   249.4 ps   183.9 ps   146.9 ps
+clk to part_res_valid at 11.52 fF       390.0 ps   279.8 ps   217.7 ps
+bcast_data[0] setup                     -104.4 ps  -82.5 ps   -68.8 ps
+bcast_data[0] hold                      131.0 ps   100.6 ps   82.8 ps
+======================================  =========  =========  =========
+
+The tables are printed by ``make view-arcs`` (scripts/view_arcs.py) from the
+views of run r18, and give the rising value of each arc. Setup and hold are given for rising data at the pin against the rising edge
 at ``clk``, and ``tap_tdo`` changes on the falling edge of ``tap_tck``. A
 negative setup lets the data arrive after the clock edge at the pin, since
 the tree clocks the registers behind it later.
@@ -389,31 +395,32 @@ the tree clocks the registers behind it later.
 Status
 ------
 
-Both levels pass their whole sign-off runs (r17), and the views above were
-written from the signed-off databases by ``make handoff``. These items are
-estimated or open:
+Both levels pass their whole sign-off runs (r18), and the views above were
+written from the signed-off databases by the commands of ``make handoff``.
+These items are estimated or open:
 
 ==============================  ==========================================================  ==========
 item                            figure and cause                                            run
 ==============================  ==========================================================  ==========
-hold at the voxel input         +1.2 ps at FF from ``vox_in_data[44]`` to                   r17
-                                ``u_ingress.u_skid.entry0[44]_reg``, so ``vox_in_data``
-                                may reach the pin as early as the reference edge, and
-                                no earlier
-SRAM timing and power           the SRAM views are typical only, and their power is what    r17
+hold                            +4.1 ps at FF, the worst of the block, from                 r18
+                                ``u_ingress.u_skid.entry1[119]_reg`` to feature bank 0's
+                                data pin; every input port has at least that, so
+                                ``vox_in_data`` may reach the pin as early as the
+                                reference edge, and no earlier
+SRAM timing and power           the SRAM views are typical only, and their power is what    r18
                                 their Liberty and the sign-off settings state
-IR drop                         static, with the partitions' and SRAMs' currents drawn at   r17
-                                the middle of their supply pins; a partition grid change
-                                that lowers its drop is measured and not yet built
-insertion delay, BIST time      measured as given above, outside any sign-off run           r17, bench
-timing views                    the arc table above is from the views of runs r15 and       r15, r12
-                                r12; r17's views were written and not read for it
+IR drop                         static, with the partitions' and SRAMs' currents drawn at   r18
+                                the middle of their supply pins
+insertion delay, BIST time      measured as given above, outside any sign-off run           r18, bench
+timing views                    the arc tables above are from the views of run r18; the     r18, r15,
+                                other checks of the views were made on those of runs r15    r12
+                                and r12
 ==============================  ==========================================================  ==========
 
 Verification leaves these open as well. Mutants that no bench run catches
-remain in the top (2 of 30, and 3 of 20 in control) and in the partition (2 of
-20 in control), run r17, each but one with a written argument in the bench
-that no output can show it. A map generator row's
-registered ``behind`` flag is correct under a condition that held as an
-assertion over the bench runs but was not proven. The scan outputs are timed
+remain in the top (2 of 30, and 2 of 20 in control) and in the partition (2 of
+20 in control), run r18, each with a written argument in the bench that no
+output can show it. A map generator row's registered ``behind`` flag is
+correct under a condition that holds as an assertion over the bench runs and
+for 14 cycles from reset in a formal check, but was not proven. The scan outputs are timed
 in shift only.

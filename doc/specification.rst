@@ -590,8 +590,10 @@ the sum to 1.25 times the load and compares it with 3% on each rail.
 layer  partition                    top
 =====  ===========================  =============================================
 M1/M2  rails on every row           rails on every row in the band
-M5     0.12 um at 5.4 um            0.12 um at 5.4 um, and straps of their own
-                                    over each SRAM's M4 rails
+M5     0.12 um at 2.7 um, and       0.12 um at 5.4 um, and straps of their own
+       straps of their own at 2.7   over each SRAM's M4 rails
+       um over each SRAM, a pair
+       on its middle
 M6     0.288 um at 5.4 um; the      0.288 um at 5.4 um
        partition's supply pins
 M7     --                           0.288 um at 5.4 um, onto the partitions'
@@ -599,7 +601,13 @@ M7     --                           0.288 um at 5.4 um, onto the partitions'
 M8/M9  --                           1.8 um at 6.4 um, fed from the bumps
 =====  ===========================  =============================================
 
-Widths and pitches are those of each net. Bumps lie on a 50 um checkerboard
+Widths and pitches are those of each net. The partition's M5 pitch is half
+that of M6, and its SRAMs carry M5 straps of their own without a halo, since
+the solver draws a macro's current at the middle of each M4 rail: with M5 at
+5.4 um the east SRAM's middle lay 2 um from a strap and read 2.34 mV, and
+with this grid 1.39 mV (runs r17 and r18). Where such a strap ends part way
+across an M6 strap at the macro's top edge, its vias to M6 are left out,
+because their small cuts break the kit's V5.M6.AUX.2 rule. Bumps lie on a 50 um checkerboard
 centred on the die, VDD where the column and row indices sum to an even number,
 and each feeds the M9 straps of its net under its 16 um pad. Vias from M6 to M7
 use a cut pitch of 0.078 um and from M8 to M9 one of 0.114 um, because the
@@ -689,9 +697,14 @@ SPEF in a session of its own and works in this order:
    off every net that changed. The detailed router then runs only if a net
    has lost its wires. It keeps the wires of the others, but its first
    iterations visit the whole die, so it takes nearly the time of a full
-   route. At the top it stops after four iterations, since on a database read
-   back the router's own check finds markers that sign-off's routing check
-   does not.
+   route. On a database read back the router's own check finds markers that
+   sign-off's routing check does not, and its later iterations do not lower
+   them, so the route is bounded (``-droute_end_iter``): 4 at the partition,
+   where run r18 cleared them in iteration 3, and 1 at the top, which runs
+   iterations 0 and 1 and routes the changed nets in iteration 0 (run r18,
+   whose iteration 2 stopped on DRT-1231). If the router stops on a pin
+   without an access point (DRT-1231), the wires of that pin's net are taken
+   off as well and the route starts again, up to three attempts.
 
 The stage logs the cells added, resized and swapped, the nets routed again,
 the time of each step, and the slack of every mode before and after. The

@@ -223,3 +223,14 @@ commit that first held them.
      - 0 (detailed route and sign-off)
      - 7,775 of cells at the top, 2,452 in the partition (sign-off)
      - SIGNOFF PASS at both levels, own checks pass; the closing run
+   * - r18
+     - both levels, C = 4
+     - c1095c0 RTL; 18e6f09, 692c428, 34bb8fc (runs/r18_closing_run.rst)
+     - GDS, ``make signoff`` from an empty build/ with the partition grid change, restarted once from the stamps after an ECO fix; whole sign-off runs (recorded)
+     - partition +15.8, top +2.5 (sign-off, every mode)
+     - 0
+     - partition +13.3 ps, top +4.1 ps (sign-off, FF)
+     - 0
+     - 0 (detailed route and sign-off); the top's ECO route left 761 markers of the router's own check, which sign-off does not find
+     - 7,775 of cells at the top, 2,452 in the partition (sign-off)
+     - SIGNOFF PASS at both levels; partition drop 2.34 to 1.39 mV

@@ -1,31 +1,31 @@
 name,figure,value
 pekan_sce,bench_cycles_per_match,4.00674
 pekan_sce,bench_ic_per_cycle,4
-pekan_sce,cell_area_um2,7775.34
+pekan_sce,cell_area_um2,7774.93
 pekan_sce,core_area_um2,78645.9
 pekan_sce,die_area_um2,79866.2
 pekan_sce,excepted_endpoints,244
 pekan_sce,exceptions,36
-pekan_sce,hold_slack_ns,0.001155
+pekan_sce,hold_slack_ns,0.004098
 pekan_sce,match_interval_ratio,1.00168
 pekan_sce,max_delays_ns,10.941
 pekan_sce,period_ns,0.941
-pekan_sce,power_mw,141.474
-pekan_sce,setup_slack_ns,0.001166
+pekan_sce,power_mw,141.445
+pekan_sce,setup_slack_ns,0.002462
 pekan_sce,synth_cells,47015
 pekan_sce,timed_endpoints,56652
-pekan_sce,wire_length_um,534597
+pekan_sce,wire_length_um,533942
 sce_partition,bench_cycles_per_match,4.00674
 sce_partition,bench_ic_per_cycle,4
-sce_partition,cell_area_um2,2452.21
+sce_partition,cell_area_um2,2451.93
 sce_partition,core_area_um2,10633.5
 sce_partition,die_area_um2,11089.7
 sce_partition,excepted_endpoints,0
 sce_partition,exceptions,4
-sce_partition,hold_slack_ns,0.010969
+sce_partition,hold_slack_ns,0.013278
 sce_partition,period_ns,0.941
-sce_partition,power_mw,22.8486
-sce_partition,setup_slack_ns,0.032708
+sce_partition,power_mw,22.8668
+sce_partition,setup_slack_ns,0.015843
 sce_partition,synth_cells,20210
 sce_partition,timed_endpoints,12337
-sce_partition,wire_length_um,113258
+sce_partition,wire_length_um,114855

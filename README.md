@@ -9,67 +9,66 @@ built in ASAP7 at 1.0625 GHz (941 ps) as a hierarchy: the top `pekan_sce` with
 eight SRAMs and four copies of the hardened partition `sce_partition`, each
 with two weight SRAMs.
 
-![pekan_sce after routing (run r17): the four partitions around the band, with the ingress at its west end, the SRAMs in the middle and the result buffer at its east end](runs/r17_top_route.png)
+![pekan_sce after routing (run r18): the four partitions around the band, with the ingress at its west end, the SRAMs in the middle and the result buffer at its east end](runs/r18_top_route.png)
 
 Targets and results
 -------------------
 
-Figures are from run r17, one `make signoff` from an empty build/ folder
-(runs/r17_closing_run.rst), and from `signoff` on that run's databases,
-unless another run is named. The RTL is that of commit c1095c0 (the freeze),
-the flow and constraints those of commit 28eaab2, and the bench that of
-6224b6c.
+Figures are from run r18 (runs/r18_closing_run.rst), `make signoff` in a
+clone with an empty build/ folder, and from `signoff` on that run's
+databases, unless another run is named. The RTL is that of commit c1095c0
+(the freeze), the flow and constraints those of commit 34bb8fc, and the bench
+that of 692c428.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +32.7 ps, hold +11.0 ps (FF); top: setup +1.2 ps, hold +1.2 ps (FF), sign-off; flat across the hierarchy: setup +1.2 ps at SS, hold +1.2 ps at FF | r17 |
-| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 (4.0067 cycles per match, C = 4) | bench `test=workload`, r17 sign-off |
-| partition cells | about 23,000 (ceiling 46,000) | 20,210 synthesized | r17 |
-| top's own cells | about 16,000; sign-off ceiling 48,000 | 41,324 logic cells, 47,015 synthesized | r17 sign-off (size) |
-| SLVT share | at most 25% | partition 9.9% of 18,375 cells, top 9.1% of 49,805 | r17 final DEFs |
-| outlines | fixed at RTL freeze | partition 123.714 x 89.640 um (52.6% utilization), top 260.388 x 306.720 um (43.8%) | r17 final DEFs |
-| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20; top 28 of 30, 17 of 20 | r17 sign-off |
-| RTL coverage | 90% of lines and branches | partition 100% and 98.6%; top 100% and 99.7% | r17 sign-off |
-| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.332% VDD, 0.335% VSS; top 1.55% VDD at `u_partition2`, 1.37% VSS at `u_partition3` | r17 sign-off |
-| combined IR drop at 1.25 times the power virus | 3% per rail | VDD 2.353%, VSS 2.129% | r17, `make check-ir-combined` |
-| power at TT on the power virus | | partition 22.85 mW; top 141.5 mW, each partition counted at 22.85 mW | r17 sign-off |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks, and 29 with `--release`); top SIGNOFF PASS (29 checks, and 30 with `--release`) | r17 |
-| own checks | pass, each failing on its bad cases | flat timing, scan shift on every chain, memory BIST (clean and a fault in each SRAM type), reset, behind, floorplan and outlines, GDS writer, combined IR: all pass | r17 |
+| clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +15.8 ps (mbist), hold +13.3 ps (FF); top: setup +2.5 ps, hold +4.1 ps (FF), sign-off; flat across the hierarchy: setup +2.5 ps at SS, hold +4.1 ps at FF | r18 |
+| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 (4.0067 cycles per match, C = 4) | bench `test=workload`, r18 sign-off |
+| partition cells | about 23,000 (ceiling 46,000) | 20,210 synthesized | r18 |
+| top's own cells | about 16,000; sign-off ceiling 48,000 | 41,324 logic cells, 47,015 synthesized | r18 sign-off (size) |
+| SLVT share | at most 25% | partition 9.9% of 18,372 cells, top 9.0% of 49,794 | r18 final DEFs |
+| outlines | fixed at RTL freeze | partition 123.714 x 89.640 um (52.6% utilization), top 260.388 x 306.720 um (43.8%) | r18 final DEFs |
+| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20; top 28 of 30, 18 of 20 | r18 sign-off |
+| RTL coverage | 90% of lines and branches | partition 100% and 98.6%; top 100% and 99.7% | r18 sign-off |
+| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.198% VDD, 0.188% VSS; top 1.55% VDD at `u_partition2`, 1.45% VSS at clock buffers in the band | r18 sign-off |
+| combined IR drop at 1.25 times the power virus | 3% per rail | VDD 2.187%, VSS 1.947% | r18, `make check-ir-combined` |
+| power at TT on the power virus | | partition 22.87 mW; top 141.4 mW, each partition counted at 22.87 mW | r18 sign-off |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks, and 29 with `--release`); top SIGNOFF PASS (29 checks, and 30 with `--release`) | r18 |
+| own checks | pass, each failing on its bad cases | flat timing, memory BIST (clean and a fault in each SRAM type), reset, behind, floorplan and outlines, GDS writer, combined IR: pass in the make; scan shift on every chain passes, run after the make with its tracer fixed | r18 |
 
 Status
 ------
 
-Both levels are signed off by run r17: `SIGNOFF PASS` for `sce_partition`
-(28 checks) and for `pekan_sce` (29 checks), with the locked limits compared,
-on databases built from an empty build/ folder by `make signoff`. The
-project's own checks pass on the same databases: flat timing across the
-hierarchy in every mode at SS and FF, scan shift through all 12 chains and
-the memory BIST through the test port (clean and with a fault in each SRAM
-type) on the final netlists, the four-state reset simulation, the behind
-check, the floorplan and outline check, and the combined IR drop of both
-levels. `make handoff` wrote both levels' views from r17's final databases.
-runs/r17_closing_run.rst records the run with each stage's wall time, and
-runs/signoff.csv holds its figures.
+Both levels pass sign-off in run r18, which carries the partition's new power
+grid: `SIGNOFF PASS` for `sce_partition` (28 checks) and for `pekan_sce` (29
+checks), with the locked limits compared. The grid change took the
+partition's worst static drop from 2.34 to 1.39 mV. The project's own checks
+pass on the same databases: flat timing across the hierarchy, the memory
+BIST through the test port (clean and with a fault in each SRAM type) on the
+final netlists, the four-state reset simulation, the behind check, the
+floorplan and outline check and the combined IR drop of both levels. Scan
+shift through all 12 chains of the final netlists passes, run after the make
+with its chain tracer fixed. `signoff run --release` passed on the same
+build at both levels (29 checks for the partition, 30 for the top), and the
+commands of `make handoff` wrote both levels' views.
+runs/r18_closing_run.rst records the run with each stage's wall time and the
+before-and-after drop maps, and runs/signoff.csv holds its figures.
 
-The run was not one uninterrupted `make signoff`. Its top was routed again
-after the kernel killed the first route for lack of memory, the top's ECO
-settings changed twice during it (to 2 ps of hold margin and 0 ps of setup
-margin after routing, and a bounded detailed route), its bench gained a
-fault in every SRAM type before the top's sign-off, and the own checks after
-flat timing were run by hand beside the top's sign-off. The record gives the
-commit of each part. The top meets setup by 1.2 ps at SS, in the map
-generator's request path, and hold by 1.2 ps at FF, on the input port
-`vox_in_data[44]`.
+The run was not one uninterrupted `make signoff` from an empty build/
+folder. Its second start (commit 692c428) built everything, but the top's ECO
+stage stopped in its detailed route on DRT-1231 at a net that it had not
+changed. The ECO stage was fixed (a bounded route at the top and a retry on
+DRT-1231, commit 34bb8fc), and a third start in the same clone went on from
+the stage stamps. The make then failed only in the scan check, whose chain
+tracer stopped at a link of 30 buffers in series. The tracer was fixed
+(68ebd08), and the scan check and `make handoff` were run by their commands
+without make, since pulling the fix also changed the top's ECO settings file.
 
 Still open:
 
-- The power grid's hot spots are found and a partition grid change is
-  measured (2.34 to 1.39 mV on r17's partition), but it is not in the flow or
-  a closing run, so there are no "after" maps of a signed-off layout
-  (signoff/pending, runs/r17_closing_run.rst).
-- Release 1.0 is not tagged: it waits for a closing run that carries the grid
-  change. `signoff run --release` passed on r17's build at both levels (29
-  checks for the partition, 30 for the top).
+- Release 1.0 is not tagged, because no closing run has gone through in one
+  piece. The next `make signoff` from an empty build/ folder at the present
+  commit is that run.
 - The items under Known weaknesses.
 
 RTL freeze
@@ -90,41 +89,61 @@ ceiling.
 Known weaknesses
 ----------------
 
-- Mutants that no bench run catches. In the top (bench of r17's sign-off
-  run): 17 and 29 of all (a key bank's BIST chip enable, one bit of the map
-  generator's `gap_stage`), and 98, 99 and 102 of control (map generator row
-  logic). In the partition: 90 and 102 of control (the BIST's `ending`, the
-  weight store's `half0_pending`). Each but the top's 102 has a written
-  argument in the bench (tb/pekan_sce_tb.sv, tb/sce_mapgen_row_checks.sv)
-  that no output can show it. The top's 102 moves the timing of results by a
-  cycle and not their content, and no run checks result timing against a
-  reference.
+- Mutants that no bench run catches. In the top: 17 and 29 of all (a key
+  bank's BIST chip enable, one bit of the map generator's `gap_stage`), and
+  98 and 99 of control (map generator row logic). In the partition: 90 and
+  102 of control (the BIST's `ending`, the weight store's `half0_pending`).
+  Each has a written argument in the bench (tb/pekan_sce_tb.sv,
+  tb/sce_mapgen_row_checks.sv) that no output can show it. The top's
+  mutant 102 (row 8's `slot` moving without `move_ok`) takes voxels a cycle
+  early and leaves every result as it is. The `core_reset` run now compares
+  the cycle of each accepted packet and each result with a cycle model
+  (model/result_timing.py), and catches it. That comparison covers one
+  voxel list after a core reset with `res_out_ready` held high. Its result
+  cycles rest on a latency of 20 cycles measured on the RTL, and the list
+  was chosen with the mutant known, so a change to the list must be checked
+  against the mutant again.
 - A map generator row's registered `behind` flag is correct only if the
   release passes a row's scan only at an overflow release and otherwise stays
   at or below every row's pointer. `make check-behind` asserts this on every
-  bench run and shows the assertion failing on a bad bench, but no proof was
-  made, and the assertion is not part of `signoff`'s bench.
-- The ECO stage's detailed route has not run on a real change of the top. On
-  a routed database read back, the router's own check finds a few hundred
-  markers that sign-off's routing check does not (263 on r17's partition),
-  and a trial on the partition worked on them for four iterations of 4 to
-  11 minutes each. The top's ECO therefore stops its detailed route after four
-  iterations and leaves the judgement to sign-off. Its repair under
-  incremental global routing stopped in r17 on a net whose global route
-  reached one of its two pins (RSZ-0074), so the top repairs setup to 0 ps
-  after routing, where threshold swaps met it.
-- Run r17 was restarted four times from its stamps (runs/r17_closing_run.rst),
-  and the top's clock tree ran again and its routing ran at 14 threads, every
-  other stage at 8. The clock tree gave the same database at 8 and 14
-  threads; the route at 8 threads was not finished, so its thread count was
-  not compared.
+  bench run and shows the assertion failing on a bad bench. It is not part of
+  `signoff`'s bench. `make check-behind-proof` (formal/) states it for
+  SymbiYosys on the unchanged RTL and fails, since no proof closes. Its
+  bounded check passes 14 cycles from reset, which reaches the first release
+  moves but no overflow release (the first comes at cycle 17). `abc pdr`
+  proves none of its 27 assertions in 20 minutes, and k-induction fails its
+  step on release stages that hold gaps no row produced. Two cases were found
+  by reasoning and are neither proved nor excluded: a row's `line_seq` has
+  9 bits, so a row that moves 2,048 sequence numbers in one list without
+  loading a line would match a stale line, and an overflow release that
+  comes with a row's scan exactly 1,023 below the release sets `behind` at a
+  gap of 1,024, which the checks count as not passed.
+- The ECO stage's detailed route ran on real changes in r18: one buffer at
+  the partition, routed clean in four iterations, and two pin swaps at the
+  top. On a routed database read back, the router's own check finds markers
+  that sign-off's routing and DRC checks do not (761 at the top in r18), and
+  at the top its iterations did not lower them and the third stopped on
+  DRT-1231 at an untouched net. The top's route is therefore bounded to
+  iterations 0 and 1 (flow/pekan_sce/eco.tcl) and judged by sign-off, which
+  passed it. The stage's retry after DRT-1231 has not run. The comments in
+  both levels' backend.tcl speak of four iterations for
+  `-droute_end_iter 4`, which lets the router run iterations 0 to 4. The
+  repair under incremental global routing stopped in r17 on a net whose
+  global route reached one of its two pins (RSZ-0074), so the top repairs
+  setup to 0 ps after routing.
+- The top's ECO settings file (flow/pekan_sce/eco.tcl) was changed after
+  r18 in its comment only, so the next `make` runs the top's ECO stage and
+  the stages after it again.
+- Setup repair strings long runs of buffers on side loads of busy nets. In
+  r18 the scan link from `u_ingress.seq_written[0]_reg` runs through 30
+  buffers in series. Shift timing passes, and the scan tracers now follow up
+  to 64 repeaters.
 - The static IR drop of both levels is taken where the solver draws a
   block's or an SRAM's whole current, at the middle of each supply pin shape.
-  The top's worst drop lies at the partitions' M6 pins for that reason, and
-  the partition's at its east SRAM. A grid change that takes the partition
-  from 2.34 to 1.39 mV was measured on r17's database and is not in the flow
-  yet (runs/r17_closing_run.rst). The SRAMs' power is what their Liberty and
-  `power.macro_mw` state.
+  The top's worst VDD drop lies at the partitions' M6 pins for that reason.
+  In r18 its worst VSS drop (10.12 mV) lies at a group of clock buffers in
+  the band near (110.9, 164.2) um, which were not moved. The SRAMs' power is
+  what their Liberty and `power.macro_mw` state.
 - Registers that synthesis would merge are duplicated and stored inverted to
   keep them apart.
 - scripts/scan_shift.sh and scripts/bist_netlist.sh share about 35 lines of
@@ -162,7 +181,8 @@ and 10_detail_route (flow/route_eco.tcl) is the ECO stage on the routed
 database (specification, Routing and views). `THREADS` (default 8) sets the
 thread count of every tool. The partition's clock tree, global route and
 detailed route gave the same databases with 6 and 8 threads, and the top's
-clock tree with 8 and 14 (run r17).
+clock tree with 8 and 14 (run r17). Two builds of the partition at 12
+threads gave the same bytes (run r18).
 
 `make signoff` builds everything, runs `signoff` on both levels (the
 partition's beside the top's flow, the top's beside the project's own
@@ -189,6 +209,10 @@ The project's own checks, each of which is shown failing on a bad input:
   checks (tb/sce_mapgen_row_checks.sv) into every bench run, and shows them
   failing on a bench that moves the release past a row's pointer. It is not
   part of `signoff`'s bench, whose design check rejects a bind.
+- `make check-behind-proof` runs the formal check of the same invariant
+  (formal/README.md). Its fault case, a release one past the smallest hold,
+  must fail, and the target passes only on a proof, which does not close
+  (Known weaknesses). It is not part of `make signoff`.
 - `make check-reset` runs the four-state reset simulation in Icarus and shows
   it failing on a design whose ingress ready flop has no reset.
 - `make check-scan` shifts patterns through every chain of both levels'
@@ -214,6 +238,10 @@ The project's own checks, each of which is shown failing on a bad input:
   registers at SS and FF, as given in doc/integration.rst, and shows a
   database whose broadcast inputs are cut off being rejected.
 - `make early-ir` repeats the early IR run of the top (r06).
+- `make view-arcs` prints the arcs of both levels' timing views that
+  doc/integration.rst tabulates, and `make ir-maps` draws both levels' drop
+  maps from their sign-off runs on fixed scales (0 to 2.35 mV and 0 to
+  10.85 mV) with their worst and mean drop.
 
 Documents
 ---------
