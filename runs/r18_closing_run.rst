@@ -147,9 +147,9 @@ sign-off                   SIGNOFF PASS, 29 checks      1519
 
 .. image:: r18_top_route.png
 
-Routing took 3.3 ps of setup from global route, and the ECO met it. Threshold
-swaps (2 and 3 cells in two rounds under mbist) took it to -3.6 ps, and the
-resizer's repair under incremental global routing swapped the pins of two
+Routing took 6.7 ps of setup (from -0.8 ps at global route to -7.5 ps), and
+the ECO met it. Threshold swaps (2 and 3 cells in two rounds under mbist)
+took it to -3.6 ps, and the resizer's repair under incremental global routing swapped the pins of two
 cells (RSZ-0043), which took it to +2.5 ps and left four nets without wires.
 That was the first time the ECO's detailed route had a change of the top to
 route. In the second start the router's own check gave 761 markers (251
@@ -164,8 +164,9 @@ touched:
    [ERROR DRT-1231] Pin u_mapgen.u_planes.g_entry\[1\].previous_q\[6\]_reg/D does not have access point
    Error: route_eco.tcl, 282 DRT-1231
 
-The markers are those that the router finds on any routed database read
-back, and its iterations did not lower them. The top's ECO now passes
+The markers are of the kind that the router finds on a routed database read
+back (263 on r17's partition, which sign-off found clean), and its
+iterations did not lower them. The top's ECO now passes
 ``-droute_end_iter 1``, which ran iterations 0 and 1, and the four nets are
 routed in iteration 0. On DRT-1231 the stage takes the wires off the named
 pin's net and routes again, up to three attempts. That path has not run,
