@@ -59,8 +59,8 @@ set eco_setup_margin 0
 # markers that its route did not report and that sign-off's routing check does
 # not find (263 on r17's partition), and it works on them at every iteration
 # (163, 158, 158 and 122 in a trial on the partition, 4 to 11 min each). The
-# ECO's detailed route stops after four iterations, and sign-off's routing
-# check judges the wires.
+# ECO's detailed route ends with the iteration numbered 4 (-droute_end_iter;
+# the router counts from 0), and sign-off's routing check judges the wires.
 set eco_route_iterations 4
 
 # fill, one filler of each width in every threshold voltage

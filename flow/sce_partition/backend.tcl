@@ -27,7 +27,8 @@ set eco_hold_margin 5
 # a routed database read back gives the router a few hundred markers of its
 # own check that sign-off's routing check does not find (263 on run r17's
 # partition), and it works on them at every iteration: the ECO's detailed
-# route stops after four, and sign-off's routing check judges the wires
+# route ends with the iteration numbered 4 (-droute_end_iter; the router
+# counts from 0), and sign-off's routing check judges the wires
 set eco_route_iterations 4
 
 # fill, one filler of each width in every threshold voltage
