@@ -354,6 +354,17 @@ ir-maps:
 	$(PYTHON) scripts/ir_summary.py build/signoff/sce_partition
 	$(PYTHON) scripts/ir_summary.py build/signoff/pekan_sce
 
+# register-to-register hold at FF after detailed routing, against the floor
+# that global route's hold repair left
+.PHONY: hold-moved
+hold-moved:
+	@for level in sce_partition pekan_sce; do \
+	  DESIGN=$$level BUILD_DIR=$(CURDIR)/build/$$level openroad -exit -no_init flow/hold_moved.tcl \
+	    > build/$$level/logs/hold_routed.log 2>&1 || { tail -5 build/$$level/logs/hold_routed.log; exit 1; }; \
+	  echo "$$level"; \
+	  $(PYTHON) scripts/hold_moved.py build/$$level/logs/9_global_route.log build/$$level/reports/hold_routed.txt || exit 1; \
+	done
+
 # static IR of both levels added, at 1.25 times the sign-off load, then the
 # cases: within_limit must pass, every other case must fail with its expected line
 .PHONY: check-ir-combined
