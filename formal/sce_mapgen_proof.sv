@@ -121,9 +121,15 @@ module sce_mapgen_proof
   assign written_step = seq_written - last_written;
   assign written_room = seq_release + SEQ_BITS'(RING_DEPTH) - last_written;
   assign written_fill = seq_written - seq_release;
+  // a plane start and an end of list can come in the same cycle, the end after the start
+  logic open_now;
+  logic [SEQ_BITS-1:0] last_start;
+
+  assign open_now = list_open || (plane_valid && plane_first);
+  assign last_start = plane_valid ? plane_seq : last_plane_seq;
   assign plane_step = plane_seq - last_plane_seq;
   assign plane_fill = plane_seq - seq_release;
-  assign end_step = eol_seq - last_plane_seq;
+  assign end_step = eol_seq - last_start;
   assign end_fill = eol_seq - seq_release;
 
   always_comb begin
@@ -159,7 +165,7 @@ module sce_mapgen_proof
     end
     if (eol_valid) begin
       assume (end_fill <= SEQ_BITS'(RING_DEPTH) && written_fill <= end_fill);
-      if (list_open) begin
+      if (open_now) begin
         assume (end_step != '0 && end_step <= SEQ_BITS'(RING_DEPTH));
       end else begin
         assume (eol_seq == list_end);

@@ -34,8 +34,9 @@ constraints, each of which the ingress and the voxel ring keep:
   first voxel of a list follows the last end of list at that end's sequence
   number. Later plane starts of a list rise in x and in sequence number.
 - An end of list is held until it is taken. It lies after the last plane start
-  of its list, at or after `seq_written` and at most a ring past the release.
-  An empty list ends where the list before it ended.
+  of its list, counting a plane start in the same cycle, at or after
+  `seq_written` and at most a ring past the release. An empty list ends where
+  the list before it ended.
 - A coordinate read returns data only in the cycle after a request.
 
 Key data, `slot_free`, `result_empty` and the swap inputs are free.
@@ -78,4 +79,33 @@ past a pointer on such a candidate. Closing the induction needs helper
 invariants that tie each stage, the window's records, the plane table and the
 rows' line registers to the rows' pointers. They must hold in 11-bit sequence
 arithmetic where a row may lie up to a ring behind the release and up to a
-ring ahead of it. They were not written.
+ring ahead of it.
+
+The end-of-list constraint first compared an end of list with the plane
+start of the cycle before only. A plane start and an end of list in the same
+cycle could then put the end before the start, which the ingress never does,
+since it raises `plane_valid` a cycle after the accept and its `eol_seq` is
+then already the next sequence number. A bounded run from reset reached such a
+state in cycle 2, with a plane start at 343 entering the plane table while an
+end of list at 258 was taken. The constraint now counts a plane start of the
+same cycle, and a first plane start in that cycle opens the list. With it the
+bounded task passed its 14 cycles in 216 seconds, and the fault case failed on
+`behind_passes` at cycle 13. A run of `formal/behind_proof.sh` with the new
+constraint gave the same: the fault case failed after 161 seconds, the bounded
+task passed after 200 seconds, and `abc pdr` timed out after 1,201 seconds
+without a status, its last frame being 7.
+
+Helper assertions for the induction were tried, 66 of them over the release
+stages, the window's records, the list-end queue, the plane table and the rows'
+line registers. They compare sequence numbers by their offset ahead of the
+release and count a value behind the release as zero. About 30 rounds of
+k-induction at depth 3 were run with yosys-smtbmc and yices, the later ones
+with the corrected constraint, and each step run took between 15 seconds and 4
+minutes. Each counterexample but the last was answered by a new or tighter
+helper. The step never passed, so no helper is proven and none was kept. The
+last failing step starts from a row whose line register has the row's scan
+line and a fill of 4 while the written pointer is one past the start of that
+line, which in a run could only be a line kept from an earlier pass around the
+ring. Ruling this out needs a bound on how far a row can move without loading
+a line. No such bound was found, and it is not known whether the state is
+reachable.
