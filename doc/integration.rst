@@ -9,8 +9,10 @@ its supply from bumps on M9. An SoC that carries two engines places two
 instances of the same block, each with its own bumps, clock, resets and test
 connections.
 
-The figures below come from the final databases of run r18 (RTL of c1095c0),
-in which both levels pass sign-off, unless another run is named.
+The figures below come from the final databases of run r19 (RTL of c1095c0),
+the closing run of release 1.0, in which both levels pass sign-off, unless
+another run is named. Its databases and views have the same bytes as those
+of run r18.
 
 Ports
 -----
@@ -108,7 +110,7 @@ clocks its registers at these ports at the reference edge, that is the
 arrival of its clock at the pin plus the mean insertion delay of the
 registers below. The figures are clock arrivals after the pin, midway between
 the early and late derated paths, written by ``make clock-report`` on run
-r18's final database with its extracted parasitics and one corner loaded at
+r19's final database with its extracted parasitics and one corner loaded at
 a time. The ranges give the earliest and the latest register.
 
 =====================================================  =========================  =========================
@@ -183,12 +185,12 @@ Static IR drop is budgeted at 3% of the supply per rail at 1.25 times the
 power-virus power, summed over the partition, the top and the SoC. At the
 power-virus load itself that is 2.4%. The power virus is the bench's
 ``power_virus`` run (Pekan-SCE specification, Power grid), at 141.5 mW per
-engine at TT, each partition counted at 22.87 mW (run r18 sign-off). The IR
+engine at TT, each partition counted at 22.87 mW (run r19 sign-off). The IR
 runs hold the bump points at the ideal supply, so the SoC's own drop, from its
 supply to the block's bumps, adds to the block's.
 
 =====================  ================  ===============  ==============  ==================
-rail                   top (r18)         partition (r18)  block           left to the SoC
+rail                   top (r19)         partition (r19)  block           left to the SoC
 =====================  ================  ===============  ==============  ==================
 VDD                    1.55% (10.86 mV)  0.198%           1.75%           0.65% (4.6 mV)
 VSS                    1.45% (10.12 mV)  0.188%           1.63%           0.77% (5.4 mV)
@@ -221,13 +223,13 @@ inverted output.
 =========  =======  ======  =================================================  ====
 chain      clock    flops   flops of                                           run
 =========  =======  ======  =================================================  ====
-0 to 7     clk      881     ``u_partition<p>``, chains 2p and 2p + 1           r18
-8 to 10    clk      2,852   the top                                            r18
-11         tap_tck  78      the test access port, from ``u_tap.tdo_reg``       r18
+0 to 7     clk      881     ``u_partition<p>``, chains 2p and 2p + 1           r19
+8 to 10    clk      2,852   the top                                            r19
+11         tap_tck  78      the test access port, from ``u_tap.tdo_reg``       r19
 =========  =======  ======  =================================================  ====
 
 The lengths are those of the stitching. A shift simulation of the linked
-final netlists of run r18 flushes every chain with these latencies.
+final netlists of run r19 flushes every chain with these latencies.
 No ATPG patterns were made and no fault coverage was measured.
 
 Test access port
@@ -296,7 +298,7 @@ weight SRAMs      8 to 15 (FF00)  10 (0400)
 
 On the linked final netlists of runs r15 and r12 the BIST read clean SRAMs
 as passing and the weight SRAM fault, then the only one, as failing. On the
-linked final netlists of runs r17 and r18 it reads clean SRAMs as passing and
+linked final netlists of runs r17, r18 and r19 it reads clean SRAMs as passing and
 the faults of all three types as above.
 
 Views
@@ -350,7 +352,8 @@ one mode differ only in that pin. Times are in ps and capacitances in fF.
 
 On the views of run r18, written from its final databases by the commands of
 ``make handoff``, all six timing views read back in OpenSTA and both
-abstracts in OpenROAD. These checks were made on the views written from the
+abstracts in OpenROAD. ``make handoff`` on run r19 wrote every view with the
+same bytes (the MD5 sums of its manifests differ only in their README). These checks were made on the views written from the
 final databases of runs r15 and r12:
 
 - All six timing views read in OpenSTA. The top's view has 361 pins (357 ports
@@ -367,7 +370,7 @@ final databases of runs r15 and r12:
 - The corners differ as expected.
 
 ======================================  =========  =========  =========
-arc of the top (r18)                    SS         TT         FF
+arc of the top (r19)                    SS         TT         FF
 ======================================  =========  =========  =========
 clk, latest tree path                   454.6 ps   363.0 ps   314.1 ps
 clk to res_out_valid at 11.52 fF        570.7 ps   426.2 ps   343.2 ps
@@ -378,7 +381,7 @@ tap_tck to tap_tdo at 11.52 fF          436.6 ps   340.8 ps   285.4 ps
 ======================================  =========  =========  =========
 
 ======================================  =========  =========  =========
-arc of the partition (r18)              SS         TT         FF
+arc of the partition (r19)              SS         TT         FF
 ======================================  =========  =========  =========
 clk, latest tree path                   249.4 ps   183.9 ps   146.9 ps
 clk to part_res_valid at 11.52 fF       390.0 ps   279.8 ps   217.7 ps
@@ -387,7 +390,7 @@ bcast_data[0] hold                      131.0 ps   100.6 ps   82.8 ps
 ======================================  =========  =========  =========
 
 The tables are printed by ``make view-arcs`` (scripts/view_arcs.py) from the
-views of run r18, and give the rising value of each arc. Setup and hold are given for rising data at the pin against the rising edge
+views of run r19, and give the rising value of each arc. Setup and hold are given for rising data at the pin against the rising edge
 at ``clk``, and ``tap_tdo`` changes on the falling edge of ``tap_tck``. A
 negative setup lets the data arrive after the clock edge at the pin, since
 the tree clocks the registers behind it later.
@@ -395,31 +398,31 @@ the tree clocks the registers behind it later.
 Status
 ------
 
-Both levels pass their whole sign-off runs (r18), and the views above were
+Both levels pass their whole sign-off runs (r19), and the views above were
 written from the signed-off databases by the commands of ``make handoff``.
 These items are estimated or open:
 
 ==============================  ==========================================================  ==========
 item                            figure and cause                                            run
 ==============================  ==========================================================  ==========
-hold                            +4.1 ps at FF, the worst of the block, from                 r18
+hold                            +4.1 ps at FF, the worst of the block, from                 r19
                                 ``u_ingress.u_skid.entry1[119]_reg`` to feature bank 0's
                                 data pin; every input port has at least that, so
                                 ``vox_in_data`` may reach the pin as early as the
                                 reference edge, and no earlier
-SRAM timing and power           the SRAM views are typical only, and their power is what    r18
+SRAM timing and power           the SRAM views are typical only, and their power is what    r19
                                 their Liberty and the sign-off settings state
-IR drop                         static, with the partitions' and SRAMs' currents drawn at   r18
+IR drop                         static, with the partitions' and SRAMs' currents drawn at   r19
                                 the middle of their supply pins
-insertion delay, BIST time      measured as given above, outside any sign-off run           r18, bench
-timing views                    the arc tables above are from the views of run r18; the     r18, r15,
+insertion delay, BIST time      measured as given above, outside any sign-off run           r19, bench
+timing views                    the arc tables above are from the views of run r19; the     r19, r15,
                                 other checks of the views were made on those of runs r15    r12
                                 and r12
 ==============================  ==========================================================  ==========
 
 Verification leaves these open as well. Mutants that no bench run catches
 remain in the top (2 of 30, and 2 of 20 in control) and in the partition (2 of
-20 in control), run r18, each with a written argument in the bench that no
+20 in control), run r19, each with a written argument in the bench that no
 output can show it. A map generator row's registered ``behind`` flag is
 correct under a condition that holds as an assertion over the bench runs and
 for 14 cycles from reset in a formal check, but was not proven. The scan outputs are timed

@@ -234,3 +234,14 @@ commit that first held them.
      - 0 (detailed route and sign-off); the top's ECO route left 761 markers of the router's own check, which sign-off does not find
      - 7,775 of cells at the top, 2,452 in the partition (sign-off)
      - SIGNOFF PASS at both levels; partition drop 2.34 to 1.39 mV
+   * - r19
+     - both levels, C = 4
+     - c1095c0 RTL; 9569c98, release 1.0 (runs/r19_closing_run.rst)
+     - GDS, one uninterrupted ``make signoff`` from an empty build/, whole sign-off runs (recorded), then ``--release`` at both levels
+     - partition +15.8, top +2.5 (sign-off, every mode)
+     - 0
+     - partition +13.3 ps, top +4.1 ps (sign-off, FF)
+     - 0
+     - 0 (detailed route and sign-off); 761 markers of the router's own check after the top's ECO route, as in r18
+     - 7,775 of cells at the top, 2,452 in the partition (sign-off)
+     - SIGNOFF PASS at both levels and with ``--release``, own checks pass; same bytes as r18

@@ -9,67 +9,56 @@ built in ASAP7 at 1.0625 GHz (941 ps) as a hierarchy: the top `pekan_sce` with
 eight SRAMs and four copies of the hardened partition `sce_partition`, each
 with two weight SRAMs.
 
-![pekan_sce after routing (run r18): the four partitions around the band, with the ingress at its west end, the SRAMs in the middle and the result buffer at its east end](runs/r18_top_route.png)
+![pekan_sce after routing (run r18, whose layout run r19 repeated to the byte): the four partitions around the band, with the ingress at its west end, the SRAMs in the middle and the result buffer at its east end](runs/r18_top_route.png)
 
 Targets and results
 -------------------
 
-Figures are from run r18 (runs/r18_closing_run.rst), `make signoff` in a
-clone with an empty build/ folder, and from `signoff` on that run's
-databases, unless another run is named. The RTL is that of commit c1095c0
-(the freeze), the flow and constraints those of commit 34bb8fc, and the bench
-that of 692c428.
+Figures are from run r19 (runs/r19_closing_run.rst), one uninterrupted
+`make signoff` from a clone of commit 9569c98 with an empty build/ folder,
+and from `signoff` on that run's databases, unless another run is named.
+Release 1.0 is commit 9569c98 (tag `v1.0`), and its RTL is that of commit
+c1095c0 (the freeze). Every database, view and figure of r19 has the same
+bytes as in run r18 (runs/r18_closing_run.rst), whose record gives the
+stage-by-stage figures and the drop maps.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +15.8 ps (mbist), hold +13.3 ps (FF); top: setup +2.5 ps, hold +4.1 ps (FF), sign-off; flat across the hierarchy: setup +2.5 ps at SS, hold +4.1 ps at FF | r18 |
-| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 (4.0067 cycles per match, C = 4) | bench `test=workload`, r18 sign-off |
-| partition cells | about 23,000 (ceiling 46,000) | 20,210 synthesized | r18 |
-| top's own cells | about 16,000; sign-off ceiling 48,000 | 41,324 logic cells, 47,015 synthesized | r18 sign-off (size) |
-| SLVT share | at most 25% | partition 9.9% of 18,372 cells, top 9.0% of 49,794 | r18 final DEFs |
-| outlines | fixed at RTL freeze | partition 123.714 x 89.640 um (52.6% utilization), top 260.388 x 306.720 um (43.8%) | r18 final DEFs |
-| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20; top 28 of 30, 18 of 20 | r18 sign-off |
-| RTL coverage | 90% of lines and branches | partition 100% and 98.6%; top 100% and 99.7% | r18 sign-off |
-| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.198% VDD, 0.188% VSS; top 1.55% VDD at `u_partition2`, 1.45% VSS at clock buffers in the band | r18 sign-off |
-| combined IR drop at 1.25 times the power virus | 3% per rail | VDD 2.187%, VSS 1.947% | r18, `make check-ir-combined` |
-| power at TT on the power virus | | partition 22.87 mW; top 141.4 mW, each partition counted at 22.87 mW | r18 sign-off |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks, and 29 with `--release`); top SIGNOFF PASS (29 checks, and 30 with `--release`) | r18 |
-| own checks | pass, each failing on its bad cases | flat timing, memory BIST (clean and a fault in each SRAM type), reset, behind, floorplan and outlines, GDS writer, combined IR: pass in the make; scan shift on every chain passes, run after the make with its tracer fixed | r18 |
+| clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +15.8 ps (mbist), hold +13.3 ps (FF); top: setup +2.5 ps, hold +4.1 ps (FF), sign-off; flat across the hierarchy: setup +2.5 ps at SS, hold +4.1 ps at FF | r19 |
+| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 (4.0067 cycles per match, C = 4) | bench `test=workload`, r19 sign-off |
+| partition cells | about 23,000 (ceiling 46,000) | 20,210 synthesized | r19 |
+| top's own cells | about 16,000; sign-off ceiling 48,000 | 41,324 logic cells, 47,015 synthesized | r19 sign-off (size) |
+| SLVT share | at most 25% | partition 9.9% of 18,372 cells, top 9.0% of 49,794 | r19 final DEFs |
+| outlines | fixed at RTL freeze | partition 123.714 x 89.640 um (52.6% utilization), top 260.388 x 306.720 um (43.8%) | r19 final DEFs |
+| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20; top 28 of 30, 18 of 20 | r19 sign-off |
+| RTL coverage | 90% of lines and branches | partition 100% and 98.6%; top 100% and 99.7% | r19 sign-off |
+| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.198% VDD, 0.188% VSS; top 1.55% VDD at `u_partition2`, 1.45% VSS at clock buffers in the band | r19 sign-off |
+| combined IR drop at 1.25 times the power virus | 3% per rail | VDD 2.187%, VSS 1.947% | r19, `make check-ir-combined` |
+| power at TT on the power virus | | partition 22.87 mW; top 141.4 mW, each partition counted at 22.87 mW | r19 sign-off |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks, and 29 with `--release`); top SIGNOFF PASS (29 checks, and 30 with `--release`) | r19 |
+| own checks | pass, each failing on its bad cases | flat timing, scan shift on every chain, memory BIST (clean and a fault in each SRAM type), reset, behind, floorplan and outlines, GDS writer, combined IR: pass in the make | r19 |
 
 Status
 ------
 
-Both levels pass sign-off in run r18, which carries the partition's new power
-grid: `SIGNOFF PASS` for `sce_partition` (28 checks) and for `pekan_sce` (29
-checks), with the locked limits compared. The grid change took the
-partition's worst static drop from 2.34 to 1.39 mV. The project's own checks
-pass on the same databases: flat timing across the hierarchy, the memory
-BIST through the test port (clean and with a fault in each SRAM type) on the
-final netlists, the four-state reset simulation, the behind check, the
-floorplan and outline check and the combined IR drop of both levels. Scan
-shift through all 12 chains of the final netlists passes, run after the make
-with its chain tracer fixed. `signoff run --release` passed on the same
-build at both levels (29 checks for the partition, 30 for the top), and the
-commands of `make handoff` wrote both levels' views.
-runs/r18_closing_run.rst records the run with each stage's wall time and the
-before-and-after drop maps, and runs/signoff.csv holds its figures.
+Release 1.0 (commit 9569c98, tag `v1.0`) is signed off. Run r19 built both
+levels from an empty build/ folder with one uninterrupted
+`make signoff THREADS=12 SIGNOFF_FLAGS=--record` in 3 h 19 min and ended
+with exit status 0. `signoff` gave `SIGNOFF PASS` for `sce_partition`
+(28 checks) and for `pekan_sce` (29 checks) with the locked limits
+compared, and `signoff run --release` then passed on the same build at both
+levels (29 checks for the partition, 30 for the top). The project's own
+checks passed in the same make on the final databases and netlists: flat
+timing across the hierarchy, scan shift through all 12 chains of the top
+with its partitions linked in and both chains of the partition, the memory
+BIST through the test port (clean and with a fault in each SRAM type), the
+four-state reset simulation, the behind check, the floorplan, outline and
+SLVT check, the bad cases of the floorplan and GDS checks, and the combined
+IR drop of both levels. `make handoff` wrote both levels' views from the
+same databases. runs/r19_closing_run.rst records the run with each stage's
+wall time, and runs/signoff.csv holds its figures.
 
-The run was not one uninterrupted `make signoff` from an empty build/
-folder. Its second start (commit 692c428) built everything, but the top's ECO
-stage stopped in its detailed route on DRT-1231 at a net that it had not
-changed. The ECO stage was fixed (a bounded route at the top and a retry on
-DRT-1231, commit 34bb8fc), and a third start in the same clone went on from
-the stage stamps. The make then failed only in the scan check, whose chain
-tracer stopped at a link of 30 buffers in series. The tracer was fixed
-(68ebd08), and the scan check and `make handoff` were run by their commands
-without make, since pulling the fix also changed the top's ECO settings file.
-
-Still open:
-
-- Release 1.0 is not tagged, because no closing run has gone through in one
-  piece. The next `make signoff` from an empty build/ folder at the present
-  commit is that run.
-- The items under Known weaknesses.
+Open items are those under Known weaknesses. signoff/pending is empty.
 
 RTL freeze
 ----------
@@ -117,31 +106,34 @@ Known weaknesses
   9 bits, so a row that moves 2,048 sequence numbers in one list without
   loading a line would match a stale line, and an overflow release that
   comes with a row's scan exactly 1,023 below the release sets `behind` at a
-  gap of 1,024, which the checks count as not passed.
-- The ECO stage's detailed route ran on real changes in r18: one buffer at
-  the partition, routed clean in four iterations, and two pin swaps at the
-  top. On a routed database read back, the router's own check finds markers
+  gap of 1,024, which the checks count as not passed. The formal model's
+  end-of-list constraint was corrected after r19, and 66 helper assertions
+  for the induction were tried without a proof (formal/README.md, Status).
+- The ECO stage's detailed route ran on real changes in r18 and r19: one
+  buffer at the partition, routed clean in four iterations, and two pin swaps
+  at the top. On a routed database read back, the router's own check finds markers
   that sign-off's routing and DRC checks do not (761 at the top in r18), and
   at the top its iterations did not lower them and the third stopped on
   DRT-1231 at an untouched net. The top's route is therefore bounded to
   iterations 0 and 1 (flow/pekan_sce/eco.tcl) and judged by sign-off, which
-  passed it. The stage's retry after DRT-1231 has not run. The comments in
-  both levels' backend.tcl speak of four iterations for
-  `-droute_end_iter 4`, which lets the router run iterations 0 to 4. The
+  passed it. The stage's retry after DRT-1231 has not run. The
   repair under incremental global routing stopped in r17 on a net whose
   global route reached one of its two pins (RSZ-0074), so the top repairs
   setup to 0 ps after routing.
-- The top's ECO settings file (flow/pekan_sce/eco.tcl) was changed after
-  r18 in its comment only, so the next `make` runs the top's ECO stage and
-  the stages after it again.
+- Global route repairs hold to a floor of 15 ps, and routing took at least
+  13.4 ps of it from the top's register path into feature bank 0's
+  `wd_in[88]` in r19 (`make hold-moved`), where runs r13 to r15 lost at most
+  6.9 ps at register endpoints. Of the 143 endpoints below the floor, that
+  one alone fell below the ECO's 2 ps margin, and the ECO swapped its
+  launching skid register to a slower threshold. Sign-off reads +4.1 ps.
 - Setup repair strings long runs of buffers on side loads of busy nets. In
-  r18 the scan link from `u_ingress.seq_written[0]_reg` runs through 30
+  r19 the scan link from `u_ingress.seq_written[0]_reg` runs through 30
   buffers in series. Shift timing passes, and the scan tracers now follow up
   to 64 repeaters.
 - The static IR drop of both levels is taken where the solver draws a
   block's or an SRAM's whole current, at the middle of each supply pin shape.
   The top's worst VDD drop lies at the partitions' M6 pins for that reason.
-  In r18 its worst VSS drop (10.12 mV) lies at a group of clock buffers in
+  In r19 its worst VSS drop (10.12 mV) lies at a group of clock buffers in
   the band near (110.9, 164.2) um, which were not moved. The SRAMs' power is
   what their Liberty and `power.macro_mw` state.
 - Registers that synthesis would merge are duplicated and stored inverted to
@@ -182,7 +174,8 @@ database (specification, Routing and views). `THREADS` (default 8) sets the
 thread count of every tool. The partition's clock tree, global route and
 detailed route gave the same databases with 6 and 8 threads, and the top's
 clock tree with 8 and 14 (run r17). Two builds of the partition at 12
-threads gave the same bytes (run r18).
+threads gave the same bytes (run r18), and run r19 built both levels with
+the same bytes as r18 at 12 threads.
 
 `make signoff` builds everything, runs `signoff` on both levels (the
 partition's beside the top's flow, the top's beside the project's own
@@ -238,6 +231,9 @@ The project's own checks, each of which is shown failing on a bad input:
   registers at SS and FF, as given in doc/integration.rst, and shows a
   database whose broadcast inputs are cut off being rejected.
 - `make early-ir` repeats the early IR run of the top (r06).
+- `make hold-moved` lists register-to-register hold at FF on each level's
+  routed database and compares it with the floor that global route's hold
+  repair logged.
 - `make view-arcs` prints the arcs of both levels' timing views that
   doc/integration.rst tabulates, and `make ir-maps` draws both levels' drop
   maps from their sign-off runs on fixed scales (0 to 2.35 mV and 0 to
