@@ -60,13 +60,14 @@ r15     +8.6 ps              +5.8 ps              -2.8 ps
 These are the worst register endpoints at FF. Routing took at most 6.9 ps,
 so 15 ps leaves at least 8 ps. The input port ``vox_in_data[44]`` lost
 15.9 ps in r15 (from +15.0 to -0.9 ps), which the ECO stage repairs after
-routing. In this run routing took 13.4 ps from the top's worst endpoint
-(+15.0 to +1.6 ps), again an input port's path, into the voxel input's skid
-register ``u_ingress.u_skid.entry1[88]_reg``, which the ECO then swapped to a
-slower threshold. The partition lost 1.7 ps (+15.0 to +13.3 ps). The input
-ports' misses are therefore left to the ECO stage, which met them in r17
-and in this run. How far routing moved the top's register-to-register hold
-in r18 was not read.
+routing. In this run routing took at least 13.4 ps
+from the top's worst endpoint (+15.0 to +1.6 ps), a register path from the
+voxel input's skid register ``u_ingress.u_skid.entry1[88]_reg`` into feature
+bank 0's ``wd_in[88]``. The ECO swapped that register to a slower threshold.
+(This record first named it an input port's path; run r19's record gives
+the register-to-register figures.) The partition lost 1.7 ps (+15.0 to
++13.3 ps). Misses of this size are left to the ECO stage, which met them in
+r17 and in this run.
 
 Partition
 ---------
@@ -325,7 +326,8 @@ Not run or open
 - The closing run is not one uninterrupted ``make signoff`` from an empty
   build/ folder, for the reasons above, so release 1.0 was not tagged.
 - The ECO stage's retry after DRT-1231 has not run.
-- How far routing moved the top's register-to-register hold was not read.
+- How far routing moved the top's register-to-register hold was not read
+  in this run (run r19's record reads it).
 - The clock buffers at the top's worst VSS point were not moved.
 - ``make check-behind-proof`` was not part of the run. It fails, since no
   proof of the ``behind`` invariant closes (README, Known weaknesses).

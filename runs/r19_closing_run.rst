@@ -159,9 +159,8 @@ took at least 13.4 ps from the path from the voxel skid register
 against at most 6.9 ps at register endpoints in r13 to r15. That path alone
 fell below the ECO's 2 ps margin, and the ECO swapped the skid register to a
 slower threshold (+4.6 ps). Sign-off reads +4.1 ps at worst
-(``entry1[119]`` to ``wd_in[119]``). r18's record named this loss as one of
-an input port's path into the skid register, which is wrong: the path starts
-at the register. A per-endpoint loss was not read, since a global route run
+(``entry1[119]`` to ``wd_in[119]``). r18's record first named this loss as one
+of an input port's path into the skid register, and is corrected. A per-endpoint loss was not read, since a global route run
 again on the stage's database is not the stage's own route (a trial on r18's
 database gave -10.1 ps at ``u_gather.bcast_data[106]_reg`` where the stage
 had repaired every endpoint to +15.0 ps), and the guides read back from the
