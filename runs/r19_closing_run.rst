@@ -172,6 +172,9 @@ Not run or open
 - The ECO stage's retry after DRT-1231 did not run, since the top routed
   without the error, as in r18's third start.
 - The clock buffers at the top's worst VSS point (10.12 mV near
-  (110.9, 164.2) um) were not moved.
+  (110.9, 164.2) um) were not moved. The partitions' pins lie at 9.59 mV in
+  the same drop list, so moving them could lower the worst VSS drop by at
+  most 0.53 mV and would not change the combined check. That is reasoned
+  and was not run.
 - ``make check-behind-proof`` was not part of the run. It fails, since no
   proof of the ``behind`` invariant closes (README, Known weaknesses).

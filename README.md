@@ -134,7 +134,11 @@ Known weaknesses
   block's or an SRAM's whole current, at the middle of each supply pin shape.
   The top's worst VDD drop lies at the partitions' M6 pins for that reason.
   In r19 its worst VSS drop (10.12 mV) lies at a group of clock buffers in
-  the band near (110.9, 164.2) um, which were not moved. The SRAMs' power is
+  the band near (110.9, 164.2) um, which were not moved. Moving them out of
+  that window can lower the top's worst VSS drop by at most 0.53 mV, to the
+  9.59 mV at the partitions' pins, and leaves the combined check, which takes
+  the drop at those pins, as it is. This is reasoned from r19's drop list
+  and was not run. The SRAMs' power is
   what their Liberty and `power.macro_mw` state.
 - Registers that synthesis would merge are duplicated and stored inverted to
   keep them apart.
