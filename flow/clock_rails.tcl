@@ -1,4 +1,4 @@
-# Clock buffers off the rail stubs, on the routed database.
+# Clock buffers off the rail stubs, once the clock tree stage has legalized them.
 #
 # Where a row piece ends at a macro's keep-out, the M1 and M2 rails between
 # the row's end and the first M5 strap of their net are fed from that strap
@@ -16,11 +16,16 @@
 # from that centre. It goes to the free sites nearest to it, in its own row
 # or up to clock_rail_rows rows above or below and clock_rail_span along the
 # rows, where each net either feeds it from both sides or has a strap within
-# clock_rail_target of its centre; no other cell moves. The incremental
-# global router, started before the move, takes the wires off the moved
-# cells' nets, and the ECO routes them again.
+# clock_rail_target of its centre; no other cell moves.
 #
-# Sourced by flow/route_eco.tcl when the level sets clock_rail_reach.
+# The move was first tried in the ECO stage on run r19's routed top (trial
+# t1): 47 buffers moved and 85 nets lost their wires. The ECO's repair,
+# timing those nets on global routes, left hold at +4.1 ps or more, and
+# after detailed routing hold missed by 5.2 ps at FF at
+# u_gather.bcast_data[91]_reg. The move is therefore made before the clock
+# tree stage's repairs, and global route repairs hold to its usual floor.
+#
+# Sourced by flow/clock_tree.tcl when the level sets clock_rail_reach.
 
 if {![info exists clock_rail_rows]} {
   set clock_rail_rows 4

@@ -314,6 +314,15 @@ if {[info exists sram_clock_buffer]} {
 }
 
 detailed_placement
+
+# a level that sets clock_rail_reach moves its clock buffers off the rail
+# stubs once they are legal, so that the repairs here and at global route
+# time them at their new places
+if {[info exists clock_rail_reach]} {
+  source $::env(FLOW_DIR)/clock_rails.tcl
+  clock_rails_move
+}
+
 estimate_parasitics -placement
 use_mode mbist
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp

@@ -159,19 +159,6 @@ timed start_incremental {
   read_spef -corner fast $build/10_routed.spef
 }
 
-# a level that sets clock_rail_reach moves its clock buffers off the rail
-# stubs here, so that the global router reroutes their nets and the repairs
-# below time them at their new places
-if {[info exists clock_rail_reach]} {
-  source $::env(FLOW_DIR)/clock_rails.tcl
-  timed clock_rails {
-    clock_rails_move
-  }
-  timed report {
-    slacks moved
-  }
-}
-
 # setup in the modes timed at speed
 timed repair_setup {
   foreach mode {mbist func} {

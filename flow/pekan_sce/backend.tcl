@@ -19,6 +19,15 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set clock_sink_reach 45
 # each SRAM clock pin gets a buffer of its own beside the macro
 set sram_clock_buffer BUFx16f_ASAP7_75t_L
+# Clock buffers off the rail stubs (flow/clock_rails.tcl). A cell between two
+# M5 straps of a net lies at most half the strap pitch from the nearer one
+# and draws from both; a clock buffer that one net feeds from one side only
+# and from further than that is moved to where each net's nearest strap lies
+# within a quarter of the pitch. In run r19 the three worst VSS drops of the
+# top, 10.1 mV, were clock buffers 4.1 to 4.3 um from their only strap.
+lassign [dict get $straps M5] - - strap_pitch
+set clock_rail_reach [expr {$strap_pitch / 2}]
+set clock_rail_target [expr {$strap_pitch / 4}]
 # scan chains cut again in the order of the clock tree
 set scan_reorder 1
 # port registers further than this from the mean arrival at either corner (ps)

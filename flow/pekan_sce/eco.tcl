@@ -7,13 +7,3 @@
 # changed nets are routed in iteration 0, so the top's detailed route ends
 # after iteration 1, and sign-off's routing and DRC checks judge the wires.
 set eco_route_iterations 1
-
-# Clock buffers off the rail stubs (flow/clock_rails.tcl). A cell between two
-# M5 straps of a net lies at most half the strap pitch from the nearer one
-# and draws from both; a clock buffer that one net feeds from one side only
-# and from further than that is moved to where each net's nearest strap lies
-# within a quarter of the pitch. In run r19 the three worst VSS drops of the
-# top, 10.1 mV, were clock buffers 4.1 to 4.3 um from their only strap.
-lassign [dict get $straps M5] - - strap_pitch
-set clock_rail_reach [expr {$strap_pitch / 2}]
-set clock_rail_target [expr {$strap_pitch / 4}]
