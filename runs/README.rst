@@ -245,3 +245,14 @@ commit that first held them.
      - 0 (detailed route and sign-off); 761 markers of the router's own check after the top's ECO route, as in r18
      - 7,775 of cells at the top, 2,452 in the partition (sign-off)
      - SIGNOFF PASS at both levels and with ``--release``, own checks pass; same bytes as r18
+   * - r21
+     - both levels, C = 4
+     - c1095c0 RTL; a9f5010 (runs/r21_closing_run.rst)
+     - GDS, one uninterrupted ``make signoff`` from an empty build/ with clock buffers moved off the rail stubs, whole sign-off runs (recorded), then ``--release`` at both levels
+     - partition +15.8, top +1.6 (sign-off, func and mbist at SS)
+     - 0
+     - partition +13.3 ps, top +2.8 ps (sign-off, FF)
+     - 0
+     - 0 (detailed route and sign-off)
+     - 7,773 of cells at the top, 2,452 in the partition (sign-off)
+     - SIGNOFF PASS at both levels and with ``--release``, own checks pass; top's worst VSS drop 10.12 to 9.59 mV, timing worse than r19, not taken

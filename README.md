@@ -134,11 +134,13 @@ Known weaknesses
   block's or an SRAM's whole current, at the middle of each supply pin shape.
   The top's worst VDD drop lies at the partitions' M6 pins for that reason.
   In r19 its worst VSS drop (10.12 mV) lies at a group of clock buffers in
-  the band near (110.9, 164.2) um, which were not moved. Moving them out of
-  that window can lower the top's worst VSS drop by at most 0.53 mV, to the
-  9.59 mV at the partitions' pins, and leaves the combined check, which takes
-  the drop at those pins, as it is. This is reasoned from r19's drop list
-  and was not run. The SRAMs' power is
+  the band near (110.9, 164.2) um. Run r21 moved clock buffers off the
+  rail stubs in the clock tree stage (flow/clock_rails.tcl): the top's worst
+  VSS drop fell to the 9.59 mV at the partitions' pins and the combined check
+  read the same figures, but setup fell from +2.5 to +1.6 ps at SS and hold
+  from +4.1 to +2.8 ps at FF, both levels still SIGNOFF PASS. Since timing
+  must not get worse, the move is not set in the flow, and release 1.0
+  stands (runs/r21_closing_run.rst). The SRAMs' power is
   what their Liberty and `power.macro_mw` state.
 - Registers that synthesis would merge are duplicated and stored inverted to
   keep them apart.
