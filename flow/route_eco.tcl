@@ -79,14 +79,14 @@ proc faster_cell {master} {
   return {}
 }
 
-# swaps the drivers on each failing setup path of a mode, round by round,
-# until nothing fails or a round finds nothing to swap
-proc swap_faster {mode rounds} {
+# swaps the drivers on each setup path of a mode short of the margin, round
+# by round, until none is short or a round finds nothing to swap
+proc swap_faster {mode rounds margin} {
   use_mode $mode
   set total 0
   for {set round 0} {$round < $rounds} {incr round} {
     set done {}
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
       foreach pin [[$path_end path] pins] {
         if {[get_property $pin direction] ne "output"} {
           continue
@@ -112,15 +112,6 @@ proc swap_faster {mode rounds} {
   return $total
 }
 
-# Threshold swaps go first and outside the incremental routing: the three
-# libraries draw each cell with the same pins, so the swapped cells keep
-# their wires, while the global router would take the wires off every net of
-# a swapped cell and send it to the detailed router.
-timed swap {
-  set threshold_swaps [expr {[swap_faster mbist 5] + [swap_faster func 5]}]
-}
-puts "eco: $threshold_swaps cells swapped to a faster threshold before the repair"
-
 # a level may set smaller margins for this repair on extracted wires
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin $setup_margin
@@ -128,12 +119,30 @@ if {![info exists eco_setup_margin]} {
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin $hold_margin
 }
+# and larger ones for the threshold swaps alone, which move no wire, so that
+# the estimate they reach is sign-off's; the repairs below, which change
+# wires, keep the margins above
+if {![info exists eco_swap_setup_margin]} {
+  set eco_swap_setup_margin 0
+}
+if {![info exists eco_swap_hold_margin]} {
+  set eco_swap_hold_margin $eco_hold_margin
+}
+
+# Threshold swaps go first and outside the incremental routing: the three
+# libraries draw each cell with the same pins, so the swapped cells keep
+# their wires, while the global router would take the wires off every net of
+# a swapped cell and send it to the detailed router.
+timed swap {
+  set threshold_swaps [expr {[swap_faster mbist 5 $eco_swap_setup_margin] + [swap_faster func 5 $eco_swap_setup_margin]}]
+}
+puts "eco: $threshold_swaps cells swapped to a faster threshold before the repair"
 
 source $::env(FLOW_DIR)/eco_hold.tcl
 timed slower {
   set setup_margin_kept $setup_margin
-  set setup_margin $eco_setup_margin
-  set slower_swaps [expr {[swap_slower func $eco_hold_margin] + [swap_slower mbist $eco_hold_margin]}]
+  set setup_margin [expr {max($eco_setup_margin, $eco_swap_setup_margin)}]
+  set slower_swaps [expr {[swap_slower func $eco_swap_hold_margin] + [swap_slower mbist $eco_swap_hold_margin]}]
   set setup_margin $setup_margin_kept
 }
 puts "eco: $slower_swaps cells swapped to a slower threshold for hold"

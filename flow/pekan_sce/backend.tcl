@@ -25,11 +25,12 @@ set sram_clock_buffer BUFx16f_ASAP7_75t_L
 # and from further than that is moved to where each net's nearest strap lies
 # within a quarter of the pitch. In run r19 the three worst VSS drops of the
 # top, 10.1 mV, were clock buffers 4.1 to 4.3 um from their only strap.
-# Not set: run r21 set clock_rail_reach to half the M5 pitch and
-# clock_rail_target to a quarter of it. The top's worst VSS drop fell from
-# 10.12 to 9.59 mV (now at the partitions' pins), but sign-off's setup fell
-# from +2.5 to +1.6 ps at SS and hold from +4.1 to +2.8 ps at FF
-# (runs/r21_closing_run.rst), so the flow stays that of release 1.0.
+# Run r21 read the top's worst VSS drop at 9.59 mV with the move, against
+# 10.12 mV without it; the setup and hold that the move cost are won back by
+# the ECO's threshold swaps (flow/pekan_sce/eco.tcl).
+lassign [dict get $straps M5] - - strap_pitch
+set clock_rail_reach [expr {$strap_pitch / 2}]
+set clock_rail_target [expr {$strap_pitch / 4}]
 # scan chains cut again in the order of the clock tree
 set scan_reorder 1
 # port registers further than this from the mean arrival at either corner (ps)

@@ -7,3 +7,14 @@
 # changed nets are routed in iteration 0, so the top's detailed route ends
 # after iteration 1, and sign-off's routing and DRC checks judge the wires.
 set eco_route_iterations 1
+
+# The threshold swaps keep each cell's pins and wires, so their estimate on
+# the extracted wires is sign-off's (run r21: setup +1.6 ps and hold +2.8 ps,
+# in both). They go on to 4 ps of setup at SS and 6 ps of hold at FF, release
+# 1.0's sign-off figures (+2.5 and +4.1 ps, run r19) with 1.5 to 2 ps more,
+# since the clock buffers' move (flow/clock_rails.tcl) took 0.9 ps of setup
+# and 1.3 ps of hold in r21. Trial t3 of r21 gave margins of 3 and 5 ps to the
+# repairs, which put delay cells on routed nets; detailed routing then took
+# setup to -5.0 ps.
+set eco_swap_setup_margin 4
+set eco_swap_hold_margin 6
