@@ -9,10 +9,10 @@ its supply from bumps on M9. An SoC that carries two engines places two
 instances of the same block, each with its own bumps, clock, resets and test
 connections.
 
-The figures below come from the final databases of run r19 (RTL of c1095c0),
-the closing run of release 1.0, in which both levels pass sign-off, unless
-another run is named. Its databases and views have the same bytes as those
-of run r18.
+The figures below come from the final databases of run r22 (RTL of c1095c0),
+the closing run of release 1.1, in which both levels pass sign-off, unless
+another run is named. Release 1.1 differs from release 1.0 (run r19) only
+in the top's clock placement and the threshold swaps of its ECO.
 
 Ports
 -----
@@ -110,25 +110,25 @@ clocks its registers at these ports at the reference edge, that is the
 arrival of its clock at the pin plus the mean insertion delay of the
 registers below. The figures are clock arrivals after the pin, midway between
 the early and late derated paths, written by ``make clock-report`` on run
-r19's final database with its extracted parasitics and one corner loaded at
+r22's final database with its extracted parasitics and one corner loaded at
 a time. The ranges give the earliest and the latest register.
 
 =====================================================  =========================  =========================
 registers                                              SS                         FF
 =====================================================  =========================  =========================
-clk, all 8,556 of the top (the reference edge)         363.0 ps (338.5 to 454.5)  243.1 ps (222.4 to 311.6)
-clk, the 360 behind ``vox_in_*``, ``res_out_ready``    351.0 ps (338.8 to 376.6)  236.8 ps (225.2 to 251.2)
-clk, the 160 ahead of ``vox_in_ready``, ``res_out_*``  346.5 ps (342.0 to 375.8)  236.8 ps (233.0 to 250.5)
-tap_tck, all 78                                        222.1 ps (194.1 to 325.5)  138.3 ps (120.4 to 225.1)
-tap_tck, the 20 behind ``tap_tms``, ``tap_tdi``        203.5 ps (194.1 to 232.9)  127.0 ps (120.4 to 144.8)
-tap_tck, ``u_tap.tdo_reg`` (falling edge)              325.5 ps                   225.1 ps
+clk, all 8,556 of the top (the reference edge)         365.4 ps (339.7 to 464.3)  244.7 ps (224.2 to 325.3)
+clk, the 360 behind ``vox_in_*``, ``res_out_ready``    353.3 ps (339.7 to 381.5)  238.6 ps (226.0 to 255.4)
+clk, the 160 ahead of ``vox_in_ready``, ``res_out_*``  350.0 ps (345.5 to 380.7)  240.2 ps (236.2 to 254.6)
+tap_tck, all 78                                        224.0 ps (197.1 to 324.3)  139.1 ps (122.1 to 223.1)
+tap_tck, the 20 behind ``tap_tms``, ``tap_tdi``        206.3 ps (197.1 to 234.3)  128.4 ps (122.1 to 145.4)
+tap_tck, ``u_tap.tdo_reg`` (falling edge)              324.3 ps                   223.1 ps
 =====================================================  =========================  =========================
 
-No register at the functional ports lies more than 24.2 ps from the reference
-edge at SS and 17.9 ps at FF. The farthest at both corners is
+No register at the functional ports lies more than 25.6 ps from the reference
+edge at SS and 18.7 ps at FF. The farthest at both corners is
 ``u_ingress.u_skid.entry0[137]_reg``, behind the inputs. The flat timing of
-the same run takes its port budgets from the same mean, 363.0 ps at SS and
-243.1 ps at FF.
+the same run takes its port budgets from the same mean, 365.4 ps at SS and
+244.7 ps at FF.
 
 Resets
 ------
@@ -185,22 +185,23 @@ Static IR drop is budgeted at 3% of the supply per rail at 1.25 times the
 power-virus power, summed over the partition, the top and the SoC. At the
 power-virus load itself that is 2.4%. The power virus is the bench's
 ``power_virus`` run (Pekan-SCE specification, Power grid), at 141.5 mW per
-engine at TT, each partition counted at 22.87 mW (run r19 sign-off). The IR
+engine at TT, each partition counted at 22.87 mW (run r22 sign-off). The IR
 runs hold the bump points at the ideal supply, so the SoC's own drop, from its
 supply to the block's bumps, adds to the block's.
 
 =====================  ================  ===============  ==============  ==================
-rail                   top (r19)         partition (r19)  block           left to the SoC
+rail                   top (r22)         partition (r22)  block           left to the SoC
 =====================  ================  ===============  ==============  ==================
 VDD                    1.55% (10.86 mV)  0.198%           1.75%           0.65% (4.6 mV)
-VSS                    1.45% (10.12 mV)  0.188%           1.63%           0.77% (5.4 mV)
+VSS                    1.37% (9.59 mV)   0.188%           1.56%           0.84% (5.9 mV)
 limit                  2.0%              0.4%             2.4%
 =====================  ================  ===============  ==============  ==================
 
 The drops are the sign-off figures at the power-virus load, with millivolts
 at 0.70 V. The top's worst VDD drop lies at ``u_partition2`` and its worst VSS
-drop at clock buffers in the band near (110.9, 164.2) um, the partition's at
-its east weight SRAM on both rails. The block column adds the top's and the
+drop at ``u_partition3``, both at the partitions' M6 pins, the partition's at
+its east weight SRAM on both rails. The top's worst standard cells read
+6.98 mV on VDD and 6.36 mV on VSS. The block column adds the top's and the
 partition's worst drops, which lie at different places, so it is an upper
 bound. ``make check-ir-combined`` adds the partition's drop to the top's drop
 at the partitions' pins at 1.25 times the load: 2.187% on VDD and 1.947% on
@@ -223,13 +224,13 @@ inverted output.
 =========  =======  ======  =================================================  ====
 chain      clock    flops   flops of                                           run
 =========  =======  ======  =================================================  ====
-0 to 7     clk      881     ``u_partition<p>``, chains 2p and 2p + 1           r19
-8 to 10    clk      2,852   the top                                            r19
-11         tap_tck  78      the test access port, from ``u_tap.tdo_reg``       r19
+0 to 7     clk      881     ``u_partition<p>``, chains 2p and 2p + 1           r22
+8 to 10    clk      2,852   the top                                            r22
+11         tap_tck  78      the test access port, from ``u_tap.tdo_reg``       r22
 =========  =======  ======  =================================================  ====
 
 The lengths are those of the stitching. A shift simulation of the linked
-final netlists of run r19 flushes every chain with these latencies.
+final netlists of run r22 flushes every chain with these latencies.
 No ATPG patterns were made and no fault coverage was measured.
 
 Test access port
@@ -298,7 +299,7 @@ weight SRAMs      8 to 15 (FF00)  10 (0400)
 
 On the linked final netlists of runs r15 and r12 the BIST read clean SRAMs
 as passing and the weight SRAM fault, then the only one, as failing. On the
-linked final netlists of runs r17, r18 and r19 it reads clean SRAMs as passing and
+linked final netlists of runs r17, r18, r19 and r22 it reads clean SRAMs as passing and
 the faults of all three types as above.
 
 Views
@@ -353,7 +354,9 @@ one mode differ only in that pin. Times are in ps and capacitances in fF.
 On the views of run r18, written from its final databases by the commands of
 ``make handoff``, all six timing views read back in OpenSTA and both
 abstracts in OpenROAD. ``make handoff`` on run r19 wrote every view with the
-same bytes (the MD5 sums of its manifests differ only in their README). These checks were made on the views written from the
+same bytes (the MD5 sums of its manifests differ only in their README).
+``make handoff`` on run r22 wrote every view from that run's databases; they
+were not read back in OpenSTA or OpenROAD apart from the arcs below. These checks were made on the views written from the
 final databases of runs r15 and r12:
 
 - All six timing views read in OpenSTA. The top's view has 361 pins (357 ports
@@ -370,18 +373,18 @@ final databases of runs r15 and r12:
 - The corners differ as expected.
 
 ======================================  =========  =========  =========
-arc of the top (r19)                    SS         TT         FF
+arc of the top (r22)                    SS         TT         FF
 ======================================  =========  =========  =========
-clk, latest tree path                   454.6 ps   363.0 ps   314.1 ps
-clk to res_out_valid at 11.52 fF        570.7 ps   426.2 ps   343.2 ps
-clk to vox_in_ready at 11.52 fF         589.2 ps   442.3 ps   358.5 ps
-vox_in_data[0] setup                    -163.3 ps  -150.7 ps  -141.1 ps
-vox_in_data[0] hold                     209.4 ps   181.8 ps   165.8 ps
-tap_tck to tap_tdo at 11.52 fF          436.6 ps   340.8 ps   285.4 ps
+clk, latest tree path                   465.2 ps   378.2 ps   328.0 ps
+clk to res_out_valid at 11.52 fF        570.7 ps   425.9 ps   342.9 ps
+clk to vox_in_ready at 11.52 fF         592.9 ps   445.6 ps   361.8 ps
+vox_in_data[0] setup                    -164.1 ps  -150.9 ps  -140.9 ps
+vox_in_data[0] hold                     215.6 ps   187.6 ps   171.6 ps
+tap_tck to tap_tdo at 11.52 fF          435.1 ps   338.9 ps   283.3 ps
 ======================================  =========  =========  =========
 
 ======================================  =========  =========  =========
-arc of the partition (r19)              SS         TT         FF
+arc of the partition (r22)              SS         TT         FF
 ======================================  =========  =========  =========
 clk, latest tree path                   249.4 ps   183.9 ps   146.9 ps
 clk to part_res_valid at 11.52 fF       390.0 ps   279.8 ps   217.7 ps
@@ -390,7 +393,7 @@ bcast_data[0] hold                      131.0 ps   100.6 ps   82.8 ps
 ======================================  =========  =========  =========
 
 The tables are printed by ``make view-arcs`` (scripts/view_arcs.py) from the
-views of run r19, and give the rising value of each arc. Setup and hold are given for rising data at the pin against the rising edge
+views of run r22, and give the rising value of each arc. Setup and hold are given for rising data at the pin against the rising edge
 at ``clk``, and ``tap_tdo`` changes on the falling edge of ``tap_tck``. A
 negative setup lets the data arrive after the clock edge at the pin, since
 the tree clocks the registers behind it later.
@@ -398,31 +401,32 @@ the tree clocks the registers behind it later.
 Status
 ------
 
-Both levels pass their whole sign-off runs (r19), and the views above were
+Both levels pass their whole sign-off runs (r22), and the views above were
 written from the signed-off databases by the commands of ``make handoff``.
 These items are estimated or open:
 
 ==============================  ==========================================================  ==========
 item                            figure and cause                                            run
 ==============================  ==========================================================  ==========
-hold                            +4.1 ps at FF, the worst of the block, from                 r19
-                                ``u_ingress.u_skid.entry1[119]_reg`` to feature bank 0's
-                                data pin; every input port has at least that, so
+hold                            +6.1 ps at FF, the worst of the block, from                 r22
+                                ``u_gather.g_entry[2].data[111]_reg`` to
+                                ``u_gather.bcast_data[111]_reg``; every input port has
+                                at least that, so
                                 ``vox_in_data`` may reach the pin as early as the
                                 reference edge, and no earlier
-SRAM timing and power           the SRAM views are typical only, and their power is what    r19
+SRAM timing and power           the SRAM views are typical only, and their power is what    r22
                                 their Liberty and the sign-off settings state
-IR drop                         static, with the partitions' and SRAMs' currents drawn at   r19
+IR drop                         static, with the partitions' and SRAMs' currents drawn at   r22
                                 the middle of their supply pins
-insertion delay, BIST time      measured as given above, outside any sign-off run           r19, bench
-timing views                    the arc tables above are from the views of run r19; the     r19, r15,
+insertion delay, BIST time      measured as given above, outside any sign-off run           r22, bench
+timing views                    the arc tables above are from the views of run r22; the     r22, r15,
                                 other checks of the views were made on those of runs r15    r12
                                 and r12
 ==============================  ==========================================================  ==========
 
 Verification leaves these open as well. Mutants that no bench run catches
 remain in the top (2 of 30, and 2 of 20 in control) and in the partition (2 of
-20 in control), run r19, each with a written argument in the bench that no
+20 in control), run r22, each with a written argument in the bench that no
 output can show it. A map generator row's registered ``behind`` flag is
 correct under a condition that holds as an assertion over the bench runs and
 for 14 cycles from reset in a formal check, but was not proven. The scan outputs are timed

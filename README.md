@@ -9,41 +9,43 @@ built in ASAP7 at 1.0625 GHz (941 ps) as a hierarchy: the top `pekan_sce` with
 eight SRAMs and four copies of the hardened partition `sce_partition`, each
 with two weight SRAMs.
 
-![pekan_sce after routing (run r18, whose layout run r19 repeated to the byte): the four partitions around the band, with the ingress at its west end, the SRAMs in the middle and the result buffer at its east end](runs/r18_top_route.png)
+![pekan_sce after routing (run r22, whose layout picture has the same bytes as run r21's): the four partitions around the band, with the ingress at its west end, the SRAMs in the middle and the result buffer at its east end](runs/r21_top_route.png)
 
 Targets and results
 -------------------
 
-Figures are from run r19 (runs/r19_closing_run.rst), one uninterrupted
-`make signoff` from a clone of commit 9569c98 with an empty build/ folder,
+Figures are from run r22 (runs/r22_closing_run.rst), one uninterrupted
+`make signoff` from a clone of commit e708cab with an empty build/ folder,
 and from `signoff` on that run's databases, unless another run is named.
-Release 1.0 is commit 9569c98 (tag `v1.0`), and its RTL is that of commit
-c1095c0 (the freeze). Every database, view and figure of r19 has the same
-bytes as in run r18 (runs/r18_closing_run.rst), whose record gives the
-stage-by-stage figures and the drop maps.
+Release 1.1 is commit e708cab (tag `v1.1`), and its RTL is that of commit
+c1095c0 (the freeze). It differs from release 1.0 (commit 9569c98, tag
+`v1.0`, run r19, whose figures equal those of run r18) only in the top's
+clock placement and the threshold swaps of its ECO; the partition's figures
+are the same. runs/r18_closing_run.rst gives the partition's
+stage-by-stage figures and drop maps.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +15.8 ps (mbist), hold +13.3 ps (FF); top: setup +2.5 ps, hold +4.1 ps (FF), sign-off; flat across the hierarchy: setup +2.5 ps at SS, hold +4.1 ps at FF | r19 |
-| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 (4.0067 cycles per match, C = 4) | bench `test=workload`, r19 sign-off |
-| partition cells | about 23,000 (ceiling 46,000) | 20,210 synthesized | r19 |
-| top's own cells | about 16,000; sign-off ceiling 48,000 | 41,324 logic cells, 47,015 synthesized | r19 sign-off (size) |
-| SLVT share | at most 25% | partition 9.9% of 18,372 cells, top 9.0% of 49,794 | r19 final DEFs |
-| outlines | fixed at RTL freeze | partition 123.714 x 89.640 um (52.6% utilization), top 260.388 x 306.720 um (43.8%) | r19 final DEFs |
-| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20; top 28 of 30, 18 of 20 | r19 sign-off |
-| RTL coverage | 90% of lines and branches | partition 100% and 98.6%; top 100% and 99.7% | r19 sign-off |
-| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.198% VDD, 0.188% VSS; top 1.55% VDD at `u_partition2`, 1.45% VSS at clock buffers in the band | r19 sign-off |
-| combined IR drop at 1.25 times the power virus | 3% per rail | VDD 2.187%, VSS 1.947% | r19, `make check-ir-combined` |
-| power at TT on the power virus | | partition 22.87 mW; top 141.4 mW, each partition counted at 22.87 mW | r19 sign-off |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks, and 29 with `--release`); top SIGNOFF PASS (29 checks, and 30 with `--release`) | r19 |
-| own checks | pass, each failing on its bad cases | flat timing, scan shift on every chain, memory BIST (clean and a fault in each SRAM type), reset, behind, floorplan and outlines, GDS writer, combined IR: pass in the make | r19 |
+| clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +15.8 ps (mbist), hold +13.3 ps (FF); top: setup +4.5 ps, hold +6.1 ps (FF), sign-off; flat across the hierarchy: setup +4.5 ps at SS, hold +6.1 ps at FF | r22 |
+| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 (4.0067 cycles per match, C = 4) | bench `test=workload`, r22 sign-off |
+| partition cells | about 23,000 (ceiling 46,000) | 20,210 synthesized | r22 |
+| top's own cells | about 16,000; sign-off ceiling 48,000 | 41,324 logic cells, 47,015 synthesized | r22 sign-off (size) |
+| SLVT share | at most 25% | partition 9.9% of 18,372 cells, top 9.2% of 49,721 | r22 final DEFs |
+| outlines | fixed at RTL freeze | partition 123.714 x 89.640 um (52.6% utilization), top 260.388 x 306.720 um (43.8%) | r22 final DEFs (`make check-floorplan`) |
+| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20; top 28 of 30, 18 of 20 | r22 sign-off |
+| RTL coverage | 90% of lines and branches | partition 100% and 98.6%; top 100% and 99.7% | r22 sign-off |
+| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.198% VDD, 0.188% VSS; top 1.55% VDD at `u_partition2`, 1.37% VSS at `u_partition3` | r22 sign-off |
+| combined IR drop at 1.25 times the power virus | 3% per rail | VDD 2.187%, VSS 1.947% | r22, `make check-ir-combined` |
+| power at TT on the power virus | | partition 22.87 mW; top 141.5 mW, each partition counted at 22.87 mW | r22 sign-off |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks, and 29 with `--release`); top SIGNOFF PASS (29 checks, and 30 with `--release`) | r22 |
+| own checks | pass, each failing on its bad cases | flat timing, scan shift on every chain, memory BIST (clean and a fault in each SRAM type), reset, behind, floorplan and outlines, GDS writer, combined IR: pass in the make | r22 |
 
 Status
 ------
 
-Release 1.0 (commit 9569c98, tag `v1.0`) is signed off. Run r19 built both
+Release 1.1 (commit e708cab, tag `v1.1`) is signed off. Run r22 built both
 levels from an empty build/ folder with one uninterrupted
-`make signoff THREADS=12 SIGNOFF_FLAGS=--record` in 3 h 19 min and ended
+`make signoff THREADS=12 SIGNOFF_FLAGS=--record` in 2 h 51 min and ended
 with exit status 0. `signoff` gave `SIGNOFF PASS` for `sce_partition`
 (28 checks) and for `pekan_sce` (29 checks) with the locked limits
 compared, and `signoff run --release` then passed on the same build at both
@@ -55,8 +57,19 @@ BIST through the test port (clean and with a fault in each SRAM type), the
 four-state reset simulation, the behind check, the floorplan, outline and
 SLVT check, the bad cases of the floorplan and GDS checks, and the combined
 IR drop of both levels. `make handoff` wrote both levels' views from the
-same databases. runs/r19_closing_run.rst records the run with each stage's
-wall time, and runs/signoff.csv holds its figures.
+same databases. runs/r22_closing_run.rst records the run with each stage's
+wall time and the top's figures before and after the change, and
+runs/signoff.csv holds its figures.
+
+Release 1.1 moves the top's clock buffers off the rail stubs, which clears
+the top's VSS hot spot of release 1.0 (10.12 mV at clock buffers in the
+band; now 9.59 mV at the partitions' pins), and its ECO's threshold swaps
+win back the timing that the move cost: setup at SS +4.5 ps and hold at FF
++6.1 ps, against +2.5 and +4.1 ps in release 1.0 (run r19). Setup at TT and
+FF is lower than in release 1.0 (+100.2 against +101.4 ps, +148.6 against
++150.9 ps), since the input budgets count from a reference edge that the
+move made later; this is listed under Known weaknesses. Release 1.0
+(commit 9569c98, tag `v1.0`, runs/r19_closing_run.rst) stays as it was.
 
 Open items are those under Known weaknesses. signoff/pending is empty.
 
@@ -111,37 +124,43 @@ Known weaknesses
   for the induction were tried without a proof (formal/README.md, Status).
 - The ECO stage's detailed route ran on real changes in r18 and r19: one
   buffer at the partition, routed clean in four iterations, and two pin swaps
-  at the top. On a routed database read back, the router's own check finds markers
+  at the top. In r22 the top's ECO changed no wire and the router did not
+  run. On a routed database read back, the router's own check finds markers
   that sign-off's routing and DRC checks do not (761 at the top in r18), and
   at the top its iterations did not lower them and the third stopped on
   DRT-1231 at an untouched net. The top's route is therefore bounded to
   iterations 0 and 1 (flow/pekan_sce/eco.tcl) and judged by sign-off, which
-  passed it. The stage's retry after DRT-1231 has not run. The
+  passed it. The stage's retry after DRT-1231 ran once, in trial t3 of run
+  r21 (runs/r21_closing_run.rst), whose sign-off then failed on setup. The
   repair under incremental global routing stopped in r17 on a net whose
   global route reached one of its two pins (RSZ-0074), so the top repairs
   setup to 0 ps after routing.
-- Global route repairs hold to a floor of 15 ps, and routing took at least
-  13.4 ps of it from the top's register path into feature bank 0's
-  `wd_in[88]` in r19 (`make hold-moved`), where runs r13 to r15 lost at most
-  6.9 ps at register endpoints. Of the 143 endpoints below the floor, that
-  one alone fell below the ECO's 2 ps margin, and the ECO swapped its
-  launching skid register to a slower threshold. Sign-off reads +4.1 ps.
+- Global route repairs hold to a floor of 15 ps (in r22 it left one
+  endpoint at 13.0 ps in func and mbist), and routing took 13.0 ps
+  of it from the top's register path into feature bank 0's `wd_in[95]` in
+  r22 (`make hold-moved`; 13.4 ps at `wd_in[88]` in r19), where runs r13 to
+  r15 lost at most 6.9 ps at register endpoints. 76 register endpoints fell
+  below the floor in func. The ECO's threshold swaps raise every endpoint to
+  6 ps without moving a wire, and sign-off reads +6.1 ps.
 - Setup repair strings long runs of buffers on side loads of busy nets. In
   r19 the scan link from `u_ingress.seq_written[0]_reg` runs through 30
   buffers in series. Shift timing passes, and the scan tracers now follow up
   to 64 repeaters.
 - The static IR drop of both levels is taken where the solver draws a
   block's or an SRAM's whole current, at the middle of each supply pin shape.
-  The top's worst VDD drop lies at the partitions' M6 pins for that reason.
-  In r19 its worst VSS drop (10.12 mV) lies at a group of clock buffers in
-  the band near (110.9, 164.2) um. Run r21 moved clock buffers off the
-  rail stubs in the clock tree stage (flow/clock_rails.tcl): the top's worst
-  VSS drop fell to the 9.59 mV at the partitions' pins and the combined check
-  read the same figures, but setup fell from +2.5 to +1.6 ps at SS and hold
-  from +4.1 to +2.8 ps at FF, both levels still SIGNOFF PASS. Since timing
-  must not get worse, the move is not set in the flow, and release 1.0
-  stands (runs/r21_closing_run.rst). The SRAMs' power is
-  what their Liberty and `power.macro_mw` state.
+  The top's worst drop on both rails lies at the partitions' M6 pins for that
+  reason. The change of the top's M7 and M8 over those pins was not made
+  (runs/r17_closing_run.rst gives the reason). In release 1.0 (r19) the
+  top's worst VSS drop, 10.12 mV, lay at clock buffers on rail stubs in the
+  band; release 1.1 moves them (flow/clock_rails.tcl) and they read 4.7 to
+  6.2 mV in r22. The SRAMs' power is what their Liberty and
+  `power.macro_mw` state.
+- Setup at TT and FF is 1.2 and 2.3 ps lower in release 1.1 than in release
+  1.0 (+100.2 and +148.6 ps in r22). At both corners the worst path runs
+  from `vox_in_data` into the skid registers, and its budget counts from
+  the clock arrival at a register near the mean, which came 2.4 ps later at
+  SS and 1.6 ps later at FF with the moved clock buffers. The ECO's swaps
+  work at SS only and do not reach these paths.
 - Registers that synthesis would merge are duplicated and stored inverted to
   keep them apart.
 - scripts/scan_shift.sh and scripts/bist_netlist.sh share about 35 lines of
