@@ -59,7 +59,10 @@ SLVT check, the bad cases of the floorplan and GDS checks, and the combined
 IR drop of both levels. `make handoff` wrote both levels' views from the
 same databases. runs/r22_closing_run.rst records the run with each stage's
 wall time and the top's figures before and after the change, and
-runs/signoff.csv holds its figures.
+runs/signoff.csv holds its figures. The make's `--record` wrote that file in
+the run's clone, and the `--release` runs compared the figures with it; it
+was committed after the release commit, with this README, and differs from
+the release commit's copy only in the top's figures.
 
 Release 1.1 moves the top's clock buffers off the rail stubs, which clears
 the top's VSS hot spot of release 1.0 (10.12 mV at clock buffers in the
