@@ -83,3 +83,78 @@ proc swap_slower {mode margin} {
   }
   return $swapped
 }
+
+# the worst hold slack (ps) at the outputs of the named cells over the modes
+# and the corners loaded; a cell with no hold check at its outputs is left out
+proc worst_hold_through {names} {
+  set worst {}
+  foreach mode {func mbist shift} {
+    use_mode $mode
+    foreach name $names {
+      foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        set slack [get_property $pin slack_min]
+        if {$slack eq "INF"} {
+          continue
+        }
+        if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+          dict set worst $name $slack
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+# Delay that the hold repair put in ahead of the clock tree's final wires and
+# that hold no longer needs: a cell of that repair (named hold*) whose hold
+# slack at its outputs, in every mode and at every corner loaded, is at least
+# the margin and the reserve goes to a faster threshold of the same layout
+# (faster_cell), which gives setup back at every corner. Swaps that take hold
+# through a swapped cell under the margin in any mode are taken back, round by
+# round. In run r22 the top's inputs vox_in_data[*] crossed an RVT HB4xp67 of
+# 71 ps at TT while their endpoints held 40 to 45 ps of hold at FF, and they
+# set the worst setup at TT and FF.
+proc trim_hold_cells {margin reserve} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^hold[0-9]+$} $name] && [faster_cell [[$inst getMaster] getName]] ne {}} {
+      lappend cells $name
+    }
+  }
+  set worst [worst_hold_through $cells]
+  set swapped {}
+  foreach name $cells {
+    if {[dict exists $worst $name] && [dict get $worst $name] >= $margin + $reserve} {
+      set inst [get_cells $name]
+      set master [get_property $inst ref_name]
+      replace_cell $inst [lindex [get_lib_cells */[faster_cell $master]] 0]
+      dict set swapped $name $master
+    }
+  }
+  set taken_back 0
+  for {set round 0} {1} {incr round} {
+    set worst [worst_hold_through [dict keys $swapped]]
+    set short {}
+    foreach name [dict keys $swapped] {
+      if {![dict exists $worst $name] || [dict get $worst $name] < $margin} {
+        lappend short $name
+      }
+    }
+    if {![llength $short]} {
+      break
+    }
+    if {$round == 5} {
+      error "trim_hold_cells: [llength $short] swapped cells still short of $margin ps of hold after five rounds"
+    }
+    foreach name $short {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $swapped $name]] 0]
+      dict unset swapped $name
+      incr taken_back
+    }
+  }
+  set least [expr {[dict size $worst] ? [tcl::mathfunc::min {*}[dict values $worst]] : "none"}]
+  puts "eco trim: [dict size $swapped] of [llength $cells] hold cells swapped to a faster threshold, $taken_back taken back, worst hold through them $least ps"
+  return [dict size $swapped]
+}

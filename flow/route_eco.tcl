@@ -147,6 +147,15 @@ timed slower {
 }
 puts "eco: $slower_swaps cells swapped to a slower threshold for hold"
 
+# a level that sets a reserve swaps the hold repair's cells that hold no
+# longer needs to a faster threshold (flow/eco_hold.tcl, trim_hold_cells)
+if {[info exists eco_hold_trim_reserve]} {
+  timed trim {
+    set trimmed [trim_hold_cells $eco_swap_hold_margin $eco_hold_trim_reserve]
+  }
+  puts "eco: $trimmed hold cells swapped to a faster threshold"
+}
+
 # The global router watches the database from here on: it takes the wires
 # off each net that the repair or the legalizer changes, and routes again
 # those whose pins left their gcells. The repair times the nets it changes on

@@ -18,3 +18,13 @@ set eco_route_iterations 1
 # setup to -5.0 ps.
 set eco_swap_setup_margin 4
 set eco_swap_hold_margin 6
+
+# The hold repair's cells whose hold slack at FF, in every mode, is at least
+# 6 ps and this reserve go to LVT (flow/eco_hold.tcl, trim_hold_cells). On
+# r22's routed database a trial swapped 1,204 of the 1,334 RVT hold cells with
+# a reserve of 15 ps and left at least 9.4 ps of hold through each: setup at
+# TT went from +100.2 to +109.6 ps and at FF from +148.6 to +154.0 ps, while
+# setup at SS and hold at SS, TT and FF kept r22's figures. A reserve of 25 ps
+# swapped 1,087 cells and took setup at FF only to +149.9 ps, under release
+# 1.0's +150.9 ps.
+set eco_hold_trim_reserve 15
