@@ -9,9 +9,11 @@ its supply from bumps on M9. An SoC that carries two engines places two
 instances of the same block, each with its own bumps, clock, resets and test
 connections.
 
-The figures below come from the final databases of run r22 (RTL of c1095c0),
-the closing run of release 1.1, in which both levels pass sign-off, unless
-another run is named. Release 1.1 differs from release 1.0 (run r19) only
+The figures below come from the final databases of run r23 (RTL of c1095c0),
+the closing run of release 1.2, in which both levels pass sign-off, unless
+another run is named. Release 1.2 differs from release 1.1 (run r22) only in
+the top's ECO, which swaps delay cells of the hold repair that hold no longer
+needs to a faster threshold, and release 1.1 from release 1.0 (run r19) only
 in the top's clock placement and the threshold swaps of its ECO.
 
 Ports
@@ -110,7 +112,7 @@ clocks its registers at these ports at the reference edge, that is the
 arrival of its clock at the pin plus the mean insertion delay of the
 registers below. The figures are clock arrivals after the pin, midway between
 the early and late derated paths, written by ``make clock-report`` on run
-r22's final database with its extracted parasitics and one corner loaded at
+r23's final database with its extracted parasitics and one corner loaded at
 a time. The ranges give the earliest and the latest register.
 
 =====================================================  =========================  =========================
@@ -185,12 +187,12 @@ Static IR drop is budgeted at 3% of the supply per rail at 1.25 times the
 power-virus power, summed over the partition, the top and the SoC. At the
 power-virus load itself that is 2.4%. The power virus is the bench's
 ``power_virus`` run (Pekan-SCE specification, Power grid), at 141.5 mW per
-engine at TT, each partition counted at 22.87 mW (run r22 sign-off). The IR
+engine at TT, each partition counted at 22.87 mW (run r23 sign-off). The IR
 runs hold the bump points at the ideal supply, so the SoC's own drop, from its
 supply to the block's bumps, adds to the block's.
 
 =====================  ================  ===============  ==============  ==================
-rail                   top (r22)         partition (r22)  block           left to the SoC
+rail                   top (r23)         partition (r23)  block           left to the SoC
 =====================  ================  ===============  ==============  ==================
 VDD                    1.55% (10.86 mV)  0.198%           1.75%           0.65% (4.6 mV)
 VSS                    1.37% (9.59 mV)   0.188%           1.56%           0.84% (5.9 mV)
@@ -224,13 +226,13 @@ inverted output.
 =========  =======  ======  =================================================  ====
 chain      clock    flops   flops of                                           run
 =========  =======  ======  =================================================  ====
-0 to 7     clk      881     ``u_partition<p>``, chains 2p and 2p + 1           r22
-8 to 10    clk      2,852   the top                                            r22
-11         tap_tck  78      the test access port, from ``u_tap.tdo_reg``       r22
+0 to 7     clk      881     ``u_partition<p>``, chains 2p and 2p + 1           r23
+8 to 10    clk      2,852   the top                                            r23
+11         tap_tck  78      the test access port, from ``u_tap.tdo_reg``       r23
 =========  =======  ======  =================================================  ====
 
 The lengths are those of the stitching. A shift simulation of the linked
-final netlists of run r22 flushes every chain with these latencies.
+final netlists of run r23 flushes every chain with these latencies.
 No ATPG patterns were made and no fault coverage was measured.
 
 Test access port
@@ -299,7 +301,7 @@ weight SRAMs      8 to 15 (FF00)  10 (0400)
 
 On the linked final netlists of runs r15 and r12 the BIST read clean SRAMs
 as passing and the weight SRAM fault, then the only one, as failing. On the
-linked final netlists of runs r17, r18, r19 and r22 it reads clean SRAMs as passing and
+linked final netlists of runs r17, r18, r19, r22 and r23 it reads clean SRAMs as passing and
 the faults of all three types as above.
 
 Views
@@ -355,7 +357,7 @@ On the views of run r18, written from its final databases by the commands of
 ``make handoff``, all six timing views read back in OpenSTA and both
 abstracts in OpenROAD. ``make handoff`` on run r19 wrote every view with the
 same bytes (the MD5 sums of its manifests differ only in their README).
-``make handoff`` on run r22 wrote every view from that run's databases; they
+``make handoff`` on runs r22 and r23 wrote every view from the run's databases; they
 were not read back in OpenSTA or OpenROAD apart from the arcs below. These checks were made on the views written from the
 final databases of runs r15 and r12:
 
@@ -373,18 +375,18 @@ final databases of runs r15 and r12:
 - The corners differ as expected.
 
 ======================================  =========  =========  =========
-arc of the top (r22)                    SS         TT         FF
+arc of the top (r23)                    SS         TT         FF
 ======================================  =========  =========  =========
 clk, latest tree path                   465.2 ps   378.2 ps   328.0 ps
 clk to res_out_valid at 11.52 fF        570.7 ps   425.9 ps   342.9 ps
 clk to vox_in_ready at 11.52 fF         592.9 ps   445.6 ps   361.8 ps
-vox_in_data[0] setup                    -164.1 ps  -150.9 ps  -140.9 ps
-vox_in_data[0] hold                     215.6 ps   187.6 ps   171.6 ps
+vox_in_data[0] setup                    -186.1 ps  -162.8 ps  -147.7 ps
+vox_in_data[0] hold                     236.3 ps   198.8 ps   178.1 ps
 tap_tck to tap_tdo at 11.52 fF          435.1 ps   338.9 ps   283.3 ps
 ======================================  =========  =========  =========
 
 ======================================  =========  =========  =========
-arc of the partition (r22)              SS         TT         FF
+arc of the partition (r23)              SS         TT         FF
 ======================================  =========  =========  =========
 clk, latest tree path                   249.4 ps   183.9 ps   146.9 ps
 clk to part_res_valid at 11.52 fF       390.0 ps   279.8 ps   217.7 ps
@@ -393,7 +395,7 @@ bcast_data[0] hold                      131.0 ps   100.6 ps   82.8 ps
 ======================================  =========  =========  =========
 
 The tables are printed by ``make view-arcs`` (scripts/view_arcs.py) from the
-views of run r22, and give the rising value of each arc. Setup and hold are given for rising data at the pin against the rising edge
+views of run r23, and give the rising value of each arc. Setup and hold are given for rising data at the pin against the rising edge
 at ``clk``, and ``tap_tdo`` changes on the falling edge of ``tap_tck``. A
 negative setup lets the data arrive after the clock edge at the pin, since
 the tree clocks the registers behind it later.
@@ -401,32 +403,32 @@ the tree clocks the registers behind it later.
 Status
 ------
 
-Both levels pass their whole sign-off runs (r22), and the views above were
+Both levels pass their whole sign-off runs (r23), and the views above were
 written from the signed-off databases by the commands of ``make handoff``.
 These items are estimated or open:
 
 ==============================  ==========================================================  ==========
 item                            figure and cause                                            run
 ==============================  ==========================================================  ==========
-hold                            +6.1 ps at FF, the worst of the block, from                 r22
+hold                            +6.1 ps at FF, the worst of the block, from                 r23
                                 ``u_gather.g_entry[2].data[111]_reg`` to
                                 ``u_gather.bcast_data[111]_reg``; every input port has
                                 at least that, so
                                 ``vox_in_data`` may reach the pin as early as the
                                 reference edge, and no earlier
-SRAM timing and power           the SRAM views are typical only, and their power is what    r22
+SRAM timing and power           the SRAM views are typical only, and their power is what    r23
                                 their Liberty and the sign-off settings state
-IR drop                         static, with the partitions' and SRAMs' currents drawn at   r22
+IR drop                         static, with the partitions' and SRAMs' currents drawn at   r23
                                 the middle of their supply pins
-insertion delay, BIST time      measured as given above, outside any sign-off run           r22, bench
-timing views                    the arc tables above are from the views of run r22; the     r22, r15,
+insertion delay, BIST time      measured as given above, outside any sign-off run           r23, bench
+timing views                    the arc tables above are from the views of run r23; the     r23, r15,
                                 other checks of the views were made on those of runs r15    r12
                                 and r12
 ==============================  ==========================================================  ==========
 
 Verification leaves these open as well. Mutants that no bench run catches
 remain in the top (2 of 30, and 2 of 20 in control) and in the partition (2 of
-20 in control), run r22, each with a written argument in the bench that no
+20 in control), run r23, each with a written argument in the bench that no
 output can show it. A map generator row's registered ``behind`` flag is
 correct under a condition that holds as an assertion over the bench runs and
 for 14 cycles from reset in a formal check, but was not proven. The scan outputs are timed

@@ -267,3 +267,14 @@ commit that first held them.
      - 0 (detailed route and sign-off); the top's ECO changed no wire
      - 7,773 of cells at the top, 2,452 in the partition (sign-off)
      - SIGNOFF PASS at both levels and with ``--release``, own checks pass; top's worst VSS drop 10.12 to 9.59 mV, setup at TT and FF 1.2 and 2.3 ps below r19's; release 1.1
+   * - r23
+     - both levels, C = 4
+     - c1095c0 RTL; 78ab33b (runs/r23_closing_run.rst)
+     - GDS, one uninterrupted ``make signoff`` from an empty build/ with r22's flow and the top ECO's swap of 1,206 delay cells of the hold repair to LVT, whole sign-off runs (recorded), then ``--release`` at both levels
+     - partition +15.8, top +4.5 (sign-off, func and mbist at SS)
+     - 0
+     - partition +13.3 ps, top +6.1 ps (sign-off, FF)
+     - 0
+     - 0 (detailed route and sign-off); the top's ECO changed no wire
+     - 7,773 of cells at the top, 2,452 in the partition (sign-off)
+     - SIGNOFF PASS at both levels and with ``--release``, own checks pass; top setup at TT +100.2 to +109.6 ps and at FF +148.6 to +154.0 ps, above release 1.0's; release 1.2

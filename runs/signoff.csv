@@ -10,7 +10,7 @@ pekan_sce,hold_slack_ns,0.006066
 pekan_sce,match_interval_ratio,1.00168
 pekan_sce,max_delays_ns,10.941
 pekan_sce,period_ns,0.941
-pekan_sce,power_mw,141.461
+pekan_sce,power_mw,141.462
 pekan_sce,setup_slack_ns,0.004505
 pekan_sce,synth_cells,47015
 pekan_sce,timed_endpoints,56652

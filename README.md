@@ -9,43 +9,45 @@ built in ASAP7 at 1.0625 GHz (941 ps) as a hierarchy: the top `pekan_sce` with
 eight SRAMs and four copies of the hardened partition `sce_partition`, each
 with two weight SRAMs.
 
-![pekan_sce after routing (run r22, whose layout picture has the same bytes as run r21's): the four partitions around the band, with the ingress at its west end, the SRAMs in the middle and the result buffer at its east end](runs/r21_top_route.png)
+![pekan_sce after routing (run r23, whose layout picture has the same bytes as those of runs r21 and r22): the four partitions around the band, with the ingress at its west end, the SRAMs in the middle and the result buffer at its east end](runs/r21_top_route.png)
 
 Targets and results
 -------------------
 
-Figures are from run r22 (runs/r22_closing_run.rst), one uninterrupted
-`make signoff` from a clone of commit e708cab with an empty build/ folder,
+Figures are from run r23 (runs/r23_closing_run.rst), one uninterrupted
+`make signoff` from a clone of commit 78ab33b with an empty build/ folder,
 and from `signoff` on that run's databases, unless another run is named.
-Release 1.1 is commit e708cab (tag `v1.1`), and its RTL is that of commit
-c1095c0 (the freeze). It differs from release 1.0 (commit 9569c98, tag
-`v1.0`, run r19, whose figures equal those of run r18) only in the top's
-clock placement and the threshold swaps of its ECO; the partition's figures
-are the same. runs/r18_closing_run.rst gives the partition's
+Release 1.2 is commit 78ab33b (tag `v1.2`), and its RTL is that of commit
+c1095c0 (the freeze). It differs from release 1.1 (commit e708cab, tag
+`v1.1`, run r22) only in the top's ECO, which swaps the hold repair's delay
+cells that hold no longer needs to a faster threshold, and from release 1.0
+(commit 9569c98, tag `v1.0`, run r19, whose figures equal those of run r18)
+also in the top's clock placement and the threshold swaps of its ECO; the
+partition's figures are the same in all three. runs/r18_closing_run.rst gives the partition's
 stage-by-stage figures and drop maps.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +15.8 ps (mbist), hold +13.3 ps (FF); top: setup +4.5 ps, hold +6.1 ps (FF), sign-off; flat across the hierarchy: setup +4.5 ps at SS, hold +6.1 ps at FF | r22 |
-| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 (4.0067 cycles per match, C = 4) | bench `test=workload`, r22 sign-off |
-| partition cells | about 23,000 (ceiling 46,000) | 20,210 synthesized | r22 |
-| top's own cells | about 16,000; sign-off ceiling 48,000 | 41,324 logic cells, 47,015 synthesized | r22 sign-off (size) |
-| SLVT share | at most 25% | partition 9.9% of 18,372 cells, top 9.2% of 49,721 | r22 final DEFs |
-| outlines | fixed at RTL freeze | partition 123.714 x 89.640 um (52.6% utilization), top 260.388 x 306.720 um (43.8%) | r22 final DEFs (`make check-floorplan`) |
-| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20; top 28 of 30, 18 of 20 | r22 sign-off |
-| RTL coverage | 90% of lines and branches | partition 100% and 98.6%; top 100% and 99.7% | r22 sign-off |
-| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.198% VDD, 0.188% VSS; top 1.55% VDD at `u_partition2`, 1.37% VSS at `u_partition3` | r22 sign-off |
-| combined IR drop at 1.25 times the power virus | 3% per rail | VDD 2.187%, VSS 1.947% | r22, `make check-ir-combined` |
-| power at TT on the power virus | | partition 22.87 mW; top 141.5 mW, each partition counted at 22.87 mW | r22 sign-off |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks, and 29 with `--release`); top SIGNOFF PASS (29 checks, and 30 with `--release`) | r22 |
-| own checks | pass, each failing on its bad cases | flat timing, scan shift on every chain, memory BIST (clean and a fault in each SRAM type), reset, behind, floorplan and outlines, GDS writer, combined IR: pass in the make | r22 |
+| clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +15.8 ps (mbist), hold +13.3 ps (FF); top: setup +4.5 ps (SS), +109.6 ps (TT), +154.0 ps (FF), hold +6.1 ps (FF), sign-off; flat across the hierarchy: setup +4.5 ps at SS, hold +6.1 ps at FF | r23 |
+| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 (4.0067 cycles per match, C = 4) | bench `test=workload`, r23 sign-off |
+| partition cells | about 23,000 (ceiling 46,000) | 20,210 synthesized | r23 |
+| top's own cells | about 16,000; sign-off ceiling 48,000 | 41,324 logic cells, 47,015 synthesized | r23 sign-off (size) |
+| SLVT share | at most 25% | partition 9.9% of 18,372 cells, top 9.2% of 49,721 | r23 final DEFs |
+| outlines | fixed at RTL freeze | partition 123.714 x 89.640 um (52.6% utilization), top 260.388 x 306.720 um (43.8%) | r23 final DEFs (`make check-floorplan`) |
+| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20; top 28 of 30, 18 of 20 | r23 sign-off |
+| RTL coverage | 90% of lines and branches | partition 100% and 98.6%; top 100% and 99.7% | r23 sign-off |
+| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.198% VDD, 0.188% VSS; top 1.55% VDD at `u_partition2`, 1.37% VSS at `u_partition3` | r23 sign-off |
+| combined IR drop at 1.25 times the power virus | 3% per rail | VDD 2.187%, VSS 1.947% | r23, `make check-ir-combined` |
+| power at TT on the power virus | | partition 22.87 mW; top 141.5 mW, each partition counted at 22.87 mW | r23 sign-off |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks, and 29 with `--release`); top SIGNOFF PASS (29 checks, and 30 with `--release`) | r23 |
+| own checks | pass, each failing on its bad cases | flat timing, scan shift on every chain, memory BIST (clean and a fault in each SRAM type), reset, behind, floorplan and outlines, GDS writer, combined IR: pass in the make | r23 |
 
 Status
 ------
 
-Release 1.1 (commit e708cab, tag `v1.1`) is signed off. Run r22 built both
+Release 1.2 (commit 78ab33b, tag `v1.2`) is signed off. Run r23 built both
 levels from an empty build/ folder with one uninterrupted
-`make signoff THREADS=12 SIGNOFF_FLAGS=--record` in 2 h 51 min and ended
+`make signoff THREADS=12 SIGNOFF_FLAGS=--record` in 2 h 47 min and ended
 with exit status 0. `signoff` gave `SIGNOFF PASS` for `sce_partition`
 (28 checks) and for `pekan_sce` (29 checks) with the locked limits
 compared, and `signoff run --release` then passed on the same build at both
@@ -57,22 +59,29 @@ BIST through the test port (clean and with a fault in each SRAM type), the
 four-state reset simulation, the behind check, the floorplan, outline and
 SLVT check, the bad cases of the floorplan and GDS checks, and the combined
 IR drop of both levels. `make handoff` wrote both levels' views from the
-same databases. runs/r22_closing_run.rst records the run with each stage's
-wall time and the top's figures before and after the change, and
+same databases. runs/r23_closing_run.rst records the run with each stage's
+wall time and the top's figures in releases 1.0, 1.1 and 1.2, and
 runs/signoff.csv holds its figures. The make's `--record` wrote that file in
 the run's clone, and the `--release` runs compared the figures with it; it
 was committed after the release commit, with this README, and differs from
-the release commit's copy only in the top's figures.
+the release commit's copy only in the top's power (141.462 against
+141.461 mW).
 
-Release 1.1 moves the top's clock buffers off the rail stubs, which clears
-the top's VSS hot spot of release 1.0 (10.12 mV at clock buffers in the
-band; now 9.59 mV at the partitions' pins), and its ECO's threshold swaps
-win back the timing that the move cost: setup at SS +4.5 ps and hold at FF
-+6.1 ps, against +2.5 and +4.1 ps in release 1.0 (run r19). Setup at TT and
-FF is lower than in release 1.0 (+100.2 against +101.4 ps, +148.6 against
-+150.9 ps), since the input budgets count from a reference edge that the
-move made later; this is listed under Known weaknesses. Release 1.0
-(commit 9569c98, tag `v1.0`, runs/r19_closing_run.rst) stays as it was.
+Release 1.1 (commit e708cab, tag `v1.1`, run r22) moved the top's clock
+buffers off the rail stubs, which cleared the top's VSS hot spot of release
+1.0 (10.12 mV at clock buffers in the band; 9.59 mV at the partitions' pins
+since), and its ECO's threshold swaps won back the timing that the move cost
+at SS and FF: setup at SS +4.5 ps and hold at FF +6.1 ps, against +2.5 and
++4.1 ps in release 1.0 (run r19). Its setup at TT and FF was lower than
+release 1.0's (+100.2 against +101.4 ps, +148.6 against +150.9 ps): the
+input budgets count from a reference edge that the move made later, and the
+worst paths, from `vox_in_data`, crossed RVT delay cells of the hold repair
+that hold no longer needed. Release 1.2 swaps 1,206 such cells to LVT in the
+top's ECO, with no wire changed, and reads setup at TT +109.6 ps and at FF
++154.0 ps; setup at SS, every hold figure, the clock skew and the IR drop
+are release 1.1's. Every timing figure that release 1.0 recorded is now at
+least as good as release 1.0's. Releases 1.0 (commit 9569c98, tag `v1.0`,
+runs/r19_closing_run.rst) and 1.1 stay as they were.
 
 Open items are those under Known weaknesses. signoff/pending is empty.
 
@@ -127,8 +136,8 @@ Known weaknesses
   for the induction were tried without a proof (formal/README.md, Status).
 - The ECO stage's detailed route ran on real changes in r18 and r19: one
   buffer at the partition, routed clean in four iterations, and two pin swaps
-  at the top. In r22 the top's ECO changed no wire and the router did not
-  run. On a routed database read back, the router's own check finds markers
+  at the top. In r22 and r23 the top's ECO changed no wire and the router
+  did not run. On a routed database read back, the router's own check finds markers
   that sign-off's routing and DRC checks do not (761 at the top in r18), and
   at the top its iterations did not lower them and the third stopped on
   DRT-1231 at an untouched net. The top's route is therefore bounded to
@@ -158,12 +167,9 @@ Known weaknesses
   band; release 1.1 moves them (flow/clock_rails.tcl) and they read 4.7 to
   6.2 mV in r22. The SRAMs' power is what their Liberty and
   `power.macro_mw` state.
-- Setup at TT and FF is 1.2 and 2.3 ps lower in release 1.1 than in release
-  1.0 (+100.2 and +148.6 ps in r22). At both corners the worst path runs
-  from `vox_in_data` into the skid registers, and its budget counts from
-  the clock arrival at a register near the mean, which came 2.4 ps later at
-  SS and 1.6 ps later at FF with the moved clock buffers. The ECO's swaps
-  work at SS only and do not reach these paths.
+- Release 1.0 (r19) recorded no hold at SS and TT, no setup in shift and no
+  hold from the input ports, so for those figures the releases after it are
+  compared with release 1.1 only (runs/r23_closing_run.rst).
 - Registers that synthesis would merge are duplicated and stored inverted to
   keep them apart.
 - scripts/scan_shift.sh and scripts/bist_netlist.sh share about 35 lines of
