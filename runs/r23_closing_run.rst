@@ -155,8 +155,8 @@ Own checks
 All passed in the make and rejected their bad cases: flat timing (1,403 s),
 behind (46 s), scan shift on every chain (1,159 s), memory BIST on the linked
 final netlists, clean and with a fault in each SRAM type (267 s), reset,
-floorplan and its cases, the GDS writer's cases, and the combined IR check (6
-s), which read VDD 2.187% and VSS 1.947%, as in r22. Then ``make
+floorplan and its cases, the GDS writer's cases, and the combined IR check
+(6 s), which read VDD 2.187% and VSS 1.947%, as in r22. Then ``make
 clock-report``, ``make view-arcs``, ``make hold-moved`` and ``make handoff``
 ran on the same build. The clock arrivals and the hold lost to routing are
 r22's, and so are the partition's view arcs. The top's arcs at
