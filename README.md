@@ -23,8 +23,8 @@ c1095c0 (the freeze). It differs from release 1.1 (commit e708cab, tag
 cells that hold no longer needs to a faster threshold, and from release 1.0
 (commit 9569c98, tag `v1.0`, run r19, whose figures equal those of run r18)
 also in the top's clock placement and the threshold swaps of its ECO; the
-partition's figures are the same in all three. runs/r18_closing_run.rst gives the partition's
-stage-by-stage figures and drop maps.
+partition's figures are the same in all three. runs/r18_closing_run.rst
+gives the partition's stage-by-stage figures and drop maps.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -137,8 +137,8 @@ Known weaknesses
 - The ECO stage's detailed route ran on real changes in r18 and r19: one
   buffer at the partition, routed clean in four iterations, and two pin swaps
   at the top. In r22 and r23 the top's ECO changed no wire and the router
-  did not run. On a routed database read back, the router's own check finds markers
-  that sign-off's routing and DRC checks do not (761 at the top in r18), and
+  did not run. On a routed database read back, the router's own check finds
+  markers that sign-off's routing and DRC checks do not (761 at the top in r18), and
   at the top its iterations did not lower them and the third stopped on
   DRT-1231 at an untouched net. The top's route is therefore bounded to
   iterations 0 and 1 (flow/pekan_sce/eco.tcl) and judged by sign-off, which
@@ -167,6 +167,12 @@ Known weaknesses
   band; release 1.1 moves them (flow/clock_rails.tcl) and they read 4.7 to
   6.2 mV in r22. The SRAMs' power is what their Liberty and
   `power.macro_mw` state.
+- The top's ECO finds the hold repair's delay cells by their names (`hold`
+  and a number, as OpenROAD's repair names them). A tool that named them
+  otherwise would leave the trim with nothing to swap: its log line would
+  read 0 of 0 cells, but no check would fail, and setup at TT and FF would
+  fall back to release 1.1's. Its reserve of 15 ps was chosen in a trial on
+  r22's database (flow/pekan_sce/eco.tcl gives the figures).
 - Release 1.0 (r19) recorded no hold at SS and TT, no setup in shift and no
   hold from the input ports, so for those figures the releases after it are
   compared with release 1.1 only (runs/r23_closing_run.rst).
