@@ -47,9 +47,22 @@ set straps {
   M5 {0.12 0.072 5.4 0.3}
   M6 {0.288 0.096 5.4 0.513}
   M7 {0.288 2.412 5.4 2.7}
-  M8 {1.8 1.4 6.4 1.6}
+  M8 {1.8 1.0 5.6 1.6}
   M9 {1.8 1.4 6.4 1.6}
 }
+# M7 over the partitions, in their macro grid, offset from each partition's
+# own edge: the analysis draws a partition's current at the middle of each of
+# its M6 pins, and with the core's M7 there the worst drop of both rails lay
+# at those points, 2.5 um of M6 away from the nearest VDD strap (run r23).
+# This puts a strap of each net within 0.5 um of the middle and halves M7's
+# resistance over the partitions; with M8 at 5.6 um instead of 6.4, on r23's
+# routed database and sign-off's load, the worst drop fell from 10.86 to
+# 7.22 mV on VDD and from 9.59 to 7.09 mV on VSS.
+set partition_straps {M7 {0.544 0.806 2.7 0.5}}
+# the west partitions begin 0.024 um inside the core's west edge: without a
+# halo on their west side, pdngen leaves a 1 um M6 channel there that it cannot
+# repair (PDN-0179)
+set partition_grid_halo {1.2 0 0 0}
 set bump_pitch 50.0
 set pad_size 16.0
 set layer_resistance {M8 8.4e-3 M9 8.9e-3}
