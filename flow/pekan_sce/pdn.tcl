@@ -26,13 +26,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# partitions: their M6 supply pins meet M7 straps of their own, which take
-# the place of the core's M7 over them and join its M8
-define_pdn_grid -name partition -macro -cells sce_partition -halo $partition_grid_halo
-lassign [dict get $partition_straps M7] width spacing pitch offset
-add_pdn_stripe -grid partition -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
+# partitions: their M6 supply pins meet the M7 straps
+define_pdn_grid -name partition -macro -cells sce_partition
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid partition -layers {M7 M8}
 
 # SRAMs: M5 straps of their own, set from the macro's edge, because a core
 # strap across the end of the M4 rails gets no vias there and pdngen only
@@ -53,7 +49,7 @@ set lost 0
 if {[file exists $via_report]} {
   set report [open $via_report]
   while {[gets $report line] >= 0} {
-    if {[regexp {^violation type: \w+ - (sram|partition) - \S+ - (M4 -> M5|M6 -> M7|M7 -> M8)$} $line]} {
+    if {[regexp {^violation type: \w+ - (sram|partition) - \S+ - (M4 -> M5|M6 -> M7)$} $line]} {
       incr lost
     }
   }

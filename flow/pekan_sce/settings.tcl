@@ -47,25 +47,9 @@ set straps {
   M5 {0.12 0.072 5.4 0.3}
   M6 {0.288 0.096 5.4 0.513}
   M7 {0.288 2.412 5.4 2.7}
-  M8 {1.8 1.0 5.6 1.6}
+  M8 {1.8 1.4 6.4 1.6}
   M9 {1.8 1.4 6.4 1.6}
 }
-# M7 over the partitions, in their macro grid: width, gap, pitch of one net,
-# and offset of the first strap's centre from each partition's west edge. The
-# analysis draws a partition's current at the middle of each of its M6 pins,
-# and with the core's M7 there the worst drop of both rails lay at those
-# points, 2.5 um of M6 from the nearest VDD strap (run r23). Straps of each net
-# every 1.35 um put one of each net 0.34 um from the middle. They keep the
-# core's 0.288 um: a wider M7 takes plain V6 cuts, which break the deck's
-# V6.M7.AUX.2 (a V6 as wide as its M7), since the kit's M7_M6widePWR1p152 via
-# serves 0.288 um only. With M8 at 5.6 um instead of 6.4, on r23's routed
-# database with sign-off's load and solver, the worst drop fell from 10.86 to
-# 7.27 mV on VDD (now at a key bank SRAM) and from 9.59 to 7.14 mV on VSS.
-set partition_straps {M7 {0.288 0.387 1.35 1.4445}}
-# the west partitions begin 0.024 um inside the core's west edge: without a
-# halo on their west side, pdngen leaves a 1 um M6 channel there that it cannot
-# repair (PDN-0179)
-set partition_grid_halo {1.2 0 0 0}
 set bump_pitch 50.0
 set pad_size 16.0
 set layer_resistance {M8 8.4e-3 M9 8.9e-3}
