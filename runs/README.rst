@@ -278,3 +278,14 @@ commit that first held them.
      - 0 (detailed route and sign-off); the top's ECO changed no wire
      - 7,773 of cells at the top, 2,452 in the partition (sign-off)
      - SIGNOFF PASS at both levels and with ``--release``, own checks pass; top setup at TT +100.2 to +109.6 ps and at FF +148.6 to +154.0 ps, above release 1.0's; release 1.2
+   * - r24
+     - both levels, C = 4
+     - c1095c0 RTL; e46b85a (runs/r24_closing_run.rst)
+     - partition: GDS and sign-off; top: detailed route, stopped at its 18th iteration with 15 markers, in ``make signoff`` from an empty build/ with the partitions' own M7 straps every 1.35 um a net and M8 at 5.6 um
+     - partition +15.8 (sign-off); top -19.7 (global route, func and mbist)
+     - top -1,309.2 (global route)
+     - partition +13.3 ps (sign-off); top +15.0 ps (global route's repair)
+     - 0
+     - 15 markers in the top's detailed route (14 M6 shorts, one V5 cut spacing)
+     - 2,452 of cells in the partition (sign-off)
+     - partition SIGNOFF PASS and with ``--release``; top not finished; the grid's trials on r23's database read 7.27 and 7.14 mV against 10.86 and 9.59; not taken, the flow went back to release 1.2's grid

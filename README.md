@@ -83,6 +83,11 @@ are release 1.1's. Every timing figure that release 1.0 recorded is now at
 least as good as release 1.0's. Releases 1.0 (commit 9569c98, tag `v1.0`,
 runs/r19_closing_run.rst) and 1.1 stay as they were.
 
+Run r24 tried a denser M7 and M8 over the partitions' supply pins and was
+stopped in the top's detailed route, which did not converge; its partition
+passed sign-off with r23's bytes. The flow was set back to release 1.2's
+grid, and release 1.2 stands (runs/r24_closing_run.rst).
+
 Open items are those under Known weaknesses. signoff/pending is empty.
 
 RTL freeze
@@ -161,8 +166,15 @@ Known weaknesses
 - The static IR drop of both levels is taken where the solver draws a
   block's or an SRAM's whole current, at the middle of each supply pin shape.
   The top's worst drop on both rails lies at the partitions' M6 pins for that
-  reason. The change of the top's M7 and M8 over those pins was not made
-  (runs/r17_closing_run.rst gives the reason). In release 1.0 (r19) the
+  reason. Run r24 (runs/r24_closing_run.rst) tried M7 straps of the
+  partitions' own every 1.35 um a net and M8 at 5.6 um: on r23's routed
+  database, with sign-off's load and solver, the worst drop fell from 10.86
+  to 7.27 mV on VDD and from 9.59 to 7.14 mV on VSS, but the top's detailed
+  route did not converge with that grid (15 markers after 18 iterations) and
+  was stopped, so the flow keeps release 1.2's grid. That grid had also moved
+  the channels' M6 straps into the west partitions' outline. A grid built in
+  two passes, which leaves the core's M5 and M6 as built, read 7.15 and
+  7.52 mV in the same trial and has not been routed. In release 1.0 (r19) the
   top's worst VSS drop, 10.12 mV, lay at clock buffers on rail stubs in the
   band; release 1.1 moves them (flow/clock_rails.tcl) and they read 4.7 to
   6.2 mV in r22. The SRAMs' power is what their Liberty and
@@ -228,7 +240,9 @@ time, and build/signoff/LEVEL.log holds each level's verdict.
 `python3 model/gen_cases.py` regenerates tests/cases/ for the bench,
 `python3 scripts/power_virus_case.py` the power-virus list, and
 `python3 model/bank_schedule.py` runs the cycle model of the coordinate
-banks.
+banks. scripts/input_hold.tcl, run by hand as its header shows, prints the
+worst hold from the top's input ports in func at FF on the final database
+(+7.6 ps in r23); it is a report, not a check.
 
 The project's own checks, each of which is shown failing on a bad input:
 
