@@ -158,8 +158,8 @@ straps to their last connection, and the core's M7 no longer crossed the
 partitions. That these changes caused the M6 shorts is likely but was not
 shown.
 
-A grid for the next run
------------------------
+A two-pass grid, tried after the stop
+------------------------------------
 
 A grid that keeps the core's straps as built and adds the partitions' M7 in
 a second pdngen pass (``pdngen``, then ``pdngen -reset``, an ``-existing``
@@ -174,7 +174,21 @@ r23's routed database after the stop:
   solver read 7.15 mV on VDD (at key bank 2's SRAM; the partitions 6.25 to
   7.06 mV) and 7.52 mV on VSS (``u_partition3``), against r23's 10.86 and
   9.59 mV, with mean drops of 2.17 and 1.96 mV.
-- It was neither routed nor checked against the deck.
+
+That trial did not read pdngen's report of failed vias. A build of the top
+from r23's synthesis and scan databases with this grid in the flow (a scratch
+clone with the grid in flow/pekan_sce/pdn.tcl and settings.tcl, and the
+flow's check that every partition pin keeps its vias extended to the second
+pass) stopped at the grid stage: the second pass reported 30,949 failed
+vias, 15,035 obstructed (6,776 from M6 to M7, 8,259 from M7 to M8) and 15,914
+overlapping, nearly all over the partitions. Over ``u_partition2`` that grid
+has 1,938 V6 vias on VDD and 1,304 on VSS, against 408 and 471 in r23's and
+1,547 and 1,637 in r24's; with a strap of each net every 1.35 um on 17 pins a
+net, about 1,900 a net would join every crossing. So about a third of the
+crossings of the VSS straps with the partitions' VSS pins have no via there,
+and the candidate needs the cause of the obstructed vias found before it can
+be judged. It was neither routed nor
+checked against the deck.
 
 Own checks
 ----------
@@ -189,9 +203,10 @@ Not run or open
 ---------------
 
 - The top's M7 and M8 change over the partitions' supply pins is still not
-  made. The two-pass grid above is the next candidate: to be judged at
-  global route against r23 and then through a detailed route, before a
-  whole run.
+  made. The one-pass grid of this run did not route; the two-pass grid keeps
+  the core's straps but loses vias in pdngen's second pass. Either needs its
+  fault found, then a trial at global route against r23 and through a
+  detailed route, before a whole run.
 - The IR maps before and after, the table of setup and hold in every mode
   and corner, and the clock skew for this change do not exist, since the
   top did not finish.

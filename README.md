@@ -174,7 +174,8 @@ Known weaknesses
   was stopped, so the flow keeps release 1.2's grid. That grid had also moved
   the channels' M6 straps into the west partitions' outline. A grid built in
   two passes, which leaves the core's M5 and M6 as built, read 7.15 and
-  7.52 mV in the same trial and has not been routed. In release 1.0 (r19) the
+  7.52 mV in the same kind of trial, but its second pass fails to place
+  30,949 vias, and it has not been routed. In release 1.0 (r19) the
   top's worst VSS drop, 10.12 mV, lay at clock buffers on rail stubs in the
   band; release 1.1 moves them (flow/clock_rails.tcl) and they read 4.7 to
   6.2 mV in r22. The SRAMs' power is what their Liberty and
