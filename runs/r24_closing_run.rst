@@ -190,6 +190,26 @@ and the candidate needs the cause of the obstructed vias found before it can
 be judged. It was neither routed nor
 checked against the deck.
 
+A third grid, built and measured after that, takes the core's M7 out over
+the partitions before the second pass: after the first ``pdngen`` it
+destroys the core's M7 shapes and V6 and V7 vias that lie over a partition,
+keeps each cut M7 strap between y = 91.22 and 215.5 um (0.5 um inside the
+band, since at the band's edge a kept strap's end came 0.072 um from a
+partition strap of the other net), and then runs the second pass as above.
+On r23's routed database:
+
+- Its M5 and M6 straps are r23's (0 of 242 lines differ), no M7 shapes of
+  different nets overlap or lie closer than 0.08 um, and over
+  ``u_partition2`` it has 1,530 V6 vias on VDD and 1,621 on VSS, a via at
+  every crossing of a partition strap with a pin of its net.
+- Sign-off's solver read 7.26 mV on VDD (key bank 2's SRAM) and 7.14 mV on
+  VSS (``u_partition2``), with mean drops of 2.20 and 1.95 mV.
+- pdngen's second pass still reports 52 obstructed vias and 25,111
+  overlapping ones. Where they lie and why was not read; the via counts
+  above show no crossing over ``u_partition2`` without its via.
+- It has not been put in the flow, routed or checked against the deck. It is
+  the candidate for the next trial.
+
 Own checks
 ----------
 
@@ -204,9 +224,11 @@ Not run or open
 
 - The top's M7 and M8 change over the partitions' supply pins is still not
   made. The one-pass grid of this run did not route; the two-pass grid keeps
-  the core's straps but loses vias in pdngen's second pass. Either needs its
-  fault found, then a trial at global route against r23 and through a
-  detailed route, before a whole run.
+  the core's straps but loses vias in pdngen's second pass. The third grid
+  above joins every crossing over ``u_partition2`` and keeps the core's M5
+  and M6; its reported via failures are not explained, and it needs a trial
+  at global route against r23 and through a detailed route before a whole
+  run.
 - The IR maps before and after, the table of setup and hold in every mode
   and corner, and the clock skew for this change do not exist, since the
   top did not finish.
