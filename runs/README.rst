@@ -289,3 +289,14 @@ commit that first held them.
      - 15 markers in the top's detailed route (14 M6 shorts, one V5 cut spacing)
      - 2,452 of cells in the partition (sign-off)
      - partition SIGNOFF PASS and with ``--release``; top not finished; the grid's trials on r23's database read 7.27 and 7.14 mV against 10.86 and 9.59; not taken, the flow went back to release 1.2's grid
+   * - t24c
+     - pekan_sce, C = 4
+     - c1095c0 RTL; 15249bc with the third grid of runs/r24_closing_run.rst in a scratch clone
+     - detailed route, from r23's synthesis and scan databases
+     - -7.2 (global route, func and mbist)
+     - -86.6 (global route)
+     - +15.0 ps (global route's repair)
+     - 0
+     - 0 after the 8th iteration of detailed route; no ECO or sign-off
+     - --
+     - the grid keeps r23's M5 and M6 and routes; worst drop 7.26 and 7.14 mV on r23's database; not in the flow

@@ -207,8 +207,42 @@ On r23's routed database:
 - pdngen's second pass still reports 52 obstructed vias and 25,111
   overlapping ones. Where they lie and why was not read; the via counts
   above show no crossing over ``u_partition2`` without its via.
-- It has not been put in the flow, routed or checked against the deck. It is
-  the candidate for the next trial.
+- It has not been put in the flow or checked against the deck. Trial t24c
+  below routed it.
+
+Trial t24c: the third grid to detailed route
+--------------------------------------------
+
+The third grid was then put into a scratch clone of commit 15249bc
+(flow/pekan_sce/pdn.tcl with the cut and the second pass, settings.tcl with
+M8 at 5.6 um and the partitions' straps; the flow's via check kept for the
+first pass, and the second pass's failures counted and printed), with r23's
+partition and r23's top synthesis and scan databases copied into its build/
+folder, and ``make build/pekan_sce/10_routed.odb THREADS=12`` run from there.
+
+- Grid stage: the M5 and M6 straps of 4_pdn.odb are those of r23's 4_pdn.odb
+  (0 of 242 lines differ); over ``u_partition2`` 1,530 V6 vias on VDD and
+  1,621 on VSS; the second pass reported 25,163 failed vias.
+- Placement and clock tree: the COMPONENTS of 7_detail_place.def have r23's
+  bytes, and the clock tree stage's log is r23's apart from its times.
+- Global route, against r23 and r24 (no overflow in any):
+
+==============================================  =========  ===========  =========
+global route                                    r23        r24          t24c
+==============================================  =========  ===========  =========
+endpoints failing setup before repair           585        587          554
+endpoints failing hold before repair (func)     295        480          398
+hold buffers inserted (func, mbist)             1, 2       67, 3        5, 1
+worst hold after repair (func)                  +13.0 ps   +15.0 ps     +15.0 ps
+worst setup after hold repair (func, mbist)     -3.5 ps    -19.7 ps     -7.2 ps
+total negative setup at the stage's end         -19.7 ps   -1,309.2 ps  -86.6 ps
+==============================================  =========  ===========  =========
+
+- Detailed route: the markers after each iteration were 17352 2459 1648 61
+  7 4 4 0, none left after the eighth (r23: none after the seventh), in
+  3,752 s at 12 threads, and 10_routed.odb and its SPEF were written. The
+  ECO, sign-off and the own checks were not run on it, so its timing, DRC
+  and IR after routing are not known.
 
 Own checks
 ----------
@@ -223,12 +257,12 @@ Not run or open
 ---------------
 
 - The top's M7 and M8 change over the partitions' supply pins is still not
-  made. The one-pass grid of this run did not route; the two-pass grid keeps
-  the core's straps but loses vias in pdngen's second pass. The third grid
-  above joins every crossing over ``u_partition2`` and keeps the core's M5
-  and M6; its reported via failures are not explained, and it needs a trial
-  at global route against r23 and through a detailed route before a whole
-  run.
+  in the flow. The one-pass grid of this run did not route, and the two-pass
+  grid loses vias in pdngen's second pass. The third grid keeps the core's M5
+  and M6, joins every crossing over ``u_partition2``, and routed with no
+  marker in trial t24c. Its second pass's reported via failures are not
+  explained, and it has had no ECO, sign-off or own check: a whole run of it
+  is the next step.
 - The IR maps before and after, the table of setup and hold in every mode
   and corner, and the clock skew for this change do not exist, since the
   top did not finish.

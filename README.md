@@ -177,8 +177,10 @@ Known weaknesses
   7.52 mV in the same kind of trial, but its second pass fails to place
   30,949 vias. A third grid, which also takes the core's M7 out over the
   partitions before the second pass, keeps the core's M5 and M6, joins every
-  crossing over the partition measured and read 7.26 and 7.14 mV; it has
-  not been routed. In release 1.0 (r19) the
+  crossing over the partition measured and read 7.26 and 7.14 mV. In a
+  scratch trial (t24c) it routed to no marker with global-route setup of
+  -7.2 ps against r23's -3.5 ps, but it has had no ECO or sign-off and is
+  not in the flow. In release 1.0 (r19) the
   top's worst VSS drop, 10.12 mV, lay at clock buffers on rail stubs in the
   band; release 1.1 moves them (flow/clock_rails.tcl) and they read 4.7 to
   6.2 mV in r22. The SRAMs' power is what their Liberty and
