@@ -65,6 +65,8 @@ build/%/3_scan.odb: build/%/3_scan.hash
 build/%/4_pdn.hash: build/%/3_scan.odb flow/open.tcl flow/%/pdn.tcl flow/%/settings.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
+$(TOP)/4_pdn.hash: flow/pekan_sce/partition_grid.tcl
+
 build/%/4_pdn.odb: build/%/4_pdn.hash
 	$(call run_openroad,flow/$*/pdn.tcl,4_pdn)
 
@@ -229,6 +231,21 @@ check-floorplan-cases:
 	    echo "$$case: rejected: $$(cat $$case/expected)"; \
 	  fi; \
 	done
+
+# the via check of the top's M7 over the partitions on a bad copy of the grid
+# stage's database: each fault of tests/cases/partition_grid/expected.txt
+# must be reported
+.PHONY: check-partition-grid-case
+check-partition-grid-case: $(TOP)/4_pdn.odb
+	@mkdir -p build/partition_grid_case
+	@log=build/partition_grid_case/check.log; \
+	ODB=$(CURDIR)/$(TOP)/4_pdn.odb openroad -exit -no_init -threads $(THREADS) \
+	  tests/cases/partition_grid/mutate.tcl > $$log 2>&1; status=$$?; \
+	if [ $$status != 0 ]; then echo "partition grid case: exit $$status"; tail -5 $$log; exit 1; fi; \
+	while read -r fault; do \
+	  if ! grep -qF "fault: $$fault" $$log; then echo "partition grid case: not reported: $$fault"; exit 1; fi; \
+	  echo "partition grid case: reported: $$fault"; \
+	done < tests/cases/partition_grid/expected.txt
 
 # the GDS writer on small DEFs: a wire stub is split off, an unread word stops it
 .PHONY: check-gds-cases
@@ -418,7 +435,8 @@ signoff-sce_partition signoff-pekan_sce:
 	exit $$status
 
 # the checks that read only the final databases run beside the top's sign-off
-OWN_CHECKS := check-flat-timing check-behind check-scan check-bist check-reset check-floorplan check-floorplan-cases check-gds-cases
+OWN_CHECKS := check-flat-timing check-behind check-scan check-bist check-reset check-floorplan check-floorplan-cases check-gds-cases \
+  check-partition-grid-case
 .PHONY: own-checks
 own-checks: all
 	@status=0; \

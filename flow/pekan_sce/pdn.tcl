@@ -39,25 +39,54 @@ add_pdn_stripe -grid sram -layer M5 -width $width -spacing $spacing -pitch $pitc
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
-# pdngen writes the report only when a via fails
-set via_report $build/reports/4_pdn_failed_vias[expr {[info exists grid_variant] ? "_$grid_variant" : ""}].rpt
+# first pass: the grid of release 1.2. pdngen writes the report only when a
+# via fails
+set suffix [expr {[info exists grid_variant] ? "_$grid_variant" : ""}]
+set via_report $build/reports/4_pdn_failed_vias$suffix.rpt
 file delete $via_report
 pdngen -failed_via_report $via_report
 
-# every SRAM rail and partition pin keeps its vias
+# every SRAM rail keeps its vias (the partition pins' vias of this pass go
+# with the core's M7 over the partitions, below)
 set lost 0
 if {[file exists $via_report]} {
   set report [open $via_report]
   while {[gets $report line] >= 0} {
-    if {[regexp {^violation type: \w+ - (sram|partition) - \S+ - (M4 -> M5|M6 -> M7)$} $line]} {
+    if {[regexp {^violation type: \w+ - sram - \S+ - M4 -> M5$} $line]} {
       incr lost
     }
   }
   close $report
 }
 if {$lost > 0} {
-  error "$lost vias to SRAM rails or partition pins failed, listed in $via_report"
+  error "$lost vias to SRAM rails failed, listed in $via_report"
 }
+
+# second pass: the partitions' own M7 (partition_grid.tcl says why). The
+# first pass stays as it was: a one-pass grid that leaves the core's M7 off
+# the partitions trims the core's M5 and M6 and moved the channels' M6
+# straps into the west partitions (run r24).
+source $::env(FLOW_DIR)/pekan_sce/partition_grid.tcl
+set block [ord::get_db_block]
+puts "partition grid: [partition_grid_cut $block 500] core M7 shapes and vias removed over the partitions"
+pdngen -reset
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name existing -existing
+define_pdn_grid -name partition -macro -cells sce_partition
+# 0.288 um is the widest M7 that the kit's full-width V6 serves
+# (V6.M7.AUX.2); the pitch puts a strap of each net every 1.35 um
+lassign [dict get $partition_straps M7] width spacing pitch offset
+add_pdn_stripe -grid partition -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M7 M8}
+# In this pass pdngen reports as "Overlapping" the vias that it finds already
+# in place, and as "Obstructed" 52 V7 where an M8 strap overlaps the end of a
+# partition's M7 strap in part (run r25's record counts them). Its report is
+# kept but does not decide: partition_grid_require checks every crossing.
+set via_report $build/reports/4_pdn_failed_vias_partition$suffix.rpt
+file delete $via_report
+pdngen -failed_via_report $via_report
+partition_grid_require $block
 
 if {![info exists grid_variant]} {
   write_db $build/4_pdn.odb

@@ -47,9 +47,14 @@ set straps {
   M5 {0.12 0.072 5.4 0.3}
   M6 {0.288 0.096 5.4 0.513}
   M7 {0.288 2.412 5.4 2.7}
-  M8 {1.8 1.4 6.4 1.6}
+  M8 {1.8 1.0 5.6 1.6}
   M9 {1.8 1.4 6.4 1.6}
 }
+# M8 at 5.6 um a net (6.4 um up to release 1.2) gives the partitions' M7
+# more V7 on the way to M9; the
+# partitions' own M7, laid in a second pass over the partitions (width,
+# gap, pitch of one net, offset of the first strap from the partition's edge)
+set partition_straps {M7 {0.288 0.387 1.35 1.4445}}
 set bump_pitch 50.0
 set pad_size 16.0
 set layer_resistance {M8 8.4e-3 M9 8.9e-3}
