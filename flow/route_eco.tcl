@@ -64,30 +64,45 @@ timed report {
   slacks before
 }
 
-# RVT to LVT, and LVT logic to SLVT; buffers, inverters and delay cells stay
-# out of SLVT, and flops, clock gates and tie cells are left alone
+# RVT to LVT, and LVT logic to SLVT; delay cells stay out of SLVT, and so do
+# buffers and inverters unless the level sets eco_swap_buffers_slvt; flops,
+# clock gates and tie cells are left alone
+if {![info exists eco_swap_buffers_slvt]} {
+  set eco_swap_buffers_slvt 0
+}
 proc faster_cell {master} {
+  global eco_swap_buffers_slvt
   if {[regexp {^(SDF|DFF|ICG|TIE)} $master]} {
     return {}
   }
   if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
     return ${base}_ASAP7_75t_L
   }
-  if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base] && ![regexp {^(BUF|INV|HB)} $base]} {
-    return ${base}_ASAP7_75t_SL
+  if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] || [regexp {^HB} $base]} {
+    return {}
   }
-  return {}
+  if {[regexp {^(BUF|INV)} $base] && !$eco_swap_buffers_slvt} {
+    return {}
+  }
+  return ${base}_ASAP7_75t_SL
 }
 
 # swaps the drivers on each setup path of a mode short of the margin, round
-# by round, until none is short or a round finds nothing to swap
+# by round, until none is short or a round finds nothing to swap. A path's
+# pins run from its endpoint back through the launch clock's tree to the
+# clock port; the walk stops at the startpoint, so that no clock cell is
+# swapped.
 proc swap_faster {mode rounds margin} {
   use_mode $mode
   set total 0
   for {set round 0} {$round < $rounds} {incr round} {
     set done {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      set start [get_full_name [get_property $path_end startpoint]]
       foreach pin [[$path_end path] pins] {
+        if {[get_full_name $pin] eq $start} {
+          break
+        }
         if {[get_property $pin direction] ne "output"} {
           continue
         }
