@@ -596,9 +596,12 @@ M5     0.12 um at 2.7 um, and       0.12 um at 5.4 um, and straps of their own
        on its middle
 M6     0.288 um at 5.4 um; the      0.288 um at 5.4 um
        partition's supply pins
-M7     --                           0.288 um at 5.4 um, onto the partitions'
-                                    M6 pins and the band's M6
-M8/M9  --                           1.8 um at 6.4 um, fed from the bumps
+M7     --                           0.288 um at 5.4 um in the band and the
+                                    channels, onto the band's M6; over the
+                                    partitions 0.288 um at 1.35 um, onto
+                                    their M6 pins
+M8     --                           1.8 um at 5.6 um
+M9     --                           1.8 um at 6.4 um, fed from the bumps
 =====  ===========================  =============================================
 
 Widths and pitches are those of each net. The partition's M5 pitch is half
@@ -607,7 +610,20 @@ the solver draws a macro's current at the middle of each M4 rail: with M5 at
 5.4 um the east SRAM's middle lay 2 um from a strap and read 2.34 mV, and
 with this grid 1.39 mV (runs r17 and r18). Where such a strap ends part way
 across an M6 strap at the macro's top edge, its vias to M6 are left out,
-because their small cuts break the kit's V5.M6.AUX.2 rule. Bumps lie on a 50 um checkerboard
+because their small cuts break the kit's V5.M6.AUX.2 rule. The top's M7 over the partitions is laid in a second pdngen pass: the first
+builds the core grid as above, the core's M7 straps, V6 and V7 over the
+partitions are then taken out (a strap that crosses the band keeps its part
+there, ending 0.5 um inside it), and the second lays the partitions' own M7
+and joins it to their pins and to M8. The solver draws a partition's current
+at the middle of each M6 pin, and with M7 every 5.4 um that point lay up to
+2.7 um of 0.288 um M6 from a strap of its net (about 3.4 mV of the top's
+10.86 mV in run r23); at 1.35 um it lies 0.34 um from one. A one-pass grid
+without the core's M7 over the partitions trimmed the channels' M6 straps
+into the west partitions and did not route (run r24). 0.288 um is the widest
+M7 that the kit's full-width V6 serves (V6.M7.AUX.2). The grid stage checks
+that every crossing of a partition pin with its M7, and every full crossing
+of that M7 with M8, has its via, and that every V6 and V7 stands on M7 of
+its net (flow/pekan_sce/partition_grid.tcl). Bumps lie on a 50 um checkerboard
 centred on the die, VDD where the column and row indices sum to an even number,
 and each feeds the M9 straps of its net under its 16 um pad. Vias from M6 to M7
 use a cut pitch of 0.078 um and from M8 to M9 one of 0.114 um, because the
@@ -679,8 +695,12 @@ and extracts the SPEF; the database is written before extraction, because
 22,315 times). The second, the ECO stage, reads the routed database and its
 SPEF in a session of its own and works in this order:
 
-1. Cells on failing setup paths (mbist, then func) take a faster threshold
-   voltage of the same layout, RVT to LVT and LVT logic to SLVT. The three
+1. Cells on setup paths short of the swap margin (mbist, then func) take a
+   faster threshold voltage of the same layout, RVT to LVT and LVT logic to
+   SLVT, and at the top LVT buffers and inverters to SLVT as well; delay
+   cells, flops, clock gates and tie cells keep theirs. The margin is 0 at
+   the partition and 6 ps at SS at the top. A path's walk stops at its
+   startpoint, so no cell of the launch clock's tree is swapped. The three
    libraries draw each cell with the same pins, so the routed wires still
    reach them.
 2. Cells on paths short of hold by the ECO's hold margin take a slower

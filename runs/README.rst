@@ -300,3 +300,14 @@ commit that first held them.
      - 0 after the 8th iteration of detailed route; no ECO or sign-off
      - --
      - the grid keeps r23's M5 and M6 and routes; worst drop 7.26 and 7.14 mV on r23's database; not in the flow
+   * - r25
+     - both levels, C = 4
+     - c1095c0 RTL; 6617217 (runs/r25_closing_run.rst)
+     - GDS, one uninterrupted ``make signoff`` from an empty build/ with the partitions' own M7 at the top and buffers swapped to SLVT in the top's ECO, then ``--release`` at both levels
+     - partition +15.8, top +7.3 (sign-off, func and mbist at SS)
+     - 0
+     - partition +13.3 ps, top +6.1 ps (sign-off, FF)
+     - 0
+     - 0 (detailed route and sign-off); the top's ECO changed no wire
+     - 7,780 of cells at the top, 2,452 in the partition (sign-off)
+     - SIGNOFF PASS at both levels and with ``--release``, own checks pass; top drop 7.26 and 7.14 mV against 10.86 and 9.59; setup at TT, FF and in shift, hold at SS and skew worse than r23's

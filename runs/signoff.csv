@@ -1,20 +1,20 @@
 name,figure,value
 pekan_sce,bench_cycles_per_match,4.00674
 pekan_sce,bench_ic_per_cycle,4
-pekan_sce,cell_area_um2,7772.83
+pekan_sce,cell_area_um2,7779.89
 pekan_sce,core_area_um2,78645.9
 pekan_sce,die_area_um2,79866.2
 pekan_sce,excepted_endpoints,244
 pekan_sce,exceptions,36
-pekan_sce,hold_slack_ns,0.006066
+pekan_sce,hold_slack_ns,0.006124
 pekan_sce,match_interval_ratio,1.00168
 pekan_sce,max_delays_ns,10.941
 pekan_sce,period_ns,0.941
-pekan_sce,power_mw,141.462
-pekan_sce,setup_slack_ns,0.004505
+pekan_sce,power_mw,141.456
+pekan_sce,setup_slack_ns,0.007314
 pekan_sce,synth_cells,47015
 pekan_sce,timed_endpoints,56652
-pekan_sce,wire_length_um,534377
+pekan_sce,wire_length_um,534434
 sce_partition,bench_cycles_per_match,4.00674
 sce_partition,bench_ic_per_cycle,4
 sce_partition,cell_area_um2,2451.93

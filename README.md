@@ -45,6 +45,20 @@ gives the partition's stage-by-stage figures and drop maps.
 Status
 ------
 
+Run r25 (runs/r25_closing_run.rst) is one uninterrupted `make signoff` from a
+clone of commit 6617217 with an empty build/ folder (2 h 58 min, exit 0). It
+lays the partitions' own M7 at the top (0.288 um, a strap of each net every
+1.35 um, in a second pdngen pass) with M8 at 5.6 um, and its ECO swaps
+buffers on short setup paths to SLVT. `signoff` passed at both levels (28 and
+29 checks) and `--release` too (29 and 30), and the own checks passed. The
+top's worst drop fell from 10.86 to 7.26 mV on VDD and from 9.59 to 7.14 mV
+on VSS, the combined drop to 1.501% and 1.510%, and setup at SS rose from
++4.5 to +7.3 ps, with hold at FF +6.1 ps as before. Setup at TT and FF
+(+105.7, +152.5 ps), setup in shift, hold at SS and the clock skew
+(133.2 ps) are worse than release 1.2's; the record gives them and their
+known causes. The table below and doc/integration.rst still give r23's
+figures; r25 is not tagged as a release.
+
 Release 1.2 (commit 78ab33b, tag `v1.2`) is signed off. Run r23 built both
 levels from an empty build/ folder with one uninterrupted
 `make signoff THREADS=12 SIGNOFF_FLAGS=--record` in 2 h 47 min and ended
