@@ -9,12 +9,16 @@ its supply from bumps on M9. An SoC that carries two engines places two
 instances of the same block, each with its own bumps, clock, resets and test
 connections.
 
-The figures below come from the final databases of run r23 (RTL of c1095c0),
-the closing run of release 1.2, in which both levels pass sign-off, unless
-another run is named. Release 1.2 differs from release 1.1 (run r22) only in
-the top's ECO, which swaps delay cells of the hold repair that hold no longer
-needs to a faster threshold, and release 1.1 from release 1.0 (run r19) only
-in the top's clock placement and the threshold swaps of its ECO.
+The figures below come from the final databases of run r25 (RTL of c1095c0),
+the closing run of release 1.3, in which both levels pass sign-off, unless
+another run is named. Release 1.3 differs from release 1.2 (run r23) in the
+top's power grid, which lays the partitions' own M7 straps over their supply
+pins, and in the top's ECO, which may also swap buffers on short setup paths
+to SLVT. Release 1.2 differs from release 1.1 (run r22) only in the top's
+ECO, which swaps delay cells of the hold repair that hold no longer needs to
+a faster threshold, and release 1.1 from release 1.0 (run r19) only in the
+top's clock placement and the threshold swaps of its ECO. The partition is
+the same in all four.
 
 Ports
 -----
@@ -112,25 +116,25 @@ clocks its registers at these ports at the reference edge, that is the
 arrival of its clock at the pin plus the mean insertion delay of the
 registers below. The figures are clock arrivals after the pin, midway between
 the early and late derated paths, written by ``make clock-report`` on run
-r23's final database with its extracted parasitics and one corner loaded at
+r25's final database with its extracted parasitics and one corner loaded at
 a time. The ranges give the earliest and the latest register.
 
 =====================================================  =========================  =========================
 registers                                              SS                         FF
 =====================================================  =========================  =========================
-clk, all 8,556 of the top (the reference edge)         365.4 ps (339.7 to 464.3)  244.7 ps (224.2 to 325.3)
-clk, the 360 behind ``vox_in_*``, ``res_out_ready``    353.3 ps (339.7 to 381.5)  238.6 ps (226.0 to 255.4)
-clk, the 160 ahead of ``vox_in_ready``, ``res_out_*``  350.0 ps (345.5 to 380.7)  240.2 ps (236.2 to 254.6)
-tap_tck, all 78                                        224.0 ps (197.1 to 324.3)  139.1 ps (122.1 to 223.1)
-tap_tck, the 20 behind ``tap_tms``, ``tap_tdi``        206.3 ps (197.1 to 234.3)  128.4 ps (122.1 to 145.4)
-tap_tck, ``u_tap.tdo_reg`` (falling edge)              324.3 ps                   223.1 ps
+clk, all 8,556 of the top (the reference edge)         360.6 ps (331.9 to 454.5)  241.0 ps (218.2 to 304.7)
+clk, the 360 behind ``vox_in_*``, ``res_out_ready``    346.0 ps (332.1 to 377.5)  232.9 ps (220.1 to 251.7)
+clk, the 160 ahead of ``vox_in_ready``, ``res_out_*``  344.6 ps (340.1 to 376.8)  235.8 ps (231.8 to 251.0)
+tap_tck, all 78                                        223.6 ps (193.2 to 326.5)  138.7 ps (118.6 to 225.4)
+tap_tck, the 20 behind ``tap_tms``, ``tap_tdi``        203.3 ps (193.2 to 234.7)  125.8 ps (118.6 to 146.1)
+tap_tck, ``u_tap.tdo_reg`` (falling edge)              326.5 ps                   225.4 ps
 =====================================================  =========================  =========================
 
-No register at the functional ports lies more than 25.6 ps from the reference
-edge at SS and 18.7 ps at FF. The farthest at both corners is
-``u_ingress.u_skid.entry0[137]_reg``, behind the inputs. The flat timing of
-the same run takes its port budgets from the same mean, 365.4 ps at SS and
-244.7 ps at FF.
+No register at the functional ports lies more than 28.5 ps from the reference
+edge at SS and 20.8 ps at FF (r23: 25.6 and 18.7 ps). The farthest at both
+corners is ``u_ingress.u_skid.entry0[137]_reg``, behind the inputs. The flat
+timing of the same run takes its port budgets from the same mean, 360.6 ps at
+SS and 241.0 ps at FF.
 
 Resets
 ------
@@ -187,28 +191,31 @@ Static IR drop is budgeted at 3% of the supply per rail at 1.25 times the
 power-virus power, summed over the partition, the top and the SoC. At the
 power-virus load itself that is 2.4%. The power virus is the bench's
 ``power_virus`` run (Pekan-SCE specification, Power grid), at 141.5 mW per
-engine at TT, each partition counted at 22.87 mW (run r23 sign-off). The IR
+engine at TT, each partition counted at 22.87 mW (run r25 sign-off). The IR
 runs hold the bump points at the ideal supply, so the SoC's own drop, from its
 supply to the block's bumps, adds to the block's.
 
 =====================  ================  ===============  ==============  ==================
-rail                   top (r23)         partition (r23)  block           left to the SoC
+rail                   top (r25)         partition (r25)  block           left to the SoC
 =====================  ================  ===============  ==============  ==================
-VDD                    1.55% (10.86 mV)  0.198%           1.75%           0.65% (4.6 mV)
-VSS                    1.37% (9.59 mV)   0.188%           1.56%           0.84% (5.9 mV)
+VDD                    1.04% (7.26 mV)   0.198%           1.24%           1.16% (8.1 mV)
+VSS                    1.02% (7.14 mV)   0.188%           1.21%           1.19% (8.3 mV)
 limit                  2.0%              0.4%             2.4%
 =====================  ================  ===============  ==============  ==================
 
 The drops are the sign-off figures at the power-virus load, with millivolts
-at 0.70 V. The top's worst VDD drop lies at ``u_partition2`` and its worst VSS
-drop at ``u_partition3``, both at the partitions' M6 pins, the partition's at
-its east weight SRAM on both rails. The top's worst standard cells read
-6.98 mV on VDD and 6.36 mV on VSS. The block column adds the top's and the
-partition's worst drops, which lie at different places, so it is an upper
-bound. ``make check-ir-combined`` adds the partition's drop to the top's drop
-at the partitions' pins at 1.25 times the load: 2.187% on VDD and 1.947% on
-VSS against 3%. The SoC's share is what the measured drops leave, and it
-shrinks as they are updated.
+at 0.70 V. The top's worst VDD drop lies at key bank 2's SRAM
+(``u_ring.u_key_bank2.u_macro``) and its worst VSS drop at ``u_partition2``'s
+M6 pins, the partition's at its east weight SRAM on both rails. At the
+partitions' pins the top reads at most 7.02 mV on VDD (``u_partition0``) and
+7.14 mV on VSS. The top's worst standard cells read 6.87 mV on VDD and
+5.84 mV on VSS. The block column adds the top's and the partition's worst
+drops, which lie at different places, so it is an upper bound. ``make
+check-ir-combined`` adds the partition's drop to the top's drop at the
+partitions' pins at 1.25 times the load: 1.501% on VDD and 1.510% on VSS
+against 3%. The SoC's share is what the measured drops leave, and it shrinks
+as they are updated. In release 1.2 (run r23) the top read 10.86 mV on VDD
+and 9.59 mV on VSS, both at the partitions' pins.
 
 Test
 ----
@@ -226,13 +233,13 @@ inverted output.
 =========  =======  ======  =================================================  ====
 chain      clock    flops   flops of                                           run
 =========  =======  ======  =================================================  ====
-0 to 7     clk      881     ``u_partition<p>``, chains 2p and 2p + 1           r23
-8 to 10    clk      2,852   the top                                            r23
-11         tap_tck  78      the test access port, from ``u_tap.tdo_reg``       r23
+0 to 7     clk      881     ``u_partition<p>``, chains 2p and 2p + 1           r25
+8 to 10    clk      2,852   the top                                            r25
+11         tap_tck  78      the test access port, from ``u_tap.tdo_reg``       r25
 =========  =======  ======  =================================================  ====
 
 The lengths are those of the stitching. A shift simulation of the linked
-final netlists of run r23 flushes every chain with these latencies.
+final netlists of run r25 flushes every chain with these latencies.
 No ATPG patterns were made and no fault coverage was measured.
 
 Test access port
@@ -301,7 +308,7 @@ weight SRAMs      8 to 15 (FF00)  10 (0400)
 
 On the linked final netlists of runs r15 and r12 the BIST read clean SRAMs
 as passing and the weight SRAM fault, then the only one, as failing. On the
-linked final netlists of runs r17, r18, r19, r22 and r23 it reads clean SRAMs as passing and
+linked final netlists of runs r17, r18, r19, r22, r23 and r25 it reads clean SRAMs as passing and
 the faults of all three types as above.
 
 Views
@@ -357,7 +364,7 @@ On the views of run r18, written from its final databases by the commands of
 ``make handoff``, all six timing views read back in OpenSTA and both
 abstracts in OpenROAD. ``make handoff`` on run r19 wrote every view with the
 same bytes (the MD5 sums of its manifests differ only in their README).
-``make handoff`` on runs r22 and r23 wrote every view from the run's databases; they
+``make handoff`` on runs r22, r23 and r25 wrote every view from the run's databases; they
 were not read back in OpenSTA or OpenROAD apart from the arcs below. These checks were made on the views written from the
 final databases of runs r15 and r12:
 
@@ -375,18 +382,18 @@ final databases of runs r15 and r12:
 - The corners differ as expected.
 
 ======================================  =========  =========  =========
-arc of the top (r23)                    SS         TT         FF
+arc of the top (r25)                    SS         TT         FF
 ======================================  =========  =========  =========
-clk, latest tree path                   465.2 ps   378.2 ps   328.0 ps
-clk to res_out_valid at 11.52 fF        570.7 ps   425.9 ps   342.9 ps
-clk to vox_in_ready at 11.52 fF         592.9 ps   445.6 ps   361.8 ps
-vox_in_data[0] setup                    -186.1 ps  -162.8 ps  -147.7 ps
-vox_in_data[0] hold                     236.3 ps   198.8 ps   178.1 ps
-tap_tck to tap_tdo at 11.52 fF          435.1 ps   338.9 ps   283.3 ps
+clk, latest tree path                   454.7 ps   360.6 ps   306.4 ps
+clk to res_out_valid at 11.52 fF        571.1 ps   425.9 ps   342.6 ps
+clk to vox_in_ready at 11.52 fF         588.9 ps   442.0 ps   358.2 ps
+vox_in_data[0] setup                    -182.2 ps  -158.3 ps  -142.7 ps
+vox_in_data[0] hold                     231.0 ps   192.8 ps   171.6 ps
+tap_tck to tap_tdo at 11.52 fF          436.6 ps   340.8 ps   285.2 ps
 ======================================  =========  =========  =========
 
 ======================================  =========  =========  =========
-arc of the partition (r23)              SS         TT         FF
+arc of the partition (r25)              SS         TT         FF
 ======================================  =========  =========  =========
 clk, latest tree path                   249.4 ps   183.9 ps   146.9 ps
 clk to part_res_valid at 11.52 fF       390.0 ps   279.8 ps   217.7 ps
@@ -395,7 +402,7 @@ bcast_data[0] hold                      131.0 ps   100.6 ps   82.8 ps
 ======================================  =========  =========  =========
 
 The tables are printed by ``make view-arcs`` (scripts/view_arcs.py) from the
-views of run r23, and give the rising value of each arc. Setup and hold are given for rising data at the pin against the rising edge
+views of run r25, and give the rising value of each arc. Setup and hold are given for rising data at the pin against the rising edge
 at ``clk``, and ``tap_tdo`` changes on the falling edge of ``tap_tck``. A
 negative setup lets the data arrive after the clock edge at the pin, since
 the tree clocks the registers behind it later.
@@ -403,32 +410,36 @@ the tree clocks the registers behind it later.
 Status
 ------
 
-Both levels pass their whole sign-off runs (r23), and the views above were
+Both levels pass their whole sign-off runs (r25), and the views above were
 written from the signed-off databases by the commands of ``make handoff``.
 These items are estimated or open:
 
 ==============================  ==========================================================  ==========
 item                            figure and cause                                            run
 ==============================  ==========================================================  ==========
-hold                            +6.1 ps at FF, the worst of the block, from                 r23
-                                ``u_gather.g_entry[2].data[111]_reg`` to
-                                ``u_gather.bcast_data[111]_reg``; every input port has
-                                at least that, so
+hold                            +6.1 ps at FF, the worst of the block, from                 r25
+                                ``u_ingress.u_skid.entry1[112]_reg`` to feature bank 0's
+                                SRAM (``u_ring.u_feature_bank0.u_macro``); every input
+                                port has at least that (+9.2 ps), so
                                 ``vox_in_data`` may reach the pin as early as the
                                 reference edge, and no earlier
-SRAM timing and power           the SRAM views are typical only, and their power is what    r23
+timing against release 1.2      setup at TT and FF (+105.7 and +152.5 ps), setup in shift   r25, r23
+                                (about 2 ps less), hold at SS (+30.9 ps) and the clock
+                                skew (133.2 ps) are worse than in release 1.2; setup at SS
+                                (+7.3 ps) and hold at FF are not
+SRAM timing and power           the SRAM views are typical only, and their power is what    r25
                                 their Liberty and the sign-off settings state
-IR drop                         static, with the partitions' and SRAMs' currents drawn at   r23
+IR drop                         static, with the partitions' and SRAMs' currents drawn at   r25
                                 the middle of their supply pins
-insertion delay, BIST time      measured as given above, outside any sign-off run           r23, bench
-timing views                    the arc tables above are from the views of run r23; the     r23, r15,
+insertion delay, BIST time      measured as given above, outside any sign-off run           r25, bench
+timing views                    the arc tables above are from the views of run r25; the     r25, r15,
                                 other checks of the views were made on those of runs r15    r12
                                 and r12
 ==============================  ==========================================================  ==========
 
 Verification leaves these open as well. Mutants that no bench run catches
 remain in the top (2 of 30, and 2 of 20 in control) and in the partition (2 of
-20 in control), run r23, each with a written argument in the bench that no
+20 in control), run r25, each with a written argument in the bench that no
 output can show it. A map generator row's registered ``behind`` flag is
 correct under a condition that holds as an assertion over the bench runs and
 for 14 cycles from reset in a formal check, but was not proven. The scan outputs are timed

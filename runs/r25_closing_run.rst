@@ -1,5 +1,5 @@
 r25: the partitions' own M7 at the top, and the top's ECO swaps buffers
-======================================================================
+=======================================================================
 
 ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` at commit 6617217, in a new
 clone with an empty build/ folder, started at 06:24 and ended at 09:22 with

@@ -9,57 +9,73 @@ built in ASAP7 at 1.0625 GHz (941 ps) as a hierarchy: the top `pekan_sce` with
 eight SRAMs and four copies of the hardened partition `sce_partition`, each
 with two weight SRAMs.
 
-![pekan_sce after routing (run r23, whose layout picture has the same bytes as those of runs r21 and r22): the four partitions around the band, with the ingress at its west end, the SRAMs in the middle and the result buffer at its east end](runs/r21_top_route.png)
+![pekan_sce after routing (run r25): the four partitions around the band, with the ingress at its west end, the SRAMs in the middle and the result buffer at its east end](runs/r25_top_route.png)
 
 Targets and results
 -------------------
 
-Figures are from run r23 (runs/r23_closing_run.rst), one uninterrupted
-`make signoff` from a clone of commit 78ab33b with an empty build/ folder,
+Figures are from run r25 (runs/r25_closing_run.rst), one uninterrupted
+`make signoff` from a clone of commit 6617217 with an empty build/ folder,
 and from `signoff` on that run's databases, unless another run is named.
-Release 1.2 is commit 78ab33b (tag `v1.2`), and its RTL is that of commit
-c1095c0 (the freeze). It differs from release 1.1 (commit e708cab, tag
-`v1.1`, run r22) only in the top's ECO, which swaps the hold repair's delay
-cells that hold no longer needs to a faster threshold, and from release 1.0
-(commit 9569c98, tag `v1.0`, run r19, whose figures equal those of run r18)
-also in the top's clock placement and the threshold swaps of its ECO; the
-partition's figures are the same in all three. runs/r18_closing_run.rst
-gives the partition's stage-by-stage figures and drop maps.
+Release 1.3 is commit 6617217 (tag `v1.3`), and its RTL is that of commit
+c1095c0 (the freeze). It differs from release 1.2 (commit 78ab33b, tag
+`v1.2`, run r23) in the top's power grid, which lays the partitions' own M7
+over their supply pins, and in the top's ECO, which may also swap buffers on
+short setup paths to SLVT. Release 1.2 differs from release 1.1 (commit
+e708cab, tag `v1.1`, run r22) only in the top's ECO, which swaps the hold
+repair's delay cells that hold no longer needs to a faster threshold, and
+release 1.1 from release 1.0 (commit 9569c98, tag `v1.0`, run r19, whose
+figures equal those of run r18) in the top's clock placement and the
+threshold swaps of its ECO. The partition's figures are the same in all
+four. runs/r18_closing_run.rst gives the partition's stage-by-stage figures
+and drop maps.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +15.8 ps (mbist), hold +13.3 ps (FF); top: setup +4.5 ps (SS), +109.6 ps (TT), +154.0 ps (FF), hold +6.1 ps (FF), sign-off; flat across the hierarchy: setup +4.5 ps at SS, hold +6.1 ps at FF | r23 |
-| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 (4.0067 cycles per match, C = 4) | bench `test=workload`, r23 sign-off |
-| partition cells | about 23,000 (ceiling 46,000) | 20,210 synthesized | r23 |
-| top's own cells | about 16,000; sign-off ceiling 48,000 | 41,324 logic cells, 47,015 synthesized | r23 sign-off (size) |
-| SLVT share | at most 25% | partition 9.9% of 18,372 cells, top 9.2% of 49,721 | r23 final DEFs |
-| outlines | fixed at RTL freeze | partition 123.714 x 89.640 um (52.6% utilization), top 260.388 x 306.720 um (43.8%) | r23 final DEFs (`make check-floorplan`) |
-| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20; top 28 of 30, 18 of 20 | r23 sign-off |
-| RTL coverage | 90% of lines and branches | partition 100% and 98.6%; top 100% and 99.7% | r23 sign-off |
-| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.198% VDD, 0.188% VSS; top 1.55% VDD at `u_partition2`, 1.37% VSS at `u_partition3` | r23 sign-off |
-| combined IR drop at 1.25 times the power virus | 3% per rail | VDD 2.187%, VSS 1.947% | r23, `make check-ir-combined` |
-| power at TT on the power virus | | partition 22.87 mW; top 141.5 mW, each partition counted at 22.87 mW | r23 sign-off |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks, and 29 with `--release`); top SIGNOFF PASS (29 checks, and 30 with `--release`) | r23 |
-| own checks | pass, each failing on its bad cases | flat timing, scan shift on every chain, memory BIST (clean and a fault in each SRAM type), reset, behind, floorplan and outlines, GDS writer, combined IR: pass in the make | r23 |
+| clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +15.8 ps (mbist), hold +13.3 ps (FF); top: setup +7.3 ps (SS), +105.7 ps (TT), +152.5 ps (FF), hold +6.1 ps (FF), sign-off; flat across the hierarchy: setup +7.3 ps at SS, hold +6.1 ps at FF | r25 |
+| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 (4.0067 cycles per match, C = 4) | bench `test=workload`, r25 sign-off |
+| partition cells | about 23,000 (ceiling 46,000) | 20,210 synthesized | r25 |
+| top's own cells | about 16,000; sign-off ceiling 48,000 | 41,324 logic cells, 47,015 synthesized | r25 sign-off (size) |
+| SLVT share | at most 25% | partition 9.9% of 18,372 cells, top 9.6% of 49,816 | r25 final DEFs |
+| outlines | fixed at RTL freeze | partition 123.714 x 89.640 um (52.6% utilization), top 260.388 x 306.720 um (43.8%) | r25 final DEFs (`make check-floorplan`) |
+| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20; top 28 of 30, 18 of 20 | r25 sign-off |
+| RTL coverage | 90% of lines and branches | partition 100% and 98.6%; top 100% and 99.7% | r25 sign-off |
+| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.198% VDD, 0.188% VSS; top 1.04% VDD at key bank 2's SRAM, 1.02% VSS at `u_partition2` | r25 sign-off |
+| combined IR drop at 1.25 times the power virus | 3% per rail | VDD 1.501%, VSS 1.510% | r25, `make check-ir-combined` |
+| power at TT on the power virus | | partition 22.87 mW; top 141.5 mW, each partition counted at 22.87 mW | r25 sign-off |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks, and 29 with `--release`); top SIGNOFF PASS (29 checks, and 30 with `--release`) | r25 |
+| own checks | pass, each failing on its bad cases | flat timing, scan shift on every chain, memory BIST (clean and a fault in each SRAM type), reset, behind, floorplan and outlines, GDS writer, top grid crossings, combined IR: pass in the make | r25 |
 
 Status
 ------
 
-Run r25 (runs/r25_closing_run.rst) is one uninterrupted `make signoff` from a
-clone of commit 6617217 with an empty build/ folder (2 h 58 min, exit 0). It
-lays the partitions' own M7 at the top (0.288 um, a strap of each net every
-1.35 um, in a second pdngen pass) with M8 at 5.6 um, and its ECO swaps
-buffers on short setup paths to SLVT. `signoff` passed at both levels (28 and
-29 checks) and `--release` too (29 and 30), and the own checks passed. The
-top's worst drop fell from 10.86 to 7.26 mV on VDD and from 9.59 to 7.14 mV
-on VSS, the combined drop to 1.501% and 1.510%, and setup at SS rose from
-+4.5 to +7.3 ps, with hold at FF +6.1 ps as before. Setup at TT and FF
-(+105.7, +152.5 ps), setup in shift, hold at SS and the clock skew
-(133.2 ps) are worse than release 1.2's; the record gives them and their
-known causes. The table below and doc/integration.rst still give r23's
-figures; r25 is not tagged as a release.
+Release 1.3 (commit 6617217, tag `v1.3`) is signed off. Run r25
+(runs/r25_closing_run.rst) built both levels from an empty build/ folder with
+one uninterrupted `make signoff THREADS=12 SIGNOFF_FLAGS=--record` in
+2 h 58 min and ended with exit status 0. `signoff` gave `SIGNOFF PASS` for
+`sce_partition` (28 checks) and for `pekan_sce` (29 checks) with the locked
+limits compared, and `signoff run --release` then passed on the same build at
+both levels (29 and 30 checks). The own checks passed in the same make, the
+new grid crossing case among them, and `make clock-report`, `make
+hold-moved`, `make view-arcs` and `make handoff` ran on the same build. The
+top lays the partitions' own M7 (0.288 um, a strap of each net every
+1.35 um, in a second pdngen pass) with M8 at 5.6 um a net, and its ECO swaps
+buffers on short setup paths to SLVT. The top's worst drop fell from
+10.86 to 7.26 mV on VDD and from 9.59 to 7.14 mV on VSS against release 1.2,
+the combined drop to 1.501% and 1.510%, and setup at SS rose from +4.5 to
++7.3 ps, with hold at FF +6.1 ps as before.
 
-Release 1.2 (commit 78ab33b, tag `v1.2`) is signed off. Run r23 built both
+Timing is not better everywhere. Against release 1.2, setup at TT and FF
+(+105.7 and +152.5 ps against +109.6 and +154.0 ps), setup in shift (about
+2 ps less), hold at SS (+30.9 against +39.4 ps) and the clock skew (133.2
+against 127.1 ps) are worse; runs/r25_closing_run.rst traces each to the
+routed clock wires, which the new grid moved while the tree stayed
+release 1.2's. The skew figure is the spread of `tap_tck` at SS, set by
+`u_tap.tdo_reg`; the spread of `clk` fell at every corner. The README's
+figures and doc/integration.rst are release 1.3's. runs/signoff.csv holds
+r25's figures; it was committed after the release commit, with this README.
+
+Release 1.2 (commit 78ab33b, tag `v1.2`, run r23) stays as it was. Run r23 built both
 levels from an empty build/ folder with one uninterrupted
 `make signoff THREADS=12 SIGNOFF_FLAGS=--record` in 2 h 47 min and ended
 with exit status 0. `signoff` gave `SIGNOFF PASS` for `sce_partition`
@@ -93,14 +109,14 @@ worst paths, from `vox_in_data`, crossed RVT delay cells of the hold repair
 that hold no longer needed. Release 1.2 swaps 1,206 such cells to LVT in the
 top's ECO, with no wire changed, and reads setup at TT +109.6 ps and at FF
 +154.0 ps; setup at SS, every hold figure, the clock skew and the IR drop
-are release 1.1's. Every timing figure that release 1.0 recorded is now at
-least as good as release 1.0's. Releases 1.0 (commit 9569c98, tag `v1.0`,
+are release 1.1's. In release 1.2 every timing figure that release 1.0
+recorded was at least as good as release 1.0's. Releases 1.0 (commit 9569c98, tag `v1.0`,
 runs/r19_closing_run.rst) and 1.1 stay as they were.
 
 Run r24 tried a denser M7 and M8 over the partitions' supply pins and was
 stopped in the top's detailed route, which did not converge; its partition
-passed sign-off with r23's bytes. The flow was set back to release 1.2's
-grid, and release 1.2 stands (runs/r24_closing_run.rst).
+passed sign-off with r23's bytes (runs/r24_closing_run.rst). The grid of
+release 1.3 is the third one tried there, which keeps the core's M5 and M6.
 
 Open items are those under Known weaknesses. signoff/pending is empty.
 
@@ -166,39 +182,45 @@ Known weaknesses
   repair under incremental global routing stopped in r17 on a net whose
   global route reached one of its two pins (RSZ-0074), so the top repairs
   setup to 0 ps after routing.
-- Global route repairs hold to a floor of 15 ps (in r22 it left one
-  endpoint at 13.0 ps in func and mbist), and routing took 13.0 ps
-  of it from the top's register path into feature bank 0's `wd_in[95]` in
-  r22 (`make hold-moved`; 13.4 ps at `wd_in[88]` in r19), where runs r13 to
-  r15 lost at most 6.9 ps at register endpoints. 76 register endpoints fell
-  below the floor in func. The ECO's threshold swaps raise every endpoint to
-  6 ps without moving a wire, and sign-off reads +6.1 ps.
+- Global route repairs hold to a floor of 15 ps, and routing took 13.8 ps
+  of it from the top's register path into feature bank 0's `wd_in[122]` in
+  r25 (`make hold-moved`; 13.0 ps at `wd_in[95]` in r22, 13.4 ps at
+  `wd_in[88]` in r19), where runs r13 to r15 lost at most 6.9 ps at register
+  endpoints. 157 register endpoints fell below the floor in func (r22: 76).
+  The ECO's threshold swaps raise every endpoint to 6 ps without moving a
+  wire, and sign-off reads +6.1 ps.
 - Setup repair strings long runs of buffers on side loads of busy nets. In
   r19 the scan link from `u_ingress.seq_written[0]_reg` runs through 30
   buffers in series. Shift timing passes, and the scan tracers now follow up
   to 64 repeaters.
 - The static IR drop of both levels is taken where the solver draws a
   block's or an SRAM's whole current, at the middle of each supply pin shape.
-  The top's worst drop on both rails lies at the partitions' M6 pins for that
-  reason. Run r24 (runs/r24_closing_run.rst) tried M7 straps of the
-  partitions' own every 1.35 um a net and M8 at 5.6 um: on r23's routed
-  database, with sign-off's load and solver, the worst drop fell from 10.86
-  to 7.27 mV on VDD and from 9.59 to 7.14 mV on VSS, but the top's detailed
-  route did not converge with that grid (15 markers after 18 iterations) and
-  was stopped, so the flow keeps release 1.2's grid. That grid had also moved
-  the channels' M6 straps into the west partitions' outline. A grid built in
-  two passes, which leaves the core's M5 and M6 as built, read 7.15 and
-  7.52 mV in the same kind of trial, but its second pass fails to place
-  30,949 vias. A third grid, which also takes the core's M7 out over the
-  partitions before the second pass, keeps the core's M5 and M6, joins every
-  crossing over the partition measured and read 7.26 and 7.14 mV. In a
-  scratch trial (t24c) it routed to no marker with global-route setup of
-  -7.2 ps against r23's -3.5 ps, but it has had no ECO or sign-off and is
-  not in the flow. In release 1.0 (r19) the
+  Up to release 1.2 the top's worst drop on both rails lay at the
+  partitions' M6 pins for that reason (10.86 and 9.59 mV). Release 1.3 lays
+  the partitions' own M7 over those pins in a second pdngen pass, after the
+  core's M7 and its vias over the partitions are taken out. The grid stage's
+  crossing check (flow/pekan_sce/partition_grid.tcl) holds every strap
+  crossing over a partition to its via. The second pass's own report,
+  4_pdn_failed_vias_partition.rpt, is kept but not read by any check: on
+  trial t24c's grid its 25,163 entries each had a via of its net and layers
+  at its place (runs/r24_closing_run.rst, runs/r25_closing_run.rst). The
+  top's worst VDD drop now lies at key bank 2's SRAM (7.26 mV) and its worst
+  VSS drop at `u_partition2`'s pins (7.14 mV). In release 1.0 (r19) the
   top's worst VSS drop, 10.12 mV, lay at clock buffers on rail stubs in the
-  band; release 1.1 moves them (flow/clock_rails.tcl) and they read 4.7 to
-  6.2 mV in r22. The SRAMs' power is what their Liberty and
-  `power.macro_mw` state.
+  band; release 1.1 moves them (flow/clock_rails.tcl) and they read 5.26 mV
+  in r25. The SRAMs' power is what their Liberty and `power.macro_mw`
+  state.
+- Release 1.3's grid moved the top's routed clock wires, with the tree
+  itself as in release 1.2. Against release 1.2, setup at TT and FF, setup
+  in shift, hold at SS and the clock skew are worse (Status), and per clock
+  the hold of `tap_tck` at FF fell from +14.4 to +11.0 ps, under `clk`'s
+  +6.1 ps. The TT and FF paths from `vox_in_data[156]`, `[157]` and `[159]`
+  cross RVT delay cells that also feed `u_ingress.port_type[1:0]_reg`, whose
+  hold at FF (+12.8 and +14.3 ps) keeps the ECO's trim from swapping them.
+  In STA on r25's final database, an SLVT `tdo_reg` clock buffer and
+  `tap_tdo` output buffer moved `tdo_reg`'s latest arrival 9.5 ps earlier at
+  SS and gave `tap_tdo` 29.6 ps more setup; this is not in the flow and has
+  had no run.
 - The top's ECO finds the hold repair's delay cells by their names (`hold`
   and a number, as OpenROAD's repair names them). A tool that named them
   otherwise would leave the trim with nothing to swap: its log line would
@@ -262,7 +284,7 @@ time, and build/signoff/LEVEL.log holds each level's verdict.
 `python3 model/bank_schedule.py` runs the cycle model of the coordinate
 banks. scripts/input_hold.tcl, run by hand as its header shows, prints the
 worst hold from the top's input ports in func at FF on the final database
-(+7.6 ps in r23); it is a report, not a check.
+(+9.2 ps in r25); it is a report, not a check.
 
 The project's own checks, each of which is shown failing on a bad input:
 
@@ -297,6 +319,11 @@ The project's own checks, each of which is shown failing on a bad input:
 - `make check-ir-combined` adds the top's worst drop at a partition's supply
   pins to the partition's own worst drop, scales the sum to 1.25 times the
   load and compares it with 3% on each rail, and runs its bad cases.
+- `make check-partition-grid-case` runs the top's grid crossing check
+  (flow/pekan_sce/partition_grid.tcl), which stops the grid stage on a
+  strap crossing over a partition without its via or on a via off M7, on the
+  grid stage's database with three such faults put in
+  (tests/cases/partition_grid/), and requires each to be reported.
 - `make check-floorplan` holds both final layouts to the floorplan, outline,
   scan and SLVT targets, and `make check-floorplan-cases` and
   `make check-gds-cases` run the bad cases of that check and of the GDS
