@@ -423,10 +423,12 @@ hold                            +6.1 ps at FF, the worst of the block, from     
                                 port has at least that (+9.2 ps), so
                                 ``vox_in_data`` may reach the pin as early as the
                                 reference edge, and no earlier
-timing against release 1.2      setup at TT and FF (+105.7 and +152.5 ps), setup in shift   r25, r23
-                                (about 2 ps less), hold at SS (+30.9 ps) and the clock
-                                skew (133.2 ps) are worse than in release 1.2; setup at SS
-                                (+7.3 ps) and hold at FF are not
+timing against releases 1.0     setup at TT and FF (+105.7 and +152.5 ps), setup in shift   r25, r23,
+and 1.2                         (about 2 ps less), hold at SS (+30.9 ps) and the clock      r19b
+                                skew (133.2 ps) are worse than in release 1.2, and hold at
+                                SS and TT, hold from the input ports (+9.2 ps) and the
+                                skew worse than in release 1.0; setup at SS (+7.3 ps) and
+                                hold at FF are better than or equal to both
 SRAM timing and power           the SRAM views are typical only, and their power is what    r25
                                 their Liberty and the sign-off settings state
 IR drop                         static, with the partitions' and SRAMs' currents drawn at   r25

@@ -310,4 +310,15 @@ commit that first held them.
      - 0
      - 0 (detailed route and sign-off); the top's ECO changed no wire
      - 7,780 of cells at the top, 2,452 in the partition (sign-off)
-     - SIGNOFF PASS at both levels and with ``--release``, own checks pass; top drop 7.26 and 7.14 mV against 10.86 and 9.59; setup at TT, FF and in shift, hold at SS and skew worse than r23's
+     - release 1.3 (tag ``v1.3``): SIGNOFF PASS at both levels and with ``--release``, own checks pass; top drop 7.26 and 7.14 mV against 10.86 and 9.59; setup at TT, FF and in shift, hold at SS and skew worse than r23's, hold at SS and TT, input-port hold and skew worse than r19's
+   * - r19b
+     - both levels, C = 4
+     - c1095c0 RTL; 9569c98 (tag ``v1.0``; runs/r25_closing_run.rst)
+     - GDS, ``make signoff`` from an empty build/, release 1.0 built again
+     - partition +15.8, top +2.5 (sign-off, SS)
+     - 0
+     - partition +13.3 ps, top +4.1 ps (sign-off, FF)
+     - 0
+     - see sign-off
+     - --
+     - r19's recorded figures again; gave release 1.0's hold at SS and TT, setup in shift and input-port hold for the before column

@@ -172,8 +172,8 @@ The map is drawn by ``make ir-maps`` on the scale of r18's (0 to 10.85 mV).
 The hot spot is gone: the top's worst VSS drop now lies at the partitions'
 M6 pins, as its worst VDD drop does. The combined check takes the drop at
 those pins and reads the same figures. Setup fell by 0.9 ps at SS and hold
-by 1.3 ps at FF, with both levels signed off. The issue of this work asks
-that timing not get worse, so the move is not set in the flow after this
+by 1.3 ps at FF, with both levels signed off. The hot-spot work was to leave
+timing no worse, so the move is not set in the flow after this
 run: flow/pekan_sce/backend.tcl no longer sets ``clock_rail_reach``, the
 top's flow is that of release 1.0 again, and runs/signoff.csv keeps r19's
 figures. No release 1.1 was tagged. ``make hold-moved`` reads the top's

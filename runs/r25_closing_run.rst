@@ -160,56 +160,122 @@ The top's ECO
 Before and after
 ----------------
 
-r23 (release 1.2) against r25, from scripts/slack_compare.py and
-scripts/ir_summary.py on the two sign-off folders, sign-off's report.json,
-the drops of each instance in sign-off's voltage files, and
-scripts/input_hold.tcl. Setup and hold are the same in func and mbist, and
-hold the same in every mode. The partition's figures are r23's in every mode
-and corner (its GDS has r23's bytes, and its drop map, runs/
+The before state is release 1.0 (r19), the last release before the hot-spot
+work: release 1.1 moved the top's clock buffers off the rail stubs, release
+1.2 swapped delay cells, and r25 adds the grid. r19's sign-off folder was
+not on this machine, so release 1.0 was built again from a clone of tag
+``v1.0`` with an empty build/ folder (``make signoff THREADS=12``, run r19b,
+below); its figures that r19 recorded came out the same. The figures come
+from the worst path of each path group in sign-off's setup and hold
+reports, from sign-off's report.json, scripts/ir_summary.py, the drops of
+each instance in sign-off's voltage files, and scripts/input_hold.tcl (FF
+alone loaded). The clock skew is sign-off's figure, which here is the
+spread of the sinks' arrivals of ``tap_tck`` at SS; the spreads of ``clk``
+come from the sinks in sign-off's timing tables (sta.tsv). Setup and hold
+are the same in func and mbist. A mode's figure is its worst over both
+clocks, as sign-off gives it. The partition's figures are r23's and r19's
+in every mode and corner (its GDS has r23's bytes, and its drop map, runs/
 r18_partition_ir.png, is redrawn with the same bytes).
 
-=================================  ==========================  ==========================
-top figure                         r23 (release 1.2)           r25
-=================================  ==========================  ==========================
-setup at SS (func, mbist)          +4.5 ps                     +7.3 ps
-setup at TT (func, mbist)          +109.6 ps                   +105.7 ps
-setup at FF (func, mbist)          +154.0 ps                   +152.5 ps
-setup in shift (SS, TT, FF)        +715.5, +773.8, +808.8 ps   +713.6, +771.8, +806.8 ps
-hold at FF (every mode)            +6.1 ps                     +6.1 ps
-hold at SS, TT (every mode)        +39.4, +20.9 ps             +30.9, +21.7 ps
-hold from the input ports at FF    +7.6 ps                     +9.2 ps
-clock skew (all registers)         127.1 ps                    133.2 ps
-worst VDD drop                     10.860 mV ``u_partition2``  7.264 mV key bank 2's SRAM
-worst VSS drop                     9.586 mV ``u_partition3``   7.139 mV ``u_partition2``
-hot spot, partitions' pins, VDD    10.86 mV (``u_partition2``) 7.02 mV (``u_partition0``;
-                                                               ``u_partition2`` 6.51 mV)
-hot spot, partitions' pins, VSS    9.59 mV (``u_partition3``)  7.14 mV (``u_partition2``;
-                                                               ``u_partition3`` 7.10 mV)
-mean drop (VDD, VSS)               2.130, 2.129 mV             2.025, 1.724 mV
-combined drop at 1.25 times        VDD 2.187%, VSS 1.947%      VDD 1.501%, VSS 1.510%
-power, leakage at TT               141.462, 1.1425 mW          141.456, 1.1448 mW
-SLVT share                         9.2% of 49,721 cells        9.6% of 49,816 cells
-=================================  ==========================  ==========================
+=================================  =====================  =====================  =====================
+top figure                         r19 (release 1.0)      r23 (release 1.2)      r25
+=================================  =====================  =====================  =====================
+setup at SS (func, mbist)          +2.5 ps                +4.5 ps                +7.3 ps
+setup at TT (func, mbist)          +101.4 ps              +109.6 ps              +105.7 ps
+setup at FF (func, mbist)          +150.9 ps              +154.0 ps              +152.5 ps
+setup in shift at SS               +712.4 ps              +715.5 ps              +713.6 ps
+setup in shift at TT               +772.0 ps              +773.8 ps              +771.8 ps
+setup in shift at FF               +806.7 ps              +808.8 ps              +806.8 ps
+hold at FF (every mode)            +4.1 ps                +6.1 ps                +6.1 ps
+hold at SS (every mode)            +33.6 ps               +39.4 ps               +30.9 ps
+hold at TT (every mode)            +22.5 ps               +20.9 ps               +21.7 ps
+hold of tap_tck alone at FF        +14.4 ps               +14.4 ps               +11.0 ps
+setup of clk alone in shift, SS    +5,248.7 ps            +5,247.2 ps            +5,205.0 ps
+hold from the input ports at FF    +11.1 ps               +7.6 ps                +9.2 ps
+clock skew (tap_tck at SS)         131.4 ps               127.1 ps               133.2 ps
+spread of clk at SS, TT, FF        116.1, 97.1, 89.2 ps   124.6, 109.9, 101.2    122.6, 100.2, 86.5 ps
+worst VDD drop                     10.860 mV              10.860 mV              7.264 mV, key bank
+                                   ``u_partition2``       ``u_partition2``       2's SRAM
+worst VSS drop                     10.119 mV, clock       9.586 mV               7.139 mV
+                                   buffers in the band    ``u_partition3``       ``u_partition2``
+worst at the partitions' pins      10.86 mV VDD           10.86 mV VDD           7.02 mV VDD
+                                   (``u_partition2``)     (``u_partition2``),    (``u_partition0``),
+                                                          9.59 mV VSS            7.14 mV VSS
+                                                          (``u_partition3``)     (``u_partition2``)
+mean drop (VDD, VSS)               2.130, 2.129 mV        2.130, 2.129 mV        2.025, 1.724 mV
+combined drop at 1.25 times        VDD 2.187%,            VDD 2.187%,            VDD 1.501%,
+                                   VSS 1.947%             VSS 1.947%             VSS 1.510%
+power, leakage at TT               not read               141.462, 1.1425 mW     141.456, 1.1448 mW
+SLVT share                         not read               9.2% of 49,721 cells   9.6% of 49,816 cells
+=================================  =====================  =====================  =====================
 
-The drop maps on the fixed scale of 0 to 10.85 mV: before runs/r22_top_ir.png
-(r23's figures are r22's), after runs/r25_top_ir.png. The key banks' SRAMs
-read 6.03 to 7.26 mV on VDD (r23: 5.53 to 7.38) and the top's clock buffers
-6.87 mV on VDD and 5.26 mV on VSS (r23: 6.98 and 6.19).
+r19's drop figures are those of runs/r21_closing_run.rst (r19 repeated r18
+to the byte). The drop maps on the fixed scale of 0 to 10.85 mV: before
+runs/r18_top_ir.png (r19's), release 1.2 runs/r22_top_ir.png (r23's figures
+are r22's), after runs/r25_top_ir.png. The key banks' SRAMs read 6.03 to
+7.26 mV on VDD (r23: 5.53 to 7.38) and the top's clock buffers 6.87 mV on
+VDD and 5.26 mV on VSS (r23: 6.98 and 6.19).
 
 Timing that got worse
 ~~~~~~~~~~~~~~~~~~~~~
 
-Setup at TT and FF, setup in shift, hold at SS and the clock skew are worse
-than in r23 (by 3.9, 1.5, 1.9 to 2.0, 8.5 and 6.1 ps). The clock tree is r23's,
-but its routed wires are not: at SS the mean clock arrival at the top's
-registers is 360.6 ps against 365.4 ps, ``u_partition2``'s clock pin 165.7
-against 171.4 ps, and the spread at the port registers 28.5 ps against
-25.6 ps (``make clock-report``; 20.8 against 18.7 ps at FF). The worst paths
-at TT and FF run from ``vox_in_data[156]`` and ``[157]`` into the skid
-registers through RVT delay cells of the hold repair, which the ECO's trim
-left in RVT (HB4xp67, 80.7 ps at TT on ``vox_in_data[157]``); global route
-put in 6 hold buffers against r23's 3, and the trim swapped 1,397 of 1,499
-cells. How the routed clock wires changed was not traced.
+The hot-spot work was to leave timing no worse. Against release 1.0,
+r25 is better in setup at SS, TT and FF, in setup in shift at SS and FF and
+in hold at FF, and worse in setup in shift at TT (by 0.2 ps), hold at SS
+(2.7 ps) and TT (0.8 ps), hold from the input ports (1.9 ps), the clock
+skew (1.8 ps), and, per clock, in the hold of ``tap_tck`` at FF (3.4 ps),
+the setup of ``clk`` in shift at SS (43.7 ps, on the scan outputs, with
+5.2 ns left) and the spread of ``clk`` at SS and TT. Against release 1.2 it
+is worse in setup at TT and FF (3.9 and 1.5 ps), in shift (1.9 to 2.0 ps),
+hold at SS (8.5 ps), the skew (6.1 ps) and the hold of ``tap_tck`` at FF.
+The requirement is therefore not met against either release.
+
+What was traced, on r25's and r23's final databases:
+
+- The clock tree is r23's, but its routed wires are not, since the grid
+  changed the routing resources over the partitions. At SS the mean clock
+  arrival at the top's registers is 360.6 ps against 365.4 ps in r23,
+  ``u_partition2``'s clock pin 165.7 against 171.4 ps, and the spread at the
+  port registers 28.5 ps against 25.6 ps (``make clock-report``; 20.8
+  against 18.7 ps at FF).
+- Setup at TT and FF: the six endpoints under r23's TT figure and the three
+  under its FF figure are the skid registers behind ``vox_in_data[156]``,
+  ``[157]`` and ``[159]``. Their paths cross RVT delay cells of the hold
+  repair (HB4xp67, 80.7 ps at TT on ``[157]``) that also feed
+  ``u_ingress.port_type[1:0]_reg``, which is clocked 17 ps after the skid
+  registers at FF and has +14.3 and +12.8 ps of hold there through them, so
+  the ECO's trim, which needs 21 ps through a cell, left them in RVT. The
+  skid registers themselves have +43 to +45 ps of hold on those inputs.
+- Hold at SS: the worst path is key bank 1's SRAM to row 7's
+  ``line_keys[49]_reg``, a wire without cells; its hold fell from +53.1 to
+  +30.9 ps with the clock arrivals of the SRAM and of row 7's gated line
+  clock. In r19 the worst was the same SRAM's path to row 7's
+  ``line_keys[30]_reg`` (+33.6 ps); in r23 it lay in the skid buffer's
+  scan links (+39.4 ps).
+- The skew figure and the setup in shift are set by ``u_tap.tdo_reg``, the
+  falling-edge register behind ``tap_tdo``, which its own buffer
+  (BUFx12, 127.5 ps at SS with the wire) reaches at 326.5 ps against
+  324.3 ps in r23, while ``u_tap.state[5]_reg``, the earliest, came 3.9 ps
+  earlier. The spread of ``clk`` fell against r23 at every corner.
+
+A trial in OpenSTA on r25's final database, not in the flow: with that
+buffer and ``tap_tdo``'s output buffer (BUFx2, RVT) swapped to SLVT,
+``tdo_reg``'s latest arrival at SS fell from 346.6 to 337.1 ps and
+``tap_tdo``'s setup rose from +1,713.6 to +1,743.2 ps at SS (+1,806.8 to
++1,815.7 ps at FF), with its hold and ``tdo_reg``'s above 9.8 ns. That would
+take the skew figure under both releases' and setup in shift over them; it
+would leave hold at SS and TT, the input ports' hold and setup at TT and FF
+against release 1.2 as they are. It has had no run.
+
+Release 1.0 rebuilt (r19b)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clone of tag ``v1.0`` (commit 9569c98) with an empty build/ folder ran
+``make signoff THREADS=12`` beside this record's work. Its top's setup at
+SS, TT and FF (+2.5, +101.4, +150.9 ps), hold at FF (+4.1 ps) and clock skew
+(131.4 ps) are r19's recorded figures, and its partition gave SIGNOFF PASS
+with r19's figures. It was started to read the figures that r19 had not
+recorded (the table above).
 
 Own checks
 ----------
@@ -228,10 +294,7 @@ handoff`` wrote both levels' views (exit 0).
 Not run or open
 ---------------
 
-- The timing figures above that are worse than r23's.
-- doc/integration.rst still gives r23's clock arrivals, view arcs and supply
-  table; r25's were written (``make clock-report``, ``make view-arcs``,
-  this record) but not put in it.
-- r19's hold at SS and TT, its setup in shift and its input-port hold were
-  not recorded.
+- The timing figures above that are worse than r19's or r23's: the
+  requirement that the hot-spot work leave timing no worse is not met.
+- The tdo trial above has had no run.
 - No proof of the map generator rows' behind invariant.

@@ -71,7 +71,13 @@ Timing is not better everywhere. Against release 1.2, setup at TT and FF
 against 127.1 ps) are worse; runs/r25_closing_run.rst traces each to the
 routed clock wires, which the new grid moved while the tree stayed
 release 1.2's. The skew figure is the spread of `tap_tck` at SS, set by
-`u_tap.tdo_reg`; the spread of `clk` fell at every corner. The README's
+`u_tap.tdo_reg`; the spread of `clk` fell at every corner. Against release
+1.0 (run r19b, that release built again), the release before the hot-spot
+work, setup at SS, TT and FF and hold at FF are better, and hold at SS and
+TT (+30.9 and +21.7 against +33.6 and +22.5 ps), hold from the input ports
+(+9.2 against +11.1 ps), setup in shift at TT (0.2 ps) and the skew (133.2
+against 131.4 ps) are worse. The hot-spot work was to leave timing no
+worse, which is not met. The README's
 figures and doc/integration.rst are release 1.3's. runs/signoff.csv holds
 r25's figures; it was committed after the release commit, with this README.
 
@@ -228,8 +234,10 @@ Known weaknesses
   fall back to release 1.1's. Its reserve of 15 ps was chosen in a trial on
   r22's database (flow/pekan_sce/eco.tcl gives the figures).
 - Release 1.0 (r19) recorded no hold at SS and TT, no setup in shift and no
-  hold from the input ports, so for those figures the releases after it are
-  compared with release 1.1 only (runs/r23_closing_run.rst).
+  hold from the input ports. Run r19b built tag `v1.0` again from an empty
+  build/ folder and gave r19's recorded figures and these: hold at SS
+  +33.6 ps, at TT +22.5 ps, setup in shift +712.4, +772.0 and +806.7 ps, and
+  hold from the input ports at FF +11.1 ps (runs/r25_closing_run.rst).
 - Registers that synthesis would merge are duplicated and stored inverted to
   keep them apart.
 - scripts/scan_shift.sh and scripts/bist_netlist.sh share about 35 lines of
