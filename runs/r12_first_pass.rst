@@ -97,7 +97,7 @@ setup after global route and repair    -38.5 ps (TNS -259.0 ps),
 hold buffers at global route           395; worst hold then
                                        +11.5 ps
 detailed route, first iteration        16,389 violations, 25 min
-optimization iterations 1 to 6        2,242 (34 min), 1,392
+optimization iterations 1 to 6         2,242 (34 min), 1,392
                                        (18 min), 36 (11 min), 3, 3
                                        and 0 violations
 =====================================  ==========================

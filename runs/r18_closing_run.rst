@@ -295,20 +295,20 @@ included.
 
 .. image:: r18_top_ir.png
 
-=============  ====  ============================  =========  =========  =======  =======  =======
-level          rail  worst                         r17 (mV)   r18 (mV)   mean     setup    hold
-                                                                         (mV)     (ps)     (ps)
-=============  ====  ============================  =========  =========  =======  =======  =======
-partition      VDD   east weight SRAM (both runs)  2.323      1.387      0.232 to +32.7 to  +11.0 to
-                                                                         0.103    +15.8    +13.3
+=============  ====  ============================  =========  =========  =========  =========  =========
+level          rail  worst                         r17 (mV)   r18 (mV)   mean       setup      hold
+                                                                         (mV)       (ps)       (ps)
+=============  ====  ============================  =========  =========  =========  =========  =========
+partition      VDD   east weight SRAM (both runs)  2.323      1.387      0.232 to   +32.7 to   +11.0 to
+                                                                         0.103      +15.8      +13.3
 partition      VSS   east weight SRAM (both runs)  2.343      1.319      0.231 to
                                                                          0.103
-top            VDD   ``u_partition2`` (both runs)  10.853     10.860     2.130 to +1.2 to   +1.2 to
-                                                                         2.131    +2.5     +4.1
+top            VDD   ``u_partition2`` (both runs)  10.853     10.860     2.130 to   +1.2 to    +1.2 to
+                                                                         2.131      +2.5       +4.1
 top            VSS   r17 ``u_partition3``, r18     9.579      10.119     2.131 to
                      clock buffers at (110.9,                            2.129
                      164.2) um
-=============  ====  ============================  =========  =========  =======  =======  =======
+=============  ====  ============================  =========  =========  =========  =========  =========
 
 Clock skew (sign-off's figure over all registers) went from 48.4 to 50.0 ps
 in the partition and from 165.6 to 131.4 ps at the top. The partition's

@@ -1,5 +1,5 @@
 r21: clock buffers off the rail stubs, a closing run that was not taken
-======================================================================
+=======================================================================
 
 ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` at commit a9f5010, in a
 new clone with an empty build/ folder, started at 08:25 and ended at 10:28

@@ -1,5 +1,5 @@
 r22: clock buffers off the rail stubs, with the ECO's threshold swaps to a margin
-================================================================================
+=================================================================================
 
 ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` at commit e708cab, in a
 new clone with an empty build/ folder, started at 15:51 and ended at 18:42

@@ -159,7 +159,7 @@ partitions. That these changes caused the M6 shorts is likely but was not
 shown.
 
 A two-pass grid, tried after the stop
-------------------------------------
+-------------------------------------
 
 A grid that keeps the core's straps as built and adds the partitions' M7 in
 a second pdngen pass (``pdngen``, then ``pdngen -reset``, an ``-existing``
