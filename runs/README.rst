@@ -314,11 +314,11 @@ commit that first held them.
    * - r19b
      - both levels, C = 4
      - c1095c0 RTL; 9569c98 (tag ``v1.0``; runs/r25_closing_run.rst)
-     - GDS, ``make signoff`` from an empty build/, release 1.0 built again
+     - GDS, ``make signoff THREADS=12`` from an empty build/ (2 h 48 min, exit 0), release 1.0 built again
      - partition +15.8, top +2.5 (sign-off, SS)
      - 0
      - partition +13.3 ps, top +4.1 ps (sign-off, FF)
      - 0
-     - see sign-off
+     - 0 (sign-off)
      - --
-     - r19's recorded figures again; gave release 1.0's hold at SS and TT, setup in shift and input-port hold for the before column
+     - SIGNOFF PASS at both levels, own checks of v1.0 pass; r19's recorded figures again; gave release 1.0's hold at SS and TT, setup in shift and input-port hold for the before column

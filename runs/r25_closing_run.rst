@@ -205,12 +205,13 @@ worst at the partitions' pins      10.86 mV VDD           10.86 mV VDD          
 mean drop (VDD, VSS)               2.130, 2.129 mV        2.130, 2.129 mV        2.025, 1.724 mV
 combined drop at 1.25 times        VDD 2.187%,            VDD 2.187%,            VDD 1.501%,
                                    VSS 1.947%             VSS 1.947%             VSS 1.510%
-power, leakage at TT               not read               141.462, 1.1425 mW     141.456, 1.1448 mW
+power, leakage at TT               141.445, 1.1410 mW     141.462, 1.1425 mW     141.456, 1.1448 mW
 SLVT share                         not read               9.2% of 49,721 cells   9.6% of 49,816 cells
 =================================  =====================  =====================  =====================
 
 r19's drop figures are those of runs/r21_closing_run.rst (r19 repeated r18
-to the byte). The drop maps on the fixed scale of 0 to 10.85 mV: before
+to the byte); r19b read the same worst and mean drops, and its power and
+leakage are given. The drop maps on the fixed scale of 0 to 10.85 mV: before
 runs/r18_top_ir.png (r19's), release 1.2 runs/r22_top_ir.png (r23's figures
 are r22's), after runs/r25_top_ir.png. The key banks' SRAMs read 6.03 to
 7.26 mV on VDD (r23: 5.53 to 7.38) and the top's clock buffers 6.87 mV on
@@ -271,10 +272,14 @@ Release 1.0 rebuilt (r19b)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A clone of tag ``v1.0`` (commit 9569c98) with an empty build/ folder ran
-``make signoff THREADS=12`` beside this record's work. Its top's setup at
+``make signoff THREADS=12`` beside this record's work; it took 2 h 48 min
+and ended with exit status 0, the own checks of that release passing. Its
+top's setup at
 SS, TT and FF (+2.5, +101.4, +150.9 ps), hold at FF (+4.1 ps) and clock skew
-(131.4 ps) are r19's recorded figures, and its partition gave SIGNOFF PASS
-with r19's figures. It was started to read the figures that r19 had not
+(131.4 ps) and its worst drops (10.860 mV on VDD at ``u_partition2``,
+10.119 mV on VSS at the clock buffers' place in the band) are r19's recorded
+figures. Sign-off gave SIGNOFF PASS at both levels (29 checks for the
+partition, 30 for the top). It was started to read the figures that r19 had not
 recorded (the table above).
 
 Own checks
