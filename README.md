@@ -71,7 +71,8 @@ Timing is not better everywhere. Against release 1.2, setup at TT and FF
 against 127.1 ps) are worse; runs/r25_closing_run.rst traces each to the
 routed clock wires, which the new grid moved while the tree stayed
 release 1.2's. The skew figure is the spread of `tap_tck` at SS, set by
-`u_tap.tdo_reg`; the spread of `clk` fell at every corner. Against release
+`u_tap.tdo_reg`; the spread of `clk` fell against release 1.2 at every
+corner. Against release
 1.0 (run r19b, that release built again), the release before the hot-spot
 work, setup at SS, TT and FF and hold at FF are better, and hold at SS and
 TT (+30.9 and +21.7 against +33.6 and +22.5 ps), hold from the input ports
@@ -79,7 +80,8 @@ TT (+30.9 and +21.7 against +33.6 and +22.5 ps), hold from the input ports
 against 131.4 ps) are worse. The hot-spot work was to leave timing no
 worse, which is not met. The README's
 figures and doc/integration.rst are release 1.3's. runs/signoff.csv holds
-r25's figures; it was committed after the release commit, with this README.
+r25's figures, written by the make's `--record` in the run's clone and
+compared by its `--release` runs; it was committed after the release commit.
 
 Release 1.2 (commit 78ab33b, tag `v1.2`, run r23) stays as it was. Run r23 built both
 levels from an empty build/ folder with one uninterrupted
@@ -97,9 +99,10 @@ SLVT check, the bad cases of the floorplan and GDS checks, and the combined
 IR drop of both levels. `make handoff` wrote both levels' views from the
 same databases. runs/r23_closing_run.rst records the run with each stage's
 wall time and the top's figures in releases 1.0, 1.1 and 1.2, and
-runs/signoff.csv holds its figures. The make's `--record` wrote that file in
-the run's clone, and the `--release` runs compared the figures with it; it
-was committed after the release commit, with this README, and differs from
+runs/signoff.csv held its figures until release 1.3. The make's `--record`
+wrote that file in the run's clone, and the `--release` runs compared the
+figures with it; it was committed after the release commit, with that
+release's README, and differed from
 the release commit's copy only in the top's power (141.462 against
 141.461 mW).
 
