@@ -259,14 +259,25 @@ What was traced, on r25's and r23's final databases:
   324.3 ps in r23, while ``u_tap.state[5]_reg``, the earliest, came 3.9 ps
   earlier. The spread of ``clk`` fell against r23 at every corner.
 
-A trial in OpenSTA on r25's final database, not in the flow: with that
-buffer and ``tap_tdo``'s output buffer (BUFx2, RVT) swapped to SLVT,
-``tdo_reg``'s latest arrival at SS fell from 346.6 to 337.1 ps and
-``tap_tdo``'s setup rose from +1,713.6 to +1,743.2 ps at SS (+1,806.8 to
-+1,815.7 ps at FF), with its hold and ``tdo_reg``'s above 9.8 ns. That would
-take the skew figure under both releases' and setup in shift over them; it
-would leave hold at SS and TT, the input ports' hold and setup at TT and FF
-against release 1.2 as they are. It has had no run.
+A trial in OpenSTA on r25's final database: with that buffer and
+``tap_tdo``'s output buffer (BUFx2, RVT) swapped to SLVT, ``tdo_reg``'s
+latest arrival at SS fell from 346.6 to 337.1 ps and ``tap_tdo``'s setup rose
+from +1,713.6 to +1,743.2 ps at SS (+1,806.8 to +1,815.7 ps at FF), with its
+hold and ``tdo_reg``'s above 9.8 ns.
+
+Trial t26, not in the flow: a copy of r25's build with the top's ECO
+(flow/route_eco.tcl in the copy only) swapping the sole driver of
+``u_tap.tdo_reg/CLK`` and of ``tap_tdo`` to SLVT, then ``make signoff
+THREADS=12`` from the ECO stage on. The ECO logged both swaps and the rest as
+in r25. From the timing reports of its top's sign-off, read before that
+sign-off had ended (no verdict is recorded here): setup in shift +743.2,
++788.8 and +815.6 ps at SS, TT and FF, the spread of ``tap_tck`` at SS
+124.2 ps (sign-off's skew figure was the larger clock spread at SS in
+r19b, r23 and r25, so it would read 124.2 ps, under both releases'), and every other setup and hold figure of
+every mode and corner as r25's. It would clear the skew and the setup in
+shift against both releases, and leave hold at SS and TT, the input ports'
+hold and setup at TT and FF as they are. It needs a full run before it can
+be part of a release.
 
 Release 1.0 rebuilt (r19b)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -301,5 +312,5 @@ Not run or open
 
 - The timing figures above that are worse than r19's or r23's: the
   requirement that the hot-spot work leave timing no worse is not met.
-- The tdo trial above has had no run.
+- Trial t26 (above) has no sign-off verdict here and is not in the flow.
 - No proof of the map generator rows' behind invariant.

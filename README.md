@@ -226,10 +226,11 @@ Known weaknesses
   +6.1 ps. The TT and FF paths from `vox_in_data[156]`, `[157]` and `[159]`
   cross RVT delay cells that also feed `u_ingress.port_type[1:0]_reg`, whose
   hold at FF (+12.8 and +14.3 ps) keeps the ECO's trim from swapping them.
-  In STA on r25's final database, an SLVT `tdo_reg` clock buffer and
-  `tap_tdo` output buffer moved `tdo_reg`'s latest arrival 9.5 ps earlier at
-  SS and gave `tap_tdo` 29.6 ps more setup; this is not in the flow and has
-  had no run.
+  In trial t26 on a copy of r25's build, an ECO that put `tdo_reg`'s sole
+  clock buffer and `tap_tdo`'s output buffer in SLVT gave, in its top's
+  sign-off timing reports, setup in shift of +743.2, +788.8 and +815.6 ps
+  and a `tap_tck` spread of 124.2 ps at SS, every other figure as r25's. It
+  is not in the flow, and no full run or sign-off verdict supports it.
 - The top's ECO finds the hold repair's delay cells by their names (`hold`
   and a number, as OpenROAD's repair names them). A tool that named them
   otherwise would leave the trim with nothing to swap: its log line would
