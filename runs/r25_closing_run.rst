@@ -269,15 +269,15 @@ Trial t26, not in the flow: a copy of r25's build with the top's ECO
 (flow/route_eco.tcl in the copy only) swapping the sole driver of
 ``u_tap.tdo_reg/CLK`` and of ``tap_tdo`` to SLVT, then ``make signoff
 THREADS=12`` from the ECO stage on. The ECO logged both swaps and the rest as
-in r25. From the timing reports of its top's sign-off, read before that
-sign-off had ended (no verdict is recorded here): setup in shift +743.2,
+in r25, and the top's sign-off ended with SIGNOFF PASS (30 checks). From
+its timing reports: setup in shift +743.2,
 +788.8 and +815.6 ps at SS, TT and FF, the spread of ``tap_tck`` at SS
 124.2 ps (sign-off's skew figure was the larger clock spread at SS in
 r19b, r23 and r25, so it would read 124.2 ps, under both releases'), and every other setup and hold figure of
 every mode and corner as r25's. It would clear the skew and the setup in
 shift against both releases, and leave hold at SS and TT, the input ports'
 hold and setup at TT and FF as they are. It needs a full run before it can
-be part of a release.
+be part of a release. The copy's own checks were not read.
 
 Release 1.0 rebuilt (r19b)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,5 +312,6 @@ Not run or open
 
 - The timing figures above that are worse than r19's or r23's: the
   requirement that the hot-spot work leave timing no worse is not met.
-- Trial t26 (above) has no sign-off verdict here and is not in the flow.
+- Trial t26 (above) is not in the flow and has had no run from an empty
+  build/.
 - No proof of the map generator rows' behind invariant.

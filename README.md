@@ -230,7 +230,8 @@ Known weaknesses
   clock buffer and `tap_tdo`'s output buffer in SLVT gave, in its top's
   sign-off timing reports, setup in shift of +743.2, +788.8 and +815.6 ps
   and a `tap_tck` spread of 124.2 ps at SS, every other figure as r25's. It
-  is not in the flow, and no full run or sign-off verdict supports it.
+  is not in the flow; its top's sign-off passed, but no run from an empty
+  build/ supports it.
 - The top's ECO finds the hold repair's delay cells by their names (`hold`
   and a number, as OpenROAD's repair names them). A tool that named them
   otherwise would leave the trim with nothing to swap: its log line would
