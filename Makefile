@@ -323,6 +323,13 @@ check-flat-timing: $(PARTITION)/final.v $(TOP)/final.v
 	else \
 	  echo "flat timing with no reference register: rejected"; \
 	fi; \
+	if scripts/flat_timing.sh --modes shift --sdc-dir tests/cases/flat_timing/scan_en_held > build/flat_timing/scan_en_held.log 2>&1; then \
+	  echo "flat timing passed with scan_en held in shift, a failure was expected"; status=1; \
+	elif [ $$(grep -c 'scan_en has a setup check at 0 of' build/flat_timing/scan_en_held.log) -ne 2 ]; then \
+	  echo "flat timing with scan_en held in shift: rejected for another reason"; status=1; \
+	else \
+	  echo "flat timing with scan_en held in shift: rejected"; \
+	fi; \
 	exit $$status
 
 # clock arrivals after the pin at each level's registers, one corner a

@@ -6,8 +6,10 @@ set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # mode
-# every flop shifts through its scan input
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# scan_mode is held, and scan_en is left free so that its budget is timed to
+# every scan flop's SE pin and clock gate's test enable; the functional paths
+# that it opens are timed at the shift period
+set_case_analysis 1 [get_ports scan_mode]
 
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -15,6 +15,12 @@ set file [open $root/constraints/${design}_func.sdc]
 set text [read $file]
 close $file
 regsub -all -line {^set_driving_cell .*$} $text {} text
+# scan_en is left free, so that the views carry its setup and hold at the scan
+# flops and clock gates, which the level above times in shift
+if {![regsub -line {^set_case_analysis 0 \[get_ports \{scan_en scan_mode\}\]$} $text \
+  {set_case_analysis 0 [get_ports scan_mode]} text]} {
+  error "the func constraints hold no scan_en to release"
+}
 set file [open $build/abstract_$view.sdc w]
 puts $file $text
 close $file

@@ -18,12 +18,6 @@ foreach line [split $messages \n] {
 }
 estimate_parasitics -placement
 
-# OpenSTA passes no edge through a clock gate whose test enable is held at 1,
-# which would leave every gated register unclocked in shift; sign-off times them,
-# so the enable is released here to check what the constraints cover
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set report [sta::redirect_string_end]

@@ -243,7 +243,7 @@ if {$scan_reorder} {
   source $::env(FLOW_DIR)/scan_chains.tcl
   reorder_chains
   use_mode shift
-  unset_case_analysis [get_ports {scan_en scan_mode}]
+  unset_case_analysis [get_ports scan_mode]
   estimate_parasitics -placement
   repair_design
   use_mode func

@@ -25,11 +25,11 @@ if {[llength $blocks]} {
   buffer_block_inputs $blocks BUFx4_ASAP7_75t_R {clk}
 }
 
-# every mode holds a net constant (the scan enable, the BIST access flag) and
-# would leave it unbuffered, so the nets are repaired with the shift
-# constraints and the scan enable released
+# every mode holds a net constant (func and mbist the scan enable, func the
+# BIST access flag, shift scan_mode) and would leave it unbuffered, so the nets
+# are repaired with the shift constraints and scan_mode released
 use_mode shift
-unset_case_analysis [get_ports {scan_en scan_mode}]
+unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -placement
 repair_design
 

@@ -24,7 +24,7 @@ global_route -congestion_iterations $congestion_iterations {*}$route_options \
 estimate_parasitics -global_routing
 
 # repair on routed wires, then again on the rerouted nets; nets held constant
-# in every mode are repaired under the shift constraints with the scan enable
+# in every mode are repaired under the shift constraints with scan_mode
 # released, as at detailed placement (a 60-load net of the partition reached
 # 0.333 ns of slew at FF after routing); a share of the slew limit, 10% unless
 # the level sets route_slew_margin, is kept spare for the difference between
@@ -33,7 +33,7 @@ if {![info exists route_slew_margin]} {
   set route_slew_margin 10
 }
 use_mode shift
-unset_case_analysis [get_ports {scan_en scan_mode}]
+unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin
 use_mode func

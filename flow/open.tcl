@@ -22,11 +22,7 @@ proc read_libraries {args} {
     }
     foreach vt $vts {
       foreach group {AO INVBUF OA SEQ SIMPLE} {
-        set lib [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]] 0]
-        if {$group eq "SEQ"} {
-          set lib [open_clock_gates $lib]
-        }
-        read_liberty {*}$option $lib
+        read_liberty {*}$option [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]] 0]
       }
     }
     foreach macro $macros {
@@ -36,27 +32,6 @@ proc read_libraries {args} {
       read_liberty {*}$option $build/../$block/${block}_[string tolower $corner].lib
     }
   }
-}
-
-# The kit's clock gates have a falling arc whose condition turns true once
-# scan_en holds the gate open, and a true condition turns the other arcs off,
-# so in shift no rising edge would pass a gate: the condition is taken out of a
-# copy of each sequential library in the build folder.
-proc open_clock_gates {lib} {
-  global build
-  set channel [open $lib]
-  set text [read $channel]
-  close $channel
-  if {![regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
-    return $lib
-  }
-  file mkdir $build/liberty
-  set copy $build/liberty/[file tail $lib]
-  set channel [open $copy.[pid] w]
-  puts -nonewline $channel $text
-  close $channel
-  file rename -force $copy.[pid] $copy
-  return $copy
 }
 
 proc read_physical {} {

@@ -7,11 +7,14 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/flat_timing
 sdc_dir=$root/constraints
 
-case "${1:-}" in
-  "") ;;
-  --sdc-dir) sdc_dir=$(cd "$2" && pwd); build=$build/$(basename "$sdc_dir") ;;
-  *) echo "usage: $0 [--sdc-dir DIR]" >&2; exit 2 ;;
-esac
+modes="func shift mbist"
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --sdc-dir) sdc_dir=$(cd "$2" && pwd); build=$build/$(basename "$sdc_dir"); shift 2 ;;
+    --modes) modes=$2; shift 2 ;;
+    *) echo "usage: $0 [--sdc-dir DIR] [--modes LIST]" >&2; exit 2 ;;
+  esac
+done
 
 fail() {
   echo "FLAT TIMING FAIL: $1" >&2
@@ -28,7 +31,7 @@ boundary=$build/boundary.rpt
 echo "mode corner check group direction endpoints budget top_side top_margin flat_slack" > "$boundary"
 
 status=0
-for mode in func shift mbist; do
+for mode in $modes; do
   sdc=$sdc_dir/pekan_sce_$mode.sdc
   [ -f "$sdc" ] || fail "$sdc not found"
   for corner in SS FF; do
@@ -46,6 +49,7 @@ for mode in func shift mbist; do
       echo "$mode $corner: $clock port budgets from $pin $rest"
     done
     grep '^BOUNDARY ' "$log" | cut -d' ' -f2- >> "$boundary"
+    grep '^SCAN_EN ' "$log" | cut -d' ' -f2-
     read -r _ _ _ _ setup _ hold _ unannotated <<< "$line"
     verdict=pass
     # setup binds at the slow corner and hold at the fast one; both are read at both

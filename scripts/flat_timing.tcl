@@ -14,35 +14,11 @@ proc fail {message} {
   exit 1
 }
 
-# clock gates held open
-# the kit's clock gates have a falling arc whose condition is true once
-# scan_en holds the gate open, and a true condition turns the default arcs
-# off, so in shift no rising edge would pass a gate; the condition is taken
-# out of a copy of each sequential library
-proc mended {lib} {
-  set channel [open $lib]
-  set text [read $channel]
-  close $channel
-  if {![regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
-    return $lib
-  }
-  file mkdir $::build/liberty
-  set copy $::build/liberty/[file tail $lib]
-  set channel [open $copy w]
-  puts -nonewline $channel $text
-  close $channel
-  return $copy
-}
-
 # libraries of the corner; the SRAMs have a typical view only
 set lib_dir $platform/lib/NLDM
 foreach vt {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set lib [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]] 0]
-    if {$group eq "SEQ"} {
-      set lib [mended $lib]
-    }
-    read_liberty $lib
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]] 0]
   }
 }
 foreach macro $macros {
@@ -152,6 +128,43 @@ report_checks -path_delay max -group_path_count 3 -digits 1 -format full_clock_e
 report_checks -path_delay min -group_path_count 3 -digits 1 -format full_clock_expanded
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+# scan enable in shift
+# every scan flop's SE pin and every clock gate's test enable, at the top and
+# in the partitions, must have a setup and a hold check from the port
+if {$mode eq "shift"} {
+  set enables {}
+  foreach pattern {SDF* ICG*} {
+    set cells [get_cells -hierarchical * -filter "ref_name =~ $pattern"]
+    foreach pin [get_pins -of_objects $cells -filter "lib_pin_name == SE"] {
+      dict set enables [get_full_name $pin] 1
+    }
+  }
+  if {![dict size $enables]} {
+    fail "no scan flop or clock gate found"
+  }
+  set line "SCAN_EN $mode $corner [dict size $enables] enables"
+  foreach {check delay} {setup max hold min} {
+    set timed {}
+    set worst {}
+    foreach end [find_timing_paths -from [get_ports scan_en] -path_delay $delay \
+      -group_path_count [expr {2 * [dict size $enables]}] -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set pin [get_full_name [get_property $end endpoint]]
+      if {[dict exists $enables $pin]} {
+        dict set timed $pin 1
+      }
+      set slack [sta::time_sta_ui [$end slack]]
+      if {$worst eq {} || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {[dict size $timed] != [dict size $enables]} {
+      fail "scan_en has a $check check at [dict size $timed] of [dict size $enables] scan and clock gate enables"
+    }
+    append line [format " %s %.1f ps" $check $worst]
+  }
+  puts $line
+}
 
 # partition port budgets
 # the partition's constraints run in a bare interpreter where every command
