@@ -93,7 +93,9 @@ scan_in[11]     in   1      4 ns          ``u_tap.tdo_reg``, on the falling edge
 scan_out[11]    out  1      4 ns          the last flop of chain 11
 ==============  ===  =====  ============  =======================================================
 
-The scan budgets are 40% of the 10 ns shift period. In the functional modes
+The scan budgets are 40% of the 10 ns shift period. ``scan_en`` is timed in
+shift to the SE pin of every scan flop and the test enable of every clock
+gate, and the timing views carry its setup and hold. In the functional modes
 ``scan_out`` shows the last flop of each chain and is not timed.
 
 Clocks
@@ -245,9 +247,8 @@ No ATPG patterns were made and no fault coverage was measured.
 Test access port
 ~~~~~~~~~~~~~~~~
 
-The test access port follows IEEE 1149.1 with a 4-bit instruction register
-that captures ``0101``. ``tap_tdo`` changes on the falling edge of ``tap_tck``
-and is driven 0 outside Shift-IR and Shift-DR. It has no high-impedance state.
+The test access port and its departures from IEEE 1149.1 are given in
+Pekan-SCE interface, Test access port.
 
 ===========  ======  ======  ====================================================
 instruction  code    length  data register
@@ -274,8 +275,11 @@ partition's engine, in parallel. A run is made through the test access port:
    up to its end of list, then holds ``vox_in_ready`` low until the run ends.
 3. Read BIST_STATUS until done is 1. Done from an earlier run stays at 1 until
    the new run is accepted, so the end of the new run is the first 1 read
-   after a 0. The fail bits come in the same scan as that 1, and bit i at 1
-   means that SRAM i failed.
+   after a 0. Done reads 0 only while the run lasts, so the host starts
+   reading during the run, since a first read after the run has ended cannot
+   be told from the earlier run. With a select field of 0 done may read 1
+   throughout, with no fail bit. The fail bits come in the same scan as the
+   first 1, and bit i at 1 means that SRAM i failed.
 4. Write BIST_CTRL with run at 0. The next run needs run to go from 0 to 1.
 
 A run empties the voxel ring and leaves every tested SRAM at zero, so the
@@ -337,7 +341,7 @@ README, MANIFEST         what each file is, the commit, and md5 sums
 Each timing view is written by ``write_timing_model`` in a session with one
 corner loaded, since with several loaded the fast view would take the slow
 corner's delays and hide hold misses. The session reads the func constraints
-without their driving cells, propagates the clocks through the level's tree
+without their driving cells and with ``scan_en`` free, propagates the clocks through the level's tree
 and reads the extracted parasitics, so the arcs include the tree. At the top
 the partition instances are timed with the partition's view of the same
 corner. The views hold the clocks' earliest and latest tree paths, setup and

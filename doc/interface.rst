@@ -53,11 +53,17 @@ is not sampled, and is not timed.
 Input stream
 ~~~~~~~~~~~~
 
-The ingress can take one transfer every cycle. It holds ``vox_in_ready`` low:
+The ingress takes a configuration packet every cycle and at most four voxels
+in five cycles, because a voxel waits while the previous line of four keys is
+written into the coordinate banks, and longer when a map generator read wins
+the banks. It also holds ``vox_in_ready`` low while a configuration packet
+waits for a free broadcast slot behind matches, and:
 
 - while the ring has no released slot for the next voxel;
 - from a layer swap until all four partitions have reported it, when the
-  waiting packet is a weight, requantization or layer setting, or another swap;
+  waiting packet is a weight, requantization or layer setting, or another swap.
+  The waiting packet and the one after it are taken before ``vox_in_ready``
+  falls, and wait until the swap is reported;
 - from an accepted BIST request until the run has ended, except that the
   packets up to the end of list of an open list are still taken, at most one
   every other cycle.
@@ -120,10 +126,18 @@ cycle.
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1: its state machine advances on the rising edge of
-``tap_tck``, and ``tap_tdo`` changes on the falling edge and is driven only in
-Shift-IR and Shift-DR (0 otherwise). The instruction register is 4 bits and
-captures ``0101``.
+The TAP follows IEEE 1149.1, except that:
+
+- ``tap_trst_n`` acts through a synchronizer in ``tck`` and needs three edges
+  of ``tap_tck`` (specification, Resets);
+- ``tap_tdo`` is driven 0 instead of high impedance outside Shift-IR and
+  Shift-DR;
+- there is no boundary-scan register, so there is no EXTEST or
+  SAMPLE/PRELOAD, and every code but 0001 to 0011 selects BYPASS.
+
+Its state machine advances on the rising edge of ``tap_tck``, and ``tap_tdo``
+changes on the falling edge. The instruction register is 4 bits and captures
+``0101``.
 
 ===========  ======  ======  ====================================================
 instruction  code    length  data register

@@ -111,7 +111,8 @@ type   name                    key fields                                  paylo
 
 The type is key bits 30:28. Unused key and payload bits are ignored. A
 reserved type, a weight word above 53, or a voxel key with any of bits 30:28 set
-is dropped and sets the format-error status bit.
+is dropped and sets the format-error status bit only, so a half 1 above word 53
+sets no half-word error and such a voxel key no order error.
 
 Weight layout
 ~~~~~~~~~~~~~
@@ -125,7 +126,8 @@ Status packet
 ~~~~~~~~~~~~~
 
 After the last result of each list, ``sce_result`` sends one status packet with
-key ``32'h8000_0000`` and this payload (all other bits 0):
+key ``32'h8000_0000`` and this payload (all other bits 0). An end of list with
+no voxel before it is also followed by a status packet.
 
 =======  ============================================================
 bits     meaning
@@ -138,8 +140,10 @@ bits     meaning
          packet, saturating at 65,535
 =======  ============================================================
 
-The bits record events since the previous status packet. They are cleared in
-the cycle in which the status packet is loaded into the output register; an
+An error counts from the cycle in which the ingress drops its packet, which
+can come well after the port took it, and is reported in the first status
+packet loaded after that, so the bits are not tied to a list. They are cleared
+in the cycle in which the status packet is loaded into the output register; an
 event in that same cycle is kept for the next one.
 
 Ordering policies
@@ -170,7 +174,7 @@ Ring capacity and overflow
   finished early. No result that lost a match goes unflagged; a result may be
   flagged whose missing keys were not in fact neighbors. The reference model
   applies the same rule. The scene must therefore keep the span from
-  (x-1, y-1, z-1) to (x+1, y+1, z+1) of every voxel within 1,024 voxels.
+  (x-1, y-1, z-1) to (x+1, y+1, z+1) of every voxel within 1,023 voxels.
   The rule counts on the end of list following its list's last voxel at once:
   while the end of list is held back and the ring is full, the map generator
   cannot tell it from a voxel still to come, releases the oldest voxel, and
@@ -181,6 +185,10 @@ Weight half-words
   and writes the whole word when half 1 arrives, because the macro has no write
   mask. A half 1 whose partition has no pending half 0 of the same word is
   dropped and sets the half-word-error bit. A second half 0 replaces the first.
+  A half 0 serves one half 1, so a second half 1 is dropped with the
+  half-word error. A half 0 sent before a layer swap is kept across it, and
+  its word is written, with no error, into the bank that is next when half 1
+  arrives.
 
 Configuration and swap
   Weight, requantization and layer settings are always written to the next
@@ -189,7 +197,8 @@ Configuration and swap
   of every voxel accepted before it has been issued, so it reaches each
   partition behind the last match of the previous list. In the partition the
   weight banks change roles as the swap passes the weight read stage, and the
-  settings when it leaves the requantizer; the partition then pulses
+  next settings are copied into the current ones when it leaves the
+  requantizer; the next settings keep their values. The partition then pulses
   ``part_res_swap_done``. A swap is sent between lists, after an end of list
   and before the next voxel. A swap that arrives while a list is open is
   dropped and sets the format-error bit, because the centers ahead of it could
@@ -214,7 +223,8 @@ BIST request
   selected SRAMs with March C-, and ends by emptying the ring and leaving every
   tested SRAM at zero. Weights must be reloaded and swapped in afterwards.
 
-A list is open from its first voxel until its end of list.
+A list is open from its first accepted voxel until its end of list. A dropped
+voxel opens no list.
 
 Resets
 ------
@@ -241,8 +251,8 @@ TAP reset (``tap_trst_n`` alone)
   edges while ``tap_trst_n`` is low; with ``tck`` stopped only the request in
   ``clk`` is forced low. Five rising edges of ``tap_tck`` with ``tap_tms`` high
   have the same effect on the TAP. The data path is
-  not disturbed. A run in progress continues to its end; its result is read
-  after a new request is made.
+  not disturbed. A run in progress continues to its end, and its done and
+  fail bits are read from BIST_STATUS as after any run.
 
 The partitions receive a registered copy of the top's synchronized core reset
 on their ``rst_n`` port.
@@ -445,7 +455,9 @@ Three modes are timed, each with its own constraint file per level
 mode     case analysis                            timed
 =======  =======================================  ==========================================
 func     scan_en 0, scan_mode 0, BIST access off  functional paths at 941 ps
-shift    scan_en 1, scan_mode 1                   scan chains at 10 ns
+shift    scan_mode 1                              scan chains, ``scan_en`` to every scan
+                                                  flop and clock gate, and the functional
+                                                  paths, at 10 ns
 mbist    scan_en 0, scan_mode 0                   BIST engines, both sources of the SRAM
                                                   test muxes and the BIST access flag's
                                                   own transitions at 941 ps
@@ -742,8 +754,9 @@ own, and stops on any word in a routed wire that it does not read.
 
 The partition's timing views (``sce_partition_ss.lib``, ``_tt`` and ``_ff``)
 are written by ``write_timing_model``, one corner a session, from the func
-constraints without ``set_driving_cell``, with propagated clocks and the
-hand-off SPEF read in. The views of run r12 were written with no wires at all,
+constraints without ``set_driving_cell`` and with ``scan_en`` free, so that
+they carry its setup and hold, with propagated clocks and the hand-off SPEF
+read in. The views of run r12 were written with no wires at all,
 since extraction alone does not annotate the timer: their clock-to-output arcs
 were about 220 ps short of flat timing on the path from the end of chain 0 to
 ``scan_out[0]``. The view script now fails if more than 200 drivers have no
