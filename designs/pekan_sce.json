@@ -68,14 +68,12 @@
       "+test=sparse",
       "+test=backpressure",
       "+test=swap",
-      "+test=order",
+      "+test=order,edges",
       "+test=overflow",
-      "+test=edges",
       "+test=core_reset",
       "+test=tap_reset",
       "+test=bist_traffic",
-      "+test=bist",
-      "+test=bist_fault"
+      "+test=bist,bist_fault"
     ],
     "timescale": "1ns/1ps"
   },

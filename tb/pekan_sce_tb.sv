@@ -13,6 +13,7 @@ module pekan_sce_tb;
   localparam longint STALL_LIMIT = 40000;
   localparam int POLL_LIMIT = 60;
   localparam int WALK_STEPS = 40;
+  localparam int MAX_CASES = 4;
 
   // throughput bounds, as multiples of 16/C cycles per match
   localparam real WORKLOAD_RATIO_LIMIT = 1.01;
@@ -101,6 +102,7 @@ module pekan_sce_tb;
   longint release_edge = 0;
 
   longint cycle = 0;
+  longint case_start = 0;
   longint last_progress = 0;
   longint watchdog_limit = 100000;
   int error_count = 0;
@@ -162,7 +164,7 @@ module pekan_sce_tb;
   endtask
 
   always @(posedge clk) begin
-    if (cycle > watchdog_limit) begin
+    if (cycle - case_start > watchdog_limit) begin
       fail_now($sformatf("watchdog: run exceeded %0d cycles at program line %0d", watchdog_limit, program_line));
     end
     if (cycle - last_progress > STALL_LIMIT) begin
@@ -641,11 +643,28 @@ module pekan_sce_tb;
     fail_now("program has no end");
   endtask
 
-  initial begin : sequencer
-    string folder;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      fail_now("no +test=NAME given");
+  // a run may chain cases (+test=NAME,NAME), each from a power-up reset
+
+  string case_names [MAX_CASES];
+  int case_count = 0;
+
+  task automatic split_cases(input string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (case_count == MAX_CASES || i == first) begin
+          fail_now({"bad case list in +test=", list});
+        end
+        case_names[case_count] = list.substr(first, i - 1);
+        case_count++;
+        first = i + 1;
+      end
     end
+  endtask
+
+  task automatic load_case();
+    string folder;
     folder = {"tests/cases/", test_name};
     for (int i = 0; i < PROGRAM_DEPTH; i++) begin
       program_memory[i] = {OP_END, 184'h0};
@@ -663,8 +682,31 @@ module pekan_sce_tb;
       end
     end
     $display("BENCH run %s: %0d results expected, clk period %0.3f ns", test_name, expected_total, period_ns);
+  endtask
 
-    // power-up reset of both domains
+  // both resets are low at time 0; a later case lowers them again and
+  // returns the bench's own state to its start
+  task automatic power_up(input bit first);
+    if (!first) begin
+      rst_n = 1'b0;
+      tap_trst_n = 1'b0;
+      reset_guard = 1'b1;
+      flush_request = 1'b1;
+      hold_pending = 1'b0;
+      tck_running = 1'b1;
+      tap_tms = 1'b0;
+      tap_tdi = 1'b0;
+      ready_mode = READY_HIGH;
+      result_limit = '1;
+      received = 0;
+      accepted_count = 0;
+      watchdog_limit = 100000;
+      sram_fault_enable = 1'b0;
+      sram_fault_low = 1'b0;
+      sram_fault_type = sce_fault_pkg::FAULT_WEIGHT;
+    end
+    case_start = cycle;
+    last_progress = cycle;
     #100;
     tap_trst_n = 1'b1;
     repeat (5) @(posedge tap_tck);
@@ -677,8 +719,20 @@ module pekan_sce_tb;
     release_edge = cycle + 1;
     check_release();
     wait_cycles(5);
+  endtask
 
-    run_program();
+  initial begin : sequencer
+    string list;
+    if (!$value$plusargs("test=%s", list)) begin
+      fail_now("no +test=NAME given");
+    end
+    split_cases(list);
+    for (int n = 0; n < case_count; n++) begin
+      test_name = case_names[n];
+      load_case();
+      power_up(n == 0);
+      run_program();
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
