@@ -73,7 +73,8 @@
       "+test=core_reset",
       "+test=tap_reset",
       "+test=bist_traffic",
-      "+test=bist,bist_fault"
+      "+test=bist,bist_fault",
+      "+test=sparse_grid,sparse_scatter"
     ],
     "timescale": "1ns/1ps"
   },

@@ -259,9 +259,10 @@ class Program:
     def closed(self, cycles):
         self.op(OP_CLOSED, cycles, self.last_send_line)
 
-    def span(self, number, first, outcome):
+    def span(self, number, first, outcome, target=False):
+        # target: held to the README's 1.01, otherwise to the sparse bound
         last = first + len(outcome.match_counts) - 1
-        self.op(OP_SPAN, number, first | (last << 32) | (outcome.matches << 64))
+        self.op(OP_SPAN, number, first | (last << 32) | (outcome.matches << 64) | (int(target) << 96))
 
     def figure(self, first_line, first, outcome):
         last = first + len(outcome.match_counts) - 1
@@ -881,6 +882,33 @@ def run_bist_fault():
     return p
 
 
+def run_sparse_grid():
+    p = Program("sparse_grid", 1313, 100_000)
+    p.load_layer(random_layer(p.rng, 1))
+    p.swap()
+    scenes = [
+        block([800, 802, 804, 806], range(10, 58, 2), range(0, 64, 2))[:2400],
+        block(range(600, 700, 2), range(10, 22, 2), range(0, 16, 2)),
+    ]
+    for number, coords in enumerate(scenes, 1):
+        _, outcome, first = p.send_list(coords)
+        if outcome.matches != len(coords):
+            raise pm.ModelError(f"sparse_grid: list {number} has a voxel with a neighbor")
+        p.span(number, first, outcome, target=True)
+    p.end()
+    return p
+
+
+def run_sparse_scatter():
+    p = Program("sparse_scatter", 1414, 100_000)
+    p.load_layer(random_layer(p.rng, 1))
+    p.swap()
+    _, outcome, first = p.send_list(isolated(p.rng, 4000, (100, 60, 64)))
+    p.span(1, first, outcome, target=True)
+    p.end()
+    return p
+
+
 RUNS = [
     run_workload,
     run_sparse,
@@ -894,6 +922,8 @@ RUNS = [
     run_bist_traffic,
     run_bist,
     run_bist_fault,
+    run_sparse_grid,
+    run_sparse_scatter,
 ]
 
 

@@ -322,8 +322,16 @@ class PekanModel:
             else:
                 needed = above
 
-            # the oldest held voxel must not move back once the ring can wrap
-            held = max(released, bisect.bisect_left(keys, lowest))
+            # the oldest held voxel must not move back once the ring can wrap.
+            # A row at dx = -1 or dy = -1 that leaves the grid has passed no key
+            # of the range that it takes next, so it counts from that range's start.
+            if x == 0:
+                floor = 0
+            elif y == 0:
+                floor = voxel_key(x - 1, 0, 0)
+            else:
+                floor = lowest
+            held = max(released, bisect.bisect_left(keys, floor))
             if held < held_before and count > RING_DEPTH:
                 raise ModelError("a row needs voxels that an earlier center let go")
             held_before = max(held_before, min(c, held))

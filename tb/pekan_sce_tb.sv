@@ -16,7 +16,7 @@ module pekan_sce_tb;
   localparam int MAX_CASES = 4;
 
   // throughput bounds, as multiples of 16/C cycles per match
-  localparam real WORKLOAD_RATIO_LIMIT = 1.01;
+  localparam real TARGET_RATIO_LIMIT = 1.01;
   localparam real SPARSE_RATIO_LIMIT = 1.05;
 
   // program operations, written by model/gen_cases.py
@@ -591,14 +591,16 @@ module pekan_sce_tb;
           longint span;
           longint budget;
           real ratio;
+          real limit;
           wait (received > data[63:32]);
           span = receive_edge[data[63:32]] - receive_edge[data[31:0]];
           budget = longint'(data[95:64]) * MATCH_CYCLES;
           ratio = real'(span) / real'(budget);
-          $display("RATIO list %0d: %0d cycles from first to last result against %0d (16n/C sum), ratio %0.4f",
-                   arg, span, budget, ratio);
-          if (ratio > SPARSE_RATIO_LIMIT) begin
-            fail($sformatf("list %0d: ratio %0.4f of 16n/C exceeds %0.2f", arg, ratio, SPARSE_RATIO_LIMIT));
+          limit = data[96] ? TARGET_RATIO_LIMIT : SPARSE_RATIO_LIMIT;
+          $display("RATIO %s list %0d: %0d cycles from first to last result against %0d (16n/C sum), ratio %0.4f",
+                   test_name, arg, span, budget, ratio);
+          if (ratio > limit) begin
+            fail($sformatf("%s list %0d: ratio %0.4f of 16n/C exceeds %0.2f", test_name, arg, ratio, limit));
           end
         end
         OP_FIGURE: begin
@@ -612,8 +614,8 @@ module pekan_sce_tb;
           $display("workload: %0d cycles for %0d matches, ratio %0.4f of 16/C", cycles, data[95:64], ratio);
           $display("FIGURE cycles_per_match %0.5f", per_match);
           $display("FIGURE ic_per_cycle %0d", IC_PER_CYCLE);
-          if (ratio > WORKLOAD_RATIO_LIMIT) begin
-            fail($sformatf("workload: ratio %0.4f of 16/C exceeds %0.2f", ratio, WORKLOAD_RATIO_LIMIT));
+          if (ratio > TARGET_RATIO_LIMIT) begin
+            fail($sformatf("workload: ratio %0.4f of 16/C exceeds %0.2f", ratio, TARGET_RATIO_LIMIT));
           end
         end
         OP_FAULT: begin
