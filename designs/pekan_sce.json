@@ -74,7 +74,8 @@
       "+test=tap_reset",
       "+test=bist_traffic",
       "+test=bist,bist_fault",
-      "+test=sparse_grid,sparse_scatter"
+      "+test=sparse_grid,sparse_scatter",
+      "+test=tck_stop"
     ],
     "timescale": "1ns/1ps"
   },

@@ -35,6 +35,7 @@ OP_FAULT = 0x10
 OP_WATCHDOG = 0x11
 OP_TAP_WALK = 0x12
 OP_TIMING = 0x13
+OP_TCK_HOLD = 0x14
 OP_END = 0xFF
 
 READY_RANDOM = 1
@@ -197,11 +198,23 @@ class Program:
         self.tap.state = "idle"
 
     def tck(self, running):
+        # tms is low for the three rising edges after a restart
         self.op(OP_TCK, int(running))
         self.tck_running = running
         if running and self.trst_low:
             self.tap.reset()
             self.tap.state = "idle"
+        elif running:
+            for _ in range(3):
+                self.tap.step(0, 0)
+
+    def tck_hold(self, cycles):
+        # stops tck after the falling edge in Update-DR, and the run written
+        # there must close the port while tck stays low
+        if self.tap.state != "update_dr":
+            raise pm.ModelError(f"{self.name}: tck is held from Update-DR")
+        self.op(OP_TCK_HOLD, cycles)
+        self.tck_running = False
 
     def tap_ir(self, code):
         self.op(OP_TAP_IR, data=code)
@@ -212,7 +225,7 @@ class Program:
         if self.tap.instruction == IR_BIST_CTRL and length == pm.BIST_CTRL_BITS:
             self.tap.ctrl = shift_in
 
-    def walk(self, steps):
+    def walk(self, steps, stop="idle"):
         # every step's tdo is checked, 0 outside the shift states
         if self.tap.state != "idle":
             raise pm.ModelError(f"{self.name}: a walk starts in Run-Test/Idle")
@@ -225,8 +238,8 @@ class Program:
                 expected |= self.tap.step(mode, bit) << i
             mask = (1 << len(chunk)) - 1
             self.op(OP_TAP_WALK, len(chunk), tms | (tdi << 40) | (expected << 80) | (mask << 120))
-        if self.tap.state != "idle":
-            raise pm.ModelError(f"{self.name}: a walk ends in Run-Test/Idle, not {self.tap.state}")
+        if self.tap.state != stop:
+            raise pm.ModelError(f"{self.name}: a walk ends in {stop}, not {self.tap.state}")
 
     @property
     def bist_ctrl(self):
@@ -909,6 +922,25 @@ def run_sparse_scatter():
     return p
 
 
+def run_tck_stop():
+    p = Program("tck_stop", 1515, 60_000)
+    select = 0x00FF
+    p.write_ctrl(select, False)
+    p.walk(dr_scan(select << 1 | 1, (17,), leave="1"), stop="update_dr")
+    p.model.bist(select)
+    p.tck_hold(400)
+    p.tck(True)
+    p.poll_done()
+    p.write_ctrl(select, False)
+
+    # the port reopens after the run
+    p.load_layer(random_layer(p.rng, 8))
+    p.swap()
+    p.send_list(sparse_block(p.rng, range(4), range(4), range(8), 0.5))
+    p.end()
+    return p
+
+
 RUNS = [
     run_workload,
     run_sparse,
@@ -924,6 +956,7 @@ RUNS = [
     run_bist_fault,
     run_sparse_grid,
     run_sparse_scatter,
+    run_tck_stop,
 ]
 
 

@@ -14,6 +14,7 @@ module pekan_sce_tb;
   localparam int POLL_LIMIT = 60;
   localparam int WALK_STEPS = 40;
   localparam int MAX_CASES = 4;
+  localparam real TCK_HALF_NS = 10.0;
 
   // throughput bounds, as multiples of 16/C cycles per match
   localparam real TARGET_RATIO_LIMIT = 1.01;
@@ -40,6 +41,7 @@ module pekan_sce_tb;
   localparam logic [7:0] OP_WATCHDOG = 8'h11;
   localparam logic [7:0] OP_TAP_WALK = 8'h12;
   localparam logic [7:0] OP_TIMING = 8'h13;
+  localparam logic [7:0] OP_TCK_HOLD = 8'h14;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam int READY_HIGH = 0;
@@ -136,7 +138,7 @@ module pekan_sce_tb;
   // stopping leaves tck low
   initial begin : test_clock
     forever begin
-      #10;
+      #(TCK_HALF_NS);
       if (tck_running || tap_tck) begin
         tap_tck = ~tap_tck;
       end
@@ -421,6 +423,38 @@ module pekan_sce_tb;
     fail("BIST run did not finish");
   endtask
 
+  // called on the rising edge into Update-DR. IEEE 1149.1 loads BIST_CTRL at
+  // the falling edge that follows, so a run bit written there must start the
+  // run with tck held low, and the ingress closes the port for it
+  task automatic tck_stop_in_update(input int line, input int cycles);
+    int fell;
+    tck_running = 1'b0;
+    if (tap_tck) begin
+      @(negedge tap_tck);
+    end
+    if (vox_in_ready !== 1'b1) begin
+      fail($sformatf("line %0d: vox_in_ready low before the falling edge of tap_tck in Update-DR", line));
+    end
+    fell = -1;
+    for (int i = 1; i <= cycles; i++) begin
+      @(negedge clk);
+      if (fell < 0 && vox_in_ready === 1'b0) begin
+        fell = i;
+      end else if (fell >= 0 && vox_in_ready !== 1'b0) begin
+        fail($sformatf("line %0d: vox_in_ready rose again %0d cycles of clk into the BIST run, with tap_tck stopped",
+                       line, i));
+        break;
+      end
+    end
+    if (fell < 0) begin
+      fail($sformatf("line %0d: no BIST run in %0d cycles of clk with tap_tck stopped in Update-DR (vox_in_ready high)",
+                     line, cycles));
+    end else begin
+      $display("line %0d: vox_in_ready fell %0d cycles of clk after the falling edge of tap_tck in Update-DR",
+               line, fell);
+    end
+  endtask
+
 `ifdef SCE_BEHIND_FAULT
   // the rows see the release one voxel past row 4's pointer for a cycle, with
   // no overflow release, and the row checks must fail the run
@@ -555,6 +589,7 @@ module pekan_sce_tb;
         OP_TCK: begin
           tck_running = arg[0];
           if (arg[0]) begin
+            tap_tms = arg[1];
             repeat (3) @(posedge tap_tck);
           end else begin
             #40;
@@ -625,6 +660,9 @@ module pekan_sce_tb;
         end
         OP_TIMING: begin
           check_timing(line, {"tests/cases/", test_name});
+        end
+        OP_TCK_HOLD: begin
+          tck_stop_in_update(line, int'(arg));
         end
         OP_WATCHDOG: begin
           watchdog_limit = longint'(data[31:0]);
