@@ -75,7 +75,7 @@
       "+test=bist_traffic",
       "+test=bist,bist_fault",
       "+test=sparse_grid,sparse_scatter",
-      "+test=tck_stop"
+      "+test=tck_stop,status_reset"
     ],
     "timescale": "1ns/1ps"
   },

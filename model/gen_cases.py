@@ -36,6 +36,7 @@ OP_WATCHDOG = 0x11
 OP_TAP_WALK = 0x12
 OP_TIMING = 0x13
 OP_TCK_HOLD = 0x14
+OP_STATUS_RESET = 0x15
 OP_END = 0xFF
 
 READY_RANDOM = 1
@@ -52,6 +53,7 @@ IR_BIST_STATUS = pm.IR_BIST_STATUS
 IR_BYPASS = pm.IR_BYPASS
 IDCODE = pm.IDCODE
 WALK_STEPS = 40
+TCK_HALF_NS = 10
 ALL_SRAMS = 0xFFFF
 KEY_SRAMS = 0x000F
 FEATURE_SRAMS = 0x00F0
@@ -280,6 +282,18 @@ class Program:
     def figure(self, first_line, first, outcome):
         last = first + len(outcome.match_counts) - 1
         self.op(OP_FIGURE, 0, first_line | (last << 32) | (outcome.matches << 64))
+
+    def status_under_reset(self, lead_ns, fail, low_cycles=20):
+        # a BIST_STATUS scan with rst_n falling lead_ns before Capture-DR; the
+        # data path is idle, so the reset cuts no list
+        if self.tap.instruction != IR_BIST_STATUS or self.tap.state != "idle":
+            raise pm.ModelError(f"{self.name}: the status scan starts in Run-Test/Idle with BIST_STATUS")
+        if not 0 < lead_ns <= 5 * TCK_HALF_NS or self.model.list_open:
+            raise pm.ModelError(f"{self.name}: rst_n falls within the scan's first three rising edges of tck")
+        self.model.abort_list()
+        self.op(OP_STATUS_RESET, round(lead_ns * 1000), fail | (low_cycles << 32))
+        # done may keep its 1 across the reset, so the next poll waits for a 0 first
+        self.bist_done = True
 
     def fault(self, enable, low=False, kind=FAULT_WEIGHT):
         self.op(OP_FAULT, data=int(enable) | int(low) << 1 | kind << 2)
@@ -941,6 +955,34 @@ def run_tck_stop():
     return p
 
 
+def run_status_reset():
+    p = Program("status_reset", 1616, 200_000)
+    leads = (2, 4, 7, 10, 15, 20, 25, 30, 35, 40)
+    for kind, banks in ((FAULT_FEATURE, FEATURE_SRAMS), (FAULT_KEY, KEY_SRAMS), (FAULT_WEIGHT, WEIGHT_SRAMS)):
+        p.fault(True, kind=kind)
+        p.write_ctrl(banks, False)
+        for lead in leads:
+            p.write_ctrl(banks, True)
+            p.model.bist(banks)
+            p.poll_done(fail=banks)
+            p.write_ctrl(banks, False)
+            p.tap_ir(IR_BIST_STATUS)
+            p.status_under_reset(lead, banks)
+
+    # a clean run and a list after the last reset
+    p.fault(False)
+    p.write_ctrl(ALL_SRAMS, False)
+    p.write_ctrl(ALL_SRAMS, True)
+    p.model.bist(ALL_SRAMS)
+    p.poll_done()
+    p.write_ctrl(ALL_SRAMS, False)
+    p.load_layer(random_layer(p.rng, 8))
+    p.swap()
+    p.send_list(sparse_block(p.rng, range(4), range(4), range(8), 0.5))
+    p.end()
+    return p
+
+
 RUNS = [
     run_workload,
     run_sparse,
@@ -957,6 +999,7 @@ RUNS = [
     run_sparse_grid,
     run_sparse_scatter,
     run_tck_stop,
+    run_status_reset,
 ]
 
 

@@ -42,6 +42,7 @@ module pekan_sce_tb;
   localparam logic [7:0] OP_TAP_WALK = 8'h12;
   localparam logic [7:0] OP_TIMING = 8'h13;
   localparam logic [7:0] OP_TCK_HOLD = 8'h14;
+  localparam logic [7:0] OP_STATUS_RESET = 8'h15;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam int READY_HIGH = 0;
@@ -307,8 +308,8 @@ module pekan_sce_tb;
 
   // resets
 
-  task automatic assert_core_reset(input int hold_cycles);
-    @(negedge clk);
+  // rst_n falls now and rises at a falling edge of clk about low_cycles later
+  task automatic apply_core_reset(input int low_cycles);
     rst_n = 1'b0;
     reset_guard = 1'b1;
     flush_request = 1'b1;
@@ -316,10 +317,15 @@ module pekan_sce_tb;
     repeat (3) @(posedge clk);
     @(negedge clk);
     expect_quiet = 1'b1;
-    repeat (hold_cycles) @(negedge clk);
+    repeat (low_cycles - 3) @(negedge clk);
     expect_quiet = 1'b0;
     rst_n = 1'b1;
     release_edge = cycle + 1;
+  endtask
+
+  task automatic assert_core_reset(input int hold_cycles);
+    @(negedge clk);
+    apply_core_reset(hold_cycles + 3);
   endtask
 
   task automatic check_release();
@@ -452,6 +458,36 @@ module pekan_sce_tb;
     end else begin
       $display("line %0d: vox_in_ready fell %0d cycles of clk after the falling edge of tap_tck in Update-DR",
                line, fell);
+    end
+  endtask
+
+  // BIST_STATUS is selected and the port is in Run-Test/Idle. rst_n falls
+  // lead_ns before the rising edge of tap_tck in Capture-DR, which is the
+  // third rising edge after the falling edge that starts the scan.
+  task automatic status_under_reset(input int line, input real lead_ns, input int low_cycles,
+                                    input logic [15:0] fail_expected);
+    logic [31:0] status;
+    fork
+      begin
+        @(negedge tap_tck);
+        #(5.0 * TCK_HALF_NS - lead_ns);
+        apply_core_reset(low_cycles);
+        check_release();
+      end
+      tap_dr(17, '0, status);
+    join
+    if ($isunknown(status[16:0])) begin
+      fail($sformatf("line %0d: rst_n %0.1f ns before Capture-DR, BIST_STATUS read %h", line, lead_ns,
+                     status[16:0]));
+    end else if (status[0] && status[16:1] !== fail_expected) begin
+      fail($sformatf("line %0d: rst_n %0.1f ns before Capture-DR, BIST_STATUS done 1 with fail bits %h, expected %h",
+                     line, lead_ns, status[16:1], fail_expected));
+    end else if (!status[0] && status[16:1] !== '0) begin
+      fail($sformatf("line %0d: rst_n %0.1f ns before Capture-DR, BIST_STATUS done 0 with fail bits %h", line,
+                     lead_ns, status[16:1]));
+    end else begin
+      $display("line %0d: rst_n %0.1f ns before Capture-DR, BIST_STATUS done %b, fail bits %h", line, lead_ns,
+               status[0], status[16:1]);
     end
   endtask
 
@@ -663,6 +699,9 @@ module pekan_sce_tb;
         end
         OP_TCK_HOLD: begin
           tck_stop_in_update(line, int'(arg));
+        end
+        OP_STATUS_RESET: begin
+          status_under_reset(line, real'(arg) / 1000.0, int'(data[47:32]), data[15:0]);
         end
         OP_WATCHDOG: begin
           watchdog_limit = longint'(data[31:0]);
