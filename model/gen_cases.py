@@ -275,7 +275,7 @@ class Program:
         self.op(OP_CLOSED, cycles, self.last_send_line)
 
     def span(self, number, first, outcome, target=False):
-        # target: held to the README's 1.01, otherwise to the sparse bound
+        # target: held to 1.01 times 16n/C, otherwise to the sparse bound
         last = first + len(outcome.match_counts) - 1
         self.op(OP_SPAN, number, first | (last << 32) | (outcome.matches << 64) | (int(target) << 96))
 
