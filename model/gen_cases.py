@@ -35,6 +35,8 @@ OP_FAULT = 0x10
 OP_WATCHDOG = 0x11
 OP_TAP_WALK = 0x12
 OP_TIMING = 0x13
+OP_TCK_HOLD = 0x14
+OP_STATUS_RESET = 0x15
 OP_END = 0xFF
 
 READY_RANDOM = 1
@@ -51,6 +53,7 @@ IR_BIST_STATUS = pm.IR_BIST_STATUS
 IR_BYPASS = pm.IR_BYPASS
 IDCODE = pm.IDCODE
 WALK_STEPS = 40
+TCK_HALF_NS = 10
 ALL_SRAMS = 0xFFFF
 KEY_SRAMS = 0x000F
 FEATURE_SRAMS = 0x00F0
@@ -197,11 +200,23 @@ class Program:
         self.tap.state = "idle"
 
     def tck(self, running):
+        # tms is low for the three rising edges after a restart
         self.op(OP_TCK, int(running))
         self.tck_running = running
         if running and self.trst_low:
             self.tap.reset()
             self.tap.state = "idle"
+        elif running:
+            for _ in range(3):
+                self.tap.step(0, 0)
+
+    def tck_hold(self, cycles):
+        # stops tck after the falling edge in Update-DR, and the run written
+        # there must close the port while tck stays low
+        if self.tap.state != "update_dr":
+            raise pm.ModelError(f"{self.name}: tck is held from Update-DR")
+        self.op(OP_TCK_HOLD, cycles)
+        self.tck_running = False
 
     def tap_ir(self, code):
         self.op(OP_TAP_IR, data=code)
@@ -212,7 +227,7 @@ class Program:
         if self.tap.instruction == IR_BIST_CTRL and length == pm.BIST_CTRL_BITS:
             self.tap.ctrl = shift_in
 
-    def walk(self, steps):
+    def walk(self, steps, stop="idle"):
         # every step's tdo is checked, 0 outside the shift states
         if self.tap.state != "idle":
             raise pm.ModelError(f"{self.name}: a walk starts in Run-Test/Idle")
@@ -225,8 +240,8 @@ class Program:
                 expected |= self.tap.step(mode, bit) << i
             mask = (1 << len(chunk)) - 1
             self.op(OP_TAP_WALK, len(chunk), tms | (tdi << 40) | (expected << 80) | (mask << 120))
-        if self.tap.state != "idle":
-            raise pm.ModelError(f"{self.name}: a walk ends in Run-Test/Idle, not {self.tap.state}")
+        if self.tap.state != stop:
+            raise pm.ModelError(f"{self.name}: a walk ends in {stop}, not {self.tap.state}")
 
     @property
     def bist_ctrl(self):
@@ -259,13 +274,26 @@ class Program:
     def closed(self, cycles):
         self.op(OP_CLOSED, cycles, self.last_send_line)
 
-    def span(self, number, first, outcome):
+    def span(self, number, first, outcome, target=False):
+        # target: held to 1.01 times 16n/C, otherwise to the sparse bound
         last = first + len(outcome.match_counts) - 1
-        self.op(OP_SPAN, number, first | (last << 32) | (outcome.matches << 64))
+        self.op(OP_SPAN, number, first | (last << 32) | (outcome.matches << 64) | (int(target) << 96))
 
     def figure(self, first_line, first, outcome):
         last = first + len(outcome.match_counts) - 1
         self.op(OP_FIGURE, 0, first_line | (last << 32) | (outcome.matches << 64))
+
+    def status_under_reset(self, lead_ns, fail, low_cycles=20):
+        # a BIST_STATUS scan with rst_n falling lead_ns before Capture-DR; the
+        # data path is idle, so the reset cuts no list
+        if self.tap.instruction != IR_BIST_STATUS or self.tap.state != "idle":
+            raise pm.ModelError(f"{self.name}: the status scan starts in Run-Test/Idle with BIST_STATUS")
+        if not 0 < lead_ns <= 5 * TCK_HALF_NS or self.model.list_open:
+            raise pm.ModelError(f"{self.name}: rst_n falls within the scan's first three rising edges of tck")
+        self.model.abort_list()
+        self.op(OP_STATUS_RESET, round(lead_ns * 1000), fail | (low_cycles << 32))
+        # done may keep its 1 across the reset, so the next poll waits for a 0 first
+        self.bist_done = True
 
     def fault(self, enable, low=False, kind=FAULT_WEIGHT):
         self.op(OP_FAULT, data=int(enable) | int(low) << 1 | kind << 2)
@@ -881,6 +909,80 @@ def run_bist_fault():
     return p
 
 
+def run_sparse_grid():
+    p = Program("sparse_grid", 1313, 100_000)
+    p.load_layer(random_layer(p.rng, 1))
+    p.swap()
+    scenes = [
+        block([800, 802, 804, 806], range(10, 58, 2), range(0, 64, 2))[:2400],
+        block(range(600, 700, 2), range(10, 22, 2), range(0, 16, 2)),
+    ]
+    for number, coords in enumerate(scenes, 1):
+        _, outcome, first = p.send_list(coords)
+        if outcome.matches != len(coords):
+            raise pm.ModelError(f"sparse_grid: list {number} has a voxel with a neighbor")
+        p.span(number, first, outcome, target=True)
+    p.end()
+    return p
+
+
+def run_sparse_scatter():
+    p = Program("sparse_scatter", 1414, 100_000)
+    p.load_layer(random_layer(p.rng, 1))
+    p.swap()
+    _, outcome, first = p.send_list(isolated(p.rng, 4000, (100, 60, 64)))
+    p.span(1, first, outcome, target=True)
+    p.end()
+    return p
+
+
+def run_tck_stop():
+    p = Program("tck_stop", 1515, 60_000)
+    select = 0x00FF
+    p.write_ctrl(select, False)
+    p.walk(dr_scan(select << 1 | 1, (17,), leave="1"), stop="update_dr")
+    p.model.bist(select)
+    p.tck_hold(400)
+    p.tck(True)
+    p.poll_done()
+    p.write_ctrl(select, False)
+
+    # the port reopens after the run
+    p.load_layer(random_layer(p.rng, 8))
+    p.swap()
+    p.send_list(sparse_block(p.rng, range(4), range(4), range(8), 0.5))
+    p.end()
+    return p
+
+
+def run_status_reset():
+    p = Program("status_reset", 1616, 200_000)
+    leads = (2, 4, 7, 10, 15, 20, 25, 30, 35, 40)
+    for kind, banks in ((FAULT_FEATURE, FEATURE_SRAMS), (FAULT_KEY, KEY_SRAMS), (FAULT_WEIGHT, WEIGHT_SRAMS)):
+        p.fault(True, kind=kind)
+        p.write_ctrl(banks, False)
+        for lead in leads:
+            p.write_ctrl(banks, True)
+            p.model.bist(banks)
+            p.poll_done(fail=banks)
+            p.write_ctrl(banks, False)
+            p.tap_ir(IR_BIST_STATUS)
+            p.status_under_reset(lead, banks)
+
+    # a clean run and a list after the last reset
+    p.fault(False)
+    p.write_ctrl(ALL_SRAMS, False)
+    p.write_ctrl(ALL_SRAMS, True)
+    p.model.bist(ALL_SRAMS)
+    p.poll_done()
+    p.write_ctrl(ALL_SRAMS, False)
+    p.load_layer(random_layer(p.rng, 8))
+    p.swap()
+    p.send_list(sparse_block(p.rng, range(4), range(4), range(8), 0.5))
+    p.end()
+    return p
+
+
 RUNS = [
     run_workload,
     run_sparse,
@@ -894,6 +996,10 @@ RUNS = [
     run_bist_traffic,
     run_bist,
     run_bist_fault,
+    run_sparse_grid,
+    run_sparse_scatter,
+    run_tck_stop,
+    run_status_reset,
 ]
 
 
