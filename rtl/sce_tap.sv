@@ -52,9 +52,7 @@ module sce_tap
   logic ctrl_update;
   logic sel_load;
   logic ir_shift_clk;
-  logic ir_clk;
   logic dr_clk;
-  logic sel_clk;
 
   // state machine
   always_comb begin
@@ -89,7 +87,7 @@ module sce_tap
 
   // instruction register
   assign ir_shift_load = (state == CAPTURE_IR) | (state == SHIFT_IR);
-  assign ir_load = (state == UPDATE_IR) | (state == RESET);
+  assign ir_load = (state == UPDATE_IR);
 
   sce_clock_gate u_ir_shift_gate (
     .clk(tck),
@@ -107,18 +105,14 @@ module sce_tap
     end
   end
 
-  sce_clock_gate u_ir_gate (
-    .clk(tck),
-    .rst_n(rst_n),
-    .enable(ir_load),
-    .test_enable(scan_en),
-    .gclk(ir_clk)
-  );
-
-  always_ff @(posedge ir_clk) begin
+  // the instruction and BIST_CTRL load on the falling edge in their update
+  // state, so they take effect while tck is stopped low there. They use a
+  // plain enable, since a clock gate would latch the next state from tms in
+  // the low phase before and pass the test reset half a period late
+  always_ff @(negedge tck) begin
     if (!rst_n || state == RESET) begin
       ir <= IR_IDCODE;
-    end else begin
+    end else if (ir_load) begin
       ir <= ir_shift;
     end
   end
@@ -181,9 +175,9 @@ module sce_tap
   // a select written while run is already high is dropped, so the field never
   // moves while the clk side may be sampling it
   assign ctrl_update = (state == UPDATE_DR) & select_ctrl;
-  assign sel_load = (ctrl_update & ~bist_run) | (state == RESET);
+  assign sel_load = ctrl_update & ~bist_run;
 
-  always_ff @(posedge tck) begin
+  always_ff @(negedge tck) begin
     if (!rst_n || state == RESET) begin
       bist_run <= 1'b0;
     end else if (ctrl_update) begin
@@ -191,18 +185,10 @@ module sce_tap
     end
   end
 
-  sce_clock_gate u_sel_gate (
-    .clk(tck),
-    .rst_n(rst_n),
-    .enable(sel_load),
-    .test_enable(scan_en),
-    .gclk(sel_clk)
-  );
-
-  always_ff @(posedge sel_clk) begin
+  always_ff @(negedge tck) begin
     if (!rst_n || state == RESET) begin
       bist_sel <= '0;
-    end else begin
+    end else if (sel_load) begin
       bist_sel <= dr_shift[CTRL_BITS-1:1];
     end
   end

@@ -6,6 +6,7 @@ module sce_tap_tb;
   localparam real TCK_HALF = 10.0;
 
   logic tck = 1'b0;
+  logic tck_running = 1'b1;
   logic trst_n = 1'b0;
   logic tms = 1'b1;
   logic tdi = 1'b0;
@@ -38,7 +39,12 @@ module sce_tap_tb;
     .bist_fail(bist_fail)
   );
 
-  always #(TCK_HALF) tck = ~tck;
+  // stopping leaves tck low
+  always #(TCK_HALF) begin
+    if (tck_running || tck) begin
+      tck = ~tck;
+    end
+  end
 
   // checks
   task automatic check(input string name, input logic [31:0] got, input logic [31:0] expected);
@@ -95,6 +101,22 @@ module sce_tap_tb;
     shift_bits(length, data_in, data_out);
     move(1'b1);
     move(1'b0);
+    #1;
+  endtask
+
+  // from Exit1-xR into Update-xR, where tck stops low after the falling edge
+  task automatic stop_in_update();
+    move(1'b1);
+    @(negedge tck);
+    tck_running = 1'b0;
+    #(40 * TCK_HALF + 1);
+  endtask
+
+  // tck runs again and leaves Update-xR for Run-Test/Idle
+  task automatic resume_to_idle();
+    tms = 1'b0;
+    tck_running = 1'b1;
+    @(posedge tck);
     #1;
   endtask
 
@@ -246,6 +268,31 @@ module sce_tap_tb;
     move(1'b0);
     scan_dr(32, 32'h0, data_out);
     check("idcode after trst", data_out, IDCODE);
+
+    // tck stopped low after the falling edge in update-ir
+    move(1'b1);
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    shift_bits(4, {28'b0, IR_BIST_CTRL}, data_out);
+    stop_in_update();
+    check("instruction with tck stopped in update-ir", 32'(u_tap.ir), 32'(IR_BIST_CTRL));
+    resume_to_idle();
+
+    // tck stopped low after the falling edge in update-dr
+    scan_dr(17, {15'b0, 16'h0F0F, 1'b0}, data_out);
+    check("ctrl capture after the stopped update-ir", data_out, 32'h0);
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    shift_bits(17, {15'b0, 16'h00FF, 1'b1}, data_out);
+    stop_in_update();
+    check("run with tck stopped in update-dr", 32'(bist_run), 32'h1);
+    check("sel with tck stopped in update-dr", 32'(bist_sel), 32'h00FF);
+    resume_to_idle();
+    scan_dr(17, {15'b0, 16'h0000, 1'b0}, data_out);
+    check("ctrl capture after the stopped update-dr", data_out, {15'b0, 16'h00FF, 1'b1});
+    check("run taken back after the stop", 32'(bist_run), 32'h0);
 
     $display("sce_tap_tb: %0d passed, %0d failed", passed, failed);
     $finish;
