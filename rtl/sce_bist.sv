@@ -263,20 +263,19 @@ module sce_bist
   end
 
   // result, final one cycle before done rises
+  // no reset in the register or its gate, so the bits change only at the end
+  // of a run. A core reset clears done, which tck may still read as 1 for two
+  // edges, and the fail bits read beside it must be those of its run
   sce_clock_gate u_fail_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .enable(finish_test),
     .test_enable(scan_en),
     .gclk(fail_clk)
   );
 
   always_ff @(posedge fail_clk) begin
-    if (!rst_n) begin
-      fail <= '0;
-    end else begin
-      fail <= {part_fail & select[15:8], top_error};
-    end
+    fail <= {part_fail & select[15:8], top_error};
   end
 
 endmodule

@@ -37,10 +37,15 @@ module sce_bist_tb;
   logic [3:0] part_done;
   logic [7:0] part_fail;
 
+  // test clock and the tap's done synchronizer
+  logic tck = 1'b0;
+  logic done_sync;
+
   int passed = 0;
   int failed = 0;
 
   always #0.5 clk = ~clk;
+  always #10 tck = ~tck;
 
   sce_reset_sync u_core_reset_sync (
     .clk(clk),
@@ -52,6 +57,12 @@ module sce_bist_tb;
     .clk(clk),
     .async_rst_n(trst_n),
     .rst_n(tap_rst_n)
+  );
+
+  sce_sync u_done_sync (
+    .clk(tck),
+    .async_in(done),
+    .sync_out(done_sync)
   );
 
   sce_bist u_bist (
@@ -285,6 +296,22 @@ module sce_bist_tb;
     end
     if (done && done_last && fail !== fail_last) begin
       error("fail changed while done was high");
+    end
+  end
+
+  // status capture, as the tap takes it at each rising edge of tck
+  logic status_watch = 1'b0;
+  logic [15:0] status_fail = 16'h0000;
+  int stale_reads = 0;
+
+  always @(posedge tck) begin
+    if (status_watch && done_sync) begin
+      if (!done) begin
+        stale_reads++;
+      end
+      if (fail !== status_fail) begin
+        error($sformatf("status capture: done 1 with fail %h, expected %h", fail, status_fail));
+      end
     end
   end
 
@@ -656,6 +683,37 @@ module sce_bist_tb;
     check_memories("select sampled once: sram contents", 16'h0022);
     take_back();
     cycles(4);
+
+    // core reset at several leads before a status capture: done falls, the
+    // fail bits of the run that set it stay
+    status_watch = 1'b1;
+    for (int lead = 4; lead < 40; lead += 12) begin
+      fill_memories();
+      for (int b = 4; b < 8; b++) begin
+        stuck_enable[b] = 1'b1;
+        stuck_addr[b] = 0;
+        stuck_bit[b] = 9;
+        stuck_value[b] = 1'b1;
+      end
+      status_fail = 16'h00F0;
+      full_run("feature banks stuck", 16'h00F0, 16'h00F0, taken);
+      clear_faults();
+      repeat (3) @(posedge tck);
+      check("status before the core reset: done", 32'(done_sync), 32'h1);
+      stale_reads = 0;
+      @(posedge tck);
+      #(40 - lead);
+      rst_n = 1'b0;
+      cycles(20);
+      check("core reset before a capture: done low", 32'(done), 32'h0);
+      check("core reset before a capture: fail kept", 32'(fail), 32'h00F0);
+      check("core reset before a capture: done read after it fell", 32'(stale_reads > 0), 32'h1);
+      rst_n = 1'b1;
+      cycles(100);
+      check("core reset before a capture: done stays low", 32'(done), 32'h0);
+      check("core reset before a capture: fail after the release", 32'(fail), 32'h00F0);
+    end
+    status_watch = 1'b0;
 
     $display("sce_bist_tb: %0d passed, %0d failed", passed, failed);
     $finish;
