@@ -79,12 +79,15 @@ set_max_delay -ignore_clock_latency $period -from [get_ports {rst_n tap_trst_n}]
 set_false_path -hold -from [get_ports {rst_n tap_trst_n}]
 
 # crossings between clk and tap_tck
-# the BIST run request is a level, synchronized into clk
+# the BIST run request is a level, launched on the falling edge of tap_tck in
+# Update-DR and synchronized into clk. The bound counts from that edge at the
+# flop's clock pin
 set_max_delay -ignore_clock_latency $period -from [get_cells u_tap.bist_run_reg] -to [get_cells u_bist.u_request.u_run_sync.stage1_reg]
 # its synchronizer takes the request at any phase
 set_false_path -hold -from [get_cells u_tap.bist_run_reg] -to [get_cells u_bist.u_request.u_run_sync.stage1_reg]
-# the SRAM select changes only while the request is low, and clk samples it
-# after the synchronized request
+# the SRAM select is launched on the same falling edge as the request and
+# changes only while the request is low, and clk samples it after the
+# synchronized request
 set_max_delay -ignore_clock_latency $period -from [get_cells u_tap.bist_sel*_reg] -to [get_clocks clk]
 # the same qualification covers hold
 set_false_path -hold -from [get_cells u_tap.bist_sel*_reg] -to [get_clocks clk]
@@ -93,7 +96,9 @@ set_max_delay -ignore_clock_latency $period -from [get_cells u_bist.done_reg] -t
 # its synchronizer takes done at any phase
 set_false_path -hold -from [get_cells u_bist.done_reg] -to [get_cells u_tap.u_done_sync.stage1_reg]
 # the fail bits are final a clk cycle before done rises and are read only
-# after the synchronized done
+# after the synchronized done. A core reset clears done but not the fail bits,
+# so a done that the synchronizer still shows after the reset is read with the
+# bits of its own run
 set_max_delay -ignore_clock_latency $period -from [get_cells u_bist.fail*_reg] -to [get_clocks tap_tck]
 # the same qualification covers hold
 set_false_path -hold -from [get_cells u_bist.fail*_reg] -to [get_clocks tap_tck]

@@ -53,7 +53,7 @@ reason = "result key bits 29:28: a voxel key with any of bits 30:28 set is dropp
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bist.done_reg", "u_tap.bist_run_reg"]
-reason = "BIST done (clk) and the BIST run request (tap_tck) are levels, each taken by a two-stage synchronizer in the other domain"
+reason = "BIST done (clk) and the BIST run request (tap_tck, launched on the falling edge in Update-DR) are levels, each taken by a two-stage synchronizer in the other domain"
 
 [[crossing]]
 scheme = "reset"
@@ -71,13 +71,13 @@ reason = "the test reset is asserted asynchronously and released through a synch
 scheme = "qualified"
 from = ["u_bist.fail[*]_reg"]
 to = ["u_tap.dr_shift[*]_reg"]
-reason = "the fail bits are final a clk cycle before done rises, and the test port captures them only after the synchronized done"
+reason = "the fail bits are final a clk cycle before done rises and change only at the end of a run, since no reset clears them. The test port captures them only after the synchronized done, so after a core reset, which clears done, a done that the synchronizer still shows for up to two edges of tap_tck is read with the bits of its own run"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_tap.bist_sel[*]_reg"]
 to = ["u_bist.select[*]_reg"]
-reason = "the SRAM select changes only while the run request is low, and the BIST takes it only after the synchronized request"
+reason = "the SRAM select is launched on the same falling edge of tap_tck as the run request and changes only while the request is low, and the BIST takes it only after the synchronized request"
 
 # from scripts/bump_sources.py --settings flow/pekan_sce/settings.tcl build/pekan_sce/7_detail_place.def
 # 5 x 6 bumps at 50 um, points every 2 um on the M9 straps under each 16 um pad
