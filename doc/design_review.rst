@@ -84,7 +84,9 @@ Accepted findings
      - A register behind a clock gate enabled by accept gets no edge while reset
        holds the port closed, and keeps its old value.
      - serious
-     - Each clock gate's enable is ORed with its domain's synchronized reset.
+     - Each clock gate's enable is ORed with its domain's synchronized reset,
+       except that of the BIST fail register, which has no reset and keeps the
+       last run's result.
      - Four-state reset simulation in Icarus (``make check-reset``);
        ``core_reset`` run.
    * - D9

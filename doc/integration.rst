@@ -159,7 +159,8 @@ rst_n        low for at least 14 rising       empties the data path, clears the 
                                               current, abandons a BIST run and disarms its     offered in that cycle is taken. Every weight,
                                               request. The weight SRAMs keep their contents,   requantization and layer setting and a layer
                                               which are no longer valid. The test access       swap are sent before the first list.
-                                              port keeps its state.
+                                              port and the last run's fail bits keep their
+                                              state.
 tap_trst_n   low while ``tap_tck`` runs for   returns the test access port to                  ``tap_tms`` is followed from the third rising
              at least three edges             Test-Logic-Reset with IDCODE selected, clears    edge of ``tap_tck`` after the release, once the
                                               the BIST control register and holds the BIST     synchronizer has passed it. The bench waits

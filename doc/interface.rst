@@ -149,7 +149,9 @@ BYPASS       1111    1       every other code too
 ===========  ======  ======  ====================================================
 
 Data registers shift least significant bit first. BIST_CTRL captures its
-current value and is loaded at Update-DR. BIST_STATUS captures the synchronized
+current value and is loaded on the falling edge of ``tap_tck`` in Update-DR, and
+the instruction register on the falling edge in Update-IR, so either takes
+effect while ``tap_tck`` is stopped low there. BIST_STATUS captures the synchronized
 ``done`` and, if that is 1, the fail bits (0 otherwise); a write to it has no
 effect.
 

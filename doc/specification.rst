@@ -241,7 +241,9 @@ Core reset (``rst_n`` alone)
   requantization and layer setting and send a layer swap before the next list.
   Until then every result channel is 0. The TAP and its registers keep their
   state, and the BIST edge detector is disarmed. A BIST run in progress is
-  abandoned, and ``done`` stays low until the next run. ``vox_in_ready`` and
+  abandoned, and ``done`` stays low until the next run. The fail bits keep the
+  result of the last run that ended, so a ``done`` that ``tck`` still reads
+  after the reset comes with its own run's bits. ``vox_in_ready`` and
   ``res_out_valid`` are low while the reset is applied.
 
 TAP reset (``tap_trst_n`` alone)
@@ -260,10 +262,14 @@ on their ``rst_n`` port.
 Clock gating
 ------------
 
-Every multi-bit register with a load enable is clocked through
+Every rising-edge multi-bit register with a load enable is clocked through
 ``sce_clock_gate``, which wraps ICGx1_ASAP7_75t_R. Its test enable is
 ``scan_en`` and its enable is ORed with the domain's synchronized reset, so that
-gated registers see their reset.
+gated registers see their reset. The BIST fail register has no reset, and its
+gate opens only at the end of a run. The TAP's instruction register and BIST
+control register load on the falling edge of ``tck`` with a plain enable,
+because a gate would latch its enable in the low phase before that edge and
+pass the test reset half a period late.
 
 Map generator
 -------------
@@ -442,11 +448,13 @@ tck      tap_tck     20 ns                        10 ns                 ``sce_ta
 =======  ==========  ===========================  ====================  =====================================
 
 The two clocks are asynchronous. The only signals that cross between them are
-the BIST run request (a level, synchronized into ``clk``), the SRAM select
-(sampled in ``clk`` only after the synchronized request is seen high, and
+the BIST run request (a level, launched on the falling edge of ``tck`` in
+Update-DR and synchronized into ``clk``), the SRAM select (launched on the same
+edge, sampled in ``clk`` only after the synchronized request is seen high, and
 changed in ``tck`` only while the request is low), BIST done (synchronized into
-``tck``), the fail bits (final one cycle before done rises, and captured in
-``tck`` only after the synchronized done) and the resets.
+``tck``), the fail bits (final one cycle before done rises, kept through a core
+reset, and captured in ``tck`` only after the synchronized done) and the
+resets.
 
 Three modes are timed, each with its own constraint file per level
 (``constraints/<level>_<mode>.sdc``):
