@@ -68,14 +68,15 @@ proc report_stage {name} {
   report_design_area
 }
 
-# a mode's constraints; read_sdc adds to what is loaded, so the BIST flag's
-# case analysis and the exceptions to outputs, which only some modes set, are
-# taken back first
+# a mode's constraints; read_sdc adds to what is loaded, so the case analysis
+# on the BIST flag and on scan_en and the exceptions to outputs, which only some
+# modes set, are taken back first
 proc use_mode {mode} {
   global root design
   foreach pin [get_pins -quiet {u_bist.bist_en_reg/QN u_bist.running_reg/QN}] {
     unset_case_analysis $pin
   }
+  unset_case_analysis [get_ports {scan_en scan_mode}]
   unset_path_exceptions -to [all_outputs]
   read_sdc $root/constraints/${design}_$mode.sdc
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
