@@ -434,7 +434,9 @@ Sizing parameter
 ----------------
 
 ``IC_PER_CYCLE`` (C) is a localparam in ``sce_pkg``, 4 or 8. A match takes
-16/C cycles in a partition. Its value is set after the first synthesis to bring
+16/C cycles in a partition. The map generator's schedule is sized for C = 4,
+and at C = 8 centers with one match take up to four cycles each
+(``Coordinate bank schedule``). Its value is set after the first synthesis to bring
 the partition nearest 23,000 cells.
 
 Clocks and modes
