@@ -886,6 +886,9 @@ def run_bist_fault():
     p.write_ctrl(ALL_SRAMS, True)
     p.poll_done(fail=WEIGHT_SRAMS)
     p.read_status(True, WEIGHT_SRAMS)
+    # a longer scan of BIST_STATUS shows tdi again after its 17 bits
+    pattern = 0x5A5A
+    p.tap_dr(32, pattern, (WEIGHT_SRAMS << 1) | 1 | (pattern << 17), 0xFFFF_FFFF)
     p.write_ctrl(ALL_SRAMS, False)
     bist(0x00FF, 0)
     bist(0x0400, 0x0400)
