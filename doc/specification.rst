@@ -494,10 +494,11 @@ a chain share as much of their clock path as they can. The 5% derates then act
 on little clock delay in a shift path. A chain holds flops of one clock only
 and never ends on a synchronizer's first stage. ``scan_en`` selects the
 scan input of every flop and enables every clock gate; ``scan_mode`` is held
-at 1 in shift and at 0 in the functional modes. At the top, each scan input
-that meets no buffer once the chains are stitched (``scan_en``, ``scan_mode``
-and the scan inputs of the top's own chains) gets a port buffer beside its
-pin, as the functional inputs have.
+at 1 in shift and at 0 in the functional modes. At both levels, each scan
+input that meets no buffer once the chains are stitched (``scan_en`` and, at
+the top, ``scan_mode`` and the scan inputs of the top's own chains) gets a
+port buffer beside its pin, as the functional inputs have, so that the hold
+repair in shift delays ``scan_en`` behind that buffer.
 
 =============  ======================  ======  ======================================
 level          scan_in / scan_out      clock   flops

@@ -29,6 +29,7 @@ set tap_distance 25
 
 # scan
 set scan_chain_clocks {clk {0 1}}
+set scan_input_buffer BUFx2_ASAP7_75t_R
 
 # power grid
 set supply_layers {M1 M2 M5 M6}
