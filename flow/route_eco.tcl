@@ -148,8 +148,12 @@ if {![info exists eco_swap_hold_margin]} {
 # libraries draw each cell with the same pins, so the swapped cells keep
 # their wires, while the global router would take the wires off every net of
 # a swapped cell and send it to the detailed router.
+# shift goes first: scan_en reaches the falling-edge flops of tap_tck half a
+# shift period after its budget, through the whole length of its buffer tree
+# (run r27: -33.0 ps at SS at global route)
 timed swap {
-  set threshold_swaps [expr {[swap_faster mbist 5 $eco_swap_setup_margin] + [swap_faster func 5 $eco_swap_setup_margin]}]
+  set threshold_swaps [expr {[swap_faster shift 5 $eco_swap_setup_margin] + [swap_faster mbist 5 $eco_swap_setup_margin] \
+    + [swap_faster func 5 $eco_swap_setup_margin]}]
 }
 puts "eco: $threshold_swaps cells swapped to a faster threshold before the repair"
 

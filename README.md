@@ -326,9 +326,11 @@ The project's own checks, each of which is shown failing on a bad input:
 - `make check-flat-timing` (scripts/flat_timing.sh) times the top with its
   four partitions flat in sta, every mode at SS and FF, with the port budgets
   counted from the top's own registers as sign-off counts them, and reports
-  the paths that cross the partitions' boundary beside their budgets. Its bad
-  cases (600 ps more uncertainty, and constraints read before the clock
-  tree) must fail.
+  the paths that cross the partitions' boundary beside their budgets. In
+  shift it also requires a setup and a hold check from `scan_en` at the SE
+  pin of every scan flop and clock gate of both levels. Its bad cases (600 ps
+  more uncertainty, constraints read before the clock tree, and shift with
+  `scan_en` held at 1) must fail.
 - `make check-ir-combined` adds the top's worst drop at a partition's supply
   pins to the partition's own worst drop, scales the sum to 1.25 times the
   load and compares it with 3% on each rail, and runs its bad cases.
