@@ -322,3 +322,36 @@ commit that first held them.
      - 0 (sign-off)
      - --
      - SIGNOFF PASS at both levels, own checks of v1.0 pass; r19's recorded figures again; gave release 1.0's hold at SS and TT, setup in shift and input-port hold for the before column
+   * - p26
+     - sce_partition, C = 4
+     - 0ab9ace
+     - GDS and views, ``make partition abstract THREADS=4``
+     - +21.5 (sign-off, mbist)
+     - 0
+     - -7.8 ps in shift at TT, ``scan_en`` to SE (sign-off)
+     - 0
+     - --
+     - --
+     - the flow's shift kept func's ``scan_en`` at 0 and saw +13.4 ps of hold; ``use_mode`` mended (runs/r27_closing_run.rst)
+   * - r26
+     - both levels, C = 4
+     - d760a24
+     - top global route; stopped after the partition's sign-off
+     - partition +21.5 (sign-off)
+     - 0
+     - partition +12.7 ps (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - --
+     - partition SIGNOFF FAIL on one check, port_buffers: ``scan_en`` met a clock gate with no buffer; the partition's ``scan_en`` gets a port buffer (runs/r27_closing_run.rst)
+   * - r27
+     - both levels, C = 4
+     - 02dd39a, top ECO of 300e063 (runs/r27_closing_run.rst)
+     - GDS, ``make signoff THREADS=12`` from an empty build/ (@WALL@, exit @EXIT@)
+     - partition +21.5, top @TOPSETUP@ (sign-off, SS)
+     - 0
+     - partition +12.7 ps, top @TOPHOLD@ (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - --
+     - @R27SUMMARY@

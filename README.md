@@ -9,26 +9,21 @@ built in ASAP7 at 1.0625 GHz (941 ps) as a hierarchy: the top `pekan_sce` with
 eight SRAMs and four copies of the hardened partition `sce_partition`, each
 with two weight SRAMs.
 
-![pekan_sce after routing (run r25): the four partitions around the band, with the ingress at its west end, the SRAMs in the middle and the result buffer at its east end](runs/r25_top_route.png)
+![pekan_sce after routing (run r27): the four partitions around the band, with the ingress at its west end, the SRAMs in the middle and the result buffer at its east end](runs/r27_top_route.png)
 
 Targets and results
 -------------------
 
-Figures are from run r25 (runs/r25_closing_run.rst), one uninterrupted
-`make signoff` from a clone of commit 6617217 with an empty build/ folder,
-and from `signoff` on that run's databases, unless another run is named.
-Release 1.3 is commit 6617217 (tag `v1.3`), and its RTL is that of commit
-c1095c0 (the freeze). It differs from release 1.2 (commit 78ab33b, tag
-`v1.2`, run r23) in the top's power grid, which lays the partitions' own M7
-over their supply pins, and in the top's ECO, which may also swap buffers on
-short setup paths to SLVT. Release 1.2 differs from release 1.1 (commit
-e708cab, tag `v1.1`, run r22) only in the top's ECO, which swaps the hold
-repair's delay cells that hold no longer needs to a faster threshold, and
-release 1.1 from release 1.0 (commit 9569c98, tag `v1.0`, run r19, whose
-figures equal those of run r18) in the top's clock placement and the
-threshold swaps of its ECO. The partition's figures are the same in all
-four. runs/r18_closing_run.rst gives the partition's stage-by-stage figures
-and drop maps.
+Figures are from run r27 (runs/r27_closing_run.rst), one uninterrupted
+`make signoff` from a clone of commit 02dd39a with an empty build/ folder, in
+which the top's ECO ran with the script of commit 300e063, and from `signoff`
+on that run's databases, unless another run is named. Against release 1.3
+(commit 6617217, tag `v1.3`, run r25), the test access port loads BIST_CTRL
+and its instruction register on the falling edge of `tap_tck` in the update
+states, the BIST fail bits keep the last run's result through a core reset,
+`scan_en` is timed in shift at both levels and in the timing views, and the
+bench holds three sparse lists to 1.01 times 16n/C, which the map generator
+misses. The top is therefore not signed off.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -49,107 +44,55 @@ and drop maps.
 Status
 ------
 
-Release 1.3 (commit 6617217, tag `v1.3`) is signed off. Run r25
-(runs/r25_closing_run.rst) built both levels from an empty build/ folder with
-one uninterrupted `make signoff THREADS=12 SIGNOFF_FLAGS=--record` in
-2 h 58 min and ended with exit status 0. `signoff` gave `SIGNOFF PASS` for
-`sce_partition` (28 checks) and for `pekan_sce` (29 checks) with the locked
-limits compared, and `signoff run --release` then passed on the same build at
-both levels (29 and 30 checks). The own checks passed in the same make, the
-new grid crossing case among them, and `make clock-report`, `make
-hold-moved`, `make view-arcs` and `make handoff` ran on the same build. The
-top lays the partitions' own M7 (0.288 um, a strap of each net every
-1.35 um, in a second pdngen pass) with M8 at 5.6 um a net, and its ECO swaps
-buffers on short setup paths to SLVT. The top's worst drop fell from
-10.86 to 7.26 mV on VDD and from 9.59 to 7.14 mV on VSS against release 1.2,
-the combined drop to 1.501% and 1.510%, and setup at SS rose from +4.5 to
-+7.3 ps, with hold at FF +6.1 ps as before.
+Run r27 (runs/r27_closing_run.rst) built both levels from an empty build/
+folder with one uninterrupted `make signoff THREADS=12 SIGNOFF_FLAGS=--record`
+in @WALL@ and ended with exit status @EXIT@. `signoff` gave `SIGNOFF PASS` for
+`sce_partition` (27 checks; the locked limits were compared in a run of their
+own, and `signoff run --release` passed with 29 checks) and @TOPVERDICT@ for
+`pekan_sce`. @TOPDETAIL@
 
-Timing is not better everywhere. Against release 1.2, setup at TT and FF
-(+105.7 and +152.5 ps against +109.6 and +154.0 ps), setup in shift (about
-2 ps less), hold at SS (+30.9 against +39.4 ps) and the clock skew (133.2
-against 127.1 ps) are worse; runs/r25_closing_run.rst traces each to the
-routed clock wires, which the new grid moved while the tree stayed
-release 1.2's. The skew figure is the spread of `tap_tck` at SS, set by
-`u_tap.tdo_reg`; the spread of `clk` fell against release 1.2 at every
-corner. Against release
-1.0 (run r19b, that release built again), the release before the hot-spot
-work, setup at SS, TT and FF and hold at FF are better, and hold at SS and
-TT (+30.9 and +21.7 against +33.6 and +22.5 ps), hold from the input ports
-(+9.2 against +11.1 ps), setup in shift at TT (0.2 ps) and the skew (133.2
-against 131.4 ps) are worse. The hot-spot work was to leave timing no
-worse, which is not met. The README's
-figures and doc/integration.rst are release 1.3's. runs/signoff.csv holds
-r25's figures, written by the make's `--record` in the run's clone and
-compared by its `--release` runs; it was committed after the release commit.
+The top misses the throughput target on sparse lists. The bench's
+`sparse_grid,sparse_scatter` run measures lists A, B and C at 1.4018, 1.3007
+and 1.0377 times 16n/C against 1.01, and fails, so sign-off's coverage,
+mutant and gate simulation checks, which need every run to pass, fail with
+it. signoff/pending lists the four items. On a copy of the bench without that
+run, sign-off's function checks gave 100% of lines and 99.66% of branches,
+28 of 30 mutants and 19 of 20 in control. The workload run's figure is
+unchanged at 4.0067 cycles per match.
 
-Release 1.2 (commit 78ab33b, tag `v1.2`, run r23) stays as it was. Run r23 built both
-levels from an empty build/ folder with one uninterrupted
-`make signoff THREADS=12 SIGNOFF_FLAGS=--record` in 2 h 47 min and ended
-with exit status 0. `signoff` gave `SIGNOFF PASS` for `sce_partition`
-(28 checks) and for `pekan_sce` (29 checks) with the locked limits
-compared, and `signoff run --release` then passed on the same build at both
-levels (29 checks for the partition, 30 for the top). The project's own
-checks passed in the same make on the final databases and netlists: flat
-timing across the hierarchy, scan shift through all 12 chains of the top
-with its partitions linked in and both chains of the partition, the memory
-BIST through the test port (clean and with a fault in each SRAM type), the
-four-state reset simulation, the behind check, the floorplan, outline and
-SLVT check, the bad cases of the floorplan and GDS checks, and the combined
-IR drop of both levels. `make handoff` wrote both levels' views from the
-same databases. runs/r23_closing_run.rst records the run with each stage's
-wall time and the top's figures in releases 1.0, 1.1 and 1.2, and
-runs/signoff.csv held its figures until release 1.3. The make's `--record`
-wrote that file in the run's clone, and the `--release` runs compared the
-figures with it; it was committed after the release commit, with that
-release's README, and differed from
-the release commit's copy only in the top's power (141.462 against
-141.461 mW).
-
-Release 1.1 (commit e708cab, tag `v1.1`, run r22) moved the top's clock
-buffers off the rail stubs, which cleared the top's VSS hot spot of release
-1.0 (10.12 mV at clock buffers in the band; 9.59 mV at the partitions' pins
-since), and its ECO's threshold swaps won back the timing that the move cost
-at SS and FF: setup at SS +4.5 ps and hold at FF +6.1 ps, against +2.5 and
-+4.1 ps in release 1.0 (run r19). Its setup at TT and FF was lower than
-release 1.0's (+100.2 against +101.4 ps, +148.6 against +150.9 ps): the
-input budgets count from a reference edge that the move made later, and the
-worst paths, from `vox_in_data`, crossed RVT delay cells of the hold repair
-that hold no longer needed. Release 1.2 swaps 1,206 such cells to LVT in the
-top's ECO, with no wire changed, and reads setup at TT +109.6 ps and at FF
-+154.0 ps; setup at SS, every hold figure, the clock skew and the IR drop
-are release 1.1's. In release 1.2 every timing figure that release 1.0
-recorded was at least as good as release 1.0's. Releases 1.0 (commit 9569c98, tag `v1.0`,
-runs/r19_closing_run.rst) and 1.1 stay as they were.
-
-Run r24 tried a denser M7 and M8 over the partitions' supply pins and was
-stopped in the top's detailed route, which did not converge; its partition
-passed sign-off with r23's bytes (runs/r24_closing_run.rst). The grid of
-release 1.3 is the third one tried there, which keeps the core's M5 and M6.
-
-Open items are those under Known weaknesses. signoff/pending is empty.
+Release 1.3 (commit 6617217, tag `v1.3`, run r25) is the last release signed
+off at both levels, with `signoff run --release` passing at both. Releases
+1.0 to 1.2 (tags `v1.0`, `v1.1`, `v1.2`; runs r19, r22, r23) were signed off
+as well; runs/README.rst lists every run and its record.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit c1095c0: rtl/ as it stands there made every run
-from r09 on, and no run since has called for an RTL change. An RTL change
-needs a reason from a report, a review or a failing test, named in its commit
-message. The outlines are fixed with it (specification, Floorplan):
-`sce_partition` 123.714 x 89.640 um and `pekan_sce` 260.388 x 306.720 um, set
-as numbers in each level's settings. The floorplan stage stops when the
-content no longer fits them at the planned utilization. The top's own logic
-(41,324 logic cells and 47,015 synthesized cells) is larger than the
-statement of work's estimate of 16,000, which was made before the map
-generator was designed (specification, Sizes). It is within sign-off's
-ceiling.
+The RTL was frozen at commit c1095c0 and changed at commit 19ef084, for the
+test access port's update edge and the BIST fail bits (failing bench runs
+`tck_stop` and `status_reset`). An RTL change needs a reason from a report, a
+review or a failing test, named in its commit message. The outlines are fixed
+with it (specification, Floorplan): `sce_partition` 123.714 x 89.640 um and
+`pekan_sce` 260.388 x 306.720 um, set as numbers in each level's settings.
+The floorplan stage stops when the content no longer fits them at the
+planned utilization. The top's own logic (@TOPLOGIC@ logic cells and @TOPSYNTH@
+synthesized cells) is larger than the statement of work's estimate of
+16,000, which was made before the map generator was designed (specification,
+Sizes). It is within sign-off's ceiling.
 
 Known weaknesses
 ----------------
 
-- Mutants that no bench run catches. In the top: 17 and 29 of all (a key
+- The map generator misses 16n/C on sparse lists whose rows meet an empty
+  row or plane, or that hold many short planes: lists A, B and C of the
+  bench run at 1.4018, 1.3007 and 1.0377 times 16n/C (Coordinate bank
+  schedule gives the three causes). Dense blocks, walls, surfaces, flat
+  ground and the workload meet it. At C = 8 the schedule gives a center
+  with one match about four cycles, against two.
+- Mutants that no bench run catches, on a copy of the bench without the
+  sparse lists' run. In the top: 17 and 29 of all (a key
   bank's BIST chip enable, one bit of the map generator's `gap_stage`), and
-  98 and 99 of control (map generator row logic). In the partition: 90 and
+  98 of control (map generator row logic). In the partition: 90 and
   102 of control (the BIST's `ending`, the weight store's `half0_pending`).
   Each has a written argument in the bench (tb/pekan_sce_tb.sv,
   tb/sce_mapgen_row_checks.sv) that no output can show it. The top's
