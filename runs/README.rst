@@ -347,11 +347,11 @@ commit that first held them.
    * - r27
      - both levels, C = 4
      - 02dd39a, top ECO of 300e063 (runs/r27_closing_run.rst)
-     - GDS, ``make signoff THREADS=12`` from an empty build/ (@WALL@, exit @EXIT@)
-     - partition +21.5, top @TOPSETUP@ (sign-off, SS)
+     - GDS, ``make signoff THREADS=12`` from an empty build/ (not ended at the record's writing)
+     - partition +21.5, top -1.3 (sign-off, SS)
      - 0
-     - partition +12.7 ps, top @TOPHOLD@ (sign-off, FF)
+     - partition +12.7 ps, top +6.1 ps (sign-off, FF)
      - 0
-     - 0 (sign-off)
+     - top: 2 shorts (sign-off)
      - --
-     - @R27SUMMARY@
+     - partition SIGNOFF PASS (27, and 29 with ``--release``); top fails setup at SS (-1.3 ps), LVS and routing (ECO route), and the sparse lists; flat timing -75.5 ps (``scan_in[0]`` into ``u_partition0``)
