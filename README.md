@@ -23,7 +23,7 @@ and its instruction register on the falling edge of `tap_tck` in the update
 states, the BIST fail bits keep the last run's result through a core reset,
 `scan_en` is timed in shift at both levels and in the timing views, and the
 bench holds three sparse lists to 1.01 times 16n/C, which the map generator
-misses. The top is therefore not signed off.
+misses. The top is not signed off (Status).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -51,13 +51,13 @@ ended when this README was written). `signoff` gave `SIGNOFF PASS` for
 `sce_partition` (27 checks; the locked limits were compared in a run of their
 own, and `signoff run --release` passed with 29 checks) and `SIGNOFF FAIL`
 for `pekan_sce`, which is not signed off. Besides the sparse lists below,
-two checks failed at the top: setup at SS, -1.3 ps on one map generator path
-in func and mbist, where the top's ECO read +1.4 ps before it rerouted 298
-nets, and LVS, with two shorts left by the ECO's detailed route, which is
-bounded to two iterations. Of the own checks, flat timing failed at SS in
+three checks failed at the top: setup at SS, -1.3 ps on one map generator
+path in func and mbist, where the top's ECO read +1.4 ps before it rerouted
+298 nets, and LVS and routing, on two shorts and three end-of-line markers
+left by the ECO's detailed route, which is bounded to two iterations. Of the own checks, flat timing failed at SS in
 func and mbist (-75.5 ps from `scan_in[0]` into `u_partition0`, through a
 440.6 ps hold cell of the partition's shift repair). signoff/pending lists
-each miss. The other checks of the top passed, crossings, equivalence,
+each miss. The other checks of the top that had ended passed, crossings, equivalence,
 electrical, clocks and IR drop among them, with setup and hold in shift,
 where `scan_en` is now timed (flat timing: `scan_en` reaches all 15,900 scan
 and clock gate enables, +27.8 ps of setup at SS and +26.2 ps of hold at FF).
