@@ -3,8 +3,8 @@ r27: the TAP's update edge, BIST fail bits across a core reset, scan_en timed in
 
 ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` at commit 02dd39a, in a new
 clone with an empty build/ folder, started at 02:50, with no stage started
-by hand. When this record was written (06:15) the top's sign-off was in its
-DRC check and the own checks after flat timing had not run. The
+by hand. When this record was written (06:20) the own checks after flat
+timing had not ended. The
 clone was fast-forwarded during the run: to 300e063 in the top's detailed
 route (the top's ECO script, below) and to 61b80e7 before the own checks
 (the behind check, which now counts a run whose only failures are the listed
@@ -138,14 +138,14 @@ Sign-off
 
 The partition gave ``SIGNOFF PASS`` (27 checks) in the make, ``signoff run
 --only lock`` passed on the same clone, and ``signoff run --release`` passed
-with 29 checks. The top's sign-off had failed three checks when this record was written.
-Its bench, coverage, mutant and gate
+with 29 checks. The top gave ``SIGNOFF FAIL pekan_sce (not signed off): 22 passed; failed:
+routing, lvs, slack; open: bench, coverage, mutants, gatesim``. Its bench, coverage, mutant and gate
 simulation checks are open on the sparse lists' run (signoff/pending).
 Besides them, the top failed setup at SS by 1.3 ps on one path in func and
 mbist, and LVS and routing on two shorts and three end-of-line markers at
 two places of the rerouted nets: the ECO's estimate did not hold once its
 nets were rerouted, and the router's two iterations did not clear its
-markers. Crossings passed with the falling-edge launch of the BIST request
+markers. DRC and crossings passed with the falling-edge launch of the BIST request
 and select, and equivalence, electrical, clocks, constraints and IR drop
 passed. Both failures need a new ECO round on r27's routed database, which
 this run did not make.

@@ -30,14 +30,14 @@ misses. The top is not signed off (Status).
 | clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +21.5 ps (mbist), hold +12.7 ps (FF); top: setup -1.3 ps (SS, not met), +118.5 ps (TT), +159.2 ps (FF), in shift +27.8 ps (SS), hold +6.1 ps (FF), sign-off; flat across the hierarchy: -75.5 ps at SS (not met, `scan_in[0]` into `u_partition0`), hold +6.1 ps at FF | r27 |
 | throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 on the workload (4.0067 cycles per match, C = 4); sparse lists A, B and C 1.4018, 1.3007 and 1.0377 (not met) | bench, r27 sign-off |
 | partition cells | about 23,000 (ceiling 46,000) | 20,210 synthesized | r27 |
-| top's own cells | about 16,000; sign-off ceiling 48,000 | 41,324 logic cells, 47,015 synthesized | r25 sign-off (size) |
+| top's own cells | about 16,000; sign-off ceiling 48,000 | 47,118 synthesized | r27 sign-off (size) |
 | SLVT share | at most 25% | partition 9.9% of 18,372 cells, top 9.6% of 49,816 | r25 final DEFs |
 | outlines | fixed at RTL freeze | partition 123.714 x 89.640 um (52.6% utilization), top 260.388 x 306.720 um (43.8%) | r25 final DEFs (`make check-floorplan`) |
 | mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20 (r27 sign-off); top 28 of 30, 19 of 20 on a copy of the bench without the sparse lists' run, which sign-off's check needs to pass | r27, copy |
 | RTL coverage | 90% of lines and branches | partition 100% and 98.6% (r27 sign-off); top 100% and 99.66% on the same copy | r27, copy |
-| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.198% VDD, 0.188% VSS; top 1.04% VDD at key bank 2's SRAM, 1.02% VSS at `u_partition2` | r25 sign-off |
+| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.198%; top 1.06% VDD (7.41 mV) and 1.04% VSS (7.27 mV), at clock buffers | r27 sign-off |
 | combined IR drop at 1.25 times the power virus | 3% per rail | VDD 1.501%, VSS 1.510% | r25, `make check-ir-combined` |
-| power at TT on the power virus | | partition 22.87 mW; top 141.5 mW, each partition counted at 22.87 mW | r25 sign-off |
+| power at TT on the power virus | | partition 22.86 mW; top 141.7 mW, each partition counted at 22.86 mW | r27 sign-off |
 | sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks, and 29 with `--release`); top SIGNOFF FAIL (sparse lists, setup at SS, LVS and routing shorts; signoff/pending) | r27 |
 | own checks | pass, each failing on its bad cases | flat timing fails at SS in func and mbist (-75.5 ps) and rejects its three bad cases; the others had not ended when this README was written (r25: all passed) | r27 |
 
@@ -46,8 +46,8 @@ Status
 
 Run r27 (runs/r27_closing_run.rst) built both levels from an empty build/
 folder with one uninterrupted `make signoff THREADS=12 SIGNOFF_FLAGS=--record`
-(the make's DRC of the top and the own checks after flat timing had not
-ended when this README was written). `signoff` gave `SIGNOFF PASS` for
+(the own checks after flat timing had not ended when this README was
+written). `signoff` gave `SIGNOFF PASS` for
 `sce_partition` (27 checks; the locked limits were compared in a run of their
 own, and `signoff run --release` passed with 29 checks) and `SIGNOFF FAIL`
 for `pekan_sce`, which is not signed off. Besides the sparse lists below,
@@ -57,7 +57,7 @@ path in func and mbist, where the top's ECO read +1.4 ps before it rerouted
 left by the ECO's detailed route, which is bounded to two iterations. Of the own checks, flat timing failed at SS in
 func and mbist (-75.5 ps from `scan_in[0]` into `u_partition0`, through a
 440.6 ps hold cell of the partition's shift repair). signoff/pending lists
-each miss. The other checks of the top that had ended passed, crossings, equivalence,
+each miss. The other checks of the top passed, DRC, crossings, equivalence,
 electrical, clocks and IR drop among them, with setup and hold in shift,
 where `scan_en` is now timed (flat timing: `scan_en` reaches all 15,900 scan
 and clock gate enables, +27.8 ps of setup at SS and +26.2 ps of hold at FF).
@@ -86,8 +86,7 @@ review or a failing test, named in its commit message. The outlines are fixed
 with it (specification, Floorplan): `sce_partition` 123.714 x 89.640 um and
 `pekan_sce` 260.388 x 306.720 um, set as numbers in each level's settings.
 The floorplan stage stops when the content no longer fits them at the
-planned utilization. The top's own logic (47,130 cells in r27's synthesis
-log) is larger than the statement of work's estimate of
+planned utilization. The top's own logic (47,118 synthesized cells in r27) is larger than the statement of work's estimate of
 16,000, which was made before the map generator was designed (specification,
 Sizes). It is within sign-off's ceiling.
 
