@@ -306,8 +306,9 @@ check-bist: $(netlist_inputs)
 	scripts/bist_netlist.sh --stage $(NETLIST_STAGE) --bad
 
 # flat setup and hold across the hierarchy, then the bad cases, which run
-# whatever the first verdict: a clock that no design meets, and constraints
-# read before the clock tree, which take no reference register
+# whatever the first verdict: a clock that no design meets, constraints read
+# before the clock tree, which take no reference register, scan_en held in
+# shift, and an input freed from setup that reaches a functional register
 .PHONY: check-flat-timing
 check-flat-timing: $(PARTITION)/final.v $(TOP)/final.v
 	@status=0; scripts/flat_timing.sh || status=1; \
@@ -329,6 +330,13 @@ check-flat-timing: $(PARTITION)/final.v $(TOP)/final.v
 	  echo "flat timing with scan_en held in shift: rejected for another reason"; status=1; \
 	else \
 	  echo "flat timing with scan_en held in shift: rejected"; \
+	fi; \
+	if scripts/flat_timing.sh --modes func --sdc-dir tests/cases/flat_timing/setup_free > build/flat_timing/setup_free.log 2>&1; then \
+	  echo "flat timing passed with vox_in_valid free from setup, a failure was expected"; status=1; \
+	elif [ $$(grep -c 'vox_in_valid, free from setup, reaches' build/flat_timing/setup_free.log) -ne 2 ]; then \
+	  echo "flat timing with vox_in_valid free from setup: rejected for another reason"; status=1; \
+	else \
+	  echo "flat timing with vox_in_valid free from setup: rejected"; \
 	fi; \
 	exit $$status
 

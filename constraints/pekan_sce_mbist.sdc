@@ -65,6 +65,11 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 # sample, and chains 0 to 7 leave the partitions with 60% of a clk period
 # already spent inside them
 set_false_path -to $scan_outputs
+# each scan input of the clk chains reaches only the SI pin of its chain's
+# first flop, which takes it only with scan_en at 1; with scan_en held at 0
+# here no capture depends on it. Flat timing fails if one reaches any other
+# pin. Hold stays timed, and shift times setup at 40% of the shift period.
+set_false_path -setup -from [get_ports [lmap chain $clk_chains {format {scan_in[%d]} $chain}]]
 set_input_delay {*}$outside_tck -max [expr {0.4 * $tck_period}] [get_ports {scan_in[11]}]
 set_input_delay {*}$outside_tck -min 0 [get_ports {scan_in[11]}]
 set_output_delay {*}$outside_tck -max [expr {0.4 * $tck_period}] [get_ports {scan_out[11]}]

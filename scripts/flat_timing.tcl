@@ -60,7 +60,22 @@ proc ::sta::all_registers {args} {
   return $own
 }
 set ::clock_tree_built 1
+
+# setup-only false paths from ports, checked below
+set setup_false_ports {}
+rename set_false_path set_false_path_sdc
+proc set_false_path {args} {
+  set from [lsearch -exact $args -from]
+  if {"-setup" in $args && $from >= 0} {
+    foreach object [lindex $args $from+1] {
+      lappend ::setup_false_ports [get_full_name $object]
+    }
+  }
+  uplevel 1 [linsert $args 0 set_false_path_sdc]
+}
 source $::env(SDC)
+rename set_false_path {}
+rename set_false_path_sdc set_false_path
 
 # reference registers
 set own_pins [sta::all_registers -clock_pins]
@@ -164,6 +179,27 @@ if {$mode eq "shift"} {
     append line [format " %s %.1f ps" $check $worst]
   }
   puts $line
+}
+
+# a port that the constraints free from setup must reach only the scan input
+# of scan flops, which take it only with scan_en at 1; its hold paths, which
+# stay timed, give the pins it reaches
+foreach port $setup_false_ports {
+  set ends {}
+  foreach end [find_timing_paths -from [get_ports $port] -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend ends [get_property $end endpoint]
+  }
+  if {![llength $ends]} {
+    fail "$port, free from setup, reaches no register"
+  }
+  foreach pin $ends {
+    if {[catch {list [get_property $pin lib_pin_name] [get_property [get_cells -of_objects $pin] ref_name]} found]
+        || [lindex $found 0] ne "SI" || ![string match SDF* [lindex $found 1]]} {
+      fail "$port, free from setup, reaches [get_full_name $pin], which is not a scan flop's scan input"
+    }
+  }
+  puts "SETUP_FREE $mode $corner $port reaches [llength $ends] pin(s), each a scan flop's scan input"
 }
 
 # partition port budgets

@@ -1,12 +1,11 @@
 # read by the ECO stage alone, after backend.tcl, so that the stages before it
 # keep their stamps
 
-# In run r18 the router's own check found the same 761 markers on M1 and M2 of
-# the top read back in the iterations numbered 0 and 1, and iteration 2
-# stopped on DRT-1231 at a pin of a net that the ECO had not touched. The
-# changed nets are routed in iteration 0, so the top's detailed route ends
-# after iteration 1, and sign-off's routing and DRC checks judge the wires.
-set eco_route_iterations 1
+# On the top read back, the router's own check finds over a thousand M1 and
+# M2 spacing markers that sign-off does not find, and works on them in every
+# iteration (about 17 minutes each at 12 threads). Iteration 1 can still leave
+# shorts on the nets that the ECO changed, so the route ends after iteration 3.
+set eco_route_iterations 3
 
 # The threshold swaps keep each cell's pins and wires, so their estimate on
 # the extracted wires is sign-off's (run r21: setup +1.6 ps and hold +2.8 ps,
