@@ -96,7 +96,9 @@ scan_out[11]    out  1      4 ns          the last flop of chain 11
 The scan budgets are 40% of the 10 ns shift period. ``scan_en`` is timed in
 shift to the SE pin of every scan flop and the test enable of every clock
 gate, and the timing views carry its setup and hold. In the functional modes
-``scan_out`` shows the last flop of each chain and is not timed.
+``scan_out`` shows the last flop of each chain and is not timed, and
+``scan_in[10:0]`` is timed for hold only, since with ``scan_en`` at 0 no flop
+takes it.
 
 Clocks
 ------

@@ -48,7 +48,8 @@ chain 11 through the ``tck`` registers. In the RTL the chains are not stitched
 and ``scan_out`` is 0; the chains are inserted during layout. The scan ports
 are timed in shift, with 40% of the 10 ns shift period outside the block on
 each side. In func and mbist ``scan_out`` shows the last flop of each chain,
-is not sampled, and is not timed.
+is not sampled, and is not timed, and ``scan_in[10:0]``, which no flop takes
+with ``scan_en`` at 0, is timed for hold only.
 
 Input stream
 ~~~~~~~~~~~~

@@ -281,9 +281,12 @@ The project's own checks, each of which is shown failing on a bad input:
   counted from the top's own registers as sign-off counts them, and reports
   the paths that cross the partitions' boundary beside their budgets. In
   shift it also requires a setup and a hold check from `scan_en` at the SE
-  pin of every scan flop and clock gate of both levels. Its bad cases (600 ps
-  more uncertainty, constraints read before the clock tree, and shift with
-  `scan_en` held at 1) must fail.
+  pin of every scan flop and clock gate of both levels, and in every mode a
+  port that the constraints free from setup (`scan_in[10:0]` in func and
+  mbist) must reach scan flops' SI pins and nothing else. Its bad cases
+  (600 ps more uncertainty, constraints read before the clock tree, shift
+  with `scan_en` held at 1, and func with `vox_in_valid` freed from setup)
+  must fail.
 - `make check-ir-combined` adds the top's worst drop at a partition's supply
   pins to the partition's own worst drop, scales the sum to 1.25 times the
   load and compares it with 3% on each rail, and runs its bad cases.
