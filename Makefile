@@ -41,8 +41,6 @@ top: $(TOP)/final.gds $(TOP)/reports/final.rpt
 build/%/synth.hash: $$(RTL_$$*) flow/synth.tcl flow/abc_speed.script flow/%/settings.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-$(TOP)/synth.hash: flow/abc_unbuffered.script
-
 build/%/synth.v: build/%/synth.hash
 	@mkdir -p $(@D)/logs $(@D)/reports
 	$(call run_yosys,flow/synth.tcl,1_synth)

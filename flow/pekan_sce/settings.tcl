@@ -2,10 +2,7 @@
 set clock_period 941
 set synth_options {-booth -arith_tree}
 set adder_maps {kogge-stone}
-# ABC's own fanout buffering is left out at the top, where it added 5,843 of
-# 48,438 synthesized cells; the placement repair buffers the same nets on
-# their placed loads
-set abc_script abc_unbuffered.script
+set abc_script abc_speed.script
 set mapping_vts {LVT SLVT}
 set flop_vt LVT
 # SLVT goes to logic only: ABC buffers in SLVT would push its share past a quarter
