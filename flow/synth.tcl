@@ -81,6 +81,12 @@ puts $constraints "set_driving_cell BUFx4_ASAP7_75t_$tag"
 puts $constraints "set_load 10.0"
 close $constraints
 abc -script $::env(FLOW_DIR)/$abc_script -D $clock_period {*}$mapping_args {*}$dont_use_args -constr $build/abc.constr
+
+# ABC sizes its gates with its own buffers, but places them for no wire, and
+# placement removes every one of them (flow/global_place.tcl); they leave here,
+# so that the netlist written is the one placed
+chtype -set {$_BUF_} t:BUF*_ASAP7_75t_*
+opt_clean -purge
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$tag H -locell TIELOx1_ASAP7_75t_$tag L
