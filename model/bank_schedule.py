@@ -83,6 +83,28 @@ def even_plane_list(planes=6, rows=400):
             for plane in range(planes) for row in range(rows)]
 
 
+def even_rows_list(xs, ys, zs, count=None):
+    """every second x, y and z of a block: no voxel has a neighbor"""
+    keys = [make_key(x, y, z) for x in xs for y in ys for z in zs]
+    return keys[:count]
+
+
+def isolated_list(count=4000, extent=(100, 60, 64), seed=11):
+    """isolated voxels in a small block, so that most rows and planes hold some"""
+    generator = random.Random(seed)
+    taken = set()
+    voxels = []
+    while len(voxels) < count:
+        x, y, z = (generator.randrange(limit) for limit in extent)
+        near = any((x + i, y + j, z + k) in taken
+                   for i in (-1, 0, 1) for j in (-1, 0, 1) for k in (-1, 0, 1))
+        if near:
+            continue
+        taken.add((x, y, z))
+        voxels.append(make_key(x, y, z))
+    return sorted(voxels)
+
+
 def edge_list():
     """small blocks in the corners of the grid, where no neighbor may wrap"""
     voxels = set()
@@ -951,15 +973,15 @@ def neighbor_counts(keys):
     return counts
 
 
-def summarize(name, keys, result):
+def summarize(name, keys, result, match_cycles=MATCH_CYCLES):
     counts = neighbor_counts(keys)
-    target = MATCH_CYCLES * sum(counts)
+    target = match_cycles * sum(counts)
     matches = result["matches"]
     firsts = [cycle for cycle, _, _, first, _ in matches if first]
-    span = matches[-1][0] - matches[0][0] + MATCH_CYCLES if matches else 0
+    span = matches[-1][0] - matches[0][0] + match_cycles if matches else 0
     worst = (0, 0)
     for index in range(1, len(firsts)):
-        gap = firsts[index] - firsts[index - 1] - MATCH_CYCLES * counts[index - 1]
+        gap = firsts[index] - firsts[index - 1] - match_cycles * counts[index - 1]
         if gap > worst[0]:
             worst = (gap, index)
     voxels = len(keys)
@@ -985,20 +1007,26 @@ CASES = {
     "sparse": lambda: sparse_list(),
     "wall": lambda: wall_list(),
     "even_x": lambda: even_plane_list(),
+    "long_rows": lambda: even_rows_list(range(800, 808, 2), range(10, 58, 2), range(0, 64, 2), 2400),
+    "short_planes": lambda: even_rows_list(range(600, 700, 2), range(10, 22, 2), range(0, 16, 2)),
+    "isolated": lambda: isolated_list(),
 }
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--window", type=int, default=WINDOW)
+    parser.add_argument("--channels", type=int, default=IC_PER_CYCLE, choices=(4, 8),
+                        help="input channels per cycle, C")
     parser.add_argument("cases", nargs="*", default=list(CASES))
     arguments = parser.parse_args()
+    match_cycles = 16 // arguments.channels
     rows = []
     for name in arguments.cases:
         keys = CASES[name]()
-        result = run([keys], window=arguments.window)
-        rows.append(summarize(name, keys, result))
-    header = ("case", "voxels", "n", "cycles/voxel", f"{MATCH_CYCLES}n", "ratio", "writes", "row reads",
+        result = run([keys], window=arguments.window, match_cycles=match_cycles)
+        rows.append(summarize(name, keys, result, match_cycles))
+    header = ("case", "voxels", "n", "cycles/voxel", f"{match_cycles}n", "ratio", "writes", "row reads",
               "center reads", "worst gap", "at center")
     print("  ".join(f"{text:>12}" for text in header))
     for row in rows:
