@@ -46,7 +46,7 @@ module sce_mapgen
 );
 
   localparam int ROWS = 9;
-  localparam int SLOTS = 3;
+  localparam int SLOTS = 4;
 
   // window pointers are {wrap, index}, index 0 to SLOTS - 1
   function automatic logic [2:0] slot_after(input logic [2:0] pointer);
@@ -173,7 +173,7 @@ module sce_mapgen
   // rows
   logic [2:0] row_slot [ROWS];
   logic [2:0] row_target [ROWS];
-  logic [2:0] row_target_hot [ROWS];
+  logic [SLOTS-1:0] row_target_hot [ROWS];
   logic [2:0] row_finish_n;
   logic [ROWS-1:0] row_done;
   logic [ROWS-1:0] row_found;
@@ -230,7 +230,8 @@ module sce_mapgen
 
     sce_mapgen_row #(
       .DX(r / 3 - 1),
-      .DY(r % 3 - 1)
+      .DY(r % 3 - 1),
+      .SLOTS(SLOTS)
     ) u_row (
       .clk(clk),
       .rst_n(rst_n),

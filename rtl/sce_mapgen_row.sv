@@ -2,7 +2,8 @@ module sce_mapgen_row
   import sce_pkg::*;
 #(
   parameter int DX = 0,
-  parameter int DY = 0
+  parameter int DY = 0,
+  parameter int SLOTS = 4
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -48,7 +49,7 @@ module sce_mapgen_row
 
   output logic [2:0] slot,
   output logic [2:0] target,
-  output logic [2:0] target_hot,
+  output logic [SLOTS-1:0] target_hot,
   output logic done,
   output logic found,
   output logic [SEQ_BITS-1:0] pointer,
@@ -334,10 +335,10 @@ module sce_mapgen_row
   // state
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      // the window entry before the first one, {wrap 1, index 2}, and the first one
-      slot <= 3'b110;
+      // the window entry before the first one, {wrap 1, last index}, and the first one
+      slot <= {1'b1, 2'(SLOTS - 1)};
       target <= 3'b000;
-      target_hot <= 3'b001;
+      target_hot <= SLOTS'(1);
       done <= 1'b1;
       found <= 1'b0;
       pointer <= '0;
@@ -354,7 +355,7 @@ module sce_mapgen_row
       if (move_ok) begin
         slot <= target;
         target <= target_after;
-        target_hot <= 3'b001 << target_after[1:0];
+        target_hot <= SLOTS'(1) << target_after[1:0];
         present <= '0;
         found <= 1'b0;
         done <= next_status;
