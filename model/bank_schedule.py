@@ -325,6 +325,12 @@ class MapGen:
         self.hold_stage = (0, [0] * (ROWS + 1))
         self.release_pipe = [None] * RELEASE_STAGES
         self.table = []
+        self.scout_seq = 0
+        self.scout_x = 0
+        self.scout_open = False
+        self.scout_line = 0
+        self.scout_xs = [0] * 4
+        self.scout_fill = 0
         self.last_x = 0
         self.lookup_row = 0
         self.lookup_capture = None
@@ -346,7 +352,7 @@ class MapGen:
         self.started = False
         self.out = None
         self.out_hold = None
-        self.reads = {"row": 0, "center": 0, "forced": 0}
+        self.reads = {"row": 0, "center": 0, "forced": 0, "scout": 0}
 
     def slot(self, pointer):
         return self.slots[pointer % self.window]
@@ -426,8 +432,9 @@ class MapGen:
         if self.lookup_capture is not None:
             lookup_starts = self.lookup_capture + (self.starts(self.lookup_capture[1]),)
 
-        # center fetch
+        # center fetch and plane scout
         fetch = self.evaluate_fetch(written, bus)
+        scout = self.evaluate_scout(written, bus, eol_known, eol)
 
         # read arbitration
         requests = []
@@ -442,6 +449,8 @@ class MapGen:
         ask_first = [row.slot == fhead for row in self.rows]
         if fetch["request"] is not None:
             requests.append(("center", fetch["request"]))
+        if scout["request"] is not None:
+            requests.append(("scout", scout["request"]))
         read = None
         for owner, line in requests:
             if self.pending_valid and line == self.pending_line:
@@ -557,12 +566,12 @@ class MapGen:
         # commit plane table
         while self.table and distance(self.table[0][0], release) > RING_DEPTH:
             self.table.pop(0)
+        if scout["push"] is not None:
+            self.table.append(scout["push"])
+        self.commit_scout(scout)
         plane = inputs["plane"]
         if plane is not None:
-            seq, x, first = plane
-            if not first and len(self.table) < TABLE_DEPTH:
-                self.table.append((seq, x, self.last_x))
-            self.last_x = x
+            self.last_x = plane[1]
 
         # commit read request
         # the line address is registered in front of the banks, so a read
@@ -735,6 +744,54 @@ class MapGen:
             row.count = result["count"]
             row.present = result["present"]
             row.found = result["found"]
+
+    # plane scout: reads the ring ahead of the rows and enters each plane start
+    # of the current list in the table while the table has room
+
+    def evaluate_scout(self, written, bus, eol_known, eol):
+        result = {"capture": None, "request": None, "push": None, "next": None, "clear": False}
+        seq = self.scout_seq
+        line = seq >> 2
+        slot = seq & 3
+        if bus is not None and bus[0] == line and (self.scout_line != line or bus[2] > self.scout_fill):
+            result["capture"] = bus
+        if behind(seq, self.release):
+            result["next"] = (self.release, 0, False)
+            result["clear"] = True
+            return result
+        if eol_known and seq == eol:
+            result["next"] = (seq, self.scout_x, False)
+            return result
+        live = sum(1 for entry in self.table if distance(entry[0], self.release) <= RING_DEPTH)
+        room = live < TABLE_DEPTH
+        limit = self.scout_fill
+        if eol_known and eol >> 2 == line:
+            limit = min(limit, eol & 3)
+        if self.scout_line == line and slot < limit:
+            if not self.scout_open:
+                result["next"] = ((seq + 1) & SEQ_MASK, self.scout_xs[slot], True)
+                return result
+            for position in range(slot, limit):
+                if self.scout_xs[position] != self.scout_x:
+                    if room:
+                        start = (line * 4 + position) & SEQ_MASK
+                        result["push"] = (start, self.scout_xs[position], self.scout_x)
+                        result["next"] = ((start + 1) & SEQ_MASK, self.scout_xs[position], True)
+                    return result
+            result["next"] = ((line * 4 + limit) & SEQ_MASK, self.scout_x, True)
+            return result
+        if room and 0 < distance(written, seq) <= RING_DEPTH:
+            result["request"] = line
+        return result
+
+    def commit_scout(self, scout):
+        if scout["next"] is not None:
+            self.scout_seq, self.scout_x, self.scout_open = scout["next"]
+        if scout["clear"]:
+            self.scout_fill = 0
+        elif scout["capture"] is not None:
+            self.scout_line, keys, self.scout_fill = scout["capture"]
+            self.scout_xs = [key_fields(key)[0] for key in keys]
 
     def starts(self, plane):
         """second stage: table entries inside the current list that start the plane"""

@@ -341,13 +341,15 @@ module sce_mapgen
     center_keys <= bus_keys;
   end
 
-  // read arbitration: overflow read, rows at the oldest center, other rows, center fetch
+  // read arbitration: overflow read, rows at the oldest center, other rows, center fetch, plane scout
   logic forced_ready;
   logic forced_read;
   logic read_valid;
   logic [8:0] read_line;
+  logic scout_request;
+  logic [8:0] scout_line;
 
-  localparam int ASKERS = 2 * ROWS + 2;
+  localparam int ASKERS = 2 * ROWS + 3;
 
   logic [ASKERS-1:0] asking;
   logic [8:0] asked_line [ASKERS];
@@ -375,8 +377,10 @@ module sce_mapgen
       asked_line[1 + ROWS + r] = row_request_line[r];
       asking[1 + ROWS + r] = !freeze && row_request[r] && !ask_first[r];
     end
-    asked_line[ASKERS - 1] = fetch_line;
-    asking[ASKERS - 1] = fetch_request;
+    asked_line[ASKERS - 2] = fetch_line;
+    asking[ASKERS - 2] = fetch_request;
+    asked_line[ASKERS - 1] = scout_line;
+    asking[ASKERS - 1] = scout_request;
     for (int i = 0; i < ASKERS; i++) begin
       if ((pending_valid && pending_line == asked_line[i]) || (request_valid && request_line == asked_line[i])) begin
         asking[i] = 1'b0;
@@ -688,9 +692,12 @@ module sce_mapgen
     .clear(clear),
     .scan_en(scan_en),
     .plane_valid(plane_valid),
-    .plane_seq(plane_seq),
     .plane_x(plane_x),
-    .plane_first(plane_first),
+    .bus_valid(bus_valid),
+    .bus_line(bus_line),
+    .bus_keys(bus_keys),
+    .bus_fill(bus_fill),
+    .seq_written(seq_written),
     .seq_release(release_point),
     .list_start(list_start),
     .start_ahead(start_ahead),
@@ -700,6 +707,8 @@ module sce_mapgen
     .row_plane(row_plane),
     .row_done(row_done),
     .row_found(row_found),
+    .scout_request(scout_request),
+    .scout_line(scout_line),
     .last_x(last_x),
     .jump_valid(jump_valid),
     .jump_row(jump_row),

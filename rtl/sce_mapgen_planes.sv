@@ -7,10 +7,15 @@ module sce_mapgen_planes
   input  logic scan_en,
 
   input  logic plane_valid,
-  input  logic [SEQ_BITS-1:0] plane_seq,
   input  logic [10:0] plane_x,
-  input  logic plane_first,
 
+  // line read arriving this cycle
+  input  logic bus_valid,
+  input  logic [8:0] bus_line,
+  input  logic [4*COORD_BITS-1:0] bus_keys,
+  input  logic [2:0] bus_fill,
+
+  input  logic [SEQ_BITS-1:0] seq_written,
   input  logic [SEQ_BITS-1:0] seq_release,
   input  logic [SEQ_BITS-1:0] list_start,
   input  logic start_ahead,
@@ -22,6 +27,8 @@ module sce_mapgen_planes
   input  logic [8:0] row_done,
   input  logic [8:0] row_found,
 
+  output logic scout_request,
+  output logic [8:0] scout_line,
   output logic [10:0] last_x,
   output logic jump_valid,
   output logic [3:0] jump_row,
@@ -57,7 +64,116 @@ module sce_mapgen_planes
     end
   end
 
-  assign push = plane_valid && !plane_first && (kept != '1);
+  // plane scout: it reads the ring ahead of the rows and enters each plane
+  // start of the current list while an entry is free
+  logic [SEQ_BITS-1:0] scout_seq;
+  logic [10:0] scout_x;
+  logic scout_open;
+  logic [8:0] held_line;
+  logic [10:0] held_x [4];
+  logic [2:0] held_fill;
+  logic [8:0] seq_line;
+  logic [1:0] seq_slot;
+  logic [SEQ_BITS-1:0] scout_age;
+  logic [SEQ_BITS-1:0] scout_gap;
+  logic scout_behind;
+  logic scout_at_end;
+  logic room;
+  logic [2:0] limit_fill;
+  logic scout_ready;
+  logic scout_capture;
+  logic [3:0] change;
+  logic change_exists;
+  logic [1:0] change_slot;
+
+  assign seq_line = scout_seq[10:2];
+  assign seq_slot = scout_seq[1:0];
+  assign scout_age = seq_release - scout_seq;
+  assign scout_gap = seq_written - scout_seq;
+  assign scout_behind = (scout_age != '0) && !scout_age[10];
+  assign scout_at_end = eol_known && (scout_seq == eol_seq);
+  assign room = kept != '1;
+  assign scout_capture = bus_valid && (bus_line == seq_line) && ((held_line != seq_line) || (bus_fill > held_fill));
+
+  always_comb begin
+    limit_fill = held_fill;
+    if (eol_known && (eol_seq[10:2] == seq_line) && ({1'b0, eol_seq[1:0]} < held_fill)) begin
+      limit_fill = {1'b0, eol_seq[1:0]};
+    end
+  end
+
+  assign scout_ready = (held_line == seq_line) && ({1'b0, seq_slot} < limit_fill);
+
+  always_comb begin
+    change_exists = 1'b0;
+    change_slot = 2'd0;
+    for (int s = 3; s >= 0; s--) begin
+      change[s] = (2'(s) >= seq_slot) && (3'(s) < limit_fill) && (held_x[s] != scout_x);
+      if (change[s]) begin
+        change_exists = 1'b1;
+        change_slot = 2'(s);
+      end
+    end
+  end
+
+  assign push = !scout_behind && !scout_at_end && scout_ready && scout_open && change_exists && room;
+  assign scout_request = !scout_behind && !scout_at_end && !scout_ready && room
+                         && (scout_gap != '0) && (scout_gap <= SEQ_BITS'(RING_DEPTH));
+  assign scout_line = seq_line;
+
+  logic [SEQ_BITS-1:0] plane_seq;
+  logic [10:0] start_x;
+
+  assign plane_seq = {seq_line, change_slot};
+  assign start_x = held_x[change_slot];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      scout_seq <= '0;
+      scout_x <= '0;
+      scout_open <= 1'b0;
+      held_fill <= '0;
+    end else begin
+      if (scout_behind) begin
+        scout_seq <= seq_release;
+        scout_x <= '0;
+        scout_open <= 1'b0;
+      end else if (scout_at_end) begin
+        scout_open <= 1'b0;
+      end else if (scout_ready && !scout_open) begin
+        scout_seq <= scout_seq + SEQ_BITS'(1);
+        scout_x <= held_x[seq_slot];
+        scout_open <= 1'b1;
+      end else if (scout_ready && !change_exists) begin
+        scout_seq <= {seq_line, 2'd0} + SEQ_BITS'(limit_fill);
+      end else if (push) begin
+        scout_seq <= plane_seq + SEQ_BITS'(1);
+        scout_x <= start_x;
+      end
+      if (scout_behind) begin
+        held_fill <= '0;
+      end else if (scout_capture) begin
+        held_fill <= bus_fill;
+      end
+    end
+  end
+
+  logic held_clock;
+
+  sce_clock_gate u_held_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(scout_capture && !scout_behind),
+    .test_enable(scan_en),
+    .gclk(held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_line <= bus_line;
+    for (int s = 0; s < 4; s++) begin
+      held_x[s] <= bus_keys[COORD_BITS*s + X_LSB +: 11];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -88,8 +204,8 @@ module sce_mapgen_planes
 
     always_ff @(posedge entry_clock) begin
       seq_q <= plane_seq;
-      x_q <= plane_x;
-      previous_q <= last_x;
+      x_q <= start_x;
+      previous_q <= scout_x;
     end
 
     assign entry_seq[i] = seq_q;
