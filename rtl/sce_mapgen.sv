@@ -46,7 +46,7 @@ module sce_mapgen
 );
 
   localparam int ROWS = 9;
-  localparam int SLOTS = 4;
+  localparam int SLOTS = 3;
 
   // window pointers are {wrap, index}, index 0 to SLOTS - 1
   function automatic logic [2:0] slot_after(input logic [2:0] pointer);
