@@ -780,7 +780,9 @@ class MapGen:
                     return result
             result["next"] = ((line * 4 + limit) & SEQ_MASK, self.scout_x, True)
             return result
-        if room and 0 < distance(written, seq) <= RING_DEPTH:
+        # the scout reads only while two entries are free, which leaves the bank
+        # port to the rows when the table is nearly full
+        if live < TABLE_DEPTH - 1 and 0 < distance(written, seq) <= RING_DEPTH:
             result["request"] = line
         return result
 

@@ -117,7 +117,22 @@ module sce_mapgen_planes
   end
 
   assign push = !scout_behind && !scout_at_end && scout_ready && scout_open && change_exists && room;
-  assign scout_request = !scout_behind && !scout_at_end && !scout_ready && room
+  // the scout reads only while two entries are free, which leaves the bank
+  // port to the rows when the table is nearly full
+  logic two_free;
+
+  always_comb begin
+    two_free = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int j = i + 1; j < DEPTH; j++) begin
+        if (!kept[i] && !kept[j]) begin
+          two_free = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign scout_request = !scout_behind && !scout_at_end && !scout_ready && two_free
                          && (scout_gap != '0) && (scout_gap <= SEQ_BITS'(RING_DEPTH));
   assign scout_line = seq_line;
 
