@@ -1054,6 +1054,7 @@ def summarize(name, keys, result, match_cycles=MATCH_CYCLES):
         "writes": result["writes"] / voxels,
         "row_reads": result["reads"]["row"] / voxels,
         "center_reads": result["reads"]["center"] / voxels,
+        "scout_reads": result["reads"]["scout"] / voxels,
         "forced_reads": result["reads"]["forced"] / voxels,
         "worst_gap": worst[0],
         "worst_center": worst[1],
@@ -1086,13 +1087,14 @@ def main():
         result = run([keys], window=arguments.window, match_cycles=match_cycles)
         rows.append(summarize(name, keys, result, match_cycles))
     header = ("case", "voxels", "n", "cycles/voxel", f"{match_cycles}n", "ratio", "writes", "row reads",
-              "center reads", "worst gap", "at center")
+              "center reads", "scout reads", "worst gap", "at center")
     print("  ".join(f"{text:>12}" for text in header))
     for row in rows:
         print("  ".join(f"{value:>12}" for value in (
             row["case"], row["voxels"], f"{row['n']:.2f}", f"{row['cycles_per_voxel']:.3f}",
             f"{row['target']:.3f}", f"{row['ratio']:.4f}", f"{row['writes']:.3f}",
-            f"{row['row_reads']:.3f}", f"{row['center_reads']:.3f}", row["worst_gap"],
+            f"{row['row_reads']:.3f}", f"{row['center_reads']:.3f}", f"{row['scout_reads']:.3f}",
+            row["worst_gap"],
             row["worst_center"])))
         if not row["finished"]:
             print(f"{row['case']}: did not finish", file=sys.stderr)
