@@ -70,7 +70,7 @@ module sce_mapgen_planes
   logic [10:0] scout_x;
   logic scout_open;
   logic [8:0] held_line;
-  logic [10:0] held_x [4];
+  logic [4*11-1:0] held_x;
   logic [2:0] held_fill;
   logic [8:0] seq_line;
   logic [1:0] seq_slot;
@@ -108,7 +108,7 @@ module sce_mapgen_planes
     change_exists = 1'b0;
     change_slot = 2'd0;
     for (int s = 3; s >= 0; s--) begin
-      change[s] = (2'(s) >= seq_slot) && (3'(s) < limit_fill) && (held_x[s] != scout_x);
+      change[s] = (2'(s) >= seq_slot) && (3'(s) < limit_fill) && (held_x[11*s +: 11] != scout_x);
       if (change[s]) begin
         change_exists = 1'b1;
         change_slot = 2'(s);
@@ -140,7 +140,7 @@ module sce_mapgen_planes
   logic [10:0] start_x;
 
   assign plane_seq = {seq_line, change_slot};
-  assign start_x = held_x[change_slot];
+  assign start_x = held_x[11*change_slot +: 11];
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -157,7 +157,7 @@ module sce_mapgen_planes
         scout_open <= 1'b0;
       end else if (scout_ready && !scout_open) begin
         scout_seq <= scout_seq + SEQ_BITS'(1);
-        scout_x <= held_x[seq_slot];
+        scout_x <= held_x[11*seq_slot +: 11];
         scout_open <= 1'b1;
       end else if (scout_ready && !change_exists) begin
         scout_seq <= {seq_line, 2'd0} + SEQ_BITS'(limit_fill);
@@ -186,7 +186,7 @@ module sce_mapgen_planes
   always_ff @(posedge held_clock) begin
     held_line <= bus_line;
     for (int s = 0; s < 4; s++) begin
-      held_x[s] <= bus_keys[COORD_BITS*s + X_LSB +: 11];
+      held_x[11*s +: 11] <= bus_keys[COORD_BITS*s + X_LSB +: 11];
     end
   end
 
