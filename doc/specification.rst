@@ -280,8 +280,12 @@ range, so the row goes on from where its scan stopped. While its head is still
 unknown, a row takes over the pointer of the row one y step up when that row's
 lower bound is at or below its own. The bounds are compared a cycle ahead, so
 the pointer is checked again when it is taken. A row whose dx plane starts
-later jumps to that plane's first voxel, which the ingress records in a table
-of plane starts. A takeover or a jump replaces the row's compare in that cycle.
+later jumps to the first voxel at or above that plane, taken from a table of
+four plane starts. A plane scout fills the table. It reads the ring in order
+ahead of the rows and enters each voxel of the current list whose x differs
+from the voxel before it, so the table holds the plane starts nearest the
+release however many planes the ring holds. A takeover or a jump replaces the
+row's compare in that cycle.
 The bank schedule, with its access budget per voxel, is given in
 ``Coordinate bank schedule``.
 
