@@ -41,11 +41,14 @@ constraints, each of which the ingress and the voxel ring keep:
 
 Key data, `slot_free`, `result_empty` and the swap inputs are free.
 
-Without the plane constraints the check fails within nine cycles: two plane
-table entries hit at once, `jump_seq` becomes the OR of their sequence
-numbers, and a row jumps more than a ring past the release. Without the room
-check on `seq_written` it fails within fifteen cycles, since the written
-pointer can then lap the release.
+The plane table is filled by the map generator's plane scout from the key
+data, which is free here, so the plane constraints now bear only on the plane
+of each list end. Free keys can place two table entries over one plane, which
+the ingress's key order rules out in a run, and `jump_seq` is then the OR of
+their sequence numbers. When the ingress still filled the table, the check
+failed within nine cycles without the plane constraints for that reason.
+Without the room check on `seq_written` it fails within fifteen cycles, since
+the written pointer can then lap the release.
 
 Tasks
 -----
