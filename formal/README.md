@@ -98,6 +98,10 @@ constraint gave the same: the fault case failed after 161 seconds, the bounded
 task passed after 200 seconds, and `abc pdr` timed out after 1,201 seconds
 without a status, its last frame being 7.
 
+With the plane scout in the map generator, a run of `formal/behind_proof.sh`
+gave: the fault case failed after 144 seconds, the bounded task passed its 14
+cycles after 151 seconds, and `abc pdr` timed out after 1,202 seconds.
+
 Helper assertions for the induction were tried, 66 of them over the release
 stages, the window's records, the list-end queue, the plane table and the rows'
 line registers. They compare sequence numbers by their offset ahead of the
