@@ -121,10 +121,10 @@ def edge_list():
     return sorted(voxels)
 
 
-def overflow_list(per_plane=1500, planes=2, width=30):
+def overflow_list(per_plane=1500, planes=2, width=30, first=0, step=1):
     height = per_plane // width
-    return [make_key(x, y, z)
-            for x in range(planes) for y in range(width) for z in range(height)]
+    return [make_key(first + step * plane, y, z)
+            for plane in range(planes) for y in range(width) for z in range(height)]
 
 
 # environment: ingress, ring and result slots
@@ -284,6 +284,8 @@ class Slot:
         self.key = 0
         self.first = False
         self.same = False
+        self.gap_below = False
+        self.skip = False
         self.done = [False] * ROWS
         self.pointer = [0] * ROWS
         self.present = [0] * ROWS
@@ -332,6 +334,8 @@ class MapGen:
         self.scout_xs = [0] * 4
         self.scout_fill = 0
         self.last_x = 0
+        self.gap_valid = False
+        self.gap_x = 0
         self.lookup_row = 0
         self.lookup_capture = None
         self.lookup_starts = None
@@ -517,8 +521,11 @@ class MapGen:
         self.lookup_starts = lookup_starts
         self.lookup_row = (self.lookup_row + 1) % ROWS
 
-        # commit fetch
-        self.commit_fetch(fetch)
+        # commit fetch, with the skip marks of the entries as they stand
+        for entry in self.slots:
+            entry.skip = (not entry.status and entry.gap_below and self.gap_valid and not eol_known
+                          and key_fields(entry.key)[0] == self.gap_x)
+        self.commit_fetch(fetch, self.gap_valid and not eol_known)
 
         # commit finish
         self.start_ahead = self.start_ahead and behind(self.release, self.list_start)
@@ -571,6 +578,12 @@ class MapGen:
         self.commit_scout(scout)
         plane = inputs["plane"]
         if plane is not None:
+            # the latest plane whose next plane lies two or more x steps on
+            if plane[2]:
+                self.gap_valid = False
+            elif plane[1] - self.last_x >= 2:
+                self.gap_valid = True
+                self.gap_x = self.last_x
             self.last_x = plane[1]
 
         # commit read request
@@ -678,6 +691,14 @@ class MapGen:
             return
         row.done = False
         row.prefix, row.low, row.high, row.zc, row.empty = row_bounds(entry.key, row.dx, row.dy)
+        # a dx = -1 row whose planes x - 1 and x + 1 hold no voxel needs nothing
+        # before its center, now or later, so it finishes at the center at once;
+        # a row with a recorded key compares, so that its flag stays as defined
+        if row.dx < 0 and entry.skip and not row.recorded_valid:
+            row.done = True
+            row.pointer = entry.seq
+            self.new_records.append((target, row.index, entry.seq, 0, True, False))
+            return
         # a row whose next center has another (x, y) has passed only keys below its
         # new range, so it goes on from where its scan stopped instead of its head
         if entry.first:
@@ -838,14 +859,15 @@ class MapGen:
             result["request"] = line
         return result
 
-    def commit_fetch(self, fetch):
+    def commit_fetch(self, fetch, gap_known=False):
         if fetch["capture"] is not None:
             self.center_line, keys, self.center_fill = fetch["capture"]
             self.center_keys = list(keys)
         if fetch["insert"] is None:
             return
         kind, key = fetch["insert"]
-        last = self.slot(self.tail - 1).key
+        previous = self.slot(self.tail - 1)
+        last = previous.key
         entry = self.slot(self.tail)
         entry.__init__()
         entry.seq = self.fetch_seq
@@ -857,6 +879,15 @@ class MapGen:
             entry.key = key
             entry.first = self.fetch_first
             entry.same = (key >> 6) == (last >> 6)
+            x = key_fields(key)[0]
+            last_x = key_fields(last)[0]
+            if self.fetch_first:
+                entry.gap_below = True
+            elif x != last_x:
+                entry.gap_below = x - last_x >= 2
+            else:
+                entry.gap_below = previous.gap_below
+            entry.skip = entry.gap_below and gap_known and x == self.gap_x
             self.fetch_first = False
             self.fetch_seq = (self.fetch_seq + 1) & SEQ_MASK
         self.tail += 1

@@ -141,6 +141,8 @@ module sce_mapgen
   logic entry_status [SLOTS];
   logic entry_first [SLOTS];
   logic entry_same [SLOTS];
+  logic entry_gap_below [SLOTS];
+  logic entry_skip [SLOTS];
   logic [SEQ_BITS-1:0] entry_seq [SLOTS];
   logic [COORD_BITS-1:0] entry_key [SLOTS];
   logic [ROWS-1:0] entry_done [SLOTS];
@@ -203,6 +205,11 @@ module sce_mapgen
   logic jump_valid;
   logic [3:0] jump_row;
   logic [SEQ_BITS-1:0] jump_seq;
+  logic gap_valid;
+  logic [10:0] gap_x;
+  logic gap_known;
+
+  assign gap_known = gap_valid && !eol_known;
 
   assign seq_release = release_point;
 
@@ -249,6 +256,7 @@ module sce_mapgen
       .next_status(entry_status[target_index]),
       .next_first(entry_first[target_index]),
       .next_same(entry_same[target_index]),
+      .next_skip(entry_skip[target_index]),
       .next_at_finish(~row_finish_n == row_target[r]),
       .next_seq(target_seq),
       .next_key(target_key),
@@ -325,6 +333,24 @@ module sce_mapgen
   // same (x, y) as the center inserted before, unused by a list's first center
   assign last_index = (tail[1:0] == 2'd0) ? 2'(SLOTS - 1) : tail[1:0] - 2'd1;
   assign fetch_same = fetch_key[X_MSB:Y_LSB] == entry_key[last_index][X_MSB:Y_LSB];
+
+  // plane x - 1 of the list holds no voxel, known from the center before
+  logic [10:0] fetch_x;
+  logic [10:0] before_x;
+  logic fetch_gap_below;
+
+  assign fetch_x = fetch_key[X_MSB:X_LSB];
+  assign before_x = entry_key[last_index][X_MSB:X_LSB];
+
+  always_comb begin
+    if (fetch_first) begin
+      fetch_gap_below = 1'b1;
+    end else if (fetch_x != before_x) begin
+      fetch_gap_below = {1'b0, fetch_x} > {1'b0, before_x} + 12'd1;
+    end else begin
+      fetch_gap_below = entry_gap_below[last_index];
+    end
+  end
 
   logic center_clock;
 
@@ -511,6 +537,7 @@ module sce_mapgen
     logic status_q;
     logic first_q;
     logic same_q;
+    logic gap_below_q;
     logic [SEQ_BITS-1:0] seq_q;
     logic [COORD_BITS-1:0] key_q;
 
@@ -518,6 +545,7 @@ module sce_mapgen
       status_q <= insert_status;
       first_q <= insert_center && fetch_first;
       same_q <= fetch_same;
+      gap_below_q <= fetch_gap_below;
       seq_q <= fetch_seq;
       key_q <= fetch_key;
     end
@@ -525,8 +553,26 @@ module sce_mapgen
     assign entry_status[s] = status_q;
     assign entry_first[s] = first_q;
     assign entry_same[s] = same_q;
+    assign entry_gap_below[s] = gap_below_q;
     assign entry_seq[s] = seq_q;
     assign entry_key[s] = key_q;
+
+    // the dx = -1 rows skip a center whose planes x - 1 and x + 1 hold no
+    // voxel, and only while no list end is queued, so that the gap record is
+    // of the center's list
+    logic skip_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        skip_q <= 1'b0;
+      end else if (insert_here) begin
+        skip_q <= insert_center && fetch_gap_below && gap_known && (fetch_x == gap_x);
+      end else begin
+        skip_q <= !status_q && gap_below_q && gap_known && (key_q[X_MSB:X_LSB] == gap_x);
+      end
+    end
+
+    assign entry_skip[s] = skip_q;
 
     // done marks, records and the result flag
     logic [ROWS-1:0] write_record;
@@ -693,6 +739,7 @@ module sce_mapgen
     .scan_en(scan_en),
     .plane_valid(plane_valid),
     .plane_x(plane_x),
+    .plane_first(plane_first),
     .bus_valid(bus_valid),
     .bus_line(bus_line),
     .bus_keys(bus_keys),
@@ -710,6 +757,8 @@ module sce_mapgen
     .scout_request(scout_request),
     .scout_line(scout_line),
     .last_x(last_x),
+    .gap_valid(gap_valid),
+    .gap_x(gap_x),
     .jump_valid(jump_valid),
     .jump_row(jump_row),
     .jump_seq(jump_seq)

@@ -8,6 +8,7 @@ module sce_mapgen_planes
 
   input  logic plane_valid,
   input  logic [10:0] plane_x,
+  input  logic plane_first,
 
   // line read arriving this cycle
   input  logic bus_valid,
@@ -30,6 +31,8 @@ module sce_mapgen_planes
   output logic scout_request,
   output logic [8:0] scout_line,
   output logic [10:0] last_x,
+  output logic gap_valid,
+  output logic [10:0] gap_x,
   output logic jump_valid,
   output logic [3:0] jump_row,
   output logic [SEQ_BITS-1:0] jump_seq
@@ -200,6 +203,35 @@ module sce_mapgen_planes
         last_x <= plane_x;
       end
     end
+  end
+
+  // latest plane of the ingress's list whose next plane lies two or more x steps on
+  logic gap_found;
+
+  assign gap_found = plane_valid && !plane_first && ({1'b0, plane_x} > {1'b0, last_x} + 12'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      gap_valid <= 1'b0;
+    end else if (plane_valid && plane_first) begin
+      gap_valid <= 1'b0;
+    end else if (gap_found) begin
+      gap_valid <= 1'b1;
+    end
+  end
+
+  logic gap_clock;
+
+  sce_clock_gate u_gap_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(gap_found),
+    .test_enable(scan_en),
+    .gclk(gap_clock)
+  );
+
+  always_ff @(posedge gap_clock) begin
+    gap_x <= last_x;
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry

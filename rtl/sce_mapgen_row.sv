@@ -27,6 +27,7 @@ module sce_mapgen_row
   input  logic next_status,
   input  logic next_first,
   input  logic next_same,
+  input  logic next_skip,
   input  logic next_at_finish,
   input  logic [SEQ_BITS-1:0] next_seq,
   input  logic [COORD_BITS-1:0] next_key,
@@ -272,6 +273,11 @@ module sce_mapgen_row
   logic store;
 
   assign early_here = early && !done && (slot == finish);
+  // a dx = -1 row finishes a skipped center at once, parked on the center; a
+  // row with a recorded key compares instead, so that its flag stays as defined
+  logic skip;
+
+  assign skip = (DX < 0) && next_skip && !recorded_valid;
   assign move_ok = next_valid && (!(next_status || next_first) || next_at_finish);
   assign load = !early_here && !freeze && done && move_ok;
   assign load_center = load && !next_status;
@@ -301,7 +307,7 @@ module sce_mapgen_row
     if (early_here || freeze) begin
       scan_after = scan_index;
     end else if (done) begin
-      if (move_ok && (next_status || next_first)) begin
+      if (move_ok && (next_status || next_first || skip)) begin
         scan_after = next_seq;
       end else if (move_ok && next_same) begin
         scan_after = pointer;
@@ -325,7 +331,7 @@ module sce_mapgen_row
     end else begin
       behind <= behind_next;
       record_valid <= early_here || end_finish || (compare_now && compare_done);
-      status_valid <= load && next_status;
+      status_valid <= load && (next_status || skip);
     end
     status_slot <= target;
     record_slot <= slot;
@@ -358,12 +364,15 @@ module sce_mapgen_row
         target_hot <= SLOTS'(1) << target_after[1:0];
         present <= '0;
         found <= 1'b0;
-        done <= next_status;
+        done <= next_status || skip;
         // a row parked on a list end holds its sequence number, so the release can reach the end
         if (next_status || next_first) begin
           pointer <= next_seq;
           scan_index <= next_seq;
           recorded_valid <= 1'b0;
+        end else if (skip) begin
+          pointer <= next_seq;
+          scan_index <= next_seq;
         end else if (next_same) begin
           scan_index <= pointer;
         end else begin

@@ -100,6 +100,7 @@ CASES = {
                      schedule.sparse_list(40, 4, 5), schedule.dense_list(2, (0, 0, 0))], 0x0F0F, 0),
     "overflow_1500": ([schedule.overflow_list(1500, 2, 30)], 0, 0),
     "overflow_600": ([schedule.overflow_list(600, 4, 20)], 0, 0),
+    "overflow_gaps": ([schedule.overflow_list(1500, 3, 30, 1, 2), schedule.overflow_list(600, 4, 20, 1, 2)], 0, 0),
     "backpressure": ([schedule.dense_list(6)], 0xACE1, 0),
     "refused_reads": ([schedule.wall_list()], 0, 0x1D0F),
     "random_109": (random_lists(109), 0, 0),
