@@ -284,7 +284,6 @@ class Slot:
         self.key = 0
         self.first = False
         self.same = False
-        self.gap_below = False
         self.skip = False
         self.done = [False] * ROWS
         self.pointer = [0] * ROWS
@@ -309,6 +308,7 @@ class MapGen:
         self.issue = 0
         self.fetch_seq = 0
         self.fetch_first = True
+        self.gap_below = False
         self.fetch_list = 0
         self.center_line = 0
         self.center_keys = [0] * 4
@@ -432,6 +432,11 @@ class MapGen:
         lookup = self.lookup()
         capture = self.rows[self.lookup_row]
         lookup_capture = (capture.index, capture.prefix >> 11, not capture.done and not capture.found)
+        # the next row in turn that is still looking for its head
+        following = [(self.lookup_row + step) % ROWS for step in range(1, ROWS + 1)]
+        looking = [index for index in following
+                   if not self.rows[index].done and not self.rows[index].found]
+        lookup_row = looking[0] if looking else following[0]
         lookup_starts = None
         if self.lookup_capture is not None:
             lookup_starts = self.lookup_capture + (self.starts(self.lookup_capture[1]),)
@@ -519,12 +524,9 @@ class MapGen:
         self.jump_valid, self.jump_row, self.jump_seq = lookup
         self.lookup_capture = lookup_capture
         self.lookup_starts = lookup_starts
-        self.lookup_row = (self.lookup_row + 1) % ROWS
+        self.lookup_row = lookup_row
 
-        # commit fetch, with the skip marks of the entries as they stand
-        for entry in self.slots:
-            entry.skip = (not entry.status and entry.gap_below and self.gap_valid and not eol_known
-                          and key_fields(entry.key)[0] == self.gap_x)
+        # commit fetch
         self.commit_fetch(fetch, self.gap_valid and not eol_known)
 
         # commit finish
@@ -678,6 +680,8 @@ class MapGen:
     def load_center(self, row, target):
         entry = self.slot(target)
         skip = row.count
+        present = row.present
+        step = key_fields(entry.key)[2] - row.zc
         row.slot = target
         row.count = 0
         row.present = 0
@@ -707,6 +711,11 @@ class MapGen:
             row.recorded_valid = False
         elif not entry.same:
             row.pointer = (row.pointer + skip) & SEQ_MASK
+        elif row.dx == 0 and row.dy == 0:
+            # the center's own row passes the candidates of the center before that
+            # lie below its new range, which keeps it off the line before
+            passed = sum(1 for offset in range(3) if present >> offset & 1 and step > offset)
+            row.pointer = (row.pointer + passed) & SEQ_MASK
 
     def record(self, row, pointer, present):
         flag = (not row.empty) and row.recorded_valid and row.lower() <= row.recorded
@@ -866,8 +875,7 @@ class MapGen:
         if fetch["insert"] is None:
             return
         kind, key = fetch["insert"]
-        previous = self.slot(self.tail - 1)
-        last = previous.key
+        last = self.slot(self.tail - 1).key
         entry = self.slot(self.tail)
         entry.__init__()
         entry.seq = self.fetch_seq
@@ -879,15 +887,15 @@ class MapGen:
             entry.key = key
             entry.first = self.fetch_first
             entry.same = (key >> 6) == (last >> 6)
+            # the skip mark is set once, at insert: plane x - 1 holds no voxel, as
+            # the center before shows, and plane x + 1 none, from the gap record
             x = key_fields(key)[0]
             last_x = key_fields(last)[0]
             if self.fetch_first:
-                entry.gap_below = True
+                self.gap_below = True
             elif x != last_x:
-                entry.gap_below = x - last_x >= 2
-            else:
-                entry.gap_below = previous.gap_below
-            entry.skip = entry.gap_below and gap_known and x == self.gap_x
+                self.gap_below = x - last_x >= 2
+            entry.skip = self.gap_below and gap_known and x == self.gap_x
             self.fetch_first = False
             self.fetch_seq = (self.fetch_seq + 1) & SEQ_MASK
         self.tail += 1

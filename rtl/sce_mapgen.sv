@@ -141,7 +141,6 @@ module sce_mapgen
   logic entry_status [SLOTS];
   logic entry_first [SLOTS];
   logic entry_same [SLOTS];
-  logic entry_gap_below [SLOTS];
   logic entry_skip [SLOTS];
   logic [SEQ_BITS-1:0] entry_seq [SLOTS];
   logic [COORD_BITS-1:0] entry_key [SLOTS];
@@ -334,10 +333,14 @@ module sce_mapgen
   assign last_index = (tail[1:0] == 2'd0) ? 2'(SLOTS - 1) : tail[1:0] - 2'd1;
   assign fetch_same = fetch_key[X_MSB:Y_LSB] == entry_key[last_index][X_MSB:Y_LSB];
 
-  // plane x - 1 of the list holds no voxel, known from the center before
+  // the dx = -1 rows skip a center whose planes x - 1 and x + 1 hold no voxel;
+  // x - 1 is known from the center before, x + 1 from the gap record, which is
+  // of the center's list while no list end is queued
   logic [10:0] fetch_x;
   logic [10:0] before_x;
+  logic gap_below;
   logic fetch_gap_below;
+  logic fetch_skip;
 
   assign fetch_x = fetch_key[X_MSB:X_LSB];
   assign before_x = entry_key[last_index][X_MSB:X_LSB];
@@ -348,9 +351,11 @@ module sce_mapgen
     end else if (fetch_x != before_x) begin
       fetch_gap_below = {1'b0, fetch_x} > {1'b0, before_x} + 12'd1;
     end else begin
-      fetch_gap_below = entry_gap_below[last_index];
+      fetch_gap_below = gap_below;
     end
   end
+
+  assign fetch_skip = insert_center && fetch_gap_below && gap_known && (fetch_x == gap_x);
 
   logic center_clock;
 
@@ -537,7 +542,7 @@ module sce_mapgen
     logic status_q;
     logic first_q;
     logic same_q;
-    logic gap_below_q;
+    logic skip_q;
     logic [SEQ_BITS-1:0] seq_q;
     logic [COORD_BITS-1:0] key_q;
 
@@ -545,7 +550,7 @@ module sce_mapgen
       status_q <= insert_status;
       first_q <= insert_center && fetch_first;
       same_q <= fetch_same;
-      gap_below_q <= fetch_gap_below;
+      skip_q <= fetch_skip;
       seq_q <= fetch_seq;
       key_q <= fetch_key;
     end
@@ -553,26 +558,9 @@ module sce_mapgen
     assign entry_status[s] = status_q;
     assign entry_first[s] = first_q;
     assign entry_same[s] = same_q;
-    assign entry_gap_below[s] = gap_below_q;
+    assign entry_skip[s] = skip_q;
     assign entry_seq[s] = seq_q;
     assign entry_key[s] = key_q;
-
-    // the dx = -1 rows skip a center whose planes x - 1 and x + 1 hold no
-    // voxel, and only while no list end is queued, so that the gap record is
-    // of the center's list
-    logic skip_q;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n || clear) begin
-        skip_q <= 1'b0;
-      end else if (insert_here) begin
-        skip_q <= insert_center && fetch_gap_below && gap_known && (fetch_x == gap_x);
-      end else begin
-        skip_q <= !status_q && gap_below_q && gap_known && (key_q[X_MSB:X_LSB] == gap_x);
-      end
-    end
-
-    assign entry_skip[s] = skip_q;
 
     // done marks, records and the result flag
     logic [ROWS-1:0] write_record;
@@ -699,6 +687,7 @@ module sce_mapgen
       fetch_first <= 1'b1;
       fetch_list <= '0;
       center_fill <= '0;
+      gap_below <= 1'b0;
       eol_head <= '0;
       eol_count <= '0;
       list_start <= '0;
@@ -715,6 +704,7 @@ module sce_mapgen
       end else if (insert_center) begin
         fetch_first <= 1'b0;
         fetch_seq <= fetch_seq + SEQ_BITS'(1);
+        gap_below <= fetch_gap_below;
       end
       fetch_list <= fetch_list + 3'(insert_status) - 3'(eol_pop);
       eol_count <= eol_count + 3'(eol_push) - 3'(eol_pop);

@@ -278,6 +278,30 @@ module sce_mapgen_planes
 
   assign limit = eol_known ? (eol_seq - seq_release) : SEQ_BITS'(RING_DEPTH + 1);
 
+  // the next row in turn that is still looking for its head
+  logic [8:0] looking;
+  logic [8:0] after_lookup;
+  logic [8:0] later;
+  logic [3:0] lookup_next;
+
+  assign looking = ~row_done & ~row_found;
+  assign after_lookup = ~((9'd2 << lookup_row) - 9'd1);
+  assign later = looking & after_lookup;
+
+  always_comb begin
+    lookup_next = (lookup_row == 4'd8) ? 4'd0 : lookup_row + 4'd1;
+    for (int r = 8; r >= 0; r--) begin
+      if (looking[r]) begin
+        lookup_next = 4'(r);
+      end
+    end
+    for (int r = 8; r >= 0; r--) begin
+      if (later[r]) begin
+        lookup_next = 4'(r);
+      end
+    end
+  end
+
   // an entry written at this edge has its check in the next round
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -316,7 +340,7 @@ module sce_mapgen_planes
       starts_q <= '0;
       jump_valid <= 1'b0;
     end else begin
-      lookup_row <= (lookup_row == 4'd8) ? 4'd0 : lookup_row + 4'd1;
+      lookup_row <= lookup_next;
       capture_row <= lookup_row;
       wanted <= row_plane[12*lookup_row +: 12];
       eligible <= !row_done[lookup_row] && !row_found[lookup_row];

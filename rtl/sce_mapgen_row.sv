@@ -261,6 +261,30 @@ module sce_mapgen_row
   assign take_jump = jump_hit && (jump_gap != '0) && !jump_gap[10];
   assign jump_target = take_donor ? donor_target : jump_seq;
 
+  // the center's own row passes the candidates of the center before that lie
+  // below its new range, which keeps it off the line before; the other rows
+  // go back to their head
+  logic [1:0] passed;
+
+  if (DX == 0 && DY == 0) begin : g_pass
+    logic [5:0] center_z;
+    logic [6:0] step;
+    logic [2:0] below;
+
+    assign center_z = z_clipped ? 6'd0 : z_low + 6'd1;
+    assign step = {1'b0, next_z} - {1'b0, center_z};
+
+    always_comb begin
+      for (int i = 0; i < 3; i++) begin
+        below[i] = present[i] && !step[6] && (step[5:0] > 6'(i));
+      end
+    end
+
+    assign passed = 2'(below[0]) + 2'(below[1]) + 2'(below[2]);
+  end else begin : g_no_pass
+    assign passed = 2'd0;
+  end
+
   // every decision but the compare's own result comes from registers
   logic early_here;
   logic move_ok;
@@ -310,7 +334,7 @@ module sce_mapgen_row
       if (move_ok && (next_status || next_first || skip)) begin
         scan_after = next_seq;
       end else if (move_ok && next_same) begin
-        scan_after = pointer;
+        scan_after = pointer + SEQ_BITS'(passed);
       end
     end else if (behind) begin
       scan_after = seq_release;
@@ -374,7 +398,8 @@ module sce_mapgen_row
           pointer <= next_seq;
           scan_index <= next_seq;
         end else if (next_same) begin
-          scan_index <= pointer;
+          pointer <= pointer + SEQ_BITS'(passed);
+          scan_index <= pointer + SEQ_BITS'(passed);
         end else begin
           // every key passed for another (x, y) lies below the new range
           pointer <= scan_index;
