@@ -341,6 +341,7 @@ class MapGen:
         self.lookup_starts = None
         self.jump_valid = False
         self.jump_row = 0
+        self.jump_slot = None
         self.jump_seq = 0
         self.records = []
         self.early = False
@@ -426,12 +427,18 @@ class MapGen:
             if row.donor is not None and 0 < distance(row.donor, row.pointer) < RING_DEPTH:
                 jumps[row.index] = row.donor
                 continue
-            if self.jump_valid and self.jump_row == row.index:
+            # a hit for a row with dy = -1 or 0 also serves the rows of the same dx
+            # at the same center; a row with dy = +1 may sit a plane further on,
+            # past the end of the grid in y
+            if self.jump_valid and (self.jump_row == row.index or (
+                    self.jump_row % 3 != 2 and self.jump_row // 3 == row.index // 3
+                    and row.slot == self.jump_slot)):
                 if 0 < distance(self.jump_seq, row.pointer) < RING_DEPTH:
                     jumps[row.index] = self.jump_seq
         lookup = self.lookup()
         capture = self.rows[self.lookup_row]
-        lookup_capture = (capture.index, capture.prefix >> 11, not capture.done and not capture.found)
+        lookup_capture = (capture.index, capture.prefix >> 11, not capture.done and not capture.found,
+                          capture.slot)
         # the next row in turn that is still looking for its head
         following = [(self.lookup_row + step) % ROWS for step in range(1, ROWS + 1)]
         looking = [index for index in following
@@ -439,7 +446,8 @@ class MapGen:
         lookup_row = looking[0] if looking else following[0]
         lookup_starts = None
         if self.lookup_capture is not None:
-            lookup_starts = self.lookup_capture + (self.starts(self.lookup_capture[1]),)
+            lookup_starts = self.lookup_capture[:3] + (self.starts(self.lookup_capture[1]),
+                                                       self.lookup_capture[3])
 
         # center fetch and plane scout
         fetch = self.evaluate_fetch(written, bus)
@@ -522,6 +530,7 @@ class MapGen:
 
         # commit lookup
         self.jump_valid, self.jump_row, self.jump_seq = lookup
+        self.jump_slot = self.lookup_starts[4] if self.lookup_starts is not None else None
         self.lookup_capture = lookup_capture
         self.lookup_starts = lookup_starts
         self.lookup_row = lookup_row
@@ -836,7 +845,7 @@ class MapGen:
         """third stage: the row and plane taken two cycles earlier"""
         if self.lookup_starts is None:
             return (False, 0, 0)
-        index, plane, eligible, starts = self.lookup_starts
+        index, plane, eligible, starts, _ = self.lookup_starts
         for seq, _, _ in self.table:
             if seq in starts:
                 return (eligible, index, seq)

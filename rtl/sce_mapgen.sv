@@ -203,6 +203,9 @@ module sce_mapgen
   logic [COORD_BITS-1:0] victim_key;
   logic jump_valid;
   logic [3:0] jump_row;
+  logic [2:0] jump_slot;
+  logic [1:0] jump_group;
+  logic [9*3-1:0] row_slot_flat;
   logic [SEQ_BITS-1:0] jump_seq;
   logic gap_valid;
   logic [10:0] gap_x;
@@ -211,6 +214,20 @@ module sce_mapgen
   assign gap_known = gap_valid && !eol_known;
 
   assign seq_release = release_point;
+
+  // a plane hit for a row with dy = -1 or 0 also serves the rows of the same dx
+  // at the same center; a row with dy = +1 may sit a plane further on, past
+  // the end of the grid in y, so its hit serves it alone
+  logic jump_shared;
+
+  assign jump_group = (jump_row < 4'd3) ? 2'd0 : ((jump_row < 4'd6) ? 2'd1 : 2'd2);
+  assign jump_shared = (jump_row != 4'd2) && (jump_row != 4'd5) && (jump_row != 4'd8);
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      row_slot_flat[3*r +: 3] = row_slot[r];
+    end
+  end
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     logic [2:0] room;
@@ -269,7 +286,8 @@ module sce_mapgen
       .donor_enable((r % 3) != 2),
       .donor_pointer(row_pointer[(r % 3) != 2 ? r + 1 : r]),
       .donor_lower(row_lower[(r % 3) != 2 ? r + 1 : r]),
-      .jump_hit(jump_valid && (jump_row == 4'(r))),
+      .jump_hit(jump_valid && ((jump_row == 4'(r))
+                               || (jump_shared && (jump_group == 2'(r / 3)) && (row_slot[r] == jump_slot)))),
       .jump_seq(jump_seq),
       .slot(row_slot[r]),
       .target(row_target[r]),
@@ -744,6 +762,7 @@ module sce_mapgen
     .row_plane(row_plane),
     .row_done(row_done),
     .row_found(row_found),
+    .row_slot(row_slot_flat),
     .scout_request(scout_request),
     .scout_line(scout_line),
     .last_x(last_x),
@@ -751,6 +770,7 @@ module sce_mapgen
     .gap_x(gap_x),
     .jump_valid(jump_valid),
     .jump_row(jump_row),
+    .jump_slot(jump_slot),
     .jump_seq(jump_seq)
   );
 

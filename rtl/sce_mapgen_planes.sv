@@ -27,6 +27,7 @@ module sce_mapgen_planes
   input  logic [9*12-1:0] row_plane,
   input  logic [8:0] row_done,
   input  logic [8:0] row_found,
+  input  logic [9*3-1:0] row_slot,
 
   output logic scout_request,
   output logic [8:0] scout_line,
@@ -35,6 +36,7 @@ module sce_mapgen_planes
   output logic [10:0] gap_x,
   output logic jump_valid,
   output logic [3:0] jump_row,
+  output logic [2:0] jump_slot,
   output logic [SEQ_BITS-1:0] jump_seq
 );
 
@@ -264,6 +266,8 @@ module sce_mapgen_planes
   // start it, then take the first voxel at or above the plane
   logic [3:0] lookup_row;
   logic [3:0] capture_row;
+  logic [2:0] capture_slot;
+  logic [2:0] start_slot;
   logic [11:0] wanted;
   logic eligible;
   logic [3:0] start_row;
@@ -351,6 +355,9 @@ module sce_mapgen_planes
       jump_valid <= ((hit != '0) || beyond_list) && start_eligible;
     end
     jump_row <= start_row;
+    capture_slot <= row_slot[3*lookup_row +: 3];
+    start_slot <= capture_slot;
+    jump_slot <= start_slot;
     jump_seq <= (hit != '0) ? hit_seq : eol_seq;
   end
 
