@@ -23,7 +23,12 @@ center leaves the window once its last match has been picked, because the
 issue stage keeps its key and flag. A row takes its next center in the cycle
 after it finishes. When the new center has another (x, y), the row goes on
 from where its scan stopped instead of its head, so it does not read the
-head's line again.
+head's line again. When it has the same (x, y), the rows go back to their
+head, except the row of the center's own (x, y) (dx = 0, dy = 0). That row
+passes the candidates of the center before that lie below the new range,
+which are the first keys from its head. Its present bits and the step in z
+give their number, so with n near 1 it starts in the line that its register
+already holds instead of reading the line before.
 
 Plane starts
 ------------
@@ -40,20 +45,45 @@ release has passed it, so the table holds the four plane starts nearest the
 release however many planes the ring holds. A scout that the release has
 passed goes on from the release.
 
+The table is looked up for one row a cycle, the next row in turn that is
+neither finished nor past its head, and a hit reaches that row two cycles
+later. At a plane change only the rows that still search are visited. A hit
+for a row with dy = -1 or 0 also serves the other rows of its dx at the same
+center, which search the same plane. A row with dy = +1 may search the plane
+after it, when its y + 1 is past the grid, so its hit serves it alone.
+
 The plane table, the takeover from the row one y step up, and the last plane
 of each list remove the long scans at plane changes, beside walls and at the
-end of a list. Two long waits remain, both seen in the long-rows case:
+end of a list.
 
-- A row with dy = +1 whose row y + 1 is empty scans the whole of row y at the
-  first center of each y, one line every four cycles, since no takeover or
-  table serves it. With 32 voxels a row this costs 27 cycles at each new y.
-- A row whose dx plane is empty keeps its pointer on the first voxel of the
-  next plane, and the release stays there. The ring capacity rule
-  (specification, Ring capacity and overflow) counts that voxel as held, so
-  the release may not pass it. With 768 voxels in plane 800 and none in 799,
-  the ring holds sequences 0 to 1,023 until plane 800's last center, and the
-  first center of plane 802 waits 535 cycles for the ingress to write the
-  first voxel of plane 804.
+Planes beside empty planes
+--------------------------
+
+A row with dx = -1 whose plane x - 1 is empty has its head on the first voxel
+of plane x. Such a row would hold the release there for the whole plane,
+although no later center needs that plane through this row when plane x + 1
+is empty too. With 768 voxels in plane 800 and none in 799 or 801, the ring
+then holds sequences 0 to 1,023 until plane 800's last center, and the first
+center of plane 802 waits 535 cycles for the ingress to write the first voxel
+of plane 804.
+
+So a center gets a skip mark when it enters the window if neither plane
+x - 1 nor plane x + 1 holds a voxel of its list. Plane x - 1 is known from the
+center before, whose x is at most x - 2, or from the center being the first of
+its list. Plane x + 1 is known from the gap record: the last plane of the
+ingress's current list whose next plane lies two or more x steps on. The
+record is used only while no list end is queued, so it is of the centers'
+list. A row with dx = -1 finishes a marked center at once, with no candidate
+and its pointer on the center, and the release follows the centers through
+the plane. The voxels it passes are all in plane x, which from then on only
+the rows with dx = 0 need, so no match is lost and no flag changes. A row
+that holds a recorded key (specification, Ring capacity and overflow) compares
+the center as before, so that its flag stays as defined.
+
+One long wait remains. A row with dy = +1 whose row y + 1 is empty scans the
+whole of row y at the first center of each y, one line every four cycles,
+since no takeover or table serves it. With 32 voxels a row this costs 25
+cycles at each new y in the long-rows case.
 
 Once a list's end has passed the rows, each row holds the end's sequence
 number, so the release reaches the end of the list when its last match has
@@ -80,30 +110,30 @@ the same for x = 600 to 698, y = 10 to 20, z = 0 to 14 (short planes), and
 ============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====
 case          voxels  n      C4 cyc   C4 rat   C8 cyc   C8 rat   writes  rows   center  scout
 ============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====
-dense         1,000   21.95  87.81    1.0000   43.90    1.0000   0.250   12.27  0.001   0.182
-sparse        4,000   1.00   4.034    1.0085   3.609    1.8044   0.375   0.962  0.021   0.159
-wall          1,100   8.81   35.23    1.0002   18.25    1.0363   0.290   5.052  0.001   0.160
-even x        2,400   1.00   4.004    1.0010   3.393    1.6967   0.250   0.515  0.037   0.250
-long rows     2,400   1.00   5.489    1.3723   5.487    2.7437   0.250   0.963  0.250   0.250
-short planes  2,400   1.00   4.515    1.1289   4.509    2.2544   0.250   0.852  0.250   0.250
-isolated      4,000   1.00   4.141    1.0353   3.918    1.9590   0.393   1.471  0.076   0.217
+dense         1,000   21.95  87.81    1.0000   43.90    1.0000   0.250   11.86  0.001   0.182
+sparse        4,000   1.00   4.034    1.0085   3.609    1.8045   0.375   0.961  0.021   0.159
+wall          1,100   8.81   35.23    1.0002   18.25    1.0363   0.290   4.724  0.001   0.160
+even x        2,400   1.00   4.003    1.0007   3.386    1.6931   0.252   0.519  0.029   0.251
+long rows     2,400   1.00   4.774    1.1934   3.522    1.7612   0.251   0.640  0.031   0.250
+short planes  2,400   1.00   4.056    1.0141   3.603    1.8017   0.250   0.689  0.125   0.250
+isolated      4,000   1.00   4.095    1.0236   3.768    1.8839   0.391   1.460  0.026   0.217
 ============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====
 
-With n = 1 the isolated case uses 2.2 line accesses per voxel, against the
+With n = 1 the isolated case uses 2.1 line accesses per voxel, against the
 four cycles that such a voxel is given. The dense case issues with no gap
 between centers and the wall case is 0.02% above 4n. The sparse case is 0.85%
-above 4n (worst gap seven cycles) and the even-x case 0.10%. The long rows,
-short planes and isolated cases miss the target of 1.01 times 4n. Besides the
-two waits above, a center that enters the window of three has about eight
-cycles before its first match is due, and a row that needs two line reads in
-turn takes longer. This costs one to twelve cycles at many new (x, y) and
-plane changes. A window of four centers takes the isolated case to about 1.004
-and the short planes to about 1.024 in the model, but its fourth entry cost
-2,063 cells in the top's synthesis (49,090 against 47,027), over the ceiling
-of 48,000. A window of two centers is not enough either: the sparse case then
-runs 15% above 4n.
+above 4n (worst gap seven cycles) and the even-x case 0.07%. The long rows,
+short planes and isolated cases miss the target of 1.01 times 4n. Long rows
+lose 25 cycles at each new y to the wait above. Short planes lose up to eight
+cycles at the first center of a plane, where the rows with dx = +1 wait for
+their plane jump. Isolated voxels lose one to twelve cycles at many new
+(x, y), where a row needs two line reads in turn within the window of three
+centers. A window of four centers took the isolated case to about 1.004 in
+the model, but its fourth entry cost 2,063 cells in the top's synthesis
+(49,090 against 47,027), over the ceiling of 48,000. A window of two centers
+is not enough either: the sparse case then runs 15% above 4n.
 
-At C = 8 a center with one match takes 3.92 cycles in the isolated case and
+At C = 8 a center with one match takes 3.77 cycles in the isolated case and
 3.39 in the even-x case, against the two cycles of 16n/C. The schedule reaches
 16n/C at C = 8 only where n is large, as in the dense case.
 
