@@ -276,25 +276,25 @@ end, and a row whose scan reaches the end finishes its center.
 
 A row whose next center has the same (x, y) as its last one scans again from
 its head, except the row at the center's own (x, y), which first passes the
-candidates of its last center that lie below the new range. For another
-(x, y) every key that the row passed lies below the new range, so the row
-goes on from where its scan stopped. While its head is still
-unknown, a row takes over the pointer of the row one y step up when that row's
-lower bound is at or below its own. The bounds are compared a cycle ahead, so
-the pointer is checked again when it is taken. A row whose dx plane starts
-later jumps to the first voxel at or above that plane, taken from a table of
-four plane starts, which is looked up for one row a cycle, the next in turn
-that still searches for its head. A hit also serves the other rows of that
-dx at the same center, unless it was for a row with dy = +1. A plane scout
-fills the table. It reads the
-ring in order ahead of the rows and enters each voxel of the current list
-whose x differs from the voxel before it, so the table holds the plane starts
-nearest the release however many planes the ring holds. A takeover or a jump
-replaces the row's compare in that cycle. A row with dx = -1 finishes a center
-at once, with its pointer on the center, when neither plane x - 1 nor plane
-x + 1 holds a voxel of the list and the row holds no recorded key. No later
-center needs a voxel of plane x through that row, so the release follows the
-centers through the plane.
+candidates of its last center that lie below the new range. For another (x, y)
+every key that the row passed lies below the new range, so the row goes on from
+where its scan stopped. While its head is still unknown, a row takes over the
+pointer of the row one y step up when that row's lower bound is at or below its
+own. The bounds are compared a cycle ahead, so the pointer is checked again
+when it is taken. A row whose dx plane starts later jumps to the first voxel at
+or above that plane, taken from a table of four plane starts, which is looked
+up for one row a cycle, the next in turn that still searches for its head. A
+hit also serves the other rows of that dx at the same center, unless it was for
+a row with dy = +1. A plane scout fills the table. It reads the ring in order
+ahead of the rows and enters each voxel of the current list whose x differs
+from the voxel before it, so the table holds the plane starts nearest the
+release however many planes the ring holds. A takeover or a jump replaces the
+row's compare in that cycle. A row with dx = -1 finishes a center at once, with
+its pointer on the center, when the map generator knows that neither plane
+x - 1 nor plane x + 1 holds a voxel of the list, from the center before and the
+ingress's plane starts, and the row holds no recorded key. No later center
+needs a voxel of plane x through that row, so the release follows the centers
+through the plane.
 The bank schedule, with its access budget per voxel, is given in
 ``Coordinate bank schedule``.
 
