@@ -93,7 +93,9 @@ scan_in[11]     in   1      4 ns          ``u_tap.tdo_reg``, on the falling edge
 scan_out[11]    out  1      4 ns          the last flop of chain 11
 ==============  ===  =====  ============  =======================================================
 
-The scan budgets are 40% of the 10 ns shift period. In the functional modes
+The scan budgets are 40% of the 10 ns shift period. ``scan_en`` is timed in
+shift to the SE pin of every scan flop and the test enable of every clock
+gate, and the timing views carry its setup and hold. In the functional modes
 ``scan_out`` shows the last flop of each chain and is not timed.
 
 Clocks
@@ -157,7 +159,8 @@ rst_n        low for at least 14 rising       empties the data path, clears the 
                                               current, abandons a BIST run and disarms its     offered in that cycle is taken. Every weight,
                                               request. The weight SRAMs keep their contents,   requantization and layer setting and a layer
                                               which are no longer valid. The test access       swap are sent before the first list.
-                                              port keeps its state.
+                                              port and the last run's fail bits keep their
+                                              state.
 tap_trst_n   low while ``tap_tck`` runs for   returns the test access port to                  ``tap_tms`` is followed from the third rising
              at least three edges             Test-Logic-Reset with IDCODE selected, clears    edge of ``tap_tck`` after the release, once the
                                               the BIST control register and holds the BIST     synchronizer has passed it. The bench waits
@@ -245,9 +248,8 @@ No ATPG patterns were made and no fault coverage was measured.
 Test access port
 ~~~~~~~~~~~~~~~~
 
-The test access port follows IEEE 1149.1 with a 4-bit instruction register
-that captures ``0101``. ``tap_tdo`` changes on the falling edge of ``tap_tck``
-and is driven 0 outside Shift-IR and Shift-DR. It has no high-impedance state.
+The test access port and its departures from IEEE 1149.1 are given in
+Pekan-SCE interface, Test access port.
 
 ===========  ======  ======  ====================================================
 instruction  code    length  data register
@@ -274,8 +276,11 @@ partition's engine, in parallel. A run is made through the test access port:
    up to its end of list, then holds ``vox_in_ready`` low until the run ends.
 3. Read BIST_STATUS until done is 1. Done from an earlier run stays at 1 until
    the new run is accepted, so the end of the new run is the first 1 read
-   after a 0. The fail bits come in the same scan as that 1, and bit i at 1
-   means that SRAM i failed.
+   after a 0. Done reads 0 only while the run lasts, so the host starts
+   reading during the run, since a first read after the run has ended cannot
+   be told from the earlier run. With a select field of 0 done may read 1
+   throughout, with no fail bit. The fail bits come in the same scan as the
+   first 1, and bit i at 1 means that SRAM i failed.
 4. Write BIST_CTRL with run at 0. The next run needs run to go from 0 to 1.
 
 A run empties the voxel ring and leaves every tested SRAM at zero, so the
@@ -337,7 +342,7 @@ README, MANIFEST         what each file is, the commit, and md5 sums
 Each timing view is written by ``write_timing_model`` in a session with one
 corner loaded, since with several loaded the fast view would take the slow
 corner's delays and hide hold misses. The session reads the func constraints
-without their driving cells, propagates the clocks through the level's tree
+without their driving cells and with ``scan_en`` free, propagates the clocks through the level's tree
 and reads the extracted parasitics, so the arcs include the tree. At the top
 the partition instances are timed with the partition's view of the same
 corner. The views hold the clocks' earliest and latest tree paths, setup and
@@ -410,9 +415,12 @@ the tree clocks the registers behind it later.
 Status
 ------
 
-Both levels pass their whole sign-off runs (r25), and the views above were
-written from the signed-off databases by the commands of ``make handoff``.
-These items are estimated or open:
+The partition passes its whole sign-off run (r27). The top does not: in r27
+the bench's sparse lists miss 16n/C, setup at SS misses by 1.3 ps on one
+path, and two routing shorts remain from its ECO (README, Status). The clock
+arrivals, supply figures and view arcs above are release 1.3's (r25), whose
+databases passed sign-off at both levels; they were not measured again on
+r27. These items are estimated or open as well:
 
 ==============================  ==========================================================  ==========
 item                            figure and cause                                            run
@@ -440,8 +448,9 @@ timing views                    the arc tables above are from the views of run r
 ==============================  ==========================================================  ==========
 
 Verification leaves these open as well. Mutants that no bench run catches
-remain in the top (2 of 30, and 2 of 20 in control) and in the partition (2 of
-20 in control), run r25, each with a written argument in the bench that no
+remain in the top (2 of 30, and 1 of 20 in control, on a copy of the bench
+without the sparse lists' run) and in the partition (2 of 20 in control), run
+r27, each with a written argument in the bench that no
 output can show it. A map generator row's registered ``behind`` flag is
 correct under a condition that holds as an assertion over the bench runs and
 for 14 cycles from reset in a formal check, but was not proven. The scan outputs are timed

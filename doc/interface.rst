@@ -53,11 +53,17 @@ is not sampled, and is not timed.
 Input stream
 ~~~~~~~~~~~~
 
-The ingress can take one transfer every cycle. It holds ``vox_in_ready`` low:
+The ingress takes a configuration packet every cycle and at most four voxels
+in five cycles, because a voxel waits while the previous line of four keys is
+written into the coordinate banks, and longer when a map generator read wins
+the banks. It also holds ``vox_in_ready`` low while a configuration packet
+waits for a free broadcast slot behind matches, and:
 
 - while the ring has no released slot for the next voxel;
 - from a layer swap until all four partitions have reported it, when the
-  waiting packet is a weight, requantization or layer setting, or another swap;
+  waiting packet is a weight, requantization or layer setting, or another swap.
+  The waiting packet and the one after it are taken before ``vox_in_ready``
+  falls, and wait until the swap is reported;
 - from an accepted BIST request until the run has ended, except that the
   packets up to the end of list of an open list are still taken, at most one
   every other cycle.
@@ -74,7 +80,9 @@ the center's key (bit 30 set if flagged) and output channel o in bits
 (specification, Status packet). Results are held while ``res_out_ready`` is low.
 With ``res_out_ready`` high, a center with n matches takes 16n/C cycles at the
 map generator, where C is ``IC_PER_CYCLE`` (4 in this design, so 4n cycles),
-and results leave at that rate.
+and results leave at that rate. Sparse lists whose rows meet an empty row or
+plane, or that hold many short planes, run slower, up to 1.40 times 4n (Coordinate bank
+schedule).
 
 Partition ports
 ---------------
@@ -120,10 +128,18 @@ cycle.
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1: its state machine advances on the rising edge of
-``tap_tck``, and ``tap_tdo`` changes on the falling edge and is driven only in
-Shift-IR and Shift-DR (0 otherwise). The instruction register is 4 bits and
-captures ``0101``.
+The TAP follows IEEE 1149.1, except that:
+
+- ``tap_trst_n`` acts through a synchronizer in ``tck`` and needs three edges
+  of ``tap_tck`` (specification, Resets);
+- ``tap_tdo`` is driven 0 instead of high impedance outside Shift-IR and
+  Shift-DR;
+- there is no boundary-scan register, so there is no EXTEST or
+  SAMPLE/PRELOAD, and every code but 0001 to 0011 selects BYPASS.
+
+Its state machine advances on the rising edge of ``tap_tck``, and ``tap_tdo``
+changes on the falling edge. The instruction register is 4 bits and captures
+``0101``.
 
 ===========  ======  ======  ====================================================
 instruction  code    length  data register
@@ -135,7 +151,9 @@ BYPASS       1111    1       every other code too
 ===========  ======  ======  ====================================================
 
 Data registers shift least significant bit first. BIST_CTRL captures its
-current value and is loaded at Update-DR. BIST_STATUS captures the synchronized
+current value and is loaded on the falling edge of ``tap_tck`` in Update-DR, and
+the instruction register on the falling edge in Update-IR, so either takes
+effect while ``tap_tck`` is stopped low there. BIST_STATUS captures the synchronized
 ``done`` and, if that is 1, the fail bits (0 otherwise); a write to it has no
 effect.
 

@@ -111,7 +111,8 @@ type   name                    key fields                                  paylo
 
 The type is key bits 30:28. Unused key and payload bits are ignored. A
 reserved type, a weight word above 53, or a voxel key with any of bits 30:28 set
-is dropped and sets the format-error status bit.
+is dropped and sets the format-error status bit only, so a half 1 above word 53
+sets no half-word error and such a voxel key no order error.
 
 Weight layout
 ~~~~~~~~~~~~~
@@ -125,7 +126,8 @@ Status packet
 ~~~~~~~~~~~~~
 
 After the last result of each list, ``sce_result`` sends one status packet with
-key ``32'h8000_0000`` and this payload (all other bits 0):
+key ``32'h8000_0000`` and this payload (all other bits 0). An end of list with
+no voxel before it is also followed by a status packet.
 
 =======  ============================================================
 bits     meaning
@@ -138,8 +140,10 @@ bits     meaning
          packet, saturating at 65,535
 =======  ============================================================
 
-The bits record events since the previous status packet. They are cleared in
-the cycle in which the status packet is loaded into the output register; an
+An error counts from the cycle in which the ingress drops its packet, which
+can come well after the port took it, and is reported in the first status
+packet loaded after that, so the bits are not tied to a list. They are cleared
+in the cycle in which the status packet is loaded into the output register; an
 event in that same cycle is kept for the next one.
 
 Ordering policies
@@ -170,7 +174,7 @@ Ring capacity and overflow
   finished early. No result that lost a match goes unflagged; a result may be
   flagged whose missing keys were not in fact neighbors. The reference model
   applies the same rule. The scene must therefore keep the span from
-  (x-1, y-1, z-1) to (x+1, y+1, z+1) of every voxel within 1,024 voxels.
+  (x-1, y-1, z-1) to (x+1, y+1, z+1) of every voxel within 1,023 voxels.
   The rule counts on the end of list following its list's last voxel at once:
   while the end of list is held back and the ring is full, the map generator
   cannot tell it from a voxel still to come, releases the oldest voxel, and
@@ -181,6 +185,10 @@ Weight half-words
   and writes the whole word when half 1 arrives, because the macro has no write
   mask. A half 1 whose partition has no pending half 0 of the same word is
   dropped and sets the half-word-error bit. A second half 0 replaces the first.
+  A half 0 serves one half 1, so a second half 1 is dropped with the
+  half-word error. A half 0 sent before a layer swap is kept across it, and
+  its word is written, with no error, into the bank that is next when half 1
+  arrives.
 
 Configuration and swap
   Weight, requantization and layer settings are always written to the next
@@ -189,7 +197,8 @@ Configuration and swap
   of every voxel accepted before it has been issued, so it reaches each
   partition behind the last match of the previous list. In the partition the
   weight banks change roles as the swap passes the weight read stage, and the
-  settings when it leaves the requantizer; the partition then pulses
+  next settings are copied into the current ones when it leaves the
+  requantizer; the next settings keep their values. The partition then pulses
   ``part_res_swap_done``. A swap is sent between lists, after an end of list
   and before the next voxel. A swap that arrives while a list is open is
   dropped and sets the format-error bit, because the centers ahead of it could
@@ -214,7 +223,8 @@ BIST request
   selected SRAMs with March C-, and ends by emptying the ring and leaving every
   tested SRAM at zero. Weights must be reloaded and swapped in afterwards.
 
-A list is open from its first voxel until its end of list.
+A list is open from its first accepted voxel until its end of list. A dropped
+voxel opens no list.
 
 Resets
 ------
@@ -231,7 +241,9 @@ Core reset (``rst_n`` alone)
   requantization and layer setting and send a layer swap before the next list.
   Until then every result channel is 0. The TAP and its registers keep their
   state, and the BIST edge detector is disarmed. A BIST run in progress is
-  abandoned, and ``done`` stays low until the next run. ``vox_in_ready`` and
+  abandoned, and ``done`` stays low until the next run. The fail bits keep the
+  result of the last run that ended, so a ``done`` that ``tck`` still reads
+  after the reset comes with its own run's bits. ``vox_in_ready`` and
   ``res_out_valid`` are low while the reset is applied.
 
 TAP reset (``tap_trst_n`` alone)
@@ -241,8 +253,8 @@ TAP reset (``tap_trst_n`` alone)
   edges while ``tap_trst_n`` is low; with ``tck`` stopped only the request in
   ``clk`` is forced low. Five rising edges of ``tap_tck`` with ``tap_tms`` high
   have the same effect on the TAP. The data path is
-  not disturbed. A run in progress continues to its end; its result is read
-  after a new request is made.
+  not disturbed. A run in progress continues to its end, and its done and
+  fail bits are read from BIST_STATUS as after any run.
 
 The partitions receive a registered copy of the top's synchronized core reset
 on their ``rst_n`` port.
@@ -250,10 +262,14 @@ on their ``rst_n`` port.
 Clock gating
 ------------
 
-Every multi-bit register with a load enable is clocked through
+Every rising-edge multi-bit register with a load enable is clocked through
 ``sce_clock_gate``, which wraps ICGx1_ASAP7_75t_R. Its test enable is
 ``scan_en`` and its enable is ORed with the domain's synchronized reset, so that
-gated registers see their reset.
+gated registers see their reset. The BIST fail register has no reset, and its
+gate opens only at the end of a run. The TAP's instruction register and BIST
+control register load on the falling edge of ``tck`` with a plain enable,
+because a gate would latch its enable in the low phase before that edge and
+pass the test reset half a period late.
 
 Map generator
 -------------
@@ -431,7 +447,9 @@ Sizing parameter
 ----------------
 
 ``IC_PER_CYCLE`` (C) is a localparam in ``sce_pkg``, 4 or 8. A match takes
-16/C cycles in a partition. Its value is set after the first synthesis to bring
+16/C cycles in a partition. The map generator's schedule is sized for C = 4,
+and at C = 8 centers with one match take up to four cycles each
+(``Coordinate bank schedule``). Its value is set after the first synthesis to bring
 the partition nearest 23,000 cells.
 
 Clocks and modes
@@ -445,11 +463,13 @@ tck      tap_tck     20 ns                        10 ns                 ``sce_ta
 =======  ==========  ===========================  ====================  =====================================
 
 The two clocks are asynchronous. The only signals that cross between them are
-the BIST run request (a level, synchronized into ``clk``), the SRAM select
-(sampled in ``clk`` only after the synchronized request is seen high, and
+the BIST run request (a level, launched on the falling edge of ``tck`` in
+Update-DR and synchronized into ``clk``), the SRAM select (launched on the same
+edge, sampled in ``clk`` only after the synchronized request is seen high, and
 changed in ``tck`` only while the request is low), BIST done (synchronized into
-``tck``), the fail bits (final one cycle before done rises, and captured in
-``tck`` only after the synchronized done) and the resets.
+``tck``), the fail bits (final one cycle before done rises, kept through a core
+reset, and captured in ``tck`` only after the synchronized done) and the
+resets.
 
 Three modes are timed, each with its own constraint file per level
 (``constraints/<level>_<mode>.sdc``):
@@ -458,7 +478,9 @@ Three modes are timed, each with its own constraint file per level
 mode     case analysis                            timed
 =======  =======================================  ==========================================
 func     scan_en 0, scan_mode 0, BIST access off  functional paths at 941 ps
-shift    scan_en 1, scan_mode 1                   scan chains at 10 ns
+shift    scan_mode 1                              scan chains, ``scan_en`` to every scan
+                                                  flop and clock gate, and the functional
+                                                  paths, at 10 ns
 mbist    scan_en 0, scan_mode 0                   BIST engines, both sources of the SRAM
                                                   test muxes and the BIST access flag's
                                                   own transitions at 941 ps
@@ -485,10 +507,11 @@ a chain share as much of their clock path as they can. The 5% derates then act
 on little clock delay in a shift path. A chain holds flops of one clock only
 and never ends on a synchronizer's first stage. ``scan_en`` selects the
 scan input of every flop and enables every clock gate; ``scan_mode`` is held
-at 1 in shift and at 0 in the functional modes. At the top, each scan input
-that meets no buffer once the chains are stitched (``scan_en``, ``scan_mode``
-and the scan inputs of the top's own chains) gets a port buffer beside its
-pin, as the functional inputs have.
+at 1 in shift and at 0 in the functional modes. At both levels, each scan
+input that meets no buffer once the chains are stitched (``scan_en`` and, at
+the top, ``scan_mode`` and the scan inputs of the top's own chains) gets a
+port buffer beside its pin, as the functional inputs have, so that the hold
+repair in shift delays ``scan_en`` behind that buffer.
 
 =============  ======================  ======  ======================================
 level          scan_in / scan_out      clock   flops
@@ -755,8 +778,9 @@ own, and stops on any word in a routed wire that it does not read.
 
 The partition's timing views (``sce_partition_ss.lib``, ``_tt`` and ``_ff``)
 are written by ``write_timing_model``, one corner a session, from the func
-constraints without ``set_driving_cell``, with propagated clocks and the
-hand-off SPEF read in. The views of run r12 were written with no wires at all,
+constraints without ``set_driving_cell`` and with ``scan_en`` free, so that
+they carry its setup and hold, with propagated clocks and the hand-off SPEF
+read in. The views of run r12 were written with no wires at all,
 since extraction alone does not annotate the timer: their clock-to-output arcs
 were about 220 ps short of flat timing on the path from the end of chain 0 to
 ``scan_out[0]``. The view script now fails if more than 200 drivers have no

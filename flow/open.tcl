@@ -22,11 +22,7 @@ proc read_libraries {args} {
     }
     foreach vt $vts {
       foreach group {AO INVBUF OA SEQ SIMPLE} {
-        set lib [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]] 0]
-        if {$group eq "SEQ"} {
-          set lib [open_clock_gates $lib]
-        }
-        read_liberty {*}$option $lib
+        read_liberty {*}$option [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]] 0]
       }
     }
     foreach macro $macros {
@@ -36,27 +32,6 @@ proc read_libraries {args} {
       read_liberty {*}$option $build/../$block/${block}_[string tolower $corner].lib
     }
   }
-}
-
-# The kit's clock gates have a falling arc whose condition turns true once
-# scan_en holds the gate open, and a true condition turns the other arcs off,
-# so in shift no rising edge would pass a gate: the condition is taken out of a
-# copy of each sequential library in the build folder.
-proc open_clock_gates {lib} {
-  global build
-  set channel [open $lib]
-  set text [read $channel]
-  close $channel
-  if {![regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
-    return $lib
-  }
-  file mkdir $build/liberty
-  set copy $build/liberty/[file tail $lib]
-  set channel [open $copy.[pid] w]
-  puts -nonewline $channel $text
-  close $channel
-  file rename -force $copy.[pid] $copy
-  return $copy
 }
 
 proc read_physical {} {
@@ -93,14 +68,15 @@ proc report_stage {name} {
   report_design_area
 }
 
-# a mode's constraints; read_sdc adds to what is loaded, so the BIST flag's
-# case analysis and the exceptions to outputs, which only some modes set, are
-# taken back first
+# a mode's constraints; read_sdc adds to what is loaded, so the case analysis
+# on the BIST flag and on scan_en and the exceptions to outputs, which only some
+# modes set, are taken back first
 proc use_mode {mode} {
   global root design
   foreach pin [get_pins -quiet {u_bist.bist_en_reg/QN u_bist.running_reg/QN}] {
     unset_case_analysis $pin
   }
+  unset_case_analysis [get_ports {scan_en scan_mode}]
   unset_path_exceptions -to [all_outputs]
   read_sdc $root/constraints/${design}_$mode.sdc
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -13,9 +13,11 @@ module pekan_sce_tb;
   localparam longint STALL_LIMIT = 40000;
   localparam int POLL_LIMIT = 60;
   localparam int WALK_STEPS = 40;
+  localparam int MAX_CASES = 4;
+  localparam real TCK_HALF_NS = 10.0;
 
   // throughput bounds, as multiples of 16/C cycles per match
-  localparam real WORKLOAD_RATIO_LIMIT = 1.01;
+  localparam real TARGET_RATIO_LIMIT = 1.01;
   localparam real SPARSE_RATIO_LIMIT = 1.05;
 
   // program operations, written by model/gen_cases.py
@@ -39,6 +41,8 @@ module pekan_sce_tb;
   localparam logic [7:0] OP_WATCHDOG = 8'h11;
   localparam logic [7:0] OP_TAP_WALK = 8'h12;
   localparam logic [7:0] OP_TIMING = 8'h13;
+  localparam logic [7:0] OP_TCK_HOLD = 8'h14;
+  localparam logic [7:0] OP_STATUS_RESET = 8'h15;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam int READY_HIGH = 0;
@@ -101,6 +105,7 @@ module pekan_sce_tb;
   longint release_edge = 0;
 
   longint cycle = 0;
+  longint case_start = 0;
   longint last_progress = 0;
   longint watchdog_limit = 100000;
   int error_count = 0;
@@ -134,7 +139,7 @@ module pekan_sce_tb;
   // stopping leaves tck low
   initial begin : test_clock
     forever begin
-      #10;
+      #(TCK_HALF_NS);
       if (tck_running || tap_tck) begin
         tap_tck = ~tap_tck;
       end
@@ -162,7 +167,7 @@ module pekan_sce_tb;
   endtask
 
   always @(posedge clk) begin
-    if (cycle > watchdog_limit) begin
+    if (cycle - case_start > watchdog_limit) begin
       fail_now($sformatf("watchdog: run exceeded %0d cycles at program line %0d", watchdog_limit, program_line));
     end
     if (cycle - last_progress > STALL_LIMIT) begin
@@ -303,8 +308,8 @@ module pekan_sce_tb;
 
   // resets
 
-  task automatic assert_core_reset(input int hold_cycles);
-    @(negedge clk);
+  // rst_n falls now and rises at a falling edge of clk about low_cycles later
+  task automatic apply_core_reset(input int low_cycles);
     rst_n = 1'b0;
     reset_guard = 1'b1;
     flush_request = 1'b1;
@@ -312,10 +317,15 @@ module pekan_sce_tb;
     repeat (3) @(posedge clk);
     @(negedge clk);
     expect_quiet = 1'b1;
-    repeat (hold_cycles) @(negedge clk);
+    repeat (low_cycles - 3) @(negedge clk);
     expect_quiet = 1'b0;
     rst_n = 1'b1;
     release_edge = cycle + 1;
+  endtask
+
+  task automatic assert_core_reset(input int hold_cycles);
+    @(negedge clk);
+    apply_core_reset(hold_cycles + 3);
   endtask
 
   task automatic check_release();
@@ -417,6 +427,68 @@ module pekan_sce_tb;
       end
     end
     fail("BIST run did not finish");
+  endtask
+
+  // called on the rising edge into Update-DR. IEEE 1149.1 loads BIST_CTRL at
+  // the falling edge that follows, so a run bit written there must start the
+  // run with tck held low, and the ingress closes the port for it
+  task automatic tck_stop_in_update(input int line, input int cycles);
+    int fell;
+    tck_running = 1'b0;
+    if (tap_tck) begin
+      @(negedge tap_tck);
+    end
+    if (vox_in_ready !== 1'b1) begin
+      fail($sformatf("line %0d: vox_in_ready low before the falling edge of tap_tck in Update-DR", line));
+    end
+    fell = -1;
+    for (int i = 1; i <= cycles; i++) begin
+      @(negedge clk);
+      if (fell < 0 && vox_in_ready === 1'b0) begin
+        fell = i;
+      end else if (fell >= 0 && vox_in_ready !== 1'b0) begin
+        fail($sformatf("line %0d: vox_in_ready rose again %0d cycles of clk into the BIST run, with tap_tck stopped",
+                       line, i));
+        break;
+      end
+    end
+    if (fell < 0) begin
+      fail($sformatf("line %0d: no BIST run in %0d cycles of clk with tap_tck stopped in Update-DR (vox_in_ready high)",
+                     line, cycles));
+    end else begin
+      $display("line %0d: vox_in_ready fell %0d cycles of clk after the falling edge of tap_tck in Update-DR",
+               line, fell);
+    end
+  endtask
+
+  // BIST_STATUS is selected and the port is in Run-Test/Idle. rst_n falls
+  // lead_ns before the rising edge of tap_tck in Capture-DR, which is the
+  // third rising edge after the falling edge that starts the scan.
+  task automatic status_under_reset(input int line, input real lead_ns, input int low_cycles,
+                                    input logic [15:0] fail_expected);
+    logic [31:0] status;
+    fork
+      begin
+        @(negedge tap_tck);
+        #(5.0 * TCK_HALF_NS - lead_ns);
+        apply_core_reset(low_cycles);
+        check_release();
+      end
+      tap_dr(17, '0, status);
+    join
+    if ($isunknown(status[16:0])) begin
+      fail($sformatf("line %0d: rst_n %0.1f ns before Capture-DR, BIST_STATUS read %h", line, lead_ns,
+                     status[16:0]));
+    end else if (status[0] && status[16:1] !== fail_expected) begin
+      fail($sformatf("line %0d: rst_n %0.1f ns before Capture-DR, BIST_STATUS done 1 with fail bits %h, expected %h",
+                     line, lead_ns, status[16:1], fail_expected));
+    end else if (!status[0] && status[16:1] !== '0) begin
+      fail($sformatf("line %0d: rst_n %0.1f ns before Capture-DR, BIST_STATUS done 0 with fail bits %h", line,
+                     lead_ns, status[16:1]));
+    end else begin
+      $display("line %0d: rst_n %0.1f ns before Capture-DR, BIST_STATUS done %b, fail bits %h", line, lead_ns,
+               status[0], status[16:1]);
+    end
   endtask
 
 `ifdef SCE_BEHIND_FAULT
@@ -553,6 +625,7 @@ module pekan_sce_tb;
         OP_TCK: begin
           tck_running = arg[0];
           if (arg[0]) begin
+            tap_tms = arg[1];
             repeat (3) @(posedge tap_tck);
           end else begin
             #40;
@@ -589,14 +662,16 @@ module pekan_sce_tb;
           longint span;
           longint budget;
           real ratio;
+          real limit;
           wait (received > data[63:32]);
           span = receive_edge[data[63:32]] - receive_edge[data[31:0]];
           budget = longint'(data[95:64]) * MATCH_CYCLES;
           ratio = real'(span) / real'(budget);
-          $display("RATIO list %0d: %0d cycles from first to last result against %0d (16n/C sum), ratio %0.4f",
-                   arg, span, budget, ratio);
-          if (ratio > SPARSE_RATIO_LIMIT) begin
-            fail($sformatf("list %0d: ratio %0.4f of 16n/C exceeds %0.2f", arg, ratio, SPARSE_RATIO_LIMIT));
+          limit = data[96] ? TARGET_RATIO_LIMIT : SPARSE_RATIO_LIMIT;
+          $display("RATIO %s list %0d: %0d cycles from first to last result against %0d (16n/C sum), ratio %0.4f",
+                   test_name, arg, span, budget, ratio);
+          if (ratio > limit) begin
+            fail($sformatf("%s list %0d: ratio %0.4f of 16n/C exceeds %0.2f", test_name, arg, ratio, limit));
           end
         end
         OP_FIGURE: begin
@@ -610,8 +685,8 @@ module pekan_sce_tb;
           $display("workload: %0d cycles for %0d matches, ratio %0.4f of 16/C", cycles, data[95:64], ratio);
           $display("FIGURE cycles_per_match %0.5f", per_match);
           $display("FIGURE ic_per_cycle %0d", IC_PER_CYCLE);
-          if (ratio > WORKLOAD_RATIO_LIMIT) begin
-            fail($sformatf("workload: ratio %0.4f of 16/C exceeds %0.2f", ratio, WORKLOAD_RATIO_LIMIT));
+          if (ratio > TARGET_RATIO_LIMIT) begin
+            fail($sformatf("workload: ratio %0.4f of 16/C exceeds %0.2f", ratio, TARGET_RATIO_LIMIT));
           end
         end
         OP_FAULT: begin
@@ -621,6 +696,12 @@ module pekan_sce_tb;
         end
         OP_TIMING: begin
           check_timing(line, {"tests/cases/", test_name});
+        end
+        OP_TCK_HOLD: begin
+          tck_stop_in_update(line, int'(arg));
+        end
+        OP_STATUS_RESET: begin
+          status_under_reset(line, real'(arg) / 1000.0, int'(data[47:32]), data[15:0]);
         end
         OP_WATCHDOG: begin
           watchdog_limit = longint'(data[31:0]);
@@ -641,11 +722,28 @@ module pekan_sce_tb;
     fail_now("program has no end");
   endtask
 
-  initial begin : sequencer
-    string folder;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      fail_now("no +test=NAME given");
+  // a run may chain cases (+test=NAME,NAME), each from a power-up reset
+
+  string case_names [MAX_CASES];
+  int case_count = 0;
+
+  task automatic split_cases(input string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (case_count == MAX_CASES || i == first) begin
+          fail_now({"bad case list in +test=", list});
+        end
+        case_names[case_count] = list.substr(first, i - 1);
+        case_count++;
+        first = i + 1;
+      end
     end
+  endtask
+
+  task automatic load_case();
+    string folder;
     folder = {"tests/cases/", test_name};
     for (int i = 0; i < PROGRAM_DEPTH; i++) begin
       program_memory[i] = {OP_END, 184'h0};
@@ -663,8 +761,31 @@ module pekan_sce_tb;
       end
     end
     $display("BENCH run %s: %0d results expected, clk period %0.3f ns", test_name, expected_total, period_ns);
+  endtask
 
-    // power-up reset of both domains
+  // both resets are low at time 0; a later case lowers them again and
+  // returns the bench's own state to its start
+  task automatic power_up(input bit first);
+    if (!first) begin
+      rst_n = 1'b0;
+      tap_trst_n = 1'b0;
+      reset_guard = 1'b1;
+      flush_request = 1'b1;
+      hold_pending = 1'b0;
+      tck_running = 1'b1;
+      tap_tms = 1'b0;
+      tap_tdi = 1'b0;
+      ready_mode = READY_HIGH;
+      result_limit = '1;
+      received = 0;
+      accepted_count = 0;
+      watchdog_limit = 100000;
+      sram_fault_enable = 1'b0;
+      sram_fault_low = 1'b0;
+      sram_fault_type = sce_fault_pkg::FAULT_WEIGHT;
+    end
+    case_start = cycle;
+    last_progress = cycle;
     #100;
     tap_trst_n = 1'b1;
     repeat (5) @(posedge tap_tck);
@@ -677,8 +798,20 @@ module pekan_sce_tb;
     release_edge = cycle + 1;
     check_release();
     wait_cycles(5);
+  endtask
 
-    run_program();
+  initial begin : sequencer
+    string list;
+    if (!$value$plusargs("test=%s", list)) begin
+      fail_now("no +test=NAME given");
+    end
+    split_cases(list);
+    for (int n = 0; n < case_count; n++) begin
+      test_name = case_names[n];
+      load_case();
+      power_up(n == 0);
+      run_program();
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -9,147 +9,100 @@ built in ASAP7 at 1.0625 GHz (941 ps) as a hierarchy: the top `pekan_sce` with
 eight SRAMs and four copies of the hardened partition `sce_partition`, each
 with two weight SRAMs.
 
-![pekan_sce after routing (run r25): the four partitions around the band, with the ingress at its west end, the SRAMs in the middle and the result buffer at its east end](runs/r25_top_route.png)
+![pekan_sce after routing (run r27): the four partitions around the band, with the ingress at its west end, the SRAMs in the middle and the result buffer at its east end](runs/r27_top_route.png)
 
 Targets and results
 -------------------
 
-Figures are from run r25 (runs/r25_closing_run.rst), one uninterrupted
-`make signoff` from a clone of commit 6617217 with an empty build/ folder,
-and from `signoff` on that run's databases, unless another run is named.
-Release 1.3 is commit 6617217 (tag `v1.3`), and its RTL is that of commit
-c1095c0 (the freeze). It differs from release 1.2 (commit 78ab33b, tag
-`v1.2`, run r23) in the top's power grid, which lays the partitions' own M7
-over their supply pins, and in the top's ECO, which may also swap buffers on
-short setup paths to SLVT. Release 1.2 differs from release 1.1 (commit
-e708cab, tag `v1.1`, run r22) only in the top's ECO, which swaps the hold
-repair's delay cells that hold no longer needs to a faster threshold, and
-release 1.1 from release 1.0 (commit 9569c98, tag `v1.0`, run r19, whose
-figures equal those of run r18) in the top's clock placement and the
-threshold swaps of its ECO. The partition's figures are the same in all
-four. runs/r18_closing_run.rst gives the partition's stage-by-stage figures
-and drop maps.
+Figures are from run r27 (runs/r27_closing_run.rst), one uninterrupted
+`make signoff` from a clone of commit 02dd39a with an empty build/ folder, in
+which the top's ECO ran with the script of commit 300e063, and from `signoff`
+on that run's databases, unless another run is named. Against release 1.3
+(commit 6617217, tag `v1.3`, run r25), the test access port loads BIST_CTRL
+and its instruction register on the falling edge of `tap_tck` in the update
+states, the BIST fail bits keep the last run's result through a core reset,
+`scan_en` is timed in shift at both levels and in the timing views, and the
+bench holds three sparse lists to 1.01 times 16n/C, which the map generator
+misses. The top is not signed off (Status).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +15.8 ps (mbist), hold +13.3 ps (FF); top: setup +7.3 ps (SS), +105.7 ps (TT), +152.5 ps (FF), hold +6.1 ps (FF), sign-off; flat across the hierarchy: setup +7.3 ps at SS, hold +6.1 ps at FF | r25 |
-| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 (4.0067 cycles per match, C = 4) | bench `test=workload`, r25 sign-off |
-| partition cells | about 23,000 (ceiling 46,000) | 20,210 synthesized | r25 |
-| top's own cells | about 16,000; sign-off ceiling 48,000 | 41,324 logic cells, 47,015 synthesized | r25 sign-off (size) |
+| clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +21.5 ps (mbist), hold +12.7 ps (FF); top: setup -1.3 ps (SS, not met), +118.5 ps (TT), +159.2 ps (FF), in shift +27.8 ps (SS), hold +6.1 ps (FF), sign-off; flat across the hierarchy: -75.5 ps at SS (not met, `scan_in[0]` into `u_partition0`), hold +6.1 ps at FF | r27 |
+| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 on the workload (4.0067 cycles per match, C = 4); sparse lists A, B and C 1.4018, 1.3007 and 1.0377 (not met) | bench, r27 sign-off |
+| partition cells | about 23,000 (ceiling 46,000) | 20,210 synthesized | r27 |
+| top's own cells | about 16,000; sign-off ceiling 48,000 | 47,118 synthesized | r27 sign-off (size) |
 | SLVT share | at most 25% | partition 9.9% of 18,372 cells, top 9.6% of 49,816 | r25 final DEFs |
 | outlines | fixed at RTL freeze | partition 123.714 x 89.640 um (52.6% utilization), top 260.388 x 306.720 um (43.8%) | r25 final DEFs (`make check-floorplan`) |
-| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20; top 28 of 30, 18 of 20 | r25 sign-off |
-| RTL coverage | 90% of lines and branches | partition 100% and 98.6%; top 100% and 99.7% | r25 sign-off |
-| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.198% VDD, 0.188% VSS; top 1.04% VDD at key bank 2's SRAM, 1.02% VSS at `u_partition2` | r25 sign-off |
+| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20 (r27 sign-off); top 28 of 30, 19 of 20 on a copy of the bench without the sparse lists' run, which sign-off's check needs to pass | r27, copy |
+| RTL coverage | 90% of lines and branches | partition 100% and 98.6% (r27 sign-off); top 100% and 99.66% on the same copy | r27, copy |
+| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.198%; top 1.06% VDD (7.41 mV) and 1.04% VSS (7.27 mV), at clock buffers | r27 sign-off |
 | combined IR drop at 1.25 times the power virus | 3% per rail | VDD 1.501%, VSS 1.510% | r25, `make check-ir-combined` |
-| power at TT on the power virus | | partition 22.87 mW; top 141.5 mW, each partition counted at 22.87 mW | r25 sign-off |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks, and 29 with `--release`); top SIGNOFF PASS (29 checks, and 30 with `--release`) | r25 |
-| own checks | pass, each failing on its bad cases | flat timing, scan shift on every chain, memory BIST (clean and a fault in each SRAM type), reset, behind, floorplan and outlines, GDS writer, top grid crossings, combined IR: pass in the make | r25 |
+| power at TT on the power virus | | partition 22.86 mW; top 141.7 mW, each partition counted at 22.86 mW | r27 sign-off |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks, and 29 with `--release`); top SIGNOFF FAIL (sparse lists, setup at SS, LVS and routing shorts; signoff/pending) | r27 |
+| own checks | pass, each failing on its bad cases | flat timing fails at SS in func and mbist (-75.5 ps) and rejects its three bad cases; the others had not ended when this README was written (r25: all passed) | r27 |
 
 Status
 ------
 
-Release 1.3 (commit 6617217, tag `v1.3`) is signed off. Run r25
-(runs/r25_closing_run.rst) built both levels from an empty build/ folder with
-one uninterrupted `make signoff THREADS=12 SIGNOFF_FLAGS=--record` in
-2 h 58 min and ended with exit status 0. `signoff` gave `SIGNOFF PASS` for
-`sce_partition` (28 checks) and for `pekan_sce` (29 checks) with the locked
-limits compared, and `signoff run --release` then passed on the same build at
-both levels (29 and 30 checks). The own checks passed in the same make, the
-new grid crossing case among them, and `make clock-report`, `make
-hold-moved`, `make view-arcs` and `make handoff` ran on the same build. The
-top lays the partitions' own M7 (0.288 um, a strap of each net every
-1.35 um, in a second pdngen pass) with M8 at 5.6 um a net, and its ECO swaps
-buffers on short setup paths to SLVT. The top's worst drop fell from
-10.86 to 7.26 mV on VDD and from 9.59 to 7.14 mV on VSS against release 1.2,
-the combined drop to 1.501% and 1.510%, and setup at SS rose from +4.5 to
-+7.3 ps, with hold at FF +6.1 ps as before.
+Run r27 (runs/r27_closing_run.rst) built both levels from an empty build/
+folder with one uninterrupted `make signoff THREADS=12 SIGNOFF_FLAGS=--record`
+(the own checks after flat timing had not ended when this README was
+written). `signoff` gave `SIGNOFF PASS` for
+`sce_partition` (27 checks; the locked limits were compared in a run of their
+own, and `signoff run --release` passed with 29 checks) and `SIGNOFF FAIL`
+for `pekan_sce`, which is not signed off. Besides the sparse lists below,
+three checks failed at the top: setup at SS, -1.3 ps on one map generator
+path in func and mbist, where the top's ECO read +1.4 ps before it rerouted
+298 nets, and LVS and routing, on two shorts and three end-of-line markers
+left by the ECO's detailed route, which is bounded to two iterations. Of the own checks, flat timing failed at SS in
+func and mbist (-75.5 ps from `scan_in[0]` into `u_partition0`, through a
+440.6 ps hold cell of the partition's shift repair). signoff/pending lists
+each miss. The other checks of the top passed, DRC, crossings, equivalence,
+electrical, clocks and IR drop among them, with setup and hold in shift,
+where `scan_en` is now timed (flat timing: `scan_en` reaches all 15,900 scan
+and clock gate enables, +27.8 ps of setup at SS and +26.2 ps of hold at FF).
 
-Timing is not better everywhere. Against release 1.2, setup at TT and FF
-(+105.7 and +152.5 ps against +109.6 and +154.0 ps), setup in shift (about
-2 ps less), hold at SS (+30.9 against +39.4 ps) and the clock skew (133.2
-against 127.1 ps) are worse; runs/r25_closing_run.rst traces each to the
-routed clock wires, which the new grid moved while the tree stayed
-release 1.2's. The skew figure is the spread of `tap_tck` at SS, set by
-`u_tap.tdo_reg`; the spread of `clk` fell against release 1.2 at every
-corner. Against release
-1.0 (run r19b, that release built again), the release before the hot-spot
-work, setup at SS, TT and FF and hold at FF are better, and hold at SS and
-TT (+30.9 and +21.7 against +33.6 and +22.5 ps), hold from the input ports
-(+9.2 against +11.1 ps), setup in shift at TT (0.2 ps) and the skew (133.2
-against 131.4 ps) are worse. The hot-spot work was to leave timing no
-worse, which is not met. The README's
-figures and doc/integration.rst are release 1.3's. runs/signoff.csv holds
-r25's figures, written by the make's `--record` in the run's clone and
-compared by its `--release` runs; it was committed after the release commit.
+The top misses the throughput target on sparse lists. The bench's
+`sparse_grid,sparse_scatter` run measures lists A, B and C at 1.4018, 1.3007
+and 1.0377 times 16n/C against 1.01, and fails, so sign-off's coverage,
+mutant and gate simulation checks, which need every run to pass, fail with
+it. signoff/pending lists the four items. On a copy of the bench without that
+run, sign-off's function checks gave 100% of lines and 99.66% of branches,
+28 of 30 mutants and 19 of 20 in control. The workload run's figure is
+unchanged at 4.0067 cycles per match.
 
-Release 1.2 (commit 78ab33b, tag `v1.2`, run r23) stays as it was. Run r23 built both
-levels from an empty build/ folder with one uninterrupted
-`make signoff THREADS=12 SIGNOFF_FLAGS=--record` in 2 h 47 min and ended
-with exit status 0. `signoff` gave `SIGNOFF PASS` for `sce_partition`
-(28 checks) and for `pekan_sce` (29 checks) with the locked limits
-compared, and `signoff run --release` then passed on the same build at both
-levels (29 checks for the partition, 30 for the top). The project's own
-checks passed in the same make on the final databases and netlists: flat
-timing across the hierarchy, scan shift through all 12 chains of the top
-with its partitions linked in and both chains of the partition, the memory
-BIST through the test port (clean and with a fault in each SRAM type), the
-four-state reset simulation, the behind check, the floorplan, outline and
-SLVT check, the bad cases of the floorplan and GDS checks, and the combined
-IR drop of both levels. `make handoff` wrote both levels' views from the
-same databases. runs/r23_closing_run.rst records the run with each stage's
-wall time and the top's figures in releases 1.0, 1.1 and 1.2, and
-runs/signoff.csv held its figures until release 1.3. The make's `--record`
-wrote that file in the run's clone, and the `--release` runs compared the
-figures with it; it was committed after the release commit, with that
-release's README, and differed from
-the release commit's copy only in the top's power (141.462 against
-141.461 mW).
-
-Release 1.1 (commit e708cab, tag `v1.1`, run r22) moved the top's clock
-buffers off the rail stubs, which cleared the top's VSS hot spot of release
-1.0 (10.12 mV at clock buffers in the band; 9.59 mV at the partitions' pins
-since), and its ECO's threshold swaps won back the timing that the move cost
-at SS and FF: setup at SS +4.5 ps and hold at FF +6.1 ps, against +2.5 and
-+4.1 ps in release 1.0 (run r19). Its setup at TT and FF was lower than
-release 1.0's (+100.2 against +101.4 ps, +148.6 against +150.9 ps): the
-input budgets count from a reference edge that the move made later, and the
-worst paths, from `vox_in_data`, crossed RVT delay cells of the hold repair
-that hold no longer needed. Release 1.2 swaps 1,206 such cells to LVT in the
-top's ECO, with no wire changed, and reads setup at TT +109.6 ps and at FF
-+154.0 ps; setup at SS, every hold figure, the clock skew and the IR drop
-are release 1.1's. In release 1.2 every timing figure that release 1.0
-recorded was at least as good as release 1.0's. Releases 1.0 (commit 9569c98, tag `v1.0`,
-runs/r19_closing_run.rst) and 1.1 stay as they were.
-
-Run r24 tried a denser M7 and M8 over the partitions' supply pins and was
-stopped in the top's detailed route, which did not converge; its partition
-passed sign-off with r23's bytes (runs/r24_closing_run.rst). The grid of
-release 1.3 is the third one tried there, which keeps the core's M5 and M6.
-
-Open items are those under Known weaknesses. signoff/pending is empty.
+Release 1.3 (commit 6617217, tag `v1.3`, run r25) is the last release signed
+off at both levels, with `signoff run --release` passing at both. Releases
+1.0 to 1.2 (tags `v1.0`, `v1.1`, `v1.2`; runs r19, r22, r23) were signed off
+as well; runs/README.rst lists every run and its record.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit c1095c0: rtl/ as it stands there made every run
-from r09 on, and no run since has called for an RTL change. An RTL change
-needs a reason from a report, a review or a failing test, named in its commit
-message. The outlines are fixed with it (specification, Floorplan):
-`sce_partition` 123.714 x 89.640 um and `pekan_sce` 260.388 x 306.720 um, set
-as numbers in each level's settings. The floorplan stage stops when the
-content no longer fits them at the planned utilization. The top's own logic
-(41,324 logic cells and 47,015 synthesized cells) is larger than the
-statement of work's estimate of 16,000, which was made before the map
-generator was designed (specification, Sizes). It is within sign-off's
-ceiling.
+The RTL was frozen at commit c1095c0 and changed at commit 19ef084, for the
+test access port's update edge and the BIST fail bits (failing bench runs
+`tck_stop` and `status_reset`). An RTL change needs a reason from a report, a
+review or a failing test, named in its commit message. The outlines are fixed
+with it (specification, Floorplan): `sce_partition` 123.714 x 89.640 um and
+`pekan_sce` 260.388 x 306.720 um, set as numbers in each level's settings.
+The floorplan stage stops when the content no longer fits them at the
+planned utilization. The top's own logic (47,118 synthesized cells in r27) is larger than the statement of work's estimate of
+16,000, which was made before the map generator was designed (specification,
+Sizes). It is within sign-off's ceiling.
 
 Known weaknesses
 ----------------
 
-- Mutants that no bench run catches. In the top: 17 and 29 of all (a key
+- The map generator misses 16n/C on sparse lists whose rows meet an empty
+  row or plane, or that hold many short planes: lists A, B and C of the
+  bench run at 1.4018, 1.3007 and 1.0377 times 16n/C (Coordinate bank
+  schedule gives the three causes). Dense blocks, walls, surfaces, flat
+  ground and the workload meet it. At C = 8 the schedule gives a center
+  with one match about four cycles, against two.
+- Mutants that no bench run catches, on a copy of the bench without the
+  sparse lists' run. In the top: 17 and 29 of all (a key
   bank's BIST chip enable, one bit of the map generator's `gap_stage`), and
-  98 and 99 of control (map generator row logic). In the partition: 90 and
+  98 of control (map generator row logic). In the partition: 90 and
   102 of control (the BIST's `ending`, the weight store's `half0_pending`).
   Each has a written argument in the bench (tb/pekan_sce_tb.sv,
   tb/sce_mapgen_row_checks.sv) that no output can show it. The top's
@@ -326,9 +279,11 @@ The project's own checks, each of which is shown failing on a bad input:
 - `make check-flat-timing` (scripts/flat_timing.sh) times the top with its
   four partitions flat in sta, every mode at SS and FF, with the port budgets
   counted from the top's own registers as sign-off counts them, and reports
-  the paths that cross the partitions' boundary beside their budgets. Its bad
-  cases (600 ps more uncertainty, and constraints read before the clock
-  tree) must fail.
+  the paths that cross the partitions' boundary beside their budgets. In
+  shift it also requires a setup and a hold check from `scan_en` at the SE
+  pin of every scan flop and clock gate of both levels. Its bad cases (600 ps
+  more uncertainty, constraints read before the clock tree, and shift with
+  `scan_en` held at 1) must fail.
 - `make check-ir-combined` adds the top's worst drop at a partition's supply
   pins to the partition's own worst drop, scales the sum to 1.25 times the
   load and compares it with 3% on each rail, and runs its bad cases.
