@@ -15,6 +15,9 @@ RING_DEPTH = 1024
 IC_PER_CYCLE = 4
 MATCH_CYCLES = 16 // IC_PER_CYCLE
 WINDOW = 3
+WALKED_ROW = 5
+WALK_LONG = 2
+WALK_AHEAD = 8
 RELEASE_STAGES = 4
 ROWS = 9
 TABLE_DEPTH = 4
@@ -336,6 +339,11 @@ class MapGen:
         self.last_x = 0
         self.gap_valid = False
         self.gap_x = 0
+        self.walk_line = 0
+        self.walk_xy = 0
+        self.walk_fresh = True
+        self.walk_found = False
+        self.walk_long = 0
         self.lookup_row = 0
         self.lookup_capture = None
         self.lookup_starts = None
@@ -357,7 +365,7 @@ class MapGen:
         self.started = False
         self.out = None
         self.out_hold = None
-        self.reads = {"row": 0, "center": 0, "forced": 0, "scout": 0}
+        self.reads = {"row": 0, "center": 0, "forced": 0, "scout": 0, "walker": 0}
 
     def slot(self, pointer):
         return self.slots[pointer % self.window]
@@ -416,11 +424,15 @@ class MapGen:
         # takeover from the row one step up in y, found a cycle ahead, and plane jumps
         jumps = [None] * ROWS
         donors = [None] * ROWS
+        walk = self.evaluate_walker(written, bus, eol_known, eol)
         for row, result in zip(self.rows, rows):
             if row.dy < 1:
                 donor = self.rows[row.index + 1]
                 if donor.lower() <= row.lower() and distance(donor.pointer, self.release) < RING_DEPTH:
                     donors[row.index] = donor.pointer
+            elif row.index == WALKED_ROW and walk["offer"] \
+                    and distance(walk["target"], self.release) < RING_DEPTH:
+                donors[row.index] = walk["target"]
             at_end = result["done"] and not result["compare"]
             if frozen or row.done or row.found or at_end or result["behind"]:
                 continue
@@ -468,6 +480,8 @@ class MapGen:
             requests.append(("center", fetch["request"]))
         if scout["request"] is not None:
             requests.append(("scout", scout["request"]))
+        if walk["request"] is not None:
+            requests.append(("walker", walk["request"]))
         read = None
         for owner, line in requests:
             if self.pending_valid and line == self.pending_line:
@@ -587,6 +601,7 @@ class MapGen:
         if scout["push"] is not None:
             self.table.append(scout["push"])
         self.commit_scout(scout)
+        self.commit_walker(walk)
         plane = inputs["plane"]
         if plane is not None:
             # the latest plane whose next plane lies two or more x steps on
@@ -783,6 +798,48 @@ class MapGen:
             row.count = result["count"]
             row.present = result["present"]
             row.found = result["found"]
+
+    # row walker: finds the line where the row of the last line's slot 3 ends,
+    # so the row with dx = 0, dy = +1 need not scan that row at its first center
+
+    def evaluate_walker(self, written, bus, eol_known, eol):
+        result = {"request": None, "offer": False, "target": (self.walk_line * 4) & SEQ_MASK,
+                  "next": None}
+        line = self.walk_line
+        ahead = (line - (self.release >> 2)) & 511
+        if ahead >= 256:
+            result["next"] = (self.release >> 2, self.walk_xy, True, False, 0)
+            return result
+        row = self.rows[WALKED_ROW]
+        if self.walk_found:
+            # the row's range lies in the walked row's y + 1
+            here = row.prefix == self.walk_xy + 1
+            result["offer"] = here and not row.done and not row.found and self.walk_long >= WALK_LONG
+            if here and row.done:
+                result["next"] = (line, self.walk_xy, True, False, 0)
+            return result
+        # the walker stops at the current list's end
+        if eol_known and eol >> 2 == line:
+            return result
+        if bus is not None and bus[0] == line and bus[2] == 4:
+            x, y, _ = key_fields(bus[1][3])
+            xy = (x << 11) | y
+            if self.walk_fresh:
+                result["next"] = ((line + 1) & 511, xy, False, False, 0)
+            elif xy == self.walk_xy:
+                result["next"] = ((line + 1) & 511, xy, False, False, min(self.walk_long + 1, 3))
+            else:
+                result["next"] = (line, self.walk_xy, False, True, self.walk_long)
+            return result
+        # it reads only lines well ahead of the release, which keeps it off the
+        # lines that the rows are about to read
+        if written >> 2 != line and ahead >= WALK_AHEAD:
+            result["request"] = line
+        return result
+
+    def commit_walker(self, walk):
+        if walk["next"] is not None:
+            self.walk_line, self.walk_xy, self.walk_fresh, self.walk_found, self.walk_long = walk["next"]
 
     # plane scout: reads the ring ahead of the rows and enters each plane start
     # of the current list in the table while the table has room
@@ -1103,6 +1160,7 @@ def summarize(name, keys, result, match_cycles=MATCH_CYCLES):
         "row_reads": result["reads"]["row"] / voxels,
         "center_reads": result["reads"]["center"] / voxels,
         "scout_reads": result["reads"]["scout"] / voxels,
+        "walker_reads": result["reads"]["walker"] / voxels,
         "forced_reads": result["reads"]["forced"] / voxels,
         "worst_gap": worst[0],
         "worst_center": worst[1],
@@ -1135,14 +1193,14 @@ def main():
         result = run([keys], window=arguments.window, match_cycles=match_cycles)
         rows.append(summarize(name, keys, result, match_cycles))
     header = ("case", "voxels", "n", "cycles/voxel", f"{match_cycles}n", "ratio", "writes", "row reads",
-              "center reads", "scout reads", "worst gap", "at center")
+              "center reads", "scout reads", "walker reads", "worst gap", "at center")
     print("  ".join(f"{text:>12}" for text in header))
     for row in rows:
         print("  ".join(f"{value:>12}" for value in (
             row["case"], row["voxels"], f"{row['n']:.2f}", f"{row['cycles_per_voxel']:.3f}",
             f"{row['target']:.3f}", f"{row['ratio']:.4f}", f"{row['writes']:.3f}",
             f"{row['row_reads']:.3f}", f"{row['center_reads']:.3f}", f"{row['scout_reads']:.3f}",
-            row["worst_gap"],
+            f"{row['walker_reads']:.3f}", row["worst_gap"],
             row["worst_center"])))
         if not row["finished"]:
             print(f"{row['case']}: did not finish", file=sys.stderr)

@@ -47,6 +47,7 @@ module sce_mapgen
 
   localparam int ROWS = 9;
   localparam int SLOTS = 3;
+  localparam int WALKED_ROW = 5;
 
   // window pointers are {wrap, index}, index 0 to SLOTS - 1
   function automatic logic [2:0] slot_after(input logic [2:0] pointer);
@@ -213,6 +214,9 @@ module sce_mapgen
 
   assign gap_known = gap_valid && !eol_known;
 
+  logic [8:0] walk_line;
+  logic walk_offer;
+
   assign seq_release = release_point;
 
   // a plane hit for a row with dy = -1 or 0 also serves the rows of the same dx
@@ -283,9 +287,9 @@ module sce_mapgen
       .record_victim(record_victim[r]),
       .victim_key(victim_key),
       .early(early),
-      .donor_enable((r % 3) != 2),
-      .donor_pointer(row_pointer[(r % 3) != 2 ? r + 1 : r]),
-      .donor_lower(row_lower[(r % 3) != 2 ? r + 1 : r]),
+      .donor_enable((r == WALKED_ROW) ? walk_offer : ((r % 3) != 2)),
+      .donor_pointer((r == WALKED_ROW) ? {walk_line, 2'b00} : row_pointer[(r % 3) != 2 ? r + 1 : r]),
+      .donor_lower((r == WALKED_ROW) ? '0 : row_lower[(r % 3) != 2 ? r + 1 : r]),
       .jump_hit(jump_valid && ((jump_row == 4'(r))
                                || (jump_shared && (jump_group == 2'(r / 3)) && (row_slot[r] == jump_slot)))),
       .jump_seq(jump_seq),
@@ -390,7 +394,7 @@ module sce_mapgen
     center_keys <= bus_keys;
   end
 
-  // read arbitration: overflow read, rows at the oldest center, other rows, center fetch, plane scout
+  // read arbitration: overflow read, rows at the oldest center, other rows, center fetch, plane scout, row walker
   logic forced_ready;
   logic forced_read;
   logic read_valid;
@@ -398,7 +402,9 @@ module sce_mapgen
   logic scout_request;
   logic [8:0] scout_line;
 
-  localparam int ASKERS = 2 * ROWS + 3;
+  logic walk_request;
+
+  localparam int ASKERS = 2 * ROWS + 4;
 
   logic [ASKERS-1:0] asking;
   logic [8:0] asked_line [ASKERS];
@@ -426,10 +432,12 @@ module sce_mapgen
       asked_line[1 + ROWS + r] = row_request_line[r];
       asking[1 + ROWS + r] = !freeze && row_request[r] && !ask_first[r];
     end
-    asked_line[ASKERS - 2] = fetch_line;
-    asking[ASKERS - 2] = fetch_request;
-    asked_line[ASKERS - 1] = scout_line;
-    asking[ASKERS - 1] = scout_request;
+    asked_line[ASKERS - 3] = fetch_line;
+    asking[ASKERS - 3] = fetch_request;
+    asked_line[ASKERS - 2] = scout_line;
+    asking[ASKERS - 2] = scout_request;
+    asked_line[ASKERS - 1] = walk_line;
+    asking[ASKERS - 1] = walk_request;
     for (int i = 0; i < ASKERS; i++) begin
       if ((pending_valid && pending_line == asked_line[i]) || (request_valid && request_line == asked_line[i])) begin
         asking[i] = 1'b0;
@@ -773,6 +781,81 @@ module sce_mapgen
     .jump_slot(jump_slot),
     .jump_seq(jump_seq)
   );
+
+  // row walker: it follows the lines whose slot 3 holds one (x, y) and keeps the
+  // line where that row ends, so the row with dx = 0, dy = +1 can start there
+  // at the row's first center instead of scanning the row
+  logic [21:0] walk_xy;
+  logic walk_fresh;
+  logic walk_found;
+  logic [1:0] walk_long;
+  logic [8:0] walk_ahead;
+  logic walk_behind;
+  logic walk_here;
+  logic walk_consume;
+  logic walk_stop;
+  logic walk_arrive;
+  logic [21:0] arrive_xy;
+  logic walk_same;
+
+  assign walk_ahead = walk_line - release_point[10:2];
+  assign walk_behind = walk_ahead[8];
+  assign walk_here = row_lower[WALKED_ROW][28:6] == {1'b0, walk_xy} + 23'd1;
+  assign walk_offer = !walk_behind && walk_found && walk_here && !row_done[WALKED_ROW]
+                      && !row_found[WALKED_ROW] && walk_long[1];
+  assign walk_consume = !walk_behind && walk_found && walk_here && row_done[WALKED_ROW];
+  assign walk_stop = eol_known && (eol_first[10:2] == walk_line);
+  assign walk_arrive = !walk_behind && !walk_found && !walk_stop && bus_valid && (bus_line == walk_line)
+                       && (bus_fill == 3'd4);
+  assign arrive_xy = bus_keys[COORD_BITS*3 + Y_LSB +: 22];
+  assign walk_same = arrive_xy == walk_xy;
+
+  // it reads only lines well ahead of the release, which keeps it off the
+  // lines that the rows are about to read
+  assign walk_request = !walk_behind && !walk_found && !walk_stop && !walk_arrive
+                        && (seq_written[10:2] != walk_line) && (walk_ahead >= 9'd8);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      walk_line <= '0;
+      walk_fresh <= 1'b1;
+      walk_found <= 1'b0;
+      walk_long <= '0;
+    end else if (walk_behind) begin
+      walk_line <= release_point[10:2];
+      walk_fresh <= 1'b1;
+      walk_found <= 1'b0;
+      walk_long <= '0;
+    end else if (walk_consume) begin
+      walk_fresh <= 1'b1;
+      walk_found <= 1'b0;
+      walk_long <= '0;
+    end else if (walk_arrive) begin
+      if (walk_fresh || walk_same) begin
+        walk_line <= walk_line + 9'd1;
+        walk_fresh <= 1'b0;
+        if (!walk_fresh && walk_long != 2'd3) begin
+          walk_long <= walk_long + 2'd1;
+        end
+      end else begin
+        walk_found <= 1'b1;
+      end
+    end
+  end
+
+  logic walk_clock;
+
+  sce_clock_gate u_walk_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(walk_arrive && walk_fresh),
+    .test_enable(scan_en),
+    .gclk(walk_clock)
+  );
+
+  always_ff @(posedge walk_clock) begin
+    walk_xy <= arrive_xy;
+  end
 
   // issue: pick the next offset, form its index, then send it
   logic pick_status;
