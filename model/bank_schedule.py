@@ -478,10 +478,10 @@ class MapGen:
         ask_first = [row.slot == fhead for row in self.rows]
         if fetch["request"] is not None:
             requests.append(("center", fetch["request"]))
-        if scout["request"] is not None:
-            requests.append(("scout", scout["request"]))
         if walk["request"] is not None:
             requests.append(("walker", walk["request"]))
+        if scout["request"] is not None:
+            requests.append(("scout", scout["request"]))
         read = None
         for owner, line in requests:
             if self.pending_valid and line == self.pending_line:
@@ -818,8 +818,10 @@ class MapGen:
             if here and row.done:
                 result["next"] = (line, self.walk_xy, True, False, 0)
             return result
-        # the walker stops at the current list's end
+        # the current list's end closes the walked row, and a fresh walker waits there
         if eol_known and eol >> 2 == line:
+            if not self.walk_fresh:
+                result["next"] = (line, self.walk_xy, False, True, self.walk_long)
             return result
         if bus is not None and bus[0] == line and bus[2] == 4:
             x, y, _ = key_fields(bus[1][3])

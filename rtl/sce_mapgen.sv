@@ -394,7 +394,7 @@ module sce_mapgen
     center_keys <= bus_keys;
   end
 
-  // read arbitration: overflow read, rows at the oldest center, other rows, center fetch, plane scout, row walker
+  // read arbitration: overflow read, rows at the oldest center, other rows, center fetch, row walker, plane scout
   logic forced_ready;
   logic forced_read;
   logic read_valid;
@@ -434,10 +434,10 @@ module sce_mapgen
     end
     asked_line[ASKERS - 3] = fetch_line;
     asking[ASKERS - 3] = fetch_request;
-    asked_line[ASKERS - 2] = scout_line;
-    asking[ASKERS - 2] = scout_request;
-    asked_line[ASKERS - 1] = walk_line;
-    asking[ASKERS - 1] = walk_request;
+    asked_line[ASKERS - 2] = walk_line;
+    asking[ASKERS - 2] = walk_request;
+    asked_line[ASKERS - 1] = scout_line;
+    asking[ASKERS - 1] = scout_request;
     for (int i = 0; i < ASKERS; i++) begin
       if ((pending_valid && pending_line == asked_line[i]) || (request_valid && request_line == asked_line[i])) begin
         asking[i] = 1'b0;
@@ -793,7 +793,7 @@ module sce_mapgen
   logic walk_behind;
   logic walk_here;
   logic walk_consume;
-  logic walk_stop;
+  logic walk_at_end;
   logic walk_arrive;
   logic [21:0] arrive_xy;
   logic walk_same;
@@ -804,15 +804,15 @@ module sce_mapgen
   assign walk_offer = !walk_behind && walk_found && walk_here && !row_done[WALKED_ROW]
                       && !row_found[WALKED_ROW] && walk_long[1];
   assign walk_consume = !walk_behind && walk_found && walk_here && row_done[WALKED_ROW];
-  assign walk_stop = eol_known && (eol_first[10:2] == walk_line);
-  assign walk_arrive = !walk_behind && !walk_found && !walk_stop && bus_valid && (bus_line == walk_line)
+  assign walk_at_end = eol_known && (eol_first[10:2] == walk_line);
+  assign walk_arrive = !walk_behind && !walk_found && !walk_at_end && bus_valid && (bus_line == walk_line)
                        && (bus_fill == 3'd4);
   assign arrive_xy = bus_keys[COORD_BITS*3 + Y_LSB +: 22];
   assign walk_same = arrive_xy == walk_xy;
 
   // it reads only lines well ahead of the release, which keeps it off the
   // lines that the rows are about to read
-  assign walk_request = !walk_behind && !walk_found && !walk_stop && !walk_arrive
+  assign walk_request = !walk_behind && !walk_found && !walk_at_end && !walk_arrive
                         && (seq_written[10:2] != walk_line) && (walk_ahead >= 9'd8);
 
   always_ff @(posedge clk) begin
@@ -830,6 +830,11 @@ module sce_mapgen
       walk_fresh <= 1'b1;
       walk_found <= 1'b0;
       walk_long <= '0;
+    end else if (walk_at_end) begin
+      // the list's end closes the walked row; a fresh walker waits there
+      if (!walk_fresh) begin
+        walk_found <= 1'b1;
+      end
     end else if (walk_arrive) begin
       if (walk_fresh || walk_same) begin
         walk_line <= walk_line + 9'd1;
