@@ -8,8 +8,9 @@ at an end of list, or after four cycles without a new voxel. A write that has
 waited one cycle wins over a read. Otherwise the map generator reads, in this
 order: the oldest voxel's line during an overflow release, lines for the rows
 that were at the oldest unfinished center in the cycle before, lines for the
-other rows, the next center's line, and the plane scout's line. A line that is
-already on its way to the map generator is not asked for again.
+other rows, the next center's line, the row walker's line and the plane
+scout's line. A line that is already on its way to the map generator is not
+asked for again.
 
 The map generator registers the chosen line address in front of the banks, so
 the keys return two cycles after the choice. Every row whose scan is at the
@@ -80,15 +81,32 @@ the rows with dx = 0 need, so no match is lost and no flag changes. A row
 that holds a recorded key (specification, Ring capacity and overflow) compares
 the center as before, so that its flag stays as defined.
 
-One long wait remains. A row with dy = +1 whose row y + 1 is empty scans the
-whole of row y at the first center of each y, one line every four cycles,
-since no takeover or table serves it. With 32 voxels a row this costs 25
-cycles at each new y in the long-rows case.
-
 Once a list's end has passed the rows, each row holds the end's sequence
 number, so the release reaches the end of the list when its last match has
 been read. A center at or after a queued layer swap does not issue its first
 match until the swap has been broadcast.
+
+Long rows
+---------
+
+A row with dy = +1 whose row y + 1 is empty has its head after the last voxel
+of row y. At the first center of each y it would scan the whole of row y, one
+line every four cycles, since no takeover or table serves it. With 32 voxels
+a row this cost 25 cycles at each new y in the long-rows case.
+
+The row walker finds where such rows end before their first center. It keeps
+a line address, the (x, y) of the last key of the line where it started, and
+a count of the lines after it whose last key has the same (x, y). It takes
+every line that brings its own and asks for its line itself only when the
+line lies eight or more lines ahead of the release, which keeps it off the
+lines that the rows are about to read. A line whose last key has another
+(x, y), or the line of the current list's end, closes the walked row, since
+every key before that line has an (x, y) at or below the walked one. If the
+walked row spans three or more lines, the row with dx = 0, dy = +1 whose range
+lies in y + 1 of it takes the start of the closing line as its donor, where
+the other rows take the row one y step up. Once that row has finished its
+center, the walker reads the closing line again and walks the row of its last
+key. A walker that the release has passed starts again from the release.
 
 Figures
 -------
@@ -97,8 +115,8 @@ Figures at C = 4 (four cycles per match) are from
 ``python3 model/bank_schedule.py``, those at C = 8 (two cycles per match)
 from ``python3 model/bank_schedule.py --channels 8``. C4 cyc and C8 cyc are
 cycles per voxel, C4 rat and C8 rat their ratio to 16n/C. Writes and the
-reads of the rows, the center fetch and the plane scout are line accesses per
-voxel at C = 4.
+reads of the rows, the center fetch, the plane scout and the row walker are
+line accesses per voxel at C = 4.
 
 The cases are a 10 x 10 x 10 block (dense), 4,000 voxels without neighbors over
 400 planes (sparse), ground with a wall of 40 voxels in one plane (wall), flat
@@ -107,33 +125,33 @@ x = 800 to 806, y = 10 to 56, z = 0 to 62, its first 2,400 keys (long rows),
 the same for x = 600 to 698, y = 10 to 20, z = 0 to 14 (short planes), and
 4,000 voxels without neighbors in x 0 to 99, y 0 to 59, z 0 to 63 (isolated).
 
-============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====
-case          voxels  n      C4 cyc   C4 rat   C8 cyc   C8 rat   writes  rows   center  scout
-============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====
-dense         1,000   21.95  87.81    1.0000   43.90    1.0000   0.250   11.86  0.001   0.182
-sparse        4,000   1.00   4.034    1.0085   3.609    1.8045   0.375   0.961  0.021   0.159
-wall          1,100   8.81   35.23    1.0002   18.25    1.0363   0.290   4.724  0.001   0.160
-even x        2,400   1.00   4.003    1.0007   3.386    1.6931   0.252   0.519  0.029   0.251
-long rows     2,400   1.00   4.774    1.1934   3.522    1.7612   0.251   0.640  0.031   0.250
-short planes  2,400   1.00   4.056    1.0141   3.603    1.8017   0.250   0.689  0.125   0.250
-isolated      4,000   1.00   4.095    1.0236   3.768    1.8839   0.391   1.460  0.026   0.217
-============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====
+============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====  ======
+case          voxels  n      C4 cyc   C4 rat   C8 cyc   C8 rat   writes  rows   center  scout  walker
+============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====  ======
+dense         1,000   21.95  87.81    1.0000   43.90    1.0000   0.250   11.86  0.001   0.182  0.337
+sparse        4,000   1.00   4.034    1.0085   3.609    1.8045   0.375   0.961  0.021   0.159  0.000
+wall          1,100   8.81   35.23    1.0002   18.25    1.0363   0.290   4.715  0.001   0.160  0.205
+even x        2,400   1.00   4.003    1.0007   3.386    1.6931   0.252   0.519  0.029   0.251  0.208
+long rows     2,400   1.00   4.007    1.0018   2.755    1.3775   0.251   0.427  0.030   0.174  0.278
+short planes  2,400   1.00   4.056    1.0141   3.603    1.8017   0.250   0.689  0.125   0.250  0.203
+isolated      4,000   1.00   4.090    1.0225   3.737    1.8687   0.391   1.397  0.019   0.216  0.330
+============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====  ======
 
-With n = 1 the isolated case uses 2.1 line accesses per voxel, against the
+With n = 1 the isolated case uses 2.4 line accesses per voxel, against the
 four cycles that such a voxel is given. The dense case issues with no gap
 between centers and the wall case is 0.02% above 4n. The sparse case is 0.85%
-above 4n (worst gap seven cycles) and the even-x case 0.07%. The long rows,
-short planes and isolated cases miss the target of 1.01 times 4n. Long rows
-lose 25 cycles at each new y to the wait above. Short planes lose up to eight
-cycles at the first center of a plane, where the rows with dx = +1 wait for
-their plane jump. Isolated voxels lose one to twelve cycles at many new
-(x, y), where a row needs two line reads in turn within the window of three
-centers. A window of four centers took the isolated case to about 1.004 in
+above 4n (worst gap seven cycles), the even-x case 0.07% and the long-rows
+case 0.18% (worst gap four cycles). The short planes and isolated cases miss
+the target of 1.01 times 4n. Short planes lose up to eight cycles at the first
+center of a plane, where the rows with dx = +1 wait for their plane jump.
+Isolated voxels lose one to twelve cycles at many new (x, y), where a row,
+most often one with dx = +1, needs two or more line reads in turn within the
+window of three centers. A window of four centers took the isolated case to about 1.004 in
 the model, but its fourth entry cost 2,063 cells in the top's synthesis
 (49,090 against 47,027), over the ceiling of 48,000. A window of two centers
 is not enough either: the sparse case then runs 15% above 4n.
 
-At C = 8 a center with one match takes 3.77 cycles in the isolated case and
+At C = 8 a center with one match takes 3.74 cycles in the isolated case and
 3.39 in the even-x case, against the two cycles of 16n/C. The schedule reaches
 16n/C at C = 8 only where n is large, as in the dense case.
 

@@ -310,7 +310,10 @@ its pointer on the center, when the map generator knows that neither plane
 x - 1 nor plane x + 1 holds a voxel of the list, from the center before and the
 ingress's plane starts, and the row holds no recorded key. No later center
 needs a voxel of plane x through that row, so the release follows the centers
-through the plane.
+through the plane. A row walker reads the ring ahead of the centers and follows
+the lines whose last key holds one (x, y). The row with dx = 0, dy = +1 takes
+the start of the line that closes such a row, in place of a takeover, at the
+first center whose range lies in the next y, so it does not scan that row.
 The bank schedule, with its access budget per voxel, is given in
 ``Coordinate bank schedule``.
 
