@@ -14,9 +14,8 @@ SEQ_MASK = 2047
 RING_DEPTH = 1024
 IC_PER_CYCLE = 4
 MATCH_CYCLES = 16 // IC_PER_CYCLE
-WINDOW = 3
+WINDOW = 4
 WALKED_ROW = 5
-WALK_LONG = 2
 WALK_AHEAD = 8
 RELEASE_STAGES = 4
 ROWS = 9
@@ -343,7 +342,6 @@ class MapGen:
         self.walk_xy = 0
         self.walk_fresh = True
         self.walk_found = False
-        self.walk_long = 0
         self.lookup_row = 0
         self.lookup_capture = None
         self.lookup_starts = None
@@ -808,30 +806,28 @@ class MapGen:
         line = self.walk_line
         ahead = (line - (self.release >> 2)) & 511
         if ahead >= 256:
-            result["next"] = (self.release >> 2, self.walk_xy, True, False, 0)
+            result["next"] = (self.release >> 2, self.walk_xy, True, False)
             return result
         row = self.rows[WALKED_ROW]
         if self.walk_found:
             # the row's range lies in the walked row's y + 1
             here = row.prefix == self.walk_xy + 1
-            result["offer"] = here and not row.done and not row.found and self.walk_long >= WALK_LONG
+            result["offer"] = here and not row.done and not row.found
             if here and row.done:
-                result["next"] = (line, self.walk_xy, True, False, 0)
+                result["next"] = (line, self.walk_xy, True, False)
             return result
         # the current list's end closes the walked row, and a fresh walker waits there
         if eol_known and eol >> 2 == line:
             if not self.walk_fresh:
-                result["next"] = (line, self.walk_xy, False, True, self.walk_long)
+                result["next"] = (line, self.walk_xy, False, True)
             return result
         if bus is not None and bus[0] == line and bus[2] == 4:
             x, y, _ = key_fields(bus[1][3])
             xy = (x << 11) | y
-            if self.walk_fresh:
-                result["next"] = ((line + 1) & 511, xy, False, False, 0)
-            elif xy == self.walk_xy:
-                result["next"] = ((line + 1) & 511, xy, False, False, min(self.walk_long + 1, 3))
+            if self.walk_fresh or xy == self.walk_xy:
+                result["next"] = ((line + 1) & 511, xy, False, False)
             else:
-                result["next"] = (line, self.walk_xy, False, True, self.walk_long)
+                result["next"] = (line, self.walk_xy, False, True)
             return result
         # it reads only lines well ahead of the release, which keeps it off the
         # lines that the rows are about to read
@@ -841,7 +837,7 @@ class MapGen:
 
     def commit_walker(self, walk):
         if walk["next"] is not None:
-            self.walk_line, self.walk_xy, self.walk_fresh, self.walk_found, self.walk_long = walk["next"]
+            self.walk_line, self.walk_xy, self.walk_fresh, self.walk_found = walk["next"]
 
     # plane scout: reads the ring ahead of the rows and enters each plane start
     # of the current list in the table while the table has room

@@ -46,7 +46,7 @@ module sce_mapgen
 );
 
   localparam int ROWS = 9;
-  localparam int SLOTS = 3;
+  localparam int SLOTS = 4;
   localparam int WALKED_ROW = 5;
 
   // window pointers are {wrap, index}, index 0 to SLOTS - 1
@@ -788,7 +788,6 @@ module sce_mapgen
   logic [21:0] walk_xy;
   logic walk_fresh;
   logic walk_found;
-  logic [1:0] walk_long;
   logic [8:0] walk_ahead;
   logic walk_behind;
   logic walk_here;
@@ -802,7 +801,7 @@ module sce_mapgen
   assign walk_behind = walk_ahead[8];
   assign walk_here = row_lower[WALKED_ROW][28:6] == {1'b0, walk_xy} + 23'd1;
   assign walk_offer = !walk_behind && walk_found && walk_here && !row_done[WALKED_ROW]
-                      && !row_found[WALKED_ROW] && walk_long[1];
+                      && !row_found[WALKED_ROW];
   assign walk_consume = !walk_behind && walk_found && walk_here && row_done[WALKED_ROW];
   assign walk_at_end = eol_known && (eol_first[10:2] == walk_line);
   assign walk_arrive = !walk_behind && !walk_found && !walk_at_end && bus_valid && (bus_line == walk_line)
@@ -820,16 +819,13 @@ module sce_mapgen
       walk_line <= '0;
       walk_fresh <= 1'b1;
       walk_found <= 1'b0;
-      walk_long <= '0;
     end else if (walk_behind) begin
       walk_line <= release_point[10:2];
       walk_fresh <= 1'b1;
       walk_found <= 1'b0;
-      walk_long <= '0;
     end else if (walk_consume) begin
       walk_fresh <= 1'b1;
       walk_found <= 1'b0;
-      walk_long <= '0;
     end else if (walk_at_end) begin
       // the list's end closes the walked row; a fresh walker waits there
       if (!walk_fresh) begin
@@ -839,9 +835,6 @@ module sce_mapgen
       if (walk_fresh || walk_same) begin
         walk_line <= walk_line + 9'd1;
         walk_fresh <= 1'b0;
-        if (!walk_fresh && walk_long != 2'd3) begin
-          walk_long <= walk_long + 2'd1;
-        end
       end else begin
         walk_found <= 1'b1;
       end
