@@ -18,7 +18,7 @@ returned line loads it into its line register and compares it in the next
 cycle, so the rows of one dx usually share a read. A row whose scan moves out
 of its line compares again four cycles later at the earliest.
 
-Rows run ahead of the oldest unfinished center within a window of three
+Rows run ahead of the oldest unfinished center within a window of four
 centers, and the issue stage takes finished centers from the same window. A
 center leaves the window once its last match has been picked, because the
 issue stage keeps its key and flag. A row takes its next center in the cycle
@@ -95,18 +95,17 @@ line every four cycles, since no takeover or table serves it. With 32 voxels
 a row this cost 25 cycles at each new y in the long-rows case.
 
 The row walker finds where such rows end before their first center. It keeps
-a line address, the (x, y) of the last key of the line where it started, and
-a count of the lines after it whose last key has the same (x, y). It takes
-every line that brings its own and asks for its line itself only when the
-line lies eight or more lines ahead of the release, which keeps it off the
-lines that the rows are about to read. A line whose last key has another
-(x, y), or the line of the current list's end, closes the walked row, since
-every key before that line has an (x, y) at or below the walked one. If the
-walked row spans three or more lines, the row with dx = 0, dy = +1 whose range
-lies in y + 1 of it takes the start of the closing line as its donor, where
-the other rows take the row one y step up. Once that row has finished its
-center, the walker reads the closing line again and walks the row of its last
-key. A walker that the release has passed starts again from the release.
+a line address and the (x, y) of the last key of the line where it started.
+It takes every line that brings its own and asks for its line itself only
+when the line lies eight or more lines ahead of the release, which keeps it
+off the lines that the rows are about to read. A line whose last key has
+another (x, y), or the line of the current list's end, closes the walked row,
+since every key before that line has an (x, y) at or below the walked one. The
+row with dx = 0, dy = +1 whose range lies in y + 1 of the walked row then
+takes the start of the closing line as its donor, where the other rows take
+the row one y step up. Once that row has finished its center, the walker
+reads the closing line again and walks the row of its last key. A walker that
+the release has passed starts again from the release.
 
 Figures
 -------
@@ -128,31 +127,26 @@ the same for x = 600 to 698, y = 10 to 20, z = 0 to 14 (short planes), and
 ============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====  ======
 case          voxels  n      C4 cyc   C4 rat   C8 cyc   C8 rat   writes  rows   center  scout  walker
 ============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====  ======
-dense         1,000   21.95  87.81    1.0000   43.90    1.0000   0.250   11.86  0.001   0.182  0.337
-sparse        4,000   1.00   4.034    1.0085   3.609    1.8045   0.375   0.961  0.021   0.159  0.000
-wall          1,100   8.81   35.23    1.0002   18.25    1.0363   0.290   4.715  0.001   0.160  0.205
-even x        2,400   1.00   4.003    1.0007   3.386    1.6931   0.252   0.519  0.029   0.251  0.208
-long rows     2,400   1.00   4.007    1.0018   2.755    1.3775   0.251   0.427  0.030   0.174  0.278
-short planes  2,400   1.00   4.056    1.0141   3.603    1.8017   0.250   0.689  0.125   0.250  0.203
-isolated      4,000   1.00   4.090    1.0225   3.737    1.8687   0.391   1.397  0.019   0.216  0.330
+dense         1,000   21.95  87.81    1.0000   43.90    1.0000   0.250   11.85  0.001   0.182  0.337
+sparse        4,000   1.00   4.004    1.0010   3.226    1.6129   0.370   0.983  0.001   0.133  0.000
+wall          1,100   8.81   35.22    1.0000   18.23    1.0349   0.290   4.657  0.001   0.151  0.250
+even x        2,400   1.00   4.000    1.0000   3.002    1.5012   0.252   0.546  0.000   0.251  0.210
+long rows     2,400   1.00   4.000    1.0000   2.996    1.4979   0.250   0.456  0.000   0.173  0.278
+short planes  2,400   1.00   4.030    1.0074   3.099    1.5494   0.250   0.755  0.000   0.250  0.223
+isolated      4,000   1.00   4.008    1.0021   3.300    1.6499   0.373   1.421  0.002   0.210  0.328
 ============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====  ======
 
-With n = 1 the isolated case uses 2.4 line accesses per voxel, against the
-four cycles that such a voxel is given. The dense case issues with no gap
-between centers and the wall case is 0.02% above 4n. The sparse case is 0.85%
-above 4n (worst gap seven cycles), the even-x case 0.07% and the long-rows
-case 0.18% (worst gap four cycles). The short planes and isolated cases miss
-the target of 1.01 times 4n. Short planes lose up to eight cycles at the first
-center of a plane, where the rows with dx = +1 wait for their plane jump.
-Isolated voxels lose one to twelve cycles at many new (x, y), where a row,
-most often one with dx = +1, needs two or more line reads in turn within the
-window of three centers. A window of four centers took the isolated case to about 1.004 in
-the model, but its fourth entry cost 2,063 cells in the top's synthesis
-(49,090 against 47,027), over the ceiling of 48,000. A window of two centers
-is not enough either: the sparse case then runs 15% above 4n.
+With n = 1 the isolated case uses 2.3 line accesses per voxel, against the
+four cycles that such a voxel is given. The dense, wall, even-x and long-rows
+cases issue with no gap between centers. The sparse case is 0.10% above 4n
+and the isolated case 0.21%, with gaps of one to four cycles at a few new
+(x, y). Short planes are 0.74% above 4n: they lose three cycles at the second
+row of a plane, and only while the ingress still writes the list. A window of
+three centers left the isolated case at 2.2% and short planes at 1.4% above
+4n, and a window of two leaves the sparse case 15% above it.
 
-At C = 8 a center with one match takes 3.74 cycles in the isolated case and
-3.39 in the even-x case, against the two cycles of 16n/C. The schedule reaches
+At C = 8 a center with one match takes 3.30 cycles in the isolated case and
+3.00 in the even-x case, against the two cycles of 16n/C. The schedule reaches
 16n/C at C = 8 only where n is large, as in the dense case.
 
 The RTL of the map generator follows this model cycle for cycle, which the

@@ -317,7 +317,7 @@ first center whose range lies in the next y, so it does not scan that row.
 The bank schedule, with its access budget per voxel, is given in
 ``Coordinate bank schedule``.
 
-Rows search ahead for a window of three centers, and a center's matches are
+Rows search ahead for a window of four centers, and a center's matches are
 issued only once all its rows have finished, so that its flag is known at its
 first match. The issue stage keeps the key and flag of the center whose match
 it is forming, so a center's window entry is free for the next center once its
