@@ -85,6 +85,11 @@ def random_lists(seed):
     return lists
 
 
+def row_list(x, y, count):
+    """one row of consecutive z, so that lists of the same row meet at their ends"""
+    return [schedule.make_key(x, y, z) for z in range(count)]
+
+
 CASES = {
     "dense": ([schedule.dense_list()], 0, 0),
     "sparse": ([schedule.sparse_list()], 0, 0),
@@ -103,6 +108,9 @@ CASES = {
     "overflow_gaps": ([schedule.overflow_list(1500, 3, 30, 1, 2), schedule.overflow_list(600, 4, 20, 1, 2)], 0, 0),
     "backpressure": ([schedule.dense_list(6)], 0xACE1, 0),
     "refused_reads": ([schedule.wall_list()], 0, 0x1D0F),
+    "walker_ends": ([schedule.even_rows_list(range(800, 804, 2), range(10, 20, 2), range(0, 64, 2)),
+                     schedule.even_rows_list([802], range(18, 20), range(0, 64, 2)),
+                     row_list(5, 5, 48), row_list(5, 5, 48)], 0, 0),
     "random_109": (random_lists(109), 0, 0),
     "random_112": (random_lists(112), 0x5A5A, 0x0F0F),
     "random_24": (random_lists(24), 0x1234, 0),
