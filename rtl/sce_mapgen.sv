@@ -827,7 +827,7 @@ module sce_mapgen
       walk_fresh <= 1'b1;
       walk_found <= 1'b0;
     end else if (walk_at_end) begin
-      // the list's end closes the walked row; a fresh walker waits there
+      // the list's end closes the walked row, and a fresh walker waits there
       if (!walk_fresh) begin
         walk_found <= 1'b1;
       end
