@@ -8,8 +8,9 @@ at an end of list, or after four cycles without a new voxel. A write that has
 waited one cycle wins over a read. Otherwise the map generator reads, in this
 order: the oldest voxel's line during an overflow release, lines for the rows
 that were at the oldest unfinished center in the cycle before, lines for the
-other rows, and the next center's line. A line that is already on its way to
-the map generator is not asked for again.
+other rows, the next center's line, the row walker's line and the plane
+scout's line. A line that is already on its way to the map generator is not
+asked for again.
 
 The map generator registers the chosen line address in front of the banks, so
 the keys return two cycles after the choice. Every row whose scan is at the
@@ -17,67 +18,136 @@ returned line loads it into its line register and compares it in the next
 cycle, so the rows of one dx usually share a read. A row whose scan moves out
 of its line compares again four cycles later at the earliest.
 
-Rows run ahead of the oldest unfinished center within a window of three
+Rows run ahead of the oldest unfinished center within a window of four
 centers, and the issue stage takes finished centers from the same window. A
 center leaves the window once its last match has been picked, because the
 issue stage keeps its key and flag. A row takes its next center in the cycle
 after it finishes. When the new center has another (x, y), the row goes on
 from where its scan stopped instead of its head, so it does not read the
-head's line again. The plane start table (four entries), the takeover from the
-row one y step up, and the last plane of each list remove the long scans at
-plane changes, beside walls and at the end of a list, with three exceptions:
+head's line again. When it has the same (x, y), the rows go back to their
+head, except the row of the center's own (x, y) (dx = 0, dy = 0). That row
+passes the candidates of the center before that lie below the new range,
+which are the first keys from its head. Its present bits and the step in z
+give their number, so with n near 1 it starts in the line that its register
+already holds instead of reading the line before.
 
-- A row with dy = +1 whose own y row is empty starts at the first voxel of
-  the row after it and compares that row's lines one by one, since no
-  takeover serves a dy = +1 row.
-- A row whose dx plane is empty keeps its pointer on the first voxel of the
-  next plane, which holds the release there for the whole plane. The ring
-  then fills, and the next plane's first center waits for the ingress to
-  write the plane after it.
-- The ingress records a plane start only while an entry of the table is free,
-  so with many short planes in the ring most starts are lost, and at those
-  plane changes the rows scan a whole plane.
+Plane starts
+------------
+
+A row whose dx plane starts later jumps to the first voxel at or above that
+plane, taken from a table of four plane starts. The plane scout fills the
+table. It keeps a sequence number, the x of the voxel before it and a register
+with the x fields of one line. It takes every line that brings its own, asks
+for its line itself only while two entries are free, and enters each voxel
+whose x differs from the voxel before it while an entry is free. It stops at
+the current list's end until that end leaves the map generator, and takes the
+next list's first voxel without an entry. An entry leaves the table once the
+release has passed it, so the table holds the four plane starts nearest the
+release however many planes the ring holds. A scout that the release has
+passed goes on from the release.
+
+The table is looked up for one row a cycle, the next row in turn that is
+neither finished nor past its head, and a hit reaches that row two cycles
+later. At a plane change only the rows that still search are visited. A hit
+for a row with dy = -1 or 0 also serves the other rows of its dx at the same
+center, which search the same plane. A row with dy = +1 may search the plane
+after it, when its y + 1 is past the grid, so its hit serves it alone.
+
+The plane table, the takeover from the row one y step up, and the last plane
+of each list remove the long scans at plane changes, beside walls and at the
+end of a list.
+
+Planes beside empty planes
+--------------------------
+
+A row with dx = -1 whose plane x - 1 is empty has its head on the first voxel
+of plane x. Such a row would hold the release there for the whole plane,
+although no later center needs that plane through this row when plane x + 1
+is empty too. With 768 voxels in plane 800 and none in 799 or 801, the ring
+then holds sequences 0 to 1,023 until plane 800's last center, and the first
+center of plane 802 waits 535 cycles for the ingress to write the first voxel
+of plane 804.
+
+So a center gets a skip mark when it enters the window if neither plane
+x - 1 nor plane x + 1 holds a voxel of its list. Plane x - 1 is known from the
+center before, whose x is at most x - 2, or from the center being the first of
+its list. Plane x + 1 is known from the gap record: the last plane of the
+ingress's current list whose next plane lies two or more x steps on. The
+record is used only while no list end is queued, so it is of the centers'
+list. A row with dx = -1 finishes a marked center at once, with no candidate
+and its pointer on the center, and the release follows the centers through
+the plane. The voxels it passes are all in plane x, which from then on only
+the rows with dx = 0 need, so no match is lost and no flag changes. A row
+that holds a recorded key (specification, Ring capacity and overflow) compares
+the center as before, so that its flag stays as defined.
 
 Once a list's end has passed the rows, each row holds the end's sequence
 number, so the release reaches the end of the list when its last match has
 been read. A center at or after a queued layer swap does not issue its first
 match until the swap has been broadcast.
 
-Figures from ``python3 model/bank_schedule.py``, in line accesses per voxel
-and cycles per voxel at C = 4 (four cycles per match). The last three cases
-are lists A, B and C of the bench's ``sparse_grid`` and ``sparse_scatter``
-runs (planes 800 to 806 with rows of 32 voxels, 50 planes of 48 voxels, and
-4,000 voxels without a neighbor):
+Long rows
+---------
 
-============  ======  =====  ============  =====  ======  =========  ============
-case          voxels  n      cycles/voxel  4n     writes  row reads  center reads
-============  ======  =====  ============  =====  ======  =========  ============
-dense         1,000   21.95  87.81         87.81  0.250   12.29      0.001
-sparse        4,000   1.00   4.038         4.000  0.375   0.983      0.021
-wall          1,100   8.81   35.23         35.22  0.290   5.052      0.001
-even x        2,400   1.00   4.005         4.000  0.250   0.551      0.003
-long rows     2,400   1.00   5.468         4.000  0.250   0.963      0.250
-short planes  2,400   1.00   5.187         4.000  0.250   1.113      0.250
-isolated      4,000   1.00   4.137         4.000  0.393   1.476      0.077
-============  ======  =====  ============  =====  ======  =========  ============
+A row with dy = +1 whose row y + 1 is empty has its head after the last voxel
+of row y. At the first center of each y it would scan the whole of row y, one
+line every four cycles, since no takeover or table serves it. With 32 voxels
+a row this cost 25 cycles at each new y in the long-rows case.
 
-In the first four cases the budget is at most 1.4 line accesses per voxel
-when n is 1, against the four cycles that such a voxel is given. The dense case issues with
-no gap between centers. The sparse case is 0.94% above 4n (worst gap seven
-cycles), the wall case 0.02% and the even-x case 0.14% (worst gap five cycles,
-at a plane change). In the dense and wall cases a row that scans a z column
-again from its head reads the head's line again, which the cycles between
-matches leave room for. A window of two centers is not enough: the sparse case
-then runs 15% above 4n, because the rows of a center that meet a new line wait
-for its read while the rows ahead cannot move. The long-rows, short-planes and
-isolated cases run 36.7%, 29.7% and 3.4% above 4n (worst gaps 527 cycles at
-the first center of plane 802, 47 at a plane change and 12), through the three
-exceptions above, against the 1% that the interface allows. The RTL of the map
-generator follows this model cycle for cycle, which the unit bench checks on
-the first four cases; on the last three the top bench measured 1.4018, 1.3007
-and 1.0377 times 4n.
+The row walker finds where such rows end before their first center. It keeps
+a line address and the (x, y) of the last key of the line where it started.
+It takes every line that brings its own and asks for its line itself only
+when the line lies eight or more lines ahead of the release, which keeps it
+off the lines that the rows are about to read. A line whose last key has
+another (x, y), or the line of the current list's end, closes the walked row,
+since every key before that line has an (x, y) at or below the walked one. The
+row with dx = 0, dy = +1 whose range lies in y + 1 of the walked row then
+takes the start of the closing line as its donor, where the other rows take
+the row one y step up. Once that row has finished its center, the walker
+reads the closing line again and walks the row of its last key. A walker that
+the release has passed starts again from the release.
 
-At C = 8 (``python3 model/bank_schedule.py --channels 8``), where a match
-takes two cycles, the schedule still gives each center about four cycles:
-centers with one match take 3.619 cycles on the sparse case, 3.260 on even x
-and 3.920 on the isolated case, and the wall case runs 3.8% above 2n.
+Figures
+-------
+
+Figures at C = 4 (four cycles per match) are from
+``python3 model/bank_schedule.py``, those at C = 8 (two cycles per match)
+from ``python3 model/bank_schedule.py --channels 8``. C4 cyc and C8 cyc are
+cycles per voxel, C4 rat and C8 rat their ratio to 16n/C. Writes and the
+reads of the rows, the center fetch, the plane scout and the row walker are
+line accesses per voxel at C = 4.
+
+The cases are a 10 x 10 x 10 block (dense), 4,000 voxels without neighbors over
+400 planes (sparse), ground with a wall of 40 voxels in one plane (wall), flat
+ground at z = 0 on even x and y (even x), every second x, y and z of the block
+x = 800 to 806, y = 10 to 56, z = 0 to 62, its first 2,400 keys (long rows),
+the same for x = 600 to 698, y = 10 to 20, z = 0 to 14 (short planes), and
+4,000 voxels without neighbors in x 0 to 99, y 0 to 59, z 0 to 63 (isolated).
+
+============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====  ======
+case          voxels  n      C4 cyc   C4 rat   C8 cyc   C8 rat   writes  rows   center  scout  walker
+============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====  ======
+dense         1,000   21.95  87.81    1.0000   43.90    1.0000   0.250   11.85  0.001   0.182  0.337
+sparse        4,000   1.00   4.004    1.0010   3.226    1.6129   0.370   0.983  0.001   0.133  0.000
+wall          1,100   8.81   35.22    1.0000   18.23    1.0349   0.290   4.657  0.001   0.151  0.250
+even x        2,400   1.00   4.000    1.0000   3.002    1.5012   0.252   0.546  0.000   0.251  0.210
+long rows     2,400   1.00   4.000    1.0000   2.996    1.4979   0.250   0.456  0.000   0.173  0.278
+short planes  2,400   1.00   4.030    1.0074   3.099    1.5494   0.250   0.755  0.000   0.250  0.223
+isolated      4,000   1.00   4.008    1.0021   3.300    1.6499   0.373   1.421  0.002   0.210  0.328
+============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====  ======
+
+With n = 1 the isolated case uses 2.3 line accesses per voxel, against the
+four cycles that such a voxel is given. The dense, wall, even-x and long-rows
+cases issue with no gap between centers. The sparse case is 0.10% above 4n
+and the isolated case 0.21%, with gaps of one to four cycles at a few new
+(x, y). Short planes are 0.74% above 4n: they lose three cycles at the second
+row of a plane, and only while the ingress still writes the list. A window of
+three centers left the isolated case at 2.2% and short planes at 1.4% above
+4n, and a window of two leaves the sparse case 15% above it.
+
+At C = 8 a center with one match takes 3.30 cycles in the isolated case and
+3.00 in the even-x case, against the two cycles of 16n/C. The schedule reaches
+16n/C at C = 8 only where n is large, as in the dense case.
+
+The RTL of the map generator follows this model cycle for cycle, which the
+unit bench checks on every case.

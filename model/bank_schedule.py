@@ -14,7 +14,9 @@ SEQ_MASK = 2047
 RING_DEPTH = 1024
 IC_PER_CYCLE = 4
 MATCH_CYCLES = 16 // IC_PER_CYCLE
-WINDOW = 3
+WINDOW = 4
+WALKED_ROW = 5
+WALK_AHEAD = 8
 RELEASE_STAGES = 4
 ROWS = 9
 TABLE_DEPTH = 4
@@ -121,10 +123,10 @@ def edge_list():
     return sorted(voxels)
 
 
-def overflow_list(per_plane=1500, planes=2, width=30):
+def overflow_list(per_plane=1500, planes=2, width=30, first=0, step=1):
     height = per_plane // width
-    return [make_key(x, y, z)
-            for x in range(planes) for y in range(width) for z in range(height)]
+    return [make_key(first + step * plane, y, z)
+            for plane in range(planes) for y in range(width) for z in range(height)]
 
 
 # environment: ingress, ring and result slots
@@ -284,6 +286,7 @@ class Slot:
         self.key = 0
         self.first = False
         self.same = False
+        self.skip = False
         self.done = [False] * ROWS
         self.pointer = [0] * ROWS
         self.present = [0] * ROWS
@@ -307,6 +310,7 @@ class MapGen:
         self.issue = 0
         self.fetch_seq = 0
         self.fetch_first = True
+        self.gap_below = False
         self.fetch_list = 0
         self.center_line = 0
         self.center_keys = [0] * 4
@@ -325,12 +329,25 @@ class MapGen:
         self.hold_stage = (0, [0] * (ROWS + 1))
         self.release_pipe = [None] * RELEASE_STAGES
         self.table = []
+        self.scout_seq = 0
+        self.scout_x = 0
+        self.scout_open = False
+        self.scout_line = 0
+        self.scout_xs = [0] * 4
+        self.scout_fill = 0
         self.last_x = 0
+        self.gap_valid = False
+        self.gap_x = 0
+        self.walk_line = 0
+        self.walk_xy = 0
+        self.walk_fresh = True
+        self.walk_found = False
         self.lookup_row = 0
         self.lookup_capture = None
         self.lookup_starts = None
         self.jump_valid = False
         self.jump_row = 0
+        self.jump_slot = None
         self.jump_seq = 0
         self.records = []
         self.early = False
@@ -346,7 +363,7 @@ class MapGen:
         self.started = False
         self.out = None
         self.out_hold = None
-        self.reads = {"row": 0, "center": 0, "forced": 0}
+        self.reads = {"row": 0, "center": 0, "forced": 0, "scout": 0, "walker": 0}
 
     def slot(self, pointer):
         return self.slots[pointer % self.window]
@@ -405,29 +422,46 @@ class MapGen:
         # takeover from the row one step up in y, found a cycle ahead, and plane jumps
         jumps = [None] * ROWS
         donors = [None] * ROWS
+        walk = self.evaluate_walker(written, bus, eol_known, eol)
         for row, result in zip(self.rows, rows):
             if row.dy < 1:
                 donor = self.rows[row.index + 1]
                 if donor.lower() <= row.lower() and distance(donor.pointer, self.release) < RING_DEPTH:
                     donors[row.index] = donor.pointer
+            elif row.index == WALKED_ROW and walk["offer"] \
+                    and distance(walk["target"], self.release) < RING_DEPTH:
+                donors[row.index] = walk["target"]
             at_end = result["done"] and not result["compare"]
             if frozen or row.done or row.found or at_end or result["behind"]:
                 continue
             if row.donor is not None and 0 < distance(row.donor, row.pointer) < RING_DEPTH:
                 jumps[row.index] = row.donor
                 continue
-            if self.jump_valid and self.jump_row == row.index:
+            # a hit for a row with dy = -1 or 0 also serves the rows of the same dx
+            # at the same center; a row with dy = +1 may sit a plane further on,
+            # past the end of the grid in y
+            if self.jump_valid and (self.jump_row == row.index or (
+                    self.jump_row % 3 != 2 and self.jump_row // 3 == row.index // 3
+                    and row.slot == self.jump_slot)):
                 if 0 < distance(self.jump_seq, row.pointer) < RING_DEPTH:
                     jumps[row.index] = self.jump_seq
         lookup = self.lookup()
         capture = self.rows[self.lookup_row]
-        lookup_capture = (capture.index, capture.prefix >> 11, not capture.done and not capture.found)
+        lookup_capture = (capture.index, capture.prefix >> 11, not capture.done and not capture.found,
+                          capture.slot)
+        # the next row in turn that is still looking for its head
+        following = [(self.lookup_row + step) % ROWS for step in range(1, ROWS + 1)]
+        looking = [index for index in following
+                   if not self.rows[index].done and not self.rows[index].found]
+        lookup_row = looking[0] if looking else following[0]
         lookup_starts = None
         if self.lookup_capture is not None:
-            lookup_starts = self.lookup_capture + (self.starts(self.lookup_capture[1]),)
+            lookup_starts = self.lookup_capture[:3] + (self.starts(self.lookup_capture[1]),
+                                                       self.lookup_capture[3])
 
-        # center fetch
+        # center fetch and plane scout
         fetch = self.evaluate_fetch(written, bus)
+        scout = self.evaluate_scout(written, bus, eol_known, eol)
 
         # read arbitration
         requests = []
@@ -442,6 +476,10 @@ class MapGen:
         ask_first = [row.slot == fhead for row in self.rows]
         if fetch["request"] is not None:
             requests.append(("center", fetch["request"]))
+        if walk["request"] is not None:
+            requests.append(("walker", walk["request"]))
+        if scout["request"] is not None:
+            requests.append(("scout", scout["request"]))
         read = None
         for owner, line in requests:
             if self.pending_valid and line == self.pending_line:
@@ -504,12 +542,13 @@ class MapGen:
 
         # commit lookup
         self.jump_valid, self.jump_row, self.jump_seq = lookup
+        self.jump_slot = self.lookup_starts[4] if self.lookup_starts is not None else None
         self.lookup_capture = lookup_capture
         self.lookup_starts = lookup_starts
-        self.lookup_row = (self.lookup_row + 1) % ROWS
+        self.lookup_row = lookup_row
 
         # commit fetch
-        self.commit_fetch(fetch)
+        self.commit_fetch(fetch, self.gap_valid and not eol_known)
 
         # commit finish
         self.start_ahead = self.start_ahead and behind(self.release, self.list_start)
@@ -557,12 +596,19 @@ class MapGen:
         # commit plane table
         while self.table and distance(self.table[0][0], release) > RING_DEPTH:
             self.table.pop(0)
+        if scout["push"] is not None:
+            self.table.append(scout["push"])
+        self.commit_scout(scout)
+        self.commit_walker(walk)
         plane = inputs["plane"]
         if plane is not None:
-            seq, x, first = plane
-            if not first and len(self.table) < TABLE_DEPTH:
-                self.table.append((seq, x, self.last_x))
-            self.last_x = x
+            # the latest plane whose next plane lies two or more x steps on
+            if plane[2]:
+                self.gap_valid = False
+            elif plane[1] - self.last_x >= 2:
+                self.gap_valid = True
+                self.gap_x = self.last_x
+            self.last_x = plane[1]
 
         # commit read request
         # the line address is registered in front of the banks, so a read
@@ -656,6 +702,8 @@ class MapGen:
     def load_center(self, row, target):
         entry = self.slot(target)
         skip = row.count
+        present = row.present
+        step = key_fields(entry.key)[2] - row.zc
         row.slot = target
         row.count = 0
         row.present = 0
@@ -669,6 +717,14 @@ class MapGen:
             return
         row.done = False
         row.prefix, row.low, row.high, row.zc, row.empty = row_bounds(entry.key, row.dx, row.dy)
+        # a dx = -1 row whose planes x - 1 and x + 1 hold no voxel needs nothing
+        # before its center, now or later, so it finishes at the center at once;
+        # a row with a recorded key compares, so that its flag stays as defined
+        if row.dx < 0 and entry.skip and not row.recorded_valid:
+            row.done = True
+            row.pointer = entry.seq
+            self.new_records.append((target, row.index, entry.seq, 0, True, False))
+            return
         # a row whose next center has another (x, y) has passed only keys below its
         # new range, so it goes on from where its scan stopped instead of its head
         if entry.first:
@@ -677,6 +733,11 @@ class MapGen:
             row.recorded_valid = False
         elif not entry.same:
             row.pointer = (row.pointer + skip) & SEQ_MASK
+        elif row.dx == 0 and row.dy == 0:
+            # the center's own row passes the candidates of the center before that
+            # lie below its new range, which keeps it off the line before
+            passed = sum(1 for offset in range(3) if present >> offset & 1 and step > offset)
+            row.pointer = (row.pointer + passed) & SEQ_MASK
 
     def record(self, row, pointer, present):
         flag = (not row.empty) and row.recorded_valid and row.lower() <= row.recorded
@@ -736,6 +797,98 @@ class MapGen:
             row.present = result["present"]
             row.found = result["found"]
 
+    # row walker: finds the line where the row of the last line's slot 3 ends,
+    # so the row with dx = 0, dy = +1 need not scan that row at its first center
+
+    def evaluate_walker(self, written, bus, eol_known, eol):
+        result = {"request": None, "offer": False, "target": (self.walk_line * 4) & SEQ_MASK,
+                  "next": None}
+        line = self.walk_line
+        ahead = (line - (self.release >> 2)) & 511
+        if ahead >= 256:
+            result["next"] = (self.release >> 2, self.walk_xy, True, False)
+            return result
+        row = self.rows[WALKED_ROW]
+        if self.walk_found:
+            # the row's range lies in the walked row's y + 1
+            here = row.prefix == self.walk_xy + 1
+            result["offer"] = here and not row.done and not row.found
+            if here and row.done:
+                result["next"] = (line, self.walk_xy, True, False)
+            return result
+        # the current list's end closes the walked row, and a fresh walker waits there
+        if eol_known and eol >> 2 == line:
+            if not self.walk_fresh:
+                result["next"] = (line, self.walk_xy, False, True)
+            return result
+        if bus is not None and bus[0] == line and bus[2] == 4:
+            x, y, _ = key_fields(bus[1][3])
+            xy = (x << 11) | y
+            if self.walk_fresh or xy == self.walk_xy:
+                result["next"] = ((line + 1) & 511, xy, False, False)
+            else:
+                result["next"] = (line, self.walk_xy, False, True)
+            return result
+        # it reads only lines well ahead of the release, which keeps it off the
+        # lines that the rows are about to read
+        if written >> 2 != line and ahead >= WALK_AHEAD:
+            result["request"] = line
+        return result
+
+    def commit_walker(self, walk):
+        if walk["next"] is not None:
+            self.walk_line, self.walk_xy, self.walk_fresh, self.walk_found = walk["next"]
+
+    # plane scout: reads the ring ahead of the rows and enters each plane start
+    # of the current list in the table while the table has room
+
+    def evaluate_scout(self, written, bus, eol_known, eol):
+        result = {"capture": None, "request": None, "push": None, "next": None, "clear": False}
+        seq = self.scout_seq
+        line = seq >> 2
+        slot = seq & 3
+        if bus is not None and bus[0] == line and (self.scout_line != line or bus[2] > self.scout_fill):
+            result["capture"] = bus
+        if behind(seq, self.release):
+            result["next"] = (self.release, 0, False)
+            result["clear"] = True
+            return result
+        if eol_known and seq == eol:
+            result["next"] = (seq, self.scout_x, False)
+            return result
+        live = sum(1 for entry in self.table if distance(entry[0], self.release) <= RING_DEPTH)
+        room = live < TABLE_DEPTH
+        limit = self.scout_fill
+        if eol_known and eol >> 2 == line:
+            limit = min(limit, eol & 3)
+        if self.scout_line == line and slot < limit:
+            if not self.scout_open:
+                result["next"] = ((seq + 1) & SEQ_MASK, self.scout_xs[slot], True)
+                return result
+            for position in range(slot, limit):
+                if self.scout_xs[position] != self.scout_x:
+                    if room:
+                        start = (line * 4 + position) & SEQ_MASK
+                        result["push"] = (start, self.scout_xs[position], self.scout_x)
+                        result["next"] = ((start + 1) & SEQ_MASK, self.scout_xs[position], True)
+                    return result
+            result["next"] = ((line * 4 + limit) & SEQ_MASK, self.scout_x, True)
+            return result
+        # the scout reads only while two entries are free, which leaves the bank
+        # port to the rows when the table is nearly full
+        if live < TABLE_DEPTH - 1 and 0 < distance(written, seq) <= RING_DEPTH:
+            result["request"] = line
+        return result
+
+    def commit_scout(self, scout):
+        if scout["next"] is not None:
+            self.scout_seq, self.scout_x, self.scout_open = scout["next"]
+        if scout["clear"]:
+            self.scout_fill = 0
+        elif scout["capture"] is not None:
+            self.scout_line, keys, self.scout_fill = scout["capture"]
+            self.scout_xs = [key_fields(key)[0] for key in keys]
+
     def starts(self, plane):
         """second stage: table entries inside the current list that start the plane"""
         limit = distance(self.eols[0], self.release) if self.eols else RING_DEPTH + 1
@@ -747,7 +900,7 @@ class MapGen:
         """third stage: the row and plane taken two cycles earlier"""
         if self.lookup_starts is None:
             return (False, 0, 0)
-        index, plane, eligible, starts = self.lookup_starts
+        index, plane, eligible, starts, _ = self.lookup_starts
         for seq, _, _ in self.table:
             if seq in starts:
                 return (eligible, index, seq)
@@ -779,7 +932,7 @@ class MapGen:
             result["request"] = line
         return result
 
-    def commit_fetch(self, fetch):
+    def commit_fetch(self, fetch, gap_known=False):
         if fetch["capture"] is not None:
             self.center_line, keys, self.center_fill = fetch["capture"]
             self.center_keys = list(keys)
@@ -798,6 +951,15 @@ class MapGen:
             entry.key = key
             entry.first = self.fetch_first
             entry.same = (key >> 6) == (last >> 6)
+            # the skip mark is set once, at insert: plane x - 1 holds no voxel, as
+            # the center before shows, and plane x + 1 none, from the gap record
+            x = key_fields(key)[0]
+            last_x = key_fields(last)[0]
+            if self.fetch_first:
+                self.gap_below = True
+            elif x != last_x:
+                self.gap_below = x - last_x >= 2
+            entry.skip = self.gap_below and gap_known and x == self.gap_x
             self.fetch_first = False
             self.fetch_seq = (self.fetch_seq + 1) & SEQ_MASK
         self.tail += 1
@@ -995,6 +1157,8 @@ def summarize(name, keys, result, match_cycles=MATCH_CYCLES):
         "writes": result["writes"] / voxels,
         "row_reads": result["reads"]["row"] / voxels,
         "center_reads": result["reads"]["center"] / voxels,
+        "scout_reads": result["reads"]["scout"] / voxels,
+        "walker_reads": result["reads"]["walker"] / voxels,
         "forced_reads": result["reads"]["forced"] / voxels,
         "worst_gap": worst[0],
         "worst_center": worst[1],
@@ -1027,13 +1191,14 @@ def main():
         result = run([keys], window=arguments.window, match_cycles=match_cycles)
         rows.append(summarize(name, keys, result, match_cycles))
     header = ("case", "voxels", "n", "cycles/voxel", f"{match_cycles}n", "ratio", "writes", "row reads",
-              "center reads", "worst gap", "at center")
+              "center reads", "scout reads", "walker reads", "worst gap", "at center")
     print("  ".join(f"{text:>12}" for text in header))
     for row in rows:
         print("  ".join(f"{value:>12}" for value in (
             row["case"], row["voxels"], f"{row['n']:.2f}", f"{row['cycles_per_voxel']:.3f}",
             f"{row['target']:.3f}", f"{row['ratio']:.4f}", f"{row['writes']:.3f}",
-            f"{row['row_reads']:.3f}", f"{row['center_reads']:.3f}", row["worst_gap"],
+            f"{row['row_reads']:.3f}", f"{row['center_reads']:.3f}", f"{row['scout_reads']:.3f}",
+            f"{row['walker_reads']:.3f}", row["worst_gap"],
             row["worst_center"])))
         if not row["finished"]:
             print(f"{row['case']}: did not finish", file=sys.stderr)

@@ -46,7 +46,8 @@ module sce_mapgen
 );
 
   localparam int ROWS = 9;
-  localparam int SLOTS = 3;
+  localparam int SLOTS = 4;
+  localparam int WALKED_ROW = 5;
 
   // window pointers are {wrap, index}, index 0 to SLOTS - 1
   function automatic logic [2:0] slot_after(input logic [2:0] pointer);
@@ -141,6 +142,7 @@ module sce_mapgen
   logic entry_status [SLOTS];
   logic entry_first [SLOTS];
   logic entry_same [SLOTS];
+  logic entry_skip [SLOTS];
   logic [SEQ_BITS-1:0] entry_seq [SLOTS];
   logic [COORD_BITS-1:0] entry_key [SLOTS];
   logic [ROWS-1:0] entry_done [SLOTS];
@@ -173,7 +175,7 @@ module sce_mapgen
   // rows
   logic [2:0] row_slot [ROWS];
   logic [2:0] row_target [ROWS];
-  logic [2:0] row_target_hot [ROWS];
+  logic [SLOTS-1:0] row_target_hot [ROWS];
   logic [2:0] row_finish_n;
   logic [ROWS-1:0] row_done;
   logic [ROWS-1:0] row_found;
@@ -202,9 +204,34 @@ module sce_mapgen
   logic [COORD_BITS-1:0] victim_key;
   logic jump_valid;
   logic [3:0] jump_row;
+  logic [2:0] jump_slot;
+  logic [1:0] jump_group;
+  logic [9*3-1:0] row_slot_flat;
   logic [SEQ_BITS-1:0] jump_seq;
+  logic gap_valid;
+  logic [10:0] gap_x;
+  logic gap_known;
+
+  assign gap_known = gap_valid && !eol_known;
+
+  logic [8:0] walk_line;
+  logic walk_offer;
 
   assign seq_release = release_point;
+
+  // a plane hit for a row with dy = -1 or 0 also serves the rows of the same dx
+  // at the same center; a row with dy = +1 may sit a plane further on, past
+  // the end of the grid in y, so its hit serves it alone
+  logic jump_shared;
+
+  assign jump_group = (jump_row < 4'd3) ? 2'd0 : ((jump_row < 4'd6) ? 2'd1 : 2'd2);
+  assign jump_shared = (jump_row != 4'd2) && (jump_row != 4'd5) && (jump_row != 4'd8);
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      row_slot_flat[3*r +: 3] = row_slot[r];
+    end
+  end
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     logic [2:0] room;
@@ -230,7 +257,8 @@ module sce_mapgen
 
     sce_mapgen_row #(
       .DX(r / 3 - 1),
-      .DY(r % 3 - 1)
+      .DY(r % 3 - 1),
+      .SLOTS(SLOTS)
     ) u_row (
       .clk(clk),
       .rst_n(rst_n),
@@ -248,6 +276,7 @@ module sce_mapgen
       .next_status(entry_status[target_index]),
       .next_first(entry_first[target_index]),
       .next_same(entry_same[target_index]),
+      .next_skip(entry_skip[target_index]),
       .next_at_finish(~row_finish_n == row_target[r]),
       .next_seq(target_seq),
       .next_key(target_key),
@@ -258,10 +287,11 @@ module sce_mapgen
       .record_victim(record_victim[r]),
       .victim_key(victim_key),
       .early(early),
-      .donor_enable((r % 3) != 2),
-      .donor_pointer(row_pointer[(r % 3) != 2 ? r + 1 : r]),
-      .donor_lower(row_lower[(r % 3) != 2 ? r + 1 : r]),
-      .jump_hit(jump_valid && (jump_row == 4'(r))),
+      .donor_enable((r == WALKED_ROW) ? walk_offer : ((r % 3) != 2)),
+      .donor_pointer((r == WALKED_ROW) ? {walk_line, 2'b00} : row_pointer[(r % 3) != 2 ? r + 1 : r]),
+      .donor_lower((r == WALKED_ROW) ? '0 : row_lower[(r % 3) != 2 ? r + 1 : r]),
+      .jump_hit(jump_valid && ((jump_row == 4'(r))
+                               || (jump_shared && (jump_group == 2'(r / 3)) && (row_slot[r] == jump_slot)))),
       .jump_seq(jump_seq),
       .slot(row_slot[r]),
       .target(row_target[r]),
@@ -325,6 +355,30 @@ module sce_mapgen
   assign last_index = (tail[1:0] == 2'd0) ? 2'(SLOTS - 1) : tail[1:0] - 2'd1;
   assign fetch_same = fetch_key[X_MSB:Y_LSB] == entry_key[last_index][X_MSB:Y_LSB];
 
+  // the dx = -1 rows skip a center whose planes x - 1 and x + 1 hold no voxel;
+  // x - 1 is known from the center before, x + 1 from the gap record, which is
+  // of the center's list while no list end is queued
+  logic [10:0] fetch_x;
+  logic [10:0] before_x;
+  logic gap_below;
+  logic fetch_gap_below;
+  logic fetch_skip;
+
+  assign fetch_x = fetch_key[X_MSB:X_LSB];
+  assign before_x = entry_key[last_index][X_MSB:X_LSB];
+
+  always_comb begin
+    if (fetch_first) begin
+      fetch_gap_below = 1'b1;
+    end else if (fetch_x != before_x) begin
+      fetch_gap_below = {1'b0, fetch_x} > {1'b0, before_x} + 12'd1;
+    end else begin
+      fetch_gap_below = gap_below;
+    end
+  end
+
+  assign fetch_skip = insert_center && fetch_gap_below && gap_known && (fetch_x == gap_x);
+
   logic center_clock;
 
   sce_clock_gate u_center_gate (
@@ -340,13 +394,17 @@ module sce_mapgen
     center_keys <= bus_keys;
   end
 
-  // read arbitration: overflow read, rows at the oldest center, other rows, center fetch
+  // read arbitration: overflow read, rows at the oldest center, other rows, center fetch, row walker, plane scout
   logic forced_ready;
   logic forced_read;
   logic read_valid;
   logic [8:0] read_line;
+  logic scout_request;
+  logic [8:0] scout_line;
 
-  localparam int ASKERS = 2 * ROWS + 2;
+  logic walk_request;
+
+  localparam int ASKERS = 2 * ROWS + 4;
 
   logic [ASKERS-1:0] asking;
   logic [8:0] asked_line [ASKERS];
@@ -374,8 +432,12 @@ module sce_mapgen
       asked_line[1 + ROWS + r] = row_request_line[r];
       asking[1 + ROWS + r] = !freeze && row_request[r] && !ask_first[r];
     end
-    asked_line[ASKERS - 1] = fetch_line;
-    asking[ASKERS - 1] = fetch_request;
+    asked_line[ASKERS - 3] = fetch_line;
+    asking[ASKERS - 3] = fetch_request;
+    asked_line[ASKERS - 2] = walk_line;
+    asking[ASKERS - 2] = walk_request;
+    asked_line[ASKERS - 1] = scout_line;
+    asking[ASKERS - 1] = scout_request;
     for (int i = 0; i < ASKERS; i++) begin
       if ((pending_valid && pending_line == asked_line[i]) || (request_valid && request_line == asked_line[i])) begin
         asking[i] = 1'b0;
@@ -506,6 +568,7 @@ module sce_mapgen
     logic status_q;
     logic first_q;
     logic same_q;
+    logic skip_q;
     logic [SEQ_BITS-1:0] seq_q;
     logic [COORD_BITS-1:0] key_q;
 
@@ -513,6 +576,7 @@ module sce_mapgen
       status_q <= insert_status;
       first_q <= insert_center && fetch_first;
       same_q <= fetch_same;
+      skip_q <= fetch_skip;
       seq_q <= fetch_seq;
       key_q <= fetch_key;
     end
@@ -520,6 +584,7 @@ module sce_mapgen
     assign entry_status[s] = status_q;
     assign entry_first[s] = first_q;
     assign entry_same[s] = same_q;
+    assign entry_skip[s] = skip_q;
     assign entry_seq[s] = seq_q;
     assign entry_key[s] = key_q;
 
@@ -648,6 +713,7 @@ module sce_mapgen
       fetch_first <= 1'b1;
       fetch_list <= '0;
       center_fill <= '0;
+      gap_below <= 1'b0;
       eol_head <= '0;
       eol_count <= '0;
       list_start <= '0;
@@ -664,6 +730,7 @@ module sce_mapgen
       end else if (insert_center) begin
         fetch_first <= 1'b0;
         fetch_seq <= fetch_seq + SEQ_BITS'(1);
+        gap_below <= fetch_gap_below;
       end
       fetch_list <= fetch_list + 3'(insert_status) - 3'(eol_pop);
       eol_count <= eol_count + 3'(eol_push) - 3'(eol_pop);
@@ -687,9 +754,13 @@ module sce_mapgen
     .clear(clear),
     .scan_en(scan_en),
     .plane_valid(plane_valid),
-    .plane_seq(plane_seq),
     .plane_x(plane_x),
     .plane_first(plane_first),
+    .bus_valid(bus_valid),
+    .bus_line(bus_line),
+    .bus_keys(bus_keys),
+    .bus_fill(bus_fill),
+    .seq_written(seq_written),
     .seq_release(release_point),
     .list_start(list_start),
     .start_ahead(start_ahead),
@@ -699,11 +770,90 @@ module sce_mapgen
     .row_plane(row_plane),
     .row_done(row_done),
     .row_found(row_found),
+    .row_slot(row_slot_flat),
+    .scout_request(scout_request),
+    .scout_line(scout_line),
     .last_x(last_x),
+    .gap_valid(gap_valid),
+    .gap_x(gap_x),
     .jump_valid(jump_valid),
     .jump_row(jump_row),
+    .jump_slot(jump_slot),
     .jump_seq(jump_seq)
   );
+
+  // row walker: it follows the lines whose slot 3 holds one (x, y) and keeps the
+  // line where that row ends, so the row with dx = 0, dy = +1 can start there
+  // at the row's first center instead of scanning the row
+  logic [21:0] walk_xy;
+  logic walk_fresh;
+  logic walk_found;
+  logic [8:0] walk_ahead;
+  logic walk_behind;
+  logic walk_here;
+  logic walk_consume;
+  logic walk_at_end;
+  logic walk_arrive;
+  logic [21:0] arrive_xy;
+  logic walk_same;
+
+  assign walk_ahead = walk_line - release_point[10:2];
+  assign walk_behind = walk_ahead[8];
+  assign walk_here = row_lower[WALKED_ROW][28:6] == {1'b0, walk_xy} + 23'd1;
+  assign walk_offer = !walk_behind && walk_found && walk_here && !row_done[WALKED_ROW]
+                      && !row_found[WALKED_ROW];
+  assign walk_consume = !walk_behind && walk_found && walk_here && row_done[WALKED_ROW];
+  assign walk_at_end = eol_known && (eol_first[10:2] == walk_line);
+  assign walk_arrive = !walk_behind && !walk_found && !walk_at_end && bus_valid && (bus_line == walk_line)
+                       && (bus_fill == 3'd4);
+  assign arrive_xy = bus_keys[COORD_BITS*3 + Y_LSB +: 22];
+  assign walk_same = arrive_xy == walk_xy;
+
+  // it reads only lines well ahead of the release, which keeps it off the
+  // lines that the rows are about to read
+  assign walk_request = !walk_behind && !walk_found && !walk_at_end && !walk_arrive
+                        && (seq_written[10:2] != walk_line) && (walk_ahead >= 9'd8);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      walk_line <= '0;
+      walk_fresh <= 1'b1;
+      walk_found <= 1'b0;
+    end else if (walk_behind) begin
+      walk_line <= release_point[10:2];
+      walk_fresh <= 1'b1;
+      walk_found <= 1'b0;
+    end else if (walk_consume) begin
+      walk_fresh <= 1'b1;
+      walk_found <= 1'b0;
+    end else if (walk_at_end) begin
+      // the list's end closes the walked row, and a fresh walker waits there
+      if (!walk_fresh) begin
+        walk_found <= 1'b1;
+      end
+    end else if (walk_arrive) begin
+      if (walk_fresh || walk_same) begin
+        walk_line <= walk_line + 9'd1;
+        walk_fresh <= 1'b0;
+      end else begin
+        walk_found <= 1'b1;
+      end
+    end
+  end
+
+  logic walk_clock;
+
+  sce_clock_gate u_walk_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(walk_arrive && walk_fresh),
+    .test_enable(scan_en),
+    .gclk(walk_clock)
+  );
+
+  always_ff @(posedge walk_clock) begin
+    walk_xy <= arrive_xy;
+  end
 
   // issue: pick the next offset, form its index, then send it
   logic pick_status;

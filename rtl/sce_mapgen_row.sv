@@ -2,7 +2,8 @@ module sce_mapgen_row
   import sce_pkg::*;
 #(
   parameter int DX = 0,
-  parameter int DY = 0
+  parameter int DY = 0,
+  parameter int SLOTS = 4
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -26,6 +27,7 @@ module sce_mapgen_row
   input  logic next_status,
   input  logic next_first,
   input  logic next_same,
+  input  logic next_skip,
   input  logic next_at_finish,
   input  logic [SEQ_BITS-1:0] next_seq,
   input  logic [COORD_BITS-1:0] next_key,
@@ -48,7 +50,7 @@ module sce_mapgen_row
 
   output logic [2:0] slot,
   output logic [2:0] target,
-  output logic [2:0] target_hot,
+  output logic [SLOTS-1:0] target_hot,
   output logic done,
   output logic found,
   output logic [SEQ_BITS-1:0] pointer,
@@ -259,6 +261,30 @@ module sce_mapgen_row
   assign take_jump = jump_hit && (jump_gap != '0) && !jump_gap[10];
   assign jump_target = take_donor ? donor_target : jump_seq;
 
+  // the center's own row passes the candidates of the center before that lie
+  // below its new range, which keeps it off the line before; the other rows
+  // go back to their head
+  logic [1:0] passed;
+
+  if (DX == 0 && DY == 0) begin : g_pass
+    logic [5:0] center_z;
+    logic [6:0] step;
+    logic [2:0] below;
+
+    assign center_z = z_clipped ? 6'd0 : z_low + 6'd1;
+    assign step = {1'b0, next_z} - {1'b0, center_z};
+
+    always_comb begin
+      for (int i = 0; i < 3; i++) begin
+        below[i] = present[i] && !step[6] && (step[5:0] > 6'(i));
+      end
+    end
+
+    assign passed = 2'(below[0]) + 2'(below[1]) + 2'(below[2]);
+  end else begin : g_no_pass
+    assign passed = 2'd0;
+  end
+
   // every decision but the compare's own result comes from registers
   logic early_here;
   logic move_ok;
@@ -271,6 +297,11 @@ module sce_mapgen_row
   logic store;
 
   assign early_here = early && !done && (slot == finish);
+  // a dx = -1 row finishes a skipped center at once, parked on the center; a
+  // row with a recorded key compares instead, so that its flag stays as defined
+  logic skip;
+
+  assign skip = (DX < 0) && next_skip && !recorded_valid;
   assign move_ok = next_valid && (!(next_status || next_first) || next_at_finish);
   assign load = !early_here && !freeze && done && move_ok;
   assign load_center = load && !next_status;
@@ -300,10 +331,10 @@ module sce_mapgen_row
     if (early_here || freeze) begin
       scan_after = scan_index;
     end else if (done) begin
-      if (move_ok && (next_status || next_first)) begin
+      if (move_ok && (next_status || next_first || skip)) begin
         scan_after = next_seq;
       end else if (move_ok && next_same) begin
-        scan_after = pointer;
+        scan_after = pointer + SEQ_BITS'(passed);
       end
     end else if (behind) begin
       scan_after = seq_release;
@@ -324,7 +355,7 @@ module sce_mapgen_row
     end else begin
       behind <= behind_next;
       record_valid <= early_here || end_finish || (compare_now && compare_done);
-      status_valid <= load && next_status;
+      status_valid <= load && (next_status || skip);
     end
     status_slot <= target;
     record_slot <= slot;
@@ -334,10 +365,10 @@ module sce_mapgen_row
   // state
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      // the window entry before the first one, {wrap 1, index 2}, and the first one
-      slot <= 3'b110;
+      // the window entry before the first one, {wrap 1, last index}, and the first one
+      slot <= {1'b1, 2'(SLOTS - 1)};
       target <= 3'b000;
-      target_hot <= 3'b001;
+      target_hot <= SLOTS'(1);
       done <= 1'b1;
       found <= 1'b0;
       pointer <= '0;
@@ -354,17 +385,21 @@ module sce_mapgen_row
       if (move_ok) begin
         slot <= target;
         target <= target_after;
-        target_hot <= 3'b001 << target_after[1:0];
+        target_hot <= SLOTS'(1) << target_after[1:0];
         present <= '0;
         found <= 1'b0;
-        done <= next_status;
+        done <= next_status || skip;
         // a row parked on a list end holds its sequence number, so the release can reach the end
         if (next_status || next_first) begin
           pointer <= next_seq;
           scan_index <= next_seq;
           recorded_valid <= 1'b0;
+        end else if (skip) begin
+          pointer <= next_seq;
+          scan_index <= next_seq;
         end else if (next_same) begin
-          scan_index <= pointer;
+          pointer <= pointer + SEQ_BITS'(passed);
+          scan_index <= pointer + SEQ_BITS'(passed);
         end else begin
           // every key passed for another (x, y) lies below the new range
           pointer <= scan_index;
