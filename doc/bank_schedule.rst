@@ -145,9 +145,9 @@ row of a plane, and only while the ingress still writes the list. A window of
 three centers left the isolated case at 2.2% and short planes at 1.4% above
 4n, and a window of two leaves the sparse case 15% above it.
 
-At C = 8 a center with one match takes 3.30 cycles in the isolated case and
-3.00 in the even-x case, against the two cycles of 16n/C. The schedule reaches
-16n/C at C = 8 only where n is large, as in the dense case.
+At C = 8 a center with one match takes 3.00 to 3.30 cycles, against the two
+cycles of 16n/C, while the dense case meets 2n and the wall case runs 3.5%
+above it.
 
 The RTL of the map generator follows this model cycle for cycle, which the
 unit bench checks on every case.

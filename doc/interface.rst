@@ -81,9 +81,9 @@ the center's key (bit 30 set if flagged) and output channel o in bits
 (specification, Status packet). Results are held while ``res_out_ready`` is low.
 With ``res_out_ready`` high, a center with n matches takes 16n/C cycles at the
 map generator, where C is ``IC_PER_CYCLE`` (4 in this design, so 4n cycles),
-and results leave at that rate. Sparse lists whose rows meet an empty row or
-plane, or that hold many short planes, run slower, up to 1.40 times 4n (Coordinate bank
-schedule).
+and results leave at that rate, within 1% over each list of the Coordinate
+bank schedule. At C = 8 centers with few matches take longer (specification,
+Sizing parameter).
 
 Partition ports
 ---------------
