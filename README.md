@@ -81,24 +81,26 @@ RTL freeze
 
 The RTL was frozen at commit c1095c0 and changed at commit 19ef084, for the
 test access port's update edge and the BIST fail bits (failing bench runs
-`tck_stop` and `status_reset`). An RTL change needs a reason from a report, a
+`tck_stop` and `status_reset`), and at commit 673af68, for the map
+generator's throughput on sparse lists (failing bench run
+`sparse_grid,sparse_scatter`). An RTL change needs a reason from a report, a
 review or a failing test, named in its commit message. The outlines are fixed
 with it (specification, Floorplan): `sce_partition` 123.714 x 89.640 um and
 `pekan_sce` 260.388 x 306.720 um, set as numbers in each level's settings.
 The floorplan stage stops when the content no longer fits them at the
-planned utilization. The top's own logic (47,118 synthesized cells in r27) is larger than the statement of work's estimate of
-16,000, which was made before the map generator was designed (specification,
-Sizes). It is within sign-off's ceiling.
+planned utilization. The top's own logic (44,560 synthesized cells at commit
+673af68) is larger than the statement of work's estimate of 16,000, which
+was made before the map generator was designed (specification, Sizes). It is
+within sign-off's ceiling of 48,000. Synthesis leaves out ABC's fanout
+buffers, which placement removed first thing at both levels; with them the
+top would count 50,704 cells.
 
 Known weaknesses
 ----------------
 
-- The map generator misses 16n/C on sparse lists whose rows meet an empty
-  row or plane, or that hold many short planes: lists A, B and C of the
-  bench run at 1.4018, 1.3007 and 1.0377 times 16n/C (Coordinate bank
-  schedule gives the three causes). Dense blocks, walls, surfaces, flat
-  ground and the workload meet it. At C = 8 the schedule gives a center
-  with one match about four cycles, against two.
+- The map generator's schedule is sized for C = 4. At C = 8 a center with
+  one match takes 3.00 to 3.30 cycles in the cycle model, against two
+  (specification, Sizing parameter).
 - Mutants that no bench run catches, on a copy of the bench without the
   sparse lists' run. In the top: 17 and 29 of all (a key
   bank's BIST chip enable, one bit of the map generator's `gap_stage`), and
