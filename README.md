@@ -122,8 +122,10 @@ Known weaknesses
   bench run and shows the assertion failing on a bad bench. It is not part of
   `signoff`'s bench. `make check-behind-proof` (formal/) states it for
   SymbiYosys on the unchanged RTL and fails, since no proof closes. Its
-  bounded check passes 14 cycles from reset, which reaches the first release
-  moves but no overflow release (the first comes at cycle 17). `abc pdr`
+  bounded check fails at step 13, where the model's unordered keys let the
+  skip of a dx = -1 row beside empty planes park the row below the pointer
+  that the release already holds; with keys in order this cannot happen by
+  reasoning, which no proof supports (formal/README.md, Status). `abc pdr`
   proves none of its 27 assertions in 20 minutes, and k-induction fails its
   step on release stages that hold gaps no row produced. Two cases were found
   by reasoning and are neither proved nor excluded: a row's `line_seq` has

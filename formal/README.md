@@ -71,21 +71,19 @@ then runs the bounded task on the RTL as it stands, and then the proof task.
 Status
 ------
 
-The bounded task fails on the clean RTL at step 13, on `behind_passes`,
-`behind_moves` and `behind_flag` of row 0, since a dx = -1 row finishes a
-marked center at once (Coordinate bank schedule, Planes beside empty planes).
-Free keys put the head of the rows with dx = -1 at sequence 3, past the next
-center at 2, which carries a skip mark. The skip parks the rows on that
-center, below the pointer that the release had already taken as their hold,
-and the release then moves to 3. With keys in order the head of a dx = -1 row
-lies at or below its center, so a skip never moves a row back. The bounded
-task failed so on the map generator as merged with main (commit 7a2cd94),
-after 140 seconds, and with the row walker and the fourth window entry, after
-167 seconds. A skip that keeps the pointer when the marked center lies below
-it would remove the case. Before the skip, the bounded task passed on the
-clean RTL to 14 cycles from reset, and an exploratory run passed 15 cycles in
-ten minutes. The fault case first fails at cycle 13, and a cover run first
-reached an overflow release at cycle 17. The bound therefore reaches only the
+The bounded task fails on the clean RTL at step 13 (after about 170 seconds),
+on `behind_passes`, `behind_moves` and `behind_flag` of row 0, since a
+dx = -1 row finishes a marked center at once (Coordinate bank schedule,
+Planes beside empty planes). Free keys put the head of the rows with dx = -1
+at sequence 3, past the next center at 2, which carries a skip mark. The skip
+parks the rows on that center, below the pointer that the release had
+already taken as their hold, and the release then moves to 3. With keys in
+order the head of a dx = -1 row lies at or below its center (by reasoning,
+not proved), so a skip never
+moves a row back; the model's free keys do not give that order. A skip that
+keeps the pointer when the marked center lies below it would remove the
+case. The fault case first fails at cycle 13, and a cover run first reached
+an overflow release at cycle 17, so even a passing bound would reach only the
 first release moves after reset and no overflow release.
 
 The proof does not close. `abc pdr` proved none of the 27 assertions in the
