@@ -122,13 +122,13 @@ class Program:
         outcome, first = self.end_list(allow_flags=allow_flags)
         return lines, outcome, first
 
-    def timed_list(self, coords, idle):
+    def timed_list(self, coords, idle, end_idle=0):
         # the bench queues these packets at the reset release, which is the
         # cycle model's cycle 0, so the list must follow the core reset at once
         if self.lines[-1][0] != OP_CORE_RESET:
             raise pm.ModelError(f"{self.name}: a timed list starts at a core reset")
         lines = self.voxels(coords, idle)
-        outcome, first = self.end_list()
+        outcome, first = self.end_list(end_idle)
         lines.append(self.last_send_line)
         packets = []
         for line in lines:
@@ -677,12 +677,14 @@ def run_core_reset():
     p.send_list(sparse_block(p.rng, range(6), range(6), range(6), 0.5))
     p.drain()
 
-    # a dense block at a voxel every one or six cycles after a core reset:
-    # packets and results on the cycles of the cycle model. The gaps have their
-    # own generator so that the steps above do not move them.
-    gaps = random.Random(808)
+    # a dense block at full rate after a core reset: packets and results on
+    # the cycles of the cycle model. The last voxel waits 10 cycles and the list
+    # end 12,000, after the block's other results have left, so that a packet
+    # taken late also moves the results of the last centers.
     p.core_reset()
-    p.timed_list(block(range(20, 30), range(20, 26), range(0, 6)), lambda: gaps.choice([0, 5]))
+    coords = block(range(20, 28), range(20, 25), range(0, 4))
+    gaps = iter([0] * (len(coords) - 1) + [10])
+    p.timed_list(coords, lambda: next(gaps), end_idle=12_000)
     p.end()
     return p
 

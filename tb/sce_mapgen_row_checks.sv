@@ -67,8 +67,10 @@ module sce_mapgen_row_checks
   //
   // a row that takes its slot from target while it waits (move_ok low) moves
   // its read priority (ask_first) by a cycle when it starts the next center.
-  // Results are unchanged and only their timing moves, which no run checks
-  // against a reference.
+  // Results keep their values and only their timing moves. The core_reset
+  // run's timed list, a dense block at full rate, shows it for row 8, which
+  // then finishes a center three cycles sooner. Later packets are taken, and
+  // the last centers' results leave, a cycle after the cycle model's edges.
 
 endmodule
 
