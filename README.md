@@ -101,21 +101,20 @@ Known weaknesses
 - The map generator's schedule is sized for C = 4. At C = 8 a center with
   one match takes 3.00 to 3.30 cycles in the cycle model, against two
   (specification, Sizing parameter).
-- Mutants that no bench run catches, on a copy of the bench without the
-  sparse lists' run. In the top: 17 and 29 of all (a key
-  bank's BIST chip enable, one bit of the map generator's `gap_stage`), and
-  98 of control (map generator row logic). In the partition: 90 and
-  102 of control (the BIST's `ending`, the weight store's `half0_pending`).
-  Each has a written argument in the bench (tb/pekan_sce_tb.sv,
-  tb/sce_mapgen_row_checks.sv) that no output can show it. The top's
-  mutant 102 (row 8's `slot` moving without `move_ok`) takes voxels a cycle
-  early and leaves every result as it is. The `core_reset` run now compares
-  the cycle of each accepted packet and each result with a cycle model
-  (model/result_timing.py), and catches it. That comparison covers one
-  voxel list after a core reset with `res_out_ready` held high. Its result
-  cycles rest on a latency of 20 cycles measured on the RTL, and the list
-  was chosen with the mutant known, so a change to the list must be checked
-  against the mutant again.
+- Mutants that no bench run catches. In the top, with every run of the
+  bench: 17 of all (a key bank's BIST chip enable) and 98 of control (map
+  generator row logic). In the partition: 90 and 102 of control (the BIST's
+  `ending`, the weight store's `half0_pending`). Each has a written argument
+  in the bench (tb/pekan_sce_tb.sv, tb/sce_mapgen_row_checks.sv) that no
+  output can show it. The top's mutant 104 (row 8's `slot` moving without
+  `move_ok`) leaves every result's value as it is and moves only timing. The
+  `core_reset` run catches it by comparing the cycle of each accepted packet
+  and each result of one voxel list, a dense block at full rate after a core
+  reset with `res_out_ready` held high, with a cycle model
+  (model/result_timing.py). Its result cycles rest on a latency of 20 cycles
+  measured on the RTL, and the list was chosen with the mutant known, so a
+  change to the list or to the map generator must be checked against the
+  mutant again.
 - A map generator row's registered `behind` flag is correct only if the
   release passes a row's scan only at an overflow release and otherwise stays
   at or below every row's pointer. `make check-behind` asserts this on every
