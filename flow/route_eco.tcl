@@ -197,10 +197,18 @@ timed start_incremental {
 }
 
 # setup in the modes timed at speed
+# The repair can stop on a net whose global route reaches only some of its
+# pins (RSZ-0074), before its first move; the stage then goes on without it
+# and says so, and sign-off judges the setup that is left.
 timed repair_setup {
   foreach mode {mbist func} {
     use_mode $mode
-    repair_timing -setup -setup_margin $eco_setup_margin
+    if {[catch {repair_timing -setup -setup_margin $eco_setup_margin} message]} {
+      if {![string match *RSZ-0074* $message]} {
+        error $message
+      }
+      puts "eco: setup repair in $mode stopped on RSZ-0074 and was left out: $message"
+    }
   }
 }
 
