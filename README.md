@@ -14,62 +14,55 @@ with two weight SRAMs.
 Targets and results
 -------------------
 
-Figures are from run r27 (runs/r27_closing_run.rst), one uninterrupted
-`make signoff` from a clone of commit 02dd39a with an empty build/ folder, in
-which the top's ECO ran with the script of commit 300e063, and from `signoff`
-on that run's databases, unless another run is named. Against release 1.3
-(commit 6617217, tag `v1.3`, run r25), the test access port loads BIST_CTRL
-and its instruction register on the falling edge of `tap_tck` in the update
-states, the BIST fail bits keep the last run's result through a core reset,
-`scan_en` is timed in shift at both levels and in the timing views, and the
-bench holds three sparse lists to 1.01 times 16n/C, which the map generator
-misses. The top is not signed off (Status).
+Figures are from run r28 (runs/r28_closing_run.rst), `make signoff` from a
+clone of commit 972e095 with an empty build/ folder (the bench and
+documents of 6b944d4 and the ECO script of b569833 came into the clone
+before they were read), and from `signoff` on that run's databases, unless
+another run is named. Against run r27, the map generator meets 16n/C on the
+bench's sparse lists, synthesis leaves out ABC's buffers, the scan inputs are
+timed for hold only in func and mbist, and the top's ECO routes up to four
+iterations. The partition is signed off; the top is not (Status).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +21.5 ps (mbist), hold +12.7 ps (FF); top: setup -1.3 ps (SS, not met), +118.5 ps (TT), +159.2 ps (FF), in shift +27.8 ps (SS), hold +6.1 ps (FF), sign-off; flat across the hierarchy: -75.5 ps at SS (not met, `scan_in[0]` into `u_partition0`), hold +6.1 ps at FF | r27 |
-| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 on the workload (4.0067 cycles per match, C = 4); sparse lists A, B and C 1.4018, 1.3007 and 1.0377 (not met) | bench, r27 sign-off |
-| partition cells | about 23,000 (ceiling 46,000) | 20,210 synthesized | r27 |
-| top's own cells | about 16,000; sign-off ceiling 48,000 | 47,118 synthesized | r27 sign-off (size) |
+| clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +15.4 ps (mbist), hold +10.4 ps (FF), sign-off; top: not met, setup -117.5 ps at SS in func and mbist and -181.3 ps in shift on the extracted wires before the ECO, hold +8.4 ps | r28 |
+| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 on the workload (4.0068 cycles per match, C = 4); sparse lists A, B and C 0.9996, 0.9996 and 1.0054 | bench (function checks of r28's commit) |
+| partition cells | about 23,000 (ceiling 46,000) | 16,816 synthesized | r28 sign-off |
+| top's own cells | about 16,000; sign-off ceiling 48,000 | 44,560 synthesized | r28 |
 | SLVT share | at most 25% | partition 9.9% of 18,372 cells, top 9.6% of 49,816 | r25 final DEFs |
-| outlines | fixed at RTL freeze | partition 123.714 x 89.640 um (52.6% utilization), top 260.388 x 306.720 um (43.8%) | r25 final DEFs (`make check-floorplan`) |
-| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20 (r27 sign-off); top 28 of 30, 19 of 20 on a copy of the bench without the sparse lists' run, which sign-off's check needs to pass | r27, copy |
-| RTL coverage | 90% of lines and branches | partition 100% and 98.6% (r27 sign-off); top 100% and 99.66% on the same copy | r27, copy |
-| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.198%; top 1.06% VDD (7.41 mV) and 1.04% VSS (7.27 mV), at clock buffers | r27 sign-off |
+| outlines | fixed at RTL freeze | partition 123.714 x 89.640 um (52.6% utilization, r28 sign-off); top 260.388 x 306.720 um, its band needing 124.5 of 125.280 um at the planned 43% | r28 |
+| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20 (r28 sign-off); top 29 of 30, 19 of 20 | r28, function checks |
+| RTL coverage | 90% of lines and branches | partition 100% and 98.6% (r28 sign-off); top 99.31% and 99.21% | r28, function checks |
+| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.198% (r28); top 1.06% VDD and 1.04% VSS | r27 |
+| power at TT on the power virus | | partition 22.86 mW (r28); top 141.7 mW | r27 |
 | combined IR drop at 1.25 times the power virus | 3% per rail | VDD 1.501%, VSS 1.510% | r25, `make check-ir-combined` |
-| power at TT on the power virus | | partition 22.86 mW; top 141.7 mW, each partition counted at 22.86 mW | r27 sign-off |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks, and 29 with `--release`); top SIGNOFF FAIL (sparse lists, setup at SS, LVS and routing shorts; signoff/pending) | r27 |
-| own checks | pass, each failing on its bad cases | flat timing fails at SS in func and mbist (-75.5 ps) and rejects its three bad cases; the others had not ended when this README was written (r25: all passed) | r27 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top not signed off (Status) | r28 |
+| own checks | pass, each failing on its bad cases | flat timing's new check of ports freed from setup passed on r27's netlists and rejected its bad case; not run on r28 when this README was written (r25: all passed) | r27 trial |
 
 Status
 ------
 
-Run r27 (runs/r27_closing_run.rst) built both levels from an empty build/
-folder with one uninterrupted `make signoff THREADS=12 SIGNOFF_FLAGS=--record`
-(the own checks after flat timing had not ended when this README was
-written). `signoff` gave `SIGNOFF PASS` for
-`sce_partition` (27 checks; the locked limits were compared in a run of their
-own, and `signoff run --release` passed with 29 checks) and `SIGNOFF FAIL`
-for `pekan_sce`, which is not signed off. Besides the sparse lists below,
-three checks failed at the top: setup at SS, -1.3 ps on one map generator
-path in func and mbist, where the top's ECO read +1.4 ps before it rerouted
-298 nets, and LVS and routing, on two shorts and three end-of-line markers
-left by the ECO's detailed route, which is bounded to two iterations. Of the own checks, flat timing failed at SS in
-func and mbist (-75.5 ps from `scan_in[0]` into `u_partition0`, through a
-440.6 ps hold cell of the partition's shift repair). signoff/pending lists
-each miss. The other checks of the top passed, DRC, crossings, equivalence,
-electrical, clocks and IR drop among them, with setup and hold in shift,
-where `scan_en` is now timed (flat timing: `scan_en` reaches all 15,900 scan
-and clock gate enables, +27.8 ps of setup at SS and +26.2 ps of hold at FF).
+Run r28 (runs/r28_closing_run.rst) built both levels from an empty build/
+folder. `signoff` gave `SIGNOFF PASS` for `sce_partition` (28 checks, the
+locked limits among them). The top's detailed route ended with one router
+marker, and on its extracted wires setup read -117.5 ps at SS in func and
+mbist and -181.3 ps in shift. The func and mbist misses lie in the map
+generator, from the rows' `record_slot` and `record_valid` registers to the
+enables of other rows' `recorded` clock gates and to `request_line`, with
+the launching flops about 150 ps later in the clock tree than the gates. The
+shift miss is `scan_en` to the falling-edge flops of `tap_tck`
+(`u_tap.bist_sel`), which have half a shift period after the 4 ns budget.
+The ECO's threshold swaps met shift (+85.4 ps) and left func and mbist at
+-92.0 ps; its setup repair then stopped on RSZ-0074 before its first move,
+and the stage was run again with that repair left out (flow/route_eco.tcl).
+The top is not signed off, and its sign-off result is in the run record only
+if it ended before this README was written. signoff/pending lists the open
+items.
 
-The top misses the throughput target on sparse lists. The bench's
-`sparse_grid,sparse_scatter` run measures lists A, B and C at 1.4018, 1.3007
-and 1.0377 times 16n/C against 1.01, and fails, so sign-off's coverage,
-mutant and gate simulation checks, which need every run to pass, fail with
-it. signoff/pending lists the four items. On a copy of the bench without that
-run, sign-off's function checks gave 100% of lines and 99.66% of branches,
-28 of 30 mutants and 19 of 20 in control. The workload run's figure is
-unchanged at 4.0067 cycles per match.
+The function checks of the top passed on the RTL of the run, in `signoff
+run --only` runs outside the layout: every bench run, the sparse lists among
+them, and coverage on the bench of commit 6b944d4, and the mutants (29 of 30,
+and 19 of 20 in control) on the same RTL and bench.
 
 Release 1.3 (commit 6617217, tag `v1.3`, run r25) is the last release signed
 off at both levels, with `signoff run --release` passing at both. Releases
