@@ -797,17 +797,15 @@ Sizes
 =====================  =========  ========  ==========================================
 level                  estimate   ceiling   measured
 =====================  =========  ========  ==========================================
-sce_partition (C = 4)  23,000     46,000    20,210 cells (synthesis, run r07)
-pekan_sce own logic    16,000     48,000    41,324 logic cells and 47,015 synthesized
-                                            cells (sign-off of run r15)
+sce_partition (C = 4)  23,000     46,000    16,816 cells (synthesis, run r28)
+pekan_sce own logic    16,000     48,000    44,560 cells (synthesis, run r28)
 =====================  =========  ========  ==========================================
 
-The top's own logic is about 41,000 logic cells and 47,000 synthesized cells.
-The estimate of 16,000 in the statement of work was made before the map
-generator was designed, and the map generator's nine row units and window take
-about 28,000 of them: 28,391 logic cells when synthesized alone, nine row
-units of 1,834 cells, 10,059 cells of its own (window, issue and read arbiter)
-and 1,613 in the plane table. The ceiling is sign-off's, 1.5 times the planned
+Synthesis leaves out ABC's buffers, which placement would remove first thing.
+The top's own logic is about 44,600 synthesized cells. The estimate of
+16,000 in the statement of work was made before the map generator was
+designed, with its nine row units, a window of four centers, the issue and
+read arbiter, the plane table and scout and the row walker. The ceiling is sign-off's, 1.5 times the planned
 32,000 cells. Sharing one compare unit between the three rows of one dx would
 save most of the rows' cells, but each center would then need 3 to 6 compare
 cycles against its budget of 4, so it has not been done.

@@ -355,3 +355,36 @@ commit that first held them.
      - top: 2 shorts (sign-off)
      - --
      - partition SIGNOFF PASS (27, and 29 with ``--release``); top fails setup at SS (-1.3 ps), LVS and routing (ECO route), and the sparse lists; flat timing -75.5 ps (``scan_in[0]`` into ``u_partition0``)
+   * - m28
+     - pekan_sce, C = 4
+     - 3524fe2 (r27's partition)
+     - detailed placement
+     - -87.4 (func), -92.7 (mbist)
+     - -783.3 (func)
+     - --
+     - --
+     - --
+     - 58,596 with macros (75%)
+     - synthesis without ABC's buffering places 87 ps short; reverted (runs/r28_closing_run.rst)
+   * - p28, p28b
+     - pekan_sce, C = 4
+     - map generator branch with main at 3524fe2 (p28) and ba5f2e4 (p28b)
+     - clock tree (p28); floorplan refused, then detailed placement at 43.7% set by hand (p28b)
+     - p28 -187.0 after the tree; p28b -2.0 (func)
+     - p28 -17,394.1
+     - --
+     - --
+     - --
+     - p28b 58,667 with macros (75%)
+     - with ABC's buffers the branch placed as r27 but counted 48,438 cells and overfilled the band; synthesis now drops the buffers after mapping (runs/r28_closing_run.rst)
+   * - r28
+     - both levels, C = 4
+     - 972e095, bench of 6b944d4, top ECO of b569833 (runs/r28_closing_run.rst)
+     - partition signed off; top ECO (not ended at the record's writing)
+     - partition +15.4 (sign-off, SS); top -117.5 (extracted, routed), -83.2 (ECO estimate)
+     - top -2,434.1 (routed)
+     - partition +10.4 ps (sign-off, FF); top +8.4 ps (ECO estimate)
+     - 0
+     - partition 0 (sign-off)
+     - --
+     - partition SIGNOFF PASS (28); the map generator meets 16n/C on the sparse lists, and the top misses setup in the map generator's clock gate enables and ``request_line``

@@ -15,17 +15,17 @@ pekan_sce,setup_slack_ns,0.007314
 pekan_sce,synth_cells,47015
 pekan_sce,timed_endpoints,56652
 pekan_sce,wire_length_um,534434
-sce_partition,bench_cycles_per_match,4.00674
+sce_partition,bench_cycles_per_match,4.00683
 sce_partition,bench_ic_per_cycle,4
-sce_partition,cell_area_um2,2451.93
+sce_partition,cell_area_um2,2450.45
 sce_partition,core_area_um2,10633.5
 sce_partition,die_area_um2,11089.7
 sce_partition,excepted_endpoints,0
 sce_partition,exceptions,4
-sce_partition,hold_slack_ns,0.013278
+sce_partition,hold_slack_ns,0.010376
 sce_partition,period_ns,0.941
-sce_partition,power_mw,22.8668
-sce_partition,setup_slack_ns,0.015843
-sce_partition,synth_cells,20210
-sce_partition,timed_endpoints,12337
-sce_partition,wire_length_um,114855
+sce_partition,power_mw,22.8564
+sce_partition,setup_slack_ns,0.015382
+sce_partition,synth_cells,16819
+sce_partition,timed_endpoints,14121
+sce_partition,wire_length_um,111890

@@ -44,7 +44,7 @@ Status
 
 Run r28 (runs/r28_closing_run.rst) built both levels from an empty build/
 folder. `signoff` gave `SIGNOFF PASS` for `sce_partition` (28 checks, the
-locked limits among them). The top's detailed route ended with one router
+locked limits among them). The top's detailed route ended with no router
 marker, and on its extracted wires setup read -117.5 ps at SS in func and
 mbist and -181.3 ps in shift. The func and mbist misses lie in the map
 generator, from the rows' `record_slot` and `record_valid` registers to the
