@@ -417,12 +417,12 @@ the tree clocks the registers behind it later.
 Status
 ------
 
-The partition passes its whole sign-off run (r27). The top does not: in r27
-the bench's sparse lists miss 16n/C, setup at SS misses by 1.3 ps on one
-path, and two routing shorts remain from its ECO (README, Status). The clock
-arrivals, supply figures and view arcs above are release 1.3's (r25), whose
-databases passed sign-off at both levels; they were not measured again on
-r27. These items are estimated or open as well:
+The partition passes its whole sign-off run (r28). The top does not: in r28
+its routed setup at SS misses by 117.5 ps in func and mbist, on map
+generator paths to the rows' clock gate enables and to ``request_line``
+(README, Status). The clock arrivals, supply figures and view arcs above
+are release 1.3's (r25), whose databases passed sign-off at both levels;
+they were not measured again on r28. These items are estimated or open as well:
 
 ==============================  ==========================================================  ==========
 item                            figure and cause                                            run
@@ -450,10 +450,10 @@ timing views                    the arc tables above are from the views of run r
 ==============================  ==========================================================  ==========
 
 Verification leaves these open as well. Mutants that no bench run catches
-remain in the top (2 of 30, and 1 of 20 in control, on a copy of the bench
-without the sparse lists' run) and in the partition (2 of 20 in control), run
-r27, each with a written argument in the bench that no
+remain in the top (1 of 30, and 1 of 20 in control) and in the partition
+(2 of 20 in control), each with a written argument in the bench that no
 output can show it. A map generator row's registered ``behind`` flag is
-correct under a condition that holds as an assertion over the bench runs and
-for 14 cycles from reset in a formal check, but was not proven. The scan outputs are timed
+correct under a condition that holds as an assertion over the bench runs,
+but was not proven, and the formal check's bounded task fails on the
+model's unordered keys (README, Known weaknesses). The scan outputs are timed
 in shift only.
