@@ -108,3 +108,8 @@ setup repair then stopped on RSZ-0074 at ``place7297/Y`` before its first
 move, and the make stopped. With the repair left out on that error (commit
 b569833), the stage was started again at 11:01 from the same routed
 database.
+
+The second ECO attempt routed 4 new and 501 changed nets and ended with 2
+router markers. The top's sign-off then gave SIGNOFF FAIL: 27 checks passed,
+crossings and slack failed. The crossings failure and the own checks' logs
+(flat timing failed) were not read before this record was written.

@@ -55,8 +55,8 @@ shift miss is `scan_en` to the falling-edge flops of `tap_tck`
 The ECO's threshold swaps met shift (+85.4 ps) and left func and mbist at
 -92.0 ps; its setup repair then stopped on RSZ-0074 before its first move,
 and the stage was run again with that repair left out (flow/route_eco.tcl).
-The top is not signed off, and its sign-off result is in the run record only
-if it ended before this README was written. signoff/pending lists the open
+The top is not signed off: its sign-off failed on slack and crossings (27
+checks passed; the crossings failure was not read). signoff/pending lists the open
 items.
 
 The function checks of the top passed on the RTL of the run, in `signoff
