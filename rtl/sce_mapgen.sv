@@ -162,6 +162,10 @@ module sce_mapgen
   logic finish_occupied;
   logic hold_occupied;
   logic finished;
+  logic finished_last;
+  logic [ROWS-1:0] row_arrive_finish;
+  logic [ROWS-1:0] row_arrive_after;
+  logic [ROWS-1:0] arriving_finish;
 
   assign hold = pick_valid ? pick_slot : issue;
   assign occupancy = slot_distance(tail, hold);
@@ -170,7 +174,18 @@ module sce_mapgen
   assign hold_index = hold[1:0];
   assign finish_occupied = finish != tail;
   assign hold_occupied = hold != tail;
-  assign finished = finish_occupied && ((entry_done[finish_index] | arriving[finish_index]) == '1);
+  // the records and statuses that reach the oldest center's entry this cycle,
+  // as the rows registered them against the oldest center of the cycle before
+  assign arriving_finish = finished_last ? row_arrive_after : row_arrive_finish;
+  assign finished = finish_occupied && ((entry_done[finish_index] | arriving_finish) == '1);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && !clear && arriving_finish != arriving[finish_index]) begin
+      $error("sce_mapgen: registered arrivals at the oldest center differ from the records");
+    end
+  end
+`endif
 
   // rows
   logic [2:0] row_slot [ROWS];
@@ -311,7 +326,9 @@ module sce_mapgen
       .record_empty(row_record_empty[r]),
       .record_flag(row_record_flag[r]),
       .status_valid(row_status[r]),
-      .status_slot(row_status_slot[r])
+      .status_slot(row_status_slot[r]),
+      .arrive_finish(row_arrive_finish[r]),
+      .arrive_after(row_arrive_after[r])
     );
   end
 
@@ -492,7 +509,6 @@ module sce_mapgen
   logic [ROWS-1:0] row_clear_to_force;
   logic rows_clear;
   logic [SEQ_BITS-1:0] written_last;
-  logic finished_last;
   logic forced_armed;
   logic [SEQ_BITS-1:0] fill_gap;
   logic [SEQ_BITS-1:0] hold_value [ROWS];

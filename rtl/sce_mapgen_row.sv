@@ -67,7 +67,9 @@ module sce_mapgen_row
   output logic record_empty,
   output logic record_flag,
   output logic status_valid,
-  output logic [2:0] status_slot
+  output logic [2:0] status_slot,
+  output logic arrive_finish,
+  output logic arrive_after
 );
 
   // bounds of the current center
@@ -347,15 +349,34 @@ module sce_mapgen_row
   assign behind_next = !compare_now && (((after_gap != '0) && !after_gap[10])
                                         || (forced_apply && (after_gap == '0)));
 
+  // the record or status that reaches the oldest center's entry, registered
+  // beside them against the oldest center as it stands and against the entry
+  // after it, which is the oldest once that center finishes; the window takes
+  // one of the two by its registered finish, so that its finish needs no slot
+  // compare
+  logic record_next;
+  logic status_next;
+  logic [1:0] finish_after;
+
+  assign record_next = early_here || end_finish || (compare_now && compare_done);
+  assign status_next = load && (next_status || skip);
+  assign finish_after = (finish[1:0] == 2'(SLOTS - 1)) ? 2'd0 : finish[1:0] + 2'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       record_valid <= 1'b0;
       status_valid <= 1'b0;
       behind <= 1'b0;
+      arrive_finish <= 1'b0;
+      arrive_after <= 1'b0;
     end else begin
       behind <= behind_next;
-      record_valid <= early_here || end_finish || (compare_now && compare_done);
-      status_valid <= load && (next_status || skip);
+      record_valid <= record_next;
+      status_valid <= status_next;
+      arrive_finish <= (record_next && (slot[1:0] == finish[1:0]))
+                       || (status_next && (target[1:0] == finish[1:0]));
+      arrive_after <= (record_next && (slot[1:0] == finish_after))
+                      || (status_next && (target[1:0] == finish_after));
     end
     status_slot <= target;
     record_slot <= slot;
@@ -488,19 +509,31 @@ module sce_mapgen_row
     end
   end
 
-  // key of the last voxel released before the row passed it
+  // key of the last voxel released before the row passed it; the gate is
+  // open for the whole overflow read (freeze, a register), which holds every
+  // apply cycle, and the key is taken in the apply cycle alone
   logic recorded_clock;
 
   sce_clock_gate u_recorded_gate (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(forced_apply && record_victim),
+    .enable(freeze),
     .test_enable(scan_en),
     .gclk(recorded_clock)
   );
 
   always_ff @(posedge recorded_clock) begin
-    recorded <= victim_key;
+    if (forced_apply && record_victim) begin
+      recorded <= victim_key;
+    end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && forced_apply && record_victim && !freeze) begin
+      $error("sce_mapgen_row: an apply cycle outside the overflow read");
+    end
+  end
+`endif
 
 endmodule

@@ -79,6 +79,13 @@ from = ["u_tap.bist_sel[*]_reg"]
 to = ["u_bist.select[*]_reg"]
 reason = "the SRAM select is launched on the same falling edge of tap_tck as the run request and changes only while the request is low, and the BIST takes it only after the synchronized request"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_partition*.scan_in"]
+modes = ["func", "mbist"]
+reason = "the scan inputs are free from setup in func and mbist (their hold is kept): with scan_en held at 0 in those modes no flop takes them, so they are static there; in shift they are timed against clk"
+
 # from scripts/bump_sources.py --settings flow/pekan_sce/settings.tcl build/pekan_sce/7_detail_place.def
 # 5 x 6 bumps at 50 um, points every 2 um on the M9 straps under each 16 um pad
 [power]
