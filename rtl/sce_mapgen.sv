@@ -180,8 +180,16 @@ module sce_mapgen
   assign finished = finish_occupied && ((entry_done[finish_index] | arriving_finish) == '1);
 
 `ifndef SYNTHESIS
+  // checked once a reset has been seen, since the registers start unknown
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && !clear && arriving_finish != arriving[finish_index]) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && !clear && arriving_finish != arriving[finish_index]) begin
       $error("sce_mapgen: registered arrivals at the oldest center differ from the records");
     end
   end

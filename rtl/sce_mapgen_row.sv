@@ -529,8 +529,16 @@ module sce_mapgen_row
   end
 
 `ifndef SYNTHESIS
+  // checked once a reset has been seen, since the registers start unknown
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && forced_apply && record_victim && !freeze) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && forced_apply && record_victim && !freeze) begin
       $error("sce_mapgen_row: an apply cycle outside the overflow read");
     end
   end
