@@ -417,12 +417,12 @@ the tree clocks the registers behind it later.
 Status
 ------
 
-The partition passes its whole sign-off run (r28). The top does not: in r28
-its routed setup at SS misses by 117.5 ps in func and mbist, on map
-generator paths to the rows' clock gate enables and to ``request_line``
-(README, Status). The clock arrivals, supply figures and view arcs above
-are release 1.3's (r25), whose databases passed sign-off at both levels;
-they were not measured again on r28. These items are estimated or open as well:
+The partition passes its whole sign-off run (r28, and again in r29). The
+top does not: in r29 its setup at SS misses by 35.6 ps in func and mbist at
+sign-off, at the map generator's row 4 ``behind`` register (README, Status).
+The clock arrivals, supply figures and view arcs above are release 1.3's
+(r25), whose databases passed sign-off at both levels; they were not
+measured again on r28 or r29. These items are estimated or open as well:
 
 ==============================  ==========================================================  ==========
 item                            figure and cause                                            run

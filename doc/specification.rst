@@ -281,7 +281,10 @@ register with its candidate range (a 28-bit compare per key), decides how far
 to advance and selects the next head: this is the one-cycle compare-and-advance
 loop. Everything else in the row acts on registers: a row that has finished
 takes its next center in the following cycle, and its record reaches the
-window from its state registers one cycle after the finish.
+window from its state registers one cycle after the finish. Beside the record
+each row registers whether it is for the oldest center or for the one after
+it, so the window decides that a center has finished, and whether to release
+a voxel on overflow, from registers and its done marks alone.
 
 Keys are read a line at a time (one address in all four coordinate banks). The
 line address is registered in front of the banks, so a read returns two cycles
@@ -798,11 +801,11 @@ Sizes
 level                  estimate   ceiling   measured
 =====================  =========  ========  ==========================================
 sce_partition (C = 4)  23,000     46,000    16,816 cells (synthesis, run r28)
-pekan_sce own logic    16,000     48,000    44,560 cells (synthesis, run r28)
+pekan_sce own logic    16,000     48,000    45,362 cells (synthesis, run r29)
 =====================  =========  ========  ==========================================
 
 Synthesis leaves out ABC's buffers, which placement would remove first thing.
-The top's own logic is about 44,600 synthesized cells. The estimate of
+The top's own logic is about 45,400 synthesized cells. The estimate of
 16,000 in the statement of work was made before the map generator was
 designed, with its nine row units, a window of four centers, the issue and
 read arbiter, the plane table and scout and the row walker. The ceiling is sign-off's, 1.5 times the planned

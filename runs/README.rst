@@ -380,7 +380,7 @@ commit that first held them.
    * - r28
      - both levels, C = 4
      - 972e095, bench of 6b944d4, top ECO of b569833 (runs/r28_closing_run.rst)
-     - partition signed off; top ECO (not ended at the record's writing)
+     - partition signed off; top sign-off failed (slack, crossings)
      - partition +15.4 (sign-off, SS); top -117.5 (extracted, routed), -83.2 (ECO estimate)
      - top -2,434.1 (routed)
      - partition +10.4 ps (sign-off, FF); top +8.4 ps (ECO estimate)
@@ -388,3 +388,25 @@ commit that first held them.
      - partition 0 (sign-off)
      - --
      - partition SIGNOFF PASS (28); the map generator meets 16n/C on the sparse lists, and the top misses setup in the map generator's clock gate enables and ``request_line``
+   * - e29a, e29b
+     - pekan_sce, C = 4
+     - flow/route_eco.tcl changed in trials only, on r28's routed database
+     - the ECO's setup repair
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - repeating the repair after RSZ-0074 on placement estimates (GRT-0703) or with the net kept from it (RSZ-0074 again) does not get past it; not kept (runs/r29_closing_run.rst)
+   * - r29
+     - pekan_sce, C = 4 (r28's partition)
+     - a882ae0, 04e3334 before sign-off (runs/r29_closing_run.rst)
+     - both levels' sign-off
+     - partition +15.4 (sign-off, SS); top -49.0 (global route), -51.3 (extracted, routed), -35.6 (sign-off, SS)
+     - top -382.0 (routed)
+     - partition +10.4 ps (sign-off, FF); top +8.1 ps (sign-off, FF)
+     - 0
+     - partition 0, top 0 (sign-off)
+     - --
+     - partition SIGNOFF PASS (28); the window's finish from registers takes r28's worst paths away; the top misses setup at row 4's ``behind`` (clock skew between a window entry and the row); top SIGNOFF FAIL (27 passed; setup open, crossings only on r28's pending row)

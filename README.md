@@ -9,60 +9,66 @@ built in ASAP7 at 1.0625 GHz (941 ps) as a hierarchy: the top `pekan_sce` with
 eight SRAMs and four copies of the hardened partition `sce_partition`, each
 with two weight SRAMs.
 
-![pekan_sce after routing (run r27): the four partitions around the band, with the ingress at its west end, the SRAMs in the middle and the result buffer at its east end](runs/r27_top_route.png)
+![pekan_sce after routing (run r29): the four partitions around the band, with the ingress at its west end, the SRAMs in the middle and the result buffer at its east end](runs/r29_top_route.png)
 
 Targets and results
 -------------------
 
-Figures are from run r28 (runs/r28_closing_run.rst), `make signoff` from a
-clone of commit 972e095 with an empty build/ folder (the bench and
-documents of 6b944d4 and the ECO script of b569833 came into the clone
-before they were read), and from `signoff` on that run's databases, unless
-another run is named. Against run r27, the map generator meets 16n/C on the
-bench's sparse lists, synthesis leaves out ABC's buffers, the scan inputs are
-timed for hold only in func and mbist, and the top's ECO routes up to four
-iterations. The partition is signed off; the top is not (Status).
+Figures are from run r29 (runs/r29_closing_run.rst), `make signoff` from a
+clone of commit a882ae0 with run r28's partition build copied in (its stage
+stamps equalled r28's, so no partition stage ran again), and from `signoff`
+on that run's databases, unless another run is named. The clone took commit
+04e3334 (a guard of two simulation-only assertions; the top's synthesis
+wrote the same netlist on it) before the partition's second sign-off and the
+top's sign-off. Against run r28, the map generator's window decides a
+center's finish from registers, a row's recorded-key gate opens on the
+overflow read, and sign-off lists the scan inputs into the partitions as
+static in func and mbist. The partition is signed off; the top is not
+(Status).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +15.4 ps (mbist), hold +10.4 ps (FF), sign-off; top: not met, setup -117.5 ps at SS in func and mbist and -181.3 ps in shift on the extracted wires before the ECO, hold +8.4 ps | r28 |
-| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 on the workload (4.0068 cycles per match, C = 4); sparse lists A, B and C 0.9996, 0.9996 and 1.0054 | bench (function checks of r28's commit) |
-| partition cells | about 23,000 (ceiling 46,000) | 16,816 synthesized | r28 sign-off |
-| top's own cells | about 16,000; sign-off ceiling 48,000 | 44,560 synthesized | r28 |
+| clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +15.4 ps (mbist), hold +10.4 ps (FF), sign-off; top: not met, setup -35.6 ps at SS in func and mbist (3 endpoints), shift +20.9 ps (flow's final report), hold +8.1 ps (FF), sign-off | r29 |
+| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 on the workload (4.0068 cycles per match, C = 4); sparse lists A, B and C 0.9996, 0.9996 and 1.0054 | bench (function checks of a882ae0) |
+| partition cells | about 23,000 (ceiling 46,000) | 16,816 synthesized | r28, r29 sign-off |
+| top's own cells | about 16,000; sign-off ceiling 48,000 | 45,362 synthesized | r29 |
 | SLVT share | at most 25% | partition 9.9% of 18,372 cells, top 9.6% of 49,816 | r25 final DEFs |
-| outlines | fixed at RTL freeze | partition 123.714 x 89.640 um (52.6% utilization, r28 sign-off); top 260.388 x 306.720 um, its band needing 124.5 of 125.280 um at the planned 43% | r28 |
-| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20 (r28 sign-off); top 29 of 30, 19 of 20 | r28, function checks |
-| RTL coverage | 90% of lines and branches | partition 100% and 98.6% (r28 sign-off); top 99.31% and 99.21% | r28, function checks |
-| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.198% (r28); top 1.06% VDD and 1.04% VSS | r27 |
-| power at TT on the power virus | | partition 22.86 mW (r28); top 141.7 mW | r27 |
+| outlines | fixed at RTL freeze | partition 123.714 x 89.640 um (52.6% utilization, r28 sign-off); top 260.388 x 306.720 um, its band needing 125.3 of 125.280 um at the planned 43% (within the floorplan's rounding) | r28, r29 |
+| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20 (r29 sign-off); top 29 of 30, 19 of 20 (r29 sign-off) | r29 |
+| RTL coverage | 90% of lines and branches | partition 100% and 98.6% (r29 sign-off); top 99.32% and 99.22% (r29 sign-off) | r29 |
+| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.198% (r28, r29); top 1.15% VDD and 1.21% VSS | r29 |
+| power at TT on the power virus | | partition 22.86 mW (r28, r29); top 142.0 mW | r29 |
 | combined IR drop at 1.25 times the power virus | 3% per rail | VDD 1.501%, VSS 1.510% | r25, `make check-ir-combined` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top not signed off (Status) | r28 |
-| own checks | pass, each failing on its bad cases | flat timing's new check of ports freed from setup passed on r27's netlists and rejected its bad case; not run on r28 when this README was written (r25: all passed) | r27 trial |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top not signed off, setup open (Status) | r29 |
+| own checks | pass, each failing on its bad cases | r29: flat timing failed on the top's setup (-35.6 ps, func and mbist at SS; shift and FF passed) and its bad case with `scan_en` held in shift stopped on an error of the check's own (Known weaknesses); `check-behind` passed and rejected its bad case, and the scan flush passed on both levels (the partition's bad chain rejected); the other checks had not ended when this README was written | r29 |
 
 Status
 ------
 
-Run r28 (runs/r28_closing_run.rst) built both levels from an empty build/
-folder. `signoff` gave `SIGNOFF PASS` for `sce_partition` (28 checks, the
-locked limits among them). The top's detailed route ended with no router
-marker, and on its extracted wires setup read -117.5 ps at SS in func and
-mbist and -181.3 ps in shift. The func and mbist misses lie in the map
-generator, from the rows' `record_slot` and `record_valid` registers to the
-enables of other rows' `recorded` clock gates and to `request_line`, with
-the launching flops about 150 ps later in the clock tree than the gates. The
-shift miss is `scan_en` to the falling-edge flops of `tap_tck`
-(`u_tap.bist_sel`), which have half a shift period after the 4 ns budget.
-The ECO's threshold swaps met shift (+85.4 ps) and left func and mbist at
--92.0 ps; its setup repair then stopped on RSZ-0074 before its first move,
-and the stage was run again with that repair left out (flow/route_eco.tcl).
-The top is not signed off: its sign-off failed on slack and crossings (27
-checks passed; the crossings failure was not read). signoff/pending lists the open
-items.
+Run r29 (runs/r29_closing_run.rst) laid out the top again on run r28's
+partition, after RTL that takes the window's finish off r28's worst paths.
+`signoff` gave `SIGNOFF PASS` for `sce_partition` (28 checks, the locked
+limits among them). The top's setup at SS in func and mbist read -49.0 ps at
+global route (r28 -109.6 ps) and -51.3 ps on the extracted wires (r28
+-117.5 ps), with 48 endpoints below zero against 92; shift read +20.6 ps.
+The worst endpoint is row 4's `behind` in the map generator: a path of 16
+levels through the center's own-row pass, whose launching key register
+(a window entry behind its clock gate) is clocked 90 ps after `behind`.
+The ECO's threshold swaps left -47.2 ps with two endpoints below zero; its
+setup repair stopped on RSZ-0074 before its first move and was left out, and
+its detailed route, run again after DRT-1231 at an untouched pin, ended with
+849 router markers. The top's sign-off gave SIGNOFF FAIL with 27 checks passed (DRC,
+LVS, routing, gatesim, bench, coverage, mutants, IR drop and power among
+them), setup open at -35.6 ps in func and mbist, and crossings failed only on
+the pending row that listed r28's crossings failure; with that row taken
+out, a run of the crossings check alone on the same databases passed. signoff/pending lists the open items. A
+delay cell on that register's clock pin would meet it by the queries in the
+run record; no run has made one.
 
-The function checks of the top passed on the RTL of the run, in `signoff
-run --only` runs outside the layout: every bench run, the sparse lists among
-them, and coverage on the bench of commit 6b944d4, and the mutants (29 of 30,
-and 19 of 20 in control) on the same RTL and bench.
+The function checks of the top passed on commit a882ae0 in a `signoff run
+--only` run outside the layout: every bench run, the sparse lists among
+them, coverage (99.31% of lines, 99.22% of branches), and the mutants (29 of
+30, and 19 of 20 in control).
 
 Release 1.3 (commit 6617217, tag `v1.3`, run r25) is the last release signed
 off at both levels, with `signoff run --release` passing at both. Releases
@@ -76,13 +82,15 @@ The RTL was frozen at commit c1095c0 and changed at commit 19ef084, for the
 test access port's update edge and the BIST fail bits (failing bench runs
 `tck_stop` and `status_reset`), and at commit 673af68, for the map
 generator's throughput on sparse lists (failing bench run
-`sparse_grid,sparse_scatter`). An RTL change needs a reason from a report, a
+`sparse_grid,sparse_scatter`), and at commit a882ae0, cycle for cycle as
+before, for run r28's setup misses in the map generator (its routed timing
+report); commit 04e3334 guards two simulation-only assertions. An RTL change needs a reason from a report, a
 review or a failing test, named in its commit message. The outlines are fixed
 with it (specification, Floorplan): `sce_partition` 123.714 x 89.640 um and
 `pekan_sce` 260.388 x 306.720 um, set as numbers in each level's settings.
 The floorplan stage stops when the content no longer fits them at the
-planned utilization. The top's own logic (44,560 synthesized cells at commit
-673af68) is larger than the statement of work's estimate of 16,000, which
+planned utilization. The top's own logic (45,362 synthesized cells at commit
+a882ae0) is larger than the statement of work's estimate of 16,000, which
 was made before the map generator was designed (specification, Sizes). It is
 within sign-off's ceiling of 48,000. Synthesis leaves out ABC's fanout
 buffers, which placement removed first thing at both levels; with them the
@@ -139,7 +147,11 @@ Known weaknesses
   r21 (runs/r21_closing_run.rst), whose sign-off then failed on setup. The
   repair under incremental global routing stopped in r17 on a net whose
   global route reached one of its two pins (RSZ-0074), so the top repairs
-  setup to 0 ps after routing.
+  setup to 0 ps after routing. In r28 and r29 the ECO's own setup repair stopped
+  the same way before its first move in both modes at the top and was left out;
+  repairing again on placement estimates (GRT-0703) or with the net and its
+  driver kept from the repair (the next net, then the same one) did not get
+  past it (runs/r29_closing_run.rst).
 - Global route repairs hold to a floor of 15 ps, and routing took 13.8 ps
   of it from the top's register path into feature bank 0's `wd_in[122]` in
   r25 (`make hold-moved`; 13.0 ps at `wd_in[95]` in r22, 13.4 ps at
@@ -192,6 +204,11 @@ Known weaknesses
   build/ folder and gave r19's recorded figures and these: hold at SS
   +33.6 ps, at TT +22.5 ps, setup in shift +712.4, +772.0 and +806.7 ps, and
   hold from the input ports at FF +11.1 ps (runs/r25_closing_run.rst).
+- Flat timing's bad case with `scan_en` held at 1 in shift stopped in r29
+  on an error of the check itself (scripts/flat_timing.tcl: the reference
+  register's clock arrival has no entry for `clk` under that case), so that
+  bad case was not rejected for its own reason; the check reports it as
+  rejected for another reason and fails. Not mended.
 - Registers that synthesis would merge are duplicated and stored inverted to
   keep them apart.
 - scripts/scan_shift.sh and scripts/bist_netlist.sh share about 35 lines of
