@@ -106,7 +106,7 @@ mbist, ``place11479/Y`` in func) before its first move and was left out.
 Trials on the ECO's setup repair
 --------------------------------
 
-Both ran the ECO script up to its setup repair, in a session of three
+Both ran the ECO script up to its setup repair, in an OpenROAD run of three
 threads, on run r28's routed database (where the repair had stopped on
 RSZ-0074 at ``place7297/Y``), and neither was kept.
 
@@ -172,6 +172,8 @@ its bad cases were rejected for their own reason; the one with ``scan_en``
 held at 1 in shift stopped on an error of the check's script (no ``clk``
 arrival at the reference register under that case), which the check reports
 as rejected for another reason. ``make check-behind`` passed and rejected its
-bad case, and the scan flush passed on both levels' final netlists, with the
-partition's bad chain rejected. The other own checks and the combined IR check had not
-ended when this record was written.
+bad case. The scan flush of both levels' final netlists, the BIST on the
+linked final netlists, the reset check, the floorplan check (top utilization
+0.455, SLVT 10.3% of 55,015 cells), the GDS cases and the partition grid
+case passed and rejected their bad cases. The combined IR check read 1.503%
+on VDD and 1.511% on VSS, and passed.
