@@ -85,6 +85,10 @@ if {![llength $own_pins]} {
 if {![array exists ::clock_arrival::chosen] || ![array size ::clock_arrival::chosen]} {
   fail "the constraints took no reference register, so the port budgets count from the ideal clock edge"
 }
+# An ICG whose enable is held at 1 passes no rising edge in sta, so a case
+# that holds scan_en can leave a reference register unclocked. That fails
+# below, after the checks of the case itself.
+set unclocked_references {}
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   regexp {^([^,]+),(.*)$} $key -> clock label
   set pin $::clock_arrival::chosen($key)
@@ -92,7 +96,13 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
     fail "the reference register of $clock, $label, is not one of the top's own"
   }
   lassign [::clock_arrival::measure $clock] name sinks means
-  set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
+  set reference_arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $reference_arrivals $clock]} {
+    lappend unclocked_references "$clock, $label"
+    puts "REFERENCE $clock $label takes no rising edge of $clock in this mode"
+    continue
+  }
+  set arrival [dict get $reference_arrivals $clock]
   puts [format "REFERENCE %s %s at %.1f ps, mean %.1f ps over the top's %d registers" $clock $label \
     [sta::time_sta_ui [lindex [dict values $arrival] 0]] [sta::time_sta_ui [lindex [dict values $means] 0]] [dict size $sinks]]
 }
@@ -355,6 +365,10 @@ foreach {check delay} {setup max hold min} {
     puts [format "BOUNDARY %s %s %s %s %s %d %.1f %.1f %.1f %.1f" $mode $corner $check $group $direction \
       [llength $ends] $budget $worst_side $margin $worst_slack]
   }
+}
+
+if {[llength $unclocked_references]} {
+  fail "the reference registers of [join $unclocked_references { and }] take no clock edge"
 }
 
 puts [format "RESULT %s %s setup %.1f hold %.1f unannotated %d" $mode $corner $setup $hold $unannotated]
