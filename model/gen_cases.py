@@ -274,10 +274,13 @@ class Program:
     def closed(self, cycles):
         self.op(OP_CLOSED, cycles, self.last_send_line)
 
-    def span(self, number, first, outcome, target=False):
-        # target: held to 1.01 times 16n/C, otherwise to the sparse bound
+    def span(self, number, first, outcome, target=False, skip_first=False):
+        # target: held to 1.01 times 16n/C, otherwise to the sparse bound.
+        # skip_first: the span opens with the first center's result, so its
+        # matches are left out of the budget
         last = first + len(outcome.match_counts) - 1
-        self.op(OP_SPAN, number, first | (last << 32) | (outcome.matches << 64) | (int(target) << 96))
+        matches = outcome.matches - outcome.match_counts[0] if skip_first else outcome.matches
+        self.op(OP_SPAN, number, first | (last << 32) | (matches << 64) | (int(target) << 96))
 
     def figure(self, first_line, first, outcome):
         last = first + len(outcome.match_counts) - 1
@@ -405,6 +408,44 @@ def ground_and_wall():
 
 def single_match_tail(x_start, count, y, z):
     return [(x_start + 2 * i, y, z) for i in range(count)]
+
+
+def plane_pairs():
+    xs = [800 + 4 * (i // 2) + i % 2 for i in range(8)]
+    return block(xs, range(10, 34, 2), range(0, 64, 2))[:2400]
+
+
+def rows_every_fourth_y():
+    return block(range(800, 810, 2), range(10, 58, 4), range(64))[:2400]
+
+
+def lone_voxels():
+    coords = block([800, 802, 804], range(10, 58, 2), range(0, 64, 2)) + [(801, 58, 0), (803, 58, 0)]
+    return sorted(coords, key=lambda c: pm.voxel_key(*c))
+
+
+def staggered_planes():
+    coords = []
+    for x in range(800, 813):
+        rows = range(10, 22, 2) if x % 2 == 0 else range(30, 42, 2)
+        coords += block([x], rows, range(0, 64, 2))
+    return coords[:2400]
+
+
+def random_rows(rng, count):
+    # built in key order: planes, then rows up y, then each row's run of z
+    coords = []
+    x = 800
+    while len(coords) < count:
+        y = 10
+        for _ in range(rng.randint(2, 21)):
+            step = rng.randint(1, 3)
+            start = rng.randrange(64)
+            length = rng.randint(1, (63 - start) // step + 1)
+            coords += block([x], [y], range(start, 64, step)[:length])
+            y += rng.randint(1, 3)
+        x += rng.randint(1, 3)
+    return coords[:count]
 
 
 # runs
@@ -941,6 +982,42 @@ def run_sparse_scatter():
     return p
 
 
+def run_held_lists(name, seed, scenes, lone=False):
+    p = Program(name, seed, 200_000)
+    p.load_layer(random_layer(p.rng, 1))
+    p.swap()
+    lists = scenes(p.rng)
+
+    # each list follows a dense block at once, so that the ring holds
+    # voxels when the list's first result leaves
+    for number, coords in enumerate(lists, 1):
+        keys = [pm.voxel_key(*c) for c in coords]
+        if any(a >= b for a, b in zip(keys, keys[1:])):
+            raise pm.ModelError(f"{name}: list {number} has keys out of order")
+        p.send_list(block(range(100, 105), range(100, 105), range(20, 24)))
+        _, outcome, first = p.send_list(coords)
+        if lone and outcome.matches != len(coords):
+            raise pm.ModelError(f"{name}: list {number} has a voxel with a neighbor")
+        p.span(number, first, outcome, target=True, skip_first=True)
+    p.end()
+    return p
+
+
+def run_sparse_rows():
+    return run_held_lists("sparse_rows", 1717, lambda rng: [plane_pairs(), rows_every_fourth_y()])
+
+
+def run_sparse_rows_lone():
+    # lone_voxels leaves the staggered planes two keys into a line of four.
+    # Started at a line's start, where each plane opens a line of its own,
+    # they would run faster
+    return run_held_lists("sparse_rows_lone", 1818, lambda rng: [lone_voxels(), staggered_planes()], lone=True)
+
+
+def run_sparse_rows_random():
+    return run_held_lists("sparse_rows_random", 1919, lambda rng: [random_rows(rng, 2400) for _ in range(3)])
+
+
 def run_tck_stop():
     p = Program("tck_stop", 1515, 60_000)
     select = 0x00FF
@@ -1003,6 +1080,9 @@ RUNS = [
     run_bist_fault,
     run_sparse_grid,
     run_sparse_scatter,
+    run_sparse_rows,
+    run_sparse_rows_lone,
+    run_sparse_rows_random,
     run_tck_stop,
     run_status_reset,
 ]
@@ -1018,7 +1098,7 @@ def main():
         program = build()
         shutil.rmtree(CASES / program.name, ignore_errors=True)
         lines, results = program.write()
-        print(f"{program.name:14s} {lines:6d} lines {results:6d} results")
+        print(f"{program.name:21s} {lines:6d} lines {results:6d} results")
     if not check:
         return 0
     # committed cases must equal a fresh generation, file by file
