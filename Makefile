@@ -424,6 +424,11 @@ check-behind:
 	tb/behind_check.sh
 	tb/behind_check.sh --bad
 
+# the sparse-row lists at the top's ports, each held to 1.01 times 16n/C
+.PHONY: check-sparse-rows
+check-sparse-rows:
+	tb/sparse_rows_check.sh
+
 # the same invariant by a formal proof of the map generator; fails unless the
 # proof closes, after the fault case has failed and the bounded check passed
 .PHONY: check-behind-proof
@@ -450,7 +455,7 @@ signoff-sce_partition signoff-pekan_sce:
 	exit $$status
 
 # the checks that read only the final databases run beside the top's sign-off
-OWN_CHECKS := check-flat-timing check-behind check-scan check-bist check-reset check-floorplan check-floorplan-cases check-gds-cases \
+OWN_CHECKS := check-flat-timing check-behind check-sparse-rows check-scan check-bist check-reset check-floorplan check-floorplan-cases check-gds-cases \
   check-partition-grid-case
 .PHONY: own-checks
 own-checks: all

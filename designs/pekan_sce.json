@@ -65,7 +65,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=sparse,sparse_rows,sparse_rows_lone,sparse_rows_random",
+      "+test=sparse",
       "+test=backpressure",
       "+test=swap",
       "+test=order,edges",

@@ -21,35 +21,13 @@ command -v verilator > /dev/null || fail "verilator not found"
 command -v python3 > /dev/null || fail "python3 not found"
 mkdir -p "$build/$mode"
 
-# the top's bench as designs/pekan_sce.json lists it, with the row checks
-mapfile -t sources < <(cd "$root" && python3 -c '
-import json
-design = json.load(open("designs/pekan_sce.json"))
-names = design["files"] + design["bench"]["files"]
-if "tb/sce_mapgen_row_checks.sv" not in names:
-    names.append("tb/sce_mapgen_row_checks.sv")
-print("\n".join(names))
-')
-[ "${#sources[@]}" -gt 1 ] || fail "no sources in designs/pekan_sce.json"
-
-# the kit's clock gate, modelled from its Liberty function
-cat > "$build/icg.sv" <<'MODEL'
-module ICGx1_ASAP7_75t_R (output logic GCLK, input logic CLK, input logic ENA, input logic SE);
-  logic open;
-  always_latch if (!CLK) open = ENA | SE;
-  assign GCLK = CLK & open;
-endmodule
-MODEL
-
-# build, the bad case with the rows' copy of the release moved past a pointer
+# the top's bench, with the row checks, and in the bad case the rows' copy of
+# the release moved past a pointer
+. "$root/tb/bench_build.sh"
 defines=()
 [ "$mode" = bad ] && defines=(-DSCE_BEHIND_FAULT)
-rm -rf "$build/$mode/obj"
-(cd "$root" && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= "${defines[@]}" \
-  --x-initial unique --x-assign unique --top-module pekan_sce_tb --Mdir "$build/$mode/obj" -o bench -j 4 \
-  -Irtl -Itb "${sources[@]}" tb/models/*.sv "$build/icg.sv") \
-  > "$build/$mode/build.log" 2>&1 || fail "build of the $mode bench, see $build/$mode/build.log"
+build_bench "$build/$mode" tb/sce_mapgen_row_checks.sv "${defines[@]}" \
+  || fail "build of the $mode bench, see $build/$mode/build.log"
 
 # clean: every run of the bench passes with the checks in. A run whose only
 # failures are sparse lists over their 16n/C target, a miss that
