@@ -38,3 +38,113 @@ set eco_hold_trim_reserve 15
 # swapping those two read +7.6 ps on the same wires. The top's SLVT share is
 # about 9% against the limit of 25%.
 set eco_swap_buffers_slvt 1
+
+# Useful skew. A register whose setup at SS is still short of the margin
+# after the threshold swaps, and whose own launches have slack to give, gets a
+# delay cell on its clock pin, the smallest of the hold cells that meets the
+# margin. In run r29 row 4's behind register in the map generator was clocked
+# 90 ps before the window entry that launches its worst path (-35.6 ps at
+# sign-off), while the paths that it launches kept 179 ps; one HB4xp67 on its
+# clock pin read +15.3 ps at its D on the routed wires, with 5.1 ps of hold
+# left at its scan input at FF. The cell goes in after the global router
+# starts watching the database, so it is routed with the repair's cells. The
+# setup repair is the stage's first repair_timing, so the cells are inserted
+# on its entry, which keeps the stage script, and the partition's stamps, as
+# they are.
+set eco_skew_limit 20
+
+proc eco_register_slacks {name} {
+  set setup {}
+  set launch {}
+  set hold_data {}
+  set hold_scan {}
+  foreach mode {func mbist shift} {
+    use_mode $mode
+    if {$mode ne "shift"} {
+      lappend setup [get_property [get_pins $name/D] slack_max]
+    }
+    lappend launch [get_property [get_pins $name/QN] slack_max]
+    lappend hold_data [get_property [get_pins $name/D] slack_min]
+    lappend hold_scan [get_property [get_pins $name/SI] slack_min] [get_property [get_pins $name/SE] slack_min]
+  }
+  lmap values [list $setup $launch $hold_data $hold_scan] {
+    tcl::mathfunc::min {*}$values
+  }
+}
+
+proc eco_clock_delays {command op} {
+  global eco_mode eco_setup_margin eco_hold_margin eco_skew_limit hold_cells
+  trace remove execution repair_timing enter eco_clock_delays
+  set mode_kept $eco_mode
+
+  # registers short of the margin at their data input
+  set registers {}
+  foreach mode {func mbist} {
+    use_mode $mode
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+      set pin [get_property $path_end endpoint]
+      if {[get_property $pin lib_pin_name] eq "D" && [string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+  }
+  puts "eco skew: [dict size $registers] registers below $eco_setup_margin ps of setup"
+  if {[dict size $registers] > $eco_skew_limit} {
+    puts "eco skew: more than $eco_skew_limit, left to the setup repair"
+    use_mode $mode_kept
+    return
+  }
+
+  # the placer's grid, which a buffer's insertion needs; every cell is legal
+  # here, so none moves
+  detailed_placement -incremental
+  unset_dont_use [get_lib_cells $hold_cells]
+  set count 0
+  foreach name [lsort [dict keys $registers]] {
+    lassign [eco_register_slacks $name] setup launch hold_data hold_scan
+    set best {}
+    set best_score [expr {min($setup, $launch - $eco_setup_margin)}]
+    puts [format "eco skew: %s setup %.1f launch %.1f hold %.1f scan hold %.1f ps" $name $setup $launch $hold_data $hold_scan]
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    lassign [$inst getLocation] x y
+    set buffer {}
+    foreach cell $hold_cells {
+      if {$buffer eq {}} {
+        insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell $cell -buffer_name eco_skew -net_name eco_skew_clock \
+          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        set clock_net [get_nets -of_objects [get_pins $name/CLK]]
+        set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects $clock_net -filter "direction == output"]]]
+      } else {
+        replace_cell [get_cells $buffer] [lindex [get_lib_cells */$cell] 0]
+      }
+      lassign [eco_register_slacks $name] setup launch hold_data hold_scan
+      puts [format "eco skew: %s with %s setup %.1f launch %.1f hold %.1f scan hold %.1f ps" $name $cell $setup $launch $hold_data $hold_scan]
+      if {$hold_data < $eco_hold_margin} {
+        break
+      }
+      set score [expr {min($setup, $launch - $eco_setup_margin)}]
+      if {$score > $best_score} {
+        set best $cell
+        set best_score $score
+      }
+      if {$setup >= $eco_setup_margin} {
+        break
+      }
+    }
+    if {$best eq {}} {
+      remove_buffers [list $buffer]
+      puts "eco skew: $name keeps its clock"
+      continue
+    }
+    replace_cell [get_cells $buffer] [lindex [get_lib_cells */$best] 0]
+    incr count
+    puts "eco skew: $name gets $best on its clock pin"
+  }
+  set_dont_use [get_lib_cells $hold_cells]
+  puts "eco skew: $count delay cells on clock pins"
+  use_mode $mode_kept
+}
+
+set eco_mode {}
+trace add execution use_mode enter {apply {{command op} {set ::eco_mode [lindex $command 1]}}}
+trace add execution repair_timing enter eco_clock_delays
