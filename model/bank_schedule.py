@@ -7,6 +7,7 @@ lock step. Run it without arguments to print the bank budget table.
 """
 
 import argparse
+import bisect
 import random
 import sys
 
@@ -127,6 +128,110 @@ def overflow_list(per_plane=1500, planes=2, width=30, first=0, step=1):
     height = per_plane // width
     return [make_key(first + step * plane, y, z)
             for plane in range(planes) for y in range(width) for z in range(height)]
+
+
+def plane_pairs_list(count=2400):
+    """pairs of planes four x apart, every second y and z"""
+    xs = [800 + 4 * pair + side for pair in range(8) for side in (0, 1)]
+    return even_rows_list(xs, range(10, 34, 2), range(0, 64, 2), count)
+
+
+def fourth_rows_list(count=2400):
+    """full rows in z on every fourth y of every second plane"""
+    return even_rows_list(range(800, 820, 2), range(10, 58, 4), range(0, 64), count)
+
+
+def lone_voxels_list():
+    """three planes two x apart, each followed by one voxel in the plane after it"""
+    keys = even_rows_list((800, 802, 804), range(10, 58, 2), range(0, 64, 2))
+    keys += [make_key(801, 58, 0), make_key(803, 58, 0)]
+    return sorted(keys)
+
+
+def staggered_list(count=2400):
+    """planes one x apart whose rows alternate between two bands of y"""
+    keys = []
+    for x in range(800, 820):
+        band = range(10, 22, 2) if x % 2 == 0 else range(30, 42, 2)
+        keys += [make_key(x, y, z) for y in band for z in range(0, 64, 2)]
+    return keys[:count]
+
+
+def widest_span(keys):
+    """the most voxels from (x-1, y-1, z-1) to (x+1, y+1, z+1) of any voxel"""
+    widest = 0
+    for key in keys:
+        x, y, z = key_fields(key)
+        low = make_key(max(x - 1, 0), max(y - 1, 0), max(z - 1, 0))
+        high = make_key(min(x + 1, 2047), min(y + 1, 2047), min(z + 1, 63))
+        widest = max(widest, bisect.bisect_right(keys, high) - bisect.bisect_left(keys, low))
+    return widest
+
+
+def random_rows_list(seed, count=2400, span=769):
+    """planes one to three x apart, each with 2 to 21 rows one to three y apart, each
+    row a run of z on a step of one to three; a plane that would make a span wider
+    than span voxels is drawn again"""
+    generator = random.Random(seed)
+    keys = []
+    x = 800
+    while len(keys) < count:
+        while True:
+            y = 10 + generator.randrange(8)
+            plane = []
+            for _ in range(generator.randint(2, 21)):
+                step = generator.randint(1, 3)
+                length = generator.randint(1, 64 // step)
+                start = generator.randrange(64 - step * (length - 1))
+                plane += [make_key(x, y, start + step * k) for k in range(length)]
+                y += generator.randint(1, 3)
+            trial = keys + plane
+            if widest_span(trial[-3000:]) <= span:
+                break
+        keys = trial
+        x += generator.randint(1, 3)
+    return keys[:count]
+
+
+def random_scatter_list(seed, count=2400, extent=(40, 40, 64)):
+    """voxels drawn at random in a block, some with neighbors"""
+    generator = random.Random(seed)
+    taken = set()
+    while len(taken) < count:
+        taken.add(make_key(*(800 + generator.randrange(extent[0]), 10 + generator.randrange(extent[1]),
+                             generator.randrange(extent[2]))))
+    return sorted(taken)
+
+
+def random_planes_list(seed, count=2400):
+    """short planes of random size and density one to four x apart"""
+    generator = random.Random(seed)
+    keys = []
+    x = 800
+    while len(keys) < count:
+        width = generator.randint(1, 12)
+        height = generator.randint(1, 40)
+        density = generator.uniform(0.05, 1.0)
+        y0 = 10 + generator.randrange(20)
+        z0 = generator.randrange(64 - height + 1)
+        keys += [make_key(x, y, z) for y in range(y0, y0 + width) for z in range(z0, z0 + height)
+                 if generator.random() < density]
+        x += generator.randint(1, 4)
+    return keys[:count]
+
+
+def random_walls_list(seed, count=2400):
+    """ground at z = 0 with walls of random height in random planes and rows"""
+    generator = random.Random(seed)
+    keys = []
+    x = 800
+    while len(keys) < count:
+        wall = generator.random() < 0.3
+        for y in range(10, 10 + generator.randint(8, 16)):
+            top = generator.randint(2, 30) if wall or generator.random() < 0.1 else 1
+            keys += [make_key(x, y, z) for z in range(top)]
+        x += generator.randint(1, 2)
+    return keys[:count]
 
 
 # environment: ingress, ring and result slots
@@ -1135,10 +1240,48 @@ def neighbor_counts(keys):
     return counts
 
 
-def summarize(name, keys, result, match_cycles=MATCH_CYCLES):
+def expected_matches(lists):
+    """(seq, offset) of every neighbor in issue order, for lists that never overflow"""
+    matches = []
+    base = 0
+    for keys in lists:
+        position = {key: index for index, key in enumerate(keys)}
+        for key in keys:
+            x, y, z = key_fields(key)
+            for offset in range(27):
+                dx, dy, dz = offset // 9 - 1, offset // 3 % 3 - 1, offset % 3 - 1
+                nx, ny, nz = x + dx, y + dy, z + dz
+                if 0 <= nx < 2048 and 0 <= ny < 2048 and 0 <= nz < 64:
+                    index = position.get(make_key(nx, ny, nz))
+                    if index is not None:
+                        matches.append(((base + index) & SEQ_MASK, offset))
+        base += len(keys)
+    return matches
+
+
+def check(lists, result):
+    """the first difference from the neighbors of the lists, or None"""
+    if not result["finished"]:
+        return "did not finish"
+    flagged = sum(1 for _, key in result["allocations"] if key != STATUS_KEY and key >> 30 & 1)
+    if flagged:
+        return f"{flagged} results flagged"
+    got = [(index, offset) for _, index, offset, _, _ in result["matches"]]
+    want = expected_matches(lists)
+    for number, (a, b) in enumerate(zip(got, want)):
+        if a != b:
+            return f"match {number} is {a}, expected {b}"
+    if len(got) != len(want):
+        return f"{len(got)} matches, expected {len(want)}"
+    return None
+
+
+def summarize(name, keys, result, match_cycles=MATCH_CYCLES, lead=()):
+    """figures of the last list, behind the matches of the lead lists"""
+    skipped = sum(sum(neighbor_counts(earlier)) for earlier in lead)
     counts = neighbor_counts(keys)
     target = match_cycles * sum(counts)
-    matches = result["matches"]
+    matches = result["matches"][skipped:]
     firsts = [cycle for cycle, _, _, first, _ in matches if first]
     span = matches[-1][0] - matches[0][0] + match_cycles if matches else 0
     worst = (0, 0)
@@ -1174,7 +1317,30 @@ CASES = {
     "long_rows": lambda: even_rows_list(range(800, 808, 2), range(10, 58, 2), range(0, 64, 2), 2400),
     "short_planes": lambda: even_rows_list(range(600, 700, 2), range(10, 22, 2), range(0, 16, 2)),
     "isolated": lambda: isolated_list(),
+    "plane_pairs": lambda: plane_pairs_list(),
+    "fourth_rows": lambda: fourth_rows_list(),
+    "lone_voxels": lambda: lone_voxels_list(),
+    "staggered": lambda: staggered_list(),
+    "rows_1": lambda: random_rows_list(1),
+    "rows_2": lambda: random_rows_list(2),
+    "rows_3": lambda: random_rows_list(3),
 }
+
+SPOT_CASES = {
+    "scatter_4": lambda: random_scatter_list(4),
+    "scatter_5": lambda: random_scatter_list(5, extent=(120, 60, 64)),
+    "rows_14": lambda: random_rows_list(14),
+    "rows_15": lambda: random_rows_list(15),
+    "planes_6": lambda: random_planes_list(6),
+    "planes_7": lambda: random_planes_list(7),
+    "walls_8": lambda: random_walls_list(8),
+    "walls_9": lambda: random_walls_list(9),
+}
+
+# cases sent behind a dense list of 100 voxels, so that the ring already holds
+# voxels when their first result leaves
+LEAD = even_rows_list(range(100, 105), range(100, 105), range(20, 24))
+LED = {"plane_pairs", "fourth_rows", "lone_voxels", "staggered", "rows_1", "rows_2", "rows_3"} | set(SPOT_CASES)
 
 
 def main():
@@ -1182,14 +1348,23 @@ def main():
     parser.add_argument("--window", type=int, default=WINDOW)
     parser.add_argument("--channels", type=int, default=IC_PER_CYCLE, choices=(4, 8),
                         help="input channels per cycle, C")
-    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("--spot", action="store_true", help="also the random spot cases")
+    parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
     match_cycles = 16 // arguments.channels
+    generators = dict(CASES, **SPOT_CASES)
+    names = arguments.cases or list(CASES) + (list(SPOT_CASES) if arguments.spot else [])
     rows = []
-    for name in arguments.cases:
-        keys = CASES[name]()
-        result = run([keys], window=arguments.window, match_cycles=match_cycles)
-        rows.append(summarize(name, keys, result, match_cycles))
+    failed = False
+    for name in names:
+        keys = generators[name]()
+        lead = [LEAD] if name in LED else []
+        result = run(lead + [keys], window=arguments.window, match_cycles=match_cycles)
+        rows.append(summarize(name, keys, result, match_cycles, lead))
+        error = check(lead + [keys], result)
+        if error is not None:
+            print(f"{name}: {error}", file=sys.stderr)
+            failed = True
     header = ("case", "voxels", "n", "cycles/voxel", f"{match_cycles}n", "ratio", "writes", "row reads",
               "center reads", "scout reads", "walker reads", "worst gap", "at center")
     print("  ".join(f"{text:>12}" for text in header))
@@ -1200,9 +1375,7 @@ def main():
             f"{row['row_reads']:.3f}", f"{row['center_reads']:.3f}", f"{row['scout_reads']:.3f}",
             f"{row['walker_reads']:.3f}", row["worst_gap"],
             row["worst_center"])))
-        if not row["finished"]:
-            print(f"{row['case']}: did not finish", file=sys.stderr)
-    return 0
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
