@@ -55,7 +55,9 @@ after it, when its y + 1 is past the grid, so its hit serves it alone.
 
 The plane table, the takeover from the row one y step up, and the last plane
 of each list remove the long scans at plane changes, beside walls and at the
-end of a list.
+end of a list in the first seven cases of the figures below. The table gives
+a plane's start and no start inside a plane, so the sparse-row cases still
+have long scans (Sparse rows).
 
 Planes beside empty planes
 --------------------------
@@ -123,6 +125,14 @@ ground at z = 0 on even x and y (even x), every second x, y and z of the block
 x = 800 to 806, y = 10 to 56, z = 0 to 62, its first 2,400 keys (long rows),
 the same for x = 600 to 698, y = 10 to 20, z = 0 to 14 (short planes), and
 4,000 voxels without neighbors in x 0 to 99, y 0 to 59, z 0 to 63 (isolated).
+The sparse-row cases follow a dense list of 100 voxels, and only their own
+centers are counted: planes in pairs four x apart with every second y from
+10 to 32 and every second z (plane pairs), full rows in z on every fourth y
+of every second plane (fourth rows), three planes two x apart with one voxel
+in the plane after each of the first two (lone voxels), planes one x apart
+whose rows alternate between y 10 to 20 and y 30 to 40 (staggered), and
+three lists of random rows (rows 1 to 3), each of 2,400 voxels but lone
+voxels (2,306).
 
 ============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====  ======
 case          voxels  n      C4 cyc   C4 rat   C8 cyc   C8 rat   writes  rows   center  scout  walker
@@ -134,6 +144,13 @@ even x        2,400   1.00   4.000    1.0000   3.002    1.5012   0.252   0.546  
 long rows     2,400   1.00   4.000    1.0000   2.996    1.4979   0.250   0.456  0.000   0.173  0.278
 short planes  2,400   1.00   4.030    1.0074   3.099    1.5494   0.250   0.755  0.000   0.250  0.223
 isolated      4,000   1.00   4.008    1.0021   3.300    1.6499   0.373   1.421  0.002   0.210  0.328
+plane pairs   2,400   1.96   8.137    1.0379   5.206    1.3281   0.274   1.880  0.000   0.246  0.292
+fourth rows   2,400   2.97   12.30    1.0358   6.395    1.0773   0.275   1.746  0.000   0.250  0.276
+lone voxels   2,306   1.00   5.332    1.3329   3.656    1.8278   0.275   1.095  0.000   0.246  0.291
+staggered     2,400   1.00   4.888    1.2220   3.784    1.8921   0.274   0.925  0.000   0.086  0.280
+rows 1        2,400   3.01   12.24    1.0168   6.969    1.1579   0.277   1.863  0.002   0.251  0.299
+rows 2        2,400   3.00   12.17    1.0141   6.790    1.1317   0.275   1.847  0.005   0.252  0.295
+rows 3        2,400   3.32   13.57    1.0217   7.730    1.1639   0.328   2.490  0.004   0.252  0.119
 ============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====  ======
 
 With n = 1 the isolated case uses 2.3 line accesses per voxel, against the
@@ -145,9 +162,32 @@ row of a plane, and only while the ingress still writes the list. A window of
 three centers left the isolated case at 2.2% and short planes at 1.4% above
 4n, and a window of two leaves the sparse case 15% above it.
 
-At C = 8 a center with one match takes 3.00 to 3.30 cycles, against the two
-cycles of 16n/C, while the dense case meets 2n and the wall case runs 3.5%
-above it.
+At C = 8 a center with one match takes 3.00 to 3.30 cycles in the first
+seven cases, against the two cycles of 16n/C, while the dense case meets 2n
+and the wall case runs 3.5% above it. The sparse-row cases run 7.7% to 89%
+above 2n.
+
+Sparse rows
+-----------
+
+The sparse-row cases miss 16n/C by 1.4% to 33% at C = 4, since rows compare,
+one line every four cycles, lines that hold none of their candidates, and
+rows hold the release on voxels that no later center needs:
+
+- A row with dx = -1 or +1 whose range lies above every row of its plane
+  takes the plane's start from the table and compares the whole plane
+  (staggered: 375 cycles at the first center of every second plane).
+- A row with dx = -1 beside an empty plane x - 1 stands on the first voxel
+  of plane x and holds the release there for the whole plane when plane
+  x + 1 holds a voxel, so the ring fills and the next plane's centers wait
+  for the ingress (lone voxels: 1,484 cycles at the center (801, 58, 0)).
+- At the first center of a new y, the row with dx = 0, dy = -1 compares the
+  whole row before it when the y in between is empty, and the rows with
+  dx = -1 or +1 and dy = -1 or +1 compare a row of their plane that holds
+  none of their candidates (plane pairs, fourth rows).
+
+The top's bench measures the same lists at the ports (``make
+check-sparse-rows``), where they fail.
 
 The RTL of the map generator follows this model cycle for cycle, which the
 unit bench checks on every case.

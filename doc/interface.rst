@@ -81,9 +81,11 @@ the center's key (bit 30 set if flagged) and output channel o in bits
 (specification, Status packet). Results are held while ``res_out_ready`` is low.
 With ``res_out_ready`` high, a center with n matches takes 16n/C cycles at the
 map generator, where C is ``IC_PER_CYCLE`` (4 in this design, so 4n cycles),
-and results leave at that rate, within 1% over each list of the Coordinate
-bank schedule. At C = 8 centers with few matches take longer (specification,
-Sizing parameter).
+and results leave at that rate, within 1% over each of the first seven cases
+of the Coordinate bank schedule's figures. Lists whose rows meet long runs of
+lines without candidates take longer, up to 33% over 4n in the schedule's
+sparse-row cases (Coordinate bank schedule, Sparse rows). At C = 8 centers
+with few matches take longer (specification, Sizing parameter).
 
 Partition ports
 ---------------

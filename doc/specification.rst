@@ -454,11 +454,13 @@ Sizing parameter
 
 ``IC_PER_CYCLE`` (C) is a localparam in ``sce_pkg``, 4 or 8. A match takes
 16/C cycles in a partition. The map generator's schedule is sized for C = 4.
-At C = 8 a center takes 2n cycles but no fewer than about three. In the cycle
-model's lists (Coordinate bank schedule) centers with one match take 3.00 to
-3.30 cycles, and lists with more matches a center take up to 3.5% more than
-2n a center in all. The value of C is set after the first synthesis to bring
-the partition nearest 23,000 cells.
+At C = 8 a center takes 2n cycles but no fewer than about three. In the first
+seven cases of the cycle model (Coordinate bank schedule) centers with one
+match take 3.00 to 3.30 cycles, and lists with more matches a center take up
+to 3.5% more than 2n a center in all. The schedule's sparse-row cases take
+7.7% to 89% more than 2n, for the long scans that they also meet at C = 4.
+The value of C is set after the first synthesis to bring the partition
+nearest 23,000 cells.
 
 Clocks and modes
 ----------------
