@@ -29,7 +29,7 @@ static in func and mbist. The partition is signed off; the top is not
 | target | required | measured | run |
 |---|---|---|---|
 | clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +15.4 ps (mbist), hold +10.4 ps (FF), sign-off; top: not met, setup -35.6 ps at SS in func and mbist (3 endpoints), shift +20.9 ps (flow's final report), hold +8.1 ps (FF), sign-off | r29 |
-| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 on the workload (4.0068 cycles per match, C = 4); sparse lists A, B and C 0.9996, 0.9996 and 1.0054 | bench (function checks of a882ae0) |
+| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 on the workload (4.0068 cycles per match, C = 4); sparse lists A, B and C 0.9996, 0.9996 and 1.0054; not met on the sparse-row lists D to G and random rows, 1.0157 to 1.3222 (Known weaknesses) | bench (function checks of a882ae0; `make check-sparse-rows` at fc67da3) |
 | partition cells | about 23,000 (ceiling 46,000) | 16,816 synthesized | r28, r29 sign-off |
 | top's own cells | about 16,000; sign-off ceiling 48,000 | 45,362 synthesized | r29 |
 | SLVT share | at most 25% | partition 9.9% of 18,392 cells, top 10.3% of 55,015 | r29 final DEFs (`make check-floorplan`) |
@@ -99,8 +99,17 @@ top would count 50,704 cells.
 Known weaknesses
 ----------------
 
+- Sparse lists whose rows meet long runs of lines without candidates miss
+  the throughput target. `make check-sparse-rows` runs lists D to G (plane
+  pairs, rows every fourth y, lone voxels, staggered planes) and three lists
+  of random rows on the top's bench and fails, at 1.0341, 1.0358, 1.2818,
+  1.3222 and 1.0157 to 1.0327 times 16n/C against 1.01 (commit fc67da3). The
+  causes are given in the Coordinate bank schedule (Sparse rows). The lists
+  stay out of `signoff`'s bench runs while they fail, since a failing run
+  stops its coverage and mutants checks. Not mended.
 - The map generator's schedule is sized for C = 4. At C = 8 a center with
-  one match takes 3.00 to 3.30 cycles in the cycle model, against two
+  one match takes 3.00 to 3.30 cycles in the cycle model's first seven
+  cases, against two, and the sparse-row cases run 7.7% to 89% over 2n
   (specification, Sizing parameter).
 - Mutants that no bench run catches. In the top, with every run of the
   bench: 17 of all (a key bank's BIST chip enable) and 98 of control (map
@@ -204,11 +213,6 @@ Known weaknesses
   build/ folder and gave r19's recorded figures and these: hold at SS
   +33.6 ps, at TT +22.5 ps, setup in shift +712.4, +772.0 and +806.7 ps, and
   hold from the input ports at FF +11.1 ps (runs/r25_closing_run.rst).
-- Flat timing's bad case with `scan_en` held at 1 in shift stopped in r29
-  on an error of the check itself (scripts/flat_timing.tcl: the reference
-  register's clock arrival has no entry for `clk` under that case), so that
-  bad case was not rejected for its own reason; the check reports it as
-  rejected for another reason and fails. Not mended.
 - Registers that synthesis would merge are duplicated and stored inverted to
   keep them apart.
 - scripts/scan_shift.sh and scripts/bist_netlist.sh share about 35 lines of
