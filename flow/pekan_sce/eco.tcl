@@ -145,6 +145,41 @@ proc eco_clock_delays {command op} {
   use_mode $mode_kept
 }
 
+# Once the placer's grid is built, a buffer that the hold repair inserts is
+# moved to a legal site but keeps its orientation. In run r34 one hold cell
+# stood R0 on an MX row, which shorted VDD to VSS on M1, and the legalizer
+# after the repair left it so. Each cell is turned to its row's orientation
+# after the stage's legalization.
+proc eco_orient_to_rows {args} {
+  global block
+  set orients {}
+  foreach row [$block getRows] {
+    dict set orients [[$row getBBox] yMin] [$row getOrient]
+  }
+  set turned {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} {
+      continue
+    }
+    set y [lindex [$inst getLocation] 1]
+    if {![dict exists $orients $y]} {
+      continue
+    }
+    set orient [$inst getOrient]
+    set key [dict get $orients $y],$orient
+    set turns {R0,MX R0 R0,R180 MY MX,R0 MX MX,MY R180}
+    if {[dict exists $turns $key]} {
+      set target [dict get $turns $key]
+      set location [$inst getLocation]
+      $inst setOrient $target
+      $inst setLocation {*}$location
+      lappend turned [$inst getName]
+    }
+  }
+  puts "eco: [llength $turned] cells turned to their row's orientation: $turned"
+}
+
 set eco_mode {}
+trace add execution detailed_placement leave eco_orient_to_rows
 trace add execution use_mode enter {apply {{command op} {set ::eco_mode [lindex $command 1]}}}
 trace add execution repair_timing enter eco_clock_delays
