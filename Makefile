@@ -438,13 +438,16 @@ check-behind-proof:
 # every level from its checkout to GDS, then sign-off and the project's own
 # checks. The partition's sign-off runs beside the top's flow, and the top's
 # beside the own checks; each level's verdict and wall time are in
-# build/signoff/LEVEL.log. SIGNOFF_FLAGS=--record writes the figures to
+# build/signoff/LEVEL.log. The top's sign-off waits for the partition's,
+# whose report its levels check reads: in run r34, with the top's flow
+# already built, both started together and the check found the partition's
+# folder emptied. SIGNOFF_FLAGS=--record writes the figures to
 # runs/signoff.csv.
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-levels signoff-sce_partition signoff-pekan_sce
 signoff-sce_partition: partition abstract
-signoff-pekan_sce: top
+signoff-pekan_sce: top signoff-sce_partition
 signoff-sce_partition signoff-pekan_sce:
 	@mkdir -p build/signoff
 	@start=$$(date +%s); status=0; \
