@@ -14,21 +14,16 @@ with two weight SRAMs.
 Targets and results
 -------------------
 
-Figures are from run r29 (runs/r29_closing_run.rst), `make signoff` from a
-clone of commit a882ae0 with run r28's partition build copied in (its stage
-stamps equalled r28's, so no partition stage ran again), and from `signoff`
-on that run's databases, unless another run is named. The clone took commit
-04e3334 (a guard of two simulation-only assertions; the top's synthesis
-wrote the same netlist on it) before the partition's second sign-off and the
-top's sign-off. Against run r28, the map generator's window decides a
-center's finish from registers, a row's recorded-key gate opens on the
-overflow read, and sign-off lists the scan inputs into the partitions as
-static in func and mbist. The partition is signed off; the top is not
-(Status).
+Figures are from run r34 (runs/r34_closing_run.rst) and from `signoff` on
+its databases, unless another run is named. Run r34 is `make signoff` from a
+clone of commit ecab7df with run r29's build of both levels copied in, where
+only the top's ECO and final stages ran again, with a useful-skew step in the
+ECO. The stages before them are r29's (runs/r29_closing_run.rst, commit
+a882ae0). The partition is signed off; the top is not (Status).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +15.4 ps (mbist), hold +10.4 ps (FF), sign-off; top: not met, setup -35.6 ps at SS in func and mbist (3 endpoints), shift +20.9 ps (flow's final report), hold +8.1 ps (FF), sign-off | r29 |
+| clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +15.4 ps (mbist), hold +10.4 ps (FF), sign-off; top: setup +1.0 ps at SS in func and mbist, +19.3 ps in shift, hold +8.1 ps (FF), sign-off | r34 |
 | throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 on the workload (4.0068 cycles per match, C = 4); sparse lists A, B and C 0.9996, 0.9996 and 1.0054; not met on the sparse-row lists D to G and random rows, 1.0157 to 1.3222 (Known weaknesses) | bench (function checks of a882ae0; `make check-sparse-rows` at fc67da3) |
 | partition cells | about 23,000 (ceiling 46,000) | 16,816 synthesized | r28, r29 sign-off |
 | top's own cells | about 16,000; sign-off ceiling 48,000 | 45,362 synthesized | r29 |
@@ -39,35 +34,43 @@ static in func and mbist. The partition is signed off; the top is not
 | static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.198% (r28, r29); top 1.15% VDD and 1.21% VSS | r29 |
 | power at TT on the power virus | | partition 22.86 mW (r28, r29); top 142.0 mW | r29 |
 | combined IR drop at 1.25 times the power virus | 3% per rail | VDD 1.503%, VSS 1.511% | r29, `make check-ir-combined` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top not signed off, setup open (Status) | r29 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF FAIL, 24 checks passed, slack among them, and grid, routing, LVS, IR and levels failed (Status) | r34 |
 | own checks | pass, each failing on its bad cases | r29: flat timing failed on the top's setup (-35.6 ps, func and mbist at SS; shift and FF passed) and its bad case with `scan_en` held in shift stopped on an error of the check's own (Known weaknesses); the others passed and rejected their bad cases: `check-behind`, the scan flush and the BIST on the linked final netlists, the reset check, the floorplan and GDS checks and their cases, and the partition grid case | r29 |
 
 Status
 ------
 
-Run r29 (runs/r29_closing_run.rst) laid out the top again on run r28's
-partition, after RTL that takes the window's finish off r28's worst paths.
-`signoff` gave `SIGNOFF PASS` for `sce_partition` (28 checks, the locked
-limits among them). The top's setup at SS in func and mbist read -49.0 ps at
-global route (r28 -109.6 ps) and -51.3 ps on the extracted wires (r28
--117.5 ps), with 48 endpoints below zero against 92; shift read +20.6 ps.
-The worst endpoint is row 4's `behind` in the map generator: a path of 16
-levels through the center's own-row pass, whose launching key register
-(a window entry behind its clock gate) is clocked 90 ps after `behind`.
-The ECO's threshold swaps left -47.2 ps with two endpoints below zero; its
-setup repair stopped on RSZ-0074 before its first move and was left out, and
-its detailed route, run again after DRT-1231 at an untouched pin, ended with
-849 router markers. The top's sign-off gave SIGNOFF FAIL with 27 checks passed (DRC,
-LVS, routing, gatesim, bench, coverage, mutants, IR drop and power among
-them), setup open at -35.6 ps in func and mbist, and crossings failed only on
-the pending row that listed r28's crossings failure; with that row taken
-out, a run of the crossings check alone on the same databases passed. signoff/pending lists the open items. A
-delay cell on that register's clock pin would meet it by the queries in the
-run record; no run has made one.
+Run r34 (runs/r34_closing_run.rst) ran the top's ECO again on run r29's
+routed database, with a useful-skew step that puts a delay cell on the clock
+pin of a register still short of setup after the threshold swaps: HB4xp67 at
+row 4's `behind` and HB1xp67 at row 7's `pointer[6]` in the map generator.
+No other stage of either level ran again. The top's setup at SS in func and
+mbist went from -35.6 ps (r29, sign-off) to +1.0 ps, with shift at +20.9 ps
+and hold at +8.1 ps, and flat timing passed with every bad case rejected
+for its own reason. `signoff` gave `SIGNOFF PASS` for `sce_partition` (28
+checks) and `SIGNOFF FAIL` for the top, with 24 checks passed, slack among
+them. The failures:
+
+- grid, routing, LVS and IR: the ECO's hold repair inserted one buffer,
+  `hold14841`, after the skew step had built the placer's grid. It was moved
+  to a legal site but kept R0 on an MX row, which shorts VDD to VSS on M1.
+  The ECO now turns every cell to its row's orientation after its
+  legalization (commit 6cb557b). On r34's final database that turns this one
+  cell, but no run has laid it out yet.
+- levels: both sign-offs started together, and the top's check found the
+  partition's folder emptied; run alone afterwards it passed. The top's
+  power (50.6 mW against r29's 142.0 mW) counts the partitions by their
+  Liberty alone for the same reason. `make signoff` now starts the top's
+  sign-off after the partition's (commit dec7c01).
+
+The map generator misses its throughput target on sparse lists whose rows
+meet long runs of lines without candidates (Known weaknesses), and its C = 8
+figure holds only for the cycle model's first seven cases. signoff/pending
+lists every open item.
 
 The function checks of the top passed on commit a882ae0 in a `signoff run
---only` run outside the layout: every bench run, the sparse lists among
-them, coverage (99.31% of lines, 99.22% of branches), and the mutants (29 of
+--only` run outside the layout: every bench run, sparse lists A, B and C
+among them, coverage (99.31% of lines, 99.22% of branches), and the mutants (29 of
 30, and 19 of 20 in control).
 
 Release 1.3 (commit 6617217, tag `v1.3`, run r25) is the last release signed
