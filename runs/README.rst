@@ -410,3 +410,14 @@ commit that first held them.
      - partition 0, top 0 (sign-off)
      - --
      - partition SIGNOFF PASS (28); the window's finish from registers takes r28's worst paths away; the top misses setup at row 4's ``behind`` (clock skew between a window entry and the row); top SIGNOFF FAIL (27 passed; setup open, crossings only on r28's pending row)
+   * - r34
+     - pekan_sce, C = 4 (r29's build; the top's ECO and final stages again)
+     - ecab7df (runs/r34_closing_run.rst)
+     - both levels' sign-off
+     - partition +15.4 (sign-off, SS); top -5.5 (ECO estimate), +1.0 (sign-off, SS)
+     - top 0.0 (sign-off)
+     - partition +10.4 ps (sign-off, FF); top +8.1 ps (sign-off, FF)
+     - 0
+     - partition 0, top 0 (sign-off)
+     - --
+     - partition SIGNOFF PASS (28); useful skew at two map generator registers meets setup at the top; top SIGNOFF FAIL (24 passed; grid, routing, LVS and IR on one hold cell R0 on an MX row, levels on the partition's sign-off running beside it)

@@ -29,13 +29,13 @@ a882ae0). The partition is signed off; the top is not (Status).
 | top's own cells | about 16,000; sign-off ceiling 48,000 | 45,362 synthesized | r29 |
 | SLVT share | at most 25% | partition 9.9% of 18,392 cells, top 10.3% of 55,015 | r29 final DEFs (`make check-floorplan`) |
 | outlines | fixed at RTL freeze | partition 123.714 x 89.640 um (52.6% utilization, r28 sign-off); top 260.388 x 306.720 um, its band needing 125.3 of 125.280 um at the planned 43% (within the floorplan's rounding) | r28, r29 |
-| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20 (r29 sign-off); top 29 of 30, 19 of 20 (r29 sign-off) | r29 |
-| RTL coverage | 90% of lines and branches | partition 100% and 98.6% (r29 sign-off); top 99.32% and 99.22% (r29 sign-off) | r29 |
+| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20; top 29 of 30, 19 of 20 | r29, r34 sign-off |
+| RTL coverage | 90% of lines and branches | partition 100% and 98.6%; top 99.32% and 99.22% | r29, r34 sign-off |
 | static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.198% (r28, r29); top 1.15% VDD and 1.21% VSS | r29 |
 | power at TT on the power virus | | partition 22.86 mW (r28, r29); top 142.0 mW | r29 |
 | combined IR drop at 1.25 times the power virus | 3% per rail | VDD 1.503%, VSS 1.511% | r29, `make check-ir-combined` |
 | sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF FAIL, 24 checks passed, slack among them, and grid, routing, LVS, IR and levels failed (Status) | r34 |
-| own checks | pass, each failing on its bad cases | r29: flat timing failed on the top's setup (-35.6 ps, func and mbist at SS; shift and FF passed) and its bad case with `scan_en` held in shift stopped on an error of the check's own (Known weaknesses); the others passed and rejected their bad cases: `check-behind`, the scan flush and the BIST on the linked final netlists, the reset check, the floorplan and GDS checks and their cases, and the partition grid case | r29 |
+| own checks | pass, each failing on its bad cases | flat timing passed (setup +1.0 ps, hold +8.1 ps) and rejected its four bad cases; `check-behind`, the scan flush and the BIST on the linked final netlists, the reset check, the floorplan and GDS checks and their cases, and the partition grid case passed and rejected theirs; `check-sparse-rows` failed (Known weaknesses) and `check-ir-combined` failed with no IR drop from the top (Status) | r34 |
 
 Status
 ------
