@@ -159,11 +159,19 @@ Known weaknesses
   r21 (runs/r21_closing_run.rst), whose sign-off then failed on setup. The
   repair under incremental global routing stopped in r17 on a net whose
   global route reached one of its two pins (RSZ-0074), so the top repairs
-  setup to 0 ps after routing. In r28 and r29 the ECO's own setup repair stopped
+  setup to 0 ps after routing. In r28, r29 and r34 the ECO's own setup repair stopped
   the same way before its first move in both modes at the top and was left out;
   repairing again on placement estimates (GRT-0703) or with the net and its
   driver kept from the repair (the next net, then the same one) did not get
   past it (runs/r29_closing_run.rst).
+- The top's ECO runs its useful-skew step on the entry of the stage's first
+  `repair_timing` and turns cells to their row's orientation after each
+  `detailed_placement`, by Tcl traces that flow/pekan_sce/eco.tcl sets, so
+  that flow/route_eco.tcl, which the partition shares, keeps its stamps. A
+  change of order in that script moves both steps with it, and no check
+  would say so. The skew step builds the placer's grid before the repair,
+  after which an inserted buffer keeps its orientation when it is moved
+  (run r34); the turn after legalization has not been laid out yet.
 - Global route repairs hold to a floor of 15 ps, and routing took 13.8 ps
   of it from the top's register path into feature bank 0's `wd_in[122]` in
   r25 (`make hold-moved`; 13.0 ps at `wd_in[95]` in r22, 13.4 ps at
@@ -284,6 +292,11 @@ The project's own checks, each of which is shown failing on a bad input:
   checks (tb/sce_mapgen_row_checks.sv) into every bench run, and shows them
   failing on a bench that moves the release past a row's pointer. It is not
   part of `signoff`'s bench, whose design check rejects a bind.
+- `make check-sparse-rows` (tb/sparse_rows_check.sh) runs the top's bench
+  on lists D to G and three random-row lists (tests/cases/sparse_rows*,
+  written by model/gen_cases.py), each held to 1.01 times 16n/C, and fails
+  unless all seven are measured and pass. It fails on the present RTL
+  (Known weaknesses), which is its bad input.
 - `make check-behind-proof` runs the formal check of the same invariant
   (formal/README.md). Its fault case, a release one past the smallest hold,
   must fail, and the target passes only on a proof, which does not close
