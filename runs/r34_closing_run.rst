@@ -41,7 +41,7 @@ The ECO in the run:
 - Useful skew: two registers below 0 ps after the swaps.
 
   ======================================  =========  ===============  ===========  ============  ===========
-  register                                cell       setup at D (ps)  launch (ps)  hold D (ps)   scan (ps)  
+  register                                cell       setup at D (ps)  launch (ps)  hold D (ps)   scan (ps)
   ======================================  =========  ===============  ===========  ============  ===========
   ``u_mapgen.g_row[4].u_row.behind_reg``  none       -51.3            210.9        74.3          39.8
   ``u_mapgen.g_row[4].u_row.behind_reg``  HB4xp67    +10.7            158.7        41.5          1.1
@@ -49,8 +49,9 @@ The ECO in the run:
   ``u_mapgen.g_row[7].u_row.pointer[6]``  HB1xp67    +27.1            43.1         84.4          30.9
   ======================================  =========  ===============  ===========  ============  ===========
 
-  Figures are the ECO's estimates at SS (setup) and FF (hold), worst of
-  func, mbist and shift; scan is the hold at the scan input and enable.
+  Figures are the ECO's estimates, setup at SS in func and mbist, launch
+  and hold the worst of every mode; scan is the hold at the scan input and
+  enable.
 - The setup repair stopped on RSZ-0074 in both modes and was left out. The
   hold repair added one cell (three cells added in all).
 - Estimate after the ECO: setup -5.5 ps in func and mbist (TNS -10.3 ps),
