@@ -247,6 +247,40 @@ check-partition-grid-case: $(TOP)/4_pdn.odb
 	  echo "partition grid case: reported: $$fault"; \
 	done < tests/cases/partition_grid/expected.txt
 
+# M1 to M3 spacing at every edge length (scripts/metal_space.drc), first on its
+# cases, each of which must end with the exit status on the first line of
+# NAME.expected and print each line after it, then on each level's whole GDS
+.PHONY: check-metal-space check-metal-space-cases
+check-metal-space-cases:
+	@mkdir -p build/metal_space_cases
+	@for case in tests/cases/metal_space/*.txt; do \
+	  name=$$(basename $$case .txt); out=build/metal_space_cases/$$name; \
+	  klayout -b -r scripts/metal_space_case.py -rd case=$(CURDIR)/$$case -rd out=$(CURDIR)/$$out.gds > $$out.log 2>&1 \
+	    || { echo "$$case: not drawn"; tail -5 $$out.log; exit 1; }; \
+	  klayout -b -r scripts/metal_space.drc -rd input=$(CURDIR)/$$out.gds -rd report=$(CURDIR)/$$out.rpt >> $$out.log 2>&1; status=$$?; \
+	  expected=$$(head -1 tests/cases/metal_space/$$name.expected); \
+	  if [ "$$expected" = "exit 0" ] && [ $$status != 0 ]; then echo "$$case: failed with exit $$status"; exit 1; fi; \
+	  if [ "$$expected" = "exit 1" ] && [ $$status = 0 ]; then echo "$$case: passed, a failure was expected"; exit 1; fi; \
+	  case "$$expected" in "exit 0"|"exit 1") ;; *) echo "$$case: first line of $$name.expected is not 'exit 0' or 'exit 1'"; exit 1;; esac; \
+	  tail -n +2 tests/cases/metal_space/$$name.expected | while read -r line; do \
+	    grep -qF "$$line" $$out.log || { echo "$$case: exit $$status, without: $$line"; exit 1; }; \
+	  done || exit 1; \
+	  echo "$$case: exit $$status, $$(tail -1 tests/cases/metal_space/$$name.expected)"; \
+	done
+
+check-metal-space: check-metal-space-cases $(PARTITION)/final.gds $(TOP)/final.gds
+	@mkdir -p build/metal_space
+	@status=0; \
+	for level in sce_partition pekan_sce; do \
+	  start=$$(date +%s); \
+	  klayout -b -r scripts/metal_space.drc -rd input=$(CURDIR)/build/$$level/final.gds \
+	    -rd report=$(CURDIR)/build/metal_space/$$level.rpt -rd threads=$(THREADS) > build/metal_space/$$level.log 2>&1 || status=1; \
+	  echo "$$level: $$(grep -h '^metal_space:' build/metal_space/$$level.log | head -1 || true), $$(( $$(date +%s) - start )) s"; \
+	  grep -E '^M[123]\.\S+ .*: [1-9][0-9]* markers' build/metal_space/$$level.log || true; \
+	  grep -q '^metal_space: 0 judged markers$$' build/metal_space/$$level.log || status=1; \
+	done; \
+	exit $$status
+
 # the GDS writer on small DEFs: a wire stub is split off, an unread word stops it
 .PHONY: check-gds-cases
 check-gds-cases:
@@ -459,7 +493,7 @@ signoff-sce_partition signoff-pekan_sce:
 
 # the checks that read only the final databases run beside the top's sign-off
 OWN_CHECKS := check-flat-timing check-behind check-sparse-rows check-scan check-bist check-reset check-floorplan check-floorplan-cases check-gds-cases \
-  check-partition-grid-case
+  check-partition-grid-case check-metal-space
 .PHONY: own-checks
 own-checks: all
 	@status=0; \

@@ -286,8 +286,8 @@ The project's own checks, each of which is shown failing on a bad input:
   mutants) and early on both levels, takes the partition through global
   placement with its constraint, macro and supply checks (`make ci-flow`),
   holds the placed partition to its floorplan, scan and SLVT targets, and runs
-  the bad cases of the floorplan and GDS checks, the reset check and the
-  behind check.
+  the bad cases of the floorplan, GDS and spacing checks, the reset check and
+  the behind check.
 - `make check-behind` binds the map generator rows' release and `behind`
   checks (tb/sce_mapgen_row_checks.sv) into every bench run, and shows them
   failing on a bench that moves the release past a row's pointer. It is not
@@ -328,6 +328,17 @@ The project's own checks, each of which is shown failing on a bad input:
   strap crossing over a partition without its via or on a via off M7, on the
   grid stage's database with three such faults put in
   (tests/cases/partition_grid/), and requires each to be reported.
+- `make check-metal-space` measures M1, M2 and M3 spacing on each level's
+  whole final GDS (scripts/metal_space.drc) and fails on any two edges of
+  one layer closer than 18 nm, whatever their lengths. It first runs its
+  drawn cases (tests/cases/metal_space/, also `make
+  check-metal-space-cases` and in `.ci/run`), each of which must end with
+  its expected status and markers: two long M2 wires and an M3 stub beside a
+  long wire, each 17 nm apart, must fail, and a layout with no M2 must fail
+  as unread. It stands in for `signoff`'s DRC on these rules (Known
+  weaknesses). The design rule manual's line-end rules (M1 - M3 design
+  rules, S.2 to S.5: 25 to 31 nm) are counted and printed with their
+  places, and not judged (Known weaknesses).
 - `make check-floorplan` holds both final layouts to the floorplan, outline,
   scan and SLVT targets, and `make check-floorplan-cases` and
   `make check-gds-cases` run the bad cases of that check and of the GDS
