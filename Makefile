@@ -121,14 +121,28 @@ build/%/10_detail_route.hash: build/%/10_routed.odb build/%/10_routed.spef flow/
 build/%/10_detail_route.odb: build/%/10_detail_route.hash
 	$(call run_openroad,flow/route_eco.tcl,10_eco)
 
+# the top's spacing repair on the ECO's routed database (flow/space_repair.tcl),
+# which streams the database as the GDS below and checks it with
+# scripts/metal_space.drc; the partition's final GDS had no gap for it to
+# mend (run r35), and its final stage reads the ECO's database
+ROUTED_sce_partition := 10_detail_route
+ROUTED_pekan_sce := 11_space_repair
+
+$(TOP)/11_space_repair.hash: $(TOP)/10_detail_route.odb flow/open.tcl flow/space_repair.tcl flow/gds.py scripts/metal_space.drc \
+  flow/pekan_sce/settings.tcl flow/pekan_sce/backend.tcl $$(LEFS_pekan_sce) $$(GDS_pekan_sce) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+build/%/11_space_repair.odb: build/%/11_space_repair.hash
+	export SPACE_LEFS="$(LEFS_$*)" SPACE_GDS="$(abspath $(GDS_$*))"; $(call run_openroad,flow/space_repair.tcl,11_space_repair)
+
 # fill and the final database, DEF and netlists
-build/%/final.hash: build/%/10_detail_route.odb flow/open.tcl flow/finish.tcl flow/%/settings.tcl flow/%/backend.tcl FORCE
+build/%/final.hash: build/%/$$(ROUTED_$$*).odb flow/open.tcl flow/finish.tcl flow/%/settings.tcl flow/%/backend.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 # one target stands for the stage: GNU make 4.4 remade a grouped target of
 # these four after its stamp had run, however old the stamp
 build/%/final.odb: build/%/final.hash
-	$(call run_openroad,flow/finish.tcl,final)
+	export ROUTED_STAGE=$(ROUTED_$*); $(call run_openroad,flow/finish.tcl,final)
 
 build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
 

@@ -763,14 +763,26 @@ SPEF in a session of its own and works in this order:
    off every net that changed. The detailed router then runs only if a net
    has lost its wires. It keeps the wires of the others, but its first
    iterations visit the whole die, so it takes nearly the time of a full
-   route. On a database read back the router's own check finds markers that
-   sign-off's routing check does not, and its later iterations do not lower
-   them, so the route is bounded (``-droute_end_iter``): 4 at the partition,
-   where run r18 cleared them in iteration 3, and 1 at the top, which runs
-   iterations 0 and 1 and routes the changed nets in iteration 0 (run r18,
-   whose iteration 2 stopped on DRT-1231). If the router stops on a pin
+   route. On a database read back the router's own check counts the clock
+   nets' wider spacing rules (their non-default rules) against the rails at
+   cell pins, and its later iterations do not lower those markers, so the
+   route is bounded (``-droute_end_iter``): it ends after iteration 4 at the
+   partition and after iteration 3 at the top. If the router stops on a pin
    without an access point (DRT-1231), the wires of that pin's net are taken
    off as well and the route starts again, up to three attempts.
+
+At the top a third stage, the spacing repair (flow/space_repair.tcl), reads
+the ECO's database. The ECO's bounded route keeps what its last iteration
+left, and sign-off's DRC does not judge every M1 to M3 gap (README, Known
+weaknesses). The stage streams the database as the final stage does and runs
+the project's spacing check (scripts/metal_space.drc) on the whole die. Each
+gap under 18 nm on M1, M2 or M3 takes the wires off the signal nets whose
+wires or vias touch it, and the detailed router routes those nets again on
+their guides, ending after iteration 1. The clock nets' non-default rules are
+off for that route, so that the router's check does not work on their markers
+across the die, and are put back before the database is written. The rounds
+repeat until the check finds no gap, up to three; a gap that no signal net
+touches is left to the final check (``make check-metal-space``).
 
 The stage logs the cells added, resized and swapped, the nets routed again,
 the time of each step, and the slack of every mode before and after. The

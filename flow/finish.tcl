@@ -1,7 +1,9 @@
 source $::env(FLOW_DIR)/open.tcl
 
 read_libraries SS
-read_db $build/10_detail_route.odb
+# the routed database: the ECO stage's, or at a level with the spacing repair
+# that stage's (ROUTED_STAGE, from the Makefile)
+read_db $build/$::env(ROUTED_STAGE).odb
 
 # fillers carry the rails and wells only, so they go in after routing
 filler_placement $fill_cells

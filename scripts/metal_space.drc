@@ -21,10 +21,11 @@
 # technology LEF that the router follows calls an edge a line end only below
 # 25 nm; those counts are figures, not a verdict.
 #
-# klayout -b -r scripts/metal_space.drc -rd input=GDS -rd report=TXT [-rd threads=N]
-# Writes each rule's count and up to 50 markers to the report, and raises an
-# error (exit status 1) when the judged rule has a marker or the input can't
-# be read.
+# klayout -b -r scripts/metal_space.drc -rd input=GDS -rd report=TXT [-rd threads=N] [-rd markers=TXT]
+# Writes each rule's count and up to 50 markers to the report, every judged
+# marker to the markers file as "LAYER x1 y1 x2 y2" (um, the box of its two
+# edges), and raises an error (exit status 1) when the judged rule has a
+# marker or the input can't be read.
 
 input_path = $input or raise "metal_space: no input given (-rd input=GDS)"
 report_path = $report or raise "metal_space: no report given (-rd report=TXT)"
@@ -44,6 +45,7 @@ tiny_max = 24.nm
 
 lines = []
 total = 0
+judged_boxes = []
 layers.each do |name, (number, datatype)|
   metal = input(number, datatype)
   shapes = metal.count
@@ -63,6 +65,7 @@ layers.each do |name, (number, datatype)|
     pairs = markers.flatten.data
     count = pairs.count
     total += count if judged
+    pairs.each { |pair| judged_boxes << format("%s %.4f %.4f %.4f %.4f", name, pair.bbox.left * dbu, pair.bbox.bottom * dbu, pair.bbox.right * dbu, pair.bbox.top * dbu) } if judged
     lines << "#{name}.#{rule} (#{text}#{judged ? "" : "; printed, not judged"}): #{count} markers"
     shown = 0
     pairs.each do |pair|
@@ -79,5 +82,6 @@ layers.each do |name, (number, datatype)|
 end
 lines << "metal_space: #{total} judged markers"
 File.write(report_path, lines.join("\n") + "\n")
+File.write($markers, judged_boxes.map { |box| box + "\n" }.join) if $markers
 puts lines
 total == 0 or raise "metal_space: #{total} gaps under 18 nm on M1 to M3 in #{input_path}"

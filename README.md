@@ -147,6 +147,23 @@ Known weaknesses
   gap of 1,024, which the checks count as not passed. The formal model's
   end-of-list constraint was corrected after r19, and 66 helper assertions
   for the induction were tried without a proof (formal/README.md, Status).
+- `signoff`'s DRC at ASAP7 runs the platform's KLayout deck, whose M1 to M3
+  spacing rules drop each marker that touches an edge of another length
+  class, a wire's own end included, and at the top it reads only some
+  windows of the die. Two long M2 wires 17 nm apart and an M3 stub 17 nm
+  beside a long wire pass that deck (tests/cases/metal_space/long_side and
+  short_side, the deck run by hand). `make check-metal-space` stands in for
+  it on each level's whole GDS, for gaps under 18 nm only. It prints the
+  design rule manual's line-end rules (S.2 to S.5) and does not judge them:
+  read by the manual's edge lengths, with a line end taken as an edge of
+  36 nm or less between two convex corners, the partition's final GDS of run
+  r35 has 2,137 S.2 and 1,196 S.4 places on M1 and 1,422 S.2 places on M3.
+  The six places read were a via's M1 pad on a cell pin beside the cell's
+  own M1 (four), and the power grid's stacked via pads beside an M3 wire
+  (two). The technology LEF, which the
+  router follows, asks 18 nm from a line end under 25 nm to a side and 31 nm
+  between two such ends. No check of the project judges the manual's
+  line-end rules.
 - The ECO stage's detailed route ran on real changes in r18 and r19: one
   buffer at the partition, routed clean in four iterations, and two pin swaps
   at the top. In r22 and r23 the top's ECO changed no wire and the router
@@ -258,7 +275,9 @@ it. The final stage writes final.odb, final.def, final.v, final.spef and
 final.gds. Detailed routing takes two stages: 10_routed
 (flow/route_extract.tcl) routes, saves the database and extracts the SPEF,
 and 10_detail_route (flow/route_eco.tcl) is the ECO stage on the routed
-database (specification, Routing and views). `THREADS` (default 8) sets the
+database. At the top, 11_space_repair (flow/space_repair.tcl) then routes
+again the nets at any gap under 18 nm on M1 to M3 that the project's spacing
+check finds (specification, Routing and views). `THREADS` (default 8) sets the
 thread count of every tool. The partition's clock tree, global route and
 detailed route gave the same databases with 6 and 8 threads, and the top's
 clock tree with 8 and 14 (run r17). Two builds of the partition at 12
