@@ -149,7 +149,9 @@ for {set round 1} {[llength $markers] && $round <= $space_repair_rounds} {incr r
     odb::dbWire_destroy [$net getWire]
   }
   # a pin without an access point (DRT-1231) on a net left with its wires
-  # takes that net's wires off too, and the route starts again
+  # takes that net's wires off too, and the route starts again, as in
+  # flow/route_eco.tcl, whose copy stays inline there since that script is an
+  # input of both levels' ECO stages
   set_rules 0
   puts "space repair round $round: the non-default rules of [dict size $rules] nets are off for the route"
   for {set attempt 1} {1} {incr attempt} {
