@@ -4,18 +4,18 @@ source $::env(FLOW_DIR)/open.tcl
 # route is bounded (flow/route_eco.tcl), and what it leaves is judged here by
 # the project's spacing check (scripts/metal_space.drc): the database is
 # streamed as the final stage streams it (flow/gds.py), and every gap under
-# 18 nm on M1, M2 or M3 names the signal nets whose wires touch it. Those
-# nets lose their wires and the detailed router routes them again on their
-# guides, round by round, until the check finds no gap or the rounds run
-# out. The supply nets' wires and the cells' own shapes are not changed: a
-# gap between those alone is reported and left to the final check
-# (make check-metal-space).
+# 18 nm on M1, M2 or M3 names the signal nets with wires within 50 nm of it
+# (marker_nets). Those nets lose their wires and the detailed router routes
+# them again on their guides, round by round, until the check finds no gap
+# or the rounds run out. The supply nets' wires and the cells' own shapes
+# are not changed: a gap with no signal net near it is reported and left to
+# the final check (make check-metal-space).
 #
 # On the database read back, the router's own check counts the clock nets'
 # wider spacing rules against the rails at every cell pin (the ECO's
 # markers, flow/pekan_sce/eco.tcl) and works on them in every iteration
 # across the whole die. The rules are taken off the clock nets for this
-# route, whose nets are signal nets, and put back after it.
+# route, but for those that it routes, and put back after it.
 
 read_db $build/10_detail_route.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -81,9 +81,20 @@ proc space_markers {round} {
 }
 
 # the signal nets with a wire shape, or a via with a cut or pad on the
-# marker's layer, that touches a marker
+# marker's layer, within the reach of a marker. The path iterator does not
+# give the router's patches (RECT in the DEF), which stand beside a path's
+# point: in run r35 a patch 15 nm from a supply via pad was the gap, 20 nm
+# past its net's nearest path shape, so the reach is 50 nm.
+if {![info exists space_repair_reach]} {
+  set space_repair_reach 0.05
+}
 proc marker_nets {markers} {
-  global block
+  global block dbu space_repair_reach
+  set reach [expr {round($space_repair_reach * $dbu)}]
+  set markers [lmap marker $markers {
+    lassign $marker layer x1 y1 x2 y2
+    list $layer [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]
+  }]
   set touched {}
   set path_itr [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -121,19 +132,23 @@ proc marker_nets {markers} {
   return $touched
 }
 
-# the clock nets' non-default rules, off for each route and back before the
-# database is streamed or written (a wire that keeps its rule on a net
-# without one is written to the DEF with TAPERRULE)
+# the clock nets' non-default rules, off for each route but on the nets that
+# it routes, and back before the database is streamed or written (a wire that
+# keeps its rule on a net without one is written to the DEF with TAPERRULE)
 set rules {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     dict set rules [$net getName] [$net getNonDefaultRule]
   }
 }
-proc set_rules {on} {
+proc set_rules {on {keep {}}} {
   global block rules
   dict for {name rule} $rules {
-    [$block findNet $name] setNonDefaultRule [expr {$on ? $rule : "NULL"}]
+    if {$on || [dict exists $keep $name]} {
+      [$block findNet $name] setNonDefaultRule $rule
+    } else {
+      [$block findNet $name] setNonDefaultRule NULL
+    }
   }
 }
 
@@ -152,8 +167,8 @@ for {set round 1} {[llength $markers] && $round <= $space_repair_rounds} {incr r
   # takes that net's wires off too, and the route starts again, as in
   # flow/route_eco.tcl, whose copy stays inline there since that script is an
   # input of both levels' ECO stages
-  set_rules 0
-  puts "space repair round $round: the non-default rules of [dict size $rules] nets are off for the route"
+  set_rules 0 $nets
+  puts "space repair round $round: the non-default rules of the other nets are off for the route"
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
