@@ -776,13 +776,20 @@ the ECO's database. The ECO's bounded route keeps what its last iteration
 left, and sign-off's DRC does not judge every M1 to M3 gap (README, Known
 weaknesses). The stage streams the database as the final stage does and runs
 the project's spacing check (scripts/metal_space.drc) on the whole die. Each
-gap under 18 nm on M1, M2 or M3 takes the wires off the signal nets whose
-wires or vias touch it, and the detailed router routes those nets again on
-their guides, ending after iteration 1. The clock nets' non-default rules are
-off for that route, so that the router's check does not work on their markers
-across the die, and are put back before the database is written. The rounds
-repeat until the check finds no gap, up to three; a gap that no signal net
-touches is left to the final check (``make check-metal-space``).
+gap under 18 nm on M1, M2 or M3 takes the wires off the signal nets near
+it, and the detailed router routes those nets again on their guides, ending
+after iteration 1. The other clock nets' non-default rules are off for that
+route, so that the router's check does not work on their markers across the
+die, and are put back before the database is written. The rounds
+repeat until the check finds no gap, up to three. The nets taken are those
+with wires within 50 nm of a gap, since the stage does not read the
+router's patches as shapes (the one in run r35 reached 29 nm past its
+point); a gap
+with no signal net near it is left to the final check (``make
+check-metal-space``). In run r35 the ECO's database had one M3 gap of 15 nm,
+between a router patch on a clock net's via and a VSS via stack's pad; the
+stage routed that clock net and a neighbouring one again, and the check then
+found no gap.
 
 The stage logs the cells added, resized and swapped, the nets routed again,
 the time of each step, and the slack of every mode before and after. The

@@ -421,3 +421,14 @@ commit that first held them.
      - partition 0, top 0 (sign-off)
      - --
      - partition SIGNOFF PASS (28); useful skew at two map generator registers meets setup at the top; top SIGNOFF FAIL (24 passed; grid, routing, LVS and IR on one hold cell R0 on an MX row, levels on the partition's sign-off running beside it)
+   * - r35
+     - both levels, C = 4
+     - ee55a2d flow to the top's ECO; ae1e699 for the top's spacing repair and final stages (runs/r35_closing_run.rst)
+     - GDS from an empty build/, both levels' sign-off, own checks
+     - partition +15.4 (sign-off, SS); top -5.5 (ECO estimate), +1.0 (sign-off, SS)
+     - top 0.0 (sign-off)
+     - partition +10.4 ps (sign-off, FF); top +8.2 ps (sign-off, FF)
+     - 0
+     - 0 under 18 nm on M1 to M3 in both final GDS (``make check-metal-space``); the ECO's database had one 15 nm M3 gap (two markers), mended by 11_space_repair
+     - --
+     - partition SIGNOFF PASS (28); the fault of a build of ee55a2d (M3 gap at 179.632, 204.644 um) reproduced and mended by the new spacing repair; top SIGNOFF PASS (29); grid, routing, LVS and IR pass with the ECO's orientation step

@@ -14,54 +14,52 @@ with two weight SRAMs.
 Targets and results
 -------------------
 
-Figures are from run r34 (runs/r34_closing_run.rst) and from `signoff` on
-its databases, unless another run is named. Run r34 is `make signoff` from a
-clone of commit ecab7df with run r29's build of both levels copied in, where
-only the top's ECO and final stages ran again, with a useful-skew step in the
-ECO. The stages before them are r29's (runs/r29_closing_run.rst, commit
-a882ae0). The partition is signed off; the top is not (Status).
+Figures are from run r35 (runs/r35_closing_run.rst) and from `signoff` on
+its databases, unless another run is named. Run r35 built both levels from
+an empty build/ (`make all THREADS=12` at commit ee55a2d's flow, then the
+top's spacing repair, final and GDS stages at commit ae1e699), and ran
+`signoff` at both levels and the own checks on the result.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +15.4 ps (mbist), hold +10.4 ps (FF), sign-off; top: setup +1.0 ps at SS in func and mbist, +19.3 ps in shift, hold +8.1 ps (FF), sign-off | r34 |
+| clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +15.4 ps (mbist), hold +10.4 ps (FF), sign-off; top: setup +1.0 ps at SS in func and mbist, +19.0 ps in shift, hold +8.2 ps (FF), sign-off | r35 |
 | throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 on the workload (4.0068 cycles per match, C = 4); sparse lists A, B and C 0.9996, 0.9996 and 1.0054; not met on the sparse-row lists D to G and random rows, 1.0157 to 1.3222 (Known weaknesses) | bench (function checks of a882ae0; `make check-sparse-rows` at fc67da3) |
 | partition cells | about 23,000 (ceiling 46,000) | 16,816 synthesized | r28, r29 sign-off |
 | top's own cells | about 16,000; sign-off ceiling 48,000 | 45,362 synthesized | r29 |
-| SLVT share | at most 25% | partition 9.9% of 18,392 cells, top 10.3% of 55,015 | r29 final DEFs (`make check-floorplan`) |
+| SLVT share | at most 25% | partition 9.9% of 18,392 cells, top 10.3% of 55,016 | r35 final DEFs (`make check-floorplan`) |
 | outlines | fixed at RTL freeze | partition 123.714 x 89.640 um (52.6% utilization, r28 sign-off); top 260.388 x 306.720 um, its band needing 125.3 of 125.280 um at the planned 43% (within the floorplan's rounding) | r28, r29 |
-| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20; top 29 of 30, 19 of 20 | r29, r34 sign-off |
-| RTL coverage | 90% of lines and branches | partition 100% and 98.6%; top 99.32% and 99.22% | r29, r34 sign-off |
-| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.198% (r28, r29); top 1.15% VDD and 1.21% VSS | r29 |
-| power at TT on the power virus | | partition 22.86 mW (r28, r29); top 142.0 mW | r29 |
-| combined IR drop at 1.25 times the power virus | 3% per rail | VDD 1.503%, VSS 1.511% | r29, `make check-ir-combined` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF FAIL, 24 checks passed, slack among them, and grid, routing, LVS, IR and levels failed (Status) | r34 |
-| own checks | pass, each failing on its bad cases | flat timing passed (setup +1.0 ps, hold +8.1 ps) and rejected its four bad cases; `check-behind`, the scan flush and the BIST on the linked final netlists, the reset check, the floorplan and GDS checks and their cases, and the partition grid case passed and rejected theirs; `check-sparse-rows` failed (Known weaknesses) and `check-ir-combined` failed with no IR drop from the top (Status) | r34 |
+| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20; top 29 of 30, 19 of 20 | r35 sign-off |
+| RTL coverage | 90% of lines and branches | partition 100% and 98.6%; top 99.32% and 99.22% | r35 sign-off |
+| static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.198%; top 1.15% VDD and 1.21% VSS | r35 |
+| power at TT on the power virus | | partition 22.86 mW; top 142.0 mW | r35 |
+| combined IR drop at 1.25 times the power virus | 3% per rail | VDD 1.503%, VSS 1.511% | r35, `make check-ir-combined` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks) | r35 |
+| own checks | pass, each failing on its bad cases | `check-metal-space` found no M1 to M3 gap under 18 nm in either final GDS and rejected its bad cases; flat timing passed (setup +1.0 ps, shift +19.0 ps, hold +8.2 ps) and rejected its four bad cases; `check-behind`, the scan flush and the BIST on the linked final netlists, the reset check, the floorplan and GDS checks and their cases, the partition grid case and `check-ir-combined` passed and rejected theirs; `check-sparse-rows` failed (Known weaknesses) | r35 |
 
 Status
 ------
 
-Run r34 (runs/r34_closing_run.rst) ran the top's ECO again on run r29's
-routed database, with a useful-skew step that puts a delay cell on the clock
-pin of a register still short of setup after the threshold swaps: HB4xp67 at
-row 4's `behind` and HB1xp67 at row 7's `pointer[6]` in the map generator.
-No other stage of either level ran again. The top's setup at SS in func and
-mbist went from -35.6 ps (r29, sign-off) to +1.0 ps, with shift at +20.9 ps
-and hold at +8.1 ps, and flat timing passed with every bad case rejected
-for its own reason. `signoff` gave `SIGNOFF PASS` for `sce_partition` (28
-checks) and `SIGNOFF FAIL` for the top, with 24 checks passed, slack among
-them. The failures:
+Run r35 (runs/r35_closing_run.rst) built both levels from an empty build/.
+A build of commit ee55a2d had left one M3 gap of 15 nm at (179.632,
+204.644) um in the top's GDS, which `signoff`'s DRC did not report: its
+deck drops the M1 to M3 spacing markers that touch an edge of another
+length class (Known weaknesses). The gap was between a router patch on a
+clock net's via and the M3 pad of a VSS via stack, left by the top ECO's
+route, which ends after a fixed iteration. r35 reproduced it at the same
+place in the ECO's database. The top's new stage 11_space_repair
+(flow/space_repair.tcl) runs the project's spacing check on the ECO's
+database and routes again the signal nets near each gap under 18 nm. In
+r35 it routed two clock nets again, after which the check found no gap,
+and `make check-metal-space` found none in either level's final GDS.
 
-- grid, routing, LVS and IR: the ECO's hold repair inserted one buffer,
-  `hold14841`, after the skew step had built the placer's grid. It was moved
-  to a legal site but kept R0 on an MX row, which shorts VDD to VSS on M1.
-  The ECO now turns every cell to its row's orientation after its
-  legalization (commit 6cb557b). On r34's final database that turns this one
-  cell, but no run has laid it out yet.
-- levels: both sign-offs started together, and the top's check found the
-  partition's folder emptied; run alone afterwards it passed. The top's
-  power (50.6 mW against r29's 142.0 mW) counts the partitions by their
-  Liberty alone for the same reason. `make signoff` now starts the top's
-  sign-off after the partition's (commit dec7c01).
+`signoff` gave SIGNOFF PASS at both levels: 28 checks for `sce_partition`
+and 29 for `pekan_sce`. The top's setup at SS is +1.0 ps in func and mbist,
++19.0 ps in shift, and hold +8.2 ps at FF. The ECO's orientation step (commit
+6cb557b) turned run r34's misoriented hold cell `hold14841`, and grid,
+routing, LVS and IR passed. The top's sign-off ran after the partition's,
+as `make signoff` orders them since commit dec7c01, and levels passed; in
+r35 the sign-offs and the own checks were started by hand in that order,
+not by `make signoff`.
 
 The map generator misses its throughput target on sparse lists whose rows
 meet long runs of lines without candidates (Known weaknesses), and its C = 8
@@ -164,19 +162,20 @@ Known weaknesses
   router follows, asks 18 nm from a line end under 25 nm to a side and 31 nm
   between two such ends. No check of the project judges the manual's
   line-end rules.
-- The ECO stage's detailed route ran on real changes in r18 and r19: one
-  buffer at the partition, routed clean in four iterations, and two pin swaps
-  at the top. In r22 and r23 the top's ECO changed no wire and the router
-  did not run. On a routed database read back, the router's own check finds
-  markers that sign-off's routing and DRC checks do not (761 at the top in r18), and
-  at the top its iterations did not lower them and the third stopped on
-  DRT-1231 at an untouched net. The top's route is therefore bounded to
-  iterations 0 and 1 (flow/pekan_sce/eco.tcl) and judged by sign-off, which
-  passed it. The stage's retry after DRT-1231 ran once, in trial t3 of run
-  r21 (runs/r21_closing_run.rst), whose sign-off then failed on setup. The
+- The ECO stage's detailed route is bounded: it ends after iteration 4 at
+  the partition and 3 at the top (flow/pekan_sce/eco.tcl). On a routed
+  database read back, the router's own check counts the clock nets' wider
+  non-default spacing against the rails at cell pins, which its iterations
+  do not lower (850 markers at the top's end in r35, 161 at the
+  partition's). Among them in r35 was one real M3 gap of 15 nm, which
+  `signoff` did not report; the top's spacing repair stage mended it, and
+  `make check-metal-space` judges both final GDS. The partition has no such
+  stage, and its final GDS had no gap in r35. The top's route stopped on
+  DRT-1231 at an untouched net in r34 and r35 and ran again after that
+  net's wires were taken off. The
   repair under incremental global routing stopped in r17 on a net whose
   global route reached one of its two pins (RSZ-0074), so the top repairs
-  setup to 0 ps after routing. In r28, r29 and r34 the ECO's own setup repair stopped
+  setup to 0 ps after routing. In r28, r29, r34 and r35 the ECO's own setup repair stopped
   the same way before its first move in both modes at the top and was left out;
   repairing again on placement estimates (GRT-0703) or with the net and its
   driver kept from the repair (the next net, then the same one) did not get
@@ -188,7 +187,8 @@ Known weaknesses
   change of order in that script moves both steps with it, and no check
   would say so. The skew step builds the placer's grid before the repair,
   after which an inserted buffer keeps its orientation when it is moved
-  (run r34); the turn after legalization has not been laid out yet.
+  (run r34); the turn after legalization turned that cell, `hold14841`,
+  and no other in run r35.
 - Global route repairs hold to a floor of 15 ps, and routing took 13.8 ps
   of it from the top's register path into feature bank 0's `wd_in[122]` in
   r25 (`make hold-moved`; 13.0 ps at `wd_in[95]` in r22, 13.4 ps at
