@@ -23,6 +23,7 @@ ROWS = 9
 TABLE_DEPTH = 4
 EOL_DEPTH = 4
 STATUS_KEY = 0x8000_0000
+SEEK_AHEAD = 2
 
 
 def make_key(x, y, z):
@@ -256,6 +257,7 @@ class Ingress:
         self.idle_flush = idle_flush
         self.first = True
         self.last_x = 0
+        self.last_y = 0
         self.eol_valid = False
         self.eol_seq = 0
         self.plane = None
@@ -266,7 +268,7 @@ class Ingress:
 
     def outputs(self):
         return {"seq_written": self.written, "eol_valid": self.eol_valid,
-                "eol_seq": self.eol_seq, "plane": self.plane}
+                "eol_seq": self.eol_seq, "plane": self.plane, "last_y": self.last_y}
 
     def step(self, release, read_request, eol_ready):
         # bank port: a write that has waited a cycle wins over a read
@@ -304,6 +306,7 @@ class Ingress:
                     plane = (self.next_seq, x, self.first)
                 self.first = False
                 self.last_x = x
+                self.last_y = key_fields(key)[1]
                 self.build_line = line
                 self.build[self.next_seq & 3] = key
                 self.next_seq = (self.next_seq + 1) & SEQ_MASK
@@ -376,6 +379,7 @@ class Row:
         self.recorded = 0
         self.recorded_valid = False
         self.donor = None
+        self.parked = None
 
     def lower(self):
         return self.prefix * 64 + self.low
@@ -391,7 +395,8 @@ class Slot:
         self.key = 0
         self.first = False
         self.same = False
-        self.skip = False
+        self.below_empty = False
+        self.gap_below = False
         self.done = [False] * ROWS
         self.pointer = [0] * ROWS
         self.present = [0] * ROWS
@@ -415,7 +420,6 @@ class MapGen:
         self.issue = 0
         self.fetch_seq = 0
         self.fetch_first = True
-        self.gap_below = False
         self.fetch_list = 0
         self.center_line = 0
         self.center_keys = [0] * 4
@@ -436,13 +440,19 @@ class MapGen:
         self.table = []
         self.scout_seq = 0
         self.scout_x = 0
+        self.scout_y = 0
+        self.scout_first = 0
+        self.scout_prior = 0
+        self.scout_first_ok = False
+        self.scout_prior_ok = False
+        self.scout_gap = False
+        self.scout_start = True
+        self.scout_ys = [0] * 4
         self.scout_open = False
         self.scout_line = 0
         self.scout_xs = [0] * 4
         self.scout_fill = 0
         self.last_x = 0
-        self.gap_valid = False
-        self.gap_x = 0
         self.walk_line = 0
         self.walk_xy = 0
         self.walk_fresh = True
@@ -468,7 +478,12 @@ class MapGen:
         self.started = False
         self.out = None
         self.out_hold = None
-        self.reads = {"row": 0, "center": 0, "forced": 0, "scout": 0, "walker": 0}
+        self.reads = {"row": 0, "center": 0, "forced": 0, "scout": 0, "walker": 0, "seek": 0}
+        self.seek = None
+        self.memo = [None, None, None]
+        self.gap_below = False
+        self.probe = None
+        self.probe_x = 0
 
     def slot(self, pointer):
         return self.slots[pointer % self.window]
@@ -493,10 +508,20 @@ class MapGen:
         occupied = fhead < self.tail
 
         rows = [self.evaluate_row(row, written, eol_known, eol, bus) for row in self.rows]
+        # the probe of the plane table looks at the oldest center's plane, and
+        # stays on it while the oldest entry holds no center
+        probe_x = key_fields(head.key)[0] if occupied and not head.status else self.probe_x
+        probe = self.plane_record(probe_x)
+        seek = self.evaluate_seek(written, bus, eol_known, eol)
+        if self.seek is not None:
+            seeker = self.rows[self.seek["row"]]
+            for other in self.rows:
+                if other is seeker:
+                    rows[other.index]["request"] = None
 
         # finish, counting records that reach the window at this edge
         arriving = {(pointer % self.window, index): (value, present)
-                    for pointer, index, value, present, _, _ in self.records}
+                    for pointer, index, value, present, _, _, _ in self.records}
         finished = occupied and all(head.done[index] or (fhead % self.window, index) in arriving
                                     for index in range(ROWS))
 
@@ -526,6 +551,8 @@ class MapGen:
 
         # takeover from the row one step up in y, found a cycle ahead, and plane jumps
         jumps = [None] * ROWS
+        seek_loads = set()
+        seeker = self.rows[self.seek["row"]] if seek["found"] is not None else None
         donors = [None] * ROWS
         walk = self.evaluate_walker(written, bus, eol_known, eol)
         for row, result in zip(self.rows, rows):
@@ -533,6 +560,10 @@ class MapGen:
                 donor = self.rows[row.index + 1]
                 if donor.lower() <= row.lower() and distance(donor.pointer, self.release) < RING_DEPTH:
                     donors[row.index] = donor.pointer
+                memo = self.memo[row.dx + 1]
+                if row.dy < 0 and memo is not None and memo[0] <= row.lower() \
+                        and distance(memo[1], self.release) < RING_DEPTH:
+                    donors[row.index] = memo[1]
             elif row.index == WALKED_ROW and walk["offer"] \
                     and distance(walk["target"], self.release) < RING_DEPTH:
                 donors[row.index] = walk["target"]
@@ -542,18 +573,26 @@ class MapGen:
             if row.donor is not None and 0 < distance(row.donor, row.pointer) < RING_DEPTH:
                 jumps[row.index] = row.donor
                 continue
-            # a hit for a row with dy = -1 or 0 also serves the rows of the same dx
-            # at the same center; a row with dy = +1 may sit a plane further on,
-            # past the end of the grid in y
+            # a find of the seek also serves the rows of the same dx above its row at
+            # the same center, whose ranges lie at or above its range, and brings
+            # them its line; a table hit in the same cycle serves no row
+            if seeker is not None:
+                if (row is seeker or (row.dx == seeker.dx and row.dy > seeker.dy
+                                      and row.slot == seeker.slot)) \
+                        and 0 < distance(seek["found"], row.pointer) < RING_DEPTH:
+                    jumps[row.index] = seek["found"]
+                    seek_loads.add(row.index)
+                continue
+            # a table hit serves the same way
             if self.jump_valid and (self.jump_row == row.index or (
-                    self.jump_row % 3 != 2 and self.jump_row // 3 == row.index // 3
+                    self.jump_row // 3 == row.index // 3 and row.index > self.jump_row
                     and row.slot == self.jump_slot)):
                 if 0 < distance(self.jump_seq, row.pointer) < RING_DEPTH:
                     jumps[row.index] = self.jump_seq
         lookup = self.lookup()
         capture = self.rows[self.lookup_row]
         lookup_capture = (capture.index, capture.prefix >> 11, not capture.done and not capture.found,
-                          capture.slot)
+                          capture.slot, capture.prefix & 2047)
         # the next row in turn that is still looking for its head
         following = [(self.lookup_row + step) % ROWS for step in range(1, ROWS + 1)]
         looking = [index for index in following
@@ -561,8 +600,8 @@ class MapGen:
         lookup_row = looking[0] if looking else following[0]
         lookup_starts = None
         if self.lookup_capture is not None:
-            lookup_starts = self.lookup_capture[:3] + (self.starts(self.lookup_capture[1]),
-                                                       self.lookup_capture[3])
+            lookup_starts = self.lookup_capture[:3] + (self.starts(self.lookup_capture[1], self.lookup_capture[4]),
+                                                       self.lookup_capture[3], self.lookup_capture[4])
 
         # center fetch and plane scout
         fetch = self.evaluate_fetch(written, bus)
@@ -579,6 +618,8 @@ class MapGen:
             requests += [("row", result["request"]) for row, result in zip(self.rows, rows)
                          if result["request"] is not None and not self.ask_first[row.index]]
         ask_first = [row.slot == fhead for row in self.rows]
+        if seek["request"] is not None:
+            requests.append(("seek", seek["request"]))
         if fetch["request"] is not None:
             requests.append(("center", fetch["request"]))
         if walk["request"] is not None:
@@ -632,6 +673,8 @@ class MapGen:
         self.new_records = []
         for row, result, target, jump in zip(self.rows, rows, moves, jumps):
             self.commit_row(row, result, target, jump, frozen, apply, victim_key, self.early)
+            if row.index in seek_loads and row.pointer == jump and "line" in seek:
+                row.line, row.keys, row.fill = seek["line"][0], list(seek["line"][1]), seek["line"][2]
         for row, donor in zip(self.rows, donors):
             row.donor = donor
         if apply:
@@ -643,6 +686,11 @@ class MapGen:
                         entry.flag = True
         if self.early:
             self.slot(fhead).flag = True
+        # a memo that the release has passed is dropped, before the records of
+        # this edge write theirs
+        for side in range(3):
+            if self.memo[side] is not None and behind(self.memo[side][1], self.release):
+                self.memo[side] = None
         self.write_records()
 
         # commit lookup
@@ -653,7 +701,7 @@ class MapGen:
         self.lookup_row = lookup_row
 
         # commit fetch
-        self.commit_fetch(fetch, self.gap_valid and not eol_known)
+        self.commit_fetch(fetch)
 
         # commit finish
         self.start_ahead = self.start_ahead and behind(self.release, self.list_start)
@@ -696,7 +744,7 @@ class MapGen:
         # commit eol queue
         if inputs["eol_valid"] and outputs["eol_ready"]:
             self.eols.append(inputs["eol_seq"])
-            self.eol_planes.append(self.last_x)
+            self.eol_planes.append((self.last_x, inputs["last_y"]))
 
         # commit plane table
         while self.table and distance(self.table[0][0], release) > RING_DEPTH:
@@ -705,15 +753,13 @@ class MapGen:
             self.table.append(scout["push"])
         self.commit_scout(scout)
         self.commit_walker(walk)
+        self.commit_seek(seek, rows, jumps, frozen)
         plane = inputs["plane"]
         if plane is not None:
-            # the latest plane whose next plane lies two or more x steps on
-            if plane[2]:
-                self.gap_valid = False
-            elif plane[1] - self.last_x >= 2:
-                self.gap_valid = True
-                self.gap_x = self.last_x
             self.last_x = plane[1]
+
+        self.probe = probe
+        self.probe_x = probe_x
 
         # commit read request
         # the line address is registered in front of the banks, so a read
@@ -818,24 +864,35 @@ class MapGen:
             row.pointer = entry.seq
             row.fill = 0
             row.recorded_valid = False
-            self.new_records.append((target, row.index, entry.seq, 0, True, False))
+            self.new_records.append((target, row.index, entry.seq, 0, True, False, None))
             return
         row.done = False
         row.prefix, row.low, row.high, row.zc, row.empty = row_bounds(entry.key, row.dx, row.dy)
-        # a dx = -1 row whose planes x - 1 and x + 1 hold no voxel needs nothing
-        # before its center, now or later, so it finishes at the center at once;
-        # a row with a recorded key compares, so that its flag stays as defined
-        if row.dx < 0 and entry.skip and not row.recorded_valid:
-            row.done = True
-            row.pointer = entry.seq
-            self.new_records.append((target, row.index, entry.seq, 0, True, False))
-            return
-        # a row whose next center has another (x, y) has passed only keys below its
-        # new range, so it goes on from where its scan stopped instead of its head
+        # a row parked at a center of plane x stays parked for the centers of plane x
+        x = key_fields(entry.key)[0]
+        if entry.first or row.parked != x:
+            row.parked = None
         if entry.first:
             row.pointer = entry.seq
             row.fill = 0
             row.recorded_valid = False
+        # a dx = -1 row parks on its center, with no candidate, when no later
+        # center needs the keys before it through this row; a row with a recorded
+        # key compares, so that its flag stays as defined
+        if row.dx < 0 and not row.recorded_valid and self.parks(entry, row.parked):
+            row.parked = x
+            row.done = True
+            row.pointer = entry.seq
+            self.new_records.append((target, row.index, entry.seq, 0, True, False, None))
+            return
+        # a row whose next center has another (x, y) has passed only keys below its
+        # new range, so it goes on from where its scan stopped instead of its head
+        if entry.first:
+            pass
+        elif row.dx == 0 and row.dy <= 0 and not entry.same and (row.dy == 0 or entry.below_empty):
+            # the center is the first key of its (x, y), and for dy = -1 row y - 1
+            # holds no key: every key before the center lies below the row's range
+            row.pointer = entry.seq
         elif not entry.same:
             row.pointer = (row.pointer + skip) & SEQ_MASK
         elif row.dx == 0 and row.dy == 0:
@@ -844,13 +901,36 @@ class MapGen:
             passed = sum(1 for offset in range(3) if present >> offset & 1 and step > offset)
             row.pointer = (row.pointer + passed) & SEQ_MASK
 
+    def parks(self, entry, parked):
+        """plane x - 1 holds nothing that this or a later center of plane x
+        reads, and plane x + 1 no voxel at or below y + 1, whose centers read
+        plane x through their dx = -1 rows, as the probe of the plane table
+        tells for the oldest center's plane"""
+        x, y, _ = key_fields(entry.key)
+        if self.probe is None or self.probe[0] != x:
+            return False
+        _, known, far, first_y, below_clear = self.probe
+        if not (known and (far or first_y > y + 1)):
+            return False
+        # plane x - 1 holds no voxel, the row parked at a center of plane x
+        # before, or the rows of plane x - 1 lie beyond those of plane x
+        return entry.gap_below or parked == x or below_clear
+
     def record(self, row, pointer, present):
+        # the pointer of the row with dx = -1 and dy = +1 at the first center of
+        # each (x, y), the lowest key at or above its range, serves a later row
+        # with dx = -1 and dy = -1
+        entry = self.slot(row.slot)
+        memo = row.dx < 0 and row.dy == 1 and (entry.first or not entry.same) and not row.empty
         flag = (not row.empty) and row.recorded_valid and row.lower() <= row.recorded
-        self.new_records.append((row.slot, row.index, pointer, present, row.empty, flag))
+        self.new_records.append((row.slot, row.index, pointer, present, row.empty, flag,
+                                 row.lower() if memo else None))
 
     def write_records(self):
         """a row's record reaches the window one cycle after the row finished"""
-        for pointer, index, value, present, empty, flag in self.records:
+        for pointer, index, value, present, empty, flag, memo in self.records:
+            if memo is not None:
+                self.memo[index // 3] = (memo, value)
             entry = self.slot(pointer)
             entry.done[index] = True
             entry.pointer[index] = value
@@ -901,6 +981,68 @@ class MapGen:
             row.count = result["count"]
             row.present = result["present"]
             row.found = result["found"]
+
+    def evaluate_seek(self, written, bus, eol_known, eol):
+        r = {"request": None, "found": None, "check": None, "stop": False}
+        s = self.seek
+        if s is None:
+            return r
+        row = self.rows[s["row"]]
+        if row.done or row.found or row.slot != s["slot"] or behind(row.next_index(), self.release):
+            r["stop"] = True
+            return r
+        check = s["check"]
+        # a row that another source moved past the seek's line takes the seek with it
+        ahead = ((row.pointer >> 2) - check) & 511
+        if 0 < ahead < 256:
+            check = (row.pointer >> 2) & 511
+            s["check"] = check
+        def full(line):
+            d = distance(written, (line * 4) & SEQ_MASK)
+            return 4 <= d <= RING_DEPTH and not (eol_known and (eol >> 2) == (line & 511))
+        if bus is not None and bus[0] == check and bus[2] == 4 and full(check):
+            keys = bus[1]
+            if keys[3] < s["target"]:
+                r["check"] = (check + 1) & 511
+            else:
+                r["found"] = (check * 4) & SEQ_MASK
+                r["line"] = bus
+            return r
+        if not full(check):
+            r["found"] = (check * 4) & SEQ_MASK
+            return r
+        # the lowest of the next lines that is not already on its way
+        for ahead in range(SEEK_AHEAD):
+            line = (check + ahead) & 511
+            if not full(line):
+                break
+            if (self.pending_valid and self.pending_line == line) or \
+                    (self.request is not None and self.request[1] == line):
+                continue
+            r["request"] = line
+            break
+        return r
+
+    def commit_seek(self, seek, rows, jumps, frozen):
+        s = self.seek
+        if s is not None:
+            if seek["stop"] or seek["found"] is not None:
+                self.seek = None
+            else:
+                if seek["check"] is not None:
+                    s["check"] = seek["check"]
+        if self.seek is None and not frozen:
+            # the rows with dy = -1 and +1, whose rows meet long runs of keys below them
+            for row in self.rows:
+                if row.dy == 0:
+                    continue
+                result = rows[row.index]
+                if result["compare"] and not result["done"] and not result["found"] and not row.done \
+                        and not row.empty and jumps[row.index] is None and not row.found:
+                    line = (row.pointer >> 2) & 511
+                    self.seek = {"row": row.index, "slot": row.slot, "target": row.lower(),
+                                 "check": line}
+                    break
 
     # row walker: finds the line where the row of the last line's slot 3 ends,
     # so the row with dx = 0, dy = +1 need not scan that row at its first center
@@ -955,11 +1097,12 @@ class MapGen:
         if bus is not None and bus[0] == line and (self.scout_line != line or bus[2] > self.scout_fill):
             result["capture"] = bus
         if behind(seq, self.release):
-            result["next"] = (self.release, 0, False)
+            result["next"] = (self.release, 0, False, 0)
             result["clear"] = True
             return result
         if eol_known and seq == eol:
-            result["next"] = (seq, self.scout_x, False)
+            result["next"] = (seq, self.scout_x, False, self.scout_y)
+            result["at_end"] = True
             return result
         live = sum(1 for entry in self.table if distance(entry[0], self.release) <= RING_DEPTH)
         room = live < TABLE_DEPTH
@@ -968,49 +1111,92 @@ class MapGen:
             limit = min(limit, eol & 3)
         if self.scout_line == line and slot < limit:
             if not self.scout_open:
-                result["next"] = ((seq + 1) & SEQ_MASK, self.scout_xs[slot], True)
+                result["next"] = ((seq + 1) & SEQ_MASK, self.scout_xs[slot], True, self.scout_ys[slot])
                 return result
             for position in range(slot, limit):
                 if self.scout_xs[position] != self.scout_x:
                     if room:
+                        # the entry keeps the last y of the plane before, the first y of
+                        # its own, whether it lies two or more x steps on, and whether
+                        # the plane before lies clear of the plane before it: that plane
+                        # holds no voxel, or its rows lie beyond those of the plane before
                         start = (line * 4 + position) & SEQ_MASK
-                        result["push"] = (start, self.scout_xs[position], self.scout_x)
-                        result["next"] = ((start + 1) & SEQ_MASK, self.scout_xs[position], True)
+                        before = self.scout_ys[position - 1] if position > slot else self.scout_y
+                        x = self.scout_xs[position]
+                        clear = self.scout_gap or (self.scout_prior_ok and self.scout_prior > before + 1)
+                        result["push"] = (start, x, self.scout_x, before, self.scout_ys[position],
+                                          x > self.scout_x + 1, clear)
+                        result["next"] = ((start + 1) & SEQ_MASK, self.scout_xs[position], True,
+                                          self.scout_ys[position])
                     return result
-            result["next"] = ((line * 4 + limit) & SEQ_MASK, self.scout_x, True)
+            result["next"] = ((line * 4 + limit) & SEQ_MASK, self.scout_x, True, self.scout_ys[limit - 1])
             return result
-        # the scout reads only while two entries are free, which leaves the bank
-        # port to the rows when the table is nearly full
-        if live < TABLE_DEPTH - 1 and 0 < distance(written, seq) <= RING_DEPTH:
+        # the scout reads while an entry is free
+        if room and 0 < distance(written, seq) <= RING_DEPTH:
             result["request"] = line
         return result
 
     def commit_scout(self, scout):
+        # the first y of the current plane and of the plane before, and whether the
+        # current plane starts two or more x steps on (or its list)
+        if scout["push"] is not None:
+            self.scout_prior, self.scout_prior_ok = self.scout_first, self.scout_first_ok
+            self.scout_first, self.scout_first_ok = scout["push"][4], True
+            self.scout_gap = scout["push"][5]
+        elif scout["next"] is not None and scout["next"][2] and not self.scout_open:
+            # the first voxel of a list has no plane before it; after a restart
+            # from the release, neither its plane's first y nor the plane before
+            # is known
+            self.scout_first, self.scout_first_ok = scout["next"][3], self.scout_start
+            self.scout_gap = self.scout_start
+        if scout["clear"]:
+            self.scout_start = False
+        elif scout.get("at_end"):
+            self.scout_start = True
         if scout["next"] is not None:
-            self.scout_seq, self.scout_x, self.scout_open = scout["next"]
+            self.scout_seq, self.scout_x, self.scout_open, self.scout_y = scout["next"]
         if scout["clear"]:
             self.scout_fill = 0
         elif scout["capture"] is not None:
             self.scout_line, keys, self.scout_fill = scout["capture"]
             self.scout_xs = [key_fields(key)[0] for key in keys]
+            self.scout_ys = [key_fields(key)[1] for key in keys]
 
-    def starts(self, plane):
-        """second stage: table entries inside the current list that start the plane"""
+    def current(self):
+        """table entries inside the oldest list"""
         limit = distance(self.eols[0], self.release) if self.eols else RING_DEPTH + 1
-        return {seq for seq, x, previous in self.table
-                if previous < plane <= x and distance(seq, self.release) < limit
-                and not (self.start_ahead and behind(seq, self.list_start))}
+        return [entry for entry in self.table
+                if distance(entry[0], self.release) < limit
+                and not (self.start_ahead and behind(entry[0], self.list_start))]
+
+    def starts(self, plane, y=0):
+        """second stage: table entries that start the plane, or end it below y"""
+        return {seq for seq, x, previous, last_y, _, _, _ in self.current()
+                if previous < plane <= x or (previous == plane and last_y < y)}
+
+    def plane_record(self, x):
+        """what the table and the list end tell of the planes beside plane x:
+        (x, the plane after is known, it lies two or more x steps on, its first
+        y, plane x - 1 holds nothing that a center of plane x reads)"""
+        after = next((entry for entry in self.current() if entry[2] == x), None)
+        if after is not None:
+            return (x, True, after[5], after[4], after[6])
+        if self.eols and self.eol_planes[0][0] == x:
+            # the list's last plane: no plane after it
+            return (x, True, True, 0, False)
+        return (x, False, False, 0, False)
 
     def lookup(self):
         """third stage: the row and plane taken two cycles earlier"""
         if self.lookup_starts is None:
             return (False, 0, 0)
-        index, plane, eligible, starts, _ = self.lookup_starts
-        for seq, _, _ in self.table:
+        index, plane, eligible, starts, _, y = self.lookup_starts
+        if self.eols and (plane > self.eol_planes[0][0] or (
+                plane == self.eol_planes[0][0] and y > self.eol_planes[0][1])):
+            return (eligible, index, self.eols[0])
+        for seq, _, _, _, _, _, _ in reversed(self.table):
             if seq in starts:
                 return (eligible, index, seq)
-        if self.eols and plane > self.eol_planes[0]:
-            return (eligible, index, self.eols[0])
         return (False, index, 0)
 
     # center fetch
@@ -1037,7 +1223,7 @@ class MapGen:
             result["request"] = line
         return result
 
-    def commit_fetch(self, fetch, gap_known=False):
+    def commit_fetch(self, fetch):
         if fetch["capture"] is not None:
             self.center_line, keys, self.center_fill = fetch["capture"]
             self.center_keys = list(keys)
@@ -1056,15 +1242,16 @@ class MapGen:
             entry.key = key
             entry.first = self.fetch_first
             entry.same = (key >> 6) == (last >> 6)
-            # the skip mark is set once, at insert: plane x - 1 holds no voxel, as
-            # the center before shows, and plane x + 1 none, from the gap record
+            # row y - 1 of the center's plane holds no center of the list
+            entry.below_empty = entry.first or (key >> 6) - 1 != (last >> 6)
+            # plane x - 1 holds no voxel of the list, as the center before shows
             x = key_fields(key)[0]
             last_x = key_fields(last)[0]
             if self.fetch_first:
                 self.gap_below = True
             elif x != last_x:
                 self.gap_below = x - last_x >= 2
-            entry.skip = self.gap_below and gap_known and x == self.gap_x
+            entry.gap_below = self.gap_below
             self.fetch_first = False
             self.fetch_seq = (self.fetch_seq + 1) & SEQ_MASK
         self.tail += 1

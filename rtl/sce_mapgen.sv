@@ -15,6 +15,7 @@ module sce_mapgen
   input  logic [SEQ_BITS-1:0] plane_seq,
   input  logic [10:0] plane_x,
   input  logic plane_first,
+  input  logic [10:0] tail_y,
   input  logic ring_clear,
 
   // sce_voxel_ring coordinate reads
@@ -98,11 +99,13 @@ module sce_mapgen
   // list ends
   logic [SEQ_BITS-1:0] eol_queue_seq [4];
   logic [10:0] eol_queue_plane [4];
+  logic [10:0] eol_queue_y [4];
   logic [1:0] eol_head;
   logic [2:0] eol_count;
   logic eol_known;
   logic [SEQ_BITS-1:0] eol_first;
   logic [10:0] eol_first_plane;
+  logic [10:0] eol_first_y;
   logic eol_push;
   logic eol_pop;
   logic [10:0] last_x;
@@ -124,14 +127,18 @@ module sce_mapgen
 
     logic [SEQ_BITS-1:0] seq_q;
     logic [10:0] plane_q;
+    logic [10:0] y_q;
 
+    // the list's last plane and the y of its last voxel
     always_ff @(posedge eol_clock) begin
       seq_q <= eol_seq;
       plane_q <= last_x;
+      y_q <= tail_y;
     end
 
     assign eol_queue_seq[i] = seq_q;
     assign eol_queue_plane[i] = plane_q;
+    assign eol_queue_y[i] = y_q;
   end
 
   // window of centers
@@ -142,7 +149,9 @@ module sce_mapgen
   logic entry_status [SLOTS];
   logic entry_first [SLOTS];
   logic entry_same [SLOTS];
-  logic entry_skip [SLOTS];
+  logic entry_below_empty [SLOTS];
+  logic entry_gap_below [SLOTS];
+  logic entry_same_x [SLOTS];
   logic [SEQ_BITS-1:0] entry_seq [SLOTS];
   logic [COORD_BITS-1:0] entry_key [SLOTS];
   logic [ROWS-1:0] entry_done [SLOTS];
@@ -206,8 +215,12 @@ module sce_mapgen
   logic [28:0] row_lower [ROWS];
   logic [9*12-1:0] row_plane;
   logic [ROWS-1:0] row_waiting;
+  logic [ROWS-1:0] row_behind;
   logic [ROWS-1:0] row_request;
   logic [8:0] row_request_line [ROWS];
+  logic [ROWS-1:0] row_seek_ready;
+  logic [8:0] row_seek_line [ROWS];
+  logic [ROWS-1:0] row_record_memo;
   logic [ROWS-1:0] row_record;
   logic [SEQ_BITS-1:0] row_record_pointer [ROWS];
   logic [2:0] row_record_present [ROWS];
@@ -231,28 +244,47 @@ module sce_mapgen
   logic [1:0] jump_group;
   logic [9*3-1:0] row_slot_flat;
   logic [SEQ_BITS-1:0] jump_seq;
-  logic gap_valid;
-  logic [10:0] gap_x;
-  logic gap_known;
+  logic [9*11-1:0] row_y_flat;
 
-  assign gap_known = gap_valid && !eol_known;
+  // the probe of the plane table, on the oldest center's plane
+  logic [10:0] probe_x;
+  logic [10:0] probe_x_now;
+  logic probe_known;
+  logic probe_far;
+  logic [10:0] probe_first_y;
+  logic probe_below_clear;
+
+  // the seek: one row's scan, a line a cycle
+  logic seek_valid;
+  logic [3:0] seek_row;
+  logic [2:0] seek_slot;
+  logic seek_found;
+  logic seek_with_line;
+  logic [SEQ_BITS-1:0] seek_found_seq;
+
+  // memo: the record of the row with dx = -1 and dy = +1 at the first center
+  // of an (x, y), for the row with dx = -1 and dy = -1
+  logic memo_valid;
+  logic [SEQ_BITS-1:0] memo_pointer;
+  logic [28:0] memo_lower;
 
   logic [8:0] walk_line;
   logic walk_offer;
 
   assign seq_release = release_point;
 
-  // a plane hit for a row with dy = -1 or 0 also serves the rows of the same dx
-  // at the same center; a row with dy = +1 may sit a plane further on, past
-  // the end of the grid in y, so its hit serves it alone
-  logic jump_shared;
+  // a table hit or a seek's find also serves the rows of the same dx above the
+  // row at the same center, whose ranges lie at or above its range
+  logic [1:0] seek_group;
+  logic [SEQ_BITS-1:0] merged_jump_seq;
 
   assign jump_group = (jump_row < 4'd3) ? 2'd0 : ((jump_row < 4'd6) ? 2'd1 : 2'd2);
-  assign jump_shared = (jump_row != 4'd2) && (jump_row != 4'd5) && (jump_row != 4'd8);
+  assign seek_group = (seek_row < 4'd3) ? 2'd0 : ((seek_row < 4'd6) ? 2'd1 : 2'd2);
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       row_slot_flat[3*r +: 3] = row_slot[r];
+      row_y_flat[11*r +: 11] = row_lower[r][16:6];
     end
   end
 
@@ -264,6 +296,16 @@ module sce_mapgen
 
     assign target_index = row_target[r][1:0];
     assign room = slot_distance(tail, row_target[r]);
+
+    // a find of the seek serves its row and the rows of the same dx above it
+    // at the same center; a table hit, in a cycle without one, serves the same way
+    logic seek_serves;
+    logic table_serves;
+
+    assign seek_serves = seek_found && ((seek_row == 4'(r))
+                                        || ((seek_group == 2'(r / 3)) && (4'(r) > seek_row) && (row_slot[r] == seek_slot)));
+    assign table_serves = jump_valid && ((jump_row == 4'(r))
+                                         || ((jump_group == 2'(r / 3)) && (4'(r) > jump_row) && (row_slot[r] == jump_slot)));
 
     // the wide entry fields are selected by a one-hot copy of the target, which
     // keeps the row's bounds load off the fanout of the binary target
@@ -299,7 +341,9 @@ module sce_mapgen
       .next_status(entry_status[target_index]),
       .next_first(entry_first[target_index]),
       .next_same(entry_same[target_index]),
-      .next_skip(entry_skip[target_index]),
+      .next_below_empty(entry_below_empty[target_index]),
+      .next_gap_below(entry_gap_below[target_index]),
+      .next_same_x(entry_same_x[target_index]),
       .next_at_finish(~row_finish_n == row_target[r]),
       .next_seq(target_seq),
       .next_key(target_key),
@@ -313,9 +357,17 @@ module sce_mapgen
       .donor_enable((r == WALKED_ROW) ? walk_offer : ((r % 3) != 2)),
       .donor_pointer((r == WALKED_ROW) ? {walk_line, 2'b00} : row_pointer[(r % 3) != 2 ? r + 1 : r]),
       .donor_lower((r == WALKED_ROW) ? '0 : row_lower[(r % 3) != 2 ? r + 1 : r]),
-      .jump_hit(jump_valid && ((jump_row == 4'(r))
-                               || (jump_shared && (jump_group == 2'(r / 3)) && (row_slot[r] == jump_slot)))),
-      .jump_seq(jump_seq),
+      .memo_valid((r == 0) && memo_valid),
+      .memo_pointer(memo_pointer),
+      .memo_lower(memo_lower),
+      .jump_hit(seek_found ? seek_serves : table_serves),
+      .jump_load(seek_found && seek_with_line),
+      .jump_seq(merged_jump_seq),
+      .probe_x(probe_x),
+      .probe_known(probe_known),
+      .probe_far(probe_far),
+      .probe_first_y(probe_first_y),
+      .probe_below_clear(probe_below_clear),
       .slot(row_slot[r]),
       .target(row_target[r]),
       .target_hot(row_target_hot[r]),
@@ -325,14 +377,18 @@ module sce_mapgen
       .lower(row_lower[r]),
       .plane(row_plane[12*r +: 12]),
       .waiting(row_waiting[r]),
+      .behind(row_behind[r]),
       .request_valid(row_request[r]),
       .request_line(row_request_line[r]),
+      .seek_ready(row_seek_ready[r]),
+      .seek_line(row_seek_line[r]),
       .record_valid(row_record[r]),
       .record_slot(row_record_slot[r]),
       .record_pointer(row_record_pointer[r]),
       .record_present(row_record_present[r]),
       .record_empty(row_record_empty[r]),
       .record_flag(row_record_flag[r]),
+      .record_memo(row_record_memo[r]),
       .status_valid(row_status[r]),
       .status_slot(row_status_slot[r]),
       .arrive_finish(row_arrive_finish[r]),
@@ -380,14 +436,13 @@ module sce_mapgen
   assign last_index = (tail[1:0] == 2'd0) ? 2'(SLOTS - 1) : tail[1:0] - 2'd1;
   assign fetch_same = fetch_key[X_MSB:Y_LSB] == entry_key[last_index][X_MSB:Y_LSB];
 
-  // the dx = -1 rows skip a center whose planes x - 1 and x + 1 hold no voxel;
-  // x - 1 is known from the center before, x + 1 from the gap record, which is
-  // of the center's list while no list end is queued
+  // row y - 1 of the center's plane holds no center of the list, and plane
+  // x - 1 holds no voxel of the list, as the center before shows
+  logic fetch_below_empty;
   logic [10:0] fetch_x;
   logic [10:0] before_x;
   logic gap_below;
   logic fetch_gap_below;
-  logic fetch_skip;
 
   assign fetch_x = fetch_key[X_MSB:X_LSB];
   assign before_x = entry_key[last_index][X_MSB:X_LSB];
@@ -402,7 +457,8 @@ module sce_mapgen
     end
   end
 
-  assign fetch_skip = insert_center && fetch_gap_below && gap_known && (fetch_x == gap_x);
+  assign fetch_below_empty = fetch_first
+                             || (fetch_key[X_MSB:Y_LSB] - 22'd1 != entry_key[last_index][X_MSB:Y_LSB]);
 
   logic center_clock;
 
@@ -419,7 +475,8 @@ module sce_mapgen
     center_keys <= bus_keys;
   end
 
-  // read arbitration: overflow read, rows at the oldest center, other rows, center fetch, row walker, plane scout
+  // read arbitration: overflow read, rows at the oldest center, other rows, the seek, center fetch, row walker,
+  // plane scout
   logic forced_ready;
   logic forced_read;
   logic read_valid;
@@ -429,7 +486,94 @@ module sce_mapgen
 
   logic walk_request;
 
-  localparam int ASKERS = 2 * ROWS + 4;
+  // the seek takes a row whose compare passed a whole line below its range and
+  // reads the lines after it, one a cycle while the port is free, comparing the
+  // last key of each against the range. At the first line that reaches it, the
+  // row and the rows of its dx above it at its center jump to the first key at
+  // or above the range, and the row loads that line. It stops when its row
+  // finishes, finds its head, moves to another center or falls behind, and at
+  // a line that is not yet written in full or holds the list end.
+  logic [8:0] seek_check;
+  logic seek_stop;
+  logic [8:0] seek_pointer_line;
+  logic [8:0] seek_follow_gap;
+  logic [8:0] check_line;
+  logic [8:0] check_after;
+  logic check_full;
+  logic after_full;
+  logic seek_arrive;
+  logic seek_below;
+  logic seek_advance;
+  logic seek_request;
+  logic [8:0] seek_request_line;
+  logic seek_on;
+  logic check_on_way;
+  logic after_on_way;
+
+  function automatic logic line_full(input logic [8:0] line, input logic [SEQ_BITS-1:0] written,
+                                     input logic end_known, input logic [SEQ_BITS-1:0] end_seq);
+    logic [SEQ_BITS-1:0] gap;
+    gap = written - {line, 2'b00};
+    return (gap >= SEQ_BITS'(4)) && (gap <= SEQ_BITS'(RING_DEPTH)) && !(end_known && (end_seq[10:2] == line));
+  endfunction
+
+  assign seek_stop = row_done[seek_row] || row_found[seek_row] || (row_slot[seek_row] != seek_slot)
+                     || row_behind[seek_row];
+  assign seek_on = seek_valid && !seek_stop;
+  // a row that another source moved past the seek's line takes the seek with it
+  assign seek_pointer_line = row_pointer[seek_row][10:2];
+  assign seek_follow_gap = seek_pointer_line - seek_check;
+  assign check_line = ((seek_follow_gap != '0) && !seek_follow_gap[8]) ? seek_pointer_line : seek_check;
+  assign check_after = check_line + 9'd1;
+  assign check_full = line_full(check_line, seq_written, eol_known, eol_first);
+  assign after_full = line_full(check_after, seq_written, eol_known, eol_first);
+  assign seek_arrive = bus_valid && (bus_line == check_line) && (bus_fill == 3'd4) && check_full;
+
+  // the row's bounds stay while the seek serves it
+  assign seek_below = {1'b0, bus_keys[COORD_BITS*3 +: COORD_BITS]} < row_lower[seek_row];
+  assign seek_advance = seek_on && seek_arrive && seek_below;
+  assign seek_found = seek_on && (seek_arrive ? !seek_below : !check_full);
+  assign seek_with_line = seek_arrive;
+  assign seek_found_seq = {check_line, 2'b00};
+  assign merged_jump_seq = seek_found ? seek_found_seq : jump_seq;
+
+  // the lower of the next two lines that is not already on its way
+  assign check_on_way = (pending_valid && (pending_line == check_line)) || (request_valid && (request_line == check_line));
+  assign after_on_way = (pending_valid && (pending_line == check_after)) || (request_valid && (request_line == check_after));
+  assign seek_request = seek_on && !seek_arrive && check_full && (!check_on_way || (after_full && !after_on_way));
+  assign seek_request_line = check_on_way ? check_after : check_line;
+
+  // a new seek takes the first row that hands its scan over, unless the rows stand still
+  logic seek_start;
+  logic [3:0] start_row;
+
+  always_comb begin
+    start_row = '0;
+    for (int r = ROWS - 1; r >= 0; r--) begin
+      if (row_seek_ready[r]) begin
+        start_row = 4'(r);
+      end
+    end
+  end
+
+  assign seek_start = !(seek_on && !seek_found) && !freeze && (row_seek_ready != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      seek_valid <= 1'b0;
+    end else begin
+      seek_valid <= (seek_on && !seek_found) || seek_start;
+    end
+    if (seek_start) begin
+      seek_row <= start_row;
+      seek_slot <= row_slot[start_row];
+      seek_check <= row_seek_line[start_row];
+    end else begin
+      seek_check <= seek_advance ? check_after : check_line;
+    end
+  end
+
+  localparam int ASKERS = 2 * ROWS + 5;
 
   logic [ASKERS-1:0] asking;
   logic [8:0] asked_line [ASKERS];
@@ -452,11 +596,16 @@ module sce_mapgen
     asked_line[0] = release_point[10:2];
     asking[0] = forced_ready && forced_read;
     for (int r = 0; r < ROWS; r++) begin
+      // the row that the seek serves asks for no line of its own
+      logic asks;
+      asks = !freeze && row_request[r] && !(seek_valid && (seek_row == 4'(r)));
       asked_line[1 + r] = row_request_line[r];
-      asking[1 + r] = !freeze && row_request[r] && ask_first[r];
+      asking[1 + r] = asks && ask_first[r];
       asked_line[1 + ROWS + r] = row_request_line[r];
-      asking[1 + ROWS + r] = !freeze && row_request[r] && !ask_first[r];
+      asking[1 + ROWS + r] = asks && !ask_first[r];
     end
+    asked_line[2 * ROWS + 1] = seek_request_line;
+    asking[2 * ROWS + 1] = seek_request;
     asked_line[ASKERS - 3] = fetch_line;
     asking[ASKERS - 3] = fetch_request;
     asked_line[ASKERS - 2] = walk_line;
@@ -592,7 +741,9 @@ module sce_mapgen
     logic status_q;
     logic first_q;
     logic same_q;
-    logic skip_q;
+    logic below_empty_q;
+    logic gap_below_q;
+    logic same_x_q;
     logic [SEQ_BITS-1:0] seq_q;
     logic [COORD_BITS-1:0] key_q;
 
@@ -600,7 +751,9 @@ module sce_mapgen
       status_q <= insert_status;
       first_q <= insert_center && fetch_first;
       same_q <= fetch_same;
-      skip_q <= fetch_skip;
+      below_empty_q <= fetch_below_empty;
+      gap_below_q <= fetch_gap_below;
+      same_x_q <= !fetch_first && (fetch_x == before_x);
       seq_q <= fetch_seq;
       key_q <= fetch_key;
     end
@@ -608,7 +761,9 @@ module sce_mapgen
     assign entry_status[s] = status_q;
     assign entry_first[s] = first_q;
     assign entry_same[s] = same_q;
-    assign entry_skip[s] = skip_q;
+    assign entry_below_empty[s] = below_empty_q;
+    assign entry_gap_below[s] = gap_below_q;
+    assign entry_same_x[s] = same_x_q;
     assign entry_seq[s] = seq_q;
     assign entry_key[s] = key_q;
 
@@ -682,6 +837,40 @@ module sce_mapgen
     end
   end
 
+  // the memo is written when the record reaches the window, so the row's
+  // bounds are still those of the center that it finished; a memo that the
+  // release has passed is dropped
+  logic memo_write;
+  logic [SEQ_BITS-1:0] memo_age;
+
+  assign memo_write = row_record[2] && row_record_memo[2];
+  assign memo_age = release_point - memo_pointer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      memo_valid <= 1'b0;
+    end else if (memo_write) begin
+      memo_valid <= 1'b1;
+    end else if ((memo_age != '0) && !memo_age[10]) begin
+      memo_valid <= 1'b0;
+    end
+  end
+
+  logic memo_clock;
+
+  sce_clock_gate u_memo_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(memo_write),
+    .test_enable(scan_en),
+    .gclk(memo_clock)
+  );
+
+  always_ff @(posedge memo_clock) begin
+    memo_pointer <= row_record_pointer[2];
+    memo_lower <= row_lower[2];
+  end
+
   // list state
   logic [SEQ_BITS-1:0] list_start;
   logic start_ahead;
@@ -708,9 +897,11 @@ module sce_mapgen
     if (eol_pop && eol_count != 3'd1) begin
       eol_first <= eol_queue_seq[eol_next];
       eol_first_plane <= eol_queue_plane[eol_next];
+      eol_first_y <= eol_queue_y[eol_next];
     end else begin
       eol_first <= eol_seq;
       eol_first_plane <= last_x;
+      eol_first_y <= tail_y;
     end
   end
 
@@ -771,6 +962,18 @@ module sce_mapgen
     end
   end
 
+  // the probe stays on its plane while the oldest entry holds no center
+  assign probe_x_now = (finish_occupied && !entry_status[finish_index]) ? entry_key[finish_index][X_MSB:X_LSB]
+                                                                          : probe_x;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      probe_x <= '0;
+    end else begin
+      probe_x <= probe_x_now;
+    end
+  end
+
   // plane starts
   sce_mapgen_planes u_planes (
     .clk(clk),
@@ -791,15 +994,20 @@ module sce_mapgen
     .eol_known(eol_known),
     .eol_seq(eol_first),
     .eol_plane(eol_first_plane),
+    .eol_y(eol_first_y),
     .row_plane(row_plane),
+    .row_y(row_y_flat),
+    .probe_x(probe_x_now),
     .row_done(row_done),
     .row_found(row_found),
     .row_slot(row_slot_flat),
     .scout_request(scout_request),
     .scout_line(scout_line),
     .last_x(last_x),
-    .gap_valid(gap_valid),
-    .gap_x(gap_x),
+    .probe_known(probe_known),
+    .probe_far(probe_far),
+    .probe_first_y(probe_first_y),
+    .probe_below_clear(probe_below_clear),
     .jump_valid(jump_valid),
     .jump_row(jump_row),
     .jump_slot(jump_slot),

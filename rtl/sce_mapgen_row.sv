@@ -27,7 +27,9 @@ module sce_mapgen_row
   input  logic next_status,
   input  logic next_first,
   input  logic next_same,
-  input  logic next_skip,
+  input  logic next_below_empty,
+  input  logic next_gap_below,
+  input  logic next_same_x,
   input  logic next_at_finish,
   input  logic [SEQ_BITS-1:0] next_seq,
   input  logic [COORD_BITS-1:0] next_key,
@@ -41,12 +43,24 @@ module sce_mapgen_row
   input  logic [COORD_BITS-1:0] victim_key,
   input  logic early,
 
-  // takeover from the row one step up in y, and plane jumps
+  // takeover from the row one step up in y, the memo of the row with dy = +1
+  // (dy = -1 rows), plane jumps and the seek
   input  logic donor_enable,
   input  logic [SEQ_BITS-1:0] donor_pointer,
   input  logic [28:0] donor_lower,
+  input  logic memo_valid,
+  input  logic [SEQ_BITS-1:0] memo_pointer,
+  input  logic [28:0] memo_lower,
   input  logic jump_hit,
+  input  logic jump_load,
   input  logic [SEQ_BITS-1:0] jump_seq,
+
+  // the probe of the plane table, for the dx = -1 rows' parking
+  input  logic [10:0] probe_x,
+  input  logic probe_known,
+  input  logic probe_far,
+  input  logic [10:0] probe_first_y,
+  input  logic probe_below_clear,
 
   output logic [2:0] slot,
   output logic [2:0] target,
@@ -57,8 +71,11 @@ module sce_mapgen_row
   output logic [28:0] lower,
   output logic [11:0] plane,
   output logic waiting,
+  output logic behind,
   output logic request_valid,
   output logic [8:0] request_line,
+  output logic seek_ready,
+  output logic [8:0] seek_line,
 
   output logic record_valid,
   output logic [2:0] record_slot,
@@ -66,6 +83,7 @@ module sce_mapgen_row
   output logic [2:0] record_present,
   output logic record_empty,
   output logic record_flag,
+  output logic record_memo,
   output logic status_valid,
   output logic [2:0] status_slot,
   output logic arrive_finish,
@@ -90,6 +108,7 @@ module sce_mapgen_row
   logic [2:0] line_fill;
   logic [COORD_BITS-1:0] recorded;
   logic recorded_valid;
+  logic center_first;
 
   // bounds of the next center
   logic [10:0] next_x;
@@ -132,7 +151,6 @@ module sce_mapgen_row
   logic [8:0] line_after;
   logic [1:0] scan_slot;
   logic [SEQ_BITS-1:0] written_gap;
-  logic behind;
   logic at_end;
   logic own_ready;
   logic open_row;
@@ -234,10 +252,13 @@ module sce_mapgen_row
     end
   end
 
-  // takeover and plane jumps, only while the head is still unknown
-  // the donor row's bounds are compared a cycle ahead, so its pointer is checked
-  // again when it is taken
+  // takeover, plane jumps and the seek's find, only while the head is still
+  // unknown. The donor's bounds are compared a cycle ahead, so its pointer is
+  // checked again when it is taken. A dy = -1 row takes the memo before the
+  // row one step up in y.
   logic [SEQ_BITS-1:0] donor_age;
+  logic donor_ok;
+  logic memo_ok;
   logic donor_hit;
   logic [SEQ_BITS-1:0] donor_target;
   logic [SEQ_BITS-1:0] donor_gap;
@@ -247,14 +268,24 @@ module sce_mapgen_row
   logic [SEQ_BITS-1:0] jump_target;
 
   assign donor_age = donor_pointer - seq_release;
+  assign donor_ok = donor_enable && (donor_lower <= lower) && !donor_age[10];
+
+  if (DX < 0 && DY < 0) begin : g_memo
+    logic [SEQ_BITS-1:0] memo_age;
+
+    assign memo_age = memo_pointer - seq_release;
+    assign memo_ok = memo_valid && (memo_lower <= lower) && !memo_age[10];
+  end else begin : g_no_memo
+    assign memo_ok = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       donor_hit <= 1'b0;
     end else begin
-      donor_hit <= donor_enable && (donor_lower <= lower) && !donor_age[10];
+      donor_hit <= memo_ok || donor_ok;
     end
-    donor_target <= donor_pointer;
+    donor_target <= memo_ok ? memo_pointer : donor_pointer;
   end
 
   assign donor_gap = donor_target - pointer;
@@ -299,11 +330,6 @@ module sce_mapgen_row
   logic store;
 
   assign early_here = early && !done && (slot == finish);
-  // a dx = -1 row finishes a skipped center at once, parked on the center; a
-  // row with a recorded key compares instead, so that its flag stays as defined
-  logic skip;
-
-  assign skip = (DX < 0) && next_skip && !recorded_valid;
   assign move_ok = next_valid && (!(next_status || next_first) || next_at_finish);
   assign load = !early_here && !freeze && done && move_ok;
   assign load_center = load && !next_status;
@@ -311,7 +337,45 @@ module sce_mapgen_row
   assign end_finish = !early_here && !freeze && !done && !behind && at_end;
   assign jump_now = !early_here && !freeze && active && !found && (take_donor || take_jump);
   assign compare_now = !early_here && !freeze && active && own_ready && !jump_now;
-  assign store = !done && bus_valid && (bus_line == scan_line) && !own_ready;
+  // the seek's find brings the row its line
+  assign store = (!done && bus_valid && (bus_line == scan_line) && !own_ready)
+                 || (jump_now && !take_donor && jump_load);
+
+  // the first key of its (x, y) starts the rows with dx = 0 and dy = 0, and
+  // with dy = -1 when row y - 1 holds no center: every key before it lies
+  // below their ranges
+  logic center_start;
+
+  assign center_start = (DX == 0) && (DY <= 0) && !next_same && ((DY == 0) || next_below_empty);
+
+  // a compare that passed its whole line without reaching the range hands the
+  // scan to the seek
+  assign seek_ready = (DY != 0) && compare_now && !compare_done && !compare_found && !empty;
+  assign seek_line = compare_pointer[10:2];
+
+  // a dx = -1 row parks on its center, with no candidate, when plane x - 1
+  // holds nothing that this or a later center of plane x reads (it holds no
+  // voxel, the row parked at a center of plane x before, or its rows lie
+  // beyond those of plane x) and plane x + 1 no voxel at or
+  // below y + 1, whose centers read plane x through their dx = -1 rows, as the
+  // probe of the plane table tells for the oldest center's plane. A row with a
+  // recorded key compares, so that its flag stays as defined.
+  logic skip;
+  logic parked;
+
+  if (DX < 0) begin : g_park
+    logic clear_after;
+    logic clear_before;
+
+    assign clear_after = (probe_x == next_x) && probe_known
+                         && (probe_far || ({1'b0, probe_first_y} > {1'b0, next_y} + 12'd1));
+    // the row's center before is the entry before, so next_same_x tells that
+    // the row parked at a center of the same plane
+    assign clear_before = next_gap_below || (parked && next_same_x) || probe_below_clear;
+    assign skip = clear_after && clear_before && (!recorded_valid || next_first);
+  end else begin : g_no_park
+    assign skip = 1'b0;
+  end
 
   // the record reaches the window one cycle after the finish, from the state
   // registers, with the slot and flag registered beside them
@@ -333,7 +397,7 @@ module sce_mapgen_row
     if (early_here || freeze) begin
       scan_after = scan_index;
     end else if (done) begin
-      if (move_ok && (next_status || next_first || skip)) begin
+      if (move_ok && (next_status || next_first || skip || center_start)) begin
         scan_after = next_seq;
       end else if (move_ok && next_same) begin
         scan_after = pointer + SEQ_BITS'(passed);
@@ -381,6 +445,9 @@ module sce_mapgen_row
     status_slot <= target;
     record_slot <= slot;
     record_flag <= !empty && recorded_valid && ({1'b0, recorded} >= lower);
+    // the record of the row with dx = -1 and dy = +1 at the first center of its
+    // (x, y) is the memo of the row with dx = -1 and dy = -1
+    record_memo <= (DY > 0) && (DX < 0) && center_first && !empty;
   end
 
   // state
@@ -415,7 +482,7 @@ module sce_mapgen_row
           pointer <= next_seq;
           scan_index <= next_seq;
           recorded_valid <= 1'b0;
-        end else if (skip) begin
+        end else if (skip || center_start) begin
           pointer <= next_seq;
           scan_index <= next_seq;
         end else if (next_same) begin
@@ -500,13 +567,29 @@ module sce_mapgen_row
       z_high <= '0;
       z_clipped <= 1'b0;
       empty <= 1'b1;
+      center_first <= 1'b0;
     end else begin
       prefix <= next_prefix;
       z_low <= next_low;
       z_high <= next_high;
       z_clipped <= next_z == 6'd0;
       empty <= next_empty;
+      center_first <= next_first || !next_same;
     end
+  end
+
+  // whether the row parked at a center of the plane of its center, for the
+  // dx = -1 rows' parking
+  if (DX < 0) begin : g_center
+    always_ff @(posedge bounds_clock) begin
+      if (!rst_n || clear) begin
+        parked <= 1'b0;
+      end else begin
+        parked <= skip || (parked && next_same_x);
+      end
+    end
+  end else begin : g_no_center
+    assign parked = 1'b0;
   end
 
   // key of the last voxel released before the row passed it; the gate is

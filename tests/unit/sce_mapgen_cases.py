@@ -117,6 +117,13 @@ CASES = {
     "random_80": (random_lists(80), 0x1111, 0),
     "random_119": (random_lists(119), 0x1188, 0),
     "random_390": (random_lists(390), 0, 0x0BAD),
+    # the sparse-row cases of the coordinate bank schedule, each after a dense block
+    "plane_pairs": ([schedule.LEAD, schedule.plane_pairs_list()], 0, 0),
+    "fourth_rows": ([schedule.LEAD, schedule.fourth_rows_list()], 0, 0),
+    "lone_voxels": ([schedule.LEAD, schedule.lone_voxels_list()], 0, 0),
+    "staggered": ([schedule.LEAD, schedule.staggered_list()], 0, 0),
+    "rows_random": ([schedule.LEAD, schedule.random_rows_list(1), schedule.LEAD, schedule.random_rows_list(3)],
+                    0x2468, 0x0F0F),
 }
 
 
