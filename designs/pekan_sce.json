@@ -65,7 +65,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=sparse",
+      "+test=sparse,sparse_rows_random",
       "+test=backpressure",
       "+test=swap",
       "+test=order,edges",
@@ -74,7 +74,7 @@
       "+test=tap_reset",
       "+test=bist_traffic",
       "+test=bist,bist_fault",
-      "+test=sparse_grid,sparse_scatter",
+      "+test=sparse_grid,sparse_scatter,sparse_rows,sparse_rows_lone",
       "+test=tck_stop,status_reset"
     ],
     "timescale": "1ns/1ps"

@@ -8,9 +8,9 @@ at an end of list, or after four cycles without a new voxel. A write that has
 waited one cycle wins over a read. Otherwise the map generator reads, in this
 order: the oldest voxel's line during an overflow release, lines for the rows
 that were at the oldest unfinished center in the cycle before, lines for the
-other rows, the next center's line, the row walker's line and the plane
-scout's line. A line that is already on its way to the map generator is not
-asked for again.
+other rows, the seek's line, the next center's line, the row walker's line and
+the plane scout's line. A line that is already on its way to the map
+generator is not asked for again.
 
 The map generator registers the chosen line address in front of the banks, so
 the keys return two cycles after the choice. Every row whose scan is at the
@@ -31,70 +31,107 @@ which are the first keys from its head. Its present bits and the step in z
 give their number, so with n near 1 it starts in the line that its register
 already holds instead of reading the line before.
 
-Plane starts
-------------
+A row never compares keys before its head, and never moves past one: each of
+the starts below is at or below the first key at or above the row's range.
 
-A row whose dx plane starts later jumps to the first voxel at or above that
-plane, taken from a table of four plane starts. The plane scout fills the
-table. It keeps a sequence number, the x of the voxel before it and a register
-with the x fields of one line. It takes every line that brings its own, asks
-for its line itself only while two entries are free, and enters each voxel
-whose x differs from the voxel before it while an entry is free. It stops at
-the current list's end until that end leaves the map generator, and takes the
-next list's first voxel without an entry. An entry leaves the table once the
-release has passed it, so the table holds the four plane starts nearest the
-release however many planes the ring holds. A scout that the release has
-passed goes on from the release.
+Center starts
+-------------
+
+At the first center of a new (x, y), every key before the center lies below
+the range of the row with dx = 0, dy = 0, and below that of the row with
+dx = 0, dy = -1 when row y - 1 holds no center of the list (the center before
+lies in another row or plane). These rows start at the center. Each window
+entry keeps whether its row y - 1 holds no center, from the center before it.
+
+Takeover and memo
+-----------------
+
+While its head is still unknown, a row takes over the pointer of the row one
+y step up when that row's lower bound is at or below its own. The bounds are
+compared a cycle ahead, so the pointer is checked again when it is taken.
+
+The row with dx = -1, dy = -1 also takes the memo: the pointer of the row with
+dx = -1, dy = +1 at the first center of each (x, y), with that row's lower
+bound, written when its record reaches the window. At the first center of a
+new y two or more rows on, the memo's lower bound lies at or below the row's
+own, and its pointer lies past the row y - 2 that the row would otherwise
+scan. The memo comes before the takeover, and a memo that the release has
+passed is dropped.
+
+Plane table
+-----------
+
+A table of four entries holds plane starts: each entry has the start's
+sequence number, its x, the x and the last y of the plane before it, its own
+first y, whether it lies two or more x steps after the plane before, and
+whether the plane before it lies clear of the plane before that one (that
+plane holds no voxel, or its rows lie beyond those of the plane before it,
+more than one y step away). The plane scout fills the table. It keeps a
+sequence number, the x and y of the voxel before it, the first y of its
+plane and of the plane before, and a register with the x and y fields of one
+line. It takes every line that brings its own, asks for its line itself
+while an entry is free, and enters each voxel whose x differs from the voxel
+before it while an entry is free. It stops at the current list's end until
+that end leaves the map generator, and takes the next list's first voxel
+without an entry. A scout that the release has passed goes on from the
+release, and then does not know the plane before its first plane. An entry
+leaves the table once the release has passed it, so the table holds the four
+plane starts nearest the release however many planes the ring holds.
 
 The table is looked up for one row a cycle, the next row in turn that is
 neither finished nor past its head, and a hit reaches that row two cycles
-later. At a plane change only the rows that still search are visited. A hit
-for a row with dy = -1 or 0 also serves the other rows of its dx at the same
-center, which search the same plane. A row with dy = +1 may search the plane
-after it, when its y + 1 is past the grid, so its hit serves it alone.
+later. The lookup takes, in this order: the list end, when the row's plane
+lies after the list's last plane, or in it beyond its last voxel's y (each
+end of list carries the y of its last voxel); the start of the plane after
+the row's plane, when the plane ends below the row's y (a plane end); and
+the start of the row's plane. A hit also serves the rows of the same dx above
+the row at the same center, whose ranges lie at or above its range.
 
 The plane table, the takeover from the row one y step up, and the last plane
 of each list remove the long scans at plane changes, beside walls and at the
-end of a list in the first seven cases of the figures below. The table gives
-a plane's start and no start inside a plane, so the sparse-row cases still
-have long scans (Sparse rows).
+end of a list; plane ends remove those of rows whose plane holds no row at or
+above their range.
 
-Planes beside empty planes
---------------------------
+Parking
+-------
 
-A row with dx = -1 whose plane x - 1 is empty has its head on the first voxel
-of plane x. Such a row would hold the release there for the whole plane,
-although no later center needs that plane through this row when plane x + 1
-is empty too. With 768 voxels in plane 800 and none in 799 or 801, the ring
-then holds sequences 0 to 1,023 until plane 800's last center, and the first
-center of plane 802 waits 535 cycles for the ingress to write the first voxel
-of plane 804.
+A row with dx = -1 whose plane x - 1 holds nothing that this or a later
+center of plane x reads would hold the release on keys that no later center
+needs. With 768 voxels in plane 800 and none in 799, it holds the release on
+plane 800's first voxel for the whole plane, the ring fills, and the first
+centers of the planes after wait for the ingress.
 
-So a center gets a skip mark when it enters the window if neither plane
-x - 1 nor plane x + 1 holds a voxel of its list. Plane x - 1 is known from the
-center before, whose x is at most x - 2, or from the center being the first of
-its list. Plane x + 1 is known from the gap record: the last plane of the
-ingress's current list whose next plane lies two or more x steps on. The
-record is used only while no list end is queued, so it is of the centers'
-list. A row with dx = -1 finishes a marked center at once, with no candidate
-and its pointer on the center, and the release follows the centers through
-the plane. The voxels it passes are all in plane x, which from then on only
-the rows with dx = 0 need, so no match is lost and no flag changes. A row
-that holds a recorded key (specification, Ring capacity and overflow) compares
-the center as before, so that its flag stays as defined.
+So such a row parks: when it takes a center, it finishes it at once, with no
+candidate and its pointer on the center, if
+
+- plane x - 1 holds no voxel (from the center before, or the center is the
+  list's first), or the row parked at a center of plane x before, or the
+  rows of plane x - 1 lie beyond those of plane x, more than one y step away;
+  and
+- plane x + 1 holds no voxel at or below y + 1, whose centers read plane x
+  through their rows with dx = -1: the plane after x lies two or more x steps
+  on, or its first y lies above y + 1, or plane x is the list's last.
+
+A probe of the plane table gives these for the oldest center's plane, a cycle
+later, from the entry that starts the plane after it or from the list end; it
+stays on its plane while the oldest entry holds no center. A row whose center
+lies in another plane does not park. The voxels that a parked row passes lie
+in plane x - 1 beyond every row that plane x reads, and in plane x before
+the center, which plane x + 1 does not read, so no match is lost and no flag
+changes. A row that holds a recorded key (specification, Ring capacity and
+overflow) compares the center as before, so that its flag stays as defined.
 
 Once a list's end has passed the rows, each row holds the end's sequence
 number, so the release reaches the end of the list when its last match has
 been read. A center at or after a queued layer swap does not issue its first
 match until the swap has been broadcast.
 
-Long rows
----------
+Row walker
+----------
 
 A row with dy = +1 whose row y + 1 is empty has its head after the last voxel
 of row y. At the first center of each y it would scan the whole of row y, one
-line every four cycles, since no takeover or table serves it. With 32 voxels
-a row this cost 25 cycles at each new y in the long-rows case.
+line every four cycles, since no takeover or table serves it.
 
 The row walker finds where such rows end before their first center. It keeps
 a line address and the (x, y) of the last key of the line where it started.
@@ -109,15 +146,34 @@ the row one y step up. Once that row has finished its center, the walker
 reads the closing line again and walks the row of its last key. A walker that
 the release has passed starts again from the release.
 
+Seek
+----
+
+A row with dy = -1 or +1 whose compare passed its whole line below its range
+hands its scan to the seek, the first such row in row order, while the seek
+is free. The seek reads the lines after the row's line, asking for the lower
+of the next two that is not already on its way, so that with the port free it
+reads a line a cycle, and compares the last key of each line that arrives, in
+order, with the row's lower bound. At the first line whose last key reaches
+the range, the row and the rows of the same dx above it at the same center
+jump to the start of that line and load it into their line registers, and a
+table hit in the same cycle serves no row. The row does not ask for lines of
+its own while the seek serves it. The seek stops when its row finishes, finds
+its head, takes another center or falls behind the release, and at a line
+that is not yet written in full or holds the list end, where the row goes on
+from the line's start. A row that another source moves past the seek's line
+takes the seek with it.
+
 Figures
 -------
 
 Figures at C = 4 (four cycles per match) are from
-``python3 model/bank_schedule.py``, those at C = 8 (two cycles per match)
-from ``python3 model/bank_schedule.py --channels 8``. C4 cyc and C8 cyc are
-cycles per voxel, C4 rat and C8 rat their ratio to 16n/C. Writes and the
-reads of the rows, the center fetch, the plane scout and the row walker are
-line accesses per voxel at C = 4.
+``python3 model/bank_schedule.py --spot``, those at C = 8 (two cycles per
+match) from ``python3 model/bank_schedule.py --spot --channels 8``, at commit
+ee72546 with the spot cases ``lone_1`` and ``lone_2`` added. C4 cyc and C8 cyc
+are cycles per voxel, C4 rat and C8 rat their ratio to 16n/C. Writes and the
+reads of the rows, the center fetch, the plane scout, the row walker and the
+seek are line accesses per voxel at C = 4.
 
 The cases are a 10 x 10 x 10 block (dense), 4,000 voxels without neighbors over
 400 planes (sparse), ground with a wall of 40 voxels in one plane (wall), flat
@@ -132,62 +188,61 @@ of every second plane (fourth rows), three planes two x apart with one voxel
 in the plane after each of the first two (lone voxels), planes one x apart
 whose rows alternate between y 10 to 20 and y 30 to 40 (staggered), and
 three lists of random rows (rows 1 to 3), each of 2,400 voxels but lone
-voxels (2,306).
+voxels (2,306). The spot cases, also after the dense list, are random voxels
+in a block (scatter), random rows (rows 14, 15), short planes of random size
+and density (planes), ground with walls (walls), and planes two x apart with,
+after three planes in five, one voxel at a random (y, z) in the plane between
+(lone 1, lone 2).
 
-============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====  ======
-case          voxels  n      C4 cyc   C4 rat   C8 cyc   C8 rat   writes  rows   center  scout  walker
-============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====  ======
-dense         1,000   21.95  87.81    1.0000   43.90    1.0000   0.250   11.85  0.001   0.182  0.337
-sparse        4,000   1.00   4.004    1.0010   3.226    1.6129   0.370   0.983  0.001   0.133  0.000
-wall          1,100   8.81   35.22    1.0000   18.23    1.0349   0.290   4.657  0.001   0.151  0.250
-even x        2,400   1.00   4.000    1.0000   3.002    1.5012   0.252   0.546  0.000   0.251  0.210
-long rows     2,400   1.00   4.000    1.0000   2.996    1.4979   0.250   0.456  0.000   0.173  0.278
-short planes  2,400   1.00   4.030    1.0074   3.099    1.5494   0.250   0.755  0.000   0.250  0.223
-isolated      4,000   1.00   4.008    1.0021   3.300    1.6499   0.373   1.421  0.002   0.210  0.328
-plane pairs   2,400   1.96   8.137    1.0379   5.206    1.3281   0.274   1.880  0.000   0.246  0.292
-fourth rows   2,400   2.97   12.30    1.0358   6.395    1.0773   0.275   1.746  0.000   0.250  0.276
-lone voxels   2,306   1.00   5.332    1.3329   3.656    1.8278   0.275   1.095  0.000   0.246  0.291
-staggered     2,400   1.00   4.888    1.2220   3.784    1.8921   0.274   0.925  0.000   0.086  0.280
-rows 1        2,400   3.01   12.24    1.0168   6.969    1.1579   0.277   1.863  0.002   0.251  0.299
-rows 2        2,400   3.00   12.17    1.0141   6.790    1.1317   0.275   1.847  0.005   0.252  0.295
-rows 3        2,400   3.32   13.57    1.0217   7.730    1.1639   0.328   2.490  0.004   0.252  0.119
-============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====  ======
+============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====  ======  =====
+case          voxels  n      C4 cyc   C4 rat   C8 cyc   C8 rat   writes  rows   center  scout  walker  seek
+============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====  ======  =====
+dense         1,000   21.95  87.81    1.0000   43.90    1.0000   0.250   11.60  0.001   0.222  0.337   0.476
+sparse        4,000   1.00   4.004    1.0009   3.220    1.6101   0.370   0.981  0.001   0.241  0.000   0.366
+wall          1,100   8.81   35.22    1.0000   17.90    1.0166   0.290   4.145  0.001   0.245  0.250   0.671
+even x        2,400   1.00   4.000    1.0000   2.778    1.3892   0.250   0.550  0.000   0.208  0.000   0.274
+long rows     2,400   1.00   4.000    1.0000   2.998    1.4990   0.250   0.368  0.000   0.170  0.273   0.168
+short planes  2,400   1.00   4.001    1.0002   3.025    1.5125   0.250   0.480  0.000   0.245  0.000   0.271
+isolated      4,000   1.00   4.017    1.0043   3.314    1.6572   0.372   1.065  0.003   0.248  0.300   0.740
+plane pairs   2,400   1.96   7.897    1.0073   4.793    1.2228   0.274   1.311  0.000   0.254  0.290   0.344
+fourth rows   2,400   2.97   11.87    1.0000   6.387    1.0758   0.274   1.486  0.000   0.246  0.276   0.128
+lone voxels   2,306   1.00   4.000    1.0000   2.988    1.4939   0.282   0.542  0.000   0.261  0.290   0.178
+staggered     2,400   1.00   4.000    1.0000   2.999    1.4996   0.274   0.510  0.000   0.255  0.290   0.115
+rows 1        2,400   3.01   12.07    1.0029   6.558    1.0896   0.353   1.524  0.000   0.304  0.211   0.396
+rows 2        2,400   3.00   12.05    1.0043   6.592    1.0987   0.362   1.527  0.001   0.282  0.245   0.376
+rows 3        2,400   3.32   13.39    1.0079   7.424    1.1178   0.328   1.958  0.002   0.273  0.142   0.524
+scatter 4     2,400   1.57   6.282    1.0003   3.891    1.2393   0.421   1.717  0.002   0.258  0.012   0.904
+scatter 5     2,400   1.13   4.514    1.0016   3.238    1.4371   0.395   1.257  0.000   0.258  0.047   0.672
+rows 14       2,400   3.74   15.04    1.0054   8.093    1.0822   0.307   2.078  0.000   0.263  0.258   0.493
+rows 15       2,400   2.78   11.15    1.0033   6.252    1.1255   0.313   1.494  0.001   0.258  0.223   0.433
+planes 6      2,400   5.57   22.38    1.0039   11.34    1.0171   0.501   2.928  0.003   0.258  0.151   0.739
+planes 7      2,400   6.12   24.52    1.0012   12.36    1.0090   0.475   3.115  0.002   0.258  0.135   0.699
+walls 8       2,400   7.46   29.85    1.0000   14.96    1.0025   0.397   3.792  0.000   0.258  0.264   0.744
+walls 9       2,400   8.24   32.95    1.0000   16.54    1.0041   0.378   4.263  0.000   0.258  0.284   0.745
+lone 1        2,400   1.00   4.347    1.0814   3.408    1.6957   0.279   0.597  0.000   0.257  0.280   0.225
+lone 2        2,400   1.00   4.322    1.0752   3.268    1.6256   0.279   0.593  0.000   0.257  0.281   0.251
+============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====  ======  =====
 
-With n = 1 the isolated case uses 2.3 line accesses per voxel, against the
-four cycles that such a voxel is given. The dense, wall, even-x and long-rows
-cases issue with no gap between centers. The sparse case is 0.10% above 4n
-and the isolated case 0.21%, with gaps of one to four cycles at a few new
-(x, y). Short planes are 0.74% above 4n: they lose three cycles at the second
-row of a plane, and only while the ingress still writes the list. A window of
-three centers left the isolated case at 2.2% and short planes at 1.4% above
-4n, and a window of two leaves the sparse case 15% above it.
+With n = 1 the isolated case uses 2.7 line accesses per voxel, against the
+four cycles that such a voxel is given. At C = 4 every case but lone 1 and
+lone 2 is within 1% of 4n, the sparse-row cases among them. The top's bench
+measures the sparse-row lists at the ports (``make check-sparse-rows``): plane
+pairs 1.0079, fourth rows, lone voxels and staggered planes 1.0000, and its
+three lists of random rows 1.0083, 1.0083 and 1.0052 (commit ee72546).
 
-At C = 8 a center with one match takes 3.00 to 3.30 cycles in the first
-seven cases, against the two cycles of 16n/C, while the dense case meets 2n
-and the wall case runs 3.5% above it. The sparse-row cases run 7.7% to 89%
-above 2n.
+Lone 1 and lone 2 miss 4n by 8.1% and 7.5%. In lone 1 the lone voxel
+(805, 26, 12) lies within the rows of plane 806 (y 10 to 42), so the rows with
+dx = -1 of plane 806 do not park. Past y = 27 they find plane 805 passed and
+hold the release on the start of plane 806 for the rest of the plane. The
+ring then fills,
+and the center (807, 49, 55) waits 494 cycles for its rows with dx = +1, which
+read the last rows of plane 808, 672 voxels after its start. Such lists are
+legal, so the throughput target is not met for every list.
 
-Sparse rows
------------
-
-The sparse-row cases miss 16n/C by 1.4% to 33% at C = 4, since rows compare,
-one line every four cycles, lines that hold none of their candidates, and
-rows hold the release on voxels that no later center needs:
-
-- A row with dx = -1 or +1 whose range lies above every row of its plane
-  takes the plane's start from the table and compares the whole plane
-  (staggered: 375 cycles at the first center of every second plane).
-- A row with dx = -1 beside an empty plane x - 1 stands on the first voxel
-  of plane x and holds the release there for the whole plane when plane
-  x + 1 holds a voxel, so the ring fills and the next plane's centers wait
-  for the ingress (lone voxels: 1,484 cycles at the center (801, 58, 0)).
-- At the first center of a new y, the row with dx = 0, dy = -1 compares the
-  whole row before it when the y in between is empty, and the rows with
-  dx = -1 or +1 and dy = -1 or +1 compare a row of their plane that holds
-  none of their candidates (plane pairs, fourth rows).
-
-The top's bench measures the same lists at the ports (``make
-check-sparse-rows``), where they fail.
+At C = 8 the schedule is the one sized for C = 4. A center takes at least 2n
+cycles, the pace of the issue stage, and in these cases a list takes 0.50
+(dense) to 0.85 (lone 1) of the cycles of 4n a center, the rate of C = 4, lone
+1 and lone 2 included.
 
 The RTL of the map generator follows this model cycle for cycle, which the
 unit bench checks on every case.

@@ -417,14 +417,14 @@ the tree clocks the registers behind it later.
 Status
 ------
 
-The partition passes its whole sign-off run (r28, and again in r29 and
-r34). The top does not. In r34 its timing passed sign-off in every mode and
-corner (setup +1.0 ps at SS), but one delay cell of its ECO stands in the
-wrong orientation for its row, which shorts the supplies, and its
-throughput misses 16n/C on some sparse lists (README, Status). The clock
-arrivals, supply figures and view arcs above are release 1.3's (r25), whose
-databases passed sign-off at both levels; they were not measured again on
-r28, r29 or r34. These items are estimated or open as well:
+Both levels passed their whole sign-off runs in r35. The top's RTL changed
+after it, at commit ee72546, for the map generator's throughput on sparse
+lists, and that RTL has not been laid out or signed off; the partition's RTL
+did not change. Its throughput still misses 16n/C on some lists with lone
+voxels (README, Known weaknesses). The clock arrivals, supply figures and
+view arcs above are release 1.3's (r25), whose databases passed sign-off at
+both levels; they were not measured again on r28, r29, r34 or r35. These
+items are estimated or open as well:
 
 ==============================  ==========================================================  ==========
 item                            figure and cause                                            run

@@ -81,11 +81,12 @@ the center's key (bit 30 set if flagged) and output channel o in bits
 (specification, Status packet). Results are held while ``res_out_ready`` is low.
 With ``res_out_ready`` high, a center with n matches takes 16n/C cycles at the
 map generator, where C is ``IC_PER_CYCLE`` (4 in this design, so 4n cycles),
-and results leave at that rate, within 1% over each of the first seven cases
-of the Coordinate bank schedule's figures. Lists whose rows meet long runs of
-lines without candidates take longer, up to 33% over 4n in the schedule's
-sparse-row cases (Coordinate bank schedule, Sparse rows). At C = 8 centers
-with few matches take longer (specification, Sizing parameter).
+and results leave at that rate, within 1% over every case of the Coordinate
+bank schedule's figures but two. In those two, lists in which a lone voxel
+between two full planes lies within the rows of the plane after it, results
+leave up to 8.1% slower than 4n a center (Coordinate bank schedule, Figures).
+At C = 8 a center takes at least 2n cycles and a list at most 4n a center
+(specification, Sizing parameter).
 
 Partition ports
 ---------------

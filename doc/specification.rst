@@ -299,26 +299,35 @@ candidates of its last center that lie below the new range. For another (x, y)
 every key that the row passed lies below the new range, so the row goes on from
 where its scan stopped. While its head is still unknown, a row takes over the
 pointer of the row one y step up when that row's lower bound is at or below its
-own. The bounds are compared a cycle ahead, so the pointer is checked again
-when it is taken. A row whose dx plane starts later jumps to the first voxel at
-or above that plane, taken from a table of four plane starts, which is looked
-up for one row a cycle, the next in turn that still searches for its head. A
-hit also serves the other rows of that dx at the same center, unless it was for
-a row with dy = +1. A plane scout fills the table. It reads the ring in order
-ahead of the rows and enters each voxel of the current list whose x differs
-from the voxel before it, so the table holds the plane starts nearest the
-release however many planes the ring holds. A takeover or a jump replaces the
-row's compare in that cycle. A row with dx = -1 finishes a center at once, with
-its pointer on the center, when the map generator knows that neither plane
-x - 1 nor plane x + 1 holds a voxel of the list, from the center before and the
-ingress's plane starts, and the row holds no recorded key. No later center
-needs a voxel of plane x through that row, so the release follows the centers
-through the plane. A row walker reads the ring ahead of the centers and follows
-the lines whose last key holds one (x, y). The row with dx = 0, dy = +1 takes
-the start of the line that closes such a row, in place of a takeover, at the
-first center whose range lies in the next y, so it does not scan that row.
-The bank schedule, with its access budget per voxel, is given in
-``Coordinate bank schedule``.
+own, and the row with dx = -1, dy = -1 first takes the memo, the pointer of
+the row with dx = -1, dy = +1 at the first center of an earlier (x, y). The
+bounds are compared a cycle ahead, so the pointer is checked again when it is
+taken. At the first center of a new (x, y) the rows with dx = 0 and dy = 0,
+and dy = -1 when row y - 1 holds no center, start at the center. A row whose
+dx plane starts later jumps to the first voxel at or above that plane, taken
+from a table of four plane starts, which is looked up for one row a cycle, the
+next in turn that still searches for its head. The table also gives the end of
+a plane, the next plane's start, to a row whose range lies above the plane's
+last y, and each end of list carries its last voxel's y for the list's last
+plane. A hit also serves the rows of that dx above it at the same center. A
+plane scout fills the table. It reads the ring in order ahead of the rows and
+enters each voxel of the current list whose x differs from the voxel before
+it, so the table holds the plane starts nearest the release however many
+planes the ring holds. A row with dy = -1 or +1 whose compare passed a whole
+line below its range hands its scan to the seek, which reads the following
+lines up to one a cycle and moves the row, and the rows of its dx above it, to
+the first line that reaches its range. A takeover or a jump replaces the row's
+compare in that cycle. A row with dx = -1 parks, finishing a center at once
+with its pointer on the center, when a probe of the plane table tells that
+plane x - 1 holds nothing that this or a later center of plane x reads and
+plane x + 1 no voxel at or below y + 1, and the row holds no recorded key. No
+later center needs the keys that it passes, so the release follows the
+centers through the plane. A row walker reads the ring ahead of the centers
+and follows the lines whose last key holds one (x, y). The row with dx = 0,
+dy = +1 takes the start of the line that closes such a row, in place of a
+takeover, at the first center whose range lies in the next y, so it does not
+scan that row. The bank schedule, with its access budget per voxel, is given
+in ``Coordinate bank schedule``.
 
 Rows search ahead for a window of four centers, and a center's matches are
 issued only once all its rows have finished, so that its flag is known at its
@@ -454,11 +463,10 @@ Sizing parameter
 
 ``IC_PER_CYCLE`` (C) is a localparam in ``sce_pkg``, 4 or 8. A match takes
 16/C cycles in a partition. The map generator's schedule is sized for C = 4.
-At C = 8 a center takes 2n cycles but no fewer than about three. In the first
-seven cases of the cycle model (Coordinate bank schedule) centers with one
-match take 3.00 to 3.30 cycles, and lists with more matches a center take up
-to 3.5% more than 2n a center in all. The schedule's sparse-row cases take
-7.7% to 89% more than 2n, for the long scans that they also meet at C = 4.
+At C = 8 a center with n matches takes at least 2n cycles, and a list at most
+the 4n cycles a center of C = 4: every case of the cycle model (Coordinate
+bank schedule, Figures) takes 0.50 to 0.85 of 4n a center at C = 8, those that
+miss 4n at C = 4 included.
 The value of C is set after the first synthesis to bring the partition
 nearest 23,000 cells.
 
@@ -586,7 +594,10 @@ and its SRAMs at 43% utilization, not the partition's 53%: at 53% (a band of
 and global routing did not converge (run r11). At 43% the band was 124.740 um
 tall and the die 260.388 x 306.180 um (runs r11 and r12); since the
 register arrays are mapped word by word (run r13), the synthesized area gives
-a band of 125.280 um and a die of 260.388 x 306.720 um. Voxel port,
+a band of 125.280 um and a die of 260.388 x 306.720 um. The map generator's
+sparse-list mend (commit ee72546) added 2.2% of synthesized cell area, which
+needs a band of 128.1 um at 43%: the fixed band is planned at 44%, where it
+needs 125.2 um. Voxel port,
 clock and reset pins are on the west edge, the result port on the east edge,
 and the test and scan ports at the south end of the lower channel. The
 partitions route on M1 to M6 with supply pins on M6; the top routes signals on
@@ -822,14 +833,16 @@ Sizes
 level                  estimate   ceiling   measured
 =====================  =========  ========  ==========================================
 sce_partition (C = 4)  23,000     46,000    16,816 cells (synthesis, run r28)
-pekan_sce own logic    16,000     48,000    45,362 cells (synthesis, run r29)
+pekan_sce own logic    16,000     48,000    47,698 cells (synthesis, commit ee72546)
 =====================  =========  ========  ==========================================
 
 Synthesis leaves out ABC's buffers, which placement would remove first thing.
-The top's own logic is about 45,400 synthesized cells. The estimate of
-16,000 in the statement of work was made before the map generator was
-designed, with its nine row units, a window of four centers, the issue and
-read arbiter, the plane table and scout and the row walker. The ceiling is sign-off's, 1.5 times the planned
-32,000 cells. Sharing one compare unit between the three rows of one dx would
+The top's own logic is about 47,700 synthesized cells, 302 below the
+ceiling; it was 45,362 before the sparse-list mend (run r29), whose seek,
+memo, plane ends, center starts and parking probe added the rest. The
+estimate of 16,000 in the statement of work was made before the map generator
+was designed, with its nine row units, a window of four centers, the issue and
+read arbiter, the plane table and scout, the row walker and the seek. The
+ceiling is sign-off's, 1.5 times the planned 32,000 cells. Sharing one compare unit between the three rows of one dx would
 save most of the rows' cells, but each center would then need 3 to 6 compare
 cycles against its budget of 4, so it has not been done.

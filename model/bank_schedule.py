@@ -194,6 +194,22 @@ def random_rows_list(seed, count=2400, span=769):
     return keys[:count]
 
 
+def random_lone_list(seed, count=2400):
+    """planes two x apart, each with 2 to 24 rows on every second y and every
+    second z, and, after three planes in five, one voxel at a random (y, z) in
+    the plane between"""
+    generator = random.Random(seed)
+    keys = []
+    x = 800
+    while len(keys) < count:
+        keys += [make_key(x, y, z) for y in range(10, 10 + 2 * generator.randint(2, 24), 2)
+                 for z in range(0, 64, 2)]
+        if generator.random() < 0.6:
+            keys.append(make_key(x + 1, generator.randrange(80), generator.randrange(64)))
+        x += 2
+    return sorted(keys)[:count]
+
+
 def random_scatter_list(seed, count=2400, extent=(40, 40, 64)):
     """voxels drawn at random in a block, some with neighbors"""
     generator = random.Random(seed)
@@ -1490,6 +1506,7 @@ def summarize(name, keys, result, match_cycles=MATCH_CYCLES, lead=()):
         "scout_reads": result["reads"]["scout"] / voxels,
         "walker_reads": result["reads"]["walker"] / voxels,
         "forced_reads": result["reads"]["forced"] / voxels,
+        "seek_reads": result["reads"]["seek"] / voxels,
         "worst_gap": worst[0],
         "worst_center": worst[1],
         "finished": result["finished"],
@@ -1522,6 +1539,8 @@ SPOT_CASES = {
     "planes_7": lambda: random_planes_list(7),
     "walls_8": lambda: random_walls_list(8),
     "walls_9": lambda: random_walls_list(9),
+    "lone_1": lambda: random_lone_list(1),
+    "lone_2": lambda: random_lone_list(2),
 }
 
 # cases sent behind a dense list of 100 voxels, so that the ring already holds
@@ -1553,14 +1572,14 @@ def main():
             print(f"{name}: {error}", file=sys.stderr)
             failed = True
     header = ("case", "voxels", "n", "cycles/voxel", f"{match_cycles}n", "ratio", "writes", "row reads",
-              "center reads", "scout reads", "walker reads", "worst gap", "at center")
+              "center reads", "scout reads", "walker reads", "seek reads", "worst gap", "at center")
     print("  ".join(f"{text:>12}" for text in header))
     for row in rows:
         print("  ".join(f"{value:>12}" for value in (
             row["case"], row["voxels"], f"{row['n']:.2f}", f"{row['cycles_per_voxel']:.3f}",
             f"{row['target']:.3f}", f"{row['ratio']:.4f}", f"{row['writes']:.3f}",
             f"{row['row_reads']:.3f}", f"{row['center_reads']:.3f}", f"{row['scout_reads']:.3f}",
-            f"{row['walker_reads']:.3f}", row["worst_gap"],
+            f"{row['walker_reads']:.3f}", f"{row['seek_reads']:.3f}", row["worst_gap"],
             row["worst_center"])))
     return 1 if failed else 0
 

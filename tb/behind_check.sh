@@ -29,12 +29,8 @@ defines=()
 build_bench "$build/$mode" tb/sce_mapgen_row_checks.sv "${defines[@]}" \
   || fail "build of the $mode bench, see $build/$mode/build.log"
 
-# clean: every run of the bench passes with the checks in. A run whose only
-# failures are sparse lists over their 16n/C target, a miss that
-# signoff/pending lists, still counts once it reaches its end, since no row
-# check fired in it
+# clean: every run of the bench passes with the checks in
 if [ "$mode" = clean ]; then
-  missed=0
   mapfile -t runs < <(cd "$root" && python3 -c '
 import json
 print("\n".join(json.load(open("designs/pekan_sce.json"))["bench"]["plusargs"]))
@@ -46,17 +42,10 @@ print("\n".join(json.load(open("designs/pekan_sce.json"))["bench"]["plusargs"]))
     if grep -qx 'BENCH PASS' "$log" && ! grep -q '^BENCH FAIL' "$log"; then
       continue
     fi
-    others=$(grep '^BENCH FAIL' "$log" | grep -v -E '^BENCH FAIL [0-9]+ errors$' | grep -v -c -E ' ratio [0-9.]+ of 16n/C exceeds ')
-    if grep -q -E '^BENCH FAIL [0-9]+ errors$' "$log" && [ "$others" -eq 0 ]; then
-      grep '^BENCH FAIL' "$log" | grep -v -E '^BENCH FAIL [0-9]+ errors$'
-      echo "$run: only throughput misses, no row check fired"
-      missed=$((missed + 1))
-      continue
-    fi
     grep -m3 '^BENCH FAIL' "$log"
     fail "$run does not pass, see $log"
   done
-  echo "behind checks pass on ${#runs[@]} runs, $missed of them with throughput misses only"
+  echo "behind checks pass on ${#runs[@]} runs"
   exit 0
 fi
 

@@ -15,9 +15,8 @@ mkdir -p "$build"
 . "$root/tb/bench_build.sh"
 build_bench "$build" || fail "build of the bench, see $build/build.log"
 
-# Lists D to G and three random-row lists, each held to 1.01 times 16n/C.
-# They stay out of sign-off's bench runs while they fail, since a failing run
-# stops sign-off's coverage and mutants.
+# Lists D to G and three random-row lists, each held to 1.01 times 16n/C. The
+# same runs close one of sign-off's bench runs; here their ratios are printed.
 log=$build/run.log
 (cd "$root" && timeout 600 "$build/obj/bench" +test=$cases +period_ns=0.941) > "$log" 2>&1
 status=$?

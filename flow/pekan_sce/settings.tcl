@@ -19,11 +19,13 @@ set vts {LVT RVT SLVT}
 set blocks {sce_partition}
 set partition_orientations {u_partition0 R0 u_partition1 MY u_partition2 MX u_partition3 R180}
 # the band at 53% of its synthesized area placed at 81% once scan, repair and
-# the tree were in, and global routing then did not converge: it is sized at
-# 43%, for about 65% after routing
+# the tree were in, and global routing then did not converge: it was sized at
+# 43%, for about 65% after routing. The map generator's sparse-list mend
+# (commit ee72546) added 2.2% of cell area, which needs a band of 128.1 um at
+# 43% in the fixed 125.280 um: the fixed outline is planned at 44%
 # outline (um), fixed at RTL freeze
 set die_size {260.388 306.720}
-set utilization 0.43
+set utilization 0.44
 set utilization_band {0.30 0.56}
 set core_margin 1.08
 set channel_width 10.8

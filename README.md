@@ -23,9 +23,9 @@ top's spacing repair, final and GDS stages at commit ae1e699), and ran
 | target | required | measured | run |
 |---|---|---|---|
 | clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +15.4 ps (mbist), hold +10.4 ps (FF), sign-off; top: setup +1.0 ps at SS in func and mbist, +19.0 ps in shift, hold +8.2 ps (FF), sign-off | r35 |
-| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 on the workload (4.0068 cycles per match, C = 4); sparse lists A, B and C 0.9996, 0.9996 and 1.0054; not met on the sparse-row lists D to G and random rows, 1.0157 to 1.3222 (Known weaknesses) | bench (function checks of a882ae0; `make check-sparse-rows` at fc67da3) |
+| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 on the workload (4.0068 cycles per match, C = 4); sparse lists A, B and C 0.9996, 0.9996 and 1.0080; sparse-row lists D to G 1.0079, 1.0000, 1.0000 and 1.0000, random rows 1.0083, 1.0083 and 1.0052; not met on lists with lone voxels within the rows of the plane after them, up to 1.0814 in the cycle model (Known weaknesses) | bench at commit ee72546 (every bench run; `make check-sparse-rows`); cycle model's spot cases |
 | partition cells | about 23,000 (ceiling 46,000) | 16,816 synthesized | r28, r29 sign-off |
-| top's own cells | about 16,000; sign-off ceiling 48,000 | 45,362 synthesized | r29 |
+| top's own cells | about 16,000; sign-off ceiling 48,000 | 47,698 synthesized (45,362 before commit ee72546, r29) | synthesis of commit ee72546 |
 | SLVT share | at most 25% | partition 9.9% of 18,392 cells, top 10.3% of 55,016 | r35 final DEFs (`make check-floorplan`) |
 | outlines | fixed at RTL freeze | partition 123.714 x 89.640 um (52.6% utilization, r28 sign-off); top 260.388 x 306.720 um, its band needing 125.3 of 125.280 um at the planned 43% (within the floorplan's rounding) | r28, r29 |
 | mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20; top 29 of 30, 19 of 20 | r35 sign-off |
@@ -34,10 +34,18 @@ top's spacing repair, final and GDS stages at commit ae1e699), and ran
 | power at TT on the power virus | | partition 22.86 mW; top 142.0 mW | r35 |
 | combined IR drop at 1.25 times the power virus | 3% per rail | VDD 1.503%, VSS 1.511% | r35, `make check-ir-combined` |
 | sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks) | r35 |
-| own checks | pass, each failing on its bad cases | `check-metal-space` found no M1 to M3 gap under 18 nm in either final GDS and rejected its bad cases; flat timing passed (setup +1.0 ps, shift +19.0 ps, hold +8.2 ps) and rejected its four bad cases; `check-behind`, the scan flush and the BIST on the linked final netlists, the reset check, the floorplan and GDS checks and their cases, the partition grid case and `check-ir-combined` passed and rejected theirs; `check-sparse-rows` failed (Known weaknesses) | r35 |
+| own checks | pass, each failing on its bad cases | at commit ee72546, `check-sparse-rows` and `check-behind` passed (every bench run) and `check-behind` rejected its bad case; in r35, `check-metal-space` found no M1 to M3 gap under 18 nm in either final GDS and rejected its bad cases; flat timing passed (setup +1.0 ps, shift +19.0 ps, hold +8.2 ps) and rejected its four bad cases; `check-behind`, the scan flush and the BIST on the linked final netlists, the reset check, the floorplan and GDS checks and their cases, the partition grid case and `check-ir-combined` passed and rejected theirs; `check-sparse-rows` failed on that RTL | r35; commit ee72546 |
 
 Status
 ------
+
+The RTL changed at commit ee72546, for the map generator's throughput on
+sparse lists (failing `make check-sparse-rows`). That RTL has not been laid
+out or signed off: every layout, timing, power and sign-off figure here is
+of run r35, of the RTL before it. The partition's RTL did not change. Its
+function checks (every bench run), the unit bench of the map generator and
+`make check-behind` passed on it, and its synthesis fits the top's fixed
+band only at a planned utilization of 44%, not 43% (specification, Floorplan).
 
 Run r35 (runs/r35_closing_run.rst) built both levels from an empty build/.
 A build of commit ee55a2d had left one M3 gap of 15 nm at (179.632,
@@ -61,10 +69,11 @@ as `make signoff` orders them since commit dec7c01, and levels passed; in
 r35 the sign-offs and the own checks were started by hand in that order,
 not by `make signoff`.
 
-The map generator misses its throughput target on sparse lists whose rows
-meet long runs of lines without candidates (Known weaknesses), and its C = 8
-figure holds only for the cycle model's first seven cases. signoff/pending
-lists every open item.
+The map generator now meets its throughput target on the sparse-row lists D
+to G and the random-row lists, at the top's ports, but not on every list:
+lists with a lone voxel within the rows of the plane after it miss it by up
+to 8.1% in the cycle model (Known weaknesses). signoff/pending lists every
+open item of `signoff`.
 
 The function checks of the top passed on commit a882ae0 in a `signoff run
 --only` run outside the layout: every bench run, sparse lists A, B and C
@@ -85,33 +94,42 @@ test access port's update edge and the BIST fail bits (failing bench runs
 generator's throughput on sparse lists (failing bench run
 `sparse_grid,sparse_scatter`), and at commit a882ae0, cycle for cycle as
 before, for run r28's setup misses in the map generator (its routed timing
-report); commit 04e3334 guards two simulation-only assertions. An RTL change needs a reason from a report, a
+report); commit 04e3334 guards two simulation-only assertions. Commit ee72546
+changed the map generator and the ingress (which gives each end of list its
+last voxel's y) for the throughput on sparse lists (failing `make
+check-sparse-rows`). An RTL change needs a reason from a report, a
 review or a failing test, named in its commit message. The outlines are fixed
 with it (specification, Floorplan): `sce_partition` 123.714 x 89.640 um and
 `pekan_sce` 260.388 x 306.720 um, set as numbers in each level's settings.
 The floorplan stage stops when the content no longer fits them at the
-planned utilization. The top's own logic (45,362 synthesized cells at commit
-a882ae0) is larger than the statement of work's estimate of 16,000, which
-was made before the map generator was designed (specification, Sizes). It is
-within sign-off's ceiling of 48,000. Synthesis leaves out ABC's fanout
+planned utilization, 53% for the partition and 44% for the top's band (43%
+before commit ee72546). The top's own logic (47,698 synthesized cells at
+commit ee72546) is larger than the statement of work's estimate of 16,000,
+which was made before the map generator was designed (specification, Sizes).
+It is within sign-off's ceiling of 48,000, by 302 cells. Synthesis leaves out ABC's fanout
 buffers, which placement removed first thing at both levels; with them the
-top would count 50,704 cells.
+top counted 50,704 cells before commit ee72546.
 
 Known weaknesses
 ----------------
 
-- Sparse lists whose rows meet long runs of lines without candidates miss
-  the throughput target. `make check-sparse-rows` runs lists D to G (plane
-  pairs, rows every fourth y, lone voxels, staggered planes) and three lists
-  of random rows on the top's bench and fails, at 1.0341, 1.0358, 1.2818,
-  1.3222 and 1.0157 to 1.0327 times 16n/C against 1.01 (commit fc67da3). The
-  causes are given in the Coordinate bank schedule (Sparse rows). The lists
-  stay out of `signoff`'s bench runs while they fail, since a failing run
-  stops its coverage and mutants checks. Not mended.
-- The map generator's schedule is sized for C = 4. At C = 8 a center with
-  one match takes 3.00 to 3.30 cycles in the cycle model's first seven
-  cases, against two, and the sparse-row cases run 7.7% to 89% over 2n
-  (specification, Sizing parameter).
+- The throughput target is not met for every list. In the cycle model's spot
+  cases lone 1 and lone 2 (planes two x apart, with one voxel at a random
+  (y, z) between three planes in five) take 1.0814 and 1.0752 times 16n/C
+  at C = 4: where a lone voxel lies within the rows of the plane after it,
+  the rows with dx = -1 of that plane do not park, hold the release on the
+  plane's start for the rest of the plane, and the ring fills (Coordinate
+  bank schedule, Figures). These lists are not on the top's bench; the
+  interface's Result stream description names them. Not mended.
+- The map generator's schedule is sized for C = 4. At C = 8 a center takes
+  at least 2n cycles, and every case of the cycle model takes 0.50 to 0.85 of
+  the 4n cycles a center of C = 4; centers with one match take about three
+  cycles, against two (specification, Sizing parameter). That a list takes at
+  most 4n a center at C = 8 rests on these cases, not on a proof.
+- The top's synthesized logic, 47,698 cells at commit ee72546, is 302 cells
+  under sign-off's ceiling, and its band is planned at 44% utilization in
+  the fixed outline. Neither the placement, routing and timing of this RTL
+  nor the area that repair adds has been seen.
 - Mutants that no bench run catches. In the top, with every run of the
   bench: 17 of all (a key bank's BIST chip enable) and 98 of control (map
   generator row logic). In the partition: 90 and 102 of control (the BIST's
@@ -314,8 +332,9 @@ The project's own checks, each of which is shown failing on a bad input:
 - `make check-sparse-rows` (tb/sparse_rows_check.sh) runs the top's bench
   on lists D to G and three random-row lists (tests/cases/sparse_rows*,
   written by model/gen_cases.py), each held to 1.01 times 16n/C, and fails
-  unless all seven are measured and pass. It fails on the present RTL
-  (Known weaknesses), which is its bad input.
+  unless all seven are measured and pass. It failed on the RTL before commit
+  ee72546 (1.0341 to 1.3222 at commit fc67da3), which is its bad input, and
+  passes since. The same lists close two of `signoff`'s bench runs.
 - `make check-behind-proof` runs the formal check of the same invariant
   (formal/README.md). Its fault case, a release one past the smallest hold,
   must fail, and the target passes only on a proof, which does not close
