@@ -273,7 +273,6 @@ class Ingress:
         self.idle_flush = idle_flush
         self.first = True
         self.last_x = 0
-        self.last_y = 0
         self.eol_valid = False
         self.eol_seq = 0
         self.plane = None
@@ -284,7 +283,7 @@ class Ingress:
 
     def outputs(self):
         return {"seq_written": self.written, "eol_valid": self.eol_valid,
-                "eol_seq": self.eol_seq, "plane": self.plane, "last_y": self.last_y}
+                "eol_seq": self.eol_seq, "plane": self.plane}
 
     def step(self, release, read_request, eol_ready):
         # bank port: a write that has waited a cycle wins over a read
@@ -322,7 +321,6 @@ class Ingress:
                     plane = (self.next_seq, x, self.first)
                 self.first = False
                 self.last_x = x
-                self.last_y = key_fields(key)[1]
                 self.build_line = line
                 self.build[self.next_seq & 3] = key
                 self.next_seq = (self.next_seq + 1) & SEQ_MASK
@@ -412,7 +410,6 @@ class Slot:
         self.first = False
         self.same = False
         self.below_empty = False
-        self.gap_below = False
         self.done = [False] * ROWS
         self.pointer = [0] * ROWS
         self.present = [0] * ROWS
@@ -463,6 +460,7 @@ class MapGen:
         self.scout_prior_ok = False
         self.scout_gap = False
         self.scout_start = True
+        self.scout_y_ok = False
         self.scout_ys = [0] * 4
         self.scout_open = False
         self.scout_line = 0
@@ -496,8 +494,9 @@ class MapGen:
         self.out_hold = None
         self.reads = {"row": 0, "center": 0, "forced": 0, "scout": 0, "walker": 0, "seek": 0}
         self.seek = None
+        self.seek_hit = None
+        self.seek_ready = []
         self.memo = [None, None, None]
-        self.gap_below = False
         self.probe = None
         self.probe_x = 0
 
@@ -529,11 +528,18 @@ class MapGen:
         probe_x = key_fields(head.key)[0] if occupied and not head.status else self.probe_x
         probe = self.plane_record(probe_x)
         seek = self.evaluate_seek(written, bus, eol_known, eol)
+        # the row that the seek serves asks for no line of its own
         if self.seek is not None:
-            seeker = self.rows[self.seek["row"]]
-            for other in self.rows:
-                if other is seeker:
-                    rows[other.index]["request"] = None
+            rows[self.seek["row"]]["request"] = None
+        # a row that handed its scan over in the cycle before and still searches,
+        # the first in row order, with its slot, bounds and line as they stand
+        starter = None
+        for index in self.seek_ready:
+            row = self.rows[index]
+            if not row.done and not row.found:
+                starter = {"row": index, "slot": row.slot, "target": row.lower(),
+                           "check": (row.pointer >> 2) & 511}
+                break
 
         # finish, counting records that reach the window at this edge
         arriving = {(pointer % self.window, index): (value, present)
@@ -567,8 +573,7 @@ class MapGen:
 
         # takeover from the row one step up in y, found a cycle ahead, and plane jumps
         jumps = [None] * ROWS
-        seek_loads = set()
-        seeker = self.rows[self.seek["row"]] if seek["found"] is not None else None
+        hit = self.seek_hit
         donors = [None] * ROWS
         walk = self.evaluate_walker(written, bus, eol_known, eol)
         for row, result in zip(self.rows, rows):
@@ -589,15 +594,15 @@ class MapGen:
             if row.donor is not None and 0 < distance(row.donor, row.pointer) < RING_DEPTH:
                 jumps[row.index] = row.donor
                 continue
-            # a find of the seek also serves the rows of the same dx above its row at
-            # the same center, whose ranges lie at or above its range, and brings
-            # them its line; a table hit in the same cycle serves no row
-            if seeker is not None:
-                if (row is seeker or (row.dx == seeker.dx and row.dy > seeker.dy
-                                      and row.slot == seeker.slot)) \
-                        and 0 < distance(seek["found"], row.pointer) < RING_DEPTH:
-                    jumps[row.index] = seek["found"]
-                    seek_loads.add(row.index)
+            # a find of the seek, registered, also serves the rows of the same dx
+            # above its row at the same center, whose ranges lie at or above its
+            # range; a table hit in the same cycle serves no row
+            if hit is not None:
+                index, slot, seq = hit
+                if (row.index == index or (row.index // 3 == index // 3 and row.index > index
+                                           and row.slot == slot)) \
+                        and 0 < distance(seq, row.pointer) < RING_DEPTH:
+                    jumps[row.index] = seq
                 continue
             # a table hit serves the same way
             if self.jump_valid and (self.jump_row == row.index or (
@@ -685,12 +690,20 @@ class MapGen:
                      and not self.eols and self.release == written),
         }
 
+        takers = []
+        if seek.get("line") is not None:
+            seeker = self.rows[self.seek["row"]]
+            takers = [row for row in self.rows if not row.done and (row is seeker or (
+                row.dx == seeker.dx and row.dy > seeker.dy and row.slot == self.seek["slot"]))]
+
         # commit rows
         self.new_records = []
         for row, result, target, jump in zip(self.rows, rows, moves, jumps):
             self.commit_row(row, result, target, jump, frozen, apply, victim_key, self.early)
-            if row.index in seek_loads and row.pointer == jump and "line" in seek:
-                row.line, row.keys, row.fill = seek["line"][0], list(seek["line"][1]), seek["line"][2]
+        # the line of a find goes, in its cycle, into the line registers of the
+        # rows that the find serves and that still search
+        for row in takers:
+            row.line, row.keys, row.fill = seek["line"][0], list(seek["line"][1]), seek["line"][2]
         for row, donor in zip(self.rows, donors):
             row.donor = donor
         if apply:
@@ -760,7 +773,7 @@ class MapGen:
         # commit eol queue
         if inputs["eol_valid"] and outputs["eol_ready"]:
             self.eols.append(inputs["eol_seq"])
-            self.eol_planes.append((self.last_x, inputs["last_y"]))
+            self.eol_planes.append(self.last_x)
 
         # commit plane table
         while self.table and distance(self.table[0][0], release) > RING_DEPTH:
@@ -769,7 +782,7 @@ class MapGen:
             self.table.append(scout["push"])
         self.commit_scout(scout)
         self.commit_walker(walk)
-        self.commit_seek(seek, rows, jumps, frozen)
+        self.commit_seek(seek, rows, jumps, frozen, starter)
         plane = inputs["plane"]
         if plane is not None:
             self.last_x = plane[1]
@@ -928,9 +941,10 @@ class MapGen:
         _, known, far, first_y, below_clear = self.probe
         if not (known and (far or first_y > y + 1)):
             return False
-        # plane x - 1 holds no voxel, the row parked at a center of plane x
-        # before, or the rows of plane x - 1 lie beyond those of plane x
-        return entry.gap_below or parked == x or below_clear
+        # the row parked at a center of plane x before, or plane x - 1 holds no
+        # voxel or its rows lie beyond those of plane x (the table's entry for
+        # the plane after x tells)
+        return parked == x or below_clear
 
     def record(self, row, pointer, present):
         # the pointer of the row with dx = -1 and dy = +1 at the first center of
@@ -1039,26 +1053,27 @@ class MapGen:
             break
         return r
 
-    def commit_seek(self, seek, rows, jumps, frozen):
+    def commit_seek(self, seek, rows, jumps, frozen, starter):
         s = self.seek
+        # a find reaches the rows in the next cycle
+        self.seek_hit = None
+        if s is not None and seek["found"] is not None and not seek["stop"]:
+            self.seek_hit = (s["row"], s["slot"], seek["found"])
         if s is not None:
             if seek["stop"] or seek["found"] is not None:
                 self.seek = None
             else:
                 if seek["check"] is not None:
                     s["check"] = seek["check"]
-        if self.seek is None and not frozen:
-            # the rows with dy = -1 and +1, whose rows meet long runs of keys below them
-            for row in self.rows:
-                if row.dy == 0:
-                    continue
-                result = rows[row.index]
-                if result["compare"] and not result["done"] and not result["found"] and not row.done \
-                        and not row.empty and jumps[row.index] is None and not row.found:
-                    line = (row.pointer >> 2) & 511
-                    self.seek = {"row": row.index, "slot": row.slot, "target": row.lower(),
-                                 "check": line}
-                    break
+        # a row with dy = -1 or +1 whose compare passed a whole line below its
+        # range hands its scan over in the next cycle, when it still searches;
+        # the first such row in row order
+        self.seek_ready = [row.index for row in self.rows
+                           if row.dy != 0 and not frozen and rows[row.index]["compare"]
+                           and not rows[row.index]["done"] and not rows[row.index]["found"]
+                           and not row.empty and jumps[row.index] is None]
+        if self.seek is None and not frozen and starter is not None:
+            self.seek = starter
 
     # row walker: finds the line where the row of the last line's slot 3 ends,
     # so the row with dx = 0, dy = +1 need not scan that row at its first center
@@ -1165,6 +1180,8 @@ class MapGen:
             # is known
             self.scout_first, self.scout_first_ok = scout["next"][3], self.scout_start
             self.scout_gap = self.scout_start
+        if scout["next"] is not None:
+            self.scout_y_ok = not scout["clear"] and (self.scout_y_ok or scout["next"][2])
         if scout["clear"]:
             self.scout_start = False
         elif scout.get("at_end"):
@@ -1197,7 +1214,7 @@ class MapGen:
         after = next((entry for entry in self.current() if entry[2] == x), None)
         if after is not None:
             return (x, True, after[5], after[4], after[6])
-        if self.eols and self.eol_planes[0][0] == x:
+        if self.eols and self.eol_planes[0] == x:
             # the list's last plane: no plane after it
             return (x, True, True, 0, False)
         return (x, False, False, 0, False)
@@ -1207,8 +1224,10 @@ class MapGen:
         if self.lookup_starts is None:
             return (False, 0, 0)
         index, plane, eligible, starts, _, y = self.lookup_starts
-        if self.eols and (plane > self.eol_planes[0][0] or (
-                plane == self.eol_planes[0][0] and y > self.eol_planes[0][1])):
+        # the scout waits at the list end with the y of the list's last voxel
+        end_y = self.scout_y if self.eols and self.scout_seq == self.eols[0] and self.scout_y_ok else None
+        if self.eols and (plane > self.eol_planes[0] or (
+                plane == self.eol_planes[0] and end_y is not None and y > end_y)):
             return (eligible, index, self.eols[0])
         for seq, _, _, _, _, _, _ in reversed(self.table):
             if seq in starts:
@@ -1260,14 +1279,6 @@ class MapGen:
             entry.same = (key >> 6) == (last >> 6)
             # row y - 1 of the center's plane holds no center of the list
             entry.below_empty = entry.first or (key >> 6) - 1 != (last >> 6)
-            # plane x - 1 holds no voxel of the list, as the center before shows
-            x = key_fields(key)[0]
-            last_x = key_fields(last)[0]
-            if self.fetch_first:
-                self.gap_below = True
-            elif x != last_x:
-                self.gap_below = x - last_x >= 2
-            entry.gap_below = self.gap_below
             self.fetch_first = False
             self.fetch_seq = (self.fetch_seq + 1) & SEQ_MASK
         self.tail += 1

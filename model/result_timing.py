@@ -61,10 +61,8 @@ class Ingress:
         return head is not None and head[0] == "end" and self.line_mask == 0
 
     def outputs(self):
-        # tail_y: the y of the last voxel accepted, which goes with an end of list
         return {"seq_written": self.written, "eol_valid": self.eol_valid(),
-                "eol_seq": self.next_seq, "plane": self.plane,
-                "last_y": (self.last_key >> 6) & 2047}
+                "eol_seq": self.next_seq, "plane": self.plane}
 
     def step(self, valid, packet, release, read_request, read_index, eol_ready):
         head = self.head()

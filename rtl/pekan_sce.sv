@@ -72,7 +72,6 @@ module pekan_sce
   logic [SEQ_BITS-1:0] plane_seq;
   logic [10:0] plane_x;
   logic plane_first;
-  logic [10:0] tail_y;
 
   // map generator to ring
   logic key_rd_req;
@@ -204,7 +203,6 @@ module pekan_sce
     .plane_seq(plane_seq),
     .plane_x(plane_x),
     .plane_first(plane_first),
-    .tail_y(tail_y),
     .cfg_valid(cfg_valid),
     .cfg_ready(cfg_ready),
     .cfg_key(cfg_key),
@@ -263,7 +261,6 @@ module pekan_sce
     .plane_seq(plane_seq),
     .plane_x(plane_x),
     .plane_first(plane_first),
-    .tail_y(tail_y),
     .ring_clear(ring_clear),
     .key_rd_req(key_rd_req),
     .key_rd_line(key_rd_line),

@@ -27,8 +27,6 @@ module sce_ingress
   output logic [SEQ_BITS-1:0] plane_seq,
   output logic [X_MSB-X_LSB:0] plane_x,
   output logic plane_first,
-  // y of the last voxel accepted, which the map generator takes with a list end
-  output logic [Y_MSB-Y_LSB:0] tail_y,
   input  logic ring_clear,
 
   output logic cfg_valid,
@@ -316,8 +314,6 @@ module sce_ingress
   end
 
   assign ring_empty = (seq_written == seq_release) & line_empty;
-
-  assign tail_y = last_key[Y_MSB:Y_LSB];
 
   // plane starts
   always_ff @(posedge clk) begin

@@ -15,7 +15,6 @@ module sce_mapgen
   input  logic [SEQ_BITS-1:0] plane_seq,
   input  logic [10:0] plane_x,
   input  logic plane_first,
-  input  logic [10:0] tail_y,
   input  logic ring_clear,
 
   // sce_voxel_ring coordinate reads
@@ -99,13 +98,11 @@ module sce_mapgen
   // list ends
   logic [SEQ_BITS-1:0] eol_queue_seq [4];
   logic [10:0] eol_queue_plane [4];
-  logic [10:0] eol_queue_y [4];
   logic [1:0] eol_head;
   logic [2:0] eol_count;
   logic eol_known;
   logic [SEQ_BITS-1:0] eol_first;
   logic [10:0] eol_first_plane;
-  logic [10:0] eol_first_y;
   logic eol_push;
   logic eol_pop;
   logic [10:0] last_x;
@@ -127,18 +124,14 @@ module sce_mapgen
 
     logic [SEQ_BITS-1:0] seq_q;
     logic [10:0] plane_q;
-    logic [10:0] y_q;
 
-    // the list's last plane and the y of its last voxel
     always_ff @(posedge eol_clock) begin
       seq_q <= eol_seq;
       plane_q <= last_x;
-      y_q <= tail_y;
     end
 
     assign eol_queue_seq[i] = seq_q;
     assign eol_queue_plane[i] = plane_q;
-    assign eol_queue_y[i] = y_q;
   end
 
   // window of centers
@@ -150,7 +143,6 @@ module sce_mapgen
   logic entry_first [SLOTS];
   logic entry_same [SLOTS];
   logic entry_below_empty [SLOTS];
-  logic entry_gap_below [SLOTS];
   logic entry_same_x [SLOTS];
   logic [SEQ_BITS-1:0] entry_seq [SLOTS];
   logic [COORD_BITS-1:0] entry_key [SLOTS];
@@ -219,7 +211,6 @@ module sce_mapgen
   logic [ROWS-1:0] row_request;
   logic [8:0] row_request_line [ROWS];
   logic [ROWS-1:0] row_seek_ready;
-  logic [8:0] row_seek_line [ROWS];
   logic [ROWS-1:0] row_record_memo;
   logic [ROWS-1:0] row_record;
   logic [SEQ_BITS-1:0] row_record_pointer [ROWS];
@@ -254,13 +245,17 @@ module sce_mapgen
   logic [10:0] probe_first_y;
   logic probe_below_clear;
 
-  // the seek: one row's scan, a line a cycle
+  // the seek: one row's scan, a line a cycle, and its find of the cycle before;
+  // the rows are selected one-hot, and only rows with dy = -1 or +1 seek
   logic seek_valid;
-  logic [3:0] seek_row;
+  logic [ROWS-1:0] seek_sel;
   logic [2:0] seek_slot;
   logic seek_found;
-  logic seek_with_line;
-  logic [SEQ_BITS-1:0] seek_found_seq;
+  logic seek_arrive;
+  logic hit_valid;
+  logic [ROWS-1:0] hit_sel;
+  logic [2:0] hit_slot;
+  logic [8:0] hit_line;
 
   // memo: the record of the row with dx = -1 and dy = +1 at the first center
   // of an (x, y), for the row with dx = -1 and dy = -1
@@ -275,11 +270,20 @@ module sce_mapgen
 
   // a table hit or a seek's find also serves the rows of the same dx above the
   // row at the same center, whose ranges lie at or above its range
-  logic [1:0] seek_group;
   logic [SEQ_BITS-1:0] merged_jump_seq;
 
+  // the rows of the same dx below row r
+  function automatic logic [8:0] below_in_group(input int r);
+    logic [8:0] mask;
+    mask = '0;
+    for (int s = 3 * (r / 3); s < r; s++) begin
+      mask[s] = 1'b1;
+    end
+    return mask;
+  endfunction
+
   assign jump_group = (jump_row < 4'd3) ? 2'd0 : ((jump_row < 4'd6) ? 2'd1 : 2'd2);
-  assign seek_group = (seek_row < 4'd3) ? 2'd0 : ((seek_row < 4'd6) ? 2'd1 : 2'd2);
+  assign merged_jump_seq = hit_valid ? {hit_line, 2'b00} : jump_seq;
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
@@ -298,12 +302,16 @@ module sce_mapgen
     assign room = slot_distance(tail, row_target[r]);
 
     // a find of the seek serves its row and the rows of the same dx above it
-    // at the same center; a table hit, in a cycle without one, serves the same way
-    logic seek_serves;
+    // at the same center: in its cycle they take the line that brought it, and
+    // in the next they jump to it. A table hit, in a cycle without a find,
+    // serves the same way.
+    logic line_take;
+    logic hit_serves;
     logic table_serves;
 
-    assign seek_serves = seek_found && ((seek_row == 4'(r))
-                                        || ((seek_group == 2'(r / 3)) && (4'(r) > seek_row) && (row_slot[r] == seek_slot)));
+    assign line_take = seek_found && seek_arrive
+                       && (seek_sel[r] || (((seek_sel & below_in_group(r)) != '0) && (row_slot[r] == seek_slot)));
+    assign hit_serves = hit_sel[r] || (((hit_sel & below_in_group(r)) != '0) && (row_slot[r] == hit_slot));
     assign table_serves = jump_valid && ((jump_row == 4'(r))
                                          || ((jump_group == 2'(r / 3)) && (4'(r) > jump_row) && (row_slot[r] == jump_slot)));
 
@@ -342,7 +350,6 @@ module sce_mapgen
       .next_first(entry_first[target_index]),
       .next_same(entry_same[target_index]),
       .next_below_empty(entry_below_empty[target_index]),
-      .next_gap_below(entry_gap_below[target_index]),
       .next_same_x(entry_same_x[target_index]),
       .next_at_finish(~row_finish_n == row_target[r]),
       .next_seq(target_seq),
@@ -360,8 +367,8 @@ module sce_mapgen
       .memo_valid((r == 0) && memo_valid),
       .memo_pointer(memo_pointer),
       .memo_lower(memo_lower),
-      .jump_hit(seek_found ? seek_serves : table_serves),
-      .jump_load(seek_found && seek_with_line),
+      .jump_hit(hit_valid ? hit_serves : table_serves),
+      .line_take(line_take),
       .jump_seq(merged_jump_seq),
       .probe_x(probe_x),
       .probe_known(probe_known),
@@ -381,7 +388,6 @@ module sce_mapgen
       .request_valid(row_request[r]),
       .request_line(row_request_line[r]),
       .seek_ready(row_seek_ready[r]),
-      .seek_line(row_seek_line[r]),
       .record_valid(row_record[r]),
       .record_slot(row_record_slot[r]),
       .record_pointer(row_record_pointer[r]),
@@ -436,26 +442,15 @@ module sce_mapgen
   assign last_index = (tail[1:0] == 2'd0) ? 2'(SLOTS - 1) : tail[1:0] - 2'd1;
   assign fetch_same = fetch_key[X_MSB:Y_LSB] == entry_key[last_index][X_MSB:Y_LSB];
 
-  // row y - 1 of the center's plane holds no center of the list, and plane
-  // x - 1 holds no voxel of the list, as the center before shows
+  // row y - 1 of the center's plane holds no center of the list, and the
+  // center lies in the plane of the center before
   logic fetch_below_empty;
   logic [10:0] fetch_x;
   logic [10:0] before_x;
-  logic gap_below;
-  logic fetch_gap_below;
 
   assign fetch_x = fetch_key[X_MSB:X_LSB];
   assign before_x = entry_key[last_index][X_MSB:X_LSB];
 
-  always_comb begin
-    if (fetch_first) begin
-      fetch_gap_below = 1'b1;
-    end else if (fetch_x != before_x) begin
-      fetch_gap_below = {1'b0, fetch_x} > {1'b0, before_x} + 12'd1;
-    end else begin
-      fetch_gap_below = gap_below;
-    end
-  end
 
   assign fetch_below_empty = fetch_first
                              || (fetch_key[X_MSB:Y_LSB] - 22'd1 != entry_key[last_index][X_MSB:Y_LSB]);
@@ -486,13 +481,14 @@ module sce_mapgen
 
   logic walk_request;
 
-  // the seek takes a row whose compare passed a whole line below its range and
-  // reads the lines after it, one a cycle while the port is free, comparing the
-  // last key of each against the range. At the first line that reaches it, the
-  // row and the rows of its dx above it at its center jump to the first key at
-  // or above the range, and the row loads that line. It stops when its row
+  // the seek takes a row whose compare passed a whole line below its range, in
+  // the next cycle, and reads the lines after it, one a cycle while the port is
+  // free, comparing the last key of each against the range. At the first line
+  // that reaches it, the row and the rows of its dx above it at its center take
+  // that line, and jump to its start in the next cycle. It stops when its row
   // finishes, finds its head, moves to another center or falls behind, and at
   // a line that is not yet written in full or holds the list end.
+  logic [28:0] seek_target;
   logic [8:0] seek_check;
   logic seek_stop;
   logic [8:0] seek_pointer_line;
@@ -501,7 +497,6 @@ module sce_mapgen
   logic [8:0] check_after;
   logic check_full;
   logic after_full;
-  logic seek_arrive;
   logic seek_below;
   logic seek_advance;
   logic seek_request;
@@ -517,25 +512,38 @@ module sce_mapgen
     return (gap >= SEQ_BITS'(4)) && (gap <= SEQ_BITS'(RING_DEPTH)) && !(end_known && (end_seq[10:2] == line));
   endfunction
 
-  assign seek_stop = row_done[seek_row] || row_found[seek_row] || (row_slot[seek_row] != seek_slot)
-                     || row_behind[seek_row];
+  logic [2:0] sel_slot;
+
+  // the row's bounds stay while the seek serves it
+  always_comb begin
+    sel_slot = '0;
+    seek_pointer_line = '0;
+    seek_target = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (seek_sel[r]) begin
+        sel_slot = sel_slot | row_slot[r];
+        seek_pointer_line = seek_pointer_line | row_pointer[r][10:2];
+        seek_target = seek_target | row_lower[r];
+      end
+    end
+  end
+
+  assign seek_stop = ((seek_sel & (row_done | row_found | row_behind)) != '0) || (sel_slot != seek_slot);
   assign seek_on = seek_valid && !seek_stop;
   // a row that another source moved past the seek's line takes the seek with it
-  assign seek_pointer_line = row_pointer[seek_row][10:2];
   assign seek_follow_gap = seek_pointer_line - seek_check;
   assign check_line = ((seek_follow_gap != '0) && !seek_follow_gap[8]) ? seek_pointer_line : seek_check;
   assign check_after = check_line + 9'd1;
   assign check_full = line_full(check_line, seq_written, eol_known, eol_first);
-  assign after_full = line_full(check_after, seq_written, eol_known, eol_first);
+  // with the seek's line written in full, the next line is too unless the
+  // written pointer lies in it
+  assign after_full = check_full && (seq_written[10:2] != check_after)
+                      && !(eol_known && (eol_first[10:2] == check_after));
   assign seek_arrive = bus_valid && (bus_line == check_line) && (bus_fill == 3'd4) && check_full;
 
-  // the row's bounds stay while the seek serves it
-  assign seek_below = {1'b0, bus_keys[COORD_BITS*3 +: COORD_BITS]} < row_lower[seek_row];
+  assign seek_below = {1'b0, bus_keys[COORD_BITS*3 +: COORD_BITS]} < seek_target;
   assign seek_advance = seek_on && seek_arrive && seek_below;
   assign seek_found = seek_on && (seek_arrive ? !seek_below : !check_full);
-  assign seek_with_line = seek_arrive;
-  assign seek_found_seq = {check_line, 2'b00};
-  assign merged_jump_seq = seek_found ? seek_found_seq : jump_seq;
 
   // the lower of the next two lines that is not already on its way
   assign check_on_way = (pending_valid && (pending_line == check_line)) || (request_valid && (request_line == check_line));
@@ -543,34 +551,55 @@ module sce_mapgen
   assign seek_request = seek_on && !seek_arrive && check_full && (!check_on_way || (after_full && !after_on_way));
   assign seek_request_line = check_on_way ? check_after : check_line;
 
-  // a new seek takes the first row that hands its scan over, unless the rows stand still
+  // a new seek takes the first row that handed its scan over in the cycle
+  // before and still searches, with its slot, bounds and line as they stand,
+  // unless the rows stand still
+  logic [ROWS-1:0] ready_q;
+  logic [ROWS-1:0] ready_now;
+  logic [ROWS-1:0] start_sel;
   logic seek_start;
-  logic [3:0] start_row;
+  logic [2:0] start_slot;
+  logic [8:0] start_line;
+
+  assign ready_now = ready_q & ~row_done & ~row_found;
+  assign start_sel = ready_now & (~ready_now + 9'd1);
 
   always_comb begin
-    start_row = '0;
-    for (int r = ROWS - 1; r >= 0; r--) begin
-      if (row_seek_ready[r]) begin
-        start_row = 4'(r);
+    start_slot = '0;
+    start_line = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (start_sel[r]) begin
+        start_slot = start_slot | row_slot[r];
+        start_line = start_line | row_pointer[r][10:2];
       end
     end
   end
 
-  assign seek_start = !(seek_on && !seek_found) && !freeze && (row_seek_ready != '0);
+  assign seek_start = !(seek_on && !seek_found) && !freeze && (ready_now != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       seek_valid <= 1'b0;
+      ready_q <= '0;
+      hit_valid <= 1'b0;
+      seek_sel <= '0;
     end else begin
       seek_valid <= (seek_on && !seek_found) || seek_start;
+      ready_q <= row_seek_ready;
+      hit_valid <= seek_found;
+      if (seek_start) begin
+        seek_sel <= start_sel;
+      end
     end
     if (seek_start) begin
-      seek_row <= start_row;
-      seek_slot <= row_slot[start_row];
-      seek_check <= row_seek_line[start_row];
+      seek_slot <= start_slot;
+      seek_check <= start_line;
     end else begin
       seek_check <= seek_advance ? check_after : check_line;
     end
+    hit_sel <= seek_sel;
+    hit_slot <= seek_slot;
+    hit_line <= check_line;
   end
 
   localparam int ASKERS = 2 * ROWS + 5;
@@ -598,7 +627,7 @@ module sce_mapgen
     for (int r = 0; r < ROWS; r++) begin
       // the row that the seek serves asks for no line of its own
       logic asks;
-      asks = !freeze && row_request[r] && !(seek_valid && (seek_row == 4'(r)));
+      asks = !freeze && row_request[r] && !(seek_valid && seek_sel[r]);
       asked_line[1 + r] = row_request_line[r];
       asking[1 + r] = asks && ask_first[r];
       asked_line[1 + ROWS + r] = row_request_line[r];
@@ -742,7 +771,6 @@ module sce_mapgen
     logic first_q;
     logic same_q;
     logic below_empty_q;
-    logic gap_below_q;
     logic same_x_q;
     logic [SEQ_BITS-1:0] seq_q;
     logic [COORD_BITS-1:0] key_q;
@@ -752,7 +780,6 @@ module sce_mapgen
       first_q <= insert_center && fetch_first;
       same_q <= fetch_same;
       below_empty_q <= fetch_below_empty;
-      gap_below_q <= fetch_gap_below;
       same_x_q <= !fetch_first && (fetch_x == before_x);
       seq_q <= fetch_seq;
       key_q <= fetch_key;
@@ -762,7 +789,6 @@ module sce_mapgen
     assign entry_first[s] = first_q;
     assign entry_same[s] = same_q;
     assign entry_below_empty[s] = below_empty_q;
-    assign entry_gap_below[s] = gap_below_q;
     assign entry_same_x[s] = same_x_q;
     assign entry_seq[s] = seq_q;
     assign entry_key[s] = key_q;
@@ -897,11 +923,9 @@ module sce_mapgen
     if (eol_pop && eol_count != 3'd1) begin
       eol_first <= eol_queue_seq[eol_next];
       eol_first_plane <= eol_queue_plane[eol_next];
-      eol_first_y <= eol_queue_y[eol_next];
     end else begin
       eol_first <= eol_seq;
       eol_first_plane <= last_x;
-      eol_first_y <= tail_y;
     end
   end
 
@@ -928,7 +952,6 @@ module sce_mapgen
       fetch_first <= 1'b1;
       fetch_list <= '0;
       center_fill <= '0;
-      gap_below <= 1'b0;
       eol_head <= '0;
       eol_count <= '0;
       list_start <= '0;
@@ -945,7 +968,6 @@ module sce_mapgen
       end else if (insert_center) begin
         fetch_first <= 1'b0;
         fetch_seq <= fetch_seq + SEQ_BITS'(1);
-        gap_below <= fetch_gap_below;
       end
       fetch_list <= fetch_list + 3'(insert_status) - 3'(eol_pop);
       eol_count <= eol_count + 3'(eol_push) - 3'(eol_pop);
@@ -994,7 +1016,6 @@ module sce_mapgen
     .eol_known(eol_known),
     .eol_seq(eol_first),
     .eol_plane(eol_first_plane),
-    .eol_y(eol_first_y),
     .row_plane(row_plane),
     .row_y(row_y_flat),
     .probe_x(probe_x_now),

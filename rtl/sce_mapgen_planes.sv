@@ -23,7 +23,6 @@ module sce_mapgen_planes
   input  logic eol_known,
   input  logic [SEQ_BITS-1:0] eol_seq,
   input  logic [10:0] eol_plane,
-  input  logic [10:0] eol_y,
 
   input  logic [9*12-1:0] row_plane,
   input  logic [9*11-1:0] row_y,
@@ -97,6 +96,9 @@ module sce_mapgen_planes
   logic scout_prior_ok;
   logic scout_plane_gap;
   logic scout_start;
+  // the y of the voxel before the scout is known: it has taken a voxel since
+  // it last went on from the release
+  logic scout_y_ok;
   logic [4*11-1:0] held_y;
   logic scout_open;
   logic [8:0] held_line;
@@ -187,9 +189,15 @@ module sce_mapgen_planes
       scout_prior_ok <= 1'b0;
       scout_plane_gap <= 1'b0;
       scout_start <= 1'b1;
+      scout_y_ok <= 1'b0;
       scout_open <= 1'b0;
       held_fill <= '0;
     end else begin
+      if (scout_behind) begin
+        scout_y_ok <= 1'b0;
+      end else if (!scout_at_end && scout_ready && (!scout_open || !change_exists || push)) begin
+        scout_y_ok <= 1'b1;
+      end
       if (scout_behind) begin
         scout_start <= 1'b0;
       end else if (scout_at_end) begin
@@ -387,8 +395,10 @@ module sce_mapgen_planes
     end
   end
 
+  // the scout waits at the list end with the y of the list's last voxel
   assign beyond_list = eol_known && ((start_plane > {1'b0, eol_plane})
-                                     || ((start_plane == {1'b0, eol_plane}) && (start_y > eol_y)));
+                                     || ((start_plane == {1'b0, eol_plane}) && scout_at_end && scout_y_ok
+                                         && (start_y > scout_y)));
 
   // the probe: the entry of the oldest list that starts the plane after plane
   // x, of which there is at most one, or the list end after plane x

@@ -28,7 +28,6 @@ module sce_mapgen_row
   input  logic next_first,
   input  logic next_same,
   input  logic next_below_empty,
-  input  logic next_gap_below,
   input  logic next_same_x,
   input  logic next_at_finish,
   input  logic [SEQ_BITS-1:0] next_seq,
@@ -52,8 +51,8 @@ module sce_mapgen_row
   input  logic [SEQ_BITS-1:0] memo_pointer,
   input  logic [28:0] memo_lower,
   input  logic jump_hit,
-  input  logic jump_load,
   input  logic [SEQ_BITS-1:0] jump_seq,
+  input  logic line_take,
 
   // the probe of the plane table, for the dx = -1 rows' parking
   input  logic [10:0] probe_x,
@@ -75,7 +74,6 @@ module sce_mapgen_row
   output logic request_valid,
   output logic [8:0] request_line,
   output logic seek_ready,
-  output logic [8:0] seek_line,
 
   output logic record_valid,
   output logic [2:0] record_slot,
@@ -338,8 +336,7 @@ module sce_mapgen_row
   assign jump_now = !early_here && !freeze && active && !found && (take_donor || take_jump);
   assign compare_now = !early_here && !freeze && active && own_ready && !jump_now;
   // the seek's find brings the row its line
-  assign store = (!done && bus_valid && (bus_line == scan_line) && !own_ready)
-                 || (jump_now && !take_donor && jump_load);
+  assign store = !done && ((bus_valid && (bus_line == scan_line) && !own_ready) || line_take);
 
   // the first key of its (x, y) starts the rows with dx = 0 and dy = 0, and
   // with dy = -1 when row y - 1 holds no center: every key before it lies
@@ -351,7 +348,6 @@ module sce_mapgen_row
   // a compare that passed its whole line without reaching the range hands the
   // scan to the seek
   assign seek_ready = (DY != 0) && compare_now && !compare_done && !compare_found && !empty;
-  assign seek_line = compare_pointer[10:2];
 
   // a dx = -1 row parks on its center, with no candidate, when plane x - 1
   // holds nothing that this or a later center of plane x reads (it holds no
@@ -371,7 +367,7 @@ module sce_mapgen_row
                          && (probe_far || ({1'b0, probe_first_y} > {1'b0, next_y} + 12'd1));
     // the row's center before is the entry before, so next_same_x tells that
     // the row parked at a center of the same plane
-    assign clear_before = next_gap_below || (parked && next_same_x) || probe_below_clear;
+    assign clear_before = (parked && next_same_x) || probe_below_clear;
     assign skip = clear_after && clear_before && (!recorded_valid || next_first);
   end else begin : g_no_park
     assign skip = 1'b0;

@@ -22,7 +22,7 @@ TARGETS = {
     },
     "pekan_sce": {
         "outline": (260.388, 306.720),
-        "utilization": 0.44,
+        "utilization": 0.45,
         "utilization_band": (0.25, 0.56),
         "max_routing_layer": "M7",
         "supply_layers": {"M8", "M9"},

@@ -56,9 +56,12 @@ module sce_mapgen_row_checks
   end
 
   // three faults in the row and release logic cannot fail any run. With
-  // early_here left out of compare_now, only behind_next changes, in the cycle
-  // of an early finish; the row is done in the next cycle, and nothing reads
-  // behind while it is done. With record_victim held high, a row also records
+  // early_here left out of compare_now, only behind_next and seek_ready change,
+  // in the cycle of an early finish; the row is done in the next cycle,
+  // nothing reads behind while it is done, and the seek, which takes a row a
+  // cycle after its seek_ready, takes no row that is done. The map generator's
+  // unit bench gave the cycle model's cycles on all its 28 cases with the fault
+  // written into row 8. With record_victim held high, a row also records
   // the voxels that an overflow release takes below its hold; these lie below
   // the row's range for this center and every later one, so record_flag does
   // not rise for them. The group minimum of rows 4 to 7 loads gap_stage[5]

@@ -22,10 +22,11 @@ set partition_orientations {u_partition0 R0 u_partition1 MY u_partition2 MX u_pa
 # the tree were in, and global routing then did not converge: it was sized at
 # 43%, for about 65% after routing. The map generator's sparse-list mend
 # (commit ee72546) added 2.2% of cell area, which needs a band of 128.1 um at
-# 43% in the fixed 125.280 um: the fixed outline is planned at 44%
+# 43% in the fixed 125.280 um, and its registered seek find 125.362 um at 44%:
+# the fixed outline is planned at 45%
 # outline (um), fixed at RTL freeze
 set die_size {260.388 306.720}
-set utilization 0.44
+set utilization 0.45
 set utilization_band {0.30 0.56}
 set core_margin 1.08
 set channel_width 10.8

@@ -55,7 +55,6 @@ module sce_mapgen_tb;
     .plane_seq(plane_seq),
     .plane_x(plane_x),
     .plane_first(plane_first),
-    .tail_y(tail_y),
     .ring_clear(ring_clear),
     .key_rd_req(key_rd_req),
     .key_rd_line(key_rd_line),
@@ -102,8 +101,6 @@ module sce_mapgen_tb;
   int idle;
   logic first_voxel;
   logic [10:0] last_x;
-  logic [10:0] last_y;
-  logic [10:0] tail_y;
   logic eol_offer;
   logic [SEQ_BITS-1:0] eol_offer_seq;
 
@@ -249,7 +246,6 @@ module sce_mapgen_tb;
         end
         first_voxel = 1'b0;
         last_x = key[X_MSB:X_LSB];
-        last_y = key[Y_MSB:Y_LSB];
         build_valid = 1'b1;
         build_line = next_seq[10:2];
         build_keys[next_seq[1:0]] = key;
@@ -319,7 +315,6 @@ module sce_mapgen_tb;
       seq_written <= written;
       eol_valid <= eol_offer;
       eol_seq <= eol_offer_seq;
-      tail_y <= last_y;
       slot_state = lfsr_step(slot_state);
       deny_state = lfsr_step(deny_state);
       slot_free <= !slot_random || (slot_state[1:0] != 2'd0);
@@ -365,7 +360,6 @@ module sce_mapgen_tb;
     idle = 0;
     first_voxel = 1'b1;
     last_x = '0;
-    last_y = '0;
     eol_offer = 1'b0;
     eol_offer_seq = '0;
     slot_random = setup[0] != 0;
@@ -396,7 +390,6 @@ module sce_mapgen_tb;
     seq_written = '0;
     eol_valid = 1'b0;
     eol_seq = '0;
-    tail_y = '0;
     plane_valid = 1'b0;
     plane_seq = '0;
     plane_x = '0;

@@ -17,7 +17,7 @@ set blocks {sce_partition}
 set partition_orientations {u_partition0 R0 u_partition1 MY u_partition2 MX u_partition3 R180}
 # outline (um), fixed at RTL freeze
 set die_size {260.388 306.720}
-set utilization 0.44
+set utilization 0.45
 set utilization_band {0.30 0.56}
 set core_margin 1.08
 set channel_width 10.8
