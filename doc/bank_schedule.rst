@@ -81,8 +81,9 @@ plane starts nearest the release however many planes the ring holds.
 The table is looked up for one row a cycle, the next row in turn that is
 neither finished nor past its head, and a hit reaches that row two cycles
 later. The lookup takes, in this order: the list end, when the row's plane
-lies after the list's last plane, or in it beyond its last voxel's y (each
-end of list carries the y of its last voxel); the start of the plane after
+lies after the list's last plane, or in it beyond its last voxel's y (known
+once the scout waits at the list's end, which holds the y of the voxel before
+it); the start of the plane after
 the row's plane, when the plane ends below the row's y (a plane end); and
 the start of the row's plane. A hit also serves the rows of the same dx above
 the row at the same center, whose ranges lie at or above its range.
@@ -104,22 +105,21 @@ centers of the planes after wait for the ingress.
 So such a row parks: when it takes a center, it finishes it at once, with no
 candidate and its pointer on the center, if
 
-- plane x - 1 holds no voxel (from the center before, or the center is the
-  list's first), or the row parked at a center of plane x before, or the
-  rows of plane x - 1 lie beyond those of plane x, more than one y step away;
-  and
+- plane x - 1 holds no voxel, or its rows lie beyond those of plane x, more
+  than one y step away, or the row parked at a center of plane x before; and
 - plane x + 1 holds no voxel at or below y + 1, whose centers read plane x
   through their rows with dx = -1: the plane after x lies two or more x steps
-  on, or its first y lies above y + 1, or plane x is the list's last.
+  on, or its first y lies above y + 1.
 
-A probe of the plane table gives these for the oldest center's plane, a cycle
-later, from the entry that starts the plane after it or from the list end; it
-stays on its plane while the oldest entry holds no center. A row whose center
-lies in another plane does not park. The voxels that a parked row passes lie
-in plane x - 1 beyond every row that plane x reads, and in plane x before
-the center, which plane x + 1 does not read, so no match is lost and no flag
-changes. A row that holds a recorded key (specification, Ring capacity and
-overflow) compares the center as before, so that its flag stays as defined.
+A probe of the plane table gives both from the entry that starts the plane
+after the oldest center's plane, a cycle later, and stays on its plane while
+the oldest entry holds no center. A row in the list's last plane, which has
+no such entry, and a row whose center lies in another plane do not park. The
+voxels that a parked row passes lie in plane x - 1 beyond every row that
+plane x reads, and in plane x before the center, which plane x + 1 does not
+read, so no match is lost and no flag changes. A row that holds a recorded
+key (specification, Ring capacity and overflow) compares the center as
+before, so that its flag stays as defined.
 
 Once a list's end has passed the rows, each row holds the end's sequence
 number, so the release reaches the end of the list when its last match has
@@ -150,27 +150,30 @@ Seek
 ----
 
 A row with dy = -1 or +1 whose compare passed its whole line below its range
-hands its scan to the seek, the first such row in row order, while the seek
-is free. The seek reads the lines after the row's line, asking for the lower
-of the next two that is not already on its way, so that with the port free it
-reads a line a cycle, and compares the last key of each line that arrives, in
-order, with the row's lower bound. At the first line whose last key reaches
-the range, the row and the rows of the same dx above it at the same center
-jump to the start of that line and load it into their line registers, and a
-table hit in the same cycle serves no row. The row does not ask for lines of
-its own while the seek serves it. The seek stops when its row finishes, finds
-its head, takes another center or falls behind the release, and at a line
-that is not yet written in full or holds the list end, where the row goes on
-from the line's start. A row that another source moves past the seek's line
-takes the seek with it.
+offers its scan to the seek. In the next cycle the first such row in row
+order that still searches hands it over, while the seek is free, with its
+lower bound and its pointer's line. The seek reads the lines from there,
+asking for the lower of the next two that is not already on its way, so that
+with the port free it reads a line a cycle, and compares the last key of each
+line that arrives, in order, with the row's lower bound. The first line whose
+last key reaches the range is a find. In the find's cycle the row and the
+rows of the same dx above it at the same center that have not finished load
+that
+line into their line registers, and in the next cycle they jump to its
+start, in place of a table hit, which then serves no row. The row does not
+ask for lines of its own while the seek serves it. The seek stops when its
+row finishes, finds its head, takes another center or falls behind the
+release, and at a line that is not yet written in full or holds the list
+end, where the row goes on from the line's start. A row that another source
+moves past the seek's line takes the seek with it.
 
 Figures
 -------
 
 Figures at C = 4 (four cycles per match) are from
 ``python3 model/bank_schedule.py --spot``, those at C = 8 (two cycles per
-match) from ``python3 model/bank_schedule.py --spot --channels 8``, at commit
-ee72546 with the spot cases ``lone_1`` and ``lone_2`` added. C4 cyc and C8 cyc
+match) from ``python3 model/bank_schedule.py --spot --channels 8``, with the
+commit 8f58d11. C4 cyc and C8 cyc
 are cycles per voxel, C4 rat and C8 rat their ratio to 16n/C. Writes and the
 reads of the rows, the center fetch, the plane scout, the row walker and the
 seek are line accesses per voxel at C = 4.
@@ -197,51 +200,50 @@ after three planes in five, one voxel at a random (y, z) in the plane between
 ============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====  ======  =====
 case          voxels  n      C4 cyc   C4 rat   C8 cyc   C8 rat   writes  rows   center  scout  walker  seek
 ============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====  ======  =====
-dense         1,000   21.95  87.81    1.0000   43.90    1.0000   0.250   11.60  0.001   0.222  0.337   0.476
-sparse        4,000   1.00   4.004    1.0009   3.220    1.6101   0.370   0.981  0.001   0.241  0.000   0.366
-wall          1,100   8.81   35.22    1.0000   17.90    1.0166   0.290   4.145  0.001   0.245  0.250   0.671
-even x        2,400   1.00   4.000    1.0000   2.778    1.3892   0.250   0.550  0.000   0.208  0.000   0.274
-long rows     2,400   1.00   4.000    1.0000   2.998    1.4990   0.250   0.368  0.000   0.170  0.273   0.168
-short planes  2,400   1.00   4.001    1.0002   3.025    1.5125   0.250   0.480  0.000   0.245  0.000   0.271
-isolated      4,000   1.00   4.017    1.0043   3.314    1.6572   0.372   1.065  0.003   0.248  0.300   0.740
-plane pairs   2,400   1.96   7.897    1.0073   4.793    1.2228   0.274   1.311  0.000   0.254  0.290   0.344
-fourth rows   2,400   2.97   11.87    1.0000   6.387    1.0758   0.274   1.486  0.000   0.246  0.276   0.128
-lone voxels   2,306   1.00   4.000    1.0000   2.988    1.4939   0.282   0.542  0.000   0.261  0.290   0.178
-staggered     2,400   1.00   4.000    1.0000   2.999    1.4996   0.274   0.510  0.000   0.255  0.290   0.115
-rows 1        2,400   3.01   12.07    1.0029   6.558    1.0896   0.353   1.524  0.000   0.304  0.211   0.396
-rows 2        2,400   3.00   12.05    1.0043   6.592    1.0987   0.362   1.527  0.001   0.282  0.245   0.376
-rows 3        2,400   3.32   13.39    1.0079   7.424    1.1178   0.328   1.958  0.002   0.273  0.142   0.524
-scatter 4     2,400   1.57   6.282    1.0003   3.891    1.2393   0.421   1.717  0.002   0.258  0.012   0.904
-scatter 5     2,400   1.13   4.514    1.0016   3.238    1.4371   0.395   1.257  0.000   0.258  0.047   0.672
-rows 14       2,400   3.74   15.04    1.0054   8.093    1.0822   0.307   2.078  0.000   0.263  0.258   0.493
-rows 15       2,400   2.78   11.15    1.0033   6.252    1.1255   0.313   1.494  0.001   0.258  0.223   0.433
-planes 6      2,400   5.57   22.38    1.0039   11.34    1.0171   0.501   2.928  0.003   0.258  0.151   0.739
-planes 7      2,400   6.12   24.52    1.0012   12.36    1.0090   0.475   3.115  0.002   0.258  0.135   0.699
-walls 8       2,400   7.46   29.85    1.0000   14.96    1.0025   0.397   3.792  0.000   0.258  0.264   0.744
-walls 9       2,400   8.24   32.95    1.0000   16.54    1.0041   0.378   4.263  0.000   0.258  0.284   0.745
-lone 1        2,400   1.00   4.347    1.0814   3.408    1.6957   0.279   0.597  0.000   0.257  0.280   0.225
-lone 2        2,400   1.00   4.322    1.0752   3.268    1.6256   0.279   0.593  0.000   0.257  0.281   0.251
+dense         1,000   21.95  87.81    1.0000   43.90    1.0000   0.250   11.85  0.001   0.222  0.337   0.199
+sparse        4,000   1.00   4.004    1.0009   3.196    1.5981   0.370   0.984  0.001   0.240  0.000   0.392
+wall          1,100   8.81   35.22    1.0000   17.95    1.0195   0.290   4.387  0.001   0.245  0.250   0.483
+even x        2,400   1.00   4.000    1.0000   2.997    1.4985   0.250   0.549  0.000   0.208  0.038   0.274
+long rows     2,400   1.00   4.000    1.0000   2.997    1.4983   0.250   0.395  0.000   0.170  0.273   0.141
+short planes  2,400   1.00   4.000    1.0001   2.995    1.4977   0.250   0.584  0.000   0.245  0.002   0.130
+isolated      4,000   1.00   4.010    1.0026   3.302    1.6510   0.372   1.444  0.003   0.248  0.010   0.377
+plane pairs   2,400   1.96   7.902    1.0080   4.840    1.2346   0.274   1.397  0.000   0.254  0.290   0.325
+fourth rows   2,400   2.97   11.87    1.0000   6.387    1.0758   0.274   1.502  0.000   0.246  0.275   0.117
+lone voxels   2,306   1.00   4.000    1.0000   2.988    1.4939   0.282   0.574  0.000   0.261  0.290   0.146
+staggered     2,400   1.00   4.000    1.0000   2.994    1.4971   0.274   0.540  0.000   0.255  0.290   0.084
+rows 1        2,400   3.01   12.07    1.0032   6.563    1.0906   0.353   1.666  0.000   0.304  0.212   0.266
+rows 2        2,400   3.00   12.06    1.0050   6.615    1.1024   0.362   1.663  0.001   0.282  0.244   0.252
+rows 3        2,400   3.32   13.40    1.0089   7.429    1.1185   0.328   2.135  0.003   0.273  0.140   0.383
+scatter 4     2,400   1.57   6.282    1.0004   3.895    1.2403   0.421   2.101  0.002   0.258  0.012   0.377
+scatter 5     2,400   1.13   4.508    1.0004   3.235    1.4357   0.395   1.479  0.000   0.258  0.046   0.419
+rows 14       2,400   3.74   15.04    1.0055   8.110    1.0845   0.307   2.255  0.000   0.263  0.263   0.336
+rows 15       2,400   2.78   11.15    1.0039   6.259    1.1267   0.313   1.663  0.001   0.258  0.227   0.283
+planes 6      2,400   5.57   22.38    1.0040   11.35    1.0185   0.501   3.265  0.003   0.257  0.152   0.425
+planes 7      2,400   6.12   24.52    1.0013   12.35    1.0084   0.475   3.474  0.002   0.258  0.172   0.352
+walls 8       2,400   7.46   29.85    1.0000   14.96    1.0026   0.397   4.117  0.000   0.258  0.264   0.445
+walls 9       2,400   8.24   32.95    1.0000   16.55    1.0045   0.378   4.609  0.000   0.258  0.282   0.431
+lone 1        2,400   1.00   4.314    1.0732   3.350    1.6669   0.279   0.617  0.000   0.256  0.279   0.208
+lone 2        2,400   1.00   4.322    1.0751   3.271    1.6273   0.279   0.624  0.000   0.258  0.282   0.208
 ============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====  ======  =====
 
-With n = 1 the isolated case uses 2.7 line accesses per voxel, against the
+With n = 1 the isolated case uses 2.5 line accesses per voxel, against the
 four cycles that such a voxel is given. At C = 4 every case but lone 1 and
 lone 2 is within 1% of 4n, the sparse-row cases among them. The top's bench
 measures the sparse-row lists at the ports (``make check-sparse-rows``): plane
-pairs 1.0079, fourth rows, lone voxels and staggered planes 1.0000, and its
-three lists of random rows 1.0083, 1.0083 and 1.0052 (commit ee72546).
+pairs 1.0097, fourth rows, lone voxels and staggered planes 1.0000, and its
+three lists of random rows 1.0081, 1.0089 and 1.0064 (commit 8f58d11).
 
-Lone 1 and lone 2 miss 4n by 8.1% and 7.5%. In lone 1 the lone voxel
+Lone 1 and lone 2 miss 4n by 7.3% and 7.5%. In lone 1 the lone voxel
 (805, 26, 12) lies within the rows of plane 806 (y 10 to 42), so the rows with
 dx = -1 of plane 806 do not park. Past y = 27 they find plane 805 passed and
 hold the release on the start of plane 806 for the rest of the plane. The
-ring then fills,
-and the center (807, 49, 55) waits 494 cycles for its rows with dx = +1, which
+ring then fills, and the center (807, 49, 55) waits 417 cycles for its rows with dx = +1, which
 read the last rows of plane 808, 672 voxels after its start. Such lists are
 legal, so the throughput target is not met for every list.
 
 At C = 8 the schedule is the one sized for C = 4. A center takes at least 2n
 cycles, the pace of the issue stage, and in these cases a list takes 0.50
-(dense) to 0.85 (lone 1) of the cycles of 4n a center, the rate of C = 4, lone
+(dense) to 0.83 (lone 1) of the cycles of 4n a center, the rate of C = 4, lone
 1 and lone 2 included.
 
 The RTL of the map generator follows this model cycle for cycle, which the

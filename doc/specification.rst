@@ -308,19 +308,21 @@ dx plane starts later jumps to the first voxel at or above that plane, taken
 from a table of four plane starts, which is looked up for one row a cycle, the
 next in turn that still searches for its head. The table also gives the end of
 a plane, the next plane's start, to a row whose range lies above the plane's
-last y, and each end of list carries its last voxel's y for the list's last
-plane. A hit also serves the rows of that dx above it at the same center. A
-plane scout fills the table. It reads the ring in order ahead of the rows and
+last y, and for the list's last plane the scout, waiting at the list's end,
+gives its last voxel's y. A hit also serves the rows of that dx above it at
+the same center. A plane scout fills the table. It reads the ring in order ahead of the rows and
 enters each voxel of the current list whose x differs from the voxel before
 it, so the table holds the plane starts nearest the release however many
 planes the ring holds. A row with dy = -1 or +1 whose compare passed a whole
-line below its range hands its scan to the seek, which reads the following
-lines up to one a cycle and moves the row, and the rows of its dx above it, to
-the first line that reaches its range. A takeover or a jump replaces the row's
+line below its range hands its scan, a cycle later, to the seek, which reads
+the following lines up to one a cycle. The first line that reaches the row's
+range goes into the line registers of the row and of the rows of its dx above
+it at the same center, which jump to its start in the next cycle. A takeover or a jump replaces the row's
 compare in that cycle. A row with dx = -1 parks, finishing a center at once
 with its pointer on the center, when a probe of the plane table tells that
 plane x - 1 holds nothing that this or a later center of plane x reads and
-plane x + 1 no voxel at or below y + 1, and the row holds no recorded key. No
+plane x + 1 no voxel at or below y + 1, and the row holds no recorded key; a
+row in the list's last plane does not park. No
 later center needs the keys that it passes, so the release follows the
 centers through the plane. A row walker reads the ring ahead of the centers
 and follows the lines whose last key holds one (x, y). The row with dx = 0,
@@ -465,7 +467,7 @@ Sizing parameter
 16/C cycles in a partition. The map generator's schedule is sized for C = 4.
 At C = 8 a center with n matches takes at least 2n cycles, and a list at most
 the 4n cycles a center of C = 4: every case of the cycle model (Coordinate
-bank schedule, Figures) takes 0.50 to 0.85 of 4n a center at C = 8, those that
+bank schedule, Figures) takes 0.50 to 0.83 of 4n a center at C = 8, those that
 miss 4n at C = 4 included.
 The value of C is set after the first synthesis to bring the partition
 nearest 23,000 cells.
@@ -596,8 +598,9 @@ tall and the die 260.388 x 306.180 um (runs r11 and r12); since the
 register arrays are mapped word by word (run r13), the synthesized area gives
 a band of 125.280 um and a die of 260.388 x 306.720 um. The map generator's
 sparse-list mend (commit ee72546) added 2.2% of synthesized cell area, which
-needs a band of 128.1 um at 43%: the fixed band is planned at 44%, where it
-needs 125.2 um. Voxel port,
+needs a band of 128.1 um at 43%, and the registered seek find (commit
+8f58d11) 125.362 um at 44%: the fixed band is planned at 45%, where it needs
+122.6 um. Voxel port,
 clock and reset pins are on the west edge, the result port on the east edge,
 and the test and scan ports at the south end of the lower channel. The
 partitions route on M1 to M6 with supply pins on M6; the top routes signals on
@@ -833,11 +836,11 @@ Sizes
 level                  estimate   ceiling   measured
 =====================  =========  ========  ==========================================
 sce_partition (C = 4)  23,000     46,000    16,816 cells (synthesis, run r28)
-pekan_sce own logic    16,000     48,000    47,698 cells (synthesis, commit ee72546)
+pekan_sce own logic    16,000     48,000    47,714 cells (synthesis, commit 8f58d11)
 =====================  =========  ========  ==========================================
 
 Synthesis leaves out ABC's buffers, which placement would remove first thing.
-The top's own logic is about 47,700 synthesized cells, 302 below the
+The top's own logic is about 47,700 synthesized cells, 286 below the
 ceiling; it was 45,362 before the sparse-list mend (run r29), whose seek,
 memo, plane ends, center starts and parking probe added the rest. The
 estimate of 16,000 in the statement of work was made before the map generator

@@ -71,20 +71,21 @@ then runs the bounded task on the RTL as it stands, and then the proof task.
 Status
 ------
 
-The bounded task fails on the clean RTL at step 13 (after about 170 seconds),
-on `behind_passes`, `behind_moves` and `behind_flag` of row 0, since a
-dx = -1 row finishes a marked center at once (Coordinate bank schedule,
-Planes beside empty planes). Free keys put the head of the rows with dx = -1
-at sequence 3, past the next center at 2, which carries a skip mark. The skip
-parks the rows on that center, below the pointer that the release had
-already taken as their hold, and the release then moves to 3. With keys in
-order the head of a dx = -1 row lies at or below its center (by reasoning,
-not proved), so a skip never
-moves a row back; the model's free keys do not give that order. A skip that
-keeps the pointer when the marked center lies below it would remove the
-case. The fault case first fails at cycle 13, and a cover run first reached
-an overflow release at cycle 17, so even a passing bound would reach only the
-first release moves after reset and no overflow release.
+The bounded task fails on the RTL of commit 8f58d11 at step 13 (after
+about 330 seconds), on `behind_passes`, `behind_moves` and `behind_flag` of
+rows 0 to 3 and `behind_passes` and `behind_moves` of row 4. Free keys put
+the head of these rows at sequence 4 for the center at 0. At the next
+centers, 1 and 2, rows 3 and 4 (dx = 0, dy = -1 and 0) start at the center
+and row 0 (dx = -1, dy = -1) parks on it (Coordinate bank schedule, Center
+starts and Parking), so each pointer moves back to 2, below the 4 that the
+release had already taken as their hold, and the release then moves to 3.
+With keys in order the head of each of these rows lies at or below its
+center (by reasoning, not proved), so a later center never lies below it and
+neither a center start nor parking moves a row back; the model's free keys
+do not give that order. The trace was read at rows 0, 3 and 4. The fault
+case first fails at cycle 13, and a cover run first reached an overflow
+release at cycle 17, so even a passing bound would reach only the first
+release moves after reset and no overflow release.
 
 The proof does not close. `abc pdr` proved none of the 27 assertions in the
 target's 20 minutes, nor in 40 minutes of an earlier run with a looser
