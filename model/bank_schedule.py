@@ -690,20 +690,24 @@ class MapGen:
                      and not self.eols and self.release == written),
         }
 
+        # every line that the seek compares goes, in its cycle, into the line
+        # registers of the rows that it serves, found or not, unless a row holds
+        # the key at its scan in a line after it
         takers = []
-        if seek.get("line") is not None:
+        if seek.get("arrive") is not None:
             seeker = self.rows[self.seek["row"]]
-            takers = [row for row in self.rows if not row.done and (row is seeker or (
-                row.dx == seeker.dx and row.dy > seeker.dy and row.slot == self.seek["slot"]))]
+            arrive = seek["arrive"][0]
+            takers = [row for row in self.rows if not row.done and (
+                not self.holds_line(row) or ((arrive - (row.next_index() >> 2)) & 511) < 256) and (
+                row is seeker or (row.dx == seeker.dx and row.dy > seeker.dy
+                                  and row.slot == self.seek["slot"]))]
 
         # commit rows
         self.new_records = []
         for row, result, target, jump in zip(self.rows, rows, moves, jumps):
             self.commit_row(row, result, target, jump, frozen, apply, victim_key, self.early)
-        # the line of a find goes, in its cycle, into the line registers of the
-        # rows that the find serves and that still search
         for row in takers:
-            row.line, row.keys, row.fill = seek["line"][0], list(seek["line"][1]), seek["line"][2]
+            row.line, row.keys, row.fill = seek["arrive"][0], list(seek["arrive"][1]), seek["arrive"][2]
         for row, donor in zip(self.rows, donors):
             row.donor = donor
         if apply:
@@ -804,6 +808,12 @@ class MapGen:
         return outputs
 
     # rows
+
+    @staticmethod
+    def holds_line(row):
+        """the row's line register holds the key at its scan"""
+        q = row.next_index()
+        return row.line == q >> 2 and (q & 3) < row.fill
 
     def evaluate_row(self, row, written, eol_known, eol, bus):
         result = {"compare": False, "request": None, "waiting": False, "done": False,
@@ -1022,21 +1032,18 @@ class MapGen:
             r["stop"] = True
             return r
         check = s["check"]
-        # a row that another source moved past the seek's line takes the seek with it
-        ahead = ((row.pointer >> 2) - check) & 511
-        if 0 < ahead < 256:
-            check = (row.pointer >> 2) & 511
-            s["check"] = check
+        # the row's line as it stands, which the seek follows at the cycle's end
+        r["pointer_line"] = (row.pointer >> 2) & 511
         def full(line):
             d = distance(written, (line * 4) & SEQ_MASK)
             return 4 <= d <= RING_DEPTH and not (eol_known and (eol >> 2) == (line & 511))
         if bus is not None and bus[0] == check and bus[2] == 4 and full(check):
             keys = bus[1]
+            r["arrive"] = bus
             if keys[3] < s["target"]:
                 r["check"] = (check + 1) & 511
             else:
                 r["found"] = (check * 4) & SEQ_MASK
-                r["line"] = bus
             return r
         if not full(check):
             r["found"] = (check * 4) & SEQ_MASK
@@ -1059,12 +1066,17 @@ class MapGen:
         self.seek_hit = None
         if s is not None and seek["found"] is not None and not seek["stop"]:
             self.seek_hit = (s["row"], s["slot"], seek["found"])
+        # a seek that finds its line is free from the next cycle
+        free = s is None or seek["stop"]
         if s is not None:
             if seek["stop"] or seek["found"] is not None:
                 self.seek = None
             else:
-                if seek["check"] is not None:
-                    s["check"] = seek["check"]
+                check = seek["check"] if seek["check"] is not None else s["check"]
+                # a row that another source moved past the seek's next line takes
+                # the seek with it, from the next cycle
+                ahead = (seek["pointer_line"] - check) & 511
+                s["check"] = seek["pointer_line"] if 0 < ahead < 256 else check
         # a row with dy = -1 or +1 whose compare passed a whole line below its
         # range hands its scan over in the next cycle, when it still searches;
         # the first such row in row order
@@ -1072,7 +1084,7 @@ class MapGen:
                            if row.dy != 0 and not frozen and rows[row.index]["compare"]
                            and not rows[row.index]["done"] and not rows[row.index]["found"]
                            and not row.empty and jumps[row.index] is None]
-        if self.seek is None and not frozen and starter is not None:
+        if free and not frozen and starter is not None:
             self.seek = starter
 
     # row walker: finds the line where the row of the last line's slot 3 ends,

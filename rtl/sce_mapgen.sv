@@ -251,6 +251,7 @@ module sce_mapgen
   logic [ROWS-1:0] seek_sel;
   logic [2:0] seek_slot;
   logic seek_found;
+  logic seek_on;
   logic seek_arrive;
   logic hit_valid;
   logic [ROWS-1:0] hit_sel;
@@ -301,16 +302,17 @@ module sce_mapgen
     assign target_index = row_target[r][1:0];
     assign room = slot_distance(tail, row_target[r]);
 
-    // a find of the seek serves its row and the rows of the same dx above it
-    // at the same center: in its cycle they take the line that brought it, and
-    // in the next they jump to it. A table hit, in a cycle without a find,
-    // serves the same way.
-    logic line_take;
+    // the seek serves its row and the rows of the same dx above it at the same
+    // center: each line that it compares goes into their line registers in its
+    // cycle (line_offer), found or not, and a find moves them to its start in
+    // the next cycle. A table hit, in a cycle without a find, serves the same
+    // way.
+    logic line_offer;
     logic hit_serves;
     logic table_serves;
 
-    assign line_take = seek_found && seek_arrive
-                       && (seek_sel[r] || (((seek_sel & below_in_group(r)) != '0) && (row_slot[r] == seek_slot)));
+    assign line_offer = seek_on && seek_arrive
+                        && (seek_sel[r] || (((seek_sel & below_in_group(r)) != '0) && (row_slot[r] == seek_slot)));
     assign hit_serves = hit_sel[r] || (((hit_sel & below_in_group(r)) != '0) && (row_slot[r] == hit_slot));
     assign table_serves = jump_valid && ((jump_row == 4'(r))
                                          || ((jump_group == 2'(r / 3)) && (4'(r) > jump_row) && (row_slot[r] == jump_slot)));
@@ -368,7 +370,7 @@ module sce_mapgen
       .memo_pointer(memo_pointer),
       .memo_lower(memo_lower),
       .jump_hit(hit_valid ? hit_serves : table_serves),
-      .line_take(line_take),
+      .line_offer(line_offer),
       .jump_seq(merged_jump_seq),
       .probe_x(probe_x),
       .probe_known(probe_known),
@@ -495,13 +497,13 @@ module sce_mapgen
   logic [8:0] seek_follow_gap;
   logic [8:0] check_line;
   logic [8:0] check_after;
+  logic [8:0] check_next;
   logic check_full;
   logic after_full;
   logic seek_below;
   logic seek_advance;
   logic seek_request;
   logic [8:0] seek_request_line;
-  logic seek_on;
   logic check_on_way;
   logic after_on_way;
 
@@ -530,10 +532,12 @@ module sce_mapgen
 
   assign seek_stop = ((seek_sel & (row_done | row_found | row_behind)) != '0) || (sel_slot != seek_slot);
   assign seek_on = seek_valid && !seek_stop;
-  // a row that another source moved past the seek's line takes the seek with it
-  assign seek_follow_gap = seek_pointer_line - seek_check;
-  assign check_line = ((seek_follow_gap != '0) && !seek_follow_gap[8]) ? seek_pointer_line : seek_check;
+  // the seek's line is a register: a row that another source moved past the
+  // seek's next line takes the seek with it from the next cycle
+  assign check_line = seek_check;
   assign check_after = check_line + 9'd1;
+  assign check_next = seek_advance ? check_after : check_line;
+  assign seek_follow_gap = seek_pointer_line - check_next;
   assign check_full = line_full(check_line, seq_written, eol_known, eol_first);
   // with the seek's line written in full, the next line is too unless the
   // written pointer lies in it
@@ -575,7 +579,8 @@ module sce_mapgen
     end
   end
 
-  assign seek_start = !(seek_on && !seek_found) && !freeze && (ready_now != '0);
+  // a seek that finds its line is free from the next cycle
+  assign seek_start = !(seek_valid && !seek_stop) && !freeze && (ready_now != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -595,7 +600,7 @@ module sce_mapgen
       seek_slot <= start_slot;
       seek_check <= start_line;
     end else begin
-      seek_check <= seek_advance ? check_after : check_line;
+      seek_check <= ((seek_follow_gap != '0) && !seek_follow_gap[8]) ? seek_pointer_line : check_next;
     end
     hit_sel <= seek_sel;
     hit_slot <= seek_slot;

@@ -52,7 +52,7 @@ module sce_mapgen_row
   input  logic [28:0] memo_lower,
   input  logic jump_hit,
   input  logic [SEQ_BITS-1:0] jump_seq,
-  input  logic line_take,
+  input  logic line_offer,
 
   // the probe of the plane table, for the dx = -1 rows' parking
   input  logic [10:0] probe_x,
@@ -335,8 +335,14 @@ module sce_mapgen_row
   assign end_finish = !early_here && !freeze && !done && !behind && at_end;
   assign jump_now = !early_here && !freeze && active && !found && (take_donor || take_jump);
   assign compare_now = !early_here && !freeze && active && own_ready && !jump_now;
-  // the seek's find brings the row its line
-  assign store = !done && ((bus_valid && (bus_line == scan_line) && !own_ready) || line_take);
+  // the read of the scan's line loads the line register unless it holds the
+  // key at the scan, and so does a line that the seek compares for this row
+  // unless the register holds the key at the scan in a line after it
+  logic [8:0] offer_ahead;
+
+  assign offer_ahead = bus_line - scan_line;
+  assign store = !done && ((bus_valid && (bus_line == scan_line) && !own_ready)
+                           || (line_offer && (!own_ready || !offer_ahead[8])));
 
   // the first key of its (x, y) starts the rows with dx = 0 and dy = 0, and
   // with dy = -1 when row y - 1 holds no center: every key before it lies
