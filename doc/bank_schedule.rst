@@ -155,28 +155,30 @@ order that still searches hands it over, while the seek is free, with its
 lower bound and its pointer's line. The seek reads the lines from there,
 asking for the lower of the next two that is not already on its way, so that
 with the port free it reads a line a cycle, and compares the last key of each
-line that arrives, in order, with the row's lower bound. The first line whose
-last key reaches the range is a find. In the find's cycle the row and the
-rows of the same dx above it at the same center that have not finished load
-that
-line into their line registers, and in the next cycle they jump to its
-start, in place of a table hit, which then serves no row. The row does not
-ask for lines of its own while the seek serves it. The seek stops when its
-row finishes, finds its head, takes another center or falls behind the
-release, and at a line that is not yet written in full or holds the list
-end, where the row goes on from the line's start. A row that another source
-moves past the seek's line takes the seek with it.
+line that arrives, in order, with the row's lower bound. Each line that it
+compares goes, in its cycle, into the line registers of the row and of the
+rows of the same dx above it at the same center, unless a row's register
+already holds the key at its scan in a later line; the keys of a line below
+the range lie below all these rows' ranges. The first line whose last key
+reaches the range is a find: in the next cycle these rows jump to its start,
+in place of a table hit, which then serves no row, and the seek is free
+again. The row does not ask for lines of its own while the seek serves it.
+The seek stops when its row finishes, finds its head, takes another center
+or falls behind the release, and at a line that is not yet written in full
+or holds the list end, where the row goes on from the line's start. A row
+that another source moves past the seek's next line takes the seek with it
+from the next cycle.
 
 Figures
 -------
 
 Figures at C = 4 (four cycles per match) are from
 ``python3 model/bank_schedule.py --spot``, those at C = 8 (two cycles per
-match) from ``python3 model/bank_schedule.py --spot --channels 8``, with the
-commit 8f58d11. C4 cyc and C8 cyc
-are cycles per voxel, C4 rat and C8 rat their ratio to 16n/C. Writes and the
-reads of the rows, the center fetch, the plane scout, the row walker and the
-seek are line accesses per voxel at C = 4.
+match) from ``python3 model/bank_schedule.py --spot --channels 8``, at
+commit 547535f. C4 cyc and C8 cyc are cycles per voxel, C4 rat and C8 rat
+their ratio to 16n/C. Writes and the reads of the rows, the center fetch, the
+plane scout, the row walker and the seek are line accesses per voxel at
+C = 4.
 
 The cases are a 10 x 10 x 10 block (dense), 4,000 voxels without neighbors over
 400 planes (sparse), ground with a wall of 40 voxels in one plane (wall), flat
@@ -200,45 +202,45 @@ after three planes in five, one voxel at a random (y, z) in the plane between
 ============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====  ======  =====
 case          voxels  n      C4 cyc   C4 rat   C8 cyc   C8 rat   writes  rows   center  scout  walker  seek
 ============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====  ======  =====
-dense         1,000   21.95  87.81    1.0000   43.90    1.0000   0.250   11.85  0.001   0.222  0.337   0.199
-sparse        4,000   1.00   4.004    1.0009   3.196    1.5981   0.370   0.984  0.001   0.240  0.000   0.392
-wall          1,100   8.81   35.22    1.0000   17.95    1.0195   0.290   4.387  0.001   0.245  0.250   0.483
-even x        2,400   1.00   4.000    1.0000   2.997    1.4985   0.250   0.549  0.000   0.208  0.038   0.274
-long rows     2,400   1.00   4.000    1.0000   2.997    1.4983   0.250   0.395  0.000   0.170  0.273   0.141
-short planes  2,400   1.00   4.000    1.0001   2.995    1.4977   0.250   0.584  0.000   0.245  0.002   0.130
-isolated      4,000   1.00   4.010    1.0026   3.302    1.6510   0.372   1.444  0.003   0.248  0.010   0.377
-plane pairs   2,400   1.96   7.902    1.0080   4.840    1.2346   0.274   1.397  0.000   0.254  0.290   0.325
-fourth rows   2,400   2.97   11.87    1.0000   6.387    1.0758   0.274   1.502  0.000   0.246  0.275   0.117
-lone voxels   2,306   1.00   4.000    1.0000   2.988    1.4939   0.282   0.574  0.000   0.261  0.290   0.146
-staggered     2,400   1.00   4.000    1.0000   2.994    1.4971   0.274   0.540  0.000   0.255  0.290   0.084
-rows 1        2,400   3.01   12.07    1.0032   6.563    1.0906   0.353   1.666  0.000   0.304  0.212   0.266
-rows 2        2,400   3.00   12.06    1.0050   6.615    1.1024   0.362   1.663  0.001   0.282  0.244   0.252
-rows 3        2,400   3.32   13.40    1.0089   7.429    1.1185   0.328   2.135  0.003   0.273  0.140   0.383
-scatter 4     2,400   1.57   6.282    1.0004   3.895    1.2403   0.421   2.101  0.002   0.258  0.012   0.377
-scatter 5     2,400   1.13   4.508    1.0004   3.235    1.4357   0.395   1.479  0.000   0.258  0.046   0.419
-rows 14       2,400   3.74   15.04    1.0055   8.110    1.0845   0.307   2.255  0.000   0.263  0.263   0.336
-rows 15       2,400   2.78   11.15    1.0039   6.259    1.1267   0.313   1.663  0.001   0.258  0.227   0.283
-planes 6      2,400   5.57   22.38    1.0040   11.35    1.0185   0.501   3.265  0.003   0.257  0.152   0.425
-planes 7      2,400   6.12   24.52    1.0013   12.35    1.0084   0.475   3.474  0.002   0.258  0.172   0.352
-walls 8       2,400   7.46   29.85    1.0000   14.96    1.0026   0.397   4.117  0.000   0.258  0.264   0.445
-walls 9       2,400   8.24   32.95    1.0000   16.55    1.0045   0.378   4.609  0.000   0.258  0.282   0.431
-lone 1        2,400   1.00   4.314    1.0732   3.350    1.6669   0.279   0.617  0.000   0.256  0.279   0.208
-lone 2        2,400   1.00   4.322    1.0751   3.271    1.6273   0.279   0.624  0.000   0.258  0.282   0.208
+dense         1,000   21.95  87.81    1.0000   43.90    1.0000   0.250   11.85  0.001   0.222  0.337   0.193
+sparse        4,000   1.00   4.004    1.0009   3.197    1.5984   0.370   0.985  0.001   0.241  0.000   0.362
+wall          1,100   8.81   35.22    1.0000   17.99    1.0215   0.290   4.356  0.001   0.245  0.250   0.463
+even x        2,400   1.00   4.000    1.0000   2.997    1.4985   0.250   0.550  0.000   0.208  0.038   0.274
+long rows     2,400   1.00   4.000    1.0000   2.995    1.4977   0.250   0.395  0.000   0.170  0.273   0.095
+short planes  2,400   1.00   4.003    1.0006   2.994    1.4971   0.250   0.583  0.000   0.245  0.002   0.133
+isolated      4,000   1.00   4.011    1.0028   3.306    1.6529   0.373   1.377  0.002   0.248  0.296   0.321
+plane pairs   2,400   1.96   7.900    1.0077   4.795    1.2231   0.274   1.356  0.000   0.255  0.291   0.300
+fourth rows   2,400   2.97   11.87    1.0000   6.394    1.0771   0.274   1.461  0.000   0.251  0.276   0.128
+lone voxels   2,306   1.00   4.000    1.0000   2.989    1.4944   0.282   0.532  0.000   0.261  0.291   0.173
+staggered     2,400   1.00   4.000    1.0000   2.994    1.4971   0.274   0.530  0.000   0.255  0.291   0.109
+rows 1        2,400   3.01   12.07    1.0029   6.569    1.0915   0.353   1.631  0.000   0.304  0.215   0.274
+rows 2        2,400   3.00   12.05    1.0046   6.594    1.0990   0.362   1.643  0.001   0.282  0.245   0.261
+rows 3        2,400   3.32   13.39    1.0082   7.415    1.1164   0.328   2.094  0.002   0.273  0.140   0.383
+scatter 4     2,400   1.57   6.282    1.0003   3.887    1.2378   0.421   2.105  0.002   0.258  0.012   0.340
+scatter 5     2,400   1.13   4.508    1.0004   3.230    1.4332   0.395   1.483  0.000   0.258  0.047   0.363
+rows 14       2,400   3.74   15.04    1.0054   8.096    1.0826   0.307   2.214  0.000   0.263  0.263   0.333
+rows 15       2,400   2.78   11.15    1.0037   6.253    1.1256   0.313   1.647  0.001   0.258  0.225   0.284
+planes 6      2,400   5.57   22.37    1.0036   11.33    1.0168   0.501   3.235  0.003   0.258  0.152   0.392
+planes 7      2,400   6.12   24.52    1.0011   12.35    1.0084   0.475   3.462  0.002   0.258  0.172   0.326
+walls 8       2,400   7.46   29.85    1.0000   14.96    1.0026   0.397   4.076  0.000   0.257  0.264   0.427
+walls 9       2,400   8.24   32.95    1.0000   16.55    1.0046   0.378   4.582  0.000   0.258  0.282   0.415
+lone 1        2,400   1.00   4.289    1.0670   3.341    1.6621   0.279   0.540  0.001   0.257  0.282   0.239
+lone 2        2,400   1.00   4.310    1.0720   3.296    1.6399   0.279   0.549  0.000   0.258  0.285   0.240
 ============  ======  =====  =======  =======  =======  =======  ======  =====  ======  =====  ======  =====
 
-With n = 1 the isolated case uses 2.5 line accesses per voxel, against the
+With n = 1 the isolated case uses 2.6 line accesses per voxel, against the
 four cycles that such a voxel is given. At C = 4 every case but lone 1 and
 lone 2 is within 1% of 4n, the sparse-row cases among them. The top's bench
 measures the sparse-row lists at the ports (``make check-sparse-rows``): plane
-pairs 1.0097, fourth rows, lone voxels and staggered planes 1.0000, and its
-three lists of random rows 1.0081, 1.0089 and 1.0064 (commit 8f58d11).
+pairs 1.0081, fourth rows, lone voxels and staggered planes 1.0000, and its
+three lists of random rows 1.0085, 1.0084 and 1.0063 (commit 547535f).
 
-Lone 1 and lone 2 miss 4n by 7.3% and 7.5%. In lone 1 the lone voxel
+Lone 1 and lone 2 miss 4n by 6.7% and 7.2%. In lone 1 the lone voxel
 (805, 26, 12) lies within the rows of plane 806 (y 10 to 42), so the rows with
 dx = -1 of plane 806 do not park. Past y = 27 they find plane 805 passed and
 hold the release on the start of plane 806 for the rest of the plane. The
-ring then fills, and the center (807, 49, 55) waits 417 cycles for its rows with dx = +1, which
-read the last rows of plane 808, 672 voxels after its start. Such lists are
+ring then fills, and the center (807, 49, 55) waits 343 cycles for its rows
+with dx = +1, which read the last rows of plane 808, 672 voxels after its start. Such lists are
 legal, so the throughput target is not met for every list.
 
 At C = 8 the schedule is the one sized for C = 4. A center takes at least 2n

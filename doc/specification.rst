@@ -315,9 +315,10 @@ enters each voxel of the current list whose x differs from the voxel before
 it, so the table holds the plane starts nearest the release however many
 planes the ring holds. A row with dy = -1 or +1 whose compare passed a whole
 line below its range hands its scan, a cycle later, to the seek, which reads
-the following lines up to one a cycle. The first line that reaches the row's
-range goes into the line registers of the row and of the rows of its dx above
-it at the same center, which jump to its start in the next cycle. A takeover or a jump replaces the row's
+the following lines up to one a cycle. Each line that the seek compares goes
+into the line registers of the row and of the rows of its dx above it at the
+same center, and the first that reaches the row's range moves them to its
+start in the next cycle. A takeover or a jump replaces the row's
 compare in that cycle. A row with dx = -1 parks, finishing a center at once
 with its pointer on the center, when a probe of the plane table tells that
 plane x - 1 holds nothing that this or a later center of plane x reads and
@@ -836,11 +837,11 @@ Sizes
 level                  estimate   ceiling   measured
 =====================  =========  ========  ==========================================
 sce_partition (C = 4)  23,000     46,000    16,816 cells (synthesis, run r28)
-pekan_sce own logic    16,000     48,000    47,714 cells (synthesis, commit 8f58d11)
+pekan_sce own logic    16,000     48,000    47,682 cells (synthesis, commit 547535f)
 =====================  =========  ========  ==========================================
 
 Synthesis leaves out ABC's buffers, which placement would remove first thing.
-The top's own logic is about 47,700 synthesized cells, 286 below the
+The top's own logic is about 47,700 synthesized cells, 318 below the
 ceiling; it was 45,362 before the sparse-list mend (run r29), whose seek,
 memo, plane ends, center starts and parking probe added the rest. The
 estimate of 16,000 in the statement of work was made before the map generator

@@ -432,3 +432,25 @@ commit that first held them.
      - 0 under 18 nm on M1 to M3 in both final GDS (``make check-metal-space``); the ECO's database had one 15 nm M3 gap (two markers), mended by 11_space_repair
      - --
      - partition SIGNOFF PASS (28); the fault of a build of ee55a2d (M3 gap at 179.632, 204.644 um) reproduced and mended by the new spacing repair; top SIGNOFF PASS (29); grid, routing, LVS and IR pass with the ECO's orientation step
+   * - r36
+     - pekan_sce, C = 4 (an earlier build's partition)
+     - 8f58d11 (runs/r36_r37_top_timing.rst)
+     - global route, stopped at its repair
+     - -209.8 (global placement), -37.8 and -57.1 mbist (detailed placement), -198.1 (clock tree), -291.4 (global route, before repair)
+     - -9,702.9 (clock tree)
+     - +11.6 ps (clock tree, FF)
+     - 0
+     - not run
+     - 60,451 (77%, clock tree)
+     - the seek's find reaches the enables of the rows' line-register clock gates, whose clock arrives 188 ps early; led to commit 547535f
+   * - r37
+     - pekan_sce, C = 4 (an earlier build's partition)
+     - 547535f (runs/r36_r37_top_timing.rst)
+     - global route, stopped at its repair
+     - -247.5 (global placement), -123.5 and -152.6 mbist (detailed placement), -185.5 (clock tree), -273.0 (global route, before repair)
+     - -15,932.3 (clock tree)
+     - +15.0 ps (clock tree, FF)
+     - 0
+     - not run
+     - 60,462 (77%, clock tree)
+     - no clock-gate enable among the worst paths; the bank-to-``seek_check`` path and the rows' compare logic (727 endpoints below zero by hand) miss setup; a form of the seek that chose after the compare placed better but counted 48,078 cells, over the ceiling, and was not kept

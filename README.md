@@ -23,9 +23,9 @@ top's spacing repair, final and GDS stages at commit ae1e699), and ran
 | target | required | measured | run |
 |---|---|---|---|
 | clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +15.4 ps (mbist), hold +10.4 ps (FF), sign-off; top: setup +1.0 ps at SS in func and mbist, +19.0 ps in shift, hold +8.2 ps (FF), sign-off | r35 |
-| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 on the workload (4.0068 cycles per match, C = 4); sparse lists A, B and C 0.9996, 0.9996 and 1.0053; sparse-row lists D to G 1.0097, 1.0000, 1.0000 and 1.0000, random rows 1.0081, 1.0089 and 1.0064; not met on lists with lone voxels within the rows of the plane after them, up to 1.0751 in the cycle model (Known weaknesses) | bench at commit 8f58d11 (every bench run of designs/pekan_sce.json); cycle model's spot cases |
+| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 on the workload (4.0068 cycles per match, C = 4); sparse lists A, B and C 0.9996, 0.9996 and 1.0054; sparse-row lists D to G 1.0081, 1.0000, 1.0000 and 1.0000, random rows 1.0085, 1.0084 and 1.0063; not met on lists with lone voxels within the rows of the plane after them, up to 1.0720 in the cycle model (Known weaknesses) | bench at commit 547535f (every bench run of designs/pekan_sce.json); cycle model's spot cases |
 | partition cells | about 23,000 (ceiling 46,000) | 16,816 synthesized | r28, r29 sign-off |
-| top's own cells | about 16,000; sign-off ceiling 48,000 | 47,714 synthesized (45,362 before commit ee72546, r29) | synthesis of commit 8f58d11 |
+| top's own cells | about 16,000; sign-off ceiling 48,000 | 47,682 synthesized, buffers and ties aside (45,362 before commit ee72546, r29) | synthesis of commit 547535f, `signoff run --only size` |
 | SLVT share | at most 25% | partition 9.9% of 18,392 cells, top 10.3% of 55,016 | r35 final DEFs (`make check-floorplan`) |
 | outlines | fixed at RTL freeze | partition 123.714 x 89.640 um (52.6% utilization, r28 sign-off); top 260.388 x 306.720 um, its band needing 125.3 of 125.280 um at the planned 43% (within the floorplan's rounding) | r28, r29 |
 | mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20; top 29 of 30, 19 of 20 (r35); top at commit a41b020 29 of 30, 18 of 20 | r35 sign-off; `signoff run --only design,bench,coverage,mutants` at a41b020 |
@@ -34,20 +34,27 @@ top's spacing repair, final and GDS stages at commit ae1e699), and ran
 | power at TT on the power virus | | partition 22.86 mW; top 142.0 mW | r35 |
 | combined IR drop at 1.25 times the power virus | 3% per rail | VDD 1.503%, VSS 1.511% | r35, `make check-ir-combined` |
 | sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks) | r35 |
-| own checks | pass, each failing on its bad cases | at commit 8f58d11, `check-sparse-rows` and `check-behind` passed (every bench run), `check-behind` rejected its bad case, and the floorplan cases rejected theirs; in r35, `check-metal-space` found no M1 to M3 gap under 18 nm in either final GDS and rejected its bad cases; flat timing passed (setup +1.0 ps, shift +19.0 ps, hold +8.2 ps) and rejected its four bad cases; `check-behind`, the scan flush and the BIST on the linked final netlists, the reset check, the floorplan and GDS checks and their cases, the partition grid case and `check-ir-combined` passed and rejected theirs; `check-sparse-rows` failed on that RTL | r35; commits a41b020 and 8f58d11 |
+| own checks | pass, each failing on its bad cases | at commit 547535f's map generator, `check-sparse-rows` and `check-behind` passed (every bench run) and `check-behind` rejected its bad case; at commit 8f58d11 the floorplan cases rejected theirs; in r35, `check-metal-space` found no M1 to M3 gap under 18 nm in either final GDS and rejected its bad cases; flat timing passed (setup +1.0 ps, shift +19.0 ps, hold +8.2 ps) and rejected its four bad cases; `check-behind`, the scan flush and the BIST on the linked final netlists, the reset check, the floorplan and GDS checks and their cases, the partition grid case and `check-ir-combined` passed and rejected theirs; `check-sparse-rows` failed on that RTL | r35; commits a41b020 and 8f58d11 |
 
 Status
 ------
 
 The RTL changed at commit ee72546, for the map generator's throughput on
-sparse lists (failing `make check-sparse-rows`), and at commit 8f58d11, for
-the setup miss of -954.6 ps that placement of commit ee72546 gave through
-the seek (its find is now registered). That RTL has not been laid out or
-signed off: every layout, timing, power and sign-off figure here is of run
-r35, of the RTL before it. The partition's RTL did not change. The top's
-function checks (every bench run) and the unit bench of the map generator
-passed on commit 8f58d11, and its synthesis fits the top's fixed band only
-at a planned utilization of 45%, not 43% (specification, Floorplan).
+sparse lists (failing `make check-sparse-rows`), and at commits 8f58d11 and
+547535f, for the setup misses that placement of the commit before gave in
+the seek (runs/r36_r37_top_timing.rst). That RTL has not been routed or
+signed off: every routing, timing, power and sign-off figure here is of run
+r35, of the RTL before it, unless r36 or r37 is named. Its timing is not
+closed: after the clock tree, run r37 (commit 547535f) misses setup by
+185.5 ps from a key bank to the seek's line register and, by an STA of the
+tree's database by hand, by up to 209.6 ps in the rows' compare logic
+(`behind`, records, pointers), where run
+r29 read +0.2 ps at the same stage; the runs stopped before detailed
+routing. The partition's RTL did not change. The top's function checks
+(every bench run), `check-sparse-rows`, `check-behind` and the unit bench
+of the map generator passed on commit 547535f, and its synthesis fits the
+top's fixed band only at a planned utilization of 45%, not 43%
+(specification, Floorplan).
 
 Run r35 (runs/r35_closing_run.rst) built both levels from an empty build/.
 A build of commit ee55a2d had left one M3 gap of 15 nm at (179.632,
@@ -74,7 +81,7 @@ not by `make signoff`.
 The map generator now meets its throughput target on the sparse-row lists D
 to G and the random-row lists, at the top's ports, but not on every list:
 lists with a lone voxel within the rows of the plane after it miss it by up
-to 7.5% in the cycle model (Known weaknesses). signoff/pending lists every
+to 7.2% in the cycle model (Known weaknesses). signoff/pending lists every
 open item of `signoff`.
 
 The function checks of the top passed on commit a882ae0 in a `signoff run
@@ -106,10 +113,10 @@ with it (specification, Floorplan): `sce_partition` 123.714 x 89.640 um and
 `pekan_sce` 260.388 x 306.720 um, set as numbers in each level's settings.
 The floorplan stage stops when the content no longer fits them at the
 planned utilization, 53% for the partition and 45% for the top's band (43%
-before commit ee72546). The top's own logic (47,714 synthesized cells at
-commit 8f58d11) is larger than the statement of work's estimate of 16,000,
+before commit ee72546). The top's own logic (47,682 synthesized cells at
+commit 547535f) is larger than the statement of work's estimate of 16,000,
 which was made before the map generator was designed (specification, Sizes).
-It is within sign-off's ceiling of 48,000, by 286 cells. Synthesis leaves out ABC's fanout
+It is within sign-off's ceiling of 48,000, by 318 cells. Synthesis leaves out ABC's fanout
 buffers, which placement removed first thing at both levels; with them the
 top counted 50,704 cells before commit ee72546.
 
@@ -118,7 +125,7 @@ Known weaknesses
 
 - The throughput target is not met for every list. In the cycle model's spot
   cases lone 1 and lone 2 (planes two x apart, with one voxel at a random
-  (y, z) between three planes in five) take 1.0732 and 1.0751 times 16n/C
+  (y, z) between three planes in five) take 1.0670 and 1.0720 times 16n/C
   at C = 4: where a lone voxel lies within the rows of the plane after it,
   the rows with dx = -1 of that plane do not park, hold the release on the
   plane's start for the rest of the plane, and the ring fills (Coordinate
@@ -129,16 +136,19 @@ Known weaknesses
   the 4n cycles a center of C = 4; centers with one match take about three
   cycles, against two (specification, Sizing parameter). That a list takes at
   most 4n a center at C = 8 rests on these cases, not on a proof.
-- The top's synthesized logic, 47,714 cells at commit 8f58d11, is 286 cells
+- The top's synthesized logic, 47,682 cells at commit 547535f, is 318 cells
   under sign-off's ceiling, and its band is planned at 45% utilization in
-  the fixed outline. Neither the placement, routing and timing of this RTL
-  nor the area that repair adds has been seen.
+  the fixed outline. Small RTL changes moved the count by up to 400 cells:
+  a form of the seek's line register that chose after the compare counted
+  48,078 and failed the size check (runs/r36_r37_top_timing.rst).
+- The top's timing with the mended map generator is not closed, and that
+  RTL has not been routed (Status; runs/r36_r37_top_timing.rst).
 - Mutants that no bench run catches. In the top, with every run of the
   bench: 17 of all (a key bank's BIST chip enable) and 98 of control (map
   generator row logic), and at commit a41b020 also 99 of control (row 8's
   `early_here` left out of its `compare_now`), which the map generator's
   unit bench, cycle for cycle, did not catch either on any of its 28 cases
-  at commit 8f58d11. In the partition: 90 and 102 of control (the BIST's
+  at commit 547535f. In the partition: 90 and 102 of control (the BIST's
   `ending`, the weight store's `half0_pending`). Each has a written argument
   in the bench (tb/pekan_sce_tb.sv, tb/sce_mapgen_row_checks.sv) that no
   output can show it. The top's mutant 104 (row 8's `slot` moving without
@@ -149,7 +159,7 @@ Known weaknesses
   (model/result_timing.py). Its result cycles rest on a latency of 20 cycles
   measured on the RTL, and the list was chosen with the mutant known, so a
   change to the list or to the map generator must be checked against the
-  mutant again. At commit 8f58d11 the `core_reset` run still failed with the
+  mutant again. At commit 547535f the `core_reset` run still failed with the
   mutant written into row 8 by hand (a packet taken a cycle after the cycle
   model's edge).
 - A map generator row's registered `behind` flag is correct only if the
@@ -158,7 +168,7 @@ Known weaknesses
   bench run and shows the assertion failing on a bad bench. It is not part of
   `signoff`'s bench. `make check-behind-proof` (formal/) states it for
   SymbiYosys on the unchanged RTL and fails, since no proof closes. Its
-  bounded check fails at step 13 on commit 8f58d11, where the model's
+  bounded check fails at step 13 on commit 547535f, where the model's
   unordered keys put rows' heads past the next centers, so that a center
   start or a dx = -1 row's parking moves the row's pointer back below the
   hold that the release already took; with keys in order this cannot happen

@@ -71,18 +71,22 @@ then runs the bounded task on the RTL as it stands, and then the proof task.
 Status
 ------
 
-The bounded task fails on the RTL of commit 8f58d11 at step 13 (after
-about 330 seconds), on `behind_passes`, `behind_moves` and `behind_flag` of
-rows 0 to 3 and `behind_passes` and `behind_moves` of row 4. Free keys put
-the head of these rows at sequence 4 for the center at 0. At the next
-centers, 1 and 2, rows 3 and 4 (dx = 0, dy = -1 and 0) start at the center
-and row 0 (dx = -1, dy = -1) parks on it (Coordinate bank schedule, Center
-starts and Parking), so each pointer moves back to 2, below the 4 that the
-release had already taken as their hold, and the release then moves to 3.
-With keys in order the head of each of these rows lies at or below its
-center (by reasoning, not proved), so a later center never lies below it and
-neither a center start nor parking moves a row back; the model's free keys
-do not give that order. The trace was read at rows 0, 3 and 4. The fault
+The bounded task fails on the RTL of commit 547535f at step 13 (after 227
+seconds in `make check-behind-proof`'s script),
+on `behind_passes`, `behind_moves` and `behind_flag` of rows 0 to 4. Free
+keys put the head of these rows past the next centers: row 4 (dx = 0,
+dy = 0) stands at sequence 4 for the center at 0, starts at the center at 1
+and then at 2 (Coordinate bank schedule, Center starts), and row 0
+(dx = -1, dy = -1) stands at 4 for the center at 1 and parks on the center
+at 2 (Parking). Each pointer moves back to 2, below the 4 that the release
+had already taken as their hold, and the release then moves to 3. The same
+failure, at the same step, was read on the RTL of commit 8f58d11 at rows 0,
+3 and 4. The trace of commit 547535f was read at rows 0 and 4. With keys in
+order the head of each of these rows lies at or below its center (by
+reasoning, not proved), so a later center never lies below it and neither a
+center start nor parking moves a row back; the model's free keys do not give
+that order. The fault case failed on the RTL of commit 547535f, as it must,
+after 243 seconds. The fault
 case first fails at cycle 13, and a cover run first reached an overflow
 release at cycle 17, so even a passing bound would reach only the first
 release moves after reset and no overflow release.
