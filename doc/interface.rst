@@ -84,8 +84,9 @@ map generator, where C is ``IC_PER_CYCLE`` (4 in this design, so 4n cycles),
 and results leave at that rate, within 1% over every case of the Coordinate
 bank schedule's figures but two. In those two, lists in which a lone voxel
 between two full planes lies within the rows of the plane after it, results
-leave up to 7.2% slower than 4n a center (Coordinate bank schedule, Figures).
-At C = 8 a center takes at least 2n cycles and a list at most 4n a center
+leave up to 7.2% slower than 4n a center (Coordinate bank schedule, Figures),
+and other lists of that kind up to 9.1% slower in the cycle model (README,
+Known weaknesses). At C = 8 a center takes at least 2n cycles and a list at most 4n a center
 (specification, Sizing parameter).
 
 Partition ports

@@ -129,11 +129,15 @@ Known weaknesses
   at C = 4: where a lone voxel lies within the rows of the plane after it,
   the rows with dx = -1 of that plane do not park, hold the release on the
   plane's start for the rest of the plane, and the ring fills (Coordinate
-  bank schedule, Figures). These lists are not on the top's bench; the
-  interface's Result stream description names them. Not mended.
+  bank schedule, Figures). Of 40 lists that the model's `random_lone_list`
+  draws (seeds 1 to 40, run by hand through the model at commit 547535f),
+  29 miss 1.01, the worst (seed 31) at 1.0909. These lists are not on the
+  top's bench; the interface's Result stream description names them. Not
+  mended.
 - The map generator's schedule is sized for C = 4. At C = 8 a center takes
   at least 2n cycles, and every case of the cycle model takes 0.50 to 0.83 of
-  the 4n cycles a center of C = 4; centers with one match take about three
+  the 4n cycles a center of C = 4 (the 40 random lone-voxel lists above 0.75
+  to 0.84, run by hand); centers with one match take about three
   cycles, against two (specification, Sizing parameter). That a list takes at
   most 4n a center at C = 8 rests on these cases, not on a proof.
 - The top's synthesized logic, 47,682 cells at commit 547535f, is 318 cells
