@@ -28,8 +28,8 @@ top's spacing repair, final and GDS stages at commit ae1e699), and ran
 | top's own cells | about 16,000; sign-off ceiling 48,000 | 47,682 synthesized, buffers and ties aside (45,362 before commit ee72546, r29) | synthesis of commit 547535f, `signoff run --only size` |
 | SLVT share | at most 25% | partition 9.9% of 18,392 cells, top 10.3% of 55,016 | r35 final DEFs (`make check-floorplan`) |
 | outlines | fixed at RTL freeze | partition 123.714 x 89.640 um (52.6% utilization, r28 sign-off); top 260.388 x 306.720 um, its band needing 125.3 of 125.280 um at the planned 43% (within the floorplan's rounding) | r28, r29 |
-| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20; top 29 of 30, 19 of 20 (r35); top at commit a41b020 29 of 30, 18 of 20 | r35 sign-off; `signoff run --only design,bench,coverage,mutants` at a41b020 |
-| RTL coverage | 90% of lines and branches | partition 100% and 98.6%; top 99.32% and 99.22% (r35); top at commit a41b020 99.43% and 99.27% | r35 sign-off; the same run at a41b020 |
+| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20; top 29 of 30, 19 of 20 (r35); top at commit 547535f 29 of 30, 18 of 20 (survivors 17, 98 and 99) | r35 sign-off; `signoff run --only design,bench,coverage,mutants` in `.ci/run` at commit 33ad373 (the RTL of 547535f) |
+| RTL coverage | 90% of lines and branches | partition 100% and 98.6%; top 99.32% and 99.22% (r35); top at commit 547535f 99.31% and 99.12% | r35 sign-off; the same run at 33ad373 |
 | static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.198%; top 1.15% VDD and 1.21% VSS | r35 |
 | power at TT on the power virus | | partition 22.86 mW; top 142.0 mW | r35 |
 | combined IR drop at 1.25 times the power virus | 3% per rail | VDD 1.503%, VSS 1.511% | r35, `make check-ir-combined` |
@@ -149,7 +149,7 @@ Known weaknesses
   RTL has not been routed (Status; runs/r36_r37_top_timing.rst).
 - Mutants that no bench run catches. In the top, with every run of the
   bench: 17 of all (a key bank's BIST chip enable) and 98 of control (map
-  generator row logic), and at commit a41b020 also 99 of control (row 8's
+  generator row logic), and since commit a41b020 also 99 of control (row 8's
   `early_here` left out of its `compare_now`), which the map generator's
   unit bench, cycle for cycle, did not catch either on any of its 28 cases
   at commit 547535f. In the partition: 90 and 102 of control (the BIST's
