@@ -95,7 +95,12 @@ At the same stage run r29 (commit a882ae0) read +0.2 ps. The row paths run
 through the rows' compare and hand-over logic, which commit ee72546 enlarged
 (center starts, memo, parking, plane ends, the seek's offer); which of these
 parts each path crosses was not read. The flow's repair at the tree did not
-recover them. With 727 endpoints below zero after the tree, the run was
+recover them. Yosys's longest-path pass (``ltp``) on one row, mapped to
+simple gates without ABC, gave for each of four row types a longest path
+that ends at ``behind`` through the row's next scan position
+(``scan_after``) and its gap to the release (``after_gap``), starting from
+the parking decision (dx = -1, dy = -1), the center's pass (dx = 0, dy = 0),
+the plane jump (dx = +1, dy = +1) and the takeover (dx = 0, dy = -1). With 727 endpoints below zero after the tree, the run was
 stopped at global routing, before detailed routing.
 
 The layout picture (runs/r37_top_tree.png) is the tree's database: the
