@@ -447,7 +447,7 @@ commit that first held them.
      - pekan_sce, C = 4 (an earlier build's partition)
      - 547535f (runs/r36_r37_top_timing.rst)
      - global route, stopped at its repair
-     - -247.5 (global placement), -123.5 and -152.6 mbist (detailed placement), -185.5 (clock tree), -273.0 (global route, before repair)
+     - -247.5 (global placement), -123.5 and -152.6 mbist (detailed placement), -185.5 (clock tree), -273.0 (global route, before repair), -190.7 (after its first repair pass)
      - -15,932.3 (clock tree)
      - +15.0 ps (clock tree, FF)
      - 0

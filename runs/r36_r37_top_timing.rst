@@ -72,7 +72,8 @@ global route        -273.0 at the   --            key bank 3 to ``seek_check``
 ==================  ==============  ============  ============================================
 
 Global routing ended with no overflow (10 minutes); its repair began at
--273.0 ps with 1,105 endpoints below zero. No clock-gate enable is among the
+-273.0 ps with 1,105 endpoints below zero, and its first pass ended at
+-190.7 ps with 882; the run was stopped in the second pass. No clock-gate enable is among the
 tree's worst paths any more. An STA of the
 tree's database by hand (func constraints, SS, placement parasitics, clocks
 propagated; 33 ps harsher than the stage report at its worst path)
