@@ -48,9 +48,8 @@ r35, of the RTL before it, unless r36 or r37 is named. Its timing is not
 closed: after the clock tree, run r37 (commit 547535f) misses setup by
 185.5 ps from a key bank to the seek's line register and, by an STA of the
 tree's database by hand, by up to 209.6 ps in the rows' compare logic
-(`behind`, records, pointers), where run
-r29 read +0.2 ps at the same stage; the runs stopped before detailed
-routing. The partition's RTL did not change. The top's function checks
+(`behind`, records, pointers), where run r29 read +0.2 ps at the same
+stage; the runs stopped before detailed routing. The partition's RTL did not change. The top's function checks
 (every bench run), `check-sparse-rows`, `check-behind` and the unit bench
 of the map generator passed on commit 547535f, and its synthesis fits the
 top's fixed band only at a planned utilization of 45%, not 43%
