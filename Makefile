@@ -472,6 +472,17 @@ check-behind:
 	tb/behind_check.sh
 	tb/behind_check.sh --bad
 
+# the top's bench at C = 8 on the map generator's lists, and its bad case
+.PHONY: check-c8
+check-c8:
+	tb/c8_check.sh
+
+# the map generator's unit bench on its 28 cases, cycle for cycle against the
+# cycle model, and its bad case
+.PHONY: check-mapgen-unit
+check-mapgen-unit:
+	tests/unit/mapgen_check.sh
+
 # the sparse-row lists at the top's ports, each held to 1.01 times 16n/C
 .PHONY: check-sparse-rows
 check-sparse-rows:
@@ -506,7 +517,7 @@ signoff-sce_partition signoff-pekan_sce:
 	exit $$status
 
 # the checks that read only the final databases run beside the top's sign-off
-OWN_CHECKS := check-flat-timing check-behind check-sparse-rows check-scan check-bist check-reset check-floorplan check-floorplan-cases check-gds-cases \
+OWN_CHECKS := check-flat-timing check-behind check-sparse-rows check-c8 check-mapgen-unit check-scan check-bist check-reset check-floorplan check-floorplan-cases check-gds-cases \
   check-partition-grid-case check-metal-space
 .PHONY: own-checks
 own-checks: all

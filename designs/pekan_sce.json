@@ -68,7 +68,7 @@
       "+test=sparse,sparse_rows_random",
       "+test=backpressure",
       "+test=swap",
-      "+test=order,edges",
+      "+test=order,edges,parked_status,sparse_paced",
       "+test=overflow",
       "+test=core_reset",
       "+test=tap_reset",

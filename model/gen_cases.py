@@ -1018,6 +1018,68 @@ def run_sparse_rows_random():
     return run_held_lists("sparse_rows_random", 1919, lambda rng: [random_rows(rng, 2400) for _ in range(3)])
 
 
+def parked_center_list():
+    # a row with dx = -1 that parks on a center sends a status for the
+    # center's window entry, and the issue stage may pick that entry in the
+    # cycle in which the status arrives; (342, 127, 43) has no neighbor, and
+    # its window entry last held (339, 129, 48), whose (-1, -1, 0) neighbor
+    # exists
+    coords = [(338, 128, z) for z in range(28, 49, 2)]
+    coords += [(339, 129, z) for z in range(28, 49, 2)] + [(339, 139, 1), (339, 139, 3)]
+    rows = {127: (7, 43, 52, 62), 128: (36,), 129: (20, 23, 34, 41, 55), 130: (4, 6, 12, 18, 31),
+            131: (10, 25, 48, 56, 58), 132: (3, 13, 15, 16, 28, 37, 40, 45, 51, 57, 60)}
+    coords += [(342, y, z) for y, zs in rows.items() for z in zs]
+    coords += [(346, y, z) for y in (128, 129) for z in range(5, 13)]
+    coords += [(347, 129, z) for z in range(5, 13)]
+    return coords
+
+
+def run_parked_status():
+    # the list at several input paces, each after a core reset, with the
+    # layer loaded and swapped, the ring empty and every result taken at once
+    p = Program("parked_status", 2020, 200_000)
+    layer = random_layer(p.rng, 2)
+    coords = parked_center_list()
+    if len(coords) != 79:
+        raise pm.ModelError("parked_status: the list has 79 voxels")
+    for number, pace in enumerate((2, 0, 1, 3, 5)):
+        if number:
+            p.core_reset()
+        p.load_layer(layer)
+        p.swap()
+        p.send_list(coords, idle=lambda: pace)
+        p.drain()
+    p.end()
+    return p
+
+
+def run_sparse_paced():
+    # random sparse lists, each from an empty ring at a pace of its own:
+    # planes one to four x apart, one to six rows one to four y apart, runs of
+    # z on a step of one to four
+    p = Program("sparse_paced", 2121, 400_000)
+    p.load_layer(random_layer(p.rng, 2))
+    p.swap()
+    for _ in range(18):
+        coords = []
+        x = p.rng.randint(300, 1500)
+        count = p.rng.randint(60, 400)
+        while len(coords) < count:
+            y = p.rng.randint(100, 140)
+            for _ in range(p.rng.randint(1, 6)):
+                step = p.rng.randint(1, 4)
+                start = p.rng.randrange(64)
+                length = p.rng.randint(1, (63 - start) // step + 1)
+                coords += block([x], [y], range(start, 64, step)[:length])
+                y += p.rng.randint(1, 4)
+            x += p.rng.randint(1, 4)
+        pace = p.rng.choice([0, 0, 1, 2, 3])
+        p.send_list(coords[:count], idle=lambda: pace)
+        p.drain()
+    p.end()
+    return p
+
+
 def run_tck_stop():
     p = Program("tck_stop", 1515, 60_000)
     select = 0x00FF
@@ -1083,6 +1145,8 @@ RUNS = [
     run_sparse_rows,
     run_sparse_rows_lone,
     run_sparse_rows_random,
+    run_parked_status,
+    run_sparse_paced,
     run_tck_stop,
     run_status_reset,
 ]

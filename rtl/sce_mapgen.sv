@@ -1206,9 +1206,15 @@ module sce_mapgen
   logic pick_ready;
   logic pick_now;
 
+  // an entry's record registers take a record or a status at the end of the
+  // cycle in which it arrives, and the finish counts it in that cycle, so the
+  // offered bits of a row whose record or status arrives for the entry come
+  // from the arrival: a record's present bits, or none for a status
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
-      if (row_record[r] && row_record_slot[r][1:0] == issue[1:0]) begin
+      if (row_status[r] && row_status_slot[r][1:0] == issue[1:0]) begin
+        offered[3*r +: 3] = '0;
+      end else if (row_record[r] && row_record_slot[r][1:0] == issue[1:0]) begin
         offered[3*r +: 3] = row_record_present[r];
       end else begin
         offered[3*r +: 3] = record_present[issue[1:0]][r];
@@ -1427,5 +1433,22 @@ module sce_mapgen
       hold_stage_valid <= {out_hold_valid, match_valid, index_valid && !index_status, {(ROWS + 1){1'b1}}};
     end
   end
+
+`ifndef SYNTHESIS
+  // the other readers of an entry's records act in no cycle in which a
+  // record or a status arrives for what they read: the index stage reads the
+  // pointer of a pick made in an earlier cycle, and the overflow release
+  // tests the pointers while the rows stand still
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && !clear) begin
+      if (advance && arriving[pick_slot[1:0]][pick_row]) begin
+        $error("sce_mapgen: the index stage reads a pointer in the cycle in which its record arrives");
+      end
+      if (forced_apply && (row_record != '0 || row_status != '0)) begin
+        $error("sce_mapgen: a record or status arrives in the cycle of an overflow release");
+      end
+    end
+  end
+`endif
 
 endmodule

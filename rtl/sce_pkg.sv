@@ -1,7 +1,12 @@
 package sce_pkg;
 
-  // sizing
+  // sizing: input channels a cycle, 4 as delivered; a simulation build may
+  // set 8 by defining SCE_IC_PER_CYCLE
+`ifdef SCE_IC_PER_CYCLE
+  localparam int IC_PER_CYCLE = `SCE_IC_PER_CYCLE;
+`else
   localparam int IC_PER_CYCLE = 4;
+`endif
   localparam int MATCH_CYCLES = 16 / IC_PER_CYCLE;
 
   // ring

@@ -18,6 +18,11 @@ module pekan_sce_tb;
 
   // throughput bounds, as multiples of 16/C cycles per match
   localparam real TARGET_RATIO_LIMIT = 1.01;
+  // a list's span at C = 4: 1.01 times 16n/C for a held list, the sparse
+  // bound for the rest. At C = 8 the schedule sized for C = 4 holds every
+  // list to 4n a center, twice 16n/C (specification, Sizing parameter)
+  localparam real SPAN_TARGET_LIMIT = (IC_PER_CYCLE == 8) ? 2.0 : TARGET_RATIO_LIMIT;
+  localparam real SPAN_SPARSE_LIMIT = (IC_PER_CYCLE == 8) ? 2.0 : SPARSE_RATIO_LIMIT;
   localparam real SPARSE_RATIO_LIMIT = 1.05;
 
   // program operations, written by model/gen_cases.py
@@ -667,7 +672,7 @@ module pekan_sce_tb;
           span = receive_edge[data[63:32]] - receive_edge[data[31:0]];
           budget = longint'(data[95:64]) * MATCH_CYCLES;
           ratio = real'(span) / real'(budget);
-          limit = data[96] ? TARGET_RATIO_LIMIT : SPARSE_RATIO_LIMIT;
+          limit = data[96] ? SPAN_TARGET_LIMIT : SPAN_SPARSE_LIMIT;
           $display("RATIO %s list %0d: %0d cycles from first to last result against %0d (16n/C sum), ratio %0.4f",
                    test_name, arg, span, budget, ratio);
           if (ratio > limit) begin
@@ -760,7 +765,8 @@ module pekan_sce_tb;
         break;
       end
     end
-    $display("BENCH run %s: %0d results expected, clk period %0.3f ns", test_name, expected_total, period_ns);
+    $display("BENCH run %s: %0d results expected, clk period %0.3f ns, C = %0d", test_name, expected_total, period_ns,
+             IC_PER_CYCLE);
   endtask
 
   // both resets are low at time 0; a later case lowers them again and
