@@ -5,6 +5,7 @@ import sys
 import tempfile
 from pathlib import Path
 
+import bank_schedule
 import pekan_model as pm
 import result_timing
 
@@ -446,6 +447,21 @@ def random_rows(rng, count):
             y += rng.randint(1, 3)
         x += rng.randint(1, 3)
     return coords[:count]
+
+
+def offset_planes():
+    coords = block([806], range(11, 18, 2), range(0, 64, 2))
+    coords += block([809], range(22, 31, 2), range(0, 64, 2))
+    return coords + block([810], range(12, 31, 2), range(0, 64, 2))
+
+
+def lone_within_rows():
+    coords = block([396], range(10, 31, 2), range(0, 64, 2)) + [(397, 21, 23)]
+    return coords + block([398], range(10, 31, 2), range(0, 64, 2))
+
+
+def model_lone_list(seed):
+    return [bank_schedule.key_fields(key) for key in bank_schedule.random_lone_list(seed)]
 
 
 # runs
@@ -1018,6 +1034,11 @@ def run_sparse_rows_random():
     return run_held_lists("sparse_rows_random", 1919, lambda rng: [random_rows(rng, 2400) for _ in range(3)])
 
 
+def run_sparse_rows_seek():
+    return run_held_lists("sparse_rows_seek", 2222,
+                          lambda rng: [offset_planes(), lone_within_rows(), model_lone_list(1), model_lone_list(2)])
+
+
 def parked_center_list():
     # a row with dx = -1 that parks on a center sends a status for the
     # center's window entry, and the issue stage may pick that entry in the
@@ -1145,6 +1166,7 @@ RUNS = [
     run_sparse_rows,
     run_sparse_rows_lone,
     run_sparse_rows_random,
+    run_sparse_rows_seek,
     run_parked_status,
     run_sparse_paced,
     run_tck_stop,

@@ -130,9 +130,11 @@ Known weaknesses
   plane's start for the rest of the plane, and the ring fills (Coordinate
   bank schedule, Figures). Of 40 lists that the model's `random_lone_list`
   draws (seeds 1 to 40, run by hand through the model at commit 547535f),
-  29 miss 1.01, the worst (seed 31) at 1.0909. These lists are not on the
-  top's bench; the interface's Result stream description names them. Not
-  mended.
+  29 miss 1.01, the worst (seed 31) at 1.0909. At the top's ports
+  (`make check-sparse-rows`, commit 24aef24) lone 1 and lone 2 take 1.0768
+  and 1.0665, list I (planes 396 and 398 with the voxel (397, 21, 23) within
+  their rows) 1.0365, and list H, three planes without a lone voxel, 1.0313;
+  H's cause has not been traced. Not mended.
 - The map generator's schedule is sized for C = 4. At C = 8 a center takes
   at least 2n cycles, and every case of the cycle model takes 0.50 to 0.83 of
   the 4n cycles a center of C = 4 (the 40 random lone-voxel lists above 0.75
@@ -352,11 +354,14 @@ The project's own checks, each of which is shown failing on a bad input:
   failing on a bench that moves the release past a row's pointer. It is not
   part of `signoff`'s bench, whose design check rejects a bind.
 - `make check-sparse-rows` (tb/sparse_rows_check.sh) runs the top's bench
-  on lists D to G and three random-row lists (tests/cases/sparse_rows*,
-  written by model/gen_cases.py), each held to 1.01 times 16n/C, and fails
-  unless all seven are measured and pass. It failed on the RTL before commit
-  ee72546 (1.0341 to 1.3222 at commit fc67da3), which is its bad input, and
-  passes since. The same lists close two of `signoff`'s bench runs.
+  on lists D to I, three random-row lists and the cycle model's lone 1 and
+  lone 2 (tests/cases/sparse_rows*, written by model/gen_cases.py), each held
+  to 1.01 times 16n/C, and fails unless all eleven are measured and pass. It
+  failed on the RTL before commit ee72546 (1.0341 to 1.3222 at commit
+  fc67da3), which is its bad input. At commit 24aef24 it fails on H, I, lone 1
+  and lone 2 alone (signoff/pending). The other lists close two of
+  `signoff`'s bench runs; case sparse_rows_seek, which holds the four, is in
+  none.
 - `make check-behind-proof` runs the formal check of the same invariant
   (formal/README.md). Its fault case, a release one past the smallest hold,
   must fail, and the target passes only on a proof, which does not close
