@@ -231,17 +231,30 @@ lone 2        2,400   1.00   4.310    1.0720   3.296    1.6399   0.279   0.549  
 With n = 1 the isolated case uses 2.6 line accesses per voxel, against the
 four cycles that such a voxel is given. At C = 4 every case but lone 1 and
 lone 2 is within 1% of 4n, the sparse-row cases among them. The top's bench
-measures the sparse-row lists at the ports (``make check-sparse-rows``): plane
-pairs 1.0081, fourth rows, lone voxels and staggered planes 1.0000, and its
-three lists of random rows 1.0085, 1.0084 and 1.0063 (commit 547535f).
+measures the sparse-row lists at the ports (``make check-sparse-rows``, commit
+24aef24): plane pairs 1.0081, fourth rows, lone voxels and staggered planes
+1.0000, its three lists of random rows 1.0085, 1.0084 and 1.0063, and four
+lists that miss the target, lone 1 1.0768, lone 2 1.0665, and lists H and I
+below, 1.0313 and 1.0365.
 
-Lone 1 and lone 2 miss 4n by 6.7% and 7.2%. In lone 1 the lone voxel
-(805, 26, 12) lies within the rows of plane 806 (y 10 to 42), so the rows with
-dx = -1 of plane 806 do not park. Past y = 27 they find plane 805 passed and
-hold the release on the start of plane 806 for the rest of the plane. The
-ring then fills, and the center (807, 49, 55) waits 343 cycles for its rows
-with dx = +1, which read the last rows of plane 808, 672 voxels after its start. Such lists are
-legal, so the throughput target is not met for every list.
+Lone 1 and lone 2 miss 4n by 6.7% and 7.2% in the model. In lone 1 the lone
+voxel (805, 26, 12) lies within the rows of plane 806 (y 10 to 42), so the
+rows with dx = -1 of plane 806 do not park. Past y = 27 they find plane 805
+passed and hold the release on the start of plane 806 for the rest of the
+plane. The ring then fills, and the center (807, 49, 55) waits 343 cycles for
+its rows with dx = +1, which read the last rows of plane 808, 672 voxels after
+its start.
+
+List H holds planes 806 (rows y 11 to 17), 809 (y 22 to 30) and 810 (y 12 to
+30), and takes 1.0312 in the model. At the first center of plane 809, with
+planes 807 and 808 empty, the rows with dx = +1 take the start of plane 810
+from the plane table and must pass its rows y 12 to 20, about 40 lines, before
+their range. The table gives the starts and ends of planes and nothing gives
+a start inside a plane, so the seek reads these lines one at a time, and the
+center waits 96 cycles. List I (planes 396 and 398, rows y 10 to 30, with the
+voxel (397, 21, 23)) misses for the same reason at its lone voxel, 1.0364 in
+the model. Such lists are legal, so the throughput target is not met for
+every list.
 
 At C = 8 the schedule is the one sized for C = 4. A center takes at least 2n
 cycles, the pace of the issue stage, and in these cases a list takes 0.50
@@ -249,4 +262,4 @@ cycles, the pace of the issue stage, and in these cases a list takes 0.50
 1 and lone 2 included.
 
 The RTL of the map generator follows this model cycle for cycle, which the
-unit bench checks on every case.
+unit bench checks on its 28 cases (``make check-mapgen-unit``).

@@ -81,12 +81,12 @@ the center's key (bit 30 set if flagged) and output channel o in bits
 (specification, Status packet). Results are held while ``res_out_ready`` is low.
 With ``res_out_ready`` high, a center with n matches takes 16n/C cycles at the
 map generator, where C is ``IC_PER_CYCLE`` (4 in this design, so 4n cycles),
-and results leave at that rate, within 1% over every case of the Coordinate
-bank schedule's figures but two. In those two, lists in which a lone voxel
-between two full planes lies within the rows of the plane after it, results
-leave up to 7.2% slower than 4n a center (Coordinate bank schedule, Figures),
-and other lists of that kind up to 9.1% slower in the cycle model (README,
-Known weaknesses). At C = 8 a center takes at least 2n cycles and a list at most 4n a center
+and results leave at that rate, within 1% on most lists. The rate is not
+met on every list, and no bound is given for the lists that miss it. On the
+top's bench a list took 3.1% longer where a plane's rows lie below the range
+of the next plane's first center, and up to 7.7% longer where a lone voxel
+lies within the rows of the plane after it (README, Known weaknesses).
+At C = 8 a center takes at least 2n cycles and a list at most 4n a center
 (specification, Sizing parameter).
 
 Partition ports

@@ -334,9 +334,12 @@ in ``Coordinate bank schedule``.
 
 Rows search ahead for a window of four centers, and a center's matches are
 issued only once all its rows have finished, so that its flag is known at its
-first match. The issue stage keeps the key and flag of the center whose match
-it is forming, so a center's window entry is free for the next center once its
-last match has been picked. Matches of a center are issued in offset order, one
+first match. The finish counts a record or a parked row's status in the cycle
+in which it reaches the window entry, before the entry holds it, so in that
+cycle the issue stage takes the row's present bits from the arriving record,
+and none from a status. The issue stage keeps the key and flag of the center
+whose match it is forming, so a center's window entry is free for the next
+center once its last match has been picked. Matches of a center are issued in offset order, one
 every 16/C cycles, where C is ``IC_PER_CYCLE``, with no gap between centers. A
 result slot is reserved when a center's first match is issued. While
 ``sce_gather`` holds a layer swap (``swap_pending``), no center at or after the

@@ -347,8 +347,8 @@ The project's own checks, each of which is shown failing on a bad input:
   mutants) and early on both levels, takes the partition through global
   placement with its constraint, macro and supply checks (`make ci-flow`),
   holds the placed partition to its floorplan, scan and SLVT targets, and runs
-  the bad cases of the floorplan, GDS and spacing checks, the reset check and
-  the behind check.
+  the bad cases of the floorplan, GDS and spacing checks, the reset check,
+  the behind check, `check-c8` and `check-mapgen-unit`.
 - `make check-behind` binds the map generator rows' release and `behind`
   checks (tb/sce_mapgen_row_checks.sv) into every bench run, and shows them
   failing on a bench that moves the release past a row's pointer. It is not
@@ -362,6 +362,17 @@ The project's own checks, each of which is shown failing on a bad input:
   and lone 2 alone (signoff/pending). The other lists close two of
   `signoff`'s bench runs; case sparse_rows_seek, which holds the four, is in
   none.
+- `make check-c8` (tb/c8_check.sh) builds the top's bench at C = 8
+  (`SCE_IC_PER_CYCLE`) and runs the map generator's lists on it, every
+  result exact and every list within 4n a center. Its bad case, case
+  parked_status with one expected result changed, must fail. On the RTL
+  before commit 24aef24 it failed on cases parked_status and sparse_paced
+  (a center counted as its own neighbor).
+- `make check-mapgen-unit` (tests/unit/mapgen_check.sh) runs the map
+  generator's unit bench on its 28 cases (tests/cases/mapgen/, written by
+  tests/unit/sce_mapgen_cases.py, which must reproduce them) and requires
+  every case to pass on the cycle model's cycles. Its bad case, the dense
+  case with the model's cycle count one higher, must fail.
 - `make check-behind-proof` runs the formal check of the same invariant
   (formal/README.md). Its fault case, a release one past the smallest hold,
   must fail, and the target passes only on a proof, which does not close
