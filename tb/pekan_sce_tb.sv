@@ -496,6 +496,22 @@ module pekan_sce_tb;
     end
   endtask
 
+  // the plane scout's scout_y_ok set one step late, leaving out its open
+  // step, cannot fail any run. Only the lookup's list-end test reads it, while
+  // the scout waits at the list end, and it is late there only when the open
+  // step lands on the end with scout_y_ok low: after a reset or ring clear on
+  // lists of one voxel, or after a restart from the release at a list's last
+  // voxel. The test then serves only row 5 (dx = 0, dy = +1) of that voxel's
+  // center, and the plane table holds no entry that the release has not
+  // passed. After a reset or clear all rows take the center in one cycle with
+  // empty line registers, and row 4 must compare its line and reach the end
+  // behind it, as row 5 does without the test, so the center finishes in the
+  // same cycle; the list end too is taken only at the finish. After a restart
+  // the release stands at the voxel, so no earlier center is left, and row 5
+  // loads its line from the read that the scout opens on, or holds it, and is
+  // done before the test's jump arrives. A seek that row 5's compare starts
+  // stops at the end, as does any other row's of that cycle.
+
 `ifdef SCE_BEHIND_FAULT
   // the rows see the release one voxel past row 4's pointer for a cycle, with
   // no overflow release, and the row checks must fail the run

@@ -23,13 +23,13 @@ top's spacing repair, final and GDS stages at commit ae1e699), and ran
 | target | required | measured | run |
 |---|---|---|---|
 | clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +15.4 ps (mbist), hold +10.4 ps (FF), sign-off; top: setup +1.0 ps at SS in func and mbist, +19.0 ps in shift, hold +8.2 ps (FF), sign-off | r35 |
-| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 on the workload (4.0068 cycles per match, C = 4); sparse lists A, B and C 0.9996, 0.9996 and 1.0054; sparse-row lists D to G 1.0081, 1.0000, 1.0000 and 1.0000, random rows 1.0085, 1.0084 and 1.0063; not met on lists with lone voxels within the rows of the plane after them, up to 1.0720 in the cycle model (Known weaknesses) | bench at commit 547535f (every bench run of designs/pekan_sce.json); cycle model's spot cases |
+| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 on the workload (4.0068 cycles per match, C = 4); sparse lists A, B and C 0.9996, 0.9996 and 1.0054; sparse-row lists D to G 1.0081, 1.0000, 1.0000 and 1.0000, random rows 1.0085, 1.0084 and 1.0063; not met on lists H and I (1.0313, 1.0365) and on lone 1 and lone 2 (1.0768, 1.0665) at the ports, and on 29 of 40 random lone-voxel lists in the cycle model, up to 1.0909 (Known weaknesses) | bench at commit 24aef24 (every bench run of designs/pekan_sce.json, `make check-sparse-rows`); cycle model |
 | partition cells | about 23,000 (ceiling 46,000) | 16,816 synthesized | r28, r29 sign-off |
-| top's own cells | about 16,000; sign-off ceiling 48,000 | 47,682 synthesized, buffers and ties aside (45,362 before commit ee72546, r29) | synthesis of commit 547535f, `signoff run --only size` |
+| top's own cells | about 16,000; sign-off ceiling 48,000 | 47,821, buffers and ties aside | synthesis of commit 24aef24, `signoff run --only size` |
 | SLVT share | at most 25% | partition 9.9% of 18,392 cells, top 10.3% of 55,016 | r35 final DEFs (`make check-floorplan`) |
 | outlines | fixed at RTL freeze | partition 123.714 x 89.640 um (52.6% utilization, r28 sign-off); top 260.388 x 306.720 um, its band needing 125.3 of 125.280 um at the planned 43% (within the floorplan's rounding) | r28, r29 |
-| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20; top 29 of 30, 19 of 20 (r35); top at commit 547535f 29 of 30, 18 of 20 (survivors 17, 98 and 99) | r35 sign-off; `signoff run --only design,bench,coverage,mutants` in `.ci/run` at commit 33ad373 (the RTL of 547535f) |
-| RTL coverage | 90% of lines and branches | partition 100% and 98.6%; top 99.32% and 99.22% (r35); top at commit 547535f 99.31% and 99.12% | r35 sign-off; the same run at 33ad373 |
+| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20 (r35); top at commit 24aef24 29 of 30, 17 of 20 (survivors 17, 98, 99 and 105) | r35 sign-off; `signoff run --only design,bench,coverage,mutants` in `.ci/run` at commit 64c90dc |
+| RTL coverage | 90% of lines and branches | partition 100% and 98.6% (r35); top at commit 24aef24 99.31% and 99.13% | r35 sign-off; the same run at 64c90dc |
 | static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.198%; top 1.15% VDD and 1.21% VSS | r35 |
 | power at TT on the power virus | | partition 22.86 mW; top 142.0 mW | r35 |
 | combined IR drop at 1.25 times the power virus | 3% per rail | VDD 1.503%, VSS 1.511% | r35, `make check-ir-combined` |
@@ -96,28 +96,19 @@ as well; runs/README.rst lists every run and its record.
 RTL freeze
 ----------
 
-The RTL was frozen at commit c1095c0 and changed at commit 19ef084, for the
-test access port's update edge and the BIST fail bits (failing bench runs
-`tck_stop` and `status_reset`), and at commit 673af68, for the map
-generator's throughput on sparse lists (failing bench run
-`sparse_grid,sparse_scatter`), and at commit a882ae0, cycle for cycle as
-before, for run r28's setup misses in the map generator (its routed timing
-report); commit 04e3334 guards two simulation-only assertions. Commit ee72546
-changed the map generator and the ingress for the throughput on sparse lists
-(failing `make check-sparse-rows`), and commit 8f58d11 changed the map
-generator again, with the ingress as before, for the setup miss that
-placement of commit ee72546 gave (its global placement report). An RTL change needs a reason from a report, a
-review or a failing test, named in its commit message. The outlines are fixed
-with it (specification, Floorplan): `sce_partition` 123.714 x 89.640 um and
-`pekan_sce` 260.388 x 306.720 um, set as numbers in each level's settings.
-The floorplan stage stops when the content no longer fits them at the
-planned utilization, 53% for the partition and 45% for the top's band (43%
-before commit ee72546). The top's own logic (47,682 synthesized cells at
-commit 547535f) is larger than the statement of work's estimate of 16,000,
-which was made before the map generator was designed (specification, Sizes).
-It is within sign-off's ceiling of 48,000, by 318 cells. Synthesis leaves out ABC's fanout
-buffers, which placement removed first thing at both levels; with them the
-top counted 50,704 cells before commit ee72546.
+The RTL was frozen at commit c1095c0. It changed since at commits 19ef084,
+673af68, a882ae0, 04e3334, ee72546, 8f58d11, 547535f and 24aef24, each for
+the failing test or report that its commit message names; the last mends a
+center counted as its own neighbor (bench case parked_status). An RTL change
+needs such a reason. The outlines are fixed with it (specification,
+Floorplan): `sce_partition` 123.714 x 89.640 um and `pekan_sce` 260.388 x
+306.720 um, set as numbers in each level's settings. The floorplan stage
+stops when the content no longer fits them at the planned utilization, 53%
+for the partition and 45% for the top's band. The top's own logic (47,821
+cells by `signoff`'s count at commit 24aef24, buffers and ties aside) is
+larger than the statement of work's estimate of 16,000, which was made
+before the map generator was designed (specification, Sizes), and lies 179
+cells under sign-off's ceiling of 48,000.
 
 Known weaknesses
 ----------------
@@ -141,21 +132,24 @@ Known weaknesses
   to 0.84, run by hand); centers with one match take about three
   cycles, against two (specification, Sizing parameter). That a list takes at
   most 4n a center at C = 8 rests on these cases, not on a proof.
-- The top's synthesized logic, 47,682 cells at commit 547535f, is 318 cells
+- The top's synthesized logic, 47,821 cells at commit 24aef24, is 179 cells
   under sign-off's ceiling, and its band is planned at 45% utilization in
   the fixed outline. Small RTL changes moved the count by up to 400 cells:
   a form of the seek's line register that chose after the compare counted
   48,078 and failed the size check (runs/r36_r37_top_timing.rst).
 - The top's timing with the mended map generator is not closed, and that
   RTL has not been routed (Status; runs/r36_r37_top_timing.rst).
-- Mutants that no bench run catches. In the top, with every run of the
-  bench: 17 of all (a key bank's BIST chip enable) and 98 of control (map
-  generator row logic), and since commit a41b020 also 99 of control (row 8's
-  `early_here` left out of its `compare_now`), which the map generator's
-  unit bench, cycle for cycle, did not catch either on any of its 28 cases
-  at commit 547535f. In the partition: 90 and 102 of control (the BIST's
-  `ending`, the weight store's `half0_pending`). Each has a written argument
-  in the bench (tb/pekan_sce_tb.sv, tb/sce_mapgen_row_checks.sv) that no
+- Mutants that no bench run catches. In the top at commit 24aef24, with
+  every run of the bench: 17 of all (a key bank's BIST chip enable), and of
+  control 98 (map generator row logic), 99 (row 8's `early_here` left out of
+  its `compare_now`) and 105 (the plane scout's `scout_y_ok` set one step
+  late). The unit bench, cycle for cycle against the cycle model, did not
+  catch 99 or 105 on any of its 28 cases either, and 151 scratch lists of
+  one voxel and short lists after core resets showed no difference at the
+  ports under mutant 105. In the partition: 90 and 102 of control (the
+  BIST's `ending`, the weight store's `half0_pending`). Each has a written
+  argument in the bench (tb/pekan_sce_tb.sv, tb/sce_mapgen_row_checks.sv),
+  not a proof, that no
   output can show it. The top's mutant 104 (row 8's `slot` moving without
   `move_ok`) leaves every result's value as it is and moves only timing. The
   `core_reset` run catches it by comparing the cycle of each accepted packet
