@@ -234,7 +234,7 @@ module sce_mapgen
   logic [2:0] jump_slot;
   logic [1:0] jump_group;
   logic [9*3-1:0] row_slot_flat;
-  logic [SEQ_BITS-1:0] jump_seq;
+  logic [SEQ_BITS-1:0] jump_seq_next;
   logic [9*11-1:0] row_y_flat;
 
   // the probe of the plane table, on the oldest center's plane
@@ -256,7 +256,6 @@ module sce_mapgen
   logic hit_valid;
   logic [ROWS-1:0] hit_sel;
   logic [2:0] hit_slot;
-  logic [8:0] hit_line;
 
   // memo: the record of the row with dx = -1 and dy = +1 at the first center
   // of an (x, y), for the row with dx = -1 and dy = -1
@@ -284,7 +283,6 @@ module sce_mapgen
   endfunction
 
   assign jump_group = (jump_row < 4'd3) ? 2'd0 : ((jump_row < 4'd6) ? 2'd1 : 2'd2);
-  assign merged_jump_seq = hit_valid ? {hit_line, 2'b00} : jump_seq;
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
@@ -293,11 +291,34 @@ module sce_mapgen
     end
   end
 
+  // each entry's sequence number and the jump's start against the rows' copy
+  // of the release, as a row's behind takes them when the row loads them
+  logic [SLOTS-1:0] entry_behind;
+  logic [SLOTS-1:0] entry_at_release;
+  logic jump_behind;
+  logic jump_at_release;
+  logic [SEQ_BITS-1:0] jump_gap;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic [SEQ_BITS-1:0] gap;
+      gap = ~row_release_n - entry_seq[s];
+      entry_behind[s] = (gap != '0) && !gap[10];
+      entry_at_release[s] = gap == '0;
+    end
+  end
+
+  assign jump_gap = ~row_release_n - merged_jump_seq;
+  assign jump_behind = (jump_gap != '0) && !jump_gap[10];
+  assign jump_at_release = jump_gap == '0;
+
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     logic [2:0] room;
     logic [1:0] target_index;
     logic [SEQ_BITS-1:0] target_seq;
     logic [COORD_BITS-1:0] target_key;
+    logic target_behind;
+    logic target_at_release;
 
     assign target_index = row_target[r][1:0];
     assign room = slot_distance(tail, row_target[r]);
@@ -322,10 +343,14 @@ module sce_mapgen
     always_comb begin
       target_seq = '0;
       target_key = '0;
+      target_behind = 1'b0;
+      target_at_release = 1'b0;
       for (int s = 0; s < SLOTS; s++) begin
         if (row_target_hot[r][s]) begin
           target_seq = target_seq | entry_seq[s];
           target_key = target_key | entry_key[s];
+          target_behind = target_behind | entry_behind[s];
+          target_at_release = target_at_release | entry_at_release[s];
         end
       end
     end
@@ -356,6 +381,8 @@ module sce_mapgen
       .next_at_finish(~row_finish_n == row_target[r]),
       .next_seq(target_seq),
       .next_key(target_key),
+      .next_behind(target_behind),
+      .next_at_release(target_at_release),
       .finish(~row_finish_n),
       .target_after(slot_after(row_target[r])),
       .freeze(freeze),
@@ -372,6 +399,8 @@ module sce_mapgen
       .jump_hit(hit_valid ? hit_serves : table_serves),
       .line_offer(line_offer),
       .jump_seq(merged_jump_seq),
+      .jump_behind(jump_behind),
+      .jump_at_release(jump_at_release),
       .probe_x(probe_x),
       .probe_known(probe_known),
       .probe_far(probe_far),
@@ -495,9 +524,12 @@ module sce_mapgen
   logic seek_stop;
   logic [8:0] seek_pointer_line;
   logic [8:0] seek_follow_gap;
+  logic follow_line;
+  logic follow_after;
   logic [8:0] check_line;
   logic [8:0] check_after;
-  logic [8:0] check_next;
+  logic [8:0] check_stay;
+  logic [8:0] check_move;
   logic check_full;
   logic after_full;
   logic seek_below;
@@ -536,8 +568,13 @@ module sce_mapgen
   // seek's next line takes the seek with it from the next cycle
   assign check_line = seek_check;
   assign check_after = check_line + 9'd1;
-  assign check_next = seek_advance ? check_after : check_line;
-  assign seek_follow_gap = seek_pointer_line - check_next;
+  // the row's lead is taken on the registered line, ahead of the bank's
+  // compare; its lead on the line after is one less
+  assign seek_follow_gap = seek_pointer_line - check_line;
+  assign follow_line = (seek_follow_gap != '0) && !seek_follow_gap[8];
+  assign follow_after = (follow_line && (seek_follow_gap != 9'd1)) || (seek_follow_gap == 9'h100);
+  assign check_stay = follow_line ? seek_pointer_line : check_line;
+  assign check_move = follow_after ? seek_pointer_line : check_after;
   assign check_full = line_full(check_line, seq_written, eol_known, eol_first);
   // with the seek's line written in full, the next line is too unless the
   // written pointer lies in it
@@ -598,13 +635,28 @@ module sce_mapgen
     end
     if (seek_start) begin
       seek_slot <= start_slot;
+    end
+    // an advance needs the seek on, which rules out a start, so the compare
+    // takes the last select
+    if (seek_advance) begin
+      seek_check <= check_move;
+    end else if (seek_start) begin
       seek_check <= start_line;
     end else begin
-      seek_check <= ((seek_follow_gap != '0) && !seek_follow_gap[8]) ? seek_pointer_line : check_next;
+      seek_check <= check_stay;
     end
     hit_sel <= seek_sel;
     hit_slot <= seek_slot;
-    hit_line <= check_line;
+  end
+
+  // merged a cycle ahead, on the find and the table's next start, so that the
+  // find's select stays off the rows' jump compares
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || !seek_found) begin
+      merged_jump_seq <= jump_seq_next;
+    end else begin
+      merged_jump_seq <= {check_line, 2'b00};
+    end
   end
 
   localparam int ASKERS = 2 * ROWS + 5;
@@ -701,11 +753,13 @@ module sce_mapgen
   logic rows_clear;
   logic [SEQ_BITS-1:0] written_last;
   logic forced_armed;
-  logic [SEQ_BITS-1:0] fill_gap;
+  logic ring_full;
   logic [SEQ_BITS-1:0] hold_value [ROWS];
   logic [SEQ_BITS-1:0] hold_stage [ROWS + 4];
 
-  assign fill_gap = seq_written - release_point;
+  // seq_written a ring ahead of the release is the release with its top bit
+  // flipped, which spares the overflow test a subtractor
+  assign ring_full = seq_written == {~release_point[SEQ_BITS-1], release_point[SEQ_BITS-2:0]};
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
@@ -720,7 +774,7 @@ module sce_mapgen
   // the registered row check is trusted only while the oldest center and seq_written stay
   assign forced_ready = finish_occupied && !entry_status[finish_index] && !eol_known
                         && (issue == finish) && !pick_valid && !index_valid && !out_any
-                        && !out_hold_valid && (fill_gap == SEQ_BITS'(RING_DEPTH)) && rows_clear
+                        && !out_hold_valid && ring_full && rows_clear
                         && (seq_written == written_last) && !finished && !finished_last && !early;
   assign early_now = forced_ready && (release_point == entry_seq[finish_index]);
   assign freeze = forced_read;
@@ -1037,7 +1091,7 @@ module sce_mapgen
     .jump_valid(jump_valid),
     .jump_row(jump_row),
     .jump_slot(jump_slot),
-    .jump_seq(jump_seq)
+    .jump_seq_next(jump_seq_next)
   );
 
   // row walker: it follows the lines whose slot 3 holds one (x, y) and keeps the
@@ -1199,7 +1253,6 @@ module sce_mapgen
   logic [26:0] remaining;
   logic [4:0] next_offset;
   logic [26:0] next_bit;
-  logic [2:0] next_row_present;
   logic [1:0] next_rank;
   logic next_last;
   logic next_status;
@@ -1221,21 +1274,29 @@ module sce_mapgen
       end
     end
     remaining = offered & ~issued;
+
     next_offset = '0;
     for (int k = 26; k >= 0; k--) begin
       if (remaining[k]) begin
         next_offset = 5'(k);
       end
     end
-    next_bit = 27'd1 << next_offset;
+
+    // the lowest remaining bit one-hot, and the rank from it; with none left
+    // the pick is the last, and issued clears whatever next_bit holds
+    next_bit = remaining & (~remaining + 27'd1);
+    next_rank = '0;
+    for (int k = 0; k < 27; k++) begin
+      if (next_bit[k]) begin
+        if (k % 3 == 1) begin
+          next_rank = next_rank | {1'b0, offered[k - 1]};
+        end else if (k % 3 == 2) begin
+          next_rank = next_rank | (2'(offered[k - 2]) + 2'(offered[k - 1]));
+        end
+      end
+    end
     next_status = entry_status[issue[1:0]];
     next_last = next_status || ((remaining & ~next_bit) == '0);
-    next_row_present = offered[3*(next_offset/3) +: 3];
-    case (next_offset % 3)
-      5'd0: next_rank = 2'd0;
-      5'd1: next_rank = {1'b0, next_row_present[0]};
-      default: next_rank = 2'(next_row_present[0]) + 2'(next_row_present[1]);
-    endcase
   end
 
   assign pick_ready = (issue != finish) || finished;

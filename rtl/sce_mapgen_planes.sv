@@ -45,7 +45,8 @@ module sce_mapgen_planes
   output logic jump_valid,
   output logic [3:0] jump_row,
   output logic [2:0] jump_slot,
-  output logic [SEQ_BITS-1:0] jump_seq
+  // a cycle ahead of the jump's valid, row and slot
+  output logic [SEQ_BITS-1:0] jump_seq_next
 );
 
   localparam int DEPTH = 4;
@@ -471,7 +472,8 @@ module sce_mapgen_planes
     capture_slot <= row_slot[3*lookup_row +: 3];
     start_slot <= capture_slot;
     jump_slot <= start_slot;
-    jump_seq <= beyond_list ? eol_seq : ((end_hit != '0) ? end_seq : hit_seq);
   end
+
+  assign jump_seq_next = beyond_list ? eol_seq : ((end_hit != '0) ? end_seq : hit_seq);
 
 endmodule

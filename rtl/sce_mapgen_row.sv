@@ -32,6 +32,9 @@ module sce_mapgen_row
   input  logic next_at_finish,
   input  logic [SEQ_BITS-1:0] next_seq,
   input  logic [COORD_BITS-1:0] next_key,
+  // next_seq lies behind the release, or at it
+  input  logic next_behind,
+  input  logic next_at_release,
   input  logic [2:0] finish,
   input  logic [2:0] target_after,
 
@@ -52,6 +55,9 @@ module sce_mapgen_row
   input  logic [28:0] memo_lower,
   input  logic jump_hit,
   input  logic [SEQ_BITS-1:0] jump_seq,
+  // jump_seq lies behind the release, or at it
+  input  logic jump_behind,
+  input  logic jump_at_release,
   input  logic line_offer,
 
   // the probe of the plane table, for the dx = -1 rows' parking
@@ -130,12 +136,13 @@ module sce_mapgen_row
   assign y_over = (DY > 0) && (next_y == 11'd2047);
   assign next_empty = x_under | x_over | y_under | y_over;
 
-  // a row outside the grid starts where its range would sit in key order
+  // a row outside the grid starts where its range would sit in key order; a
+  // dy = -1 row steps y only when y is above 0, so its x takes no borrow
   always_comb begin
     if (x_under) begin
       next_prefix = 23'd0;
-    end else if (y_under) begin
-      next_prefix = {1'b0, next_x, next_y} + 23'(DX * 2048);
+    end else if (DY < 0) begin
+      next_prefix = {12'({1'b0, next_x} + 12'(DX)), y_under ? 11'd0 : next_y - 11'd1};
     end else begin
       next_prefix = {1'b0, next_x, next_y} + 23'(DX * 2048 + DY);
     end
@@ -220,16 +227,20 @@ module sce_mapgen_row
     end
   end
 
+  logic [3:0] reach;
   logic compare_done;
   logic compare_found;
   logic [SEQ_BITS-1:0] compare_pointer;
   logic [SEQ_BITS-1:0] compare_scan;
   logic [2:0] compare_present;
 
-  // every candidate lies before the stop, so the present bits need no stop position
+  // the valid slots are a prefix of the line, so a valid slot that stops or
+  // heads tells that the stop or the head is valid; every candidate lies
+  // before the stop, so the present bits need no stop position
   always_comb begin
-    compare_done = stop_exists && valid[stop_slot];
-    compare_found = found || (head_exists && valid[head_slot]);
+    reach = started & valid & ({4{found}} | above);
+    compare_done = (reach & ~candidate) != '0;
+    compare_found = found || (reach != '0);
     if (found) begin
       compare_pointer = pointer;
     end else if (head_exists) begin
@@ -296,11 +307,13 @@ module sce_mapgen_row
   // below its new range, which keeps it off the line before; the other rows
   // go back to their head
   logic [1:0] passed;
+  logic [SEQ_BITS-1:0] pass_pointer;
 
   if (DX == 0 && DY == 0) begin : g_pass
     logic [5:0] center_z;
     logic [6:0] step;
     logic [2:0] below;
+    logic [2:0] pass_slot;
 
     assign center_z = z_clipped ? 6'd0 : z_low + 6'd1;
     assign step = {1'b0, next_z} - {1'b0, center_z};
@@ -312,8 +325,14 @@ module sce_mapgen_row
     end
 
     assign passed = 2'(below[0]) + 2'(below[1]) + 2'(below[2]);
+
+    // the line after the pointer's is formed beside the count, which then
+    // selects it
+    assign pass_slot = {1'b0, pointer[1:0]} + {1'b0, passed};
+    assign pass_pointer = {pass_slot[2] ? pointer[10:2] + 9'd1 : pointer[10:2], pass_slot[1:0]};
   end else begin : g_no_pass
     assign passed = 2'd0;
+    assign pass_pointer = pointer;
   end
 
   // every decision but the compare's own result comes from registers
@@ -390,30 +409,61 @@ module sce_mapgen_row
   // stand still. Otherwise it stays at or below every row's pointer, so a row
   // that compares never falls behind, and every other row's next scan index
   // comes from registers.
-  logic [SEQ_BITS-1:0] scan_after;
-  logic [SEQ_BITS-1:0] after_gap;
+  // each next scan index is compared with the release ahead of the choice,
+  // so that the parking, the center's pass and the jumps only select bits; the
+  // window compares next_seq and jump_seq, and one subtractor here takes the
+  // pointer while done and the donor's target otherwise
+  logic [SEQ_BITS-1:0] scan_gap;
+  logic [SEQ_BITS-1:0] held_gap;
+  logic [SEQ_BITS-1:0] pass_gap [4];
+  logic scan_behind;
+  logic scan_at_release;
+  logic [3:0] pass_behind;
+  logic [3:0] pass_at_release;
+  logic after_behind;
+  logic after_at_release;
   logic behind_next;
 
+  assign scan_gap = seq_release - scan_index;
+  assign held_gap = seq_release - (done ? pointer : donor_target);
+  assign scan_behind = (scan_gap != '0) && !scan_gap[10];
+  assign scan_at_release = scan_gap == '0;
+
   always_comb begin
-    scan_after = scan_index;
-    if (early_here || freeze) begin
-      scan_after = scan_index;
-    end else if (done) begin
-      if (move_ok && (next_status || next_first || skip || center_start)) begin
-        scan_after = next_seq;
-      end else if (move_ok && next_same) begin
-        scan_after = pointer + SEQ_BITS'(passed);
-      end
-    end else if (behind) begin
-      scan_after = seq_release;
-    end else if (jump_now) begin
-      scan_after = jump_target;
+    for (int q = 0; q < 4; q++) begin
+      pass_gap[q] = held_gap - SEQ_BITS'(q);
+      pass_behind[q] = (pass_gap[q] != '0) && !pass_gap[q][10];
+      pass_at_release[q] = pass_gap[q] == '0;
     end
   end
 
-  assign after_gap = seq_release - scan_after;
-  assign behind_next = !compare_now && (((after_gap != '0) && !after_gap[10])
-                                        || (forced_apply && (after_gap == '0)));
+  always_comb begin
+    after_behind = scan_behind;
+    after_at_release = scan_at_release;
+    if (early_here || freeze) begin
+      after_behind = scan_behind;
+      after_at_release = scan_at_release;
+    end else if (done) begin
+      if (move_ok && (next_status || next_first || skip || center_start)) begin
+        after_behind = next_behind;
+        after_at_release = next_at_release;
+      end else if (move_ok && next_same) begin
+        after_behind = pass_behind[passed];
+        after_at_release = pass_at_release[passed];
+      end
+    end else if (behind) begin
+      after_behind = 1'b0;
+      after_at_release = 1'b1;
+    end else if (jump_now) begin
+      after_behind = take_donor ? pass_behind[0] : jump_behind;
+      after_at_release = take_donor ? pass_at_release[0] : jump_at_release;
+    end else if (compare_now) begin
+      after_behind = 1'b0;
+      after_at_release = 1'b0;
+    end
+  end
+
+  assign behind_next = after_behind || (forced_apply && after_at_release);
 
   // the record or status that reaches the oldest center's entry, registered
   // beside them against the oldest center as it stands and against the entry
@@ -488,8 +538,8 @@ module sce_mapgen_row
           pointer <= next_seq;
           scan_index <= next_seq;
         end else if (next_same) begin
-          pointer <= pointer + SEQ_BITS'(passed);
-          scan_index <= pointer + SEQ_BITS'(passed);
+          pointer <= pass_pointer;
+          scan_index <= pass_pointer;
         end else begin
           // every key passed for another (x, y) lies below the new range
           pointer <= scan_index;
