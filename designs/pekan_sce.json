@@ -65,7 +65,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=sparse,sparse_rows_random",
+      "+test=sparse,sparse_rows_random,partial_lines",
       "+test=backpressure",
       "+test=swap",
       "+test=order,edges,parked_status,sparse_paced",

@@ -417,13 +417,12 @@ the tree clocks the registers behind it later.
 Status
 ------
 
-Both levels passed their whole sign-off runs in r35. The top's RTL changed
-after it, at commits ee72546, 8f58d11 and 547535f, for the map generator's
-throughput on sparse lists and the setup that placement of it gave; that RTL
-has not been routed or signed off, and its setup misses by 185.5 ps after
-the clock tree (run r37, README Status). The partition's RTL did not
-change. Its throughput still misses 16n/C on some
-lists with lone voxels (README, Known weaknesses). The clock arrivals, supply figures and
+Both levels passed their whole sign-off runs in r35. The top's map
+generator changed after it, and the delivered RTL (commit 5208da6) has not
+been laid out to the end or signed off (README, Status). The partition's
+RTL did not change, and it passed sign-off again in run r38. The top's
+throughput still misses 16n/C on some sparse lists (README, Known
+weaknesses). The clock arrivals, supply figures and
 view arcs above are release 1.3's (r25), whose databases passed sign-off at
 both levels; they were not measured again on r28, r29, r34 or r35. These
 items are estimated or open as well:

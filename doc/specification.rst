@@ -840,11 +840,11 @@ Sizes
 level                  estimate   ceiling   measured
 =====================  =========  ========  ==========================================
 sce_partition (C = 4)  23,000     46,000    16,816 cells (synthesis, run r28)
-pekan_sce own logic    16,000     48,000    47,682 cells (synthesis, commit 547535f)
+pekan_sce own logic    16,000     48,000    47,654 cells (synthesis, commit 5208da6)
 =====================  =========  ========  ==========================================
 
 Synthesis leaves out ABC's buffers, which placement would remove first thing.
-The top's own logic is about 47,700 synthesized cells, 318 below the
+The top's own logic is 47,654 synthesized cells, 346 below the
 ceiling; it was 45,362 before the sparse-list mend (run r29), whose seek,
 memo, plane ends, center starts and parking probe added the rest. The
 estimate of 16,000 in the statement of work was made before the map generator

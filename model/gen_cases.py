@@ -1101,6 +1101,32 @@ def run_sparse_paced():
     return p
 
 
+def partial_line_list(slot):
+    # the row with dx = -1 and dy = +1 reads the list's first line when the
+    # ingress has written it up to (400, 100, 30), at slot 0, 1 or 2; the
+    # center (401, 99, 30) takes that key from the row's line register and has
+    # to read the line again for the slots after it
+    coords = [(399, 95, z) for z in range(3, 3 + 6 * slot, 6)]
+    return coords + [(400, 100, 30), (401, 99, 30)]
+
+
+def run_partial_lines():
+    # each list after a core reset, so that it starts at a line's start, and
+    # slow enough that the rows read each voxel before the next one arrives
+    p = Program("partial_lines", 2323, 100_000)
+    layer = random_layer(p.rng, 2)
+    lists = [(pace, slot) for pace in (12, 32) for slot in range(3)]
+    for number, (pace, slot) in enumerate(lists):
+        if number:
+            p.core_reset()
+        p.load_layer(layer)
+        p.swap()
+        p.send_list(partial_line_list(slot), idle=lambda: pace)
+        p.drain()
+    p.end()
+    return p
+
+
 def run_tck_stop():
     p = Program("tck_stop", 1515, 60_000)
     select = 0x00FF
@@ -1169,6 +1195,7 @@ RUNS = [
     run_sparse_rows_seek,
     run_parked_status,
     run_sparse_paced,
+    run_partial_lines,
     run_tck_stop,
     run_status_reset,
 ]

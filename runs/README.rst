@@ -454,3 +454,25 @@ commit that first held them.
      - not run
      - 60,462 (77%, clock tree)
      - no clock-gate enable among the worst paths; the bank-to-``seek_check`` path and the rows' compare logic (727 endpoints below zero by hand) miss setup; a form of the seek that chose after the compare placed better but counted 48,078 cells, over the ceiling, and was not kept
+   * - r38
+     - both levels, C = 4
+     - 24aef24 (runs/r38_r39_top_layout.rst)
+     - partition: GDS and sign-off; top: ECO stage, stopped in its route
+     - partition +22.7 (final report); top -240.6 (global placement), -98.8 and -99.8 mbist (detailed placement), -92.6 (clock tree), -119.2 (global route), -108.9 (routed, ECO's start), -99.6 (ECO's estimate after its repairs)
+     - top -4,048.6 (clock tree), -6,048.0 (global route), -2,203.5 (ECO's estimate)
+     - partition +10.6 ps (final report); top +6.4 ps (ECO's estimate, FF)
+     - 0
+     - top: 0 router markers after detailed routing
+     - top 60,550 (77%, global route)
+     - partition SIGNOFF PASS (29 checks); the top's routed setup after the ECO's swaps -99.6 ps with 77 registers below zero, over the useful-skew step's limit of 20; led to commit 5208da6
+   * - r39
+     - top, C = 4
+     - 5208da6 (runs/r38_r39_top_layout.rst)
+     - top: global route, stopped as routing began
+     - top -144.3 (global placement), -0.6 (detailed placement), -15.4 (clock tree), -141.2 (global route)
+     - top -103.6 (clock tree), -9,385.6 (global route)
+     - top +7.2 ps (global route's repair)
+     - not recorded
+     - not run
+     - not read
+     - none; registers behind clock gates clocked 40.6 ps late at the median, the global route's setup past r38's

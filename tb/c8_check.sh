@@ -3,7 +3,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD:-$root/build/c8_check}
-runs=(parked_status,sparse_paced,order,edges sparse,sparse_rows,sparse_rows_lone,sparse_rows_random sparse_rows_seek)
+runs=(parked_status,sparse_paced,order,edges sparse,sparse_rows,sparse_rows_lone,sparse_rows_random sparse_rows_seek,partial_lines)
 
 fail() {
   echo "C8 CHECK FAIL: $1" >&2

@@ -23,13 +23,13 @@ top's spacing repair, final and GDS stages at commit ae1e699), and ran
 | target | required | measured | run |
 |---|---|---|---|
 | clock at SS, 0.63 V, 100 C | 941 ps; routed slack at least 0 in every mode and corner | partition: setup +15.4 ps (mbist), hold +10.4 ps (FF), sign-off; top: setup +1.0 ps at SS in func and mbist, +19.0 ps in shift, hold +8.2 ps (FF), sign-off | r35 |
-| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 on the workload (4.0068 cycles per match, C = 4); sparse lists A, B and C 0.9996, 0.9996 and 1.0054; sparse-row lists D to G 1.0081, 1.0000, 1.0000 and 1.0000, random rows 1.0085, 1.0084 and 1.0063; not met on lists H and I (1.0313, 1.0365) and on lone 1 and lone 2 (1.0768, 1.0665) at the ports, and on 29 of 40 random lone-voxel lists in the cycle model, up to 1.0909 (Known weaknesses) | bench at commit 24aef24 (every bench run of designs/pekan_sce.json, `make check-sparse-rows`); cycle model |
+| throughput: cycles per match times C / 16 | at most 1.01 | 1.0017 on the workload (4.0068 cycles per match, C = 4); sparse lists A, B and C 0.9996, 0.9996 and 1.0054; sparse-row lists D to G 1.0081, 1.0000, 1.0000 and 1.0000, random rows 1.0085, 1.0084 and 1.0063; not met on lists H and I (1.0313, 1.0365) and on lone 1 and lone 2 (1.0768, 1.0665) at the ports, and on 29 of 40 random lone-voxel lists in the cycle model, up to 1.0909 (Known weaknesses) | bench at commit 5208da6 (every bench run of designs/pekan_sce.json, `make check-sparse-rows`); cycle model |
 | partition cells | about 23,000 (ceiling 46,000) | 16,816 synthesized | r28, r29 sign-off |
-| top's own cells | about 16,000; sign-off ceiling 48,000 | 47,821, buffers and ties aside | synthesis of commit 24aef24, `signoff run --only size` |
+| top's own cells | about 16,000; sign-off ceiling 48,000 | 47,654, buffers and ties aside | synthesis of commit 5208da6, `signoff run --only size` |
 | SLVT share | at most 25% | partition 9.9% of 18,392 cells, top 10.3% of 55,016 | r35 final DEFs (`make check-floorplan`) |
 | outlines | fixed at RTL freeze | partition 123.714 x 89.640 um (52.6% utilization, r28 sign-off); top 260.388 x 306.720 um, its band needing 125.3 of 125.280 um at the planned 43% (within the floorplan's rounding) | r28, r29 |
-| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20 (r35); top at commit 24aef24 29 of 30, 17 of 20 (survivors 17, 98, 99 and 105) | r35 sign-off; `signoff run --only design,bench,coverage,mutants` in `.ci/run` at commit 64c90dc |
-| RTL coverage | 90% of lines and branches | partition 100% and 98.6% (r35); top at commit 24aef24 99.31% and 99.13% | r35 sign-off; the same run at 64c90dc |
+| mutants caught | 26 of 30, and 14 of 20 in control | partition 30 of 30, 18 of 20 (r35); top at the RTL of commit 5208da6 29 of 30, 18 of 20 and one proved equivalent (survivors 17, 98 and 105; 99 equivalent) | r35 sign-off; `signoff run --only design,bench,coverage,mutants` with bench case partial_lines |
+| RTL coverage | 90% of lines and branches | partition 100% and 98.6% (r35); top at the RTL of commit 5208da6 99.32% and 99.14% | r35 sign-off; the same run |
 | static IR drop at the power virus | 0.4% partition, 2.0% top, per rail | partition 0.198%; top 1.15% VDD and 1.21% VSS | r35 |
 | power at TT on the power virus | | partition 22.86 mW; top 142.0 mW | r35 |
 | combined IR drop at 1.25 times the power virus | 3% per rail | VDD 1.503%, VSS 1.511% | r35, `make check-ir-combined` |
@@ -39,54 +39,36 @@ top's spacing repair, final and GDS stages at commit ae1e699), and ran
 Status
 ------
 
-The RTL changed at commit ee72546, for the map generator's throughput on
-sparse lists (failing `make check-sparse-rows`), and at commits 8f58d11 and
-547535f, for the setup misses that placement of the commit before gave in
-the seek (runs/r36_r37_top_timing.rst). That RTL has not been routed or
-signed off: every routing, timing, power and sign-off figure here is of run
-r35, of the RTL before it, unless r36 or r37 is named. Its timing is not
-closed: after the clock tree, run r37 (commit 547535f) misses setup by
-185.5 ps from a key bank to the seek's line register and, by an STA of the
-tree's database by hand, by up to 209.6 ps in the rows' compare logic
-(`behind`, records, pointers), where run r29 read +0.2 ps at the same
-stage; the runs stopped before detailed routing. The partition's RTL did not change. The top's function checks
-(every bench run), `check-sparse-rows`, `check-behind` and the unit bench
-of the map generator passed on commit 547535f, and its synthesis fits the
-top's fixed band only at a planned utilization of 45%, not 43%
-(specification, Floorplan).
+The delivered RTL, that of commit 5208da6, is not laid out and not signed
+off. The last layout that was finished and signed off is run r35
+(runs/r35_closing_run.rst), of the RTL before commit ee72546: `signoff`
+gave SIGNOFF PASS at both levels, 28 checks for `sce_partition` and 29 for
+`pekan_sce`, with the top's setup at SS +1.0 ps in func and mbist and
++19.0 ps in shift, and hold +8.2 ps at FF. Every routing, timing, power and
+IR figure in this README is of r35 unless another run is named.
+signoff/pending lists each check that fails or cannot run on the delivered
+RTL.
 
-Run r35 (runs/r35_closing_run.rst) built both levels from an empty build/.
-A build of commit ee55a2d had left one M3 gap of 15 nm at (179.632,
-204.644) um in the top's GDS, which `signoff`'s DRC did not report: its
-deck drops the M1 to M3 spacing markers that touch an edge of another
-length class (Known weaknesses). The gap was between a router patch on a
-clock net's via and the M3 pad of a VSS via stack, left by the top ECO's
-route, which ends after a fixed iteration. r35 reproduced it at the same
-place in the ECO's database. The top's new stage 11_space_repair
-(flow/space_repair.tcl) runs the project's spacing check on the ECO's
-database and routes again the signal nets near each gap under 18 nm. In
-r35 it routed two clock nets again, after which the check found no gap,
-and `make check-metal-space` found none in either level's final GDS.
+The partition's RTL and flow are those of r35. Run r38 built it again from
+an empty build/, and `signoff` gave SIGNOFF PASS (29 checks).
 
-`signoff` gave SIGNOFF PASS at both levels: 28 checks for `sce_partition`
-and 29 for `pekan_sce`. The top's setup at SS is +1.0 ps in func and mbist,
-+19.0 ps in shift, and hold +8.2 ps at FF. The ECO's orientation step (commit
-6cb557b) turned run r34's misoriented hold cell `hold14841`, and grid,
-routing, LVS and IR passed. The top's sign-off ran after the partition's,
-as `make signoff` orders them since commit dec7c01, and levels passed; in
-r35 the sign-offs and the own checks were started by hand in that order,
-not by `make signoff`.
+Since r35 the top's map generator changed for its throughput on sparse lists
+(commits ee72546 to 547535f), for a wrong result (commit 24aef24) and for
+its timing (commit 5208da6, cycle for cycle as before). Run r38 routed the
+top of commit 24aef24. After the ECO stage's threshold swaps its routed
+estimate read -99.6 ps of setup at SS (TNS -2,203.5 ps) with 77 registers
+below zero, and it was stopped in the ECO's route. Run r39, of commit
+5208da6, read -0.6 ps after detailed placement and -15.4 ps after the clock
+tree, and -141.2 ps
+after global routing's repair, with 416 endpoints below zero, worse than r38
+at that stage; it was stopped before detailed routing
+(runs/r38_r39_top_layout.rst). No `make signoff` from a
+clean checkout has run on either RTL.
 
-The map generator now meets its throughput target on the sparse-row lists D
-to G and the random-row lists, at the top's ports, but not on every list:
-lists with a lone voxel within the rows of the plane after it miss it by up
-to 7.2% in the cycle model (Known weaknesses). signoff/pending lists every
-open item of `signoff`.
-
-The function checks of the top passed on commit a882ae0 in a `signoff run
---only` run outside the layout: every bench run, sparse lists A, B and C
-among them, coverage (99.31% of lines, 99.22% of branches), and the mutants (29 of
-30, and 19 of 20 in control).
+The top's function checks pass on commit 5208da6: every bench run of
+designs/pekan_sce.json, `check-c8`, `check-mapgen-unit` and `check-behind`.
+`check-sparse-rows` fails on lists H, I, lone 1 and lone 2, which miss the
+throughput target (Known weaknesses).
 
 Release 1.3 (commit 6617217, tag `v1.3`, run r25) is the last release signed
 off at both levels, with `signoff run --release` passing at both. Releases
@@ -104,50 +86,55 @@ needs such a reason. The outlines are fixed with it (specification,
 Floorplan): `sce_partition` 123.714 x 89.640 um and `pekan_sce` 260.388 x
 306.720 um, set as numbers in each level's settings. The floorplan stage
 stops when the content no longer fits them at the planned utilization, 53%
-for the partition and 45% for the top's band. The top's own logic (47,821
-cells by `signoff`'s count at commit 24aef24, buffers and ties aside) is
+for the partition and 45% for the top's band. The top's own logic (47,654
+cells by `signoff`'s count at commit 5208da6, buffers and ties aside) is
 larger than the statement of work's estimate of 16,000, which was made
-before the map generator was designed (specification, Sizes), and lies 179
+before the map generator was designed (specification, Sizes), and lies 346
 cells under sign-off's ceiling of 48,000.
 
 Known weaknesses
 ----------------
 
-- The throughput target is not met for every list. In the cycle model's spot
-  cases lone 1 and lone 2 (planes two x apart, with one voxel at a random
-  (y, z) between three planes in five) take 1.0670 and 1.0720 times 16n/C
-  at C = 4: where a lone voxel lies within the rows of the plane after it,
-  the rows with dx = -1 of that plane do not park, hold the release on the
+- The throughput target is not met for every list, and no bound is given
+  for the lists that miss it. At the top's ports (`make check-sparse-rows`,
+  commit 5208da6) list H (planes 806, 809 and 810) takes 1.0313 times 16n/C
+  at C = 4, list I (planes 396 and 398 with the voxel (397, 21, 23) within
+  their rows) 1.0365, and the cycle model's lone 1 and lone 2 (planes two x
+  apart, with one voxel at a random (y, z) between three planes in five)
+  1.0768 and 1.0665. In H, at the first center of a plane after empty
+  planes, the rows with dx = +1 start at the next plane's start and pass its
+  rows below their range a line at a time, since the plane table gives no
+  start inside a plane; I misses at its lone voxel for the same reason.
+  Where a lone voxel lies within the rows of the plane after it, the rows
+  with dx = -1 of that plane also do not park, hold the release on the
   plane's start for the rest of the plane, and the ring fills (Coordinate
   bank schedule, Figures). Of 40 lists that the model's `random_lone_list`
-  draws (seeds 1 to 40, run by hand through the model at commit 547535f),
-  29 miss 1.01, the worst (seed 31) at 1.0909. At the top's ports
-  (`make check-sparse-rows`, commit 24aef24) lone 1 and lone 2 take 1.0768
-  and 1.0665, list I (planes 396 and 398 with the voxel (397, 21, 23) within
-  their rows) 1.0365, and list H, three planes without a lone voxel, 1.0313;
-  H's cause has not been traced. Not mended.
+  draws (seeds 1 to 40, run by hand through the model at commit 547535f,
+  which the RTL still follows), 29 miss 1.01, the worst (seed 31) at
+  1.0909. Not mended.
 - The map generator's schedule is sized for C = 4. At C = 8 a center takes
   at least 2n cycles, and every case of the cycle model takes 0.50 to 0.83 of
   the 4n cycles a center of C = 4 (the 40 random lone-voxel lists above 0.75
   to 0.84, run by hand); centers with one match take about three
   cycles, against two (specification, Sizing parameter). That a list takes at
   most 4n a center at C = 8 rests on these cases, not on a proof.
-- The top's synthesized logic, 47,821 cells at commit 24aef24, is 179 cells
+- The top's synthesized logic, 47,654 cells at commit 5208da6, is 346 cells
   under sign-off's ceiling, and its band is planned at 45% utilization in
   the fixed outline. Small RTL changes moved the count by up to 400 cells:
   a form of the seek's line register that chose after the compare counted
   48,078 and failed the size check (runs/r36_r37_top_timing.rst).
-- The top's timing with the mended map generator is not closed, and that
-  RTL has not been routed (Status; runs/r36_r37_top_timing.rst).
-- Mutants that no bench run catches. In the top at commit 24aef24, with
-  every run of the bench: 17 of all (a key bank's BIST chip enable), and of
-  control 98 (map generator row logic), 99 (row 8's `early_here` left out of
-  its `compare_now`) and 105 (the plane scout's `scout_y_ok` set one step
-  late). The unit bench, cycle for cycle against the cycle model, did not
-  catch 99 or 105 on any of its 28 cases either, and 151 scratch lists of
-  one voxel and short lists after core resets showed no difference at the
-  ports under mutant 105. In the partition: 90 and 102 of control (the
-  BIST's `ending`, the weight store's `half0_pending`). Each has a written
+- The delivered RTL is not laid out or signed off, and its timing after
+  routing is not known (Status; runs/r38_r39_top_layout.rst).
+- Mutants that no bench run catches. In the top at the RTL of commit
+  5208da6, with every run of the bench: 17 of all (a key bank's BIST chip
+  enable), and of control 98 (map generator row logic) and 105 (the plane
+  scout's `scout_y_ok` set one step late); `signoff` proved 99 (row 8's
+  `early_here` left out of its `compare_now`) equivalent. The unit bench,
+  cycle for cycle against the cycle model, did not catch 105 on any of its
+  28 cases either, and 151 scratch lists of one voxel and short lists after
+  core resets showed no difference at the ports under it. In the
+  partition: 90 and 102 of control (the BIST's `ending`, the weight store's
+  `half0_pending`). Each survivor has a written
   argument in the bench (tb/pekan_sce_tb.sv, tb/sce_mapgen_row_checks.sv),
   not a proof, that no
   output can show it. The top's mutant 104 (row 8's `slot` moving without
@@ -158,7 +145,7 @@ Known weaknesses
   (model/result_timing.py). Its result cycles rest on a latency of 20 cycles
   measured on the RTL, and the list was chosen with the mutant known, so a
   change to the list or to the map generator must be checked against the
-  mutant again. At commit 547535f the `core_reset` run still failed with the
+  mutant again. At commit 5208da6 the `core_reset` run still failed with the
   mutant written into row 8 by hand (a packet taken a cycle after the cycle
   model's edge).
 - A map generator row's registered `behind` flag is correct only if the
@@ -352,7 +339,7 @@ The project's own checks, each of which is shown failing on a bad input:
   lone 2 (tests/cases/sparse_rows*, written by model/gen_cases.py), each held
   to 1.01 times 16n/C, and fails unless all eleven are measured and pass. It
   failed on the RTL before commit ee72546 (1.0341 to 1.3222 at commit
-  fc67da3), which is its bad input. At commit 24aef24 it fails on H, I, lone 1
+  fc67da3), which is its bad input. At commit 5208da6 it fails on H, I, lone 1
   and lone 2 alone (signoff/pending). The other lists close two of
   `signoff`'s bench runs; case sparse_rows_seek, which holds the four, is in
   none.
