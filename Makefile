@@ -92,7 +92,7 @@ build/%/7_detail_place.odb build/%/7_detail_place.def &: build/%/7_detail_place.
 	$(call run_openroad,flow/detail_place.tcl,7_detail_place)
 
 # clock tree, with hold repair at the fast corner
-build/%/8_clock_tree.hash: build/%/7_detail_place.odb flow/open.tcl flow/clock_tree.tcl flow/clock_rails.tcl flow/hold.tcl flow/scan_chains.tcl flow/block_pins.tcl flow/port_registers.tcl flow/%/settings.tcl flow/%/backend.tcl $(foreach mode,$(MODES),constraints/%_$(mode).sdc) FORCE
+build/%/8_clock_tree.hash: build/%/7_detail_place.odb flow/open.tcl flow/clock_tree.tcl flow/gate_split.tcl flow/clock_rails.tcl flow/hold.tcl flow/scan_chains.tcl flow/block_pins.tcl flow/port_registers.tcl flow/%/settings.tcl flow/%/backend.tcl $(foreach mode,$(MODES),constraints/%_$(mode).sdc) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 build/%/8_clock_tree.odb: build/%/8_clock_tree.hash

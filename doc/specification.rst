@@ -708,6 +708,20 @@ and fed from a BUFx24 at the clock port, so that the partition's own tree
 tree uses BUFx12 to BUFx24 and groups its clock gates four at a time within
 40 um (run r08).
 
+At the top, a clock gate with more than 20 registers behind it is split
+before the tree is built (flow/gate_split.tcl): the registers are cut into
+groups of at most 20 by halving their spread along its longer side, and each
+group gets a copy of the gate, placed amid it, with the gate's clock, enable
+and test enable. The tree builder balances a gate's clock pin against the
+free registers but leaves the gate's registers later than them by the gate
+and its own subtree: with whole gates (run r40) the registers behind the map
+generator's gates came up to 76 ps after the free registers' median on the
+tree stage's estimate and up to 118 ps after it on the global routes, and the
+global route stage's repair ended at -141.2 ps (run r39). With the gates
+split, most gated registers came 20 to 40 ps late and the stage ended at
+-55.5 ps (run r40). The split adds 310 gates at the top; synthesis and
+``signoff``'s cell count are not changed by it.
+
 The port budgets count from the mean arrival at each level's registers, so the
 constraint files are read again once the tree is built. The scan chains are
 then cut again in the tree's order (see Scan). Setup is repaired at the slow

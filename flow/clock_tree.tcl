@@ -29,6 +29,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a level that sets clock_gate_split gives each clock gate with more
+# registers behind it than that copies of itself amid its registers
+# (flow/gate_split.tcl)
+if {[info exists clock_gate_split]} {
+  source $::env(FLOW_DIR)/gate_split.tcl
+  split_gates $clock_gate_split
+}
+
 # clock wires on M5 and above
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3

@@ -6,6 +6,14 @@ set clock_cluster_diameter 40
 # the tree builder takes the clock gates for macros and by default groups them
 # four at a time across the whole band (247 um), up to 80 ps on one leaf
 set clock_tree_options {-sink_clustering_buffer BUFx16f_ASAP7_75t_L -macro_clustering_size 4 -macro_clustering_max_diameter 40}
+# Clock gates split by place (flow/gate_split.tcl). In run r40 (commit
+# 5208da6) the tree builder clocked the registers behind the map generator's
+# gates up to 76 ps after the free registers at the tree's estimate and up to
+# 118 ps after them on the global routes, and the global route stage ended at
+# -141.2 ps (run r39); with each gate of more than 20 registers split into
+# copies amid groups of at most 20, most gated registers came 20 to 40 ps
+# late, and the stage ended at -55.5 ps (runs/r40_clock_gates.rst).
+set clock_gate_split 20
 set clock_port_buffer BUFx24_ASAP7_75t_L
 set clock_block_buffer BUFx24_ASAP7_75t_L
 set min_clock_layer M4

@@ -62,8 +62,14 @@ below zero, and it was stopped in the ECO's route. Run r39, of commit
 tree, and -141.2 ps
 after global routing's repair, with 416 endpoints below zero, worse than r38
 at that stage; it was stopped before detailed routing
-(runs/r38_r39_top_layout.rst). No `make signoff` from a
-clean checkout has run on either RTL.
+(runs/r38_r39_top_layout.rst). Run r40 traced that loss to the clock tree:
+the registers behind the map generator's clock gates were clocked up to
+118 ps after the free registers on the global routes. The flow now splits
+each clock gate of more than 20 registers into copies amid its registers
+(flow/gate_split.tcl), and with it the same RTL read -25.3 ps after the clock
+tree and -55.5 ps after global routing's repair (runs/r40_clock_gates.rst).
+Its detailed routing was not finished. No `make signoff` from a clean checkout has run on the delivered
+RTL or flow.
 
 The top's function checks pass on commit 5208da6: every bench run of
 designs/pekan_sce.json, `check-c8`, `check-mapgen-unit` and `check-behind`.
@@ -124,7 +130,9 @@ Known weaknesses
   a form of the seek's line register that chose after the compare counted
   48,078 and failed the size check (runs/r36_r37_top_timing.rst).
 - The delivered RTL is not laid out or signed off, and its timing after
-  routing is not known (Status; runs/r38_r39_top_layout.rst).
+  routing is not known: with the flow's split clock gates it read -55.5 ps
+  after global routing's repair, the worst at the rows' line gate enables
+  (Status; runs/r40_clock_gates.rst).
 - Mutants that no bench run catches. In the top at the RTL of commit
   5208da6, with every run of the bench: 17 of all (a key bank's BIST chip
   enable), and of control 98 (map generator row logic) and 105 (the plane
