@@ -476,3 +476,14 @@ commit that first held them.
      - not run
      - not read
      - none; registers behind clock gates clocked 40.6 ps late at the median, the global route's setup past r38's
+   * - r40
+     - both levels, C = 4
+     - 5208da6 RTL; a4f274c flow (runs/r40_clock_gates.rst)
+     - partition: GDS and sign-off; top: global route with split clock gates, routing started
+     - partition +22.7 (final report); top -0.6 (detailed placement), -25.3 (clock tree), -55.5 (global route)
+     - top -108.4 (clock tree), -1,581.2 (global route)
+     - partition +10.6 ps (final report); top +11.8 ps (global route's repair)
+     - 0
+     - not run
+     - top 60,500 (77%, global route)
+     - partition SIGNOFF PASS (29 checks) on a new machine; the map generator's gated registers up to 118 ps after the free ones on the global routes; the split clock gates kept
