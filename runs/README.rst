@@ -479,11 +479,11 @@ commit that first held them.
    * - r40
      - both levels, C = 4
      - 5208da6 RTL; a4f274c flow (runs/r40_clock_gates.rst)
-     - partition: GDS and sign-off; top: global route with split clock gates, routing started
-     - partition +22.7 (final report); top -0.6 (detailed placement), -25.3 (clock tree), -55.5 (global route)
-     - top -108.4 (clock tree), -1,581.2 (global route)
+     - partition: GDS and sign-off; top: detailed routing with split clock gates, the ECO's threshold swaps by hand
+     - partition +22.7 (final report); top -0.6 (detailed placement), -25.3 (clock tree), -55.5 (global route), -53.1 (routed, extracted), -17.7 (after threshold swaps, by hand)
+     - top -108.4 (clock tree), -1,581.2 (global route), -1,217.7 (routed), -41.7 (after threshold swaps)
      - partition +10.6 ps (final report); top +11.8 ps (global route's repair)
      - 0
-     - not run
+     - top: 0 router markers after detailed routing
      - top 60,500 (77%, global route)
      - partition SIGNOFF PASS (29 checks) on a new machine; the map generator's gated registers up to 118 ps after the free ones on the global routes; the split clock gates kept

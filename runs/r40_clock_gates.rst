@@ -126,14 +126,39 @@ from -173.0 to -70.1 ps with 856 endpoints left, and was stopped in func's
 repair: the later free registers gave the gates' enables, launched from
 them, less time. The flow keeps the split alone.
 
-Detailed routing of the split flow's global route database was started
-(12 threads); its result is not in this record.
+Groups of at most 40 (a trial, 3 threads): the clock tree stage ended at
+-42.4 ps (TNS -648.7 ps) and the global route stage at -64.7 ps with 422
+endpoints below zero (TNS -3,237.5 ps), the worst at the map generator's
+``merged_jump_seq``; hold +12.0 ps, 753,602 um of wire. Groups of at most
+10 (a trial, 3 threads, 681 copies): the clock tree stage ended at -17.4 ps
+(TNS -197.3 ps); the global route stage's mbist repair, which began at
+-209.4 ps, stood at -71.4 ps after 3,300 moves, where the groups of 20 stood
+at -59.1 ps, and the trial was left unfinished. Groups of 20 stay.
+
+Routing of the split flow
+-------------------------
+
+flow/route_extract.tcl routed the split flow's global route database by hand
+(12 threads, 5,757 s with extraction): no router marker after the last
+iteration (32 after iteration 3, 9 after iterations 5 to 7), 630,263 um of
+wire. On the extracted wires at SS, func and mbist read -53.1 ps (TNS
+-1,217.7 ps, 96 endpoints below zero in func) and shift +15.5 ps.
+
+A hand reading then applied the ECO stage's threshold swaps
+(flow/route_eco.tcl's ``swap_faster``, to 6 ps, buffers included) to the
+routed database in memory: 513 cells swapped, and func and mbist read
+-17.7 ps (TNS -41.7 ps) with 5 endpoints below zero, all at the enables of
+row 4's line gate copies; SLVT was 8.8% of 65,186 cells. r38's routed
+database read -102.8 ps after the same swaps. The ECO stage itself (its
+useful skew, hold and setup repairs and its route) was not run, and nothing
+of this routing went to sign-off.
 
 What is open
 ------------
 
-The split is not yet through routing, the ECO and sign-off; ``signoff``'s
+The split is not yet through the ECO stage and sign-off; ``signoff``'s
 equiv, clocks and structure checks have not read a netlist with split gates.
-The enables of the rows' line gates (-55.5 ps) and the broadcast register's
-gate copies are the worst paths left at global routing; each copy's enable
-comes from one net, which the split spreads over its registers' area.
+The enables of the rows' line gate copies are the worst paths left, at
+global routing (-55.5 ps) and after routing and the threshold swaps
+(-17.7 ps); each copy's enable comes from one net, which the split spreads
+over its registers' area.

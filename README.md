@@ -67,8 +67,10 @@ the registers behind the map generator's clock gates were clocked up to
 118 ps after the free registers on the global routes. The flow now splits
 each clock gate of more than 20 registers into copies amid its registers
 (flow/gate_split.tcl), and with it the same RTL read -25.3 ps after the clock
-tree and -55.5 ps after global routing's repair (runs/r40_clock_gates.rst).
-Its detailed routing was not finished. No `make signoff` from a clean checkout has run on the delivered
+tree and -55.5 ps after global routing's repair; routed by hand, it read
+-53.1 ps on the extracted wires and -17.7 ps with 5 endpoints below zero
+after the ECO stage's threshold swaps, applied by hand; the ECO stage and
+sign-off were not run (runs/r40_clock_gates.rst). No `make signoff` from a clean checkout has run on the delivered
 RTL or flow.
 
 The top's function checks pass on commit 5208da6: every bench run of
@@ -130,9 +132,10 @@ Known weaknesses
   a form of the seek's line register that chose after the compare counted
   48,078 and failed the size check (runs/r36_r37_top_timing.rst).
 - The delivered RTL is not laid out or signed off, and its timing after
-  routing is not known: with the flow's split clock gates it read -55.5 ps
-  after global routing's repair, the worst at the rows' line gate enables
-  (Status; runs/r40_clock_gates.rst).
+  routing is not signed off: with the flow's split clock gates it read
+  -53.1 ps after routing and -17.7 ps after the ECO's threshold swaps, by
+  hand, the worst at row 4's line gate enables (Status;
+  runs/r40_clock_gates.rst).
 - Mutants that no bench run catches. In the top at the RTL of commit
   5208da6, with every run of the bench: 17 of all (a key bank's BIST chip
   enable), and of control 98 (map generator row logic) and 105 (the plane
