@@ -49,8 +49,9 @@ IR figure in this README is of r35 unless another run is named.
 signoff/pending lists each check that fails or cannot run on the delivered
 RTL.
 
-The partition's RTL and flow are those of r35. Run r38 built it again from
-an empty build/, and `signoff` gave SIGNOFF PASS (29 checks).
+The partition's RTL and flow are those of r35. Runs r38 and r40 built it
+again from an empty build/, and `signoff` gave SIGNOFF PASS (29 checks) each
+time.
 
 Since r35 the top's map generator changed for its throughput on sparse lists
 (commits ee72546 to 547535f), for a wrong result (commit 24aef24) and for
@@ -58,10 +59,9 @@ its timing (commit 5208da6, cycle for cycle as before). Run r38 routed the
 top of commit 24aef24. After the ECO stage's threshold swaps its routed
 estimate read -99.6 ps of setup at SS (TNS -2,203.5 ps) with 77 registers
 below zero, and it was stopped in the ECO's route. Run r39, of commit
-5208da6, read -0.6 ps after detailed placement and -15.4 ps after the clock
-tree, and -141.2 ps
-after global routing's repair, with 416 endpoints below zero, worse than r38
-at that stage; it was stopped before detailed routing
+5208da6, read -0.6 ps after detailed placement, -15.4 ps after the clock
+tree and -141.2 ps after global routing's repair, with 416 endpoints below
+zero, worse than r38 at that stage; it was stopped before detailed routing
 (runs/r38_r39_top_layout.rst). Run r40 traced that loss to the clock tree:
 the registers behind the map generator's clock gates were clocked up to
 118 ps after the free registers on the global routes. The flow now splits
@@ -70,8 +70,8 @@ each clock gate of more than 20 registers into copies amid its registers
 tree and -55.5 ps after global routing's repair; routed by hand, it read
 -53.1 ps on the extracted wires and -17.7 ps with 5 endpoints below zero
 after the ECO stage's threshold swaps, applied by hand; the ECO stage and
-sign-off were not run (runs/r40_clock_gates.rst). No `make signoff` from a clean checkout has run on the delivered
-RTL or flow.
+sign-off were not run (runs/r40_clock_gates.rst). No `make signoff` from a
+clean checkout has run on the delivered RTL or flow.
 
 The top's function checks pass on commit 5208da6: every bench run of
 designs/pekan_sce.json, `check-c8`, `check-mapgen-unit` and `check-behind`.
