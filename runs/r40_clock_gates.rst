@@ -131,9 +131,10 @@ Groups of at most 40 (a trial, 3 threads): the clock tree stage ended at
 endpoints below zero (TNS -3,237.5 ps), the worst at the map generator's
 ``merged_jump_seq``; hold +12.0 ps, 753,602 um of wire. Groups of at most
 10 (a trial, 3 threads, 681 copies): the clock tree stage ended at -17.4 ps
-(TNS -197.3 ps); the global route stage's mbist repair, which began at
--209.4 ps, stood at -71.4 ps after 3,300 moves, where the groups of 20 stood
-at -59.1 ps, and the trial was left unfinished. Groups of 20 stay.
+(TNS -197.3 ps); the global route stage's repairs took mbist from
+-209.4 ps to -71.5 ps (777 endpoints below zero) and func to -71.1 ps (421
+endpoints), the worst at the broadcast register's gate copies' enables, and
+the trial was stopped in its hold repair. Groups of 20 stay.
 
 Routing of the split flow
 -------------------------
